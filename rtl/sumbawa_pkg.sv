@@ -105,6 +105,15 @@ package sumbawa_pkg;
     ekf_settings_t ekf;
   } settings_t;
 
+  // COORDINATE PATH TAG
+  typedef struct packed {
+    logic valid;
+    logic cam;                               // 0 left, 1 right
+    logic first;                             // row 0, column 0
+    logic last;                              // column 1023
+    logic [9:0] row;                         // output row
+  } tag_t;
+
   // RESET VALUES OF THE SETTINGS REGISTERS
   localparam logic [31:0] H_ONE = 32'h1000_0000;
   localparam logic [11:0] LINE_PERIOD_RESET = 12'd2400;
