@@ -1,0 +1,124 @@
+// Packs one camera's ISP pixels into 64-bit words and writes them into its line buffer.
+module line_writer #(
+  parameter logic CAMERA = 1'b0              // 0 left, 1 right
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        phase,
+
+  input  logic [7:0]  isp_tdata,
+  input  logic        isp_tvalid,
+  input  logic        isp_tuser,
+  input  logic        isp_tlast,
+
+  output logic        wr_en,
+  output logic [1:0]  wr_bank,
+  output logic [8:0]  wr_addr,
+  output logic [63:0] wr_data,
+
+  output logic        line_err,
+  output logic        frame_err
+);
+
+  logic        tracking;                     // a frame is being written
+  logic [9:0]  pixel_count;                  // beats of the current line
+  logic        line_full;                    // 1,024 beats seen without tlast
+  logic [3:0]  row_slot;                     // input row mod 16
+  logic [55:0] pack;
+  logic        word_ready;
+  logic [1:0]  word_bank;
+  logic [8:0]  word_addr;
+  logic [63:0] word_data;
+
+  // BEAT CLASSIFICATION
+  logic beat;
+  logic frame_start;
+  logic frame_restart;
+  logic length_error;
+  logic accept;
+  logic [9:0] pixel;
+  logic [3:0] row_of_beat;
+
+  assign beat = isp_tvalid;
+  assign frame_start = beat && isp_tuser;
+  assign frame_restart = frame_start && tracking && (pixel_count != 10'd0 || line_full);
+  assign pixel = frame_start ? 10'd0 : pixel_count;
+  assign row_of_beat = frame_start ? 4'd0 : row_slot;
+  assign length_error = beat && (tracking || frame_start)
+                        && ((isp_tlast && pixel != 10'd1023) || (!frame_start && line_full));
+  assign accept = beat && (tracking || frame_start) && !length_error;
+
+  // FRAME AND LINE STATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracking <= 1'b0;
+      pixel_count <= 10'd0;
+      line_full <= 1'b0;
+      row_slot <= 4'd0;
+      line_err <= 1'b0;
+      frame_err <= 1'b0;
+    end else begin
+      line_err <= length_error;
+      frame_err <= frame_restart;
+
+      if (length_error) begin
+        tracking <= 1'b0;
+        pixel_count <= 10'd0;
+        line_full <= 1'b0;
+      end else if (accept) begin
+        tracking <= 1'b1;
+        if (isp_tlast) begin
+          pixel_count <= 10'd0;
+          line_full <= 1'b0;
+          row_slot <= row_of_beat + 4'd1;
+        end else begin
+          pixel_count <= pixel + 10'd1;
+          line_full <= (pixel == 10'd1023);
+          row_slot <= row_of_beat;
+        end
+      end
+    end
+  end
+
+  // WORD PACKING
+  always_ff @(posedge clk) begin
+    if (accept && pixel[2:0] != 3'd7) begin
+      pack[8*pixel[2:0] +: 8] <= isp_tdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && pixel[2:0] == 3'd7) begin
+      word_data <= {isp_tdata, pack};
+      word_bank <= {row_of_beat[0], pixel[3]};
+      word_addr <= {row_of_beat[3:1], pixel[9:4]};
+    end
+  end
+
+  // BANK WRITE
+  // A finished word waits at most two cycles for the other camera's read slot.
+  // The next word is at least 14 cycles away, so one holding register is enough.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_ready <= 1'b0;
+      wr_en <= 1'b0;
+    end else begin
+      wr_en <= 1'b0;
+      if (accept && pixel[2:0] == 3'd7) begin
+        word_ready <= 1'b1;
+      end else if (word_ready && phase == CAMERA) begin
+        word_ready <= 1'b0;
+        wr_en <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_ready && phase == CAMERA) begin
+      wr_bank <= word_bank;
+      wr_addr <= word_addr;
+      wr_data <= word_data;
+    end
+  end
+
+endmodule
