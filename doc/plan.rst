@@ -1,0 +1,802 @@
+=================
+Sumbawa-RECT plan
+=================
+
+Sumbawa-RECT rectifies the two 8-bit luma streams of a stereo camera and tracks the
+rotation between the two cameras. For every output pixel it maps the rectified position
+back into the camera image through a homography and a radial distortion model, and
+interpolates the source pixel from a 16-line buffer. Once a frame an extended Kalman
+filter (EKF) turns the vertical residuals of matched point pairs into a correction of the
+right camera's rotation, and the right homography is rebuilt for the next frame.
+
+The block is one flat level, top module ``sumbawa_rect``, in IHP SG13G2 at 115.2 MHz. It
+holds ten SRAM macros and about 32,000 standard cells (estimate). Its one parameter,
+``FRAC_BITS``, is the sub-pixel width of the coordinate datapath, planned at 12 and
+accepted from 10 to 14. We do not harden partitions, because the bank read path and the
+pass-through bus both cross most of the die.
+
+The interface specification gives what is seen at the ports and registers. This plan
+gives how the design meets it.
+
+
+Data flow
+=========
+
+* The line writer of each camera packs eight ISP pixels into a 64-bit word and writes it
+  into one of that camera's four 512x64 banks. The bank is chosen by row parity and word
+  parity, and the four banks hold a window of 16 input lines.
+* The frame timer of each camera counts that camera's input lines from its own start of
+  frame. It starts output row r at input line r + 8 and gives the load point at input
+  line 6.
+* The coordinate generator steps X, Y and W of the camera's homography per output pixel.
+  The reciprocal and distortion stages turn them into an absolute source position in
+  pixels with ``FRAC_BITS`` fractional bits.
+* The bank fetch turns the source position into four bank reads, one per bank, in one
+  cycle. The capture flops and the 8:1 pixel select sit at the banks.
+* The bilinear stage weights the 2x2 neighbourhood and the output stage sends the pixel on
+  the camera's rectified stream.
+* Matched point pairs arrive from the stereo matcher as 64-bit records and fill one of two
+  256x64 stores. At the end of a frame's list the stores swap, the EKF runs one scalar
+  update per record, and the homography build writes the new right homography into shadow
+  registers. The right camera takes it at its next load point.
+* The APB registers in the ``pclk`` domain hold the settings. A commit copies them into
+  staging registers in the ``clk`` domain, and each camera loads the staged set at its
+  load point.
+* The 96-bit pass-through bus crosses from the west edge to the east edge through two
+  register stages.
+
+The two cameras share the coordinate path and alternate cycles. A free-running ``phase``
+bit marks a left cycle (0) or a right cycle (1). In a left cycle the left banks are read
+and the right banks are written, and the other way round. Each camera therefore gets one
+output pixel every second cycle, which is the sensors' pixel clock, and each camera keeps
+its own homography accumulators, row state and frame timer.
+
+A frame is 800 lines of 2,400 cycles, or 1,920,000 cycles, which is 60.0 frames per second
+at 115.2 MHz. A line carries 1,024 pixels at one per two cycles (2,048 cycles) and 352
+cycles of horizontal blanking. While a row runs each rectified stream delivers
+57.6 Mpixel/s. Averaged over a frame that is 47.2 Mpixel/s (768 x 1,024 x 60).
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 20 50
+
+   * - Name
+     - Kind
+     - Value
+     - Notes
+   * - ``clk``
+     - core clock
+     - 8.680 ns (115.2 MHz)
+     - Twice the sensors' pixel clock. Root pin on the south edge of the east part.
+   * - ``pclk``
+     - APB clock
+     - 20.0 ns (50 MHz)
+     - Asynchronous to ``clk``. Pin on the north edge.
+   * - ``rst_n``
+     - core reset
+     - active low
+     - Asynchronous assertion, release through ``reset_sync`` in the ``clk`` domain.
+   * - ``presetn``
+     - APB reset
+     - active low
+     - The same in the ``pclk`` domain.
+   * - ``func``
+     - mode
+     - functional
+     - ``test_mode`` = 0 and ``scan_en`` = 0 by case analysis.
+   * - ``shift``
+     - mode
+     - scan shift
+     - Both clock ports at 40 ns (25 MHz), ``test_mode`` = 1, ``scan_en`` timed as an
+       input.
+
+Clock uncertainty is 260 ps for setup and 40 ps for hold on both clocks in both modes. The
+ECO revision raises hold to 60 ps. Timing uses a 5% derate on cell and net delays.
+
+The two clocks meet only in ``settings_sync``:
+
+* the commit request, a level in ``pclk`` with its acknowledge in ``clk`` (four-phase
+  handshake)
+* the status snapshot request and acknowledge, the same kind of handshake started from
+  the ``pclk`` side
+* the clear-statistics toggle
+* the core flags (core out of reset, both cameras loaded, settings held), each a level
+
+Every single-bit crossing ends in ``sync_2ff``. The multi-bit words that cross (the
+settings image into the staging registers, the statistics snapshot into the APB side) are
+stable while their handshake allows them to be sampled, and every crossing path is bounded
+by ``set_max_delay`` of one core period (8.68 ns) so that the bits of a word arrive within
+one sampling cycle.
+
+Both resets assert asynchronously and release through a two-flop ``reset_sync``, which
+passes the port straight through in ``test_mode`` so that scan controls the reset.
+Registers whose value reaches a control output are reset. Datapath pipeline registers are
+not. A reset of one domain leaves the other domain running (see the interface
+specification for the outcome at the ports).
+
+
+Pipeline
+========
+
+Every stage of the coordinate and pixel path holds one camera's pixel, tagged with a
+``tag_t`` (valid, camera, first, last, output row) that travels with it. The stage counts
+below come from the RTL where it exists and are estimates elsewhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Step
+     - Stages
+     - Notes
+   * - Homography step (X, Y, W)
+     - 1
+     - Per pixel adds h00, h10, h20, per row h01, h11, h21.
+   * - Reciprocal 1/W
+     - about 6 (estimate)
+     - Seed table and two Newton-Raphson steps, shared by both cameras.
+   * - Projection x' = X/W, y' = Y/W
+     - 2
+     - Two-stage multipliers.
+   * - Distortion
+     - about 8 (estimate)
+     - r2, factor 1 + k1 r2 + k2 r2^2, x' factor + cx.
+   * - Pixel scaling and saturation
+     - 2 (estimate)
+     - Source position to ``FRAC_BITS + 14`` bits, saturated to +-8191.
+   * - Bank fetch
+     - 2 or 3
+     - Input register, an alignment register when the pixel arrives in the other camera's
+       cycle, and the read issue with the window decision.
+   * - Bank read and capture
+     - 2
+     - Macro access, then capture flops at ``A_DOUT``.
+   * - Pixel select
+     - 1
+     - Two candidate pixels per bank.
+   * - Bilinear
+     - 5
+     - Differences, horizontal products, row values, vertical products, sum and round.
+   * - Output stage
+     - 1
+     - Registers the stream outputs.
+
+The total is about 31 stages (estimate), or about 31 cycles from the issue of a pixel to
+its beat on the rectified stream. A row's issue ends at most 16 + 2,046 = 2,062 cycles
+into its line, so the last pixel of a row leaves about 2,095 cycles into the line, inside
+the 2,400-cycle line and inside the shortest legal line period of 2,100 cycles.
+
+A dozen multipliers sit in this path. Their coefficients come from the active settings
+registers in the ``clk`` domain, and each multiplier gets its own registered copy where the
+fanout would otherwise cross the band.
+
+
+Fixed-point formats
+===================
+
+FRAC_BITS in pixel units
+------------------------
+
+``FRAC_BITS`` (F below) counts sub-pixel bits of the source position, in pixels. We work
+in pixel units, as offsets from the source principal point, so the homography rows carry
+the focal lengths and the distortion coefficients absorb 1/f^2 and 1/f^4. In normalized
+units one LSB at F = 12 would be 0.24 pixel at f = 1,000, and a coefficient of 1/f would
+round from 4.10 to 4 LSB.
+
+F sets the bilinear weights. A weight error of 2^-F on a step of 255 between two pixels
+moves the output by at most 255 x 2^-F output LSB, which is 0.25 at F = 10, 0.06 at F = 12
+and 0.016 at F = 14. Below 10 the position quantization alone changes the rounding of
+many output pixels, and above 14 the multipliers grow with no visible gain. This is the
+accepted range. Throughput does not depend on F.
+
+Error budget of the source position
+-----------------------------------
+
+We hold the source position to 1 LSB (2^-F pixel) over a full 1024x768 frame and split
+that into four shares of a quarter LSB each. The bounds assume a source offset
+\|x'\| <= 512 pixels (half the line width, principal point near the centre) and W near 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Share
+     - Derivation
+   * - X and Y steps
+     - A pixel reaches its X through at most 1,023 pixel steps and 767 row steps, 1,790
+       steps in all, fewer than 2^11. With each step rounded to G fractional bits the
+       error is at most 1,790 x 2^-(G+1). A quarter LSB needs G >= F + 12, which gives
+       0.22 LSB.
+   * - W steps
+     - An error dW in W moves x' = X/W by x' dW / W, up to 512 dW. The same 1,790 rounded
+       steps must then stay below 2^-(F+2) / 512 = 2^-(F+11), which needs
+       G >= F + 21 and gives 0.22 LSB.
+   * - W at the reciprocal input
+     - W is rounded once, at the reciprocal's input. A relative error of 2^-(m+1) moves x'
+       by up to 512 x 2^-(m+1), so the reciprocal input keeps m >= F + 10 significant
+       bits.
+   * - Reciprocal, projection and distortion
+     - The reciprocal output and the products after it keep at least F + 11 relative
+       bits, and the distortion terms at the frame corner stay below a quarter LSB.
+
+The X and Y accumulators therefore carry at least F + 12 fractional bits. The W
+accumulator, its steps and the rebuilt third row of the right homography carry at least
+F + 21 fractional bits, and W is rounded only at the reciprocal input. With 24 fractional
+bits, as first planned for F = 12, 1,024 steps of half an LSB each give
+2^10 x 2^-25 x 512 = 2^-6 pixel, which is 256 times a quarter LSB (2^-14).
+
+The model test of the coordinate path compares the fixed-point path with a floating-point
+reference over a full frame at F = 10, 12 and 14 and states the bound that it holds.
+
+Register formats
+----------------
+
+Registers are 32-bit two's complement unless marked unsigned, and the value is the
+register times 2^-N.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 20 52
+
+   * - Register
+     - N
+     - Range
+     - Derivation
+   * - h00 h01 h10 h11 h22
+     - 28
+     - +-8
+     - Focal-length ratios times rotation terms, near 1. A rounding of 2^-29 over 1,790
+       steps is below 2^-18 pixel.
+   * - h02 h12
+     - 18
+     - +-8,192 px
+     - Offsets in pixels, with 13 integer bits for offsets up to eight image widths.
+   * - h20 h21
+     - 40
+     - +-2^-9 per px
+     - Rotation terms over the focal length, up to 1/512 per pixel. The LSB keeps the W
+       steps at 40 fractional bits, above F + 21 for every accepted F.
+   * - k1
+     - 50
+     - +-2^-19 per px^2
+     - k1/f^2. At f = 800 this covers a normalized \|k1\| up to 1.22.
+   * - k2
+     - 70
+     - +-2^-39 per px^4
+     - k2/f^4. At f = 800 this covers a normalized \|k2\| up to 0.74.
+   * - cx cy (unsigned)
+     - 16
+     - 0 to 65,536 px
+     - Principal point in source pixels, 2^-16 pixel LSB.
+   * - FOCAL (unsigned)
+     - 16
+     - 0 to 65,536 px
+     - Rectified focal length, used by the homography build.
+   * - FOCAL_INV (unsigned)
+     - 40
+     - 0 to 2^-8
+     - 1/f. Fits 32 bits for f >= 256 px, with a relative LSB of about 2^-30 at
+       f = 800.
+   * - RCX RCY (unsigned)
+     - 16
+     - 0 to 65,536 px
+     - Rectified principal point, used to normalize records.
+   * - MEAS_NOISE (unsigned)
+     - 44
+     - 0 to 2^-12
+     - R in normalized units squared. A 0.3 px deviation at f = 800 is 1.4e-7, about
+       2.4 million LSB.
+   * - PROC_NOISE, INIT_COV (unsigned)
+     - 44
+     - 0 to 2^-12 rad^2
+     - Q and P0, up to a deviation of 0.9 degree.
+   * - THETA0 to THETA2
+     - 31
+     - +-1 rad
+     - EKF angles, LSB 4.7e-10 rad.
+   * - Record coordinates (unsigned, 16 bits)
+     - 4
+     - 0 to 4,096 px
+     - Rectified coordinates with 1/16 pixel, enough for 1,024 columns and 768 rows.
+
+The datapath after the registers is parametric in F. The source position that leaves the
+distortion stage is signed, ``F + 14`` bits wide (13 integer bits), and saturated to
++-8,191 pixels, which is far outside any IN position.
+
+
+Kalman filter
+=============
+
+Model
+-----
+
+The state is the rotation of the right camera against its calibration, three angles
+theta (about x, y and z), and their 3x3 covariance P, held as six terms. Process noise Q
+(PROC_NOISE) is added to the diagonal of P once a frame, before the first update. For each
+record the filter forms, with f^-1 = FOCAL_INV:
+
+* the normalized right point u = (u_r - RCX) f^-1, v = (v_r - RCY) f^-1;
+* the residual z = (v_r - v_l) f^-1;
+* the Jacobian row of v_r with respect to small rotations, J = [1 + v^2, -u v, -u];
+* the innovation y = z - J (theta - theta_used), where theta_used is the angle set of the
+  homography with which the right camera rectified the frame that the records came from.
+
+A scalar update then computes P J^T, S = J P J^T + R, the gain K = P J^T / S,
+theta <- theta + K y and P <- P - K (P J^T)^T. During a pass the filter carries
+e = theta - theta_used, and theta = theta_used + e is formed once at the end of the pass.
+
+At the end of the pass the homography build forms the new right homography
+
+   H_R = S R(theta)^T S^-1 H_cal,   S = diag(f, f, 1),
+
+where H_cal is the calibrated right homography (HR0 to HR8) and R is the rotation of the
+rotation vector theta. The conjugation by S is needed because the first two rows of
+H_cal are in pixels and the third is not. In S R^T S^-1 the terms of the last column of
+the first two rows are multiplied by f and the first two terms of the third row are
+divided by f. The build uses FOCAL and FOCAL_INV for this and second-order terms of R.
+The new homography goes into the shadow registers and sets EKF_DONE.
+
+Reciprocal and schedule
+-----------------------
+
+1/S comes from a 64-entry seed table and two Newton-Raphson steps. The first step gives
+x1 = x0 (2 - S x0). The second is folded into the gain, K = (P J^T x1)(2 - S x1), so that
+the products P J^T x1 and S x1 run in parallel and the gain takes one multiply fewer on
+the loop. S is formed from precomputed outer products J_i J_k of the record, so it runs in
+parallel with P J^T.
+
+The loop from reading theta and P to writing back what the next update reads must take at
+most 24 cycles. Multiplies take two stages and adds one. The planned schedule is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - 0
+     - Read P (six terms) and e. The record's z, J and J_i J_k are already registered.
+   * - 1 to 2
+     - P J^T (nine products), P times the outer products (six), J e (three).
+   * - 3
+     - Sums: P J^T, S = R + sum, y = z - J e (saturated).
+   * - 4
+     - Normalize S to [1, 2) and P J^T by their leading bits.
+   * - 5
+     - Seed x0 from the table.
+   * - 6 to 7
+     - S x0.
+   * - 8
+     - 2 - S x0.
+   * - 9 to 10
+     - x1 = x0 (2 - S x0).
+   * - 11 to 12
+     - S x1 and P J^T x1 in parallel.
+   * - 13
+     - 2 - S x1.
+   * - 14 to 15
+     - K = (P J^T x1)(2 - S x1).
+   * - 16 to 17
+     - K y (three products) and K (P J^T)^T (six products).
+   * - 18 to 19
+     - Add to e, subtract from P with saturation, write back.
+
+That is 20 cycles (estimate until the RTL is timed). Without the folding the second
+Newton-Raphson step and a separate gain multiply add four cycles, which reaches the limit
+with no margin. A counter measures the longest read-to-write-back interval of any update
+into EKF_MAX_CYCLES, and the workload run prints it as ``ekf_update_cycles``.
+
+The internal formats are fixed by the bit-exact filter model:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Value
+     - N
+     - Width
+   * - P terms (rad^2)
+     - 51
+     - 40 bits, diagonal clamped to 0 .. 2^-12
+   * - e = theta - theta_used (rad)
+     - 40
+     - 40 bits
+   * - theta (rad)
+     - 31
+     - 32 bits
+   * - normalized u, v
+     - 22
+     - 24 bits
+   * - J
+     - 20
+     - 24 bits
+   * - J_i J_k
+     - 17
+     - 24 bits
+   * - P J^T and S
+     - 60
+     - wide
+   * - z
+     - 40
+     - wide
+   * - y
+     - 29
+     - 24 bits, saturated
+   * - K
+     - 30
+     - 40 bits, saturated
+   * - seed and reciprocal mantissas
+     - 22
+     - 24 bits
+
+Pass timing
+-----------
+
+A pass over 256 records takes at most 256 x 24 = 6,144 update cycles plus the Q add and
+about 100 cycles of rebuild (estimate), about 6,300 cycles. It has 9,600 cycles (see
+frame timing), so about a third of the window is margin.
+
+* A pass that has not finished at the right load point runs on. Its result loads at the
+  next right load point, and DEADLINE_MISS is set.
+* A ``feat_last`` during a running pass aborts it and counts it in EKF_ABORTS, and the new
+  pass starts on the store that just filled.
+* At the right load point that takes a commit, theta is reset to 0 and P to P0
+  (INIT_COV), a running pass is aborted without being counted, and records of frames
+  rectified before that load point are discarded.
+* A frame with no records starts no pass, and the homography in use is kept.
+
+
+Frame timing
+============
+
+All frame events are timed on the output frame, which trails the input by 8 lines. Each
+camera has its own frame timer, driven by its own ``tuser``, so a skew between the
+sensors needs no alignment. With the default settings (LINE_PERIOD 2,400, ACTIVE_ROWS 768,
+FRAME_LINES 800) the events of one camera fall on these input lines, counted from its
+``tuser``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Input line
+     - Event
+   * - 0
+     - ``tuser``, input row 0.
+   * - 6
+     - Load point. Staged settings and the right shadow homography are taken here.
+   * - 7
+     - The rectification clock gate opens, one line ahead of output row 0.
+   * - r + 8
+     - Output row r (0 <= r < 768) is issued.
+   * - 767
+     - Last input row. Lines 768 to 799 are the input blanking.
+   * - 775
+     - Output row 767, while the sensor is already in its blanking.
+   * - 776
+     - ``frame_done`` 64 cycles into the line, after row 767 has drained. The output
+       blanking runs to line 807 (line 7 of the next frame), 32 lines.
+   * - 802 (line 2 of the next frame)
+     - The matcher finishes, 26 lines into the output blanking, with ``feat_last``.
+   * - 806 (line 6 of the next frame)
+     - Next load point. The EKF has lines 802 to 806, 4 x 2,400 = 9,600 cycles.
+
+The output blanking matches the input blanking in length, so the EKF window does not
+depend on the frame length as long as the matcher keeps its 26-line latency.
+
+For testbench frames the settings may be shorter: LINE_PERIOD >= 2,100 (a row's issue
+ends by cycle 2,062), ACTIVE_ROWS >= 16 and FRAME_LINES >= ACTIVE_ROWS + 16.
+
+
+Line buffer
+===========
+
+Each camera has four ``sram_512x64`` banks. Pixel x of input row y sits in word
+w = x >> 3, byte x mod 8 (pixel 0 in the low byte), in bank b = {y[0], w[0]} at address
+{y[3:1], w[6:1]}. A bank holds 8 row slots of 64 words, half of each of those rows, and
+the four banks hold 16 rows of 1,024 pixels.
+
+* The rows y and y + 1 differ in y[0], and the words w and w + 1 differ in w[0], so the
+  four pixels of any 2x2 neighbourhood lie in four different banks and are read in one
+  cycle. Pixel xi + 1 lies in word w + 1 only when xi mod 8 = 7.
+* The line writer writes one word every 8 beats, at most once per 16 cycles, into one
+  bank in a cycle of the other camera. A finished word waits at most two cycles for that
+  slot.
+* While output row r is issued, input row r + 8 is being written into the slot of row
+  r - 8. Complete rows r - 7 to r + 7 are in the buffer, so a neighbourhood whose rows lie
+  outside that window reads 0 and counts as out of window.
+
+The macros of one camera are named by their bank bits, L<y[0]><w[0]> for the left camera
+and R<y[0]><w[0]> for the right, and placed as the floorplan below shows.
+
+
+SRAM read path
+==============
+
+The bank's clock-to-output leaves little of the period, so each ``A_DOUT`` bit goes
+straight into a capture flop within 50 um of its pin, and the 8:1 select follows in the
+next stage beside the bank. Only 64 bits per camera (two candidate pixels from each bank)
+leave the bank channel, instead of 256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item (slow corner, 1.08 V, 125 C)
+     - ns
+   * - Period
+     - 8.68
+   * - Clock uncertainty
+     - -0.26
+   * - Macro clock to ``A_DOUT``, 6.4 to 6.7 with 5% derate
+     - -7.04
+   * - Capture flop setup (sg13g2_sdfrbpq_1)
+     - -0.32
+   * - Wire of up to 50 um
+     - -0.03
+   * - Slack
+     - about 1.0
+
+The macro clock pins sit on their own branches of the clock tree, which may arrive up to
+0.3 ns early and add that to the slack. Address, data and enables into the banks have
+about 5 ns to spare. Their hold requirement is about 1 ns at the slow corner and 0.4 ns at
+the fast one, so we budget one delay cell on each of the about 760 driven macro inputs
+(8 banks of 76, 2 stores of 75), about 2% of cell area. The read path timing rests on the
+macro's Liberty model and is an estimate until the routed design is timed.
+
+
+Sizes and floorplan
+===================
+
+Area and outline
+----------------
+
+Utilization counts standard cells and macros over the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Item
+     - Count
+     - Area (mm^2)
+   * - Scan flops, 16.80 x 3.78 um (estimate)
+     - 4,500
+     - 0.286
+   * - Other cells at about 10 um^2 (estimate)
+     - 28,000
+     - 0.280
+   * - RM_IHPSG13_1P_512x64, 784.48 x 191.34 um
+     - 8
+     - 1.201
+   * - RM_IHPSG13_1P_256x64, 784.48 x 118.78 um
+     - 2
+     - 0.186
+   * - Total
+     -
+     - 1.953
+
+At 52% the core is 3.756 mm^2, which at 1.6:1 is 2,451 x 1,532 um. Rounded to the row
+grid (3.78 um) and the site (0.48 um) that is 405 rows, 2,449.44 x 1,530.90 um
+(estimate, utilization 52.1%). The outline is fixed at RTL freeze from the synthesized
+netlist's area.
+
+Macro stack
+-----------
+
+Two macros side by side take 2 x 784.48 + 10 = 1,578.96 um of the 2,449 um width, so all
+ten macros stand in two columns in the west part. The east part, about 860 um wide, has no
+macros from the south edge to the north edge. The columns start about 10 um from the west core
+edge (x = 10.08 and 804.48 after snapping to the 0.48 um site).
+
+The banks of each camera form a 2x2 group with all four pin edges facing one east-west
+channel. The right group sits at the south edge, the left group at the north edge, and
+the feature stores sit back to back with the left group's inner row with their pins down
+onto the central band. The floorplan script places the south group up from the south
+edge and the north group down from the north edge, 10 um from each edge, and snaps every
+row to the row grid, so the central band takes what is left. For the outline above that
+gives, in core coordinates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Rows
+     - Orientation
+     - y from (um)
+     - y to (um)
+     - Height (um)
+   * - R10, R11 (right banks 2, 3)
+     - MX, pins up
+     - 11.34
+     - 202.68
+     - 191.34
+   * - Right bank channel
+     -
+     - 202.68
+     - 325.08
+     - 122.40
+   * - R00, R01 (right banks 0, 1)
+     - R0, pins down
+     - 325.08
+     - 516.42
+     - 191.34
+   * - Central band
+     -
+     - 516.42
+     - 880.74
+     - 364.32
+   * - FS0, FS1 (feature stores)
+     - R0, pins down
+     - 880.74
+     - 999.52
+     - 118.78
+   * - Gap (no cells)
+     -
+     - 999.52
+     - 1,013.04
+     - 13.52
+   * - L10, L11 (left banks 2, 3)
+     - MX, pins up
+     - 1,013.04
+     - 1,204.38
+     - 191.34
+   * - Left bank channel
+     -
+     - 1,204.38
+     - 1,326.78
+     - 122.40
+   * - L00, L01 (left banks 0, 1)
+     - R0, pins down
+     - 1,326.78
+     - 1,518.12
+     - 191.34
+
+Standard cells keep 10 um from a macro's pin edge and 20 um from its other edges. Macros
+keep R0 and MX only.
+
+Regions
+-------
+
+* Each bank channel holds the capture flops (256 per camera), the pixel select (64 select
+  flops and their multiplexers), the hold delay cells of the bank inputs and the tie cells
+  of the ``A_BM`` and BIST pins. That is about 29,000 um^2 (estimate) in about
+  1,579 x 102 um after the halos, 18% of the area, because the channel is sized by its
+  wires. About 180 wires per camera run its length (64 select outputs east to the
+  bilinear stage, 41 read address and control wires from the bank fetch, 77 write word,
+  address and strobe wires from the line writer at the west mouth). A 122 um channel has
+  290 Metal3 tracks at 0.42 um pitch and as many on Metal5 less the straps, so the long
+  wires use about 60% of Metal3 or 30% of both layers (estimate).
+* Two rows of capture flops per bank edge hold 64 flops of 16.8 um in 784 um, all within
+  10 + 2 x 3.78 = 17.6 um of the pin edge.
+* The central band holds the feature store control, the EKF, the homography build, the
+  coordinate generator, the reciprocal and distortion stages, and the pass-through bus on
+  Metal3 and Metal5. Pass-through stage 1 sits at the west edge and stage 2 at the east
+  edge, 2.4 mm apart, which a buffered wire covers in well under the 7.6 ns it has.
+* The east part holds the APB registers, ``settings_sync`` and the record input under the
+  north pins, and the bank fetch, bilinear and output stages at the band's height next to
+  the east pins.
+
+No signal crosses a macro north-south, because the macros block Metal1 to Metal4 and
+Metal5 runs east-west. The west part's north and south edges therefore take no pins.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Edge
+     - Pins
+     - Contents and placement
+   * - West
+     - 118
+     - ``isp_l_*`` (11) across the left channel, ``isp_r_*`` (11) across the right channel,
+       ``pt_in`` (96) across the band. Metal3.
+   * - East
+     - 118
+     - ``rect_l_*`` (11), ``pt_out`` (96) and ``rect_r_*`` (11) across the band, the
+       output bus in the order of the input bus. Metal3.
+   * - North
+     - 151
+     - ``feat_*`` (67), ``pclk``, ``presetn`` and ``apb_*`` (83), ``irq`` (1), over the
+       east part. Metal2 and Metal4 alternately.
+   * - South
+     - 20
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` (8), ``scan_out`` (8),
+       over the east part. Metal2 and Metal4 alternately.
+
+The band (364 um) carries 118 pins on each of the west and east edges, about 3.1 um apart
+against a 0.42 um track pitch. The north edge of the east part (about 840 um after the
+halo) carries 151 pins about 5.6 um apart.
+
+
+Power grid
+==========
+
+The grid carries VDD and VSS only.
+
+* Metal1 rails follow the standard cell rows.
+* TopMetal1 straps run north-south across the whole die and are the block's supply pins.
+  The chip's TopMetal2 grid joins them. Nothing of the block is drawn on TopMetal2.
+* Metal5 straps run east-west and cross every SRAM, joining its ``VDD!``, ``VDDARRAY!``
+  and ``VSS!`` stripes on Metal4. Metal5 is the only layer that crosses the macros, so
+  these straps are kept as sparse as the IR drop allows.
+* The standard cell rows join TopMetal1 through via stacks where the straps cross them.
+
+Strap width and pitch come from the static IR analysis at the workload's activity, with
+3% drop on each rail as the limit. That limit is the block's share. The chip's TopMetal2
+grid adds its own drop on top.
+
+
+Clock tree
+==========
+
+* One tree for ``clk`` with its root at the pin on the south edge of the east part, and
+  one for ``pclk`` from the north pin into the east part, where its registers sit.
+* Leaves are clustered by at most 8, the kit's fanout limit.
+* The macro clock pins sit on their own branches, which may run up to 0.3 ns early for
+  the read path.
+* Skew among the core registers should stay under 150 ps. Our own script measures skew,
+  insertion delay and the hold buffers' share of cell area (under 10%).
+* Crossing paths carry no skew requirement beyond the ``set_max_delay`` bound.
+
+
+Scan and clock gating
+=====================
+
+Full scan uses sg13g2_sdfrbpq_1, swapped in after the floorplan and stitched by location
+after the first global placement. There are eight chains:
+
+* chains 0 to 6, ``scan_in[6:0]`` to ``scan_out[6:0]``, on ``clk``;
+* chain 7, ``scan_in[7]`` to ``scan_out[7]``, on ``pclk``.
+
+No chain mixes clocks, so none needs a lockup latch, and no chain ends on a synchronizer's
+first stage. The ``pclk`` domain holds the settings image (1,088 bits) and the status
+snapshot, about 1,450 flops (estimate), so chain 7 is about three times as long as each
+``clk`` chain. In the RTL ``scan_out`` is tied to 0, and the chains are stitched in the
+layout. A scan shift simulation flushes every chain.
+
+Three clock gates are instances of ``clock_gate`` (sg13g2_slgcp_1) with the test enable
+on ``scan_en``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Gate
+     - Open
+   * - EKF and homography build
+     - From ``feat_last`` or a commit until the pass and the rebuild have finished.
+   * - Feature store path
+     - While records can arrive or a pass reads the store.
+   * - Rectification pipeline
+     - From one line ahead of either camera's output row 0 until both cameras' last
+       output row has drained. It follows the output frames, so the last rows still run
+       in the input blanking.
+
+The frame timers, line writers, settings and APB logic stay on the free-running clocks.
+Synthesis may infer more gates for enables of 8 bits or more.
+
+
+Known risks
+===========
+
+* The SRAM read path leaves about 1.0 ns. A capture flop that drifts from its pin, or a
+  macro clock that arrives late, breaks it first.
+* The bank channels and Metal5 carry the read data, the pass-through bus and the grid
+  straps. Congestion at the channel mouths is judged at global routing, and soft
+  blockages at the mouths are the first remedy.
+* The coefficients fan out from the settings registers into a dozen multipliers.
+* The EKF loop grows with every pipeline stage that timing adds. The plan leaves four
+  cycles.
+* The frame pairs of the commit rule are formed by the order of the load points after
+  ``rst_n``. If ``rst_n`` ends between the two cameras' load points of one frame pair,
+  each later pair joins one camera's frame with the other camera's next frame, and a
+  commit then starts one camera a frame ahead of the other.
+* Chain 7 on ``pclk`` is much longer than the ``clk`` chains, which sets the shift time.
