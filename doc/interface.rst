@@ -1,0 +1,725 @@
+======================
+Sumbawa-RECT interface
+======================
+
+This specification covers what is seen at the ports and registers of ``sumbawa_rect``.
+The block takes two ISP luma streams on the west edge and sends two rectified streams on
+the east edge, each with one pixel every second core cycle. Matched point records from
+the stereo matcher and the APB register port enter on the north edge, and scan on the
+south edge. A 96-bit pass-through bus crosses from west to east.
+
+The plan gives the formats, timing and floorplan behind these rules.
+
+
+Ports
+=====
+
+Budgets are the external delays of the port, against the clock named in the table, in
+functional mode. The block has the rest of the period less 0.26 ns of uncertainty. Inputs
+are driven by a sg13g2_buf_4 and outputs drive 20 fF. In scan shift every scan port has
+10 ns in and 10 ns out of a 40 ns period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 8 10 46
+
+   * - Port
+     - Dir
+     - Width
+     - Side
+     - Clock
+     - Budget and notes
+   * - ``clk``
+     - in
+     - 1
+     - south
+     -
+     - 8.680 ns period.
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - async
+     - Active low, at least 4 ``clk`` cycles.
+   * - ``pclk``
+     - in
+     - 1
+     - north
+     -
+     - 20.0 ns period, asynchronous to ``clk``.
+   * - ``presetn``
+     - in
+     - 1
+     - north
+     - async
+     - Active low, at least 4 ``pclk`` cycles.
+   * - ``isp_l_tdata``, ``isp_r_tdata``
+     - in
+     - 8
+     - west
+     - ``clk``
+     - 3.5 ns in.
+   * - ``isp_l_tvalid``, ``isp_l_tuser``, ``isp_l_tlast`` and ``isp_r_*``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - 3.5 ns in.
+   * - ``pt_in``
+     - in
+     - 96
+     - west
+     - ``clk``
+     - 4.3 ns in.
+   * - ``rect_l_tdata``, ``rect_r_tdata``
+     - out
+     - 8
+     - east
+     - ``clk``
+     - 3.9 ns out.
+   * - ``rect_l_tvalid``, ``rect_l_tuser``, ``rect_l_tlast`` and ``rect_r_*``
+     - out
+     - 1
+     - east
+     - ``clk``
+     - 3.9 ns out.
+   * - ``pt_out``
+     - out
+     - 96
+     - east
+     - ``clk``
+     - 4.3 ns out.
+   * - ``feat_data``
+     - in
+     - 64
+     - north
+     - ``clk``
+     - 3.9 ns in.
+   * - ``feat_valid``, ``feat_last``
+     - in
+     - 1
+     - north
+     - ``clk``
+     - 3.9 ns in.
+   * - ``feat_ready``
+     - out
+     - 1
+     - north
+     - ``clk``
+     - 3.9 ns out.
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - in
+     - 1
+     - north
+     - ``pclk``
+     - 9.0 ns in.
+   * - ``apb_addr``
+     - in
+     - 12
+     - north
+     - ``pclk``
+     - 9.0 ns in. Byte address, bits [1:0] ignored.
+   * - ``apb_wdata``
+     - in
+     - 32
+     - north
+     - ``pclk``
+     - 9.0 ns in.
+   * - ``apb_rdata``
+     - out
+     - 32
+     - north
+     - ``pclk``
+     - 9.0 ns out, from flops.
+   * - ``apb_ready``, ``apb_slverr``
+     - out
+     - 1
+     - north
+     - ``pclk``
+     - 9.0 ns out, from flops.
+   * - ``irq``
+     - out
+     - 1
+     - north
+     - ``pclk``
+     - 9.0 ns out, from a flop. Level, active high.
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - both
+     - 0 in functional mode. Test enable of the scan flops and clock gates.
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - static
+     - 0 in functional mode. 1 makes the reset ports drive the registers directly.
+   * - ``scan_in``
+     - in
+     - 8
+     - south
+     - both
+     - Bits 0 to 6 on ``clk``, bit 7 on ``pclk``.
+   * - ``scan_out``
+     - out
+     - 8
+     - south
+     - both
+     - Bits 0 to 6 on ``clk``, bit 7 on ``pclk``. Tied to 0 in the RTL.
+
+
+Pass-through bus
+================
+
+``pt_out`` is ``pt_in`` delayed by exactly two ``clk`` cycles. The bus has no reset and no
+clock gate, and it keeps running through both resets.
+
+
+ISP streams
+===========
+
+Each camera sends an AXI4-Stream of 8-bit pixels without TREADY. The sensor's pixel clock
+is ``clk``/2, but at this boundary the streams are synchronous to ``clk``. A cycle in
+which ``tvalid`` is high is one beat, and the block accepts every beat.
+
+* ``tvalid`` is never high in two consecutive cycles of one camera. The beats may fall in
+  either phase of the block's cycle parity, and the two cameras need no alignment.
+* A line is 1,024 beats. ``tlast`` marks beat 1,024.
+* ``tuser`` marks the first beat of a frame.
+* The frame timer counts line n of a frame from ``LINE_PERIOD`` x n cycles after the
+  ``tuser`` beat. The ISP must send every beat of line n within that line, from cycle
+  ``LINE_PERIOD`` x n to cycle ``LINE_PERIOD`` x (n + 1) - 1, so ``LINE_PERIOD`` must
+  match the sensor's line period.
+* Only lines 0 to ACTIVE_ROWS - 1 are used as source rows. A frame lasts FRAME_LINES
+  lines, and a ``tuser`` restarts the timer at any time. Without a ``tuser`` the timer
+  stops issuing rows after ACTIVE_ROWS rows and idles after FRAME_LINES + 8 lines, with no
+  error.
+
+The line writer checks each line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Input
+     - Outcome
+   * - ``tlast`` on a beat other than the 1,024th of a line, or a 1,025th beat without
+       ``tlast``
+     - LINE_ERR of that camera is set. The beat is not written, and the writer ignores the
+       camera until its next ``tuser``.
+   * - ``tuser`` on a beat that is not the first of a line (not the first beat after a
+       ``tlast``)
+     - FRAME_ERR of that camera is set, and a new frame starts at that beat.
+   * - ``tuser`` on the first beat of a line, at any line count
+     - A new frame starts, with no error.
+   * - Beats before the first ``tuser`` after reset or after a LINE_ERR
+     - Ignored, with no error.
+
+The frame timer keeps its timing after an error, so the output frame goes on. Source rows
+that were not written in the current frame hold older data, and the output pixels that
+read them are not defined here.
+
+
+Rectified streams
+=================
+
+Each camera's rectified stream is an AXI4-Stream master without TREADY, and the receiver
+must take every beat.
+
+* A frame has ACTIVE_ROWS rows of 1,024 pixels. Output row r starts at the camera's input
+  line r + 8.
+* Within a row the beats of one camera are two cycles apart, 1,024 beats in 2,047 cycles,
+  which is 57.6 Mpixel/s while the row runs. The first beat of a row leaves a fixed number
+  of cycles after the start of input line r + 8, less than 64.
+* ``tuser`` is high with pixel 0 of row 0. ``tlast`` is high with pixel 1,023 of every row.
+* ``tvalid`` is low between rows and frames. The cycle alignment between the left and the
+  right stream is free.
+* A camera's output frame runs only if that camera's active settings are valid, which
+  means that a commit has loaded at its load point since the last ``rst_n``. Until then
+  its stream stays idle.
+
+Output pixel value
+------------------
+
+The coordinate path maps output pixel (u, v) of row v to a source position (xs, ys) in
+source pixels with F = ``FRAC_BITS`` fractional bits, as the plan describes. With
+xi = floor(xs), yi = floor(ys) and the fractions fx, fy (integers 0 to 2^F - 1):
+
+* The position is in the window if 0 <= xi <= 1023, 0 <= yi <= ACTIVE_ROWS - 1 and
+  r - 7 <= yi <= r + 7, where r = v is the output row. Otherwise the output pixel is 0 and
+  the camera's OOW counter increments.
+* In the window, p00 is source pixel (xi, yi), p01 is (xi + 1, yi), p10 is (xi, yi + 1)
+  and p11 is (xi + 1, yi + 1). A neighbour at x = 1024, at y = ACTIVE_ROWS or at
+  y = r + 8 reads as 0.
+* The output is
+  (p00 (2^F - fx)(2^F - fy) + p01 fx (2^F - fy) + p10 (2^F - fx) fy + p11 fx fy
+  + 2^(2F - 1)) >> 2F, rounded half up. It never exceeds 255.
+
+The source rows are the input rows of the camera's current input frame.
+
+
+Feature records
+===============
+
+Records use a valid and ready handshake. A record transfers in a ``clk`` cycle with
+``feat_valid`` and ``feat_ready`` both high. The matcher holds ``feat_data`` and
+``feat_last`` until the transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``feat_data`` bits
+     - Field (unsigned, 4 fractional bits, rectified pixel coordinates)
+   * - [15:0]
+     - left u
+   * - [31:16]
+     - left v
+   * - [47:32]
+     - right u
+   * - [63:48]
+     - right v
+
+* ``feat_ready`` is 1 except while ``rst_n`` is low and for one cycle after the core reset
+  is released.
+* ``feat_last`` is high with the last record of a frame's list. That beat carries a record
+  too. A frame with no records has no transfer and starts no pass.
+* The first 256 records of a list are stored. The 257th and later records of the same
+  list are accepted, dropped and counted in RECORD_DROPS, and they set RECORD_DROP. A
+  ``feat_last`` on a dropped record still ends the list.
+* At ``feat_last`` the two stores swap, RECORD_COUNT takes the number of stored records,
+  and the EKF starts a pass over them. Records after ``feat_last`` go into the other store
+  while the pass runs.
+* When the pass and the homography rebuild have finished, THETA0 to THETA2 show the new
+  angles, EKF_DONE is set, and the new right homography waits in the shadow registers for
+  the next right load point.
+
+
+APB port
+========
+
+The port follows the APB protocol with one wait state and no write strobes.
+
+* In the setup phase ``apb_sel`` is 1 and ``apb_enable`` is 0. In the access phase both
+  are 1, and the master holds address, control and write data until ``apb_ready``.
+* ``apb_ready`` is 1 in the second cycle of the access phase. ``apb_rdata`` and
+  ``apb_slverr`` are valid in that cycle. Writes take effect at the end of it.
+* Writes are 32 bits wide. Bits of a register that have no field read 0 and ignore
+  writes.
+* A read of an unmapped address returns 0, and a write to an unmapped address or a
+  read-only register is ignored. Neither sets ``apb_slverr``.
+* ``apb_slverr`` is 1 only for a write to a settings register (LINE_PERIOD to INIT_COV)
+  while COMMIT is pending. The write has no effect.
+
+
+Register map
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 16 10 14 47
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields and format
+   * - 0x000
+     - ID
+     - RO
+     - 0x5245_4354
+     - Block identifier.
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0
+     - [0] COMMIT: write 1 to request a commit, reads 1 while the request is pending.
+       [1] CLEAR_STATS: write 1 to clear OOW_L, OOW_R, RECORD_DROPS, EKF_ABORTS,
+       EKF_MAX_CYCLES and FRAME_COUNT, reads 0.
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - 0x0
+     - Bits in the status table below.
+   * - 0x00C
+     - IRQ_ENABLE
+     - RW
+     - 0x0
+     - [10:2] enable of the STATUS bit at the same position.
+   * - 0x010
+     - LINE_PERIOD
+     - RW, settings
+     - 0x0000_0960
+     - [11:0] input line period in ``clk`` cycles (2,400).
+   * - 0x014
+     - FRAME_SIZE
+     - RW, settings
+     - 0x0300_0320
+     - [9:0] FRAME_LINES (800), [25:16] ACTIVE_ROWS (768).
+   * - 0x020 to 0x040
+     - HL0 to HL8
+     - RW, settings
+     - HL0, HL4, HL8 0x1000_0000, others 0
+     - Left homography h00 h01 h02 h10 h11 h12 h20 h21 h22 at 0x020 + 4i.
+   * - 0x044, 0x048
+     - KL1, KL2
+     - RW, settings
+     - 0x0
+     - Left distortion k1, k2.
+   * - 0x04C, 0x050
+     - CXL, CYL
+     - RW, settings
+     - 0x0
+     - Left principal point.
+   * - 0x060 to 0x080
+     - HR0 to HR8
+     - RW, settings
+     - HR0, HR4, HR8 0x1000_0000, others 0
+     - Calibrated right homography H_cal, same order.
+   * - 0x084, 0x088
+     - KR1, KR2
+     - RW, settings
+     - 0x0
+     - Right distortion k1, k2.
+   * - 0x08C, 0x090
+     - CXR, CYR
+     - RW, settings
+     - 0x0
+     - Right principal point.
+   * - 0x0A0
+     - FOCAL
+     - RW, settings
+     - 0x0320_0000
+     - Rectified focal length f (800.0).
+   * - 0x0A4
+     - FOCAL_INV
+     - RW, settings
+     - 0x51EB_851F
+     - 1/f (1/800).
+   * - 0x0A8, 0x0AC
+     - RCX, RCY
+     - RW, settings
+     - 0x0200_0000, 0x0180_0000
+     - Rectified principal point (512.0, 384.0).
+   * - 0x0B0
+     - MEAS_NOISE
+     - RW, settings
+     - 0x0
+     - R.
+   * - 0x0B4
+     - PROC_NOISE
+     - RW, settings
+     - 0x0
+     - Q, added to each diagonal term of P once a frame.
+   * - 0x0B8
+     - INIT_COV
+     - RW, settings
+     - 0x0
+     - P0 diagonal after a commit.
+   * - 0x100, 0x104
+     - OOW_L, OOW_R
+     - RO
+     - 0x0
+     - Out-of-window pixels, saturating.
+   * - 0x108
+     - RECORD_DROPS
+     - RO
+     - 0x0
+     - Records dropped as the 257th or later of a list.
+   * - 0x10C
+     - EKF_ABORTS
+     - RO
+     - 0x0
+     - Passes aborted by a ``feat_last``.
+   * - 0x110
+     - EKF_MAX_CYCLES
+     - RO
+     - 0x0
+     - Longest read-to-write-back interval of any update since CLEAR_STATS, in cycles.
+   * - 0x114 to 0x11C
+     - THETA0 to THETA2
+     - RO
+     - 0x0
+     - Angles about x, y and z of the newest result, signed.
+   * - 0x120
+     - FRAME_COUNT
+     - RO
+     - 0x0
+     - [15:0] left output frames, [31:16] right output frames, counted at the end of
+       the last row, wrapping.
+   * - 0x124
+     - RECORD_COUNT
+     - RO
+     - 0x0
+     - [8:0] records in the newest full store.
+
+The register formats (value = register x 2^-N) are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 40
+
+   * - Registers
+     - N
+     - Type
+   * - h00 h01 h10 h11 h22 of HL and HR
+     - 28
+     - signed
+   * - h02 h12
+     - 18
+     - signed, pixels
+   * - h20 h21
+     - 40
+     - signed, per pixel
+   * - KL1, KR1
+     - 50
+     - signed, per pixel^2 (k1/f^2)
+   * - KL2, KR2
+     - 70
+     - signed, per pixel^4 (k2/f^4)
+   * - CXL, CYL, CXR, CYR, FOCAL, RCX, RCY
+     - 16
+     - unsigned, pixels
+   * - FOCAL_INV
+     - 40
+     - unsigned, per pixel
+   * - MEAS_NOISE
+     - 44
+     - unsigned, normalized units squared
+   * - PROC_NOISE, INIT_COV
+     - 44
+     - unsigned, rad^2
+   * - THETA0 to THETA2
+     - 31
+     - signed, rad
+
+The homographies map output pixel (u, v) to X = h00 u + h01 v + h02,
+Y = h10 u + h11 v + h12 and W = h20 u + h21 v + h22. The undistorted source offset is
+x' = X/W, y' = Y/W from the principal point, and with r2 = x'^2 + y'^2 the source position
+is xs = x' (1 + k1 r2 + k2 r2^2) + cx and ys = y' (1 + k1 r2 + k2 r2^2) + cy.
+
+Legal frame settings are LINE_PERIOD >= 2,100, ACTIVE_ROWS >= 16 and
+FRAME_LINES >= ACTIVE_ROWS + 16. Other values are not specified.
+
+Registers 0x100 to 0x124 are snapshots of the core, carried across the clock crossing by
+a handshake. Their read value follows the core within a few microseconds. They read 0
+while ``rst_n`` is low.
+
+Status and interrupt
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 12 58
+
+   * - Bit
+     - Name
+     - Access
+     - Set when
+   * - 0
+     - COMMIT_PENDING
+     - RO
+     - The commit request is pending, as CTRL.COMMIT.
+   * - 1
+     - SETTINGS_VALID
+     - RO
+     - Both cameras have active settings.
+   * - 2
+     - SETTINGS_LOST
+     - W1C
+     - ``rst_n`` has cleared staged or active settings that the core held.
+   * - 3
+     - DEADLINE_MISS
+     - W1C
+     - A pass had not finished at the right load point.
+   * - 4
+     - EKF_ABORT
+     - W1C
+     - A ``feat_last`` aborted a running pass.
+   * - 5
+     - RECORD_DROP
+     - W1C
+     - A record was dropped as the 257th or later of a list.
+   * - 6, 7
+     - LINE_ERR_L, LINE_ERR_R
+     - W1C
+     - The line writer found a wrong line length.
+   * - 8, 9
+     - FRAME_ERR_L, FRAME_ERR_R
+     - W1C
+     - A ``tuser`` came in the middle of a line.
+   * - 10
+     - EKF_DONE
+     - W1C
+     - A pass and its rebuild finished.
+
+Bits 2 to 10 stay set until software writes 1 to them. Events from the core reach STATUS
+through the snapshot handshake, so they appear within a few microseconds.
+``irq`` is the OR of STATUS[10:2] and IRQ_ENABLE[10:2], registered, and stays high until
+the enabled bits are cleared.
+
+
+Settings and commit
+===================
+
+Settings registers (LINE_PERIOD to INIT_COV) act only after a commit. Their reset values
+never reach the core.
+
+1. Software writes the settings registers and then writes CTRL.COMMIT = 1.
+2. The core copies all settings registers into its staging registers and acknowledges.
+   COMMIT reads 1 from the write until the handshake has completed, and writes to the
+   settings registers get ``apb_slverr`` during that time.
+3. Each camera loads the staged set into its active registers at its load point, the
+   start of its input line 6.
+4. The right camera's load point that loads a commit also loads H_cal (HR0 to HR8) as the
+   right homography and resets the EKF (theta = 0, P = INIT_COV on the diagonal).
+
+The two cameras load one set for one pair of frames. Load points form frame pairs:
+
+* A pair opens at a load point of either camera when no pair is open, and also at a
+  second load point of the camera that opened the open pair.
+* The pair closes at the other camera's next load point. Load points of both cameras in
+  one cycle form a pair by themselves.
+* A staged set is loaded at the load point that opens a pair, and the other camera loads
+  the same set at the load point that closes it. A set that is staged while a pair is
+  open waits for the next pair.
+* The core takes a new commit only when no staged set is waiting and no camera still has
+  to load the current one. Until then COMMIT reads 1.
+
+Before its first load after ``rst_n`` a camera finds its load point from its stream, at
+the first beat after the sixth ``tlast`` that follows a ``tuser``, because its line period
+is not yet known.
+
+At a right load point that takes no commit, the right camera loads the shadow homography
+if the EKF has a result that was not yet loaded, the right camera has valid settings, and
+no newer set is waiting in staging. Otherwise it keeps its homography.
+
+EKF passes and load points
+--------------------------
+
+* A ``feat_last`` while a pass runs aborts that pass, increments EKF_ABORTS, sets
+  EKF_ABORT, and starts a pass on the records just stored.
+* A pass that has not finished at the right load point runs on. DEADLINE_MISS is set and
+  the result is loaded at the next right load point.
+* At the right load point that loads a commit, a running pass is aborted without being
+  counted, and the result of a finished pass is not loaded.
+* After that load point, a ``feat_last`` that arrives before the right camera's last
+  output row of the same frame has left starts no pass, because its records were
+  rectified with the old calibration.
+* The innovation of a record uses theta_used, the angles of the homography with which the
+  right camera rectified the frame of the records (0 after a commit).
+
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * -
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - Minimum length
+     - 4 ``clk`` cycles.
+     - 4 ``pclk`` cycles.
+   * - Cleared at assertion
+     - Every ``clk`` register with a reset: staged and active settings, frame timers, line
+       writers, stores, EKF state, counters, the commit acknowledge.
+     - The commit request, STATUS bits 2 to 10, IRQ_ENABLE, ``irq``, ``apb_ready``,
+       ``apb_slverr``, ``apb_rdata`` and the snapshots.
+   * - Cleared later
+     - Nothing.
+     - The settings registers take their reset values at the third ``pclk`` edge after
+       ``presetn`` falls.
+   * - While low
+     - ``feat_ready`` = 0, rectified streams idle, ISP beats ignored. The APB port works.
+       Registers 0x100 to 0x124 and SETTINGS_VALID read 0, and a pending commit stays
+       pending.
+     - The core keeps its active and staged settings and runs. Frames, records and EKF
+       passes go on. The APB port accepts no transfer (``apb_ready`` = 0).
+   * - Status
+     - SETTINGS_LOST is set (``irq`` if enabled) when the core held staged or active
+       settings.
+     - Core events during the reset appear in STATUS after the release. The events of a
+       snapshot that was in flight when ``presetn`` asserted can be lost.
+   * - After release
+     - The reset synchronizer releases after two ``clk`` edges. ``feat_ready`` rises one
+       cycle later. Line writers and frame timers wait for the next ``tuser``. Both
+       streams stay idle until a commit has loaded at each camera's load point. A commit
+       request still pending is copied from the unchanged settings registers.
+     - The reset synchronizer releases after two ``pclk`` edges. An access that starts in
+       the first ``pclk`` cycle after ``presetn`` rises completes with its single wait
+       state. The settings registers read their reset values while the core keeps the
+       committed set, so software must write them again before the next commit.
+
+With both resets low together every register of both domains is cleared, both streams
+stay idle until a new commit has loaded, and SETTINGS_LOST stays clear.
+
+The minimum lengths cover the two synchronizer stages of each domain, the three
+``pclk`` edges that clear the settings registers, and the return of the commit acknowledge
+to 0 in the core, which takes at most three ``clk`` cycles after the request falls.
+
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A bank read and a bank write in one cycle
+     - Cannot happen. A camera's banks are read only in its own cycles and written only in
+       the other camera's cycles. A finished word waits at most two cycles.
+   * - Left and right rectified beats
+     - Independent. Their cycle alignment is free.
+   * - APB write to a settings register while COMMIT is pending
+     - ``apb_slverr`` = 1, and the register keeps its value.
+   * - CTRL.COMMIT = 1 while COMMIT is pending
+     - Ignored, without error. One request stays pending.
+   * - COMMIT and CLEAR_STATS in one write
+     - Both take effect.
+   * - STATUS write of 1 and a new event for the same bit in one cycle
+     - The bit stays set.
+   * - CLEAR_STATS and a counter event in one cycle
+     - The counter reads 0 afterwards. The event is lost.
+   * - A commit and an EKF result at one right load point
+     - The commit wins. H_cal is loaded, the EKF is reset, and the result is dropped.
+   * - A commit staged between the two cameras' load points of one frame pair
+     - It waits for the next pair (frame-pair rule). Both cameras then load it at the two
+       load points of that pair.
+   * - A second COMMIT before both cameras have loaded the first set
+     - It stays pending (COMMIT reads 1) until both have loaded, then it is copied.
+   * - A commit while one camera has no frames
+     - That camera never reaches its load point, so a set it still has to load keeps
+       later commits pending.
+   * - ``feat_last`` during a running pass
+     - The pass is aborted and counted, and a new pass starts on the new store.
+   * - A pass still running at the right load point
+     - It runs on, DEADLINE_MISS is set, and its result loads at the next right load
+       point.
+   * - A 257th record in one list
+     - Accepted and dropped. RECORD_DROPS increments and RECORD_DROP is set.
+   * - ``feat_last`` between a commit's right load point and the end of that frame's last
+       right row
+     - No pass starts.
+   * - ``presetn`` during a commit
+     - The request clears at once. A copy that the core has already started completes
+       with the old register values before the settings registers clear. The staged set
+       is the old one or the new one, never reset values or a mix.
+   * - ``rst_n`` during a commit
+     - A request that the core has not acknowledged stays pending and is copied after the
+       release. A set that the core had already copied is cleared with the other core
+       settings.
+   * - Both cameras' load points in one cycle
+     - Both load the staged set.
+   * - APB access when ``presetn`` asserts
+     - The access is abandoned (``apb_ready`` = 0). A write that had not completed has no
+       effect.
+   * - Record presented while ``rst_n`` is low
+     - Not accepted (``feat_ready`` = 0). It transfers once ``feat_ready`` rises.
+   * - ISP beats while ``rst_n`` is low or in the two cycles of its synchronizer
+     - Ignored, ``tuser`` included. The camera's frame starts at its next ``tuser``.
