@@ -1,0 +1,206 @@
+==========================
+Sumbawa-RECT design review
+==========================
+
+The plan was reviewed against the requirements before design work, by reviewers who had
+no part in it, and the plan was then fixed. A second review of the fixed plan found six
+more cases, listed here as DR-13 to DR-18. Each row gives the failing case, its severity,
+the fix now in the plan and the interface specification (or the reason for none), and the
+test or run that covers it. Testbench runs are named by their plusargs. A cover marked
+planned does not exist yet.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - DR-1
+     - high
+     - Frame events were timed on the input frame, with the load point at input line 798.
+       Output row 767 leaves in input line 775, so the matcher finishes at line 802,
+       after that load point, and every correction loaded one frame late.
+     - Frame events are timed on the output frame. The load point is input line 6 of the
+       next frame (line 806), which leaves the EKF 9,600 cycles.
+     - ``test=records`` (planned): records of frame N change the right stream from row 0
+       of frame N + 1, DEADLINE_MISS clear.
+   * - DR-2
+     - high
+     - The rectification clock gate closed when the input entered its blanking, while
+       output rows 760 to 767 are due in input lines 768 to 775. Those rows were lost, row
+       759 lost its end and ``tlast``, and the stopped pipeline spilled into the next
+       frame.
+     - The gate follows the output frames. It opens one line ahead of output row 0 and
+       closes after both cameras' last row has drained.
+     - ``test=workload`` (planned): 768 rows of 1,024 pixels per frame on both streams,
+       with ``tuser`` and ``tlast``, against the model.
+   * - DR-3
+     - high
+     - Three macros side by side took 2,353 um of a 2,430 um core, leaving 38 um per gap
+       against a 40 um halo, and one feature store closed the right bank channel's east
+       mouth to 7 um.
+     - Two macro columns in the west part. The feature stores sit back to back with the
+       left group's inner row, and the east part has no macros.
+     - Floorplan check (planned), placement run (planned).
+   * - DR-4
+     - high
+     - With FRAC_BITS in normalized units one LSB was 0.24 pixel at f = 1,000, h00 = 1/f
+       rounded from 4.10 to 4 LSB, X ended 24 pixels off after 1,023 steps, and a
+       3 degree yaw term rounded to zero.
+     - FRAC_BITS counts sub-pixel bits in pixel units. The homography rows carry the focal
+       lengths, the distortion coefficients absorb 1/f^2 and 1/f^4, and the accumulators
+       carry guard bits.
+     - ``python3 model/test_precision.py`` (planned).
+   * - DR-5
+     - high
+     - ``presetn`` during a pending commit reset the settings registers while the core
+       still held the request, so the core loaded reset values, or a mix when the edge
+       fell in the copy cycle.
+     - The core copies the settings into staging registers within a few cycles and
+       acknowledges. ``presetn`` before the copy cancels the request. DR-17 completes
+       this fix.
+     - ``test=commit_presetn`` (planned).
+   * - DR-6
+     - high
+     - The EKF clock opened only at ``feat_last``. After a commit with the matcher idle no
+       record arrived, the shadow registers kept their reset values, and the right
+       stream never used the new calibration.
+     - A commit loads H_cal at the right load point with theta and P reset, whether or not
+       records arrive. The EKF gate also opens on a commit.
+     - ``test=commit_only`` (planned).
+   * - DR-7
+     - high
+     - An ECO configuration that includes the base limits (1.5 ns slew) and sets 1.0 ns
+       stops with a value set twice, so the ECO could not be signed off at its own limits.
+     - The ECO has its own locked limits file, equal to the base's except 1.0 ns slew and
+       60 ps hold uncertainty, included instead of the base's.
+     - ECO sign-off run (planned).
+   * - DR-8
+     - medium
+     - The 19-cycle EKF loop assumed a 6-cycle reciprocal. Two Newton-Raphson steps are
+       four dependent two-stage multiplies, at least 8 cycles plus seed and
+       normalization, which made the loop 23 to 24 cycles with no margin.
+     - The reciprocal is budgeted at 10 cycles and its last step is folded into the gain,
+       for a loop of about 20 cycles.
+     - ``test=workload`` (planned): ``ekf_update_cycles`` from EKF_MAX_CYCLES, at most 24.
+   * - DR-9
+     - medium
+     - ``ekf_update_cycles`` as pass cycles over updates was an average. 255 updates of 19
+       cycles and one of 30 read 19.02 and passed, a short last list with the Q add and
+       rebuild counted read 29 and failed a correct design, and a list of 0 records
+       divided by zero.
+     - EKF_MAX_CYCLES holds the longest read-to-write-back interval of any update, and the
+       workload prints that.
+     - ``test=workload`` (planned).
+   * - DR-10
+     - medium
+     - The EKF clock gate closed at the load point. A late ``feat_last`` left the pass
+       stopped in mid-update until the next ``feat_last``, which swapped the stores, so
+       the pass finished on overwritten records or delayed the next one.
+     - The gate stays open until the pass and the rebuild finish. A ``feat_last`` during a
+       pass aborts and counts it, then starts the new pass.
+     - ``test=late_last`` (planned).
+   * - DR-11
+     - medium
+     - One frame timer served both cameras. With the right sensor 4 lines behind, right
+       output row 760 read rows 749 to 751 from slots that passed the window test without
+       a flag, and a larger skew put the load point inside the right output frame.
+     - Each camera has its own frame timer, driven by its own stream, and loads at its own
+       load point.
+     - ``test=skew`` (planned): right sensor 4 lines behind and 4 lines ahead.
+   * - DR-12
+     - medium
+     - The locked limit of 64,000 cells lets a netlist of 96,000 cells pass the size
+       check, three times the planned 32,000.
+     - None. The limit is twice the estimate because synthesis settings alone move the
+       count by half. The planned size is held by the FRAC_BITS step and the cell count
+       reported in the README.
+     - First synthesis run (planned): cell count without buffers and ties.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - DR-13
+     - high
+     - The rebuild applied R(theta)^T to H_cal, whose first two rows are in pixels. A
+       1 mrad yaw must shift the right image by 0.8 pixel at f = 800. The product shifted
+       it by 0.001 pixel and added up to 0.5 to W at the image edge instead of 0.0006.
+     - H_R = S R(theta)^T S^-1 H_cal with S = diag(f, f, 1), using FOCAL and FOCAL_INV.
+     - ``python3 model/test_ekf.py``: the rebuilt homography against a camera projection.
+       ``test=records`` (planned).
+   * - DR-14
+     - high
+     - A commit reset theta and P at the right load point, but the records of the frame
+       before, rectified with the old calibration, arrived afterwards or were still in a
+       running pass. They updated the reset filter and their residuals were taken as a
+       rotation of the new calibration.
+     - At the right load point that takes a commit, theta and P are reset, a running pass
+       is aborted without being counted, and a ``feat_last`` before the right camera's
+       last row of that frame has left starts no pass.
+     - ``test=records`` (planned): commit with records in flight.
+   * - DR-15
+     - medium
+     - The left camera loaded set A, a second commit staged set B before the right
+       camera's load point of the same frame pair, and the right camera loaded B. One
+       pair was rectified with two calibrations.
+     - Frame-pair rule. A set is loaded at the load point that opens a pair and by the
+       other camera at the one that closes it, and a set staged inside a pair waits. A
+       newer commit stays pending until both cameras have loaded.
+     - ``test=skew`` (planned): commits between the two load points.
+   * - DR-16
+     - high
+     - W with 24 fractional bits at FRAC_BITS 12: 1,024 steps of half an LSB put 2^-15
+       into W, which moves x' at 512 pixels from the centre by 2^-6 pixel, 256 times a
+       quarter LSB.
+     - The W accumulator, its steps and the rebuilt third row carry at least
+       FRAC_BITS + 21 fractional bits, and W is rounded only at the reciprocal input.
+     - ``python3 model/test_precision.py`` (planned).
+   * - DR-17
+     - high
+     - A ``presetn`` that arrived after the core had seen the commit request but before
+       the copy could not cancel it in time. The settings registers cleared under the
+       copy, which staged reset values or a mix.
+     - ``presetn`` clears the request at once and the settings registers two ``pclk``
+       cycles later, so a copy under way completes with the old values. The minimum
+       ``presetn`` length of 4 ``pclk`` cycles covers this.
+     - ``test=commit_presetn`` (planned).
+   * - DR-18
+     - medium
+     - A core-only reset cleared the settings in the ``clk`` domain while the APB side
+       still showed them, so the streams ran on cleared settings with no sign of it.
+     - ``rst_n`` clears the active and staged settings, both streams stay idle until a new
+       commit has loaded, and SETTINGS_LOST is set as status and interrupt source.
+     - ``test=reset_core`` (planned).
+
+Figures and items without a fault
+=================================
+
+The first review corrected two figures without a fault. The SRAM read path leaves about
+1.0 ns rather than 1.2 ns once the scan flop's 0.32 ns setup is counted. Hold into the SRAM
+inputs is about 1 ns at the slow corner and 0.4 ns at the fast one, about one delay cell
+per pin or 2% of cell area, inside the 10% limit on hold buffers.
+
+It found these sound: the pixel rate, the bank mapping and the 2x2 fetch across word and
+row-slot wraps, the read and write split by cycle parity, row lifetimes in the 16-line
+window, the port budgets, pin counts per edge, macro area and core arithmetic, layer
+directions, the kit's fanout limit against the tree plan, and the limits file against the
+requirements.
+
+The reset runs ``test=reset_apb`` and ``test=reset_both`` (planned) cover each reset alone
+and both together in mid-traffic at their minimum lengths, and ``test=stream_errors``
+(planned) covers the line and frame errors of the ISP streams.
