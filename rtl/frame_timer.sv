@@ -10,7 +10,6 @@ module frame_timer
 
   input  logic            isp_tvalid,
   input  logic            isp_tuser,
-  input  logic            isp_tlast,
   input  frame_settings_t settings,
   input  logic            settings_valid,
 
@@ -24,27 +23,25 @@ module frame_timer
   logic        running;
   logic [10:0] line_count;
   logic [11:0] cycle_count;
-  logic [2:0]  tlast_count;                  // line ends seen while settings are invalid
   logic        last_row_issued;
   logic        rows_active;
   logic [11:0] tail_count;
 
-  // SETTINGS IN USE
-  // Before the first load after rst_n the active settings are cleared, so the
-  // reset line period and frame length keep the timer going.
+  // FRAME GEOMETRY
+  // Before the first load after rst_n the settings input carries the staged
+  // geometry, so the first load point already falls at the committed line period.
   logic [11:0] period;
   logic [10:0] idle_line;
   logic [10:0] last_row_line;
   logic [10:0] done_line;
 
-  assign period = settings_valid ? settings.line_period : LINE_PERIOD_RESET;
-  assign idle_line = (settings_valid ? {1'b0, settings.frame_lines} : {1'b0, FRAME_LINES_RESET}) + 11'd8;
+  assign period = settings.line_period;
+  assign idle_line = {1'b0, settings.frame_lines} + 11'd8;
   assign last_row_line = {1'b0, settings.active_rows} + 11'd7;
   assign done_line = {1'b0, settings.active_rows} + 11'd8;
 
   // EVENTS
   logic frame_start;
-  logic beat_anchor;
   logic line_begin;
   logic load_event;
   logic row_event;
@@ -52,13 +49,8 @@ module frame_timer
   logic done_event;
 
   assign frame_start = isp_tvalid && isp_tuser;
-
-  // Without valid settings the load point is taken from the stream itself, at
-  // the first beat after the sixth line end, because the line period that
-  // the sensor runs at is not known yet.
-  assign beat_anchor = running && !settings_valid && !frame_start && isp_tvalid && tlast_count == 3'd6;
   assign line_begin = running && !frame_start && cycle_count == 12'd0;
-  assign load_event = beat_anchor || (line_begin && settings_valid && line_count == 11'(LOAD_LINE));
+  assign load_event = line_begin && line_count == 11'(LOAD_LINE);
   assign row_event = line_begin && settings_valid
                      && line_count >= 11'(OUTPUT_ROW_DELAY) && line_count <= last_row_line;
   assign active_event = line_begin && settings_valid && line_count == 11'(OUTPUT_ROW_DELAY - 1);
@@ -71,21 +63,12 @@ module frame_timer
       running <= 1'b0;
       line_count <= 11'd0;
       cycle_count <= 12'd0;
-      tlast_count <= 3'd0;
     end else begin
       if (frame_start) begin
         running <= 1'b1;
         line_count <= 11'd0;
         cycle_count <= 12'd1;
-        tlast_count <= {2'b00, isp_tlast};
-      end else if (beat_anchor) begin
-        line_count <= 11'(LOAD_LINE);
-        cycle_count <= 12'd1;
-        tlast_count <= 3'd7;
       end else if (running) begin
-        if (isp_tvalid && isp_tlast && tlast_count < 3'd6) begin
-          tlast_count <= tlast_count + 3'd1;
-        end
         if (cycle_count >= period - 12'd1) begin
           cycle_count <= 12'd0;
           line_count <= line_count + 11'd1;
