@@ -246,6 +246,8 @@ The coordinate path maps output pixel (u, v) of row v to a source position (xs, 
 source pixels with F = ``FRAC_BITS`` fractional bits, as the plan describes. With
 xi = floor(xs), yi = floor(ys) and the fractions fx, fy (integers 0 to 2^F - 1):
 
+* A pixel whose W is not above 2^-4 has no valid projection. Its source position is
+  -8,191 in x and y, so it is out of window.
 * The position is in the window if 0 <= xi <= 1023, 0 <= yi <= ACTIVE_ROWS - 1 and
   r - 7 <= yi <= r + 7, where r = v is the output row. Otherwise the output pixel is 0 and
   the camera's OOW counter increments.
@@ -503,8 +505,9 @@ Legal frame settings are LINE_PERIOD >= 2,100, ACTIVE_ROWS >= 16 and
 FRAME_LINES >= ACTIVE_ROWS + 16. Other values are not specified.
 
 Registers 0x100 to 0x124 are snapshots of the core, carried across the clock crossing by
-a handshake. Their read value follows the core within a few microseconds. They read 0
-while ``rst_n`` is low.
+a handshake that repeats about every 9 ``pclk`` cycles. Their read value follows the core
+within a few microseconds. They read 0 from 2 to 3 ``pclk`` cycles after ``rst_n`` falls
+until the core is out of reset.
 
 Status and interrupt
 --------------------
@@ -554,8 +557,9 @@ Status and interrupt
      - W1C
      - A pass and its rebuild finished.
 
-Bits 2 to 10 stay set until software writes 1 to them. Events from the core reach STATUS
-through the snapshot handshake, so they appear within a few microseconds.
+Bits 2 to 10 stay set until software writes 1 to them. Events from the core are collected
+until the next snapshot and reach STATUS with it, so none is lost and each appears within a
+few microseconds.
 ``irq`` is the OR of STATUS[10:2] and IRQ_ENABLE[10:2], registered, and stays high until
 the enabled bits are cleared.
 
@@ -651,7 +655,7 @@ Resets
        request still pending is copied from the unchanged settings registers.
      - The reset synchronizer releases after two ``pclk`` edges. An access that starts in
        the first ``pclk`` cycle after ``presetn`` rises completes with its single wait
-       state. The settings registers read their reset values while the core keeps the
+       state, and a write in it takes effect. The settings registers read their reset values while the core keeps the
        committed set, so software must write them again before the next commit.
 
 With both resets low together every register of both domains is cleared, both streams

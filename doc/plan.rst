@@ -106,11 +106,46 @@ The two clocks meet only in ``settings_sync``:
 * the clear-statistics toggle
 * the core flags (core out of reset, both cameras loaded, settings held), each a level
 
-Every single-bit crossing ends in ``sync_2ff``. The multi-bit words that cross (the
-settings image into the staging registers, the statistics snapshot into the APB side) are
-stable while their handshake allows them to be sampled, and every crossing path is bounded
-by ``set_max_delay`` of one core period (8.68 ns) so that the bits of a word arrive within
-one sampling cycle.
+Every single-bit crossing ends in ``sync_2ff``. The two multi-bit words that cross are
+qualified by a handshake. The settings image (1,088 bits) is frozen while a commit is
+pending and is copied into the staging registers in one ``clk`` edge, on the accept that
+follows the synchronized request. The statistics snapshot (ten words and eight event
+bits) is written only on capture and stays stable until the APB side has taken it after
+the synchronized acknowledge. In both cases the data are stable at least two destination
+edges before the enable that samples them, and every crossing path is bounded by
+``set_max_delay`` of one core period (8.68 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Handshake
+     - Timing
+   * - Commit accept after the request rises, nothing owed
+     - 2 to 3 ``clk`` cycles
+   * - Commit round trip until COMMIT reads 0, nothing owed
+     - about 8 ``pclk`` cycles
+   * - Status snapshot loop
+     - about 9 ``pclk`` cycles (180 to 200 ns)
+   * - Latest copy after ``presetn`` falls
+     - 3 ``clk`` edges plus 8.68 ns of data path, 34.7 ns
+   * - First clearing edge of the settings registers after ``presetn`` falls
+     - third ``pclk`` edge, at least 40 ns
+
+The last two rows are the case of a ``presetn`` during a commit. The request flop clears
+at once through the synchronized reset, which cancels a commit that the core has not yet
+seen. The settings registers have no asynchronous reset and clear synchronously from the
+third ``pclk`` edge, so a copy that the core had already started completes with the old
+values with about 5 ns to spare. The clear ends at the edge at which the APB slave leaves
+reset, so a write in the first access after ``presetn`` is kept.
+
+The minimum reset lengths follow from these loops. ``presetn`` must stay low for 4
+``pclk`` cycles so that the settings clear acts, and so that the core has dropped its
+commit and snapshot acknowledges (at most 3 ``clk`` cycles after the request falls)
+before the APB synchronizers sample them again. ``rst_n`` must stay low for 4 ``clk``
+cycles, which with the two release cycles keeps the core flags low for at least 52 ns,
+longer than the two ``pclk`` periods that the APB side needs to see SETTINGS_LOST and the
+core going into reset.
 
 Both resets assert asynchronously and release through a two-flop ``reset_sync``, which
 passes the port straight through in ``test_mode`` so that scan controls the reset.
