@@ -1,0 +1,265 @@
+// Projection X/W, Y/W and radial distortion to absolute source pixel coordinates.
+module distortion
+  import sumbawa_pkg::*;
+#(
+  parameter int FRAC_BITS = 12,
+  parameter int GUARD_BITS = 3,
+  localparam int XF = FRAC_BITS + GUARD_BITS,
+  localparam int QF = XF + 1,
+  localparam int RF = XF + 11,
+  localparam int Q_WIDTH = QF + 12,
+  localparam int SRC_WIDTH = FRAC_BITS + 14
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  camera_settings_t            active_left,
+  input  camera_settings_t            active_right,
+  input  tag_t                        recip_tag,
+  input  logic                        recip_valid,
+  input  logic [RF:0]                 recip_value,
+  input  logic signed [Q_WIDTH-1:0]   recip_x,
+  input  logic signed [Q_WIDTH-1:0]   recip_y,
+  output tag_t                        src_tag,
+  output logic signed [SRC_WIDTH-1:0] src_x,
+  output logic signed [SRC_WIDTH-1:0] src_y
+);
+
+  localparam int LATENCY = 15;
+  localparam int P_WIDTH = XF + 12;                   // x', y' within +-2048 px
+  localparam int R2F = XF - 11;                       // r^2 fraction
+  localparam int R2_WIDTH = XF + 12;                  // r^2 below 2^23 px^2, unsigned
+  localparam int AF = XF + 32;                        // k1 + k2 r^2 fraction
+  localparam int A_WIDTH = XF + 18;
+  localparam int CF = XF + 11;                        // k1 r^2 + k2 r^4 fraction
+  localparam int C_WIDTH = CF + 4;                    // within +-8
+  localparam int SUM_WIDTH = XF + 19;
+  localparam logic signed [P_WIDTH-1:0] P_LIMIT = P_WIDTH'((64'sd1 <<< (P_WIDTH - 1)) - 1);
+  localparam logic signed [C_WIDTH-1:0] C_HIGH = C_WIDTH'((64'sd1 <<< (C_WIDTH - 1)) - 1);
+  localparam logic signed [C_WIDTH-1:0] C_LOW = -C_HIGH - 1;
+  localparam logic signed [SRC_WIDTH-1:0] SRC_LIMIT = SRC_WIDTH'(64'sd8191 <<< FRAC_BITS);
+
+  // TAG PIPELINE
+  tag_t tag_pipe [LATENCY];
+  logic valid_pipe [LATENCY];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < LATENCY; i++) begin
+        tag_pipe[i] <= '0;
+        valid_pipe[i] <= 1'b0;
+      end
+    end else begin
+      tag_pipe[0] <= recip_tag;
+      valid_pipe[0] <= recip_valid;
+      for (int i = 1; i < LATENCY; i++) begin
+        tag_pipe[i] <= tag_pipe[i-1];
+        valid_pipe[i] <= valid_pipe[i-1];
+      end
+    end
+  end
+
+  // STAGES 1-2: PROJECTION
+  logic signed [Q_WIDTH+RF+1:0] x_product;
+  logic signed [Q_WIDTH+RF+1:0] y_product;
+
+  multiplier #(.A_WIDTH(Q_WIDTH), .B_WIDTH(RF + 2), .STAGES(2)) u_project_x (
+    .clk (clk),
+    .a   (recip_x),
+    .b   ({1'b0, recip_value}),
+    .p   (x_product)
+  );
+
+  multiplier #(.A_WIDTH(Q_WIDTH), .B_WIDTH(RF + 2), .STAGES(2)) u_project_y (
+    .clk (clk),
+    .a   (recip_y),
+    .b   ({1'b0, recip_value}),
+    .p   (y_product)
+  );
+
+  // STAGE 3: LIMIT TO +-2048 PX
+  logic signed [Q_WIDTH+RF+1:0] x_shifted;
+  logic signed [Q_WIDTH+RF+1:0] y_shifted;
+  logic signed [P_WIDTH-1:0] x_offset;
+  logic signed [P_WIDTH-1:0] y_offset;
+
+  assign x_shifted = x_product >>> (QF + RF - XF);
+  assign y_shifted = y_product >>> (QF + RF - XF);
+
+  always_ff @(posedge clk) begin
+    if (x_shifted > (Q_WIDTH + RF + 2)'(P_LIMIT)) begin
+      x_offset <= P_LIMIT;
+    end else if (x_shifted < -(Q_WIDTH + RF + 2)'(P_LIMIT)) begin
+      x_offset <= -P_LIMIT;
+    end else begin
+      x_offset <= x_shifted[P_WIDTH-1:0];
+    end
+    if (y_shifted > (Q_WIDTH + RF + 2)'(P_LIMIT)) begin
+      y_offset <= P_LIMIT;
+    end else if (y_shifted < -(Q_WIDTH + RF + 2)'(P_LIMIT)) begin
+      y_offset <= -P_LIMIT;
+    end else begin
+      y_offset <= y_shifted[P_WIDTH-1:0];
+    end
+  end
+
+  // OFFSET DELAY TO THE FINAL PRODUCT
+  logic signed [P_WIDTH-1:0] x_pipe [11];
+  logic signed [P_WIDTH-1:0] y_pipe [11];
+
+  always_ff @(posedge clk) begin
+    x_pipe[0] <= x_offset;
+    y_pipe[0] <= y_offset;
+    for (int i = 1; i < 11; i++) begin
+      x_pipe[i] <= x_pipe[i-1];
+      y_pipe[i] <= y_pipe[i-1];
+    end
+  end
+
+  // STAGES 4-5: SQUARES
+  logic signed [2*P_WIDTH-1:0] x_square;
+  logic signed [2*P_WIDTH-1:0] y_square;
+
+  multiplier #(.A_WIDTH(P_WIDTH), .B_WIDTH(P_WIDTH), .STAGES(2)) u_square_x (
+    .clk (clk),
+    .a   (x_offset),
+    .b   (x_offset),
+    .p   (x_square)
+  );
+
+  multiplier #(.A_WIDTH(P_WIDTH), .B_WIDTH(P_WIDTH), .STAGES(2)) u_square_y (
+    .clk (clk),
+    .a   (y_offset),
+    .b   (y_offset),
+    .p   (y_square)
+  );
+
+  // STAGE 6: RADIUS SQUARED, K2 COPY
+  logic [R2_WIDTH-1:0] radius;
+  logic signed [31:0] k2_copy;
+
+  always_ff @(posedge clk) begin
+    radius <= R2_WIDTH'(x_square >>> (XF + 11)) + R2_WIDTH'(y_square >>> (XF + 11));
+    k2_copy <= tag_pipe[4].cam ? active_right.k2 : active_left.k2;
+  end
+
+  // STAGES 7-8: K2 R^2, K1 COPY
+  logic signed [R2_WIDTH+32:0] k2_product;
+  logic signed [31:0] k1_copy;
+  logic [R2_WIDTH-1:0] radius_pipe [4];
+
+  multiplier #(.A_WIDTH(32), .B_WIDTH(R2_WIDTH + 1), .STAGES(2)) u_k2_product (
+    .clk (clk),
+    .a   (k2_copy),
+    .b   ({1'b0, radius}),
+    .p   (k2_product)
+  );
+
+  always_ff @(posedge clk) begin
+    k1_copy <= tag_pipe[6].cam ? active_right.k1 : active_left.k1;
+    radius_pipe[0] <= radius;
+    for (int i = 1; i < 4; i++) begin
+      radius_pipe[i] <= radius_pipe[i-1];
+    end
+  end
+
+  // STAGE 9: K1 + K2 R^2
+  logic signed [A_WIDTH-1:0] coefficient;
+
+  always_ff @(posedge clk) begin
+    coefficient <= A_WIDTH'(k1_copy >>> (K1_FRAC - AF)) + A_WIDTH'(k2_product >>> (K2_FRAC + R2F - AF));
+  end
+
+  // STAGES 10-11: TIMES R^2
+  logic signed [A_WIDTH+R2_WIDTH:0] term_product;
+
+  multiplier #(.A_WIDTH(A_WIDTH), .B_WIDTH(R2_WIDTH + 1), .STAGES(2)) u_term_product (
+    .clk (clk),
+    .a   (coefficient),
+    .b   ({1'b0, radius_pipe[2]}),
+    .p   (term_product)
+  );
+
+  // STAGE 12: LIMIT TO +-8
+  logic signed [A_WIDTH+R2_WIDTH:0] term_shifted;
+  logic signed [C_WIDTH-1:0] term;
+
+  assign term_shifted = term_product >>> (AF + R2F - CF);
+
+  always_ff @(posedge clk) begin
+    if (term_shifted > (A_WIDTH + R2_WIDTH + 1)'(C_HIGH)) begin
+      term <= C_HIGH;
+    end else if (term_shifted < (A_WIDTH + R2_WIDTH + 1)'(C_LOW)) begin
+      term <= C_LOW;
+    end else begin
+      term <= term_shifted[C_WIDTH-1:0];
+    end
+  end
+
+  // STAGES 13-14: OFFSET TIMES TERM, CENTER COPY
+  logic signed [P_WIDTH+C_WIDTH-1:0] x_term;
+  logic signed [P_WIDTH+C_WIDTH-1:0] y_term;
+  logic [31:0] cx_copy;
+  logic [31:0] cy_copy;
+
+  multiplier #(.A_WIDTH(P_WIDTH), .B_WIDTH(C_WIDTH), .STAGES(2)) u_term_x (
+    .clk (clk),
+    .a   (x_pipe[8]),
+    .b   (term),
+    .p   (x_term)
+  );
+
+  multiplier #(.A_WIDTH(P_WIDTH), .B_WIDTH(C_WIDTH), .STAGES(2)) u_term_y (
+    .clk (clk),
+    .a   (y_pipe[8]),
+    .b   (term),
+    .p   (y_term)
+  );
+
+  always_ff @(posedge clk) begin
+    cx_copy <= tag_pipe[12].cam ? active_right.cx : active_left.cx;
+    cy_copy <= tag_pipe[12].cam ? active_right.cy : active_left.cy;
+  end
+
+  // STAGE 15: SUM, ROUND AND SATURATE
+  logic signed [SUM_WIDTH-1:0] x_center;
+  logic signed [SUM_WIDTH-1:0] y_center;
+  logic signed [SUM_WIDTH-1:0] x_sum;
+  logic signed [SUM_WIDTH-1:0] y_sum;
+  logic signed [SUM_WIDTH-GUARD_BITS-1:0] x_round;
+  logic signed [SUM_WIDTH-GUARD_BITS-1:0] y_round;
+
+  generate
+    if (XF >= CENTER_FRAC) begin : g_center_up
+      assign x_center = SUM_WIDTH'({1'b0, cx_copy}) <<< (XF - CENTER_FRAC);
+      assign y_center = SUM_WIDTH'({1'b0, cy_copy}) <<< (XF - CENTER_FRAC);
+    end else begin : g_center_down
+      assign x_center = SUM_WIDTH'({1'b0, cx_copy[31:CENTER_FRAC-XF]});
+      assign y_center = SUM_WIDTH'({1'b0, cy_copy[31:CENTER_FRAC-XF]});
+    end
+  endgenerate
+
+  assign x_sum = SUM_WIDTH'(x_pipe[10]) + SUM_WIDTH'(x_term >>> CF) + x_center + SUM_WIDTH'(1 << (GUARD_BITS - 1));
+  assign y_sum = SUM_WIDTH'(y_pipe[10]) + SUM_WIDTH'(y_term >>> CF) + y_center + SUM_WIDTH'(1 << (GUARD_BITS - 1));
+  assign x_round = x_sum[SUM_WIDTH-1:GUARD_BITS];
+  assign y_round = y_sum[SUM_WIDTH-1:GUARD_BITS];
+
+  always_ff @(posedge clk) begin
+    if (!valid_pipe[13] || x_round < -(SUM_WIDTH - GUARD_BITS)'(SRC_LIMIT)) begin
+      src_x <= -SRC_LIMIT;
+    end else if (x_round > (SUM_WIDTH - GUARD_BITS)'(SRC_LIMIT)) begin
+      src_x <= SRC_LIMIT;
+    end else begin
+      src_x <= x_round[SRC_WIDTH-1:0];
+    end
+    if (!valid_pipe[13] || y_round < -(SUM_WIDTH - GUARD_BITS)'(SRC_LIMIT)) begin
+      src_y <= -SRC_LIMIT;
+    end else if (y_round > (SUM_WIDTH - GUARD_BITS)'(SRC_LIMIT)) begin
+      src_y <= SRC_LIMIT;
+    end else begin
+      src_y <= y_round[SRC_WIDTH-1:0];
+    end
+  end
+
+  assign src_tag = tag_pipe[LATENCY-1];
+
+endmodule

@@ -1,0 +1,77 @@
+// Signed multiplier with a fixed number of pipeline register stages.
+module multiplier #(
+  parameter int A_WIDTH = 24,
+  parameter int B_WIDTH = 24,
+  parameter int STAGES = 2
+) (
+  input  logic                              clk,
+  input  logic signed [A_WIDTH-1:0]         a,
+  input  logic signed [B_WIDTH-1:0]         b,
+  output logic signed [A_WIDTH+B_WIDTH-1:0] p
+);
+
+  localparam int P_WIDTH = A_WIDTH + B_WIDTH;
+  localparam int LOW_WIDTH = B_WIDTH / 2;
+  localparam int HIGH_WIDTH = B_WIDTH - LOW_WIDTH;
+  localparam int TAIL = (STAGES > 2) ? STAGES - 2 : 1;
+
+  logic signed [P_WIDTH-1:0] product;
+
+  generate
+    if (STAGES == 1) begin : g_single
+
+      // ONE STAGE
+      always_ff @(posedge clk) begin
+        product <= a * b;
+      end
+
+      assign p = product;
+
+    end else begin : g_split
+
+      // PARTIAL PRODUCTS ON THE TWO HALVES OF B
+      // The low half is taken as unsigned, so its product gets a zero sign bit.
+      logic signed [A_WIDTH+LOW_WIDTH:0] low_product;
+      logic signed [A_WIDTH+HIGH_WIDTH-1:0] high_product;
+      logic signed [LOW_WIDTH:0] b_low;
+      logic signed [HIGH_WIDTH-1:0] b_high;
+
+      assign b_low = {1'b0, b[LOW_WIDTH-1:0]};
+      assign b_high = b[B_WIDTH-1:LOW_WIDTH];
+
+      always_ff @(posedge clk) begin
+        low_product <= a * b_low;
+        high_product <= a * b_high;
+      end
+
+      // SUM
+      logic signed [P_WIDTH-1:0] low_extended;
+      logic signed [P_WIDTH-1:0] high_shifted;
+
+      assign low_extended = P_WIDTH'(low_product);
+      assign high_shifted = P_WIDTH'(high_product) <<< LOW_WIDTH;
+
+      always_ff @(posedge clk) begin
+        product <= high_shifted + low_extended;
+      end
+
+      // OUTPUT DELAY
+      if (STAGES == 2) begin : g_two
+        assign p = product;
+      end else begin : g_tail
+        logic signed [P_WIDTH-1:0] delay [TAIL];
+
+        always_ff @(posedge clk) begin
+          delay[0] <= product;
+          for (int i = 1; i < TAIL; i++) begin
+            delay[i] <= delay[i-1];
+          end
+        end
+
+        assign p = delay[TAIL-1];
+      end
+
+    end
+  endgenerate
+
+endmodule
