@@ -1,0 +1,61 @@
+# Tool names and command lines for the flow. flow/flow.mk includes this file
+# and uses only the variables and macros below.
+
+SYNTH_EXE := gatesyn
+export OPENROAD_EXE := /usr/local/bin/laypnr
+EQCHECK_EXE := eqcheck
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# SYNTHESIS
+# $(1) output folder. Inputs come from SYNTH_* variables of flow.mk.
+define synth_command
+	SYNTH_TOP='$(DESIGN_TOP)' SYNTH_FILES='$(DESIGN_FILES)' SYNTH_SDC='$(SYNTH_SDC)' \
+	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_PARAMETERS='$(DESIGN_PARAMETERS)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_OUT='$(1)' SYNTH_THREADS='$(FLOW_THREADS)' \
+	$(SYNTH_EXE) --run-record $(1)/run.json $(TOOLS_DIR)/synth.tcl > $(1)/synth.log 2>&1 \
+	  || { tail -30 $(1)/synth.log; exit 1; }
+endef
+
+# LAYOUT SCRIPTS
+# $(1) script, run in a fresh session with the flow's environment.
+define layout_command
+	$(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) $(1)
+endef
+
+# EQUIVALENCE
+# $(1) run folder (a real path), $(2) netlist to prove, with the scan outputs
+# already taken off. The reference is the RTL without them too, since the RTL
+# ties them low and the layout drives them from the chains.
+define eqcheck_command
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH_EXE) ref --top $(DESIGN_TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	  $(foreach parameter,$(DESIGN_PARAMETERS),-G $(parameter)) --remove-port scan_out \
+	  --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(DESIGN_FILES) > $(1)/ref.log 2>&1 \
+	  || { tail -20 $(1)/ref.log; exit 1; }
+	cp $(2) $(1)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: '$(DESIGN_TOP)'" \
+	  "verilog_design2_top: '$(DESIGN_TOP)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [clk, pclk]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "report_json: eqcheck.json" \
+	  "log_file: eqcheck.log" \
+	  "budget_wall_s: $(EQCHECK_BUDGET_S)" \
+	  "threads: $(FLOW_THREADS)" > $(1)/job.yaml
+	cd $(1) && $(EQCHECK_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -15 eqcheck.out; exit $$status
+endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
