@@ -168,7 +168,9 @@ Second review
        into W, which moves x' at 512 pixels from the centre by 2^-6 pixel, 256 times a
        quarter LSB.
      - The W accumulator, its steps and the rebuilt third row carry at least
-       FRAC_BITS + 21 fractional bits, and W is rounded only at the reciprocal input.
+       FRAC_BITS + 21 fractional bits, and W is rounded only at the reciprocal input. W
+       and the rebuilt h20, h21 carry 40 bits. The rebuilt h22 keeps 28, since as a
+       constant it moves x' by at most 2^-20 pixel.
      - ``python3 model/test_precision.py`` (planned).
    * - DR-17
      - high

@@ -246,7 +246,7 @@ The coordinate path maps output pixel (u, v) of row v to a source position (xs, 
 source pixels with F = ``FRAC_BITS`` fractional bits, as the plan describes. With
 xi = floor(xs), yi = floor(ys) and the fractions fx, fy (integers 0 to 2^F - 1):
 
-* A pixel whose W is not above 2^-4 has no valid projection. Its source position is
+* A pixel whose W is below 2^-4 has no valid projection. Its source position is
   -8,191 in x and y, so it is out of window.
 * The position is in the window if 0 <= xi <= 1023, 0 <= yi <= ACTIVE_ROWS - 1 and
   r - 7 <= yi <= r + 7, where r = v is the output row. Otherwise the output pixel is 0 and

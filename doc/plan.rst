@@ -228,44 +228,84 @@ and 0.016 at F = 14. Below 10 the position quantization alone changes the roundi
 many output pixels, and above 14 the multipliers grow with no visible gain. This is the
 accepted range. Throughput does not depend on F.
 
-Error budget of the source position
------------------------------------
+Accumulator guard bits
+----------------------
 
-We hold the source position to 1 LSB (2^-F pixel) over a full 1024x768 frame and split
-that into four shares of a quarter LSB each. The bounds assume a source offset
-\|x'\| <= 512 pixels (half the line width, principal point near the centre) and W near 1.
+The final rounding of the source position to F bits takes half an LSB, so the stepping of
+X, Y and W must stay within a quarter LSB of the exact sums. The bounds assume a source
+offset \|x'\| <= 512 pixels (half the line width, principal point near the centre) and W
+near 1.
+
+* A pixel reaches its X through at most 1,023 pixel steps and 767 row steps, 1,790 in
+  all, fewer than 2^11. With each step rounded to G fractional bits the error is at most
+  1,790 x 2^-(G+1), and a quarter LSB needs G >= F + 12 (0.22 LSB).
+* An error dW in W moves x' = X/W by x' dW / W, up to 512 dW. The same 1,790 steps must
+  then stay below 2^-(F+2) / 512 = 2^-(F+11), which needs G >= F + 21.
+* With 24 fractional bits in W, as first planned for F = 12, 1,024 steps of half an LSB
+  give 2^10 x 2^-25 x 512 = 2^-6 pixel, which is 256 times a quarter LSB (2^-14).
+
+We meet these with room. X and Y accumulate at 28 fractional bits and W at 40, the
+precision of the h00 and h20 registers, so the steps are exact and the accumulators equal
+the direct sums. That covers F + 12 up to F = 16 and F + 21 up to F = 19. The homography
+build writes h20 and h21 at 40 fractional bits too. Its h22 keeps the register's 28, but as
+a constant offset of W its rounding moves x' by at most 512 x 2^-29 = 2^-20 pixel. W is
+rounded only at the reciprocal input.
+
+Coordinate path formats
+-----------------------
+
+The bit-exact model of the coordinate path fixes these formats, with F = ``FRAC_BITS``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 35 20 45
 
-   * - Share
-     - Derivation
-   * - X and Y steps
-     - A pixel reaches its X through at most 1,023 pixel steps and 767 row steps, 1,790
-       steps in all, fewer than 2^11. With each step rounded to G fractional bits the
-       error is at most 1,790 x 2^-(G+1). A quarter LSB needs G >= F + 12, which gives
-       0.22 LSB.
-   * - W steps
-     - An error dW in W moves x' = X/W by x' dW / W, up to 512 dW. The same 1,790 rounded
-       steps must then stay below 2^-(F+2) / 512 = 2^-(F+11), which needs
-       G >= F + 21 and gives 0.22 LSB.
+   * - Quantity
+     - Fractional bits
+     - Notes
+   * - X, Y accumulators
+     - 28
+     - Exact sums.
+   * - W accumulator
+     - 40
+     - Exact sum.
    * - W at the reciprocal input
-     - W is rounded once, at the reciprocal's input. A relative error of 2^-(m+1) moves x'
-       by up to 512 x 2^-(m+1), so the reciprocal input keeps m >= F + 10 significant
-       bits.
-   * - Reciprocal, projection and distortion
-     - The reciprocal output and the products after it keep at least F + 11 relative
-       bits, and the distortion terms at the frame corner stay below a quarter LSB.
+     - F + 15
+     - Mantissa after scaling by a power of two. W below 2^-4 is invalid.
+   * - Seed of 1/W
+     - 10
+     - 128-entry table.
+   * - 1/W after the first Newton-Raphson step
+     - 20
+     -
+   * - 1/W mantissa
+     - F + 14
+     - After the second step.
+   * - X, Y after the power-of-two scaling
+     - F + 4
+     -
+   * - x', y'
+     - F + 3
+     - Three guard bits, saturated to +-2,048 pixels.
+   * - r2
+     - F - 8
+     - Pixels squared.
+   * - k1 + k2 r2
+     - F + 35
+     -
+   * - c = k1 r2 + k2 r2^2
+     - F + 14
+     - Saturated to +-8.
+   * - xs, ys
+     - F
+     - x' (1 + c) + cx, rounded half up, saturated to +-8,191 pixels.
 
-The X and Y accumulators therefore carry at least F + 12 fractional bits. The W
-accumulator, its steps and the rebuilt third row of the right homography carry at least
-F + 21 fractional bits, and W is rounded only at the reciprocal input. With 24 fractional
-bits, as first planned for F = 12, 1,024 steps of half an LSB each give
-2^10 x 2^-25 x 512 = 2^-6 pixel, which is 256 times a quarter LSB (2^-14).
-
-The model test of the coordinate path compares the fixed-point path with a floating-point
-reference over a full frame at F = 10, 12 and 14 and states the bound that it holds.
+The error of the source position is then the final rounding (half an LSB), the
+truncation of x' and y' to three guard bits (1/8 LSB), the reciprocal with its input
+rounded to F + 15 bits (512 x 2^-(F+14), about 1/32 LSB) and the distortion products,
+under 1 LSB in all (estimate). The model test of the coordinate path compares the
+fixed-point path with a floating-point reference over a full frame at F = 10, 12 and 14
+and states the bound that it holds.
 
 Register formats
 ----------------
