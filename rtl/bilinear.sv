@@ -76,11 +76,23 @@ module bilinear
   logic signed [F+9:0]   product_bottom;              // (p11 - p10) * fx
   logic [F-1:0]          horizontal_fy;
 
+  multiplier #(.A_WIDTH(9), .B_WIDTH(F + 1), .STAGES(1)) multiply_top (
+    .clk(clk),
+    .a(diff_top),
+    .b({1'b0, diff_fx}),
+    .p(product_top)
+  );
+
+  multiplier #(.A_WIDTH(9), .B_WIDTH(F + 1), .STAGES(1)) multiply_bottom (
+    .clk(clk),
+    .a(diff_bottom),
+    .b({1'b0, diff_fx}),
+    .p(product_bottom)
+  );
+
   always_ff @(posedge clk) begin
     horizontal_p00 <= diff_p00;
     horizontal_left <= diff_left;
-    product_top <= diff_top * $signed({1'b0, diff_fx});
-    product_bottom <= diff_bottom * $signed({1'b0, diff_fx});
     horizontal_fy <= diff_fy;
   end
 
@@ -98,16 +110,29 @@ module bilinear
   end
 
   // VERTICAL PRODUCTS
-  // fy is split in two halves so that each product has at most 8 partial products.
-  tag_t                   vertical_tag;
-  logic signed [F+9:0]    vertical_top;
-  logic signed [F+HIGH+10:0] product_high;            // vertical * fy[F-1:LOW]
-  logic signed [F+LOW+10:0]  product_low;             // vertical * fy[LOW-1:0]
+  // fy is split in two halves so that each product has at most 8 partial
+  // products, and the two halves are added in the rounding sum below.
+  tag_t                       vertical_tag;
+  logic signed [F+9:0]        vertical_top;
+  logic signed [F+HIGH+10:0]  product_high;           // vertical * fy[F-1:LOW]
+  logic signed [F+LOW+10:0]   product_low;            // vertical * fy[LOW-1:0]
+
+  multiplier #(.A_WIDTH(F + 10), .B_WIDTH(HIGH + 1), .STAGES(1)) multiply_high (
+    .clk(clk),
+    .a(row_vertical),
+    .b({1'b0, row_fy[F-1:LOW]}),
+    .p(product_high)
+  );
+
+  multiplier #(.A_WIDTH(F + 10), .B_WIDTH(LOW + 1), .STAGES(1)) multiply_low (
+    .clk(clk),
+    .a(row_vertical),
+    .b({1'b0, row_fy[LOW-1:0]}),
+    .p(product_low)
+  );
 
   always_ff @(posedge clk) begin
     vertical_top <= row_top;
-    product_high <= row_vertical * $signed({1'b0, row_fy[F-1:LOW]});
-    product_low <= row_vertical * $signed({1'b0, row_fy[LOW-1:0]});
   end
 
   // SUM AND ROUND
