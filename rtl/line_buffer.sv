@@ -64,6 +64,6 @@ module line_buffer (
   end
 
   // CHECKS
-  read_write_exclusive: assert property (@(posedge clk) !(rd_en && wr_en));
+  read_write_exclusive: assert property (@(posedge clk) (rd_en && wr_en) !== 1'b1);
 
 endmodule
