@@ -456,7 +456,7 @@ Register map
      - 0x0
      - [8:0] records in the newest full store.
 
-The register formats (value = register x 2^-N) are:
+The value of each register is the register times 2^-N, with N from this table.
 
 .. list-table::
    :header-rows: 1

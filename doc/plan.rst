@@ -15,8 +15,7 @@ holds ten SRAM macros and about 32,000 standard cells (estimate). Its one parame
 accepted from 10 to 14. We do not harden partitions, because the bank read path and the
 pass-through bus both cross most of the die.
 
-The interface specification gives what is seen at the ports and registers. This plan
-gives how the design meets it.
+What is seen at the ports and registers is specified in the interface specification.
 
 
 Data flow
@@ -394,13 +393,13 @@ theta (about x, y and z), and their 3x3 covariance P, held as six terms. Process
 (PROC_NOISE) is added to the diagonal of P once a frame, before the first update. For each
 record the filter forms, with f^-1 = FOCAL_INV:
 
-* the normalized right point u = (u_r - RCX) f^-1, v = (v_r - RCY) f^-1;
-* the residual z = (v_r - v_l) f^-1;
-* the Jacobian row of v_r with respect to small rotations, J = [1 + v^2, -u v, -u];
+* the normalized right point u = (u_r - RCX) f^-1, v = (v_r - RCY) f^-1
+* the residual z = (v_r - v_l) f^-1
+* the Jacobian row of v_r with respect to small rotations, J = [1 + v^2, -u v, -u]
 * the innovation y = z - J (theta - theta_used), where theta_used is the angle set of the
   homography with which the right camera rectified the frame that the records came from.
 
-A scalar update then computes P J^T, S = J P J^T + R, the gain K = P J^T / S,
+A scalar update then computes P J^T, s = J P J^T + R, the gain K = P J^T / s,
 theta <- theta + K y and P <- P - K (P J^T)^T. During a pass the filter carries
 e = theta - theta_used, and theta = theta_used + e is formed once at the end of the pass.
 
@@ -418,14 +417,14 @@ The new homography goes into the shadow registers and sets EKF_DONE.
 Reciprocal and schedule
 -----------------------
 
-1/S comes from a 64-entry seed table and two Newton-Raphson steps. The first step gives
-x1 = x0 (2 - S x0). The second is folded into the gain, K = (P J^T x1)(2 - S x1), so that
-the products P J^T x1 and S x1 run in parallel and the gain takes one multiply fewer on
-the loop. S is formed from precomputed outer products J_i J_k of the record, so it runs in
+1/s comes from a 64-entry seed table and two Newton-Raphson steps. The first step gives
+x1 = x0 (2 - s x0). The second is folded into the gain, K = (P J^T x1)(2 - s x1), so that
+the products P J^T x1 and s x1 run in parallel and the gain takes one multiply fewer on
+the loop. s is formed from precomputed outer products J_i J_k of the record, so it runs in
 parallel with P J^T.
 
 The loop from reading theta and P to writing back what the next update reads must take at
-most 24 cycles. Multiplies take two stages and adds one. The planned schedule is:
+most 24 cycles. Multiplies take two stages and adds one, which gives this schedule.
 
 .. list-table::
    :header-rows: 1
@@ -438,23 +437,23 @@ most 24 cycles. Multiplies take two stages and adds one. The planned schedule is
    * - 1 to 2
      - P J^T (nine products), P times the outer products (six), J e (three).
    * - 3
-     - Sums: P J^T, S = R + sum, y = z - J e (saturated).
+     - Sums: P J^T, s = R + sum, y = z - J e (saturated).
    * - 4
-     - Normalize S to [1, 2) and P J^T by their leading bits.
+     - Normalize s to [1, 2) and P J^T by their leading bits.
    * - 5
      - Seed x0 from the table.
    * - 6 to 7
-     - S x0.
+     - s x0.
    * - 8
-     - 2 - S x0.
+     - 2 - s x0.
    * - 9 to 10
-     - x1 = x0 (2 - S x0).
+     - x1 = x0 (2 - s x0).
    * - 11 to 12
-     - S x1 and P J^T x1 in parallel.
+     - s x1 and P J^T x1 in parallel.
    * - 13
-     - 2 - S x1.
+     - 2 - s x1.
    * - 14 to 15
-     - K = (P J^T x1)(2 - S x1).
+     - K = (P J^T x1)(2 - s x1).
    * - 16 to 17
      - K y (three products) and K (P J^T)^T (six products).
    * - 18 to 19
@@ -465,7 +464,7 @@ Newton-Raphson step and a separate gain multiply add four cycles, which reaches 
 with no margin. A counter measures the longest read-to-write-back interval of any update
 into EKF_MAX_CYCLES, and the workload run prints it as ``ekf_update_cycles``.
 
-The internal formats are fixed by the bit-exact filter model:
+The bit-exact filter model fixes the internal formats.
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +491,7 @@ The internal formats are fixed by the bit-exact filter model:
    * - J_i J_k
      - 17
      - 24 bits
-   * - P J^T and S
+   * - P J^T and s
      - 60
      - wide
    * - z
@@ -828,8 +827,8 @@ Scan and clock gating
 Full scan uses sg13g2_sdfrbpq_1, swapped in after the floorplan and stitched by location
 after the first global placement. There are eight chains:
 
-* chains 0 to 6, ``scan_in[6:0]`` to ``scan_out[6:0]``, on ``clk``;
-* chain 7, ``scan_in[7]`` to ``scan_out[7]``, on ``pclk``.
+* chains 0 to 6, ``scan_in[6:0]`` to ``scan_out[6:0]``, on ``clk``
+* chain 7, ``scan_in[7]`` to ``scan_out[7]``, on ``pclk``
 
 No chain mixes clocks, so none needs a lockup latch, and no chain ends on a synchronizer's
 first stage. The ``pclk`` domain holds the settings image (1,088 bits) and the status
