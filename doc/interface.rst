@@ -206,17 +206,20 @@ The line writer checks each line:
      - Outcome
    * - ``tlast`` on a beat other than the 1,024th of a line, or a 1,025th beat without
        ``tlast``
-     - LINE_ERR of that camera is set. The beat is not written, and the writer ignores the
-       camera until its next ``tuser``.
+     - LINE_ERR of that camera is set. The beat is not written, words completed before it
+       were written, and the writer ignores the camera until its next ``tuser``.
    * - ``tuser`` on a beat that is not the first of a line (not the first beat after a
        ``tlast``)
-     - FRAME_ERR of that camera is set, and a new frame starts at that beat.
+     - FRAME_ERR of that camera is set, and a new frame starts at that beat. If the beat
+       also carries ``tlast``, LINE_ERR is set as well.
    * - ``tuser`` on the first beat of a line, at any line count
      - A new frame starts, with no error.
    * - Beats before the first ``tuser`` after reset or after a LINE_ERR
      - Ignored, with no error.
 
-The frame timer keeps its timing after an error, so the output frame goes on. Source rows
+The frame timer keeps its timing after a LINE_ERR, so the output frame goes on. A
+``tuser`` restarts the frame timer at once. An output frame that it cuts short starts no
+further rows and is not counted in FRAME_COUNT. Source rows
 that were not written in the current frame hold older data, and the output pixels that
 read them are not defined here.
 
@@ -591,9 +594,9 @@ The two cameras load one set for one pair of frames. Load points form frame pair
 * The core takes a new commit only when no staged set is waiting and no camera still has
   to load the current one. Until then COMMIT reads 1.
 
-Before its first load after ``rst_n`` a camera finds its load point from its stream, at
-the first beat after the sixth ``tlast`` that follows a ``tuser``, because its line period
-is not yet known.
+Until its first load after ``rst_n`` a camera's frame timer runs on the staged
+LINE_PERIOD and FRAME_SIZE, which hold their reset values until a commit has been copied.
+The first load point after a commit therefore falls at the committed line period.
 
 At a right load point that takes no commit, the right camera loads the shadow homography
 if the EKF has a result that was not yet loaded, the right camera has valid settings, and

@@ -157,8 +157,9 @@ Pipeline
 ========
 
 Every stage of the coordinate and pixel path holds one camera's pixel, tagged with a
-``tag_t`` (valid, camera, first, last, output row) that travels with it. The stage counts
-below come from the RTL where it exists and are estimates elsewhere.
+``tag_t`` (valid, camera, first, last, output row) that travels with it. Cycle numbers
+count from the cycle in which the source position reaches the bank fetch in its own
+camera's phase.
 
 .. list-table::
    :header-rows: 1
@@ -171,38 +172,41 @@ below come from the RTL where it exists and are estimates elsewhere.
      - 1
      - Per pixel adds h00, h10, h20, per row h01, h11, h21.
    * - Reciprocal 1/W
-     - about 6 (estimate)
-     - Seed table and two Newton-Raphson steps, shared by both cameras.
-   * - Projection x' = X/W, y' = Y/W
-     - 2
-     - Two-stage multipliers.
-   * - Distortion
-     - about 8 (estimate)
-     - r2, factor 1 + k1 r2 + k2 r2^2, x' factor + cx.
-   * - Pixel scaling and saturation
-     - 2 (estimate)
-     - Source position to ``FRAC_BITS + 14`` bits, saturated to +-8191.
+     - 10
+     - Normalization, seed table and two Newton-Raphson steps, shared by both cameras.
+   * - Projection and distortion
+     - 15
+     - x' = X/W, r2, factor 1 + k1 r2 + k2 r2^2, x' factor + cx, rounding and
+       saturation of the source position to ``FRAC_BITS + 14`` bits.
    * - Bank fetch
-     - 2 or 3
-     - Input register, an alignment register when the pixel arrives in the other camera's
-       cycle, and the read issue with the window decision.
-   * - Bank read and capture
      - 2
-     - Macro access, then capture flops at ``A_DOUT``.
+     - Input register with the window decision and bank addresses (cycle 1), read
+       command on the bank pins (cycle 2). A position that arrives in the other camera's
+       cycle waits one more cycle.
+   * - Macro read
+     - 1
+     - ``A_DOUT`` valid in cycle 3.
+   * - Capture
+     - 1
+     - Capture flops at ``A_DOUT`` (cycle 4).
    * - Pixel select
      - 1
-     - Two candidate pixels per bank.
+     - Two candidate pixels per bank (cycle 5).
    * - Bilinear
      - 5
-     - Differences, horizontal products, row values, vertical products, sum and round.
+     - Neighbourhood and differences, horizontal products, row values, vertical
+       products, sum and round (cycles 6 to 10).
    * - Output stage
      - 1
-     - Registers the stream outputs.
+     - ``rect_<c>_t*`` in cycle 11.
 
-The total is about 31 stages (estimate), or about 31 cycles from the issue of a pixel to
-its beat on the rectified stream. A row's issue ends at most 16 + 2,046 = 2,062 cycles
-into its line, so the last pixel of a row leaves about 2,095 cycles into the line, inside
-the 2,400-cycle line and inside the shortest legal line period of 2,100 cycles.
+The path from the homography step to the stream output is 37 stages, or 38 for a camera
+whose positions arrive in the other parity. Because each camera's pixels enter every
+second cycle, the two cameras' pixels alternate through the stages and leave in
+alternate cycles. A row's issue ends at most 16 + 2,046 = 2,062 cycles after its row
+start, so the last pixel of a row leaves about 2,100 cycles after the row start. The
+frame timer's ``frame_done`` at cycle 65 of line ACTIVE_ROWS + 8 therefore comes after
+the last pixel for every legal line period (2,100 or more).
 
 A dozen multipliers sit in this path. Their coefficients come from the active settings
 registers in the ``clk`` domain, and each multiplier gets its own registered copy where the
@@ -542,7 +546,8 @@ FRAME_LINES 800) the events of one camera fall on these input lines, counted fro
    * - 0
      - ``tuser``, input row 0.
    * - 6
-     - Load point. Staged settings and the right shadow homography are taken here.
+     - Load point, in cycle 1 of the line like every frame timer event. Staged settings
+       and the right shadow homography are taken here.
    * - 7
      - The rectification clock gate opens, one line ahead of output row 0.
    * - r + 8
@@ -552,7 +557,7 @@ FRAME_LINES 800) the events of one camera fall on these input lines, counted fro
    * - 775
      - Output row 767, while the sensor is already in its blanking.
    * - 776
-     - ``frame_done`` 64 cycles into the line, after row 767 has drained. The output
+     - ``frame_done`` in cycle 65 of the line, after row 767 has drained. The output
        blanking runs to line 807 (line 7 of the next frame), 32 lines.
    * - 802 (line 2 of the next frame)
      - The matcher finishes, 26 lines into the output blanking, with ``feat_last``.
