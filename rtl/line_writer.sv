@@ -30,6 +30,26 @@ module line_writer #(
   logic [8:0]  word_addr;
   logic [63:0] word_data;
 
+  // PORT REGISTERS
+  logic [7:0] beat_data;
+  logic       beat_valid;
+  logic       beat_user;
+  logic       beat_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= isp_tvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= isp_tdata;
+    beat_user <= isp_tuser;
+    beat_last <= isp_tlast;
+  end
+
   // BEAT CLASSIFICATION
   logic beat;
   logic frame_start;
@@ -39,13 +59,13 @@ module line_writer #(
   logic [9:0] pixel;
   logic [3:0] row_of_beat;
 
-  assign beat = isp_tvalid;
-  assign frame_start = beat && isp_tuser;
+  assign beat = beat_valid;
+  assign frame_start = beat && beat_user;
   assign frame_restart = frame_start && tracking && (pixel_count != 10'd0 || line_full);
   assign pixel = frame_start ? 10'd0 : pixel_count;
   assign row_of_beat = frame_start ? 4'd0 : row_slot;
   assign length_error = beat && (tracking || frame_start)
-                        && ((isp_tlast && pixel != 10'd1023) || (!frame_start && line_full));
+                        && ((beat_last && pixel != 10'd1023) || (!frame_start && line_full));
   assign accept = beat && (tracking || frame_start) && !length_error;
 
   // FRAME AND LINE STATE
@@ -67,7 +87,7 @@ module line_writer #(
         line_full <= 1'b0;
       end else if (accept) begin
         tracking <= 1'b1;
-        if (isp_tlast) begin
+        if (beat_last) begin
           pixel_count <= 10'd0;
           line_full <= 1'b0;
           row_slot <= row_of_beat + 4'd1;
@@ -83,13 +103,13 @@ module line_writer #(
   // WORD PACKING
   always_ff @(posedge clk) begin
     if (accept && pixel[2:0] != 3'd7) begin
-      pack[8*pixel[2:0] +: 8] <= isp_tdata;
+      pack[8*pixel[2:0] +: 8] <= beat_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept && pixel[2:0] == 3'd7) begin
-      word_data <= {isp_tdata, pack};
+      word_data <= {beat_data, pack};
       word_bank <= {row_of_beat[0], pixel[3]};
       word_addr <= {row_of_beat[3:1], pixel[9:4]};
     end
