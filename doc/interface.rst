@@ -217,11 +217,11 @@ The line writer checks each line:
    * - Beats before the first ``tuser`` after reset or after a LINE_ERR
      - Ignored, with no error.
 
-The frame timer keeps its timing after a LINE_ERR, so the output frame goes on. A
-``tuser`` restarts the frame timer at once. An output frame that it cuts short starts no
-further rows and is not counted in FRAME_COUNT. Source rows
-that were not written in the current frame hold older data, and the output pixels that
-read them are not defined here.
+The frame timer keeps its timing after a LINE_ERR, so the output frame goes on. Source
+rows that were not written in the current frame hold older data, and the output pixels
+that read them are not defined here. A ``tuser`` restarts the frame timer at once. An
+output frame that it cuts short starts no further rows and is not counted in
+FRAME_COUNT.
 
 
 Rectified streams
@@ -309,7 +309,8 @@ The port follows the APB protocol with one wait state and no write strobes.
 * In the setup phase ``apb_sel`` is 1 and ``apb_enable`` is 0. In the access phase both
   are 1, and the master holds address, control and write data until ``apb_ready``.
 * ``apb_ready`` is 1 in the second cycle of the access phase. ``apb_rdata`` and
-  ``apb_slverr`` are valid in that cycle. Writes take effect at the end of it.
+  ``apb_slverr`` are valid in that cycle. A write takes effect at the clock edge that
+  raises ``apb_ready``, and a read returns the value before that edge.
 * Writes are 32 bits wide. Bits of a register that have no field read 0 and ignore
   writes.
 * A read of an unmapped address returns 0, and a write to an unmapped address or a
