@@ -52,19 +52,20 @@ module bank_fetch
       late_tag <= '0;
       take_in <= 1'b0;
       take_late <= 1'b0;
+      in_x <= '0;
+      in_y <= '0;
+      late_x <= '0;
+      late_y <= '0;
     end else begin
       in_tag <= src_tag;
       late_tag <= in_tag;
       take_in <= src_tag.valid && src_tag.cam == phase;
       take_late <= in_tag.valid && in_tag.cam == phase;
+      in_x <= src_x;
+      in_y <= src_y;
+      late_x <= in_x;
+      late_y <= in_y;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    in_x <= src_x;
-    in_y <= src_y;
-    late_x <= in_x;
-    late_y <= in_y;
   end
 
   tag_t         cur_tag;

@@ -39,15 +39,17 @@ module line_writer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
+      beat_user <= 1'b0;
+      beat_last <= 1'b0;
     end else begin
       beat_valid <= isp_tvalid;
+      beat_user <= isp_tuser;
+      beat_last <= isp_tlast;
     end
   end
 
   always_ff @(posedge clk) begin
     beat_data <= isp_tdata;
-    beat_user <= isp_tuser;
-    beat_last <= isp_tlast;
   end
 
   // BEAT CLASSIFICATION
