@@ -1,0 +1,50 @@
+export DESIGN_NAME = sumbawa_rect
+export DESIGN_NICKNAME = sumbawa_rect
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 4
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES = $(NETLIST)
+export VERILOG_FILES = $(NETLIST)
+export SDC_FILE = $(FLOW_SDC)
+
+# LIBRARIES
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_GDS = $(SRAM_GDS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SLOW_LIBS)
+export FAST_LIB_FILES = $(FAST_LIBS)
+export LIB_FILES = $(SLOW_LIBS)
+
+# FLOORPLAN
+# DIE_AREA and CORE_AREA come from the synthesized area.
+include $(FLOW_BUILD)/outline.mk
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# The macro script draws the keep-outs itself: 10 um at pin edges, 20 um elsewhere.
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# First stages of sync_2ff and reset_sync, which must not end a chain.
+export SCAN_FIRST_STAGE_NAMES = .meta[ .stages[0]
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the leaves.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING AND FILL
+# Decap cells break the Metal1 spacing rule next to some cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,143 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT_DIR := $(abspath $(FLOW_DIR)/..)
+
+include $(ROOT_DIR)/tools/tools.mk
+
+# DESIGN
+DESIGN_TOP := sumbawa_rect
+DESIGN_FILES ?= $(if $(wildcard $(ROOT_DIR)/design.json),$(addprefix $(ROOT_DIR)/,$(shell \
+  python3 -c 'import json; print(" ".join(json.load(open("$(ROOT_DIR)/design.json"))["files"]))')))
+DESIGN_PARAMETERS ?=
+FLOW_SDC ?= $(ROOT_DIR)/constraints/func.sdc
+SYNTH_SDC ?= $(FLOW_SDC)
+SDC_HELPER_DIR := /opt/signoff
+
+# The build folder is a link; tools that refuse links get its real path.
+FLOW_BUILD ?= $(realpath $(ROOT_DIR)/build)/flow
+FLOW_THREADS := 4
+EQCHECK_BUDGET_S := 1200
+
+# LIBRARIES
+# Slow corner first, SRAM views last, so the standard cells set the units.
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_NAMES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/lef/$(name).lef)
+export SRAM_GDS := $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/gds/$(name).gds)
+export SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
+export FAST_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/lib/$(name)_fast_1p32V_m55C.lib)
+SYNTH_LIBS := $(SLOW_LIBS)
+SYNTH_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+
+# Flops are mapped to the one kind that has a scan twin with the same pins.
+SYNTH_DONT_USE := sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dll* sg13g2_dlh* \
+                  sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_dlygate*
+
+# FOLDERS
+SYNTH_DIR := $(FLOW_BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+ORFS_WORK := $(FLOW_BUILD)/orfs
+RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN_TOP)/base
+LOGS := $(ORFS_WORK)/logs/ihp-sg13g2/$(DESIGN_TOP)/base
+REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/$(DESIGN_TOP)/base
+CHECKS := $(FLOW_BUILD)/checks
+
+export FLOW_DIR FLOW_BUILD FLOW_SDC NETLIST
+
+# The layout times the shift paths too, so the constraints leave the test
+# controls free.
+export TEST_CONTROLS := free
+export NUM_CORES := $(FLOW_THREADS)
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+        WORK_HOME=$(ORFS_WORK) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth outline floorplan place cts route final eqcheck early-def flow-checks clean-flow
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(NETLIST): $(DESIGN_FILES) $(SYNTH_SDC) $(ROOT_DIR)/tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(call synth_command,$(SYNTH_DIR))
+
+# OUTLINE
+# Core size from the synthesized area with every flop counted as a scan flop.
+outline: $(FLOW_BUILD)/outline.mk
+
+$(FLOW_BUILD)/outline.mk: $(NETLIST) $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/stack.tcl
+	OUTLINE_FILE=$@ $(call layout_command,$(FLOW_DIR)/outline.tcl) > $(FLOW_BUILD)/outline.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/outline.log; exit 1; }
+	cat $@
+
+# LAYOUT STAGES
+# make is told that the netlist and constraints in the results folder are
+# current, so it cannot see them change. A new netlist, constraint file,
+# outline or flow setting clears the stage results instead.
+FLOW_SETTINGS := $(wildcard $(FLOW_DIR)/*.tcl $(FLOW_DIR)/config.mk)
+
+$(RESULTS)/1_2_yosys.v: $(NETLIST) $(FLOW_SDC) $(FLOW_BUILD)/outline.mk $(FLOW_SETTINGS)
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(ORFS_WORK)/objects
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $@
+
+$(RESULTS)/1_2_yosys.sdc: $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $@
+
+floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOW_BUILD)/outline.mk
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	$(run_placed_checks)
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# CHECKS AFTER PLACEMENT
+# Supplies, endpoints and constraint names on the placed database, then the
+# floorplan and scan targets on its DEF. Any failure stops make.
+define write_placed_def
+	mkdir -p $(CHECKS)
+	DB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(FLOW_BUILD)/placed.def \
+	  $(call layout_command,$(FLOW_DIR)/write_def.tcl) > $(CHECKS)/write_def.log 2>&1 \
+	  || { tail -20 $(CHECKS)/write_def.log; exit 1; }
+endef
+
+define run_placed_checks
+	$(write_placed_def)
+	PLACED_DB=$(RESULTS)/3_place.odb $(call layout_command,$(FLOW_DIR)/placed_checks.tcl) \
+	  > $(CHECKS)/placed_checks.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/placed_checks.log; \
+	  [ $$status -eq 0 ] || { tail -5 $(CHECKS)/placed_checks.log; exit 1; }
+	FLOORPLAN_DEF_FILE=$(FLOW_BUILD)/placed.def $(call layout_command,$(ROOT_DIR)/scripts/check_floorplan.tcl) \
+	  > $(CHECKS)/check_floorplan.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/check_floorplan.log; \
+	  [ $$status -eq 0 ] || { tail -5 $(CHECKS)/check_floorplan.log; exit 1; }
+endef
+
+flow-checks: $(RESULTS)/3_place.odb
+	$(run_placed_checks)
+
+# DEF of the placed design, for the early sign-off run.
+early-def: $(FLOW_BUILD)/placed.def
+
+$(FLOW_BUILD)/placed.def: $(RESULTS)/3_place.odb
+	$(write_placed_def)
+
+# EQUIVALENCE
+# The placed netlist, scan chains stitched, against the RTL.
+eqcheck: $(RESULTS)/3_place.odb
+	mkdir -p $(FLOW_BUILD)/equivalence
+	DB_FILE=$< NETLIST_FILE=$(FLOW_BUILD)/equivalence/placed.v \
+	  $(call layout_command,$(FLOW_DIR)/write_netlist.tcl) > $(FLOW_BUILD)/equivalence/write_netlist.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/equivalence/write_netlist.log; exit 1; }
+	$(call eqcheck_command,$(FLOW_BUILD)/equivalence/run,$(FLOW_BUILD)/equivalence/placed.v)
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)
