@@ -1,5 +1,3 @@
-# Environment: SYNTH_TOP SYNTH_FILES SYNTH_SDC SYNTH_LIBS SYNTH_LEFS SYNTH_PARAMETERS SYNTH_DONT_USE SYNTH_OUT SYNTH_THREADS
-
 set out $::env(SYNTH_OUT)
 file mkdir $out
 
@@ -30,7 +28,7 @@ set_register_policy keep
 set_keep_registers
 
 # CONSTRAINTS
-read_sdc $::env(SYNTH_SDC)
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 # BUILD

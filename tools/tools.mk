@@ -1,6 +1,3 @@
-# Tool names and command lines for the flow. flow/flow.mk includes this file
-# and uses only the variables and macros below.
-
 SYNTH_EXE := gatesyn
 export OPENROAD_EXE := /usr/local/bin/laypnr
 EQCHECK_EXE := eqcheck
@@ -10,7 +7,7 @@ TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 # SYNTHESIS
 # $(1) output folder. Inputs come from SYNTH_* variables of flow.mk.
 define synth_command
-	SYNTH_TOP='$(DESIGN_TOP)' SYNTH_FILES='$(DESIGN_FILES)' SYNTH_SDC='$(SYNTH_SDC)' \
+	SYNTH_TOP='$(DESIGN_TOP)' SYNTH_FILES='$(DESIGN_FILES)' SYNTH_SDC='$(SYNTH_SDC)' SYNTH_SDC_DIR='$(SDC_HELPER_DIR)' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_PARAMETERS='$(DESIGN_PARAMETERS)' \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_OUT='$(1)' SYNTH_THREADS='$(FLOW_THREADS)' \
 	$(SYNTH_EXE) --run-record $(1)/run.json $(TOOLS_DIR)/synth.tcl > $(1)/synth.log 2>&1 \
