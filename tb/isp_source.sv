@@ -1,0 +1,73 @@
+module isp_source #(parameter int CAMERA = 0) (
+  input  logic       clk,
+  output logic [7:0] tdata,
+  output logic       tvalid,
+  output logic       tuser,
+  output logic       tlast
+);
+  import sumbawa_tb_pkg::*;
+
+  int frame_id = -1;                        // id of the newest frame start sent
+  longint frame_start = 0;                  // cycle of its tuser beat
+  int scene = 0;
+  int line_period = 2100;
+  int active_rows = 16;
+  bit busy = 0;
+
+  initial begin
+    tdata = 8'd0;
+    tvalid = 1'b0;
+    tuser = 1'b0;
+    tlast = 1'b0;
+  end
+
+  // ONE BEAT AT A GIVEN CYCLE
+  task automatic beat(longint at, logic [7:0] data, logic first, logic last);
+    while (cycle < at)
+      @(posedge clk);
+    tdata <= data;
+    tvalid <= 1'b1;
+    tuser <= first;
+    tlast <= last;
+    @(posedge clk);
+    tvalid <= 1'b0;
+    tuser <= 1'b0;
+    tlast <= 1'b0;
+  endtask
+
+  // ONE FRAME FROM THE CURRENT CYCLE
+  // Row n starts line_period * n cycles after the first beat. Rows are sent
+  // only for the active rows, the rest of the frame is blanking.
+  task automatic send_frame(int id, int scene_id, int mode, int error_row, int error_beat);
+    longint start;
+    longint at;
+    int beats;
+    logic last;
+    busy = 1;
+    start = cycle;
+    for (int row = 0; row < active_rows; row++) begin
+      at = start + longint'(row) * line_period;
+      beats = (mode == ISP_LONG_LINE && row == error_row) ? PIXELS + 2 : PIXELS;
+      for (int x = 0; x < beats; x++) begin
+        if (mode == ISP_CUT && row == error_row && x == error_beat) begin
+          busy = 0;
+          return;
+        end
+        last = (x == beats - 1);
+        if (mode == ISP_SHORT_LINE && row == error_row)
+          last = (x == error_beat) || (x == beats - 1);
+        if (row == 0 && x == 0) begin
+          frame_id = id;
+          frame_start = at;
+          scene = scene_id;
+        end
+        beat(at, source_pixel(CAMERA, scene_id, row, x), row == 0 && x == 0, last);
+        at = at + 2;
+        if (mode == ISP_GAPS)
+          at = at + longint'(beat_gap(scene_id, row, x));
+      end
+    end
+    busy = 0;
+  endtask
+
+endmodule

@@ -1,0 +1,631 @@
+module sumbawa_rect_tb;
+  import sumbawa_pkg::*;
+  import sumbawa_tb_pkg::*;
+
+  // CLOCKS
+  real clk_half_ns = 4.34;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      clk_half_ns = period / 2.0;
+    #3.1;
+    forever #10 pclk = ~pclk;
+  end
+
+  always #(clk_half_ns) clk = ~clk;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // DUT
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic [7:0] isp_l_tdata;
+  logic isp_l_tvalid;
+  logic isp_l_tuser;
+  logic isp_l_tlast;
+  logic [7:0] isp_r_tdata;
+  logic isp_r_tvalid;
+  logic isp_r_tuser;
+  logic isp_r_tlast;
+  logic [7:0] rect_l_tdata;
+  logic rect_l_tvalid;
+  logic rect_l_tuser;
+  logic rect_l_tlast;
+  logic [7:0] rect_r_tdata;
+  logic rect_r_tvalid;
+  logic rect_r_tuser;
+  logic rect_r_tlast;
+  logic [95:0] pt_in = 96'd0;
+  logic [95:0] pt_out;
+  logic [63:0] feat_data = 64'd0;
+  logic feat_valid = 1'b0;
+  logic feat_last = 1'b0;
+  logic feat_ready;
+  logic apb_sel = 1'b0;
+  logic apb_enable = 1'b0;
+  logic apb_write = 1'b0;
+  logic [11:0] apb_addr = 12'd0;
+  logic [31:0] apb_wdata = 32'd0;
+  logic [31:0] apb_rdata;
+  logic apb_ready;
+  logic apb_slverr;
+  logic irq;
+  logic [7:0] scan_out;
+
+  sumbawa_rect dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .isp_l_tdata(isp_l_tdata),
+    .isp_l_tvalid(isp_l_tvalid),
+    .isp_l_tuser(isp_l_tuser),
+    .isp_l_tlast(isp_l_tlast),
+    .isp_r_tdata(isp_r_tdata),
+    .isp_r_tvalid(isp_r_tvalid),
+    .isp_r_tuser(isp_r_tuser),
+    .isp_r_tlast(isp_r_tlast),
+    .rect_l_tdata(rect_l_tdata),
+    .rect_l_tvalid(rect_l_tvalid),
+    .rect_l_tuser(rect_l_tuser),
+    .rect_l_tlast(rect_l_tlast),
+    .rect_r_tdata(rect_r_tdata),
+    .rect_r_tvalid(rect_r_tvalid),
+    .rect_r_tuser(rect_r_tuser),
+    .rect_r_tlast(rect_r_tlast),
+    .pt_in(pt_in),
+    .pt_out(pt_out),
+    .feat_data(feat_data),
+    .feat_valid(feat_valid),
+    .feat_last(feat_last),
+    .feat_ready(feat_ready),
+    .apb_sel(apb_sel),
+    .apb_enable(apb_enable),
+    .apb_write(apb_write),
+    .apb_addr(apb_addr),
+    .apb_wdata(apb_wdata),
+    .apb_rdata(apb_rdata),
+    .apb_ready(apb_ready),
+    .apb_slverr(apb_slverr),
+    .irq(irq),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(8'd0),
+    .scan_out(scan_out)
+  );
+
+  // SOURCES AND MONITORS
+  isp_source #(.CAMERA(0)) isp_left (
+    .clk(clk),
+    .tdata(isp_l_tdata),
+    .tvalid(isp_l_tvalid),
+    .tuser(isp_l_tuser),
+    .tlast(isp_l_tlast)
+  );
+
+  isp_source #(.CAMERA(1)) isp_right (
+    .clk(clk),
+    .tdata(isp_r_tdata),
+    .tvalid(isp_r_tvalid),
+    .tuser(isp_r_tuser),
+    .tlast(isp_r_tlast)
+  );
+
+  rect_monitor #(.CAMERA(0)) monitor_left (
+    .clk(clk),
+    .core_reset_n(rst_n),
+    .input_frame(isp_left.frame_id),
+    .input_start(isp_left.frame_start),
+    .tdata(rect_l_tdata),
+    .tvalid(rect_l_tvalid),
+    .tuser(rect_l_tuser),
+    .tlast(rect_l_tlast)
+  );
+
+  rect_monitor #(.CAMERA(1)) monitor_right (
+    .clk(clk),
+    .core_reset_n(rst_n),
+    .input_frame(isp_right.frame_id),
+    .input_start(isp_right.frame_start),
+    .tdata(rect_r_tdata),
+    .tvalid(rect_r_tvalid),
+    .tuser(rect_r_tuser),
+    .tlast(rect_r_tlast)
+  );
+
+  // ERRORS
+  int errors = 0;
+  string test_name = "workload";
+  bit verbose = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL: cycle %0d: %s", cycle, text);
+  endfunction
+
+  // Stop at the fifth error (or +max_errors) so that a broken design does not
+  // run to the watchdog.
+  int max_errors = 5;
+
+  always @(posedge clk) begin
+    if (errors + monitor_left.errors + monitor_right.errors >= max_errors) begin
+      $display("BENCH FAIL: %s stopped after %0d errors", test_name, errors + monitor_left.errors + monitor_right.errors);
+      $finish;
+    end
+  end
+
+  // PASS-THROUGH BUS
+  // pt_out must equal pt_in as sampled two rising edges earlier, in and out of reset.
+  logic [95:0] pt_sampled_1;
+  logic [95:0] pt_sampled_2;
+  int pt_edges = 0;
+
+  always @(posedge clk) begin
+    if (pt_edges >= 3 && pt_out !== pt_sampled_2)
+      fail($sformatf("pt_out %h, expected %h", pt_out, pt_sampled_2));
+    pt_sampled_2 <= pt_sampled_1;
+    pt_sampled_1 <= pt_in;
+    pt_in <= {$urandom, $urandom, $urandom};
+    pt_edges <= pt_edges + 1;
+  end
+
+  // PORTS AROUND RESETS
+  // feat_ready is 0 while rst_n is low and must be back 1 within five edges of
+  // the release. While presetn is low apb_ready and irq stay 0.
+  int core_high_edges = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n && feat_ready)
+      fail("feat_ready while rst_n is low");
+    if (core_high_edges >= 5 && !feat_ready)
+      fail("feat_ready low outside reset");
+    core_high_edges <= rst_n ? core_high_edges + 1 : 0;
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn && apb_ready)
+      fail("apb_ready while presetn is low");
+    if (!presetn && irq)
+      fail("irq while presetn is low");
+  end
+
+  // TEST FILES
+  logic [127:0] event_words [0:8191];
+  logic [63:0] setting_words [0:4095];
+  logic [79:0] record_words [0:32767];
+  logic [79:0] expect_words [0:16383];
+
+  typedef struct {
+    longint at;
+    int kind;
+    int a;
+    int b;
+    int c;
+    int index;
+  } bench_event_t;
+
+  bench_event_t apb_queue [$];
+  bench_event_t record_queue [$];
+  bench_event_t reset_queue [$];
+  bench_event_t isp_queue [2][$];
+  bench_event_t misc_queue [$];
+  logic [63:0] record_blocks [int][$];
+  logic [31:0] setting_values [int][$];
+  logic [11:0] setting_addresses [int][$];
+  longint end_cycle = 64'd2_000_000;
+  int same_set_pairs [$][4];
+
+  function automatic bit file_exists(string name);
+    int handle;
+    handle = $fopen(name, "r");
+    if (handle == 0)
+      return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  task automatic load_files();
+    string stem;
+    bench_event_t item;
+    stem = {"tests/cases/", test_name};
+    if (!file_exists({stem, "_events.hex"}) || !file_exists({stem, "_expect.hex"})
+        || !file_exists({stem, "_settings.hex"}) || !file_exists({stem, "_records.hex"})) begin
+      $display("BENCH FAIL: test files %s_*.hex missing", stem);
+      $finish;
+    end
+    for (int index = 0; index < 8192; index++)
+      event_words[index] = {8'd0, 8'(EV_END), 112'd0};
+    for (int index = 0; index < 4096; index++)
+      setting_words[index] = {16'hFFFF, 48'd0};
+    for (int index = 0; index < 32768; index++)
+      record_words[index] = {16'hFFFF, 64'd0};
+    for (int index = 0; index < 16384; index++)
+      expect_words[index] = {8'd0, 8'hFF, 64'd0};
+    $readmemh({stem, "_events.hex"}, event_words);
+    $readmemh({stem, "_settings.hex"}, setting_words);
+    $readmemh({stem, "_records.hex"}, record_words);
+    $readmemh({stem, "_expect.hex"}, expect_words);
+
+    for (int index = 0; index < 4096 && setting_words[index][63:48] != 16'hFFFF; index++) begin
+      setting_addresses[int'(setting_words[index][63:48])].push_back(setting_words[index][43:32]);
+      setting_values[int'(setting_words[index][63:48])].push_back(setting_words[index][31:0]);
+    end
+    for (int index = 0; index < 32768 && record_words[index][79:64] != 16'hFFFF; index++)
+      record_blocks[int'(record_words[index][79:64])].push_back(record_words[index][63:0]);
+    for (int index = 0; index < 16384 && expect_words[index][71:64] != 8'hFF; index++) begin
+      if (expect_words[index][71:64] == 8'd0)
+        monitor_left.add_expected(int'(expect_words[index][79:72]), int'(expect_words[index][63:48]),
+                                  int'(expect_words[index][47:32]), expect_words[index][31:0]);
+      else
+        monitor_right.add_expected(int'(expect_words[index][79:72]), int'(expect_words[index][63:48]),
+                                   int'(expect_words[index][47:32]), expect_words[index][31:0]);
+    end
+
+    for (int index = 0; index < 8192; index++) begin
+      item.at = longint'(event_words[index][127:96]);
+      item.kind = int'(event_words[index][95:88]);
+      item.a = int'(event_words[index][87:64]);
+      item.b = int'(event_words[index][63:32]);
+      item.c = int'(event_words[index][31:0]);
+      item.index = index;
+      case (item.kind)
+        EV_APB_WRITE, EV_APB_READ, EV_WRITE_SET, EV_FIGURES:
+          apb_queue.push_back(item);
+        EV_RECORDS:
+          record_queue.push_back(item);
+        EV_RESET_CORE, EV_RESET_APB, EV_RESET_BOTH:
+          reset_queue.push_back(item);
+        EV_ISP_FRAME:
+          isp_queue[item.a & 1].push_back(item);
+        EV_GEOMETRY: begin
+          isp_left.active_rows = item.a;
+          isp_right.active_rows = item.a;
+          monitor_left.active_rows = item.a;
+          monitor_right.active_rows = item.a;
+          isp_left.line_period = item.b;
+          isp_right.line_period = item.b;
+          monitor_left.line_period = item.b;
+          monitor_right.line_period = item.b;
+        end
+        EV_SAME_SET:
+          same_set_pairs.push_back('{item.a >> 16, item.a & 'hFFFF, item.b >> 16, item.b & 'hFFFF});
+        EV_EXPECT_IRQ:
+          misc_queue.push_back(item);
+        EV_END: begin
+          end_cycle = item.at;
+          break;
+        end
+        default:
+          fail($sformatf("event %0d has unknown kind %0h", index, item.kind));
+      endcase
+    end
+  endtask
+
+  task automatic wait_cycle(longint at);
+    while (cycle < at)
+      @(posedge clk);
+  endtask
+
+  function automatic void check_late(bench_event_t item);
+    if (cycle != item.at)
+      fail($sformatf("event %0d (kind %0h) due at cycle %0d started at %0d", item.index, item.kind, item.at, cycle));
+  endfunction
+
+  // APB MASTER
+  // Every transfer has one setup cycle. apb_ready must come in the second
+  // access cycle, except for the first transfer after presetn.
+  bit apb_busy = 0;
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit slverr, output bit aborted,
+                              input bit start_now);
+    int waits;
+    aborted = 0;
+    read_data = 32'd0;
+    slverr = 0;
+    if (!start_now) begin
+      @(posedge pclk);
+      if (!presetn) begin
+        aborted = 1;
+        return;
+      end
+    end
+    apb_sel <= 1'b1;
+    apb_enable <= 1'b0;
+    apb_write <= write;
+    apb_addr <= address;
+    apb_wdata <= data;
+    @(posedge pclk);
+    apb_enable <= 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        aborted = 1;
+        break;
+      end
+      if (apb_ready)
+        break;
+      waits++;
+      if (waits > 16) begin
+        fail($sformatf("no apb_ready for address %03h", address));
+        break;
+      end
+    end
+    read_data = apb_rdata;
+    slverr = apb_slverr;
+    apb_sel <= 1'b0;
+    apb_enable <= 1'b0;
+    apb_write <= 1'b0;
+    if (!aborted && waits != 1)
+      fail($sformatf("APB access to %03h took %0d wait states", address, waits));
+  endtask
+
+  task automatic apb_check(bench_event_t item, bit write, logic [11:0] address, logic [31:0] data,
+                           logic [31:0] mask, bit expect_slverr, bit may_abort, bit start_now);
+    logic [31:0] read_data;
+    bit slverr;
+    bit aborted;
+    while (apb_busy)
+      @(posedge pclk);
+    apb_busy = 1;
+    apb_transfer(write, address, data, read_data, slverr, aborted, start_now);
+    apb_busy = 0;
+    if (aborted) begin
+      if (!may_abort)
+        fail($sformatf("event %0d: APB access to %03h cut by presetn", item.index, address));
+      return;
+    end
+    if (slverr != expect_slverr)
+      fail($sformatf("event %0d: apb_slverr %0d on %s %03h", item.index, slverr, write ? "write" : "read", address));
+    if (!write && (read_data & mask) != (data & mask))
+      fail($sformatf("event %0d: read %03h gave %08h, expected %08h under mask %08h",
+                     item.index, address, read_data, data, mask));
+  endtask
+
+  // FIGURES
+  task automatic print_figures(bench_event_t item);
+    logic [31:0] read_data;
+    bit slverr;
+    bit aborted;
+    int span;
+    real rate;
+    span = monitor_left.row_cycles_max > monitor_right.row_cycles_max ? monitor_left.row_cycles_max
+                                                                       : monitor_right.row_cycles_max;
+    if (monitor_left.rows_seen == 0 || monitor_right.rows_seen == 0) begin
+      fail("no rectified rows for the throughput figure");
+      return;
+    end
+    rate = 115.2 * PIXELS / real'(span + 2);
+    $display("FIGURE rect_mpixel_s %.3f", rate);
+    while (apb_busy)
+      @(posedge pclk);
+    apb_busy = 1;
+    apb_transfer(1'b0, ADDR_EKF_MAX_CYCLES, 32'd0, read_data, slverr, aborted, 1'b0);
+    apb_busy = 0;
+    if (aborted || slverr)
+      fail("EKF_MAX_CYCLES read failed");
+    if (read_data == 32'd0 || read_data > 32'(item.a))
+      fail($sformatf("EKF_MAX_CYCLES %0d, expected 1 to %0d", read_data, item.a));
+    $display("FIGURE ekf_update_cycles %0d", read_data);
+  endtask
+
+  // APB EVENTS
+  bit apb_idle = 0;
+
+  task automatic run_apb();
+    bench_event_t item;
+    int set;
+    while (apb_queue.size() > 0) begin
+      item = apb_queue.pop_front();
+      wait_cycle(item.at);
+      case (item.kind)
+        EV_APB_WRITE:
+          apb_check(item, 1'b1, 12'(item.a), 32'(item.b), 32'd0, item.c[0], item.c[8], 1'b0);
+        EV_APB_READ:
+          apb_check(item, 1'b0, 12'(item.a), 32'(item.b), 32'(item.c), 1'b0, 1'b0, 1'b0);
+        EV_WRITE_SET: begin
+          set = item.a;
+          if (!setting_values.exists(set))
+            fail($sformatf("event %0d: no settings set %0d", item.index, set));
+          else
+            for (int index = 0; index < setting_values[set].size(); index++)
+              apb_check(item, 1'b1, setting_addresses[set][index], setting_values[set][index],
+                        32'd0, 1'b0, item.c[8], 1'b0);
+        end
+        EV_FIGURES:
+          print_figures(item);
+        default: ;
+      endcase
+    end
+    apb_idle = 1;
+  endtask
+
+  // FEATURE RECORDS
+  bit records_idle = 0;
+
+  task automatic send_records(bench_event_t item);
+    int count;
+    if (!record_blocks.exists(item.a)) begin
+      fail($sformatf("event %0d: no record block %0d", item.index, item.a));
+      return;
+    end
+    count = record_blocks[item.a].size();
+    for (int index = 0; index < count; index++) begin
+      feat_data <= record_blocks[item.a][index];
+      feat_valid <= 1'b1;
+      feat_last <= item.c[0] && index == count - 1;
+      forever begin
+        @(posedge clk);
+        if (feat_ready)
+          break;
+      end
+      feat_valid <= 1'b0;
+      feat_last <= 1'b0;
+      repeat (item.b)
+        @(posedge clk);
+    end
+    if (verbose)
+      $display("cycle %0d: record block %0d, %0d records sent, feat_last %0d", cycle, item.a, count, item.c[0]);
+  endtask
+
+  task automatic run_records();
+    bench_event_t item;
+    while (record_queue.size() > 0) begin
+      item = record_queue.pop_front();
+      wait_cycle(item.at);
+      check_late(item);
+      send_records(item);
+    end
+    records_idle = 1;
+  endtask
+
+  // RESETS
+  // A reset event holds its port low for exactly the given number of rising
+  // edges of its own clock. With c[0] set, an APB read of ID starts in the
+  // first pclk cycle after presetn rises, with c[1] a write of b to IRQ_ENABLE.
+  bit resets_idle = 0;
+
+  task automatic hold_core_reset(int edges);
+    rst_n <= 1'b0;
+    repeat (edges)
+      @(posedge clk);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic hold_apb_reset(bench_event_t item, int edges);
+    presetn <= 1'b0;
+    repeat (edges)
+      @(posedge pclk);
+    while (apb_busy)
+      @(posedge pclk);
+    presetn <= 1'b1;
+    if (item.c[0])
+      apb_check(item, 1'b0, ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b0, 1'b0, 1'b1);
+    else if (item.c[1])
+      apb_check(item, 1'b1, ADDR_IRQ_ENABLE, 32'(item.b), 32'd0, 1'b0, 1'b0, 1'b1);
+  endtask
+
+  task automatic run_resets();
+    bench_event_t item;
+    while (reset_queue.size() > 0) begin
+      item = reset_queue.pop_front();
+      wait_cycle(item.at);
+      check_late(item);
+      case (item.kind)
+        EV_RESET_CORE:
+          hold_core_reset(item.a);
+        EV_RESET_APB:
+          hold_apb_reset(item, item.a);
+        EV_RESET_BOTH:
+          fork
+            hold_core_reset(item.a);
+            hold_apb_reset(item, item.b);
+          join
+        default: ;
+      endcase
+    end
+    resets_idle = 1;
+  endtask
+
+  // ISP FRAMES
+  bit [1:0] isp_idle = 2'b00;
+
+  task automatic run_isp(int camera);
+    bench_event_t item;
+    while (isp_queue[camera].size() > 0) begin
+      item = isp_queue[camera].pop_front();
+      wait_cycle(item.at);
+      check_late(item);
+      if (camera == 0)
+        isp_left.send_frame(item.b & 'hFFFF, item.b >> 16, (item.a >> 8) & 'hFF, item.c >> 16, item.c & 'hFFFF);
+      else
+        isp_right.send_frame(item.b & 'hFFFF, item.b >> 16, (item.a >> 8) & 'hFF, item.c >> 16, item.c & 'hFFFF);
+    end
+    isp_idle[camera] = 1'b1;
+  endtask
+
+  // OTHER EVENTS
+  task automatic run_misc();
+    bench_event_t item;
+    while (misc_queue.size() > 0) begin
+      item = misc_queue.pop_front();
+      wait_cycle(item.at);
+      if (item.kind == EV_EXPECT_IRQ && irq !== item.a[0])
+        fail($sformatf("event %0d: irq %0d, expected %0d", item.index, irq, item.a[0]));
+    end
+  endtask
+
+  // END OF RUN
+  task automatic finish_run();
+    int set_first;
+    int set_second;
+    wait_cycle(end_cycle);
+    while (!(apb_idle && records_idle && resets_idle && isp_idle == 2'b11))
+      @(posedge clk);
+    monitor_left.final_check();
+    monitor_right.final_check();
+    foreach (same_set_pairs[index]) begin
+      set_first = -1;
+      set_second = -2;
+      if (same_set_pairs[index][0] == 0 && monitor_left.frames_done.exists(same_set_pairs[index][1]))
+        set_first = monitor_left.frames_done[same_set_pairs[index][1]];
+      if (same_set_pairs[index][0] == 1 && monitor_right.frames_done.exists(same_set_pairs[index][1]))
+        set_first = monitor_right.frames_done[same_set_pairs[index][1]];
+      if (same_set_pairs[index][2] == 0 && monitor_left.frames_done.exists(same_set_pairs[index][3]))
+        set_second = monitor_left.frames_done[same_set_pairs[index][3]];
+      if (same_set_pairs[index][2] == 1 && monitor_right.frames_done.exists(same_set_pairs[index][3]))
+        set_second = monitor_right.frames_done[same_set_pairs[index][3]];
+      if (set_first != set_second)
+        fail($sformatf("camera %0d frame %0d used set %0d, camera %0d frame %0d used set %0d",
+                       same_set_pairs[index][0], same_set_pairs[index][1], set_first,
+                       same_set_pairs[index][2], same_set_pairs[index][3], set_second));
+    end
+    $display("%s: %0d left and %0d right frames, %0d and %0d rows",
+             test_name, monitor_left.frames_seen, monitor_right.frames_seen, monitor_left.rows_seen, monitor_right.rows_seen);
+    if (errors + monitor_left.errors + monitor_right.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %s, %0d errors", test_name, errors + monitor_left.errors + monitor_right.errors);
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    wait (cycle > 64'd100);
+    wait (cycle > end_cycle + 64'd200_000);
+    $display("BENCH FAIL: watchdog at cycle %0d", cycle);
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("max_errors=%d", max_errors));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("dump_frame=%d", monitor_left.dump_frame));
+    void'($value$plusargs("dump_row=%d", monitor_left.dump_row));
+    monitor_right.dump_frame = monitor_left.dump_frame;
+    monitor_right.dump_row = monitor_left.dump_row;
+    load_files();
+    $display("%s: %0d APB, %0d record, %0d reset and %0d + %0d ISP events, end at cycle %0d", test_name,
+             apb_queue.size(), record_queue.size(), reset_queue.size(), isp_queue[0].size(), isp_queue[1].size(), end_cycle);
+
+    // Both resets start low and rise in the order the events give.
+    fork
+      run_apb();
+      run_records();
+      run_resets();
+      run_isp(0);
+      run_isp(1);
+      run_misc();
+    join_none
+    finish_run();
+  end
+
+endmodule
