@@ -31,8 +31,10 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Every port outside the clocks and resets has 10 ns in and out, on the clock of its interface.
-set core_inputs [get_ports {isp_l_* isp_r_* pt_in feat_data feat_valid feat_last test_mode}]
+# Every port but the clocks has 10 ns in and out, on the clock of its interface. The reset
+# synchronizers pass the reset ports straight to the registers in this mode, and the tester drives
+# the resets in step with the test clocks, so they are timed like the other inputs.
+set core_inputs [get_ports {rst_n isp_l_* isp_r_* pt_in feat_data feat_valid feat_last test_mode}]
 set core_outputs [get_ports {pt_out rect_l_* rect_r_* feat_ready}]
 set_input_delay {*}$core -min 0.0 $core_inputs
 set_input_delay {*}$core -max 10.0 $core_inputs
@@ -43,7 +45,7 @@ set_output_delay {*}$core -max 10.0 $core_outputs
 
 set apb [at_mean_arrival pclk]
 
-set apb_inputs [get_ports {apb_sel apb_enable apb_write apb_addr apb_wdata}]
+set apb_inputs [get_ports {presetn apb_sel apb_enable apb_write apb_addr apb_wdata}]
 set apb_outputs [get_ports {apb_rdata apb_ready apb_slverr irq}]
 set_input_delay {*}$apb -min 0.0 $apb_inputs
 set_input_delay {*}$apb -max 10.0 $apb_inputs
@@ -75,20 +77,6 @@ set_input_delay {*}$apb -max 10.0 -add_delay [get_ports scan_en]
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
 # The same for the copy that pclk launches into clk registers.
 set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
-
-# RESETS
-
-# rst_n reaches every clk register directly in this mode. The tester changes it only while the
-# clocks are stopped, so it only has to reach every reset pin within one core period.
-set_max_delay 8.68 -ignore_clock_latency -from [get_ports rst_n]
-# Removal against clk is not timed, because rst_n never changes near a clock edge.
-set_false_path -hold -from [get_ports rst_n]
-
-# presetn reaches every pclk register directly in this mode. The tester changes it only while the
-# clocks are stopped, so it only has to reach every reset pin within one core period.
-set_max_delay 8.68 -ignore_clock_latency -from [get_ports presetn]
-# Removal against pclk is not timed, because presetn never changes near a clock edge.
-set_false_path -hold -from [get_ports presetn]
 
 # CLOCK CROSSINGS
 
