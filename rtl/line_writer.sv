@@ -118,8 +118,9 @@ module line_writer #(
   end
 
   // BANK WRITE
-  // A finished word waits at most two cycles for the other camera's read slot.
-  // The next word is at least 14 cycles away, so one holding register is enough.
+  // A finished word waits at most two cycles for the other camera's phase.
+  // The word registers drive the bank inputs directly, because the next word
+  // is at least 14 cycles away and they stay stable through the write.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_ready <= 1'b0;
@@ -135,12 +136,8 @@ module line_writer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_ready && phase == CAMERA) begin
-      wr_bank <= word_bank;
-      wr_addr <= word_addr;
-      wr_data <= word_data;
-    end
-  end
+  assign wr_bank = word_bank;
+  assign wr_addr = word_addr;
+  assign wr_data = word_data;
 
 endmodule
