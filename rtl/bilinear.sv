@@ -137,12 +137,15 @@ module bilinear
 
   // SUM AND ROUND
   // out = (top * 2^F + vertical * fy + 2^(2F-1)) >> 2F, never above 255
-  logic signed [2*F+10:0] sum;
+  localparam int SUM_WIDTH = 2 * F + 11;
+  localparam logic signed [SUM_WIDTH-1:0] HALF = SUM_WIDTH'(1) <<< (2 * F - 1);
 
-  assign sum = ($signed({vertical_top, {F{1'b0}}}))
-               + ($signed({product_high, {LOW{1'b0}}}))
-               + product_low
-               + $signed({1'b0, 1'b1, {(2*F-1){1'b0}}});
+  logic signed [SUM_WIDTH-1:0] sum;
+
+  assign sum = SUM_WIDTH'($signed({vertical_top, {F{1'b0}}}))
+               + SUM_WIDTH'($signed({product_high, {LOW{1'b0}}}))
+               + SUM_WIDTH'(product_low)
+               + HALF;
 
   always_ff @(posedge clk) begin
     out_pixel <= sum[2*F+7:2*F];
