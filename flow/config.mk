@@ -39,10 +39,15 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_FIRST_STAGE_NAMES = .meta[ .stages[0]
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the leaves.
+# The kit's fanout limit of 8 binds the leaves. The tree builder spends skew
+# on timing unless it is bounded, and its arguments replace the cluster
+# settings, so they are repeated there.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
-export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -max_skew 0.15 -apply_ndr half
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING AND FILL

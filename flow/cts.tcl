@@ -1,0 +1,7 @@
+# Port delays count from the mean clock arrival once the tree is built, so the
+# constraints are read again before timing is repaired.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+repair_timing_helper
+detailed_placement
