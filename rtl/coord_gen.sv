@@ -29,13 +29,29 @@ module coord_gen
   assign row_index[0] = row_index_left;
   assign row_index[1] = row_index_right;
 
+  // SHARED STEP REGISTERS
+  logic step_camera;
+  logic step_load;
+  logic step_issue;
+  logic signed [XY_WIDTH-1:0] step_x;
+  logic signed [XY_WIDTH-1:0] step_y;
+  logic signed [W_WIDTH-1:0] step_w;
+  logic signed [XY_WIDTH-1:0] step_increment_x;
+  logic signed [XY_WIDTH-1:0] step_increment_y;
+  logic signed [W_WIDTH-1:0] step_increment_w;
+  logic signed [XY_WIDTH-1:0] sum_x;
+  logic signed [XY_WIDTH-1:0] sum_y;
+  logic signed [W_WIDTH-1:0] sum_w;
+
   genvar c;
   generate
     for (c = 0; c < 2; c++) begin : g_camera
 
       // PER-CAMERA STATE
       // The row-start registers hold the first pixel of the next row, so a row start only copies them.
+      logic pending;
       logic busy;
+      logic zero;
       logic [9:0] column;
       logic [9:0] row;
       logic signed [XY_WIDTH-1:0] pixel_x;
@@ -44,90 +60,99 @@ module coord_gen
       logic signed [XY_WIDTH-1:0] next_x;
       logic signed [XY_WIDTH-1:0] next_y;
       logic signed [W_WIDTH-1:0] next_w;
-
-      logic signed [XY_WIDTH-1:0] step_x;
-      logic signed [XY_WIDTH-1:0] step_y;
-      logic signed [W_WIDTH-1:0] step_w;
-      logic signed [XY_WIDTH-1:0] row_step_x;
-      logic signed [XY_WIDTH-1:0] row_step_y;
-      logic signed [W_WIDTH-1:0] row_step_w;
-      logic signed [XY_WIDTH-1:0] origin_x;
-      logic signed [XY_WIDTH-1:0] origin_y;
-      logic signed [W_WIDTH-1:0] origin_w;
-      logic signed [XY_WIDTH-1:0] start_x;
-      logic signed [XY_WIDTH-1:0] start_y;
-      logic signed [W_WIDTH-1:0] start_w;
+      logic own;
+      logic load;
       logic issue;
 
-      // COEFFICIENTS
-      assign step_x = XY_WIDTH'($signed(settings[c].h[0]));
-      assign row_step_x = XY_WIDTH'($signed(settings[c].h[1]));
-      assign origin_x = XY_WIDTH'($signed(settings[c].h[2])) <<< OFFSET_SHIFT;
-      assign step_y = XY_WIDTH'($signed(settings[c].h[3]));
-      assign row_step_y = XY_WIDTH'($signed(settings[c].h[4]));
-      assign origin_y = XY_WIDTH'($signed(settings[c].h[5])) <<< OFFSET_SHIFT;
-      assign step_w = W_WIDTH'($signed(settings[c].h[6]));
-      assign row_step_w = W_WIDTH'($signed(settings[c].h[7]));
-      assign origin_w = W_WIDTH'($signed(settings[c].h[8])) <<< W_OFFSET_SHIFT;
-
-      // ROW START
-      assign start_x = (row_index[c] == 10'd0) ? origin_x : next_x;
-      assign start_y = (row_index[c] == 10'd0) ? origin_y : next_y;
-      assign start_w = (row_index[c] == 10'd0) ? origin_w : next_w;
-
-      assign issue = busy && (phase == 1'(c));
+      // ROW CONTROL
+      // A row start waits for the camera's own cycle, which loads the row; issuing starts in the next one.
+      assign own = (phase == 1'(c));
+      assign load = own && pending;
+      assign issue = own && !pending && busy;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+          pending <= 1'b0;
           busy <= 1'b0;
+          zero <= 1'b0;
           column <= '0;
           row <= '0;
         end else if (row_start[c]) begin
+          pending <= 1'b1;
+          busy <= 1'b0;
+          zero <= (row_index[c] == 10'd0);
+          row <= row_index[c];
+        end else if (load) begin
+          pending <= 1'b0;
           busy <= 1'b1;
           column <= '0;
-          row <= row_index[c];
         end else if (issue) begin
           busy <= (column != 10'd1023);
           column <= column + 10'd1;
         end
       end
 
+      // ADDER OPERANDS
+      logic signed [XY_WIDTH-1:0] base_x;
+      logic signed [XY_WIDTH-1:0] base_y;
+      logic signed [W_WIDTH-1:0] base_w;
+      logic signed [XY_WIDTH-1:0] operand_x;
+      logic signed [XY_WIDTH-1:0] operand_y;
+      logic signed [W_WIDTH-1:0] operand_w;
+      logic signed [XY_WIDTH-1:0] increment_x;
+      logic signed [XY_WIDTH-1:0] increment_y;
+      logic signed [W_WIDTH-1:0] increment_w;
+
+      assign base_x = zero ? XY_WIDTH'($signed(settings[c].h[2])) <<< OFFSET_SHIFT : next_x;
+      assign base_y = zero ? XY_WIDTH'($signed(settings[c].h[5])) <<< OFFSET_SHIFT : next_y;
+      assign base_w = zero ? W_WIDTH'($signed(settings[c].h[8])) <<< W_OFFSET_SHIFT : next_w;
+      assign operand_x = pending ? base_x : pixel_x;
+      assign operand_y = pending ? base_y : pixel_y;
+      assign operand_w = pending ? base_w : pixel_w;
+      assign increment_x = XY_WIDTH'($signed(pending ? settings[c].h[1] : settings[c].h[0]));
+      assign increment_y = XY_WIDTH'($signed(pending ? settings[c].h[4] : settings[c].h[3]));
+      assign increment_w = W_WIDTH'($signed(pending ? settings[c].h[7] : settings[c].h[6]));
+
       // ACCUMULATORS
+      // Written one cycle after their camera's own cycle, in time for its next one.
       always_ff @(posedge clk) begin
-        if (row_start[c]) begin
-          pixel_x <= start_x;
-          pixel_y <= start_y;
-          pixel_w <= start_w;
-          next_x <= start_x + row_step_x;
-          next_y <= start_y + row_step_y;
-          next_w <= start_w + row_step_w;
-        end else if (issue) begin
-          pixel_x <= pixel_x + step_x;
-          pixel_y <= pixel_y + step_y;
-          pixel_w <= pixel_w + step_w;
+        if (step_camera == 1'(c) && step_load) begin
+          pixel_x <= step_x;
+          pixel_y <= step_y;
+          pixel_w <= step_w;
+          next_x <= sum_x;
+          next_y <= sum_y;
+          next_w <= sum_w;
+        end else if (step_camera == 1'(c) && step_issue) begin
+          pixel_x <= sum_x;
+          pixel_y <= sum_y;
+          pixel_w <= sum_w;
         end
       end
 
     end
   endgenerate
 
-  // ISSUE
-  logic camera;
-  logic issue_now;
+  // SHARED STEP
+  // Only the camera of the current phase can load or issue, so both share one adder per coordinate.
   logic [9:0] issue_row;
   logic [9:0] issue_column;
 
-  assign camera = phase;
-  assign issue_now = camera ? (g_camera[1].busy && !row_start[1]) : (g_camera[0].busy && !row_start[0]);
-  assign issue_row = camera ? g_camera[1].row : g_camera[0].row;
-  assign issue_column = camera ? g_camera[1].column : g_camera[0].column;
+  assign issue_row = phase ? g_camera[1].row : g_camera[0].row;
+  assign issue_column = phase ? g_camera[1].column : g_camera[0].column;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      step_camera <= 1'b0;
+      step_load <= 1'b0;
+      step_issue <= 1'b0;
       coord_tag <= '0;
     end else begin
-      coord_tag.valid <= issue_now;
-      coord_tag.cam <= camera;
+      step_camera <= phase;
+      step_load <= phase ? g_camera[1].load : g_camera[0].load;
+      step_issue <= phase ? g_camera[1].issue : g_camera[0].issue;
+      coord_tag.valid <= phase ? g_camera[1].issue : g_camera[0].issue;
+      coord_tag.cam <= phase;
       coord_tag.first <= (issue_row == 10'd0) && (issue_column == 10'd0);
       coord_tag.last <= (issue_column == 10'd1023);
       coord_tag.row <= issue_row;
@@ -135,9 +160,22 @@ module coord_gen
   end
 
   always_ff @(posedge clk) begin
-    coord_x <= camera ? g_camera[1].pixel_x : g_camera[0].pixel_x;
-    coord_y <= camera ? g_camera[1].pixel_y : g_camera[0].pixel_y;
-    coord_w <= camera ? g_camera[1].pixel_w : g_camera[0].pixel_w;
+    step_x <= phase ? g_camera[1].operand_x : g_camera[0].operand_x;
+    step_y <= phase ? g_camera[1].operand_y : g_camera[0].operand_y;
+    step_w <= phase ? g_camera[1].operand_w : g_camera[0].operand_w;
+    step_increment_x <= phase ? g_camera[1].increment_x : g_camera[0].increment_x;
+    step_increment_y <= phase ? g_camera[1].increment_y : g_camera[0].increment_y;
+    step_increment_w <= phase ? g_camera[1].increment_w : g_camera[0].increment_w;
   end
+
+  assign sum_x = step_x + step_increment_x;
+  assign sum_y = step_y + step_increment_y;
+  assign sum_w = step_w + step_increment_w;
+
+  // OUTPUT
+  // The step register holds the pixel before its column step, which is the issued value.
+  assign coord_x = step_x;
+  assign coord_y = step_y;
+  assign coord_w = step_w;
 
 endmodule

@@ -22,7 +22,7 @@ module reciprocal
   output logic signed [Q_WIDTH-1:0] recip_y
 );
 
-  localparam int LATENCY = 10;
+  localparam int LATENCY = 7;
   localparam int MF = XF + 12;                        // W mantissa fraction
   localparam int DF = XF + 12;                        // correction fraction
   localparam int W_BASE = 36;                         // bit weight of 2^-4 at 2^-40
@@ -103,14 +103,13 @@ module reciprocal
     y_pipe[0] <= y_scaled;
   end
 
-  // STAGES 2-3: SEED TIMES W
+  // STAGE 2: SEED TIMES W
   logic signed [32:0] seed_product;
+  logic [MF:0] mantissa_2;
   logic [MF:0] mantissa_3;
-  logic [9:0] seed_3;
-  logic [MF:0] mantissa_pipe [2];
-  logic [9:0] seed_pipe [2];
+  logic [9:0] seed_2;
 
-  multiplier #(.A_WIDTH(22), .B_WIDTH(11), .STAGES(2)) u_seed_product (
+  multiplier #(.A_WIDTH(22), .B_WIDTH(11), .STAGES(1)) u_seed_product (
     .clk (clk),
     .a   ({1'b0, mantissa_1[MF -: 21]}),
     .b   ({1'b0, seed_1}),
@@ -118,60 +117,47 @@ module reciprocal
   );
 
   always_ff @(posedge clk) begin
-    mantissa_pipe[0] <= mantissa_1;
-    mantissa_pipe[1] <= mantissa_pipe[0];
-    seed_pipe[0] <= seed_1;
-    seed_pipe[1] <= seed_pipe[0];
+    mantissa_2 <= mantissa_1;
+    mantissa_3 <= mantissa_2;
+    seed_2 <= seed_1;
   end
 
-  assign mantissa_3 = mantissa_pipe[1];
-  assign seed_3 = seed_pipe[1];
-
-  // STAGES 4-5: FIRST STEP
+  // STAGE 3: FIRST STEP
   // 2 - p is taken as the ones' complement of p, one unit of 2^-30 low, so no adder is needed.
   logic signed [34:0] first_product;
   logic [22:0] first_factor;
   logic [19:0] first_estimate;
-  logic [MF:0] mantissa_5;
-  logic [MF:0] mantissa_late [2];
 
   assign first_factor = ~seed_product[30:8];
 
-  multiplier #(.A_WIDTH(11), .B_WIDTH(24), .STAGES(2)) u_first_step (
+  multiplier #(.A_WIDTH(11), .B_WIDTH(24), .STAGES(1)) u_first_step (
     .clk (clk),
-    .a   ({1'b0, seed_3}),
+    .a   ({1'b0, seed_2}),
     .b   ({1'b0, first_factor}),
     .p   (first_product)
   );
 
   assign first_estimate = first_product[31:12];
 
-  always_ff @(posedge clk) begin
-    mantissa_late[0] <= mantissa_3;
-    mantissa_late[1] <= mantissa_late[0];
-  end
-
-  assign mantissa_5 = mantissa_late[1];
-
-  // STAGES 6-7: ESTIMATE TIMES W
+  // STAGES 4-5: ESTIMATE TIMES W
   logic signed [MF+22:0] check_product;
-  logic [19:0] estimate_pipe [4];
+  logic [19:0] estimate_pipe [3];
 
   multiplier #(.A_WIDTH(MF + 2), .B_WIDTH(21), .STAGES(2)) u_check_product (
     .clk (clk),
-    .a   ({1'b0, mantissa_5}),
+    .a   ({1'b0, mantissa_3}),
     .b   ({1'b0, first_estimate}),
     .p   (check_product)
   );
 
   always_ff @(posedge clk) begin
     estimate_pipe[0] <= first_estimate;
-    for (int i = 1; i < 4; i++) begin
+    for (int i = 1; i < 3; i++) begin
       estimate_pipe[i] <= estimate_pipe[i-1];
     end
   end
 
-  // STAGES 8-9: SECOND STEP
+  // STAGE 6: SECOND STEP
   // 1 - m y1 is small, so its low bits alone give the correction (ones' complement again).
   logic signed [XF-1:0] correction;
   logic signed [XF+20:0] correction_product;
@@ -180,17 +166,17 @@ module reciprocal
   assign check_inverted = ~check_product[MF+19:0];
   assign correction = check_inverted[XF+19:20];
 
-  multiplier #(.A_WIDTH(21), .B_WIDTH(XF), .STAGES(2)) u_second_step (
+  multiplier #(.A_WIDTH(21), .B_WIDTH(XF), .STAGES(1)) u_second_step (
     .clk (clk),
     .a   ({1'b0, estimate_pipe[1]}),
     .b   (correction),
     .p   (correction_product)
   );
 
-  // STAGE 10: SUM
+  // STAGE 7: SUM
   logic signed [DF+21:0] refined;
 
-  assign refined = (signed'((DF + 22)'({estimate_pipe[3], DF'(0)}))) + (DF + 22)'(correction_product);
+  assign refined = (signed'((DF + 22)'({estimate_pipe[2], DF'(0)}))) + (DF + 22)'(correction_product);
 
   always_ff @(posedge clk) begin
     recip_value <= refined[RF + 21:21];
