@@ -13,7 +13,7 @@ SYNTH_SDC ?= $(FLOW_SDC)
 SDC_HELPER_DIR := /opt/signoff
 
 # The build folder is a link; tools that refuse links get its real path.
-FLOW_BUILD ?= $(realpath $(ROOT_DIR)/build)/flow
+FLOW_BUILD ?= $(or $(realpath $(ROOT_DIR)/build),$(ROOT_DIR)/build)/flow
 FLOW_THREADS := 4
 EQCHECK_BUDGET_S := 1200
 
