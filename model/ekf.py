@@ -14,10 +14,10 @@ JJ_FRAC = 17         # Jacobian outer products, 24-bit signed
 S_FRAC = 60          # P J^T and S, wide
 Z_FRAC = 40          # normalized residual, wide
 Y_FRAC = 29          # innovation, 24-bit signed, saturating
-GAIN_FRAC = 30       # gain, 40-bit signed, saturating
+GAIN_FRAC = 30       # gain, 40-bit signed, |K| < 256 by the 38-bit limit on P J^T / S
 RECIP_FRAC = 22      # seed and reciprocal mantissas, 24-bit
 
-UPDATE_CYCLES = 20   # read of theta and P to write-back of the last P term
+UPDATE_CYCLES = 22   # first read of P to the last write-back of e
 SEED_BITS = 6
 
 P_MAX = (1 << 39) - 1
@@ -109,7 +109,7 @@ def scalar_update(p, e, z, j, jj, r_wide):
             shifted = pj[i] << (k_shift - 27)
         else:
             shifted = pj[i] >> (27 - k_shift)
-        pj_norm.append(sat(shifted, 40))
+        pj_norm.append(sat(shifted, 38))
 
     mag = 0
     for i in range(3):
@@ -126,7 +126,7 @@ def scalar_update(p, e, z, j, jj, r_wide):
     gain = []
     for i in range(3):
         u = (pj_norm[i] * x1) >> 22
-        gain.append(sat((u * t1) >> 21, 40))
+        gain.append((u * t1) >> 21)
 
     for i in range(3):
         e[i] = sat(e[i] + ((gain[i] * y) >> 19), 40)

@@ -22,8 +22,10 @@ module ekf
 
   output logic               build_start,
   output logic               build_cancel,
-  output logic               build_hold,
   input  logic               build_done,
+  input  logic signed [39:0] build_a,          // rebuild operands for multiplier 0
+  input  logic signed [23:0] build_b,
+  output logic signed [63:0] build_product,
 
   output logic               active,
   output logic               clock_enable,
@@ -36,7 +38,7 @@ module ekf
   output logic [31:0]        ekf_max_cycles
 );
 
-  localparam logic [4:0] LAST_CYCLE = 5'd19;
+  localparam logic [4:0] LAST_CYCLE = 5'd21;
   localparam logic signed [39:0] P_MAX = 40'sh7F_FFFF_FFFF;
 
   typedef enum logic [2:0] {
@@ -48,33 +50,44 @@ module ekf
   } phase_t;
 
   // SATURATION AND NORMALIZATION
-  function automatic logic signed [23:0] sat24(input logic signed [111:0] value);
-    if (value > 112'sd8388607) begin
+  function automatic logic signed [23:0] sat24(input logic signed [63:0] value);
+    if (value > 64'sd8388607) begin
       sat24 = 24'sh7F_FFFF;
-    end else if (value < -112'sd8388608) begin
+    end else if (value < -64'sd8388608) begin
       sat24 = 24'sh80_0000;
     end else begin
       sat24 = value[23:0];
     end
   endfunction
 
-  function automatic logic signed [31:0] sat32(input logic signed [111:0] value);
-    if (value > 112'sd2147483647) begin
+  function automatic logic signed [39:0] sat40(input logic signed [63:0] value);
+    if (value > 64'sd549755813887) begin
+      sat40 = 40'sh7F_FFFF_FFFF;
+    end else if (value < -64'sd549755813888) begin
+      sat40 = 40'sh80_0000_0000;
+    end else begin
+      sat40 = value[39:0];
+    end
+  endfunction
+
+  function automatic logic signed [31:0] sat32(input logic signed [63:0] value);
+    if (value > 64'sd2147483647) begin
       sat32 = 32'sh7FFF_FFFF;
-    end else if (value < -112'sd2147483648) begin
+    end else if (value < -64'sd2147483648) begin
       sat32 = 32'sh8000_0000;
     end else begin
       sat32 = value[31:0];
     end
   endfunction
 
-  function automatic logic signed [39:0] sat40(input logic signed [111:0] value);
-    if (value > 112'sd549755813887) begin
-      sat40 = 40'sh7F_FFFF_FFFF;
-    end else if (value < -112'sd549755813888) begin
-      sat40 = 40'sh80_0000_0000;
+  // P J^T / S is held below 256 in magnitude, which keeps the gain inside 40 bits
+  function automatic logic signed [39:0] sat38(input logic signed [95:0] value);
+    if (value > 96'sd137438953471) begin
+      sat38 = 40'sd137438953471;
+    end else if (value < -96'sd137438953472) begin
+      sat38 = -40'sd137438953472;
     end else begin
-      sat40 = value[39:0];
+      sat38 = value[39:0];
     end
   endfunction
 
@@ -102,28 +115,25 @@ module ekf
   logic       start_pass;
   logic       finished;
   logic       discard;
-  logic       load_delayed;
   logic       update_written;
   logic [4:0] interval;
+  phase_t     phase;
 
   assign start_pass = frame_end && (frame_records != 9'd0) && !discard && !right_commit_load;
   assign clock_enable = active || start_pass || right_commit_load || shadow_taken;
   assign build_cancel = start_pass || right_commit_load;
-  assign build_hold = right_load || load_delayed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       discard <= 1'b0;
       shadow_valid <= 1'b0;
-      load_delayed <= 1'b0;
       deadline_miss <= 1'b0;
       ekf_abort <= 1'b0;
       ekf_done <= 1'b0;
       ekf_aborts <= 32'd0;
       ekf_max_cycles <= 32'd0;
     end else begin
-      load_delayed <= right_load;
       deadline_miss <= right_load && active && !right_commit_load;
       ekf_abort <= start_pass && active;
       ekf_done <= finished;
@@ -142,11 +152,13 @@ module ekf
         discard <= 1'b0;
       end
 
+      // The rebuild writes the shadow registers in place, so an older result that
+      // no load point has taken yet is withdrawn when the new angles are written.
       if (right_commit_load) begin
         shadow_valid <= 1'b0;
       end else if (finished) begin
         shadow_valid <= 1'b1;
-      end else if (shadow_taken) begin
+      end else if (shadow_taken || (active && phase == FINISH)) begin
         shadow_valid <= 1'b0;
       end
 
@@ -165,7 +177,6 @@ module ekf
   end
 
   // SEQUENCE, FILTER CLOCK
-  phase_t     phase;
   logic [8:0] slot;                               // 0 fetches only, n updates with record n-1
   logic [8:0] total;
   logic [4:0] cycle;
@@ -175,7 +186,7 @@ module ekf
   assign chain = (phase == UPDATE) && (slot != 9'd0);
   assign fetch = (phase == UPDATE) && (slot < total);
   assign finished = active && (phase == BUILD) && build_done;
-  assign build_start = (phase == LAUNCH);
+  assign build_start = active && (phase == LAUNCH);
   assign update_written = active && chain && (cycle == LAST_CYCLE);
   assign read_enable = active && fetch && (cycle == 5'd0);
   assign read_address = slot[7:0];
@@ -187,7 +198,6 @@ module ekf
   logic signed [31:0] theta_used [3];
   logic signed [31:0] pass_used [3];              // theta_used when the pass started
   logic signed [31:0] theta_state [3];
-  logic signed [31:0] shadow_theta [3];
 
   // RECORD PREFETCH
   logic [63:0]        record;
@@ -196,21 +206,17 @@ module ekf
   logic signed [23:0] dz;
   logic signed [23:0] un;
   logic signed [23:0] vn;
-  logic signed [47:0] z_next;
-  logic signed [23:0] j_next [3];
-  logic signed [23:0] jj_next [6];
   logic signed [47:0] z_value;
   logic signed [23:0] j_term [3];
   logic signed [23:0] jj_term [6];
 
   // UPDATE CHAIN
-  logic signed [57:0] s_low;
-  logic signed [57:0] s_high;
   logic signed [57:0] s_value;
-  logic [56:0]        s_positive;
   logic [5:0]         s_shift;
   logic [38:0]        s_mantissa;
   logic [21:0]        x0;
+  logic [22:0]        x1;
+  logic [22:0]        t1;
   logic signed [53:0] pj [3];
   logic signed [39:0] pj_scaled [3];
   logic [5:0]         vector_exp;
@@ -218,15 +224,19 @@ module ekf
   logic signed [47:0] y_wide;
   logic signed [23:0] y_value;
   logic signed [39:0] gain [3];
-  logic signed [54:0] delta_diag [3];
-  logic signed [54:0] delta_off [3];
+  logic signed [54:0] delta [2];
 
   // MULTIPLIERS
-  logic signed [39:0] mul_a [6];
-  logic signed [23:0] mul_b [6];
-  logic signed [63:0] mul_p [6];
+  // Multipliers 0 and 1 carry the update chain, and multiplier 0 also serves the
+  // rebuild. The prefetch multiplier prepares the next record.
+  logic signed [39:0] mul_a [2];
+  logic signed [23:0] mul_b [2];
+  logic signed [63:0] mul_p [2];
+  logic signed [33:0] fetch_a;
+  logic signed [23:0] fetch_b;
+  logic signed [57:0] fetch_p;
 
-  for (genvar m = 0; m < 6; m++) begin : g_mul
+  for (genvar m = 0; m < 2; m++) begin : g_mul
     multiplier #(
       .A_WIDTH(40),
       .B_WIDTH(24),
@@ -239,179 +249,287 @@ module ekf
     );
   end
 
+  multiplier #(
+    .A_WIDTH(34),
+    .B_WIDTH(24),
+    .STAGES(2)
+  ) u_fetch_mul (
+    .clk(gclk),
+    .a(fetch_a),
+    .b(fetch_b),
+    .p(fetch_p)
+  );
+
+  assign build_product = mul_p[0];
+
   // products that feed the next multiply directly
   logic [22:0]        recip_t0;
   logic [22:0]        recip_x1;
   logic [22:0]        recip_t1;
+  logic signed [39:0] gain_now [2];
+  logic signed [39:0] u_now [2];
+  logic [56:0]        s_positive;
   logic [21:0]        seed;
   logic [56:0]        s_normal;
-  logic signed [53:0] pj_magnitude_or;
 
   assign recip_t0 = ~mul_p[0][60:38];
   assign recip_x1 = mul_p[0][44:22];
-  assign recip_t1 = ~mul_p[3][60:38];
+  assign recip_t1 = ~mul_p[0][60:38];
+  assign u_now[0] = mul_p[0][61:22];
+  assign u_now[1] = mul_p[1][61:22];
+  assign s_positive = (s_value <= 58'sd0) ? 57'd1 : s_value[56:0];
+  assign gain_now[0] = mul_p[0][60:21];
+  assign gain_now[1] = mul_p[1][60:21];
   assign s_normal = s_positive << s_shift;
-  assign pj_magnitude_or = (pj[0] ^ {54{pj[0][53]}}) | (pj[1] ^ {54{pj[1][53]}}) | (pj[2] ^ {54{pj[2][53]}});
 
   ekf_seed_table u_seed (
     .index(s_normal[55:50]),
     .seed(seed)
   );
 
+  // CHAIN OPERANDS
   always_comb begin
-    for (int m = 0; m < 6; m++) begin
-      mul_a[m] = 40'sd0;
-      mul_b[m] = 24'sd0;
-    end
-    case (cycle)
-      5'd0: begin
-        if (chain) begin
-          for (int m = 0; m < 6; m++) begin
-            mul_a[m] = p_term[m];
-            mul_b[m] = jj_term[m];
-          end
+    mul_a[0] = 40'sd0;
+    mul_b[0] = 24'sd0;
+    mul_a[1] = 40'sd0;
+    mul_b[1] = 24'sd0;
+    if (phase == BUILD) begin
+      mul_a[0] = build_a;
+      mul_b[0] = build_b;
+    end else if (chain) begin
+      case (cycle)
+        5'd0: begin
+          mul_a[0] = p_term[0];
+          mul_b[0] = jj_term[0];
+          mul_a[1] = p_term[1];
+          mul_b[1] = jj_term[1];
         end
-      end
-      5'd1: begin
-        if (chain) begin
+        5'd1: begin
+          mul_a[0] = p_term[2];
+          mul_b[0] = jj_term[2];
+          mul_a[1] = p_term[3];
+          mul_b[1] = jj_term[3];
+        end
+        5'd2: begin
+          mul_a[0] = p_term[4];
+          mul_b[0] = jj_term[4];
+          mul_a[1] = p_term[5];
+          mul_b[1] = jj_term[5];
+        end
+        5'd3: begin
           mul_a[0] = p_term[0];
           mul_b[0] = j_term[0];
           mul_a[1] = p_term[1];
           mul_b[1] = j_term[1];
-          mul_a[2] = p_term[2];
-          mul_b[2] = j_term[2];
-          mul_a[3] = p_term[1];
-          mul_b[3] = j_term[0];
-          mul_a[4] = p_term[3];
-          mul_b[4] = j_term[1];
-          mul_a[5] = p_term[4];
-          mul_b[5] = j_term[2];
         end
-      end
-      5'd2: begin
-        if (chain) begin
+        5'd4: begin
+          mul_a[0] = p_term[2];
+          mul_b[0] = j_term[2];
+          mul_a[1] = p_term[1];
+          mul_b[1] = j_term[0];
+        end
+        5'd5: begin
+          mul_a[0] = p_term[3];
+          mul_b[0] = j_term[1];
+          mul_a[1] = p_term[4];
+          mul_b[1] = j_term[2];
+        end
+        5'd6: begin
           mul_a[0] = p_term[2];
           mul_b[0] = j_term[0];
           mul_a[1] = p_term[4];
           mul_b[1] = j_term[1];
-          mul_a[2] = p_term[5];
-          mul_b[2] = j_term[2];
-          for (int i = 0; i < 3; i++) begin
-            mul_a[3 + i] = e_term[i];
-            mul_b[3 + i] = j_term[i];
-          end
         end
-      end
-      5'd3: begin
-        if (fetch) begin
-          mul_a[0] = {8'd0, settings.focal_inv};
-          mul_b[0] = du;
-          mul_a[1] = {8'd0, settings.focal_inv};
-          mul_b[1] = dv;
-          mul_a[2] = {8'd0, settings.focal_inv};
-          mul_b[2] = dz;
-        end
-      end
-      5'd6: begin
-        if (chain) begin
+        5'd7: begin
           mul_a[0] = {1'b0, s_mantissa};
           mul_b[0] = {2'd0, x0};
+          mul_a[1] = p_term[5];
+          mul_b[1] = j_term[2];
         end
-        if (fetch) begin
-          mul_a[1] = 40'(vn);
-          mul_b[1] = vn;
-          mul_a[2] = 40'(un);
-          mul_b[2] = vn;
+        5'd8: begin
+          mul_a[1] = e_term[0];
+          mul_b[1] = j_term[0];
         end
-      end
-      5'd8: begin
-        if (chain) begin
+        5'd9: begin
           mul_a[0] = {18'd0, x0};
           mul_b[0] = {1'b0, recip_t0};
         end
-      end
-      5'd9: begin
-        if (fetch) begin
-          mul_a[0] = 40'(j_next[0]);
-          mul_b[0] = j_next[0];
-          mul_a[1] = 40'(j_next[0]);
-          mul_b[1] = j_next[1];
-          mul_a[2] = 40'(j_next[0]);
-          mul_b[2] = j_next[2];
-          mul_a[3] = 40'(j_next[1]);
-          mul_b[3] = j_next[1];
-          mul_a[4] = 40'(j_next[1]);
-          mul_b[4] = j_next[2];
-          mul_a[5] = 40'(j_next[2]);
-          mul_b[5] = j_next[2];
+        5'd10: begin
+          mul_a[0] = e_term[1];
+          mul_b[0] = j_term[1];
+          mul_a[1] = e_term[2];
+          mul_b[1] = j_term[2];
         end
-      end
-      5'd10: begin
-        if (chain) begin
-          for (int i = 0; i < 3; i++) begin
-            mul_a[i] = pj_scaled[i];
-            mul_b[i] = {1'b0, recip_x1};
-          end
-          mul_a[3] = {1'b0, s_mantissa};
-          mul_b[3] = {1'b0, recip_x1};
+        5'd11: begin
+          mul_a[0] = {1'b0, s_mantissa};
+          mul_b[0] = {1'b0, recip_x1};
+          mul_a[1] = pj_scaled[0];
+          mul_b[1] = {1'b0, recip_x1};
         end
-      end
-      5'd12: begin
-        if (chain) begin
-          for (int i = 0; i < 3; i++) begin
-            mul_a[i] = mul_p[i][61:22];
-            mul_b[i] = {1'b0, recip_t1};
-          end
+        5'd12: begin
+          mul_a[0] = pj_scaled[1];
+          mul_b[0] = {1'b0, x1};
+          mul_a[1] = pj_scaled[2];
+          mul_b[1] = {1'b0, x1};
         end
-      end
-      5'd15: begin
-        if (chain) begin
-          for (int i = 0; i < 3; i++) begin
-            mul_a[i] = gain[i];
-            mul_b[i] = y_value;
-            mul_a[3 + i] = gain[i];
-            mul_b[3 + i] = pj_mantissa[i];
-          end
+        5'd13: begin
+          mul_a[0] = u_now[1];
+          mul_b[0] = {1'b0, recip_t1};
         end
-      end
-      5'd16: begin
-        if (chain) begin
+        5'd14: begin
+          mul_a[0] = u_now[0];
+          mul_b[0] = {1'b0, t1};
+          mul_a[1] = u_now[1];
+          mul_b[1] = {1'b0, t1};
+        end
+        5'd15: begin
+          mul_a[0] = gain_now[0];
+          mul_b[0] = pj_mantissa[0];
+        end
+        5'd16: begin
+          mul_a[0] = gain_now[0];
+          mul_b[0] = pj_mantissa[1];
+          mul_a[1] = gain_now[1];
+          mul_b[1] = pj_mantissa[2];
+        end
+        5'd17: begin
           mul_a[0] = gain[0];
           mul_b[0] = pj_mantissa[1];
           mul_a[1] = gain[0];
           mul_b[1] = pj_mantissa[2];
-          mul_a[2] = gain[1];
-          mul_b[2] = pj_mantissa[2];
         end
+        5'd18: begin
+          mul_a[0] = gain[1];
+          mul_b[0] = pj_mantissa[2];
+          mul_a[1] = gain[0];
+          mul_b[1] = y_value;
+        end
+        5'd19: begin
+          mul_a[0] = gain[1];
+          mul_b[0] = y_value;
+          mul_a[1] = gain[2];
+          mul_b[1] = y_value;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // PREFETCH OPERANDS
+  // The next record's terms overwrite the current ones after their last use in
+  // the chain: JJ after cycle 2, J and z after cycle 10.
+  always_comb begin
+    fetch_a = 34'sd0;
+    fetch_b = 24'sd0;
+    if (fetch) begin
+      case (cycle)
+        5'd3: begin
+          fetch_a = {2'd0, settings.focal_inv};
+          fetch_b = du;
+        end
+        5'd4: begin
+          fetch_a = {2'd0, settings.focal_inv};
+          fetch_b = dv;
+        end
+        5'd8: begin
+          fetch_a = 34'(vn);
+          fetch_b = vn;
+        end
+        5'd9: begin
+          fetch_a = 34'(un);
+          fetch_b = vn;
+        end
+        5'd10: begin
+          fetch_a = {2'd0, settings.focal_inv};
+          fetch_b = dz;
+        end
+        5'd12: begin
+          fetch_a = 34'(j_term[0]);
+          fetch_b = j_term[0];
+        end
+        5'd13: begin
+          fetch_a = 34'(j_term[0]);
+          fetch_b = j_term[1];
+        end
+        5'd14: begin
+          fetch_a = 34'(j_term[0]);
+          fetch_b = j_term[2];
+        end
+        5'd15: begin
+          fetch_a = 34'(j_term[1]);
+          fetch_b = j_term[1];
+        end
+        5'd16: begin
+          fetch_a = 34'(j_term[1]);
+          fetch_b = j_term[2];
+        end
+        5'd17: begin
+          fetch_a = 34'(j_term[2]);
+          fetch_b = j_term[2];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // COVARIANCE WRITE-BACK VALUES
+  // The corrections leave the multipliers in cycles 17 to 20 and are written one
+  // cycle later: p00, then p11 and p22, then p01 and p02, then p12.
+  logic [2:0]         first_index;
+  logic [2:0]         second_index;
+  logic               second_write;
+  logic signed [39:0] p_noise [3];
+  logic signed [39:0] p_next [2];
+
+  always_comb begin
+    second_write = 1'b0;
+    case (cycle)
+      5'd18: begin
+        first_index = 3'd0;
+        second_index = 3'd0;
+      end
+      5'd19: begin
+        first_index = 3'd3;
+        second_index = 3'd5;
+        second_write = 1'b1;
+      end
+      5'd20: begin
+        first_index = 3'd1;
+        second_index = 3'd2;
+        second_write = 1'b1;
       end
       default: begin
+        first_index = 3'd4;
+        second_index = 3'd4;
       end
     endcase
   end
 
-  // COVARIANCE WRITE-BACK VALUES
-  localparam int DIAG_INDEX [3] = '{0, 3, 5};
-  localparam int OFF_INDEX [3] = '{1, 2, 4};
-
-  logic signed [39:0] p_noise [3];
-  logic signed [39:0] p_diag_next [3];
-  logic signed [39:0] p_off_next [3];
-
   always_comb begin
+    logic signed [40:0] noisy;
+    logic signed [55:0] reduced;
+    logic [2:0]         index;
     for (int i = 0; i < 3; i++) begin
-      logic signed [40:0] noisy;
-      logic signed [55:0] reduced;
-      noisy = 41'(p_term[DIAG_INDEX[i]]) + {2'd0, settings.proc_noise, 7'd0};
+      index = (i == 0) ? 3'd0 : (i == 1) ? 3'd3 : 3'd5;
+      noisy = 41'(p_term[index]) + $signed({2'd0, settings.proc_noise, 7'd0});
       p_noise[i] = (noisy > 41'(P_MAX)) ? P_MAX : noisy[39:0];
-      reduced = 56'(p_term[DIAG_INDEX[i]]) - 56'(delta_diag[i]);
-      if (reduced < 56'sd0) begin
-        p_diag_next[i] = 40'sd0;
-      end else if (reduced > 56'(P_MAX)) begin
-        p_diag_next[i] = P_MAX;
+    end
+    for (int n = 0; n < 2; n++) begin
+      index = (n == 0) ? first_index : second_index;
+      reduced = 56'(p_term[index]) - 56'(delta[n]);
+      if (index == 3'd0 || index == 3'd3 || index == 3'd5) begin
+        if (reduced < 56'sd0) begin
+          p_next[n] = 40'sd0;
+        end else if (reduced > 56'(P_MAX)) begin
+          p_next[n] = P_MAX;
+        end else begin
+          p_next[n] = reduced[39:0];
+        end
       end else begin
-        p_diag_next[i] = reduced[39:0];
+        p_next[n] = sat40(64'(reduced));
       end
-      p_off_next[i] = sat40(56'(p_term[OFF_INDEX[i]]) - 56'(delta_off[i]));
     end
   end
 
@@ -473,26 +591,25 @@ module ekf
         theta_used[i] <= 32'sd0;
         pass_used[i] <= 32'sd0;
         theta_state[i] <= 32'sd0;
-        shadow_theta[i] <= 32'sd0;
       end
     end else if (right_commit_load) begin
       for (int k = 0; k < 6; k++) begin
-        p_term[k] <= 40'sd0;
+        p_term[k] <= (k == 0 || k == 3 || k == 5) ? $signed({1'b0, settings.init_cov, 7'd0}) : 40'sd0;
       end
       for (int i = 0; i < 3; i++) begin
-        p_term[DIAG_INDEX[i]] <= {1'b0, settings.init_cov, 7'd0};
         theta_used[i] <= 32'sd0;
         theta_state[i] <= 32'sd0;
       end
     end else begin
+      // while a shadow is valid, theta_state holds its angles
       if (shadow_taken) begin
-        theta_used <= shadow_theta;
+        theta_used <= theta_state;
       end
 
       if (start_pass) begin
         pass_used <= theta_used;
         for (int i = 0; i < 3; i++) begin
-          e_term[i] <= sat40((112'(theta_state[i]) - 112'(theta_used[i])) <<< 9);
+          e_term[i] <= sat40((64'(theta_state[i]) - 64'(theta_used[i])) <<< 9);
         end
         // an aborted pass leaves the covariance as it found it
         if (active) begin
@@ -502,32 +619,27 @@ module ekf
         end
       end else if (active) begin
         if (phase == UPDATE && slot == 9'd0 && cycle == 5'd0) begin
-          for (int i = 0; i < 3; i++) begin
-            p_term[DIAG_INDEX[i]] <= p_noise[i];
+          p_term[0] <= p_noise[0];
+          p_term[3] <= p_noise[1];
+          p_term[5] <= p_noise[2];
+        end
+        if (chain && cycle >= 5'd18 && cycle <= 5'd21) begin
+          p_term[first_index] <= p_next[0];
+          if (second_write) begin
+            p_term[second_index] <= p_next[1];
           end
         end
-        if (chain && cycle == 5'd17) begin
-          for (int i = 0; i < 3; i++) begin
-            e_term[i] <= sat40(112'(e_term[i]) + 112'(mul_p[i] >>> 19));
-          end
+        if (chain && cycle == 5'd20) begin
+          e_term[0] <= sat40(64'(e_term[0]) + (mul_p[1] >>> 19));
         end
-        if (chain && cycle == 5'd18) begin
-          for (int i = 0; i < 3; i++) begin
-            p_term[DIAG_INDEX[i]] <= p_diag_next[i];
-          end
-        end
-        if (chain && cycle == LAST_CYCLE) begin
-          for (int i = 0; i < 3; i++) begin
-            p_term[OFF_INDEX[i]] <= p_off_next[i];
-          end
+        if (chain && cycle == 5'd21) begin
+          e_term[1] <= sat40(64'(e_term[1]) + (mul_p[0] >>> 19));
+          e_term[2] <= sat40(64'(e_term[2]) + (mul_p[1] >>> 19));
         end
         if (phase == FINISH) begin
           for (int i = 0; i < 3; i++) begin
-            theta_state[i] <= sat32(((112'(pass_used[i]) <<< 9) + 112'(e_term[i]) + 112'sd256) >>> 9);
+            theta_state[i] <= sat32(((64'(pass_used[i]) <<< 9) + 64'(e_term[i]) + 64'sd256) >>> 9);
           end
-        end
-        if (phase == BUILD && build_done) begin
-          shadow_theta <= theta_state;
         end
       end
     end
@@ -541,92 +653,143 @@ module ekf
   logic signed [33:0] du_wide;                    // right u from the principal point, 2^-16 px
   logic signed [33:0] dv_wide;
   logic signed [17:0] dz_wide;                    // right v - left v, 2^-4 px
+  logic signed [53:0] shift_source;
+  logic signed [95:0] scaled_wide;
+  logic signed [63:0] mantissa_wide;
+  logic [1:0]         scale_select;
+  logic [1:0]         mantissa_select;
 
   assign du_wide = $signed({6'd0, record[47:32], 12'd0}) - $signed({2'd0, settings.rcx});
   assign dv_wide = $signed({6'd0, record[63:48], 12'd0}) - $signed({2'd0, settings.rcy});
   assign dz_wide = $signed({2'd0, record[63:48]}) - $signed({2'd0, record[31:16]});
 
+  // one shifter scales P J^T by 2^(k-27) in cycles 7, 8 and 10, another takes
+  // the 24-bit mantissas in cycles 11 to 13
+  assign scale_select = (cycle == 5'd7) ? 2'd0 : (cycle == 5'd8) ? 2'd1 : 2'd2;
+  assign mantissa_select = (cycle == 5'd11) ? 2'd0 : (cycle == 5'd12) ? 2'd1 : 2'd2;
+  assign shift_source = pj[scale_select];
+  assign scaled_wide = (96'(shift_source) <<< 29) >>> (6'd56 - s_shift);
+  assign mantissa_wide = 64'(pj[mantissa_select]) <<< vector_exp;
+
   always_ff @(posedge gclk) begin
     // record fetch and normalization
-    if (fetch && cycle == 5'd1) begin
-      record <= read_data;
-    end
-    if (fetch && cycle == 5'd2) begin
-      du <= sat24(du_wide >>> 8);
-      dv <= sat24(dv_wide >>> 8);
-      dz <= 24'(dz_wide <<< 4);
-    end
-    if (fetch && cycle == 5'd5) begin
-      un <= sat24(mul_p[0] >>> 26);
-      vn <= sat24(mul_p[1] >>> 26);
-      z_next <= 48'(mul_p[2] >>> 8);
-    end
-    if (fetch && cycle == 5'd8) begin
-      j_next[0] <= 24'sd1048576 + 24'(mul_p[1] >>> 24);
-      j_next[1] <= -24'(mul_p[2] >>> 24);
-      j_next[2] <= -(un >>> 2);
-    end
-    if (fetch && cycle == 5'd11) begin
-      jj_next[0] <= 24'(mul_p[0] >>> 23);
-      jj_next[1] <= 24'(mul_p[1] >>> 22);
-      jj_next[2] <= 24'(mul_p[2] >>> 22);
-      jj_next[3] <= 24'(mul_p[3] >>> 23);
-      jj_next[4] <= 24'(mul_p[4] >>> 22);
-      jj_next[5] <= 24'(mul_p[5] >>> 23);
-    end
-    if (phase == UPDATE && cycle == LAST_CYCLE) begin
-      z_value <= z_next;
-      j_term <= j_next;
-      jj_term <= jj_next;
-    end
-
-    // innovation variance and P J^T
-    if (chain && cycle == 5'd2) begin
-      s_low <= 58'(mul_p[0] >>> 8) + 58'(mul_p[1] >>> 8) + 58'(mul_p[2] >>> 8);
-      s_high <= 58'(mul_p[3] >>> 8) + 58'(mul_p[4] >>> 8) + 58'(mul_p[5] >>> 8) + {10'd0, settings.meas_noise, 16'd0};
-    end
-    if (chain && cycle == 5'd3) begin
-      s_value <= s_low + s_high;
-      pj[0] <= 54'(mul_p[0] >>> 11) + 54'(mul_p[1] >>> 11) + 54'(mul_p[2] >>> 11);
-      pj[1] <= 54'(mul_p[3] >>> 11) + 54'(mul_p[4] >>> 11) + 54'(mul_p[5] >>> 11);
-    end
-    if (chain && cycle == 5'd4) begin
-      pj[2] <= 54'(mul_p[0] >>> 11) + 54'(mul_p[1] >>> 11) + 54'(mul_p[2] >>> 11);
-      y_wide <= z_value - 48'(mul_p[3] >>> 20) - 48'(mul_p[4] >>> 20) - 48'(mul_p[5] >>> 20);
-      s_positive <= (s_value <= 58'sd0) ? 57'd1 : s_value[56:0];
-      s_shift <= leading_shift((s_value <= 58'sd0) ? 57'd1 : s_value[56:0]);
-    end
-
-    // reciprocal seed and scaled P J^T
-    if (chain && cycle == 5'd5) begin
-      y_value <= sat24(y_wide >>> 11);
-      s_mantissa <= s_normal[56:18];
-      x0 <= seed;
-      for (int i = 0; i < 3; i++) begin
-        pj_scaled[i] <= sat40((112'(pj[i]) <<< s_shift) >>> 27);
-      end
-      vector_exp <= vector_shift(pj_magnitude_or[52:0]);
-    end
-    if (chain && cycle == 5'd6) begin
-      for (int i = 0; i < 3; i++) begin
-        pj_mantissa[i] <= 24'((112'(pj[i]) <<< vector_exp) >>> 30);
-      end
+    if (fetch) begin
+      case (cycle)
+        5'd1: begin
+          record <= read_data;
+        end
+        5'd2: begin
+          du <= sat24(64'(du_wide >>> 8));
+          dv <= sat24(64'(dv_wide >>> 8));
+          dz <= 24'(dz_wide <<< 4);
+        end
+        5'd5: begin
+          un <= sat24(64'(fetch_p >>> 26));
+        end
+        5'd6: begin
+          vn <= sat24(64'(fetch_p >>> 26));
+        end
+        5'd10: begin
+          j_term[0] <= 24'sd1048576 + 24'(fetch_p >>> 24);
+          j_term[2] <= -(un >>> 2);
+        end
+        5'd11: begin
+          j_term[1] <= -24'(fetch_p >>> 24);
+        end
+        5'd12: begin
+          z_value <= 48'(fetch_p >>> 8);
+        end
+        5'd14: begin
+          jj_term[0] <= 24'(fetch_p >>> 23);
+        end
+        5'd15: begin
+          jj_term[1] <= 24'(fetch_p >>> 22);
+        end
+        5'd16: begin
+          jj_term[2] <= 24'(fetch_p >>> 22);
+        end
+        5'd17: begin
+          jj_term[3] <= 24'(fetch_p >>> 23);
+        end
+        5'd18: begin
+          jj_term[4] <= 24'(fetch_p >>> 22);
+        end
+        5'd19: begin
+          jj_term[5] <= 24'(fetch_p >>> 23);
+        end
+        default: begin
+        end
+      endcase
     end
 
-    // gain and covariance products
-    if (chain && cycle == 5'd14) begin
-      for (int i = 0; i < 3; i++) begin
-        gain[i] <= sat40(mul_p[i] >>> 21);
-      end
-    end
-    if (chain && cycle == 5'd17) begin
-      for (int i = 0; i < 3; i++) begin
-        delta_diag[i] <= 55'(mul_p[3 + i] >>> (6'd9 + vector_exp));
-      end
-    end
-    if (chain && cycle == 5'd18) begin
-      for (int i = 0; i < 3; i++) begin
-        delta_off[i] <= 55'(mul_p[i] >>> (6'd9 + vector_exp));
+    if (chain) begin
+      case (cycle)
+        // innovation variance S
+        5'd2: begin
+          s_value <= 58'(mul_p[0] >>> 8) + 58'(mul_p[1] >>> 8) + $signed({10'd0, settings.meas_noise, 16'd0});
+        end
+        5'd3: begin
+          s_value <= s_value + 58'(mul_p[0] >>> 8) + 58'(mul_p[1] >>> 8);
+        end
+        5'd4: begin
+          s_value <= s_value + 58'(mul_p[0] >>> 8) + 58'(mul_p[1] >>> 8);
+        end
+        5'd5: begin
+          s_shift <= leading_shift(s_positive);
+          pj[0] <= 54'(mul_p[0] >>> 11) + 54'(mul_p[1] >>> 11);
+        end
+        5'd6: begin
+          s_mantissa <= s_normal[56:18];
+          x0 <= seed;
+          pj[0] <= pj[0] + 54'(mul_p[0] >>> 11);
+          pj[1] <= 54'(mul_p[1] >>> 11);
+        end
+        5'd7: begin
+          pj[1] <= pj[1] + 54'(mul_p[0] >>> 11) + 54'(mul_p[1] >>> 11);
+          pj_scaled[0] <= sat38(scaled_wide);
+        end
+        5'd8: begin
+          pj[2] <= 54'(mul_p[0] >>> 11) + 54'(mul_p[1] >>> 11);
+          pj_scaled[1] <= sat38(scaled_wide);
+        end
+        5'd9: begin
+          pj[2] <= pj[2] + 54'(mul_p[1] >>> 11);
+        end
+        // innovation, P J^T scaling
+        5'd10: begin
+          y_wide <= z_value - 48'(mul_p[1] >>> 20);
+          pj_scaled[2] <= sat38(scaled_wide);
+          vector_exp <= vector_shift(53'((pj[0] ^ {54{pj[0][53]}}) | (pj[1] ^ {54{pj[1][53]}}) | (pj[2] ^ {54{pj[2][53]}})));
+        end
+        5'd11: begin
+          x1 <= recip_x1;
+          pj_mantissa[0] <= mantissa_wide[53:30];
+        end
+        5'd12: begin
+          y_wide <= y_wide - 48'(mul_p[0] >>> 20) - 48'(mul_p[1] >>> 20);
+          pj_mantissa[1] <= mantissa_wide[53:30];
+        end
+        5'd13: begin
+          y_value <= sat24(64'(y_wide >>> 11));
+          t1 <= recip_t1;
+          pj_mantissa[2] <= mantissa_wide[53:30];
+        end
+        // gain
+        5'd15: begin
+          gain[0] <= gain_now[0];
+        end
+        5'd16: begin
+          gain[1] <= gain_now[0];
+          gain[2] <= gain_now[1];
+        end
+        default: begin
+        end
+      endcase
+
+      // covariance corrections
+      if (cycle >= 5'd17 && cycle <= 5'd20) begin
+        delta[0] <= 55'(mul_p[0] >>> (6'd9 + vector_exp));
+        delta[1] <= 55'(mul_p[1] >>> (6'd9 + vector_exp));
       end
     end
   end

@@ -4,11 +4,13 @@ module homography_build (
   input  logic             rst_n,
   input  logic             start,
   input  logic             cancel,
-  input  logic             hold,                 // right load point now or one cycle ago
   input  logic [2:0][31:0] theta,                // rotation vector, 2^-31 rad
   input  logic [8:0][31:0] h_cal,
   input  logic [31:0]      focal,
   input  logic [31:0]      focal_inv,
+  output logic signed [39:0] mul_a,              // operands for the filter's multiplier 0
+  output logic signed [23:0] mul_b,
+  input  logic signed [63:0] mul_p,
   output logic             done,
   output logic [8:0][31:0] shadow_h
 );
@@ -18,20 +20,20 @@ module homography_build (
   localparam logic [5:0] MAC_LAST = 6'd53;
   localparam logic signed [23:0] SIXTH = 24'sd1398101;   // 1/6, 2^-23
 
-  function automatic logic signed [23:0] sat24(input logic signed [79:0] value);
-    if (value > 80'sd8388607) begin
+  function automatic logic signed [23:0] sat24(input logic signed [39:0] value);
+    if (value > 40'sd8388607) begin
       sat24 = 24'sh7F_FFFF;
-    end else if (value < -80'sd8388608) begin
+    end else if (value < -40'sd8388608) begin
       sat24 = 24'sh80_0000;
     end else begin
       sat24 = value[23:0];
     end
   endfunction
 
-  function automatic logic signed [31:0] sat32(input logic signed [79:0] value);
-    if (value > 80'sd2147483647) begin
+  function automatic logic signed [31:0] sat32(input logic signed [39:0] value);
+    if (value > 40'sd2147483647) begin
       sat32 = 32'sh7FFF_FFFF;
-    end else if (value < -80'sd2147483648) begin
+    end else if (value < -40'sd2147483648) begin
       sat32 = 32'sh8000_0000;
     end else begin
       sat32 = value[31:0];
@@ -53,7 +55,7 @@ module homography_build (
   logic       running;
   logic [5:0] step;
 
-  assign done = running && (step == LAST_STEP) && !hold;
+  assign done = running && (step == LAST_STEP);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -68,7 +70,7 @@ module homography_build (
     end else if (running) begin
       if (step != LAST_STEP) begin
         step <= step + 6'd1;
-      end else if (!hold) begin
+      end else begin
         running <= 1'b0;
       end
     end
@@ -87,19 +89,17 @@ module homography_build (
     end
   end
 
-  logic signed [31:0] square [6];                 // q00 q11 q22 q01 q02 q12, 2^-30
+  logic signed [31:0] square [6];                 // q00 q11 q22 q01 q02 q12, then c times each, 2^-30
   logic signed [32:0] angle_norm;                 // |theta|^2, 2^-30
   logic signed [31:0] sine_coef;                  // 1 - |theta|^2/6
   logic signed [31:0] cosine_coef;                // 1/2 - |theta|^2/24
   logic signed [31:0] sine_term [3];
-  logic signed [31:0] cosine_term [6];
   logic signed [23:0] delta [3][3];               // S (R^T - I) S^-1, see the formats note
   logic signed [23:0] r02_short;
   logic signed [23:0] r12_short;
   logic signed [23:0] r20_short;
   logic signed [23:0] r21_short;
   logic signed [63:0] accumulator;
-  logic [8:0][31:0]   result;
 
   logic [1:0] mac_row;
   logic [1:0] mac_col;
@@ -108,21 +108,6 @@ module homography_build (
   logic [1:0] tag_col [2];
   logic [1:0] tag_k [2];
   logic       tag_valid [2];
-
-  logic signed [39:0] mul_a;
-  logic signed [23:0] mul_b;
-  logic signed [63:0] mul_p;
-
-  multiplier #(
-    .A_WIDTH(40),
-    .B_WIDTH(24),
-    .STAGES(2)
-  ) u_mul (
-    .clk(clk),
-    .a(mul_a),
-    .b(mul_b),
-    .p(mul_p)
-  );
 
   always_comb begin
     mul_a = 40'sd0;
@@ -203,15 +188,15 @@ module homography_build (
   logic signed [33:0] d22;
   logic signed [39:0] sixth_of_norm;
 
-  assign r01 = 34'(sine_term[2]) + 34'(cosine_term[3]);
-  assign r10 = -34'(sine_term[2]) + 34'(cosine_term[3]);
-  assign r02 = -34'(sine_term[1]) + 34'(cosine_term[4]);
-  assign r20 = 34'(sine_term[1]) + 34'(cosine_term[4]);
-  assign r12 = 34'(sine_term[0]) + 34'(cosine_term[5]);
-  assign r21 = -34'(sine_term[0]) + 34'(cosine_term[5]);
-  assign d00 = -(34'(cosine_term[1]) + 34'(cosine_term[2]));
-  assign d11 = -(34'(cosine_term[0]) + 34'(cosine_term[2]));
-  assign d22 = -(34'(cosine_term[0]) + 34'(cosine_term[1]));
+  assign r01 = 34'(sine_term[2]) + 34'(square[3]);
+  assign r10 = -34'(sine_term[2]) + 34'(square[3]);
+  assign r02 = -34'(sine_term[1]) + 34'(square[4]);
+  assign r20 = 34'(sine_term[1]) + 34'(square[4]);
+  assign r12 = 34'(sine_term[0]) + 34'(square[5]);
+  assign r21 = -34'(sine_term[0]) + 34'(square[5]);
+  assign d00 = -(34'(square[1]) + 34'(square[2]));
+  assign d11 = -(34'(square[0]) + 34'(square[2]));
+  assign d22 = -(34'(square[0]) + 34'(square[1]));
   assign sixth_of_norm = 40'(mul_p >>> 23);
 
   always_ff @(posedge clk) begin
@@ -231,32 +216,32 @@ module homography_build (
         sine_term[step - 6'd11] <= 32'(mul_p >>> 23);
       end
       if (step >= 6'd14 && step <= 6'd19) begin
-        cosine_term[step - 6'd14] <= 32'(mul_p >>> 23);
+        square[step - 6'd14] <= 32'(mul_p >>> 23);
       end
 
       // correction matrix
       if (step == 6'd20) begin
-        delta[0][0] <= sat24(d00 >>> 4);
-        delta[0][1] <= sat24(r01 >>> 4);
-        delta[1][0] <= sat24(r10 >>> 4);
-        delta[1][1] <= sat24(d11 >>> 4);
-        delta[2][2] <= sat24(d22 >>> 4);
-        r02_short <= sat24(r02 >>> 7);
-        r12_short <= sat24(r12 >>> 7);
-        r20_short <= sat24(r20 >>> 7);
-        r21_short <= sat24(r21 >>> 7);
+        delta[0][0] <= sat24(40'(d00 >>> 4));
+        delta[0][1] <= sat24(40'(r01 >>> 4));
+        delta[1][0] <= sat24(40'(r10 >>> 4));
+        delta[1][1] <= sat24(40'(d11 >>> 4));
+        delta[2][2] <= sat24(40'(d22 >>> 4));
+        r02_short <= sat24(40'(r02 >>> 7));
+        r12_short <= sat24(40'(r12 >>> 7));
+        r20_short <= sat24(40'(r20 >>> 7));
+        r21_short <= sat24(40'(r21 >>> 7));
       end
       if (step == 6'd23) begin
-        delta[0][2] <= sat24(mul_p >>> 25);
+        delta[0][2] <= sat24(40'(mul_p >>> 25));
       end
       if (step == 6'd24) begin
-        delta[1][2] <= sat24(mul_p >>> 25);
+        delta[1][2] <= sat24(40'(mul_p >>> 25));
       end
       if (step == 6'd25) begin
-        delta[2][0] <= sat24(mul_p >>> 29);
+        delta[2][0] <= sat24(40'(mul_p >>> 29));
       end
       if (step == 6'd26) begin
-        delta[2][1] <= sat24(mul_p >>> 29);
+        delta[2][1] <= sat24(40'(mul_p >>> 29));
       end
 
       // products of the correction with H_cal
@@ -267,7 +252,7 @@ module homography_build (
           accumulator <= accumulator + mul_p;
         end
         if (tag_k[1] == 2'd2) begin
-          result[3 * tag_row[1] + tag_col[1]] <= sat32(80'(h_term[tag_row[1]][tag_col[1]]) + ((80'(accumulator) + 80'(mul_p)) >>> 26));
+          shadow_h[3 * tag_row[1] + tag_col[1]] <= sat32(40'(h_term[tag_row[1]][tag_col[1]]) + 40'((accumulator + mul_p) >>> 26));
         end
       end
     end
@@ -313,15 +298,6 @@ module homography_build (
     tag_row[1] <= tag_row[0];
     tag_col[1] <= tag_col[0];
     tag_k[1] <= tag_k[0];
-  end
-
-  // SHADOW REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shadow_h <= '0;
-    end else if (done) begin
-      shadow_h <= result;
-    end
   end
 
 endmodule
