@@ -451,8 +451,10 @@ module sumbawa_rect
   logic [63:0] read_data;
   logic build_start;
   logic build_cancel;
-  logic build_hold;
   logic build_done;
+  logic signed [39:0] build_a;               // rebuild operands on filter multiplier 0
+  logic signed [23:0] build_b;
+  logic signed [63:0] build_product;
 
   feature_store u_feature_store (
     .clk(clk),
@@ -491,8 +493,10 @@ module sumbawa_rect
     .clear_stats(clear_stats),
     .build_start(build_start),
     .build_cancel(build_cancel),
-    .build_hold(build_hold),
     .build_done(build_done),
+    .build_a(build_a),
+    .build_b(build_b),
+    .build_product(build_product),
     .active(filter_active),
     .clock_enable(filter_clock_enable),
     .theta(theta),
@@ -509,11 +513,13 @@ module sumbawa_rect
     .rst_n(core_rst_n),
     .start(build_start),
     .cancel(build_cancel),
-    .hold(build_hold),
     .theta(theta),
     .h_cal(staged.right.h),
     .focal(staged.ekf.focal),
     .focal_inv(staged.ekf.focal_inv),
+    .mul_a(build_a),
+    .mul_b(build_b),
+    .mul_p(build_product),
     .done(build_done),
     .shadow_h(shadow_h)
   );
