@@ -34,6 +34,12 @@ def formats(frac_bits):
     }
 
 
+def widths(frac_bits):
+    """Signed widths of the b operands of the split products."""
+    xf = frac_bits + GUARD_BITS
+    return {"r": xf + 13, "p": xf + 12, "r2": xf + 13, "c": xf + 15}
+
+
 def signed32(value):
     value &= 0xFFFFFFFF
     return value - (1 << 32) if value & 0x80000000 else value
@@ -53,6 +59,19 @@ def clamp(value, low, high):
 
 def shift_right(value, amount):
     return value >> amount if amount >= 0 else value << -amount
+
+
+def low_drop(kept_lsb, b_width):
+    """Bits of a left out of the low-half product, so that the shortfall stays below 1/8 of the kept LSB."""
+    return kept_lsb - 3 - b_width // 2
+
+
+def split_product(a, b, b_width, drop):
+    """Product as the two-stage multiplier forms it: a * b_high exactly, (a >> drop) * b_low."""
+    half = b_width // 2
+    b_low = b & ((1 << half) - 1)
+    b_high = b >> half
+    return ((a * b_high) << half) + (((a >> drop) * b_low) << drop)
 
 
 # SCALAR MODEL
@@ -87,7 +106,7 @@ def reciprocal(x, y, w, frac_bits):
     y1 = (y0 * n) >> 12
     assert 0 < y1 < (1 << 20)
 
-    t = m * y1
+    t = split_product(m, y1, 21, low_drop(20, 21))
     low = ((1 << (f["mf"] + 21)) - 1 - t) & ((1 << (f["mf"] + 20)) - 1)
     if low >> (f["mf"] + 19):
         low -= 1 << (f["mf"] + 20)
@@ -103,23 +122,30 @@ def distortion(cam, valid, r, xq, yq, frac_bits):
     xf = f["xf"]
     limit = (1 << (11 + xf)) - 1
     project_shift = f["qf"] + f["rf"] - xf
-    xp = clamp((xq * r) >> project_shift, -limit, limit)
-    yp = clamp((yq * r) >> project_shift, -limit, limit)
+    w = widths(frac_bits)
+    project = low_drop(project_shift, w["r"])
+    xp = clamp(split_product(xq, r, w["r"], project) >> project_shift, -limit, limit)
+    yp = clamp(split_product(yq, r, w["r"], project) >> project_shift, -limit, limit)
 
     square_shift = 2 * xf - f["r2f"]
-    r2 = ((xp * xp) >> square_shift) + ((yp * yp) >> square_shift)
+    square = low_drop(square_shift, w["p"])
+    r2 = (split_product(xp, xp, w["p"], square) >> square_shift) + (split_product(yp, yp, w["p"], square) >> square_shift)
 
     k1 = signed32(cam["k1"])
     k2 = signed32(cam["k2"])
-    a = (k1 >> (K1_FRAC - f["af"])) + ((k2 * r2) >> (K2_FRAC + f["r2f"] - f["af"]))
+    k2_shift = K2_FRAC + f["r2f"] - f["af"]
+    a = (k1 >> (K1_FRAC - f["af"])) + (split_product(k2, r2, w["r2"], low_drop(k2_shift, w["r2"])) >> k2_shift)
     c_limit = 1 << (f["cf"] + 3)
-    c = clamp((a * r2) >> (f["af"] + f["r2f"] - f["cf"]), -c_limit, c_limit - 1)
+    term_shift = f["af"] + f["r2f"] - f["cf"]
+    term = split_product(a, r2, w["r2"], low_drop(term_shift, w["r2"])) >> term_shift
+    c = clamp(term, -c_limit, c_limit - 1)
 
     out_limit = SOURCE_LIMIT << frac_bits
     result = []
     for position, center in ((xp, cam["cx"]), (yp, cam["cy"])):
         center_scaled = shift_right(center & 0xFFFFFFFF, CENTER_FRAC - xf)
-        total = position + ((position * c) >> f["cf"]) + center_scaled
+        product = split_product(position, c, w["c"], low_drop(f["cf"], w["c"]))
+        total = position + (product >> f["cf"]) + center_scaled
         rounded = (total + (1 << (GUARD_BITS - 1))) >> GUARD_BITS
         result.append(clamp(rounded, -out_limit, out_limit) if valid else -out_limit)
     return tuple(result)
@@ -134,13 +160,14 @@ def coord_pixel(cam, u, v, frac_bits):
 
 # VECTOR MODEL (same arithmetic on int64 arrays)
 
-def _mul_shift(a, b, shift):
-    """floor(a * b / 2^shift) for int64 arrays whose full product may exceed 63 bits."""
-    assert shift >= 16
-    b_low = b & ((1 << 16) - 1)
-    b_high = b >> 16
-    partial = a * b_high + ((a * b_low) >> 16)
-    return partial >> (shift - 16)
+def _split_shift(a, b, b_width, drop, shift):
+    """floor(split_product(a, b, b_width, drop) / 2^shift) without 64-bit overflow."""
+    half = b_width // 2
+    assert shift >= half and drop < half
+    b_low = b & ((1 << half) - 1)
+    b_high = b >> half
+    partial = a * b_high + (((a >> drop) * b_low) >> (half - drop))
+    return partial >> (shift - half)
 
 
 def coord_frame(cam, us, vs, frac_bits):
@@ -173,7 +200,7 @@ def coord_frame(cam, us, vs, frac_bits):
     p = m1 * y0
     n = ((1 << 31) - 1 - p) >> 8
     y1 = (y0 * n) >> 12
-    t = m * y1
+    t = split_product(m, y1, 21, low_drop(20, 21))
     low = ((1 << (f["mf"] + 21)) - 1 - t) & ((1 << (f["mf"] + 20)) - 1)
     low = np.where(low >> (f["mf"] + 19) != 0, low - (1 << (f["mf"] + 20)), low)
     d = low >> (f["mf"] + 20 - f["df"])
@@ -181,22 +208,27 @@ def coord_frame(cam, us, vs, frac_bits):
 
     limit = (1 << (11 + xf)) - 1
     project_shift = f["qf"] + f["rf"] - xf
-    xp = np.clip(_mul_shift(xq, r, project_shift), -limit, limit)
-    yp = np.clip(_mul_shift(yq, r, project_shift), -limit, limit)
+    wd = widths(frac_bits)
+    project = low_drop(project_shift, wd["r"])
+    xp = np.clip(_split_shift(xq, r, wd["r"], project, project_shift), -limit, limit)
+    yp = np.clip(_split_shift(yq, r, wd["r"], project, project_shift), -limit, limit)
     square_shift = 2 * xf - f["r2f"]
-    r2 = ((xp * xp) >> square_shift) + ((yp * yp) >> square_shift)
+    square = low_drop(square_shift, wd["p"])
+    r2 = _split_shift(xp, xp, wd["p"], square, square_shift) + _split_shift(yp, yp, wd["p"], square, square_shift)
 
     k1 = signed32(cam["k1"])
     k2 = signed32(cam["k2"])
-    a = (k1 >> (K1_FRAC - f["af"])) + _mul_shift(r2, np.int64(k2), K2_FRAC + f["r2f"] - f["af"])
+    k2_shift = K2_FRAC + f["r2f"] - f["af"]
+    a = (k1 >> (K1_FRAC - f["af"])) + _split_shift(np.int64(k2), r2, wd["r2"], low_drop(k2_shift, wd["r2"]), k2_shift)
     c_limit = 1 << (f["cf"] + 3)
-    c = np.clip(_mul_shift(a, r2, f["af"] + f["r2f"] - f["cf"]), -c_limit, c_limit - 1)
+    term_shift = f["af"] + f["r2f"] - f["cf"]
+    c = np.clip(_split_shift(a, r2, wd["r2"], low_drop(term_shift, wd["r2"]), term_shift), -c_limit, c_limit - 1)
 
     out_limit = SOURCE_LIMIT << frac_bits
     outputs = []
     for position, center in ((xp, cam["cx"]), (yp, cam["cy"])):
         center_scaled = shift_right(center & 0xFFFFFFFF, CENTER_FRAC - xf)
-        total = position + _mul_shift(position, c, f["cf"]) + center_scaled
+        total = position + _split_shift(position, c, wd["c"], low_drop(f["cf"], wd["c"]), f["cf"]) + center_scaled
         rounded = (total + (1 << (GUARD_BITS - 1))) >> GUARD_BITS
         outputs.append(np.where(valid, np.clip(rounded, -out_limit, out_limit), -out_limit))
     return outputs[0], outputs[1]

@@ -33,6 +33,11 @@ module distortion
   localparam int CF = XF + 11;                        // k1 r^2 + k2 r^4 fraction
   localparam int C_WIDTH = CF + 4;                    // within +-8
   localparam int SUM_WIDTH = XF + 19;
+  localparam int PROJECT_DROP = (QF + RF - XF) - 3 - (RF + 2) / 2;
+  localparam int SQUARE_DROP = (XF + 11) - 3 - P_WIDTH / 2;
+  localparam int K2_DROP = (K2_FRAC + R2F - AF) - 3 - (R2_WIDTH + 1) / 2;
+  localparam int TERM_DROP = (AF + R2F - CF) - 3 - (R2_WIDTH + 1) / 2;
+  localparam int OFFSET_DROP = CF - 3 - C_WIDTH / 2;
   localparam logic signed [P_WIDTH-1:0] P_LIMIT = P_WIDTH'((64'sd1 <<< (P_WIDTH - 1)) - 1);
   localparam logic signed [C_WIDTH-1:0] C_HIGH = C_WIDTH'((64'sd1 <<< (C_WIDTH - 1)) - 1);
   localparam logic signed [C_WIDTH-1:0] C_LOW = -C_HIGH - 1;
@@ -62,14 +67,14 @@ module distortion
   logic signed [Q_WIDTH+RF+1:0] x_product;
   logic signed [Q_WIDTH+RF+1:0] y_product;
 
-  multiplier #(.A_WIDTH(Q_WIDTH), .B_WIDTH(RF + 2), .STAGES(2)) u_project_x (
+  multiplier #(.A_WIDTH(Q_WIDTH), .B_WIDTH(RF + 2), .STAGES(2), .LOW_DROP(PROJECT_DROP)) u_project_x (
     .clk (clk),
     .a   (recip_x),
     .b   ({1'b0, recip_value}),
     .p   (x_product)
   );
 
-  multiplier #(.A_WIDTH(Q_WIDTH), .B_WIDTH(RF + 2), .STAGES(2)) u_project_y (
+  multiplier #(.A_WIDTH(Q_WIDTH), .B_WIDTH(RF + 2), .STAGES(2), .LOW_DROP(PROJECT_DROP)) u_project_y (
     .clk (clk),
     .a   (recip_y),
     .b   ({1'b0, recip_value}),
@@ -119,14 +124,14 @@ module distortion
   logic signed [2*P_WIDTH-1:0] x_square;
   logic signed [2*P_WIDTH-1:0] y_square;
 
-  multiplier #(.A_WIDTH(P_WIDTH), .B_WIDTH(P_WIDTH), .STAGES(2)) u_square_x (
+  multiplier #(.A_WIDTH(P_WIDTH), .B_WIDTH(P_WIDTH), .STAGES(2), .LOW_DROP(SQUARE_DROP)) u_square_x (
     .clk (clk),
     .a   (x_offset),
     .b   (x_offset),
     .p   (x_square)
   );
 
-  multiplier #(.A_WIDTH(P_WIDTH), .B_WIDTH(P_WIDTH), .STAGES(2)) u_square_y (
+  multiplier #(.A_WIDTH(P_WIDTH), .B_WIDTH(P_WIDTH), .STAGES(2), .LOW_DROP(SQUARE_DROP)) u_square_y (
     .clk (clk),
     .a   (y_offset),
     .b   (y_offset),
@@ -147,7 +152,7 @@ module distortion
   logic signed [31:0] k1_copy;
   logic [R2_WIDTH-1:0] radius_pipe [4];
 
-  multiplier #(.A_WIDTH(32), .B_WIDTH(R2_WIDTH + 1), .STAGES(2)) u_k2_product (
+  multiplier #(.A_WIDTH(32), .B_WIDTH(R2_WIDTH + 1), .STAGES(2), .LOW_DROP(K2_DROP)) u_k2_product (
     .clk (clk),
     .a   (k2_copy),
     .b   ({1'b0, radius}),
@@ -172,7 +177,7 @@ module distortion
   // STAGES 10-11: TIMES R^2
   logic signed [A_WIDTH+R2_WIDTH:0] term_product;
 
-  multiplier #(.A_WIDTH(A_WIDTH), .B_WIDTH(R2_WIDTH + 1), .STAGES(2)) u_term_product (
+  multiplier #(.A_WIDTH(A_WIDTH), .B_WIDTH(R2_WIDTH + 1), .STAGES(2), .LOW_DROP(TERM_DROP)) u_term_product (
     .clk (clk),
     .a   (coefficient),
     .b   ({1'b0, radius_pipe[2]}),
@@ -201,14 +206,14 @@ module distortion
   logic [31:0] cx_copy;
   logic [31:0] cy_copy;
 
-  multiplier #(.A_WIDTH(P_WIDTH), .B_WIDTH(C_WIDTH), .STAGES(2)) u_term_x (
+  multiplier #(.A_WIDTH(P_WIDTH), .B_WIDTH(C_WIDTH), .STAGES(2), .LOW_DROP(OFFSET_DROP)) u_term_x (
     .clk (clk),
     .a   (x_pipe[8]),
     .b   (term),
     .p   (x_term)
   );
 
-  multiplier #(.A_WIDTH(P_WIDTH), .B_WIDTH(C_WIDTH), .STAGES(2)) u_term_y (
+  multiplier #(.A_WIDTH(P_WIDTH), .B_WIDTH(C_WIDTH), .STAGES(2), .LOW_DROP(OFFSET_DROP)) u_term_y (
     .clk (clk),
     .a   (y_pipe[8]),
     .b   (term),

@@ -2,7 +2,8 @@
 module multiplier #(
   parameter int A_WIDTH = 24,
   parameter int B_WIDTH = 24,
-  parameter int STAGES = 2
+  parameter int STAGES = 2,
+  parameter int LOW_DROP = 0                          // low bits of a left out of the low-half product (two or more stages)
 ) (
   input  logic                              clk,
   input  logic signed [A_WIDTH-1:0]         a,
@@ -30,17 +31,20 @@ module multiplier #(
     end else begin : g_split
 
       // PARTIAL PRODUCTS ON THE TWO HALVES OF B
-      // The low half is taken as unsigned, so its product gets a zero sign bit.
-      logic signed [A_WIDTH+LOW_WIDTH:0] low_product;
+      // The low half is taken as unsigned, so its product gets a zero sign bit. With LOW_DROP set,
+      // that product uses a >>> LOW_DROP only, which leaves p short of a * b by less than 2^(LOW_DROP + B_WIDTH/2).
+      logic signed [A_WIDTH-LOW_DROP+LOW_WIDTH:0] low_product;
+      logic signed [A_WIDTH-LOW_DROP-1:0] a_low;
       logic signed [A_WIDTH+HIGH_WIDTH-1:0] high_product;
       logic signed [LOW_WIDTH:0] b_low;
       logic signed [HIGH_WIDTH-1:0] b_high;
 
       assign b_low = {1'b0, b[LOW_WIDTH-1:0]};
+      assign a_low = a[A_WIDTH-1:LOW_DROP];
       assign b_high = b[B_WIDTH-1:LOW_WIDTH];
 
       always_ff @(posedge clk) begin
-        low_product <= a * b_low;
+        low_product <= a_low * b_low;
         high_product <= a * b_high;
       end
 
@@ -48,7 +52,7 @@ module multiplier #(
       logic signed [P_WIDTH-1:0] low_extended;
       logic signed [P_WIDTH-1:0] high_shifted;
 
-      assign low_extended = P_WIDTH'(low_product);
+      assign low_extended = P_WIDTH'(low_product) <<< LOW_DROP;
       assign high_shifted = P_WIDTH'(high_product) <<< LOW_WIDTH;
 
       always_ff @(posedge clk) begin

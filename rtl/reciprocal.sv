@@ -143,7 +143,7 @@ module reciprocal
   logic signed [MF+22:0] check_product;
   logic [19:0] estimate_pipe [3];
 
-  multiplier #(.A_WIDTH(MF + 2), .B_WIDTH(21), .STAGES(2)) u_check_product (
+  multiplier #(.A_WIDTH(MF + 2), .B_WIDTH(21), .STAGES(2), .LOW_DROP(7)) u_check_product (
     .clk (clk),
     .a   ({1'b0, mantissa_3}),
     .b   ({1'b0, first_estimate}),
