@@ -164,6 +164,61 @@ foreach inst $cells {
 }
 verdict [expr { $intruders == 0 }] "no placed cell inside a macro keep-out ($intruders found)"
 
+# CAPTURE FLOPS
+# Every bank output bit reaches a flop within 50 um of its pin, through
+# buffers at most.
+set capture_limit [expr { round(50.0 * $dbu) }]
+set far_captures 0
+set capture_count 0
+set worst_capture 0
+foreach inst $macros {
+  if { [[$inst getMaster] getName] ne $::stack_bank_master } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set pending [list [$iterm getNet]]
+    set flop ""
+    while { [llength $pending] > 0 && $flop eq "" } {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        set master [$load_inst getMaster]
+        if { [$master isBlock] } {
+          continue
+        }
+        if { [[$load getMTerm] getName] eq "D" } {
+          set flop $load_inst
+        } elseif { [$load isInputSignal] && [get_property [get_lib_cells */[$master getName]] is_buffer] } {
+          foreach output [$load_inst getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+              lappend pending [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    incr capture_count
+    if { $flop eq "" } {
+      puts "  [$inst getName]/[[$iterm getMTerm] getName] reaches no flop through buffers"
+      incr far_captures
+      continue
+    }
+    set box [$flop getBBox]
+    set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) }]
+    set worst_capture [expr { max($worst_capture, $distance) }]
+    if { $distance > $capture_limit } {
+      incr far_captures
+    }
+  }
+}
+verdict [expr { $far_captures == 0 }] [format "capture flops within 50 um of their bank pins (%d of %d beyond, worst %.1f um)" \
+  $far_captures $capture_count [microns $worst_capture]]
+
 # PINS
 set macro_east [$core xMin]
 foreach inst $macros {
