@@ -180,11 +180,9 @@ module ekf
   logic [8:0] slot;                               // 0 fetches only, n updates with record n-1
   logic [8:0] total;
   logic [4:0] cycle;
-  logic       chain;
-  logic       fetch;
-
-  assign chain = (phase == UPDATE) && (slot != 9'd0);
-  assign fetch = (phase == UPDATE) && (slot < total);
+  logic       chain;                              // update slot with a record
+  logic       fetch;                              // slot that reads the next record
+  logic [21:0] cycle_hot;                         // one-hot copy of cycle for the operand selects
   assign finished = active && (phase == BUILD) && build_done;
   assign build_start = active && (phase == LAUNCH);
   assign update_written = active && chain && (cycle == LAST_CYCLE);
@@ -297,114 +295,114 @@ module ekf
       mul_a[0] = build_a;
       mul_b[0] = build_b;
     end else if (chain) begin
-      case (cycle)
-        5'd0: begin
+      unique case (1'b1)
+        cycle_hot[0]: begin
           mul_a[0] = p_term[0];
           mul_b[0] = jj_term[0];
           mul_a[1] = p_term[1];
           mul_b[1] = jj_term[1];
         end
-        5'd1: begin
+        cycle_hot[1]: begin
           mul_a[0] = p_term[2];
           mul_b[0] = jj_term[2];
           mul_a[1] = p_term[3];
           mul_b[1] = jj_term[3];
         end
-        5'd2: begin
+        cycle_hot[2]: begin
           mul_a[0] = p_term[4];
           mul_b[0] = jj_term[4];
           mul_a[1] = p_term[5];
           mul_b[1] = jj_term[5];
         end
-        5'd3: begin
+        cycle_hot[3]: begin
           mul_a[0] = p_term[0];
           mul_b[0] = j_term[0];
           mul_a[1] = p_term[1];
           mul_b[1] = j_term[1];
         end
-        5'd4: begin
+        cycle_hot[4]: begin
           mul_a[0] = p_term[2];
           mul_b[0] = j_term[2];
           mul_a[1] = p_term[1];
           mul_b[1] = j_term[0];
         end
-        5'd5: begin
+        cycle_hot[5]: begin
           mul_a[0] = p_term[3];
           mul_b[0] = j_term[1];
           mul_a[1] = p_term[4];
           mul_b[1] = j_term[2];
         end
-        5'd6: begin
+        cycle_hot[6]: begin
           mul_a[0] = p_term[2];
           mul_b[0] = j_term[0];
           mul_a[1] = p_term[4];
           mul_b[1] = j_term[1];
         end
-        5'd7: begin
+        cycle_hot[7]: begin
           mul_a[0] = {1'b0, s_mantissa};
           mul_b[0] = {2'd0, x0};
           mul_a[1] = p_term[5];
           mul_b[1] = j_term[2];
         end
-        5'd8: begin
+        cycle_hot[8]: begin
           mul_a[1] = e_term[0];
           mul_b[1] = j_term[0];
         end
-        5'd9: begin
+        cycle_hot[9]: begin
           mul_a[0] = {18'd0, x0};
           mul_b[0] = {1'b0, recip_t0};
         end
-        5'd10: begin
+        cycle_hot[10]: begin
           mul_a[0] = e_term[1];
           mul_b[0] = j_term[1];
           mul_a[1] = e_term[2];
           mul_b[1] = j_term[2];
         end
-        5'd11: begin
+        cycle_hot[11]: begin
           mul_a[0] = {1'b0, s_mantissa};
           mul_b[0] = {1'b0, recip_x1};
           mul_a[1] = pj_scaled[0];
           mul_b[1] = {1'b0, recip_x1};
         end
-        5'd12: begin
+        cycle_hot[12]: begin
           mul_a[0] = pj_scaled[1];
           mul_b[0] = {1'b0, x1};
           mul_a[1] = pj_scaled[2];
           mul_b[1] = {1'b0, x1};
         end
-        5'd13: begin
+        cycle_hot[13]: begin
           mul_a[0] = u_now[1];
           mul_b[0] = {1'b0, recip_t1};
         end
-        5'd14: begin
+        cycle_hot[14]: begin
           mul_a[0] = u_now[0];
           mul_b[0] = {1'b0, t1};
           mul_a[1] = u_now[1];
           mul_b[1] = {1'b0, t1};
         end
-        5'd15: begin
+        cycle_hot[15]: begin
           mul_a[0] = gain_now[0];
           mul_b[0] = pj_mantissa[0];
         end
-        5'd16: begin
+        cycle_hot[16]: begin
           mul_a[0] = gain_now[0];
           mul_b[0] = pj_mantissa[1];
           mul_a[1] = gain_now[1];
           mul_b[1] = pj_mantissa[2];
         end
-        5'd17: begin
+        cycle_hot[17]: begin
           mul_a[0] = gain[0];
           mul_b[0] = pj_mantissa[1];
           mul_a[1] = gain[0];
           mul_b[1] = pj_mantissa[2];
         end
-        5'd18: begin
+        cycle_hot[18]: begin
           mul_a[0] = gain[1];
           mul_b[0] = pj_mantissa[2];
           mul_a[1] = gain[0];
           mul_b[1] = y_value;
         end
-        5'd19: begin
+        cycle_hot[19]: begin
           mul_a[0] = gain[1];
           mul_b[0] = y_value;
           mul_a[1] = gain[2];
@@ -423,48 +421,48 @@ module ekf
     fetch_a = 34'sd0;
     fetch_b = 24'sd0;
     if (fetch) begin
-      case (cycle)
-        5'd3: begin
+      unique case (1'b1)
+        cycle_hot[3]: begin
           fetch_a = {2'd0, settings.focal_inv};
           fetch_b = du;
         end
-        5'd4: begin
+        cycle_hot[4]: begin
           fetch_a = {2'd0, settings.focal_inv};
           fetch_b = dv;
         end
-        5'd8: begin
+        cycle_hot[8]: begin
           fetch_a = 34'(vn);
           fetch_b = vn;
         end
-        5'd9: begin
+        cycle_hot[9]: begin
           fetch_a = 34'(un);
           fetch_b = vn;
         end
-        5'd10: begin
+        cycle_hot[10]: begin
           fetch_a = {2'd0, settings.focal_inv};
           fetch_b = dz;
         end
-        5'd12: begin
+        cycle_hot[12]: begin
           fetch_a = 34'(j_term[0]);
           fetch_b = j_term[0];
         end
-        5'd13: begin
+        cycle_hot[13]: begin
           fetch_a = 34'(j_term[0]);
           fetch_b = j_term[1];
         end
-        5'd14: begin
+        cycle_hot[14]: begin
           fetch_a = 34'(j_term[0]);
           fetch_b = j_term[2];
         end
-        5'd15: begin
+        cycle_hot[15]: begin
           fetch_a = 34'(j_term[1]);
           fetch_b = j_term[1];
         end
-        5'd16: begin
+        cycle_hot[16]: begin
           fetch_a = 34'(j_term[1]);
           fetch_b = j_term[2];
         end
-        5'd17: begin
+        cycle_hot[17]: begin
           fetch_a = 34'(j_term[2]);
           fetch_b = j_term[2];
         end
@@ -540,22 +538,34 @@ module ekf
       slot <= 9'd0;
       total <= 9'd0;
       cycle <= 5'd0;
+      cycle_hot <= 22'd1;
+      chain <= 1'b0;
+      fetch <= 1'b0;
       interval <= 5'd0;
     end else if (right_commit_load) begin
       phase <= IDLE;
       cycle <= 5'd0;
+      cycle_hot <= 22'd1;
+      chain <= 1'b0;
+      fetch <= 1'b0;
     end else if (start_pass) begin
       phase <= UPDATE;
       slot <= 9'd0;
       cycle <= 5'd0;
+      cycle_hot <= 22'd1;
       total <= frame_records;
+      chain <= 1'b0;
+      fetch <= 1'b1;
     end else if (active) begin
       case (phase)
         UPDATE: begin
           cycle <= (cycle == LAST_CYCLE) ? 5'd0 : cycle + 5'd1;
+          cycle_hot <= {cycle_hot[20:0], cycle_hot[21]};
           interval <= (cycle == 5'd0) ? 5'd2 : interval + 5'd1;
           if (cycle == LAST_CYCLE) begin
             slot <= slot + 9'd1;
+            chain <= (slot != total);
+            fetch <= (slot + 9'd1 < total);
             if (slot == total) begin
               phase <= FINISH;
             end

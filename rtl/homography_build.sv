@@ -15,9 +15,9 @@ module homography_build (
   output logic [8:0][31:0] shadow_h
 );
 
-  localparam logic [5:0] LAST_STEP = 6'd56;
-  localparam logic [5:0] MAC_FIRST = 6'd27;
-  localparam logic [5:0] MAC_LAST = 6'd53;
+  localparam logic [5:0] LAST_STEP = 6'd61;
+  localparam logic [5:0] MAC_FIRST = 6'd31;
+  localparam logic [5:0] MAC_LAST = 6'd57;
   localparam logic signed [23:0] SIXTH = 24'sd1398101;   // 1/6, 2^-23
 
   function automatic logic signed [23:0] sat24(input logic signed [39:0] value);
@@ -104,76 +104,85 @@ module homography_build (
   logic [1:0] mac_row;
   logic [1:0] mac_col;
   logic [1:0] mac_k;
-  logic [1:0] tag_row [2];
-  logic [1:0] tag_col [2];
-  logic [1:0] tag_k [2];
-  logic       tag_valid [2];
+  logic [1:0] tag_row [3];
+  logic [1:0] tag_col [3];
+  logic [1:0] tag_k [3];
+  logic       tag_valid [3];
+
+  // The operands are registered, so a product appears three cycles after its step.
+  logic signed [39:0] operand_a;
+  logic signed [23:0] operand_b;
 
   always_comb begin
-    mul_a = 40'sd0;
-    mul_b = 24'sd0;
+    operand_a = 40'sd0;
+    operand_b = 24'sd0;
     if (running) begin
       case (step)
         6'd0: begin
-          mul_a = 40'(angle[0]);
-          mul_b = angle_short[0];
+          operand_a = 40'(angle[0]);
+          operand_b = angle_short[0];
         end
         6'd1: begin
-          mul_a = 40'(angle[1]);
-          mul_b = angle_short[1];
+          operand_a = 40'(angle[1]);
+          operand_b = angle_short[1];
         end
         6'd2: begin
-          mul_a = 40'(angle[2]);
-          mul_b = angle_short[2];
+          operand_a = 40'(angle[2]);
+          operand_b = angle_short[2];
         end
         6'd3: begin
-          mul_a = 40'(angle[0]);
-          mul_b = angle_short[1];
+          operand_a = 40'(angle[0]);
+          operand_b = angle_short[1];
         end
         6'd4: begin
-          mul_a = 40'(angle[0]);
-          mul_b = angle_short[2];
+          operand_a = 40'(angle[0]);
+          operand_b = angle_short[2];
         end
         6'd5: begin
-          mul_a = 40'(angle[1]);
-          mul_b = angle_short[2];
+          operand_a = 40'(angle[1]);
+          operand_b = angle_short[2];
         end
-        6'd6: begin
-          mul_a = 40'(angle_norm);
-          mul_b = SIXTH;
+        6'd7: begin
+          operand_a = 40'(angle_norm);
+          operand_b = SIXTH;
         end
-        6'd9, 6'd10, 6'd11: begin
-          mul_a = 40'(sine_coef);
-          mul_b = angle_short[step - 6'd9];
+        6'd11, 6'd12, 6'd13: begin
+          operand_a = 40'(sine_coef);
+          operand_b = angle_short[step - 6'd11];
         end
-        6'd12, 6'd13, 6'd14, 6'd15, 6'd16, 6'd17: begin
-          mul_a = 40'(square[step - 6'd12]);
-          mul_b = 24'(cosine_coef >>> 7);
-        end
-        6'd21: begin
-          mul_a = {8'd0, focal};
-          mul_b = r02_short;
-        end
-        6'd22: begin
-          mul_a = {8'd0, focal};
-          mul_b = r12_short;
-        end
-        6'd23: begin
-          mul_a = {8'd0, focal_inv};
-          mul_b = r20_short;
+        6'd14, 6'd15, 6'd16, 6'd17, 6'd18, 6'd19: begin
+          operand_a = 40'(square[step - 6'd14]);
+          operand_b = 24'(cosine_coef >>> 7);
         end
         6'd24: begin
-          mul_a = {8'd0, focal_inv};
-          mul_b = r21_short;
+          operand_a = {8'd0, focal};
+          operand_b = r02_short;
+        end
+        6'd25: begin
+          operand_a = {8'd0, focal};
+          operand_b = r12_short;
+        end
+        6'd26: begin
+          operand_a = {8'd0, focal_inv};
+          operand_b = r20_short;
+        end
+        6'd27: begin
+          operand_a = {8'd0, focal_inv};
+          operand_b = r21_short;
         end
         default: begin
           if (step >= MAC_FIRST && step <= MAC_LAST) begin
-            mul_a = 40'(h_term[mac_k][mac_col]) <<< operand_shift(mac_row, mac_col, mac_k);
-            mul_b = delta[mac_row][mac_k];
+            operand_a = 40'(h_term[mac_k][mac_col]) <<< operand_shift(mac_row, mac_col, mac_k);
+            operand_b = delta[mac_row][mac_k];
           end
         end
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    mul_a <= operand_a;
+    mul_b <= operand_b;
   end
 
   // ROTATION TERMS
@@ -202,25 +211,25 @@ module homography_build (
   always_ff @(posedge clk) begin
     if (running) begin
       // angle products
-      if (step >= 6'd2 && step <= 6'd7) begin
-        square[step - 6'd2] <= 32'(mul_p >>> 24);
+      if (step >= 6'd3 && step <= 6'd8) begin
+        square[step - 6'd3] <= 32'(mul_p >>> 24);
       end
-      if (step == 6'd5) begin
+      if (step == 6'd6) begin
         angle_norm <= 33'(square[0]) + 33'(square[1]) + 33'(square[2]);
       end
-      if (step == 6'd8) begin
+      if (step == 6'd10) begin
         sine_coef <= 32'(41'sd1073741824 - 41'(sixth_of_norm));
         cosine_coef <= 32'(41'sd536870912 - 41'(sixth_of_norm >>> 2));
       end
-      if (step >= 6'd11 && step <= 6'd13) begin
-        sine_term[step - 6'd11] <= 32'(mul_p >>> 23);
+      if (step >= 6'd14 && step <= 6'd16) begin
+        sine_term[step - 6'd14] <= 32'(mul_p >>> 23);
       end
-      if (step >= 6'd14 && step <= 6'd19) begin
-        square[step - 6'd14] <= 32'(mul_p >>> 23);
+      if (step >= 6'd17 && step <= 6'd22) begin
+        square[step - 6'd17] <= 32'(mul_p >>> 23);
       end
 
       // correction matrix
-      if (step == 6'd20) begin
+      if (step == 6'd23) begin
         delta[0][0] <= sat24(40'(d00 >>> 4));
         delta[0][1] <= sat24(40'(r01 >>> 4));
         delta[1][0] <= sat24(40'(r10 >>> 4));
@@ -231,28 +240,28 @@ module homography_build (
         r20_short <= sat24(40'(r20 >>> 7));
         r21_short <= sat24(40'(r21 >>> 7));
       end
-      if (step == 6'd23) begin
+      if (step == 6'd27) begin
         delta[0][2] <= sat24(40'(mul_p >>> 25));
       end
-      if (step == 6'd24) begin
+      if (step == 6'd28) begin
         delta[1][2] <= sat24(40'(mul_p >>> 25));
       end
-      if (step == 6'd25) begin
+      if (step == 6'd29) begin
         delta[2][0] <= sat24(40'(mul_p >>> 29));
       end
-      if (step == 6'd26) begin
+      if (step == 6'd30) begin
         delta[2][1] <= sat24(40'(mul_p >>> 29));
       end
 
       // products of the correction with H_cal
-      if (tag_valid[1]) begin
-        if (tag_k[1] == 2'd0) begin
+      if (tag_valid[2]) begin
+        if (tag_k[2] == 2'd0) begin
           accumulator <= 64'sd33554432 + mul_p;
         end else begin
           accumulator <= accumulator + mul_p;
         end
-        if (tag_k[1] == 2'd2) begin
-          shadow_h[3 * tag_row[1] + tag_col[1]] <= sat32(40'(h_term[tag_row[1]][tag_col[1]]) + 40'((accumulator + mul_p) >>> 26));
+        if (tag_k[2] == 2'd2) begin
+          shadow_h[3 * tag_row[2] + tag_col[2]] <= sat32(40'(h_term[tag_row[2]][tag_col[2]]) + 40'((accumulator + mul_p) >>> 26));
         end
       end
     end
@@ -270,9 +279,11 @@ module homography_build (
       mac_k <= 2'd0;
       tag_valid[0] <= 1'b0;
       tag_valid[1] <= 1'b0;
+      tag_valid[2] <= 1'b0;
     end else begin
       tag_valid[0] <= mac_issue && !cancel;
       tag_valid[1] <= tag_valid[0] && !cancel;
+      tag_valid[2] <= tag_valid[1] && !cancel;
       if (!mac_issue || cancel) begin
         mac_row <= 2'd0;
         mac_col <= 2'd0;
@@ -298,6 +309,9 @@ module homography_build (
     tag_row[1] <= tag_row[0];
     tag_col[1] <= tag_col[0];
     tag_k[1] <= tag_k[0];
+    tag_row[2] <= tag_row[1];
+    tag_col[2] <= tag_col[1];
+    tag_k[2] <= tag_k[1];
   end
 
 endmodule
