@@ -312,7 +312,10 @@ class BlockModel:
             self.registers[address] = value & 0xFFFFFFFF
 
     def on_accept(self, time):
-        if self.request is None or time < self.core_reset_until:
+        if self.request is None:
+            return
+        if time < self.core_reset_until:
+            self.at(self.core_reset_until + 2, "accept")
             return
         if self.staged is not None or self.owed != [None, None]:
             return

@@ -22,17 +22,19 @@ module isp_source #(parameter int CAMERA = 0) (
   end
 
   // ONE BEAT AT A GIVEN CYCLE
+  // Inputs change at the falling clk edge, so the block samples them at the
+  // rising edge that ends the cycle.
   task automatic beat(longint at, logic [7:0] data, logic first, logic last);
     while (cycle < at)
-      @(posedge clk);
-    tdata <= data;
-    tvalid <= 1'b1;
-    tuser <= first;
-    tlast <= last;
-    @(posedge clk);
-    tvalid <= 1'b0;
-    tuser <= 1'b0;
-    tlast <= 1'b0;
+      @(negedge clk);
+    tdata = data;
+    tvalid = 1'b1;
+    tuser = first;
+    tlast = last;
+    @(negedge clk);
+    tvalid = 1'b0;
+    tuser = 1'b0;
+    tlast = 1'b0;
   endtask
 
   // ONE FRAME FROM THE CURRENT CYCLE

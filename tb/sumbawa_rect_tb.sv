@@ -164,12 +164,14 @@ module sumbawa_rect_tb;
   logic [95:0] pt_sampled_2;
   int pt_edges = 0;
 
+  always @(negedge clk)
+    pt_in = {$urandom, $urandom, $urandom};
+
   always @(posedge clk) begin
     if (pt_edges >= 3 && pt_out !== pt_sampled_2)
       fail($sformatf("pt_out %h, expected %h", pt_out, pt_sampled_2));
     pt_sampled_2 <= pt_sampled_1;
     pt_sampled_1 <= pt_in;
-    pt_in <= {$urandom, $urandom, $urandom};
     pt_edges <= pt_edges + 1;
   end
 
@@ -181,7 +183,7 @@ module sumbawa_rect_tb;
   always @(posedge clk) begin
     if (!rst_n && feat_ready)
       fail("feat_ready while rst_n is low");
-    if (core_high_edges >= 5 && !feat_ready)
+    if (rst_n && core_high_edges >= 5 && !feat_ready)
       fail("feat_ready low outside reset");
     core_high_edges <= rst_n ? core_high_edges + 1 : 0;
   end
@@ -231,7 +233,10 @@ module sumbawa_rect_tb;
   task automatic load_files();
     string stem;
     bench_event_t item;
+    int seed;
     stem = {"tests/cases/", test_name};
+    if ($value$plusargs("seed=%d", seed))
+      stem = $sformatf("%s_%0d", stem, seed);
     if (!file_exists({stem, "_events.hex"}) || !file_exists({stem, "_expect.hex"})
         || !file_exists({stem, "_settings.hex"}) || !file_exists({stem, "_records.hex"})) begin
       $display("BENCH FAIL: test files %s_*.hex missing", stem);
@@ -305,9 +310,11 @@ module sumbawa_rect_tb;
     end
   endtask
 
+  // Every input changes at a falling edge of its clock. wait_cycle returns at
+  // the falling clk edge after rising edge number at.
   task automatic wait_cycle(longint at);
     while (cycle < at)
-      @(posedge clk);
+      @(negedge clk);
   endtask
 
   function automatic void check_late(bench_event_t item);
@@ -328,19 +335,20 @@ module sumbawa_rect_tb;
     read_data = 32'd0;
     slverr = 0;
     if (!start_now) begin
-      @(posedge pclk);
+      @(negedge pclk);
       if (!presetn) begin
         aborted = 1;
         return;
       end
     end
-    apb_sel <= 1'b1;
-    apb_enable <= 1'b0;
-    apb_write <= write;
-    apb_addr <= address;
-    apb_wdata <= data;
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = write;
+    apb_addr = address;
+    apb_wdata = data;
     @(posedge pclk);
-    apb_enable <= 1'b1;
+    @(negedge pclk);
+    apb_enable = 1'b1;
     waits = 0;
     forever begin
       @(posedge pclk);
@@ -358,9 +366,10 @@ module sumbawa_rect_tb;
     end
     read_data = apb_rdata;
     slverr = apb_slverr;
-    apb_sel <= 1'b0;
-    apb_enable <= 1'b0;
-    apb_write <= 1'b0;
+    @(negedge pclk);
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
     if (!aborted && waits != 1)
       fail($sformatf("APB access to %03h took %0d wait states", address, waits));
   endtask
@@ -456,18 +465,19 @@ module sumbawa_rect_tb;
     end
     count = record_blocks[item.a].size();
     for (int index = 0; index < count; index++) begin
-      feat_data <= record_blocks[item.a][index];
-      feat_valid <= 1'b1;
-      feat_last <= item.c[0] && index == count - 1;
+      feat_data = record_blocks[item.a][index];
+      feat_valid = 1'b1;
+      feat_last = item.c[0] && index == count - 1;
       forever begin
         @(posedge clk);
         if (feat_ready)
           break;
       end
-      feat_valid <= 1'b0;
-      feat_last <= 1'b0;
+      @(negedge clk);
+      feat_valid = 1'b0;
+      feat_last = 1'b0;
       repeat (item.b)
-        @(posedge clk);
+        @(negedge clk);
     end
     if (verbose)
       $display("cycle %0d: record block %0d, %0d records sent, feat_last %0d", cycle, item.a, count, item.c[0]);
@@ -491,19 +501,21 @@ module sumbawa_rect_tb;
   bit resets_idle = 0;
 
   task automatic hold_core_reset(int edges);
-    rst_n <= 1'b0;
+    rst_n = 1'b0;
     repeat (edges)
       @(posedge clk);
-    rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
   endtask
 
   task automatic hold_apb_reset(bench_event_t item, int edges);
-    presetn <= 1'b0;
+    presetn = 1'b0;
     repeat (edges)
       @(posedge pclk);
+    @(negedge pclk);
     while (apb_busy)
-      @(posedge pclk);
-    presetn <= 1'b1;
+      @(negedge pclk);
+    presetn = 1'b1;
     if (item.c[0])
       apb_check(item, 1'b0, ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b0, 1'b0, 1'b1);
     else if (item.c[1])

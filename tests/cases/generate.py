@@ -40,7 +40,7 @@ ISP_LONG_LINE = 2
 ISP_CUT = 3
 ISP_GAPS = 4
 
-APB_CYCLES = 10          # core cycles a bench APB transfer takes, rounded up
+APB_CYCLES = 12          # core cycles a bench APB transfer takes, rounded up
 ALL = 0xFFFFFFFF
 
 FOCAL = 800.0
@@ -382,15 +382,388 @@ def run_workload():
     return run
 
 
+def lines(run, count):
+    return count * run.line_period
+
+
+def right_load_point(run, number, skew_lines=0, offset=1):
+    return run.frame_start(number, 1, skew_lines, offset) + lines(run, 6)
+
+
+def end_checks(run, time, left_frames, right_frames):
+    """Counters and the figures that every run can read once its streams are idle."""
+    time = run.read(time, model.FRAME_COUNT, left_frames | (right_frames << 16))
+    time = run.read(time, model.OOW_L, probe=lambda block: block.oow[0])
+    time = run.read(time, model.OOW_R, probe=lambda block: block.oow[1])
+    return time
+
+
+def run_reset_core():
+    run = Run("reset_core")
+    run.write_set(40, "base")
+    run.commit(40)
+    run.write(1000, model.IRQ_ENABLE, model.ST_SETTINGS_LOST)
+    for number in range(6):
+        run.frame_pair(number)
+    run.tracked_records(right_load_point(run, 1) - lines(run, 4), 64, THETA_TRUE, seed=10)
+
+    # rst_n alone for 200 cycles in row 4 of frame 1, with a record list in the first cycle after
+    start = run.frame_start(1) + lines(run, 12) + 700
+    release = run.reset_core(start, 200)
+    time = run.read(start + 40, model.OOW_L, 0)
+    time = run.read(time, model.FRAME_COUNT, 0)
+    time = run.read(time, model.STATUS, 0, model.ST_SETTINGS_VALID)
+    run.records(release, make_records(5, THETA_TRUE, [0, 0, 0], 11), last=True, gap=0)
+    time = run.read(release + 1500, model.RECORD_COUNT, 5)
+    run.expect_irq(release + 1500, 1)
+    time = run.read(time, model.STATUS, model.ST_SETTINGS_LOST, model.ST_SETTINGS_LOST | model.ST_SETTINGS_VALID)
+    time = run.write(time, model.STATUS, model.ST_SETTINGS_LOST)
+    run.expect_irq(time + 200, 0)
+
+    # rst_n at its minimum length, released in the cycle of the right tuser of frame 2;
+    # both frame 2 starts are ignored, so the commit that follows loads at frame 3
+    release = run.reset_core(run.frame_start(2, 1, 0, 1) - 4, 4)
+    time = run.read(release + 600, model.STATUS, 0, model.ST_SETTINGS_LOST | model.ST_SETTINGS_VALID)
+    run.commit(release + 2000)
+    run.read(right_load_point(run, 3) + 2000, model.STATUS, model.ST_SETTINGS_VALID, model.ST_SETTINGS_VALID)
+
+    # rst_n while the COMMIT write completes: the request stays pending and loads at frame 5
+    commit = run.frame_start(4) + lines(run, 25)
+    run.commit(commit)
+    run.reset_core(commit + 2, 30)
+    time = run.frame_start(5) + lines(run, 25)
+    time = end_checks(run, time, 1, 1)
+    time = run.read(time, model.STATUS, model.ST_SETTINGS_LOST, model.ST_SETTINGS_LOST)
+    run.end(time + 200)
+    return run
+
+
+def run_reset_apb():
+    run = Run("reset_apb")
+    run.write_set(40, "base")
+    run.commit(40)
+    run.write(1000, model.IRQ_ENABLE, 0x7FC)
+    for number in range(4):
+        run.frame_pair(number)
+    for number in range(2):
+        run.tracked_records(right_load_point(run, number + 1) - lines(run, 4), 48, THETA_TRUE, seed=20 + number)
+
+    # presetn alone in row 4 of frame 1, an ID read in the first pclk cycle after it
+    release = run.reset_apb(run.frame_start(1) + lines(run, 12) + 333, 4, read_id=True)
+    time = run.read(release + 20, model.LINE_PERIOD, 2400)
+    time = run.read(time, model.FRAME_SIZE, (768 << 16) | 800)
+    time = run.read(time, model.HL0, 1 << 28)
+    time = run.read(time, model.HR0 + 4, 0)
+    time = run.read(time, model.FOCAL, 800 << 16)
+    time = run.read(time, model.IRQ_ENABLE, 0)
+    time = run.read(time, model.CTRL, 0)
+    time = run.read(time, model.STATUS, model.ST_SETTINGS_VALID, 0x7FF)
+    run.expect_irq(time, 0)
+
+    # presetn with a write of IRQ_ENABLE in the first pclk cycle after it
+    release = run.reset_apb(time + 300, 4, write_irq_enable=model.ST_EKF_DONE)
+    time = run.read(release + 40, model.IRQ_ENABLE, model.ST_EKF_DONE)
+    run.expect_irq(right_load_point(run, 2), 1)
+
+    # presetn during a write, which is abandoned
+    time = run.write(run.frame_start(2) + lines(run, 26), model.IRQ_ENABLE, 0x7FC, may_abort=True)
+    release = run.reset_apb(time - APB_CYCLES + 3, 4)
+    time = run.read(release + 40, model.IRQ_ENABLE, 0)
+
+    # other register rules
+    time = run.read(time, 0x3FC, 0)
+    time = run.write(time, 0x3FC, 0xFFFFFFFF)
+    time = run.write(time, model.ID, 0)
+    time = run.read(time, model.ID, model.ID_VALUE)
+    time = run.write(time, model.CTRL, 2)
+    time = run.read(time + 800, model.OOW_L, 0)
+    time = run.read(time, model.FRAME_COUNT, 0)
+    time = run.read(time, model.RECORD_DROPS, 0)
+
+    time = run.frame_start(3) + lines(run, 25)
+    time = end_checks(run, time, 1, 1)
+    run.end(time + 200)
+    return run
+
+
+def reset_both_run(name, seed):
+    run = Run(name)
+    rng = random.Random(seed)
+    run.write_set(40, "base")
+    run.commit(40)
+    for number in range(5):
+        run.frame_pair(number, offset=rng.randrange(0, 40))
+    run.tracked_records(right_load_point(run, 1, 0, 0) - lines(run, 4) + 40, 40, THETA_TRUE, seed=seed)
+    for number in (1, 3):
+        time = run.frame_start(number) + rng.randrange(lines(run, 7), lines(run, 30))
+        run.reset_both(time, 4, 4)
+        run.read(time + 200, model.STATUS, 0, 0x7FF)
+        run.write_set(time + 300, "base")
+        run.commit(time + 1000)
+    time = run.frame_start(4) + lines(run, 26)
+    time = end_checks(run, time, 1, 1)
+    run.end(time + 200)
+    return run
+
+
+def run_stream_errors():
+    run = Run("stream_errors")
+    run.write_set(40, "base")
+    run.commit(40)
+    run.write(1000, model.IRQ_ENABLE, model.ST_LINE_ERR_L)
+    period = lines(run, 1)
+    run.frame_pair(0)
+
+    # frame 1: a short left line and a long right line
+    run.isp(run.frame_start(1), 0, 1, mode=ISP_SHORT_LINE, row=3, beat=500)
+    run.isp(run.frame_start(1, 1, 0, 1), 1, 1, mode=ISP_LONG_LINE, row=5)
+    time = run.frame_start(1) + lines(run, 20)
+    time = run.read(time, model.STATUS, model.ST_LINE_ERR_L | model.ST_LINE_ERR_R, 0x3C0)
+    run.expect_irq(time, 1)
+    time = run.write(time, model.STATUS, 0x3C0)
+    run.expect_irq(time + 200, 0)
+
+    # frame 2: a left tuser in the middle of row 3, a right frame with gaps between beats
+    run.isp(run.frame_start(2), 0, 2, mode=ISP_CUT, row=3, beat=300)
+    left3 = run.frame_start(2) + 3 * period + 2 * 300
+    run.isp(left3, 0, 3)
+    run.isp(run.frame_start(2, 1, 0, 1), 1, 2, mode=ISP_GAPS)
+    time = run.read(left3 + 2000, model.STATUS, model.ST_FRAME_ERR_L, 0x3C0)
+    time = run.write(time, model.STATUS, 0x3C0)
+
+    # frame 3: a right tuser in the middle of row 4
+    run.isp(run.frame_start(3, 1, 0, 1), 1, 3, mode=ISP_CUT, row=4, beat=1000)
+    right4 = run.frame_start(3, 1, 0, 1) + 4 * period + 2 * 1000
+    run.isp(right4, 1, 4)
+    time = run.read(right4 + 2000, model.STATUS, model.ST_FRAME_ERR_R, 0x3C0)
+    time = run.write(time, model.STATUS, 0x3C0)
+
+    # left frame 4 restarts on the first beat of its row 5, which is no error
+    left4 = left3 + run.frame_cycles
+    run.isp(left4, 0, 4, mode=ISP_CUT, row=5, beat=0)
+    left5 = left4 + 5 * period
+    run.isp(left5, 0, 5)
+    run.isp(right4 + run.frame_cycles, 1, 5)
+    time = run.read(left5 + 2000, model.STATUS, 0, 0x3C0)
+    time = max(left5, right4 + run.frame_cycles) + lines(run, 25)
+    time = run.read(time, model.STATUS, 0, 0x3C0)
+    run.end(time + 200)
+    return run
+
+
+def run_records():
+    run = Run("records")
+    run.write_set(40, "base")
+    run.commit(40)
+    for number in range(5):
+        run.frame_pair(number)
+    load = [right_load_point(run, number) for number in range(5)]
+
+    # frame 0: 257 records, the last one dropped and carrying feat_last
+    run.tracked_records(load[1] - lines(run, 4), 257, THETA_TRUE, seed=30)
+    time = run.read(load[1] + 1000, model.RECORD_DROPS, 1)
+    time = run.read(time, model.RECORD_COUNT, 256)
+    time = run.read(time, model.STATUS, model.ST_RECORD_DROP | model.ST_EKF_DONE,
+                    model.ST_RECORD_DROP | model.ST_EKF_DONE | model.ST_EKF_ABORT | model.ST_DEADLINE_MISS)
+    time = run.write(time, model.STATUS, 0x7FC)
+
+    # frame 1 has no records, so frame 2 keeps the homography of frame 1
+
+    # frame 2: a second list ends while the pass over the first still runs
+    first_end = load[3] - lines(run, 5)
+    run.tracked_records(first_end, 120, THETA_TRUE, seed=31, gap=2)
+    run.tracked_records(first_end + 41 * 5, 40, THETA_TRUE, seed=32, gap=4)
+    time = run.read(load[3] + 1000, model.EKF_ABORTS, 1)
+    time = run.read(time, model.RECORD_COUNT, 40)
+    time = run.read(time, model.STATUS, model.ST_EKF_ABORT | model.ST_EKF_DONE,
+                    model.ST_RECORD_DROP | model.ST_EKF_DONE | model.ST_EKF_ABORT | model.ST_DEADLINE_MISS)
+
+    # frame 3: an ordinary list
+    run.tracked_records(load[4] - lines(run, 4), 100, THETA_TRUE, seed=33)
+    time = run.frame_start(4) + lines(run, 25)
+    for index in range(3):
+        time = run.read(time, model.THETA0 + 4 * index, probe=lambda block, index=index: block.theta[index])
+    time = run.read(time, model.EKF_MAX_CYCLES, probe=lambda block: block.max_cycles)
+    time = end_checks(run, time, 5, 5)
+    time = run.write(time, model.CTRL, 2)
+    time = run.read(time + 800, model.RECORD_DROPS, 0)
+    time = run.read(time, model.EKF_ABORTS, 0)
+    time = run.read(time, model.EKF_MAX_CYCLES, 0)
+    run.end(time + 200)
+    return run
+
+
+def run_late_last():
+    run = Run("late_last")
+    run.write_set(40, "base")
+    run.commit(40)
+    for number in range(6):
+        run.frame_pair(number)
+    load = [right_load_point(run, number) for number in range(6)]
+
+    # frame 0: the pass still runs at the load point of frame 1 and loads at frame 2
+    run.tracked_records(load[1] - 300, 200, THETA_TRUE, seed=40, gap=4)
+    time = run.read(load[1] + 1000, model.STATUS, model.ST_DEADLINE_MISS, model.ST_DEADLINE_MISS | model.ST_EKF_ABORT)
+    time = run.write(time, model.STATUS, 0x7FC)
+    time = run.read(load[2] + 1000, model.STATUS, model.ST_EKF_DONE, model.ST_DEADLINE_MISS | model.ST_EKF_DONE)
+    time = run.write(time, model.STATUS, 0x7FC)
+
+    # frame 2: feat_last after the load point of frame 3, so the result loads at frame 4
+    run.tracked_records(load[3] + 3000, 96, THETA_TRUE, seed=41, gap=40)
+
+    # frame 4: an ordinary list after the late one
+    run.tracked_records(load[5] - lines(run, 4), 64, THETA_TRUE, seed=42)
+    time = run.frame_start(5) + lines(run, 25)
+    for index in range(3):
+        time = run.read(time, model.THETA0 + 4 * index, probe=lambda block, index=index: block.theta[index])
+    time = run.read(time, model.EKF_ABORTS, 0)
+    time = end_checks(run, time, 6, 6)
+    run.end(time + 200)
+    return run
+
+
+def run_commit_only():
+    run = Run("commit_only")
+    run.write_set(40, "base")
+    run.commit(40)
+    for number in range(5):
+        run.frame_pair(number)
+    load = [right_load_point(run, number) for number in range(5)]
+    run.tracked_records(load[1] - lines(run, 4), 128, THETA_TRUE, seed=50)
+
+    # frame 1: new calibration, committed after the load point
+    run.write_set(run.frame_start(1) + lines(run, 7), "second")
+    run.commit(run.frame_start(1) + lines(run, 7) + 800)
+
+    # a pass that finishes before the load point that takes the commit is dropped
+    run.tracked_records(load[2] - 3000, 40, THETA_TRUE, seed=51, gap=2)
+    # a list that ends after that load point but before the last right row of frame 2 starts no pass
+    run.tracked_records(load[2] + lines(run, 2), 30, THETA_TRUE, seed=52, gap=10)
+    time = run.read(load[2] + lines(run, 3), model.RECORD_COUNT, 30)
+
+    # frame 3: records of the new calibration
+    run.tracked_records(load[4] - lines(run, 4), 64, THETA_TRUE, seed=53)
+    time = run.frame_start(4) + lines(run, 25)
+    for index in range(3):
+        time = run.read(time, model.THETA0 + 4 * index, probe=lambda block, index=index: block.theta[index])
+    time = run.read(time, model.EKF_ABORTS, 0)
+    time = end_checks(run, time, 5, 5)
+    run.end(time + 200)
+    return run
+
+
+def run_skew():
+    run = Run("skew")
+    skews = [4, 4, 4, 0, -4, -4]
+
+    def start(number, camera):
+        return run.frame_start(number, camera, skews[number] if camera else 0, 1 if camera else 0)
+
+    run.write_set(40, "base")
+    run.commit(40)
+    for number in range(6):
+        run.isp(start(number, 0), 0, number)
+        run.isp(start(number, 1), 1, number)
+
+    # frame 1, right 4 lines behind: a commit between the left and the right load point
+    # waits for the next pair, and a second commit stays pending until both have loaded it
+    run.write_set(start(1, 0) + lines(run, 6) + 200, "second")
+    run.commit(start(1, 0) + lines(run, 7) + 200)
+    run.write_set(start(1, 0) + lines(run, 8), "third")
+    time = run.commit(start(1, 0) + lines(run, 9))
+    time = run.read(time + 400, model.CTRL, 1, 1)
+    time = run.read(time, model.STATUS, model.ST_COMMIT_PENDING, model.ST_COMMIT_PENDING)
+    time = run.write(time, model.HL0, 0x12345, slverr=True)
+    time = run.read(time, model.HL0, run.sets[run.set_ids["third"]][model.HL0])
+    run.read(start(3, 1) + lines(run, 8), model.CTRL, 0, 1)
+
+    # frame 4, right 4 lines ahead: the same between the right and the left load point
+    run.write_set(start(4, 1) + lines(run, 6) + 200, "fourth")
+    run.commit(start(4, 1) + lines(run, 8))
+    time = max(start(5, 0), start(5, 1)) + lines(run, 25)
+    time = end_checks(run, time, 6, 6)
+    run.end(time + 200)
+    return run
+
+
+def run_commit_presetn():
+    """presetn in each cycle of a window around a commit request, and around a load point."""
+    run = Run("commit_presetn")
+    offsets = list(range(-2, 15)) + ["load-2", "load", "load+2"]
+    run.write_set(40, "base")
+    run.commit(40)
+    variants = ["second", "base"]
+    possible = {"base"}
+    for number in range(len(offsets) + 1):
+        run.isp(run.frame_start(number), 0, number, scene=0)
+        run.isp(run.frame_start(number, 1, 0, 1), 1, number, scene=0)
+    for index, offset in enumerate(offsets):
+        number = index
+        target = variants[index % 2]
+        run.add_set(target)
+        set_time = run.frame_start(number) + lines(run, 7)
+        run.write_set(set_time, target)
+        commit = set_time + 800
+        if isinstance(offset, str):
+            certain = "new"
+            run.commit(commit)
+            shift = {"load-2": -2, "load": 0, "load+2": 2}[offset]
+            run.reset_apb(right_load_point(run, number + 1) + shift, 4)
+        else:
+            # The write completes 4.6 to 7 cycles after its event and the core copies the
+            # request 2 to 3 cycles later, so only offsets 4 to 12 may go either way.
+            certain = "old" if offset < 4 else ("new" if offset > 12 else None)
+            run.event(commit, EV_APB_WRITE, model.CTRL, 1, 0x100)
+            run.apb_slot(commit)
+            if certain == "new":
+                run.block.at(commit + 8, "write", model.CTRL, 1)
+            run.reset_apb(commit + offset, 4)
+        if certain == "new":
+            possible = {target}
+        elif certain is None:
+            possible = possible | {target}
+        for camera in (0, 1):
+            for variant in sorted(possible):
+                run.alternative(camera, number + 1, variant)
+        run.same((0, number + 1), (1, number + 1))
+    time = run.frame_start(len(offsets)) + lines(run, 25)
+    run.end(time + 200)
+    return run
+
+
 RUNS = {
     "workload": run_workload,
+    "reset_core": run_reset_core,
+    "reset_apb": run_reset_apb,
+    "reset_both_1": lambda: reset_both_run("reset_both_1", 1),
+    "reset_both_2": lambda: reset_both_run("reset_both_2", 2),
+    "stream_errors": run_stream_errors,
+    "records": run_records,
+    "late_last": run_late_last,
+    "commit_only": run_commit_only,
+    "skew": run_skew,
+    "commit_presetn": run_commit_presetn,
 }
 
 
+def summary(run):
+    names = {repr(sorted(image.items())): variant for variant, image in
+             ((variant, run.sets[number]) for variant, number in run.set_ids.items())}
+    for frame in sorted(run.block.frames, key=lambda item: (item.camera, item.frame_id)):
+        image = {address: value for address, value in frame.settings.items() if address in run.sets[0]}
+        print("  camera %d frame %2d start %7d set %-8s%s%s" % (
+            frame.camera, frame.frame_id, frame.start, names.get(repr(sorted(image.items())), "?"),
+            " theta %s" % frame.theta if frame.camera else "", " may be cut" if frame.may_cut else ""))
+
+
 def main(names):
+    show = "--summary" in names
+    names = [name for name in names if not name.startswith("--")]
     for name in names or sorted(RUNS):
         run = RUNS[name]()
         run.write_files()
+        if show:
+            summary(run)
         print("%s: %d events, %d frames, FRAC_BITS %d, end at cycle %d%s" % (
             name, len(run.events), len(run.block.frames), run.frac_bits, run.end_cycle,
             "" if model.coord is not None else " (coordinate model missing: floating-point positions)"))
