@@ -66,27 +66,25 @@ set_input_delay {*}$apb -max 10.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb -max 10.0 [get_ports {scan_out[7]}]
 
-# scan_en switches the registers of both clocks, so it is timed against each.
+# scan_en is timed against clk alone. The tester pulses both clocks in step, so its paths into
+# pclk registers are ordinary timed paths here, not crossings.
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 set_input_delay {*}$core -max 10.0 [get_ports scan_en]
-set_input_delay {*}$apb -min 0.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb -max 10.0 -add_delay [get_ports scan_en]
-# Each clock's copy of the scan_en delay is compared only with its own registers. The copy that
-# one clock launches into the other clock's registers is not a real path, and would otherwise
-# take the crossing bound below.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-# The same for the copy that pclk launches into clk registers.
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # CLOCK CROSSINGS
 
+# The crossings start at registers here, so that the scan_en paths into pclk registers keep
+# their 40 ns timing.
+set core_registers [all_registers -clock clk]
+set apb_registers [all_registers -clock pclk]
+
 # No chain crosses between the clocks, so the crossings carry no shift data. They keep their
 # functional bound from clk to pclk, so that both modes time them alike.
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 8.68 -ignore_clock_latency -from $core_registers -to [get_clocks pclk]
 # Hold from clk to pclk is not timed, because the crossings are built for clocks of any phase.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from $core_registers -to [get_clocks pclk]
 
 # The same bound from pclk to clk.
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 8.68 -ignore_clock_latency -from $apb_registers -to [get_clocks clk]
 # Hold from pclk to clk is not timed, because the crossings are built for clocks of any phase.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from $apb_registers -to [get_clocks clk]
