@@ -621,8 +621,9 @@ module ekf
         for (int i = 0; i < 3; i++) begin
           e_term[i] <= sat40((64'(theta_state[i]) - 64'(theta_used[i])) <<< 9);
         end
-        // an aborted pass leaves the covariance as it found it
-        if (active) begin
+        // A pass aborted before its angles are written leaves the covariance as
+        // it found it. One aborted during the rebuild keeps its update.
+        if (active && (phase == UPDATE || phase == FINISH)) begin
           p_term <= p_saved;
         end else begin
           p_saved <= p_term;
