@@ -16,6 +16,7 @@ module rect_monitor #(parameter int CAMERA = 0) (
   logic [31:0] expected [logic [39:0]];
   bit any_frame [int];
   bit may_cut [int];                        // frame may end early at rst_n
+  bit optional [int];                       // frame may be missing
   bit [15:0] frame_sets [int];
   int dump_frame = -1;
   int dump_row = -1;
@@ -57,6 +58,10 @@ module rect_monitor #(parameter int CAMERA = 0) (
     end
     if (row_index == ROW_MAY_CUT) begin
       may_cut[frame_id] = 1;
+      return;
+    end
+    if (row_index == ROW_OPTIONAL) begin
+      optional[frame_id] = 1;
       return;
     end
     expected[{8'(set), 16'(frame_id), 16'(row_index)}] = checksum;
@@ -181,7 +186,7 @@ module rect_monitor #(parameter int CAMERA = 0) (
   // END OF RUN
   function automatic void final_check();
     foreach (frame_sets[id])
-      if (!frames_done.exists(id) && !cut_frames.exists(id))
+      if (!frames_done.exists(id) && !cut_frames.exists(id) && !optional.exists(id))
         fail($sformatf("no complete output frame for input frame %0d", id));
     if (in_frame)
       fail($sformatf("frame %0d ended after %0d rows", frame, row));

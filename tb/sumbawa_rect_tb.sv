@@ -583,7 +583,7 @@ module sumbawa_rect_tb;
     monitor_right.final_check();
     foreach (same_set_pairs[index]) begin
       set_first = -1;
-      set_second = -2;
+      set_second = -1;
       if (same_set_pairs[index][0] == 0 && monitor_left.frames_done.exists(same_set_pairs[index][1]))
         set_first = monitor_left.frames_done[same_set_pairs[index][1]];
       if (same_set_pairs[index][0] == 1 && monitor_right.frames_done.exists(same_set_pairs[index][1]))
@@ -596,6 +596,12 @@ module sumbawa_rect_tb;
         fail($sformatf("camera %0d frame %0d used set %0d, camera %0d frame %0d used set %0d",
                        same_set_pairs[index][0], same_set_pairs[index][1], set_first,
                        same_set_pairs[index][2], same_set_pairs[index][3], set_second));
+    end
+    if (verbose) begin
+      foreach (monitor_left.frames_done[id])
+        $display("left frame %0d matched set %0d", id, monitor_left.frames_done[id]);
+      foreach (monitor_right.frames_done[id])
+        $display("right frame %0d matched set %0d", id, monitor_right.frames_done[id]);
     end
     $display("%s: %0d left and %0d right frames, %0d and %0d rows",
              test_name, monitor_left.frames_seen, monitor_right.frames_seen, monitor_left.rows_seen, monitor_right.rows_seen);

@@ -171,6 +171,7 @@ class Run:
         self.same_set = []
         self.alternatives = {}
         self.unchecked = set()
+        self.optional = set()
         self.end_cycle = None
         self.event(0, EV_GEOMETRY, active_rows, line_period, frame_lines)
         self.reset_both(2, 8, 4)
@@ -329,6 +330,8 @@ class Run:
             key = (frame.camera, frame.frame_id)
             if frame.may_cut:
                 lines.append("%02x%02x%04x%04x%08x" % (0, frame.camera, frame.frame_id, 0xFFFE, 0))
+            if key in self.optional:
+                lines.append("%02x%02x%04x%04x%08x" % (0, frame.camera, frame.frame_id, 0xFFFD, 0))
             if key in self.unchecked:
                 lines.append("%02x%02x%04x%04x%08x" % (0, frame.camera, frame.frame_id, 0xFFFF, 0))
                 continue
@@ -731,6 +734,38 @@ def run_commit_presetn():
     return run
 
 
+def run_commit_reset():
+    """rst_n in each cycle of a window around a commit request."""
+    run = Run("commit_reset")
+    offsets = list(range(-2, 14))
+    run.write_set(40, "base")
+    run.commit(40)
+    variants = ["second", "base"]
+    for number in range(len(offsets) + 1):
+        run.isp(run.frame_start(number), 0, number, scene=0)
+        run.isp(run.frame_start(number, 1, 0, 1), 1, number, scene=0)
+    for index, offset in enumerate(offsets):
+        number = index
+        target = variants[index % 2]
+        run.write_set(run.frame_start(number) + lines(run, 24), target)
+        commit = run.frame_start(number) + lines(run, 25)
+        run.event(commit, EV_APB_WRITE, model.CTRL, 1, 0)
+        run.apb_slot(commit)
+        # the model takes the uncertain offsets as a request that the reset delays
+        run.block.at(commit + (offset + 1 if 8 <= offset <= 11 else 6), "write", model.CTRL, 1)
+        run.reset_core(commit + offset, 4)
+        # A request that reaches the core during or after the reset is copied after the
+        # release. One that the core copied before the reset is cleared with the staged set,
+        # so the next frame stays idle. Offsets 8 to 11 may go either way.
+        if 8 <= offset <= 11:
+            run.optional.add((0, number + 1))
+            run.optional.add((1, number + 1))
+        run.same((0, number + 1), (1, number + 1))
+    time = run.frame_start(len(offsets)) + lines(run, 25)
+    run.end(time + 200)
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "reset_core": run_reset_core,
@@ -743,6 +778,7 @@ RUNS = {
     "commit_only": run_commit_only,
     "skew": run_skew,
     "commit_presetn": run_commit_presetn,
+    "commit_reset": run_commit_reset,
 }
 
 
