@@ -198,7 +198,7 @@ module ekf
   logic signed [31:0] theta_state [3];
 
   // RECORD PREFETCH
-  logic [63:0]        record;
+  logic [63:16]       record;                     // left u is not used
   logic signed [23:0] du;
   logic signed [23:0] dv;
   logic signed [23:0] dz;
@@ -678,16 +678,16 @@ module ekf
   // the 24-bit mantissas in cycles 11 to 13
   assign scale_select = (cycle == 5'd7) ? 2'd0 : (cycle == 5'd8) ? 2'd1 : 2'd2;
   assign mantissa_select = (cycle == 5'd11) ? 2'd0 : (cycle == 5'd12) ? 2'd1 : 2'd2;
-  assign shift_source = pj[scale_select];
+  assign shift_source = (scale_select == 2'd0) ? pj[0] : (scale_select == 2'd1) ? pj[1] : pj[2];
   assign scaled_wide = (96'(shift_source) <<< 29) >>> (6'd56 - s_shift);
-  assign mantissa_wide = 64'(pj[mantissa_select]) <<< vector_exp;
+  assign mantissa_wide = 64'((mantissa_select == 2'd0) ? pj[0] : (mantissa_select == 2'd1) ? pj[1] : pj[2]) <<< vector_exp;
 
   always_ff @(posedge gclk) begin
     // record fetch and normalization
     if (fetch) begin
       case (cycle)
         5'd1: begin
-          record <= read_data;
+          record <= read_data[63:16];
         end
         5'd2: begin
           du <= sat24(64'(du_wide >>> 8));

@@ -51,6 +51,19 @@ module homography_build (
     end
   endfunction
 
+  // entry (row, col) of a 3 x 3 array; index 3 never occurs
+  function automatic logic signed [31:0] pick32(input logic signed [31:0] matrix [3][3], input logic [1:0] row, input logic [1:0] col);
+    logic signed [31:0] line [3];
+    line = (row == 2'd0) ? matrix[0] : (row == 2'd1) ? matrix[1] : matrix[2];
+    pick32 = (col == 2'd0) ? line[0] : (col == 2'd1) ? line[1] : line[2];
+  endfunction
+
+  function automatic logic signed [23:0] pick24(input logic signed [23:0] matrix [3][3], input logic [1:0] row, input logic [1:0] col);
+    logic signed [23:0] line [3];
+    line = (row == 2'd0) ? matrix[0] : (row == 2'd1) ? matrix[1] : matrix[2];
+    pick24 = (col == 2'd0) ? line[0] : (col == 2'd1) ? line[1] : line[2];
+  endfunction
+
   // SEQUENCE
   logic       running;
   logic [5:0] step;
@@ -146,12 +159,40 @@ module homography_build (
           operand_a = 40'(angle_norm);
           operand_b = SIXTH;
         end
-        6'd11, 6'd12, 6'd13: begin
+        6'd11: begin
           operand_a = 40'(sine_coef);
-          operand_b = angle_short[step - 6'd11];
+          operand_b = angle_short[0];
         end
-        6'd14, 6'd15, 6'd16, 6'd17, 6'd18, 6'd19: begin
-          operand_a = 40'(square[step - 6'd14]);
+        6'd12: begin
+          operand_a = 40'(sine_coef);
+          operand_b = angle_short[1];
+        end
+        6'd13: begin
+          operand_a = 40'(sine_coef);
+          operand_b = angle_short[2];
+        end
+        6'd14: begin
+          operand_a = 40'(square[0]);
+          operand_b = 24'(cosine_coef >>> 7);
+        end
+        6'd15: begin
+          operand_a = 40'(square[1]);
+          operand_b = 24'(cosine_coef >>> 7);
+        end
+        6'd16: begin
+          operand_a = 40'(square[2]);
+          operand_b = 24'(cosine_coef >>> 7);
+        end
+        6'd17: begin
+          operand_a = 40'(square[3]);
+          operand_b = 24'(cosine_coef >>> 7);
+        end
+        6'd18: begin
+          operand_a = 40'(square[4]);
+          operand_b = 24'(cosine_coef >>> 7);
+        end
+        6'd19: begin
+          operand_a = 40'(square[5]);
           operand_b = 24'(cosine_coef >>> 7);
         end
         6'd24: begin
@@ -172,8 +213,8 @@ module homography_build (
         end
         default: begin
           if (step >= MAC_FIRST && step <= MAC_LAST) begin
-            operand_a = 40'(h_term[mac_k][mac_col]) <<< operand_shift(mac_row, mac_col, mac_k);
-            operand_b = delta[mac_row][mac_k];
+            operand_a = 40'(pick32(h_term, mac_k, mac_col)) <<< operand_shift(mac_row, mac_col, mac_k);
+            operand_b = pick24(delta, mac_row, mac_k);
           end
         end
       endcase
@@ -211,8 +252,13 @@ module homography_build (
   always_ff @(posedge clk) begin
     if (running) begin
       // angle products
-      if (step >= 6'd3 && step <= 6'd8) begin
-        square[step - 6'd3] <= 32'(mul_p >>> 24);
+      for (int k = 0; k < 6; k++) begin
+        if (step == 6'(3 + k)) begin
+          square[k] <= 32'(mul_p >>> 24);
+        end
+        if (step == 6'(17 + k)) begin
+          square[k] <= 32'(mul_p >>> 23);
+        end
       end
       if (step == 6'd6) begin
         angle_norm <= 33'(square[0]) + 33'(square[1]) + 33'(square[2]);
@@ -221,11 +267,10 @@ module homography_build (
         sine_coef <= 32'(41'sd1073741824 - 41'(sixth_of_norm));
         cosine_coef <= 32'(41'sd536870912 - 41'(sixth_of_norm >>> 2));
       end
-      if (step >= 6'd14 && step <= 6'd16) begin
-        sine_term[step - 6'd14] <= 32'(mul_p >>> 23);
-      end
-      if (step >= 6'd17 && step <= 6'd22) begin
-        square[step - 6'd17] <= 32'(mul_p >>> 23);
+      for (int i = 0; i < 3; i++) begin
+        if (step == 6'(14 + i)) begin
+          sine_term[i] <= 32'(mul_p >>> 23);
+        end
       end
 
       // correction matrix
@@ -261,7 +306,7 @@ module homography_build (
           accumulator <= accumulator + mul_p;
         end
         if (tag_k[2] == 2'd2) begin
-          shadow_h[3 * tag_row[2] + tag_col[2]] <= sat32(40'(h_term[tag_row[2]][tag_col[2]]) + 40'((accumulator + mul_p) >>> 26));
+          shadow_h[3 * tag_row[2] + tag_col[2]] <= sat32(40'(pick32(h_term, tag_row[2], tag_col[2])) + 40'((accumulator + mul_p) >>> 26));
         end
       end
     end
