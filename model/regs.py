@@ -1,5 +1,3 @@
-"""Register map of sumbawa_rect and conversions between real values and register words."""
-
 import math
 
 # ADDRESSES
