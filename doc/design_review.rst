@@ -28,8 +28,8 @@ First review
        after that load point, and every correction loaded one frame late.
      - Frame events are timed on the output frame. The load point is input line 6 of the
        next frame (line 806), which leaves the EKF 9,600 cycles.
-     - ``test=records`` (planned): records of frame N change the right stream from row 0
-       of frame N + 1, DEADLINE_MISS clear.
+     - ``test=workload`` and ``test=records``: records of frame N change the right stream
+       from row 0 of frame N + 1, DEADLINE_MISS clear.
    * - DR-2
      - high
      - The rectification clock gate closed when the input entered its blanking, while
@@ -38,8 +38,8 @@ First review
        frame.
      - The gate follows the output frames. It opens one line ahead of output row 0 and
        closes after both cameras' last row has drained.
-     - ``test=workload`` (planned): 768 rows of 1,024 pixels per frame on both streams,
-       with ``tuser`` and ``tlast``, against the model.
+     - ``test=workload``: every row of both streams, with ``tuser`` and ``tlast``,
+       against the model.
    * - DR-3
      - high
      - Three macros side by side took 2,353 um of a 2,430 um core, leaving 38 um per gap
@@ -47,7 +47,7 @@ First review
        mouth to 7 um.
      - Two macro columns in the west part. The feature stores sit back to back with the
        left group's inner row, and the east part has no macros.
-     - Floorplan check (planned), placement run (planned).
+     - Floorplan check, placement run.
    * - DR-4
      - high
      - With FRAC_BITS in normalized units one LSB was 0.24 pixel at f = 1,000, h00 = 1/f
@@ -56,7 +56,7 @@ First review
      - FRAC_BITS counts sub-pixel bits in pixel units. The homography rows carry the focal
        lengths, the distortion coefficients absorb 1/f^2 and 1/f^4, and the accumulators
        carry guard bits.
-     - ``python3 model/test_precision.py`` (planned).
+     - ``python3 model/test_precision.py``.
    * - DR-5
      - high
      - ``presetn`` during a pending commit reset the settings registers while the core
@@ -65,7 +65,7 @@ First review
      - The core copies the settings into staging registers within a few cycles and
        acknowledges. ``presetn`` before the copy cancels the request. DR-17 completes
        this fix.
-     - ``test=commit_presetn`` (planned).
+     - ``test=commit_presetn``.
    * - DR-6
      - high
      - The EKF clock opened only at ``feat_last``. After a commit with the matcher idle no
@@ -73,7 +73,7 @@ First review
        stream never used the new calibration.
      - A commit loads H_cal at the right load point with theta and P reset, whether or not
        records arrive. The EKF gate also opens on a commit.
-     - ``test=commit_only`` (planned).
+     - ``test=commit_only``.
    * - DR-7
      - high
      - An ECO configuration that includes the base limits (1.5 ns slew) and sets 1.0 ns
@@ -86,9 +86,10 @@ First review
      - The 19-cycle EKF loop assumed a 6-cycle reciprocal. Two Newton-Raphson steps are
        four dependent two-stage multiplies, at least 8 cycles plus seed and
        normalization, which made the loop 23 to 24 cycles with no margin.
-     - The reciprocal is budgeted at 10 cycles and its last step is folded into the gain,
-       for a loop of about 20 cycles.
-     - ``test=workload`` (planned): ``ekf_update_cycles`` from EKF_MAX_CYCLES, at most 24.
+     - The last Newton-Raphson step is folded into the gain, and s is formed from
+       precomputed outer products of the record, for a read-to-write-back interval of 22
+       cycles.
+     - ``test=workload``: ``ekf_update_cycles`` from EKF_MAX_CYCLES, at most 24.
    * - DR-9
      - medium
      - ``ekf_update_cycles`` as pass cycles over updates was an average. 255 updates of 19
@@ -97,7 +98,7 @@ First review
        divided by zero.
      - EKF_MAX_CYCLES holds the longest read-to-write-back interval of any update, and the
        workload prints that.
-     - ``test=workload`` (planned).
+     - ``test=workload``.
    * - DR-10
      - medium
      - The EKF clock gate closed at the load point. A late ``feat_last`` left the pass
@@ -105,7 +106,7 @@ First review
        the pass finished on overwritten records or delayed the next one.
      - The gate stays open until the pass and the rebuild finish. A ``feat_last`` during a
        pass aborts and counts it, then starts the new pass.
-     - ``test=late_last`` (planned).
+     - ``test=late_last``.
    * - DR-11
      - medium
      - One frame timer served both cameras. With the right sensor 4 lines behind, right
@@ -113,7 +114,7 @@ First review
        a flag, and a larger skew put the load point inside the right output frame.
      - Each camera has its own frame timer, driven by its own stream, and loads at its own
        load point.
-     - ``test=skew`` (planned): right sensor 4 lines behind and 4 lines ahead.
+     - ``test=skew``: right sensor 4 lines behind and 4 lines ahead.
    * - DR-12
      - medium
      - The locked limit of 64,000 cells lets a netlist of 96,000 cells pass the size
@@ -121,7 +122,9 @@ First review
      - None. The limit is twice the estimate because synthesis settings alone move the
        count by half. The planned size is held by the FRAC_BITS step and the cell count
        reported in the README.
-     - First synthesis run (planned): cell count without buffers and ties.
+     - Synthesis in the placement run: cell count without buffers and ties. The first
+       run gave 137,708, above what the limit lets through, which the plan lists as a
+       known risk.
 
 Second review
 =============
@@ -141,8 +144,8 @@ Second review
        1 mrad yaw must shift the right image by 0.8 pixel at f = 800. The product shifted
        it by 0.001 pixel and added up to 0.5 to W at the image edge instead of 0.0006.
      - H_R = S R(theta)^T S^-1 H_cal with S = diag(f, f, 1), using FOCAL and FOCAL_INV.
-     - ``python3 model/test_ekf.py``: the rebuilt homography against a camera projection.
-       ``test=records`` (planned).
+     - ``python3 model/test_ekf.py``: the rebuilt homography against a camera projection,
+       which a rebuild without S misses by 450 px. ``test=records``.
    * - DR-14
      - high
      - A commit reset theta and P at the right load point, but the records of the frame
@@ -152,7 +155,8 @@ Second review
      - At the right load point that takes a commit, theta and P are reset, a running pass
        is aborted without being counted, and a ``feat_last`` before the right camera's
        last row of that frame has left starts no pass.
-     - ``test=records`` (planned): commit with records in flight.
+     - ``test=commit_only``: a pass that finishes before the load point that takes the
+       commit, and a list that ends after it.
    * - DR-15
      - medium
      - The left camera loaded set A, a second commit staged set B before the right
@@ -161,7 +165,8 @@ Second review
      - Frame-pair rule. A set is loaded at the load point that opens a pair and by the
        other camera at the one that closes it, and a set staged inside a pair waits. A
        newer commit stays pending until both cameras have loaded.
-     - ``test=skew`` (planned): commits between the two load points.
+     - ``test=skew``: commits between the two load points, with the right sensor behind
+       and ahead.
    * - DR-16
      - high
      - W with 24 fractional bits at FRAC_BITS 12: 1,024 steps of half an LSB put 2^-15
@@ -171,7 +176,7 @@ Second review
        FRAC_BITS + 21 fractional bits, and W is rounded only at the reciprocal input. W
        and the rebuilt h20, h21 carry 40 bits. The rebuilt h22 keeps 28, since as a
        constant it moves x' by at most 2^-20 pixel.
-     - ``python3 model/test_precision.py`` (planned).
+     - ``python3 model/test_precision.py``.
    * - DR-17
      - high
      - A ``presetn`` that arrived after the core had seen the commit request but before
@@ -180,14 +185,15 @@ Second review
      - ``presetn`` clears the request at once and the settings registers two ``pclk``
        cycles later, so a copy under way completes with the old values. The minimum
        ``presetn`` length of 4 ``pclk`` cycles covers this.
-     - ``test=commit_presetn`` (planned).
+     - ``test=commit_presetn``: ``presetn`` in each cycle of a window around a commit.
    * - DR-18
      - medium
      - A core-only reset cleared the settings in the ``clk`` domain while the APB side
        still showed them, so the streams ran on cleared settings with no sign of it.
      - ``rst_n`` clears the active and staged settings, both streams stay idle until a new
        commit has loaded, and SETTINGS_LOST is set as status and interrupt source.
-     - ``test=reset_core`` (planned).
+     - ``test=reset_core``, and ``test=commit_reset`` with ``rst_n`` in each cycle of a
+       window around a commit.
 
 Figures and items without a fault
 =================================
@@ -203,6 +209,7 @@ window, the port budgets, pin counts per edge, macro area and core arithmetic, l
 directions, the kit's fanout limit against the tree plan, and the limits file against the
 requirements.
 
-The reset runs ``test=reset_apb`` and ``test=reset_both`` (planned) cover each reset alone
-and both together in mid-traffic at their minimum lengths, and ``test=stream_errors``
-(planned) covers the line and frame errors of the ISP streams.
+The reset runs ``test=reset_core``, ``test=reset_apb`` and ``test=reset_both`` cover each
+reset alone and both together in mid-traffic at their minimum lengths, with an access in
+the first cycle after each reset, and ``test=stream_errors`` covers the line and frame
+errors of the ISP streams.

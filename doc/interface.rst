@@ -233,8 +233,10 @@ must take every beat.
 * A frame has ACTIVE_ROWS rows of 1,024 pixels. Output row r starts at the camera's input
   line r + 8.
 * Within a row the beats of one camera are two cycles apart, 1,024 beats in 2,047 cycles,
-  which is 57.6 Mpixel/s while the row runs. The first beat of a row leaves a fixed number
-  of cycles after the start of input line r + 8, less than 64.
+  which is 57.6 Mpixel/s while the row runs. The first beat of row r leaves 39 or 40
+  cycles after the start of input line r + 8. Which of the two depends on the cycle parity
+  of the line start against the core's cycle parity, which starts anew at each ``rst_n``.
+  With an even LINE_PERIOD every row of a frame has the same offset.
 * ``tuser`` is high with pixel 0 of row 0. ``tlast`` is high with pixel 1,023 of every row.
 * ``tvalid`` is low between rows and frames. The cycle alignment between the left and the
   right stream is free.
@@ -296,9 +298,10 @@ Records use a valid and ready handshake. A record transfers in a ``clk`` cycle w
 * At ``feat_last`` the two stores swap, RECORD_COUNT takes the number of stored records,
   and the EKF starts a pass over them. Records after ``feat_last`` go into the other store
   while the pass runs.
-* When the pass and the homography rebuild have finished, THETA0 to THETA2 show the new
-  angles, EKF_DONE is set, and the new right homography waits in the shadow registers for
-  the next right load point.
+* A finished pass writes THETA0 to THETA2, withdraws a result that the right camera has
+  not yet taken, and rebuilds the right homography. When the rebuild has finished,
+  EKF_DONE is set and the new homography waits in the shadow registers for the next right
+  load point.
 
 
 APB port
@@ -606,17 +609,21 @@ no newer set is waiting in staging. Otherwise it keeps its homography.
 EKF passes and load points
 --------------------------
 
-* A ``feat_last`` while a pass runs aborts that pass, increments EKF_ABORTS, sets
-  EKF_ABORT, and starts a pass on the records just stored.
-* A pass that has not finished at the right load point runs on. DEADLINE_MISS is set and
-  the result is loaded at the next right load point.
-* At the right load point that loads a commit, a running pass is aborted without being
-  counted, and the result of a finished pass is not loaded.
+* A ``feat_last`` while a pass runs aborts that pass, restores P to its value at the
+  start of the aborted pass, increments EKF_ABORTS, sets EKF_ABORT, and starts a pass on
+  the records just stored.
+* A pass or rebuild that has not finished at the right load point runs on. DEADLINE_MISS
+  is set and the result is loaded at a later right load point.
+* At the right load point that loads a commit, a running pass or rebuild stops without
+  being counted, and the result of a finished pass is not loaded.
 * After that load point, a ``feat_last`` that arrives before the right camera's last
   output row of the same frame has left starts no pass, because its records were
   rectified with the old calibration.
 * The innovation of a record uses theta_used, the angles of the homography with which the
-  right camera rectified the frame of the records (0 after a commit).
+  right camera rectified the frame of the records. It becomes theta when the right camera
+  takes a result and 0 at a commit.
+* The rebuild holds for angles up to about 0.12 rad. Larger angles saturate terms of the
+  rebuilt homography.
 
 
 Resets
@@ -657,9 +664,9 @@ Resets
        cycle later. Line writers and frame timers wait for the next ``tuser``. Both
        streams stay idle until a commit has loaded at each camera's load point. A commit
        request still pending is copied from the unchanged settings registers.
-     - The reset synchronizer releases after two ``pclk`` edges. An access that starts in
-       the first ``pclk`` cycle after ``presetn`` rises completes with its single wait
-       state, and a write in it takes effect. The settings registers read their reset values while the core keeps the
+     - The APB slave leaves reset at the second rising ``pclk`` edge after ``presetn``
+       rises. An access whose setup phase is sampled at the first edge takes two wait
+       states, and a write in it takes effect. Later accesses take one. The settings registers read their reset values while the core keeps the
        committed set, so software must write them again before the next commit.
 
 With both resets low together every register of both domains is cleared, both streams
@@ -707,7 +714,7 @@ Requests that meet
    * - ``feat_last`` during a running pass
      - The pass is aborted and counted, and a new pass starts on the new store.
    * - A pass still running at the right load point
-     - It runs on, DEADLINE_MISS is set, and its result loads at the next right load
+     - It runs on, DEADLINE_MISS is set, and its result loads at a later right load
        point.
    * - A 257th record in one list
      - Accepted and dropped. RECORD_DROPS increments and RECORD_DROP is set.

@@ -157,56 +157,55 @@ Pipeline
 ========
 
 Every stage of the coordinate and pixel path holds one camera's pixel, tagged with a
-``tag_t`` (valid, camera, first, last, output row) that travels with it. Cycle numbers
-count from the cycle in which the source position reaches the bank fetch in its own
-camera's phase.
+``tag_t`` (valid, camera, first, last, output row) that travels with it. Both cameras
+share every stage, and their pixels alternate cycle by cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 34 10 56
 
-   * - Step
+   * - Unit
      - Stages
-     - Notes
-   * - Homography step (X, Y, W)
-     - 1
-     - Per pixel adds h00, h10, h20, per row h01, h11, h21.
-   * - Reciprocal 1/W
-     - 10
-     - Normalization, seed table and two Newton-Raphson steps, shared by both cameras.
-   * - Projection and distortion
+     - Work
+   * - Coordinate generator
+     - 2
+     - In the camera's own cycle, load the row or take the next pixel. A shared adder then
+       writes the camera's X, Y and W accumulators. Row 0 starts from (h02, h12, h22),
+       and each row load adds (h01, h11, h21) to the row-start registers.
+   * - Reciprocal
+     - 7
+     - W valid test, exponent and mantissa, seed, first Newton-Raphson step (two
+       one-stage multiplies), m y1 (two stages), correction and 1/W. X and Y are scaled
+       by the same power of two.
+   * - Distortion
      - 15
-     - x' = X/W, r2, factor 1 + k1 r2 + k2 r2^2, x' factor + cx, rounding and
-       saturation of the source position to ``FRAC_BITS + 14`` bits.
+     - X/W and Y/W, squares, r2, k2 r2, a = k1 + k2 r2, c = a r2, x' c, then
+       x' + x' c + cx rounded to ``FRAC_BITS`` and saturated.
    * - Bank fetch
      - 2
-     - Input register with the window decision and bank addresses (cycle 1), read
-       command on the bank pins (cycle 2). A position that arrives in the other camera's
-       cycle waits one more cycle.
-   * - Macro read
-     - 1
-     - ``A_DOUT`` valid in cycle 3.
-   * - Capture
-     - 1
-     - Capture flops at ``A_DOUT`` (cycle 4).
-   * - Pixel select
-     - 1
-     - Two candidate pixels per bank (cycle 5).
+     - Input register with the window decision and the four bank addresses, then the read
+       command on the bank pins in the camera's own cycle. A position that arrives in the
+       other camera's cycle waits one more cycle.
+   * - Macro read, capture, select
+     - 3
+     - ``A_DOUT`` valid, capture flops at the pins, two candidate pixels per bank.
    * - Bilinear
      - 5
-     - Neighbourhood and differences, horizontal products, row values, vertical
-       products, sum and round (cycles 6 to 10).
+     - Neighbourhood and differences, horizontal products, row values, vertical products,
+       sum and round.
    * - Output stage
      - 1
-     - ``rect_<c>_t*`` in cycle 11.
+     - ``rect_<c>_t*`` registers.
 
-The path from the homography step to the stream output is 37 stages, or 38 for a camera
-whose positions arrive in the other parity. Because each camera's pixels enter every
-second cycle, the two cameras' pixels alternate through the stages and leave in
-alternate cycles. A row's issue ends at most 16 + 2,046 = 2,062 cycles after its row
-start, so the last pixel of a row leaves about 2,100 cycles after the row start. The
-frame timer's ``frame_done`` at cycle 65 of line ACTIVE_ROWS + 8 therefore comes after
-the last pixel for every legal line period (2,100 or more).
+A ``row_start`` in cycle t gives the row's first source position in cycle t + 26, or
+t + 27 when t falls in the camera's own cycle. The coordinate path delivers positions in
+the other camera's cycle, so the pixel path takes 12 cycles to the port. The first beat of
+output row r therefore leaves 39 or 40 cycles after the start of input line r + 8
+(``row_start`` comes in cycle 1 of the line), depending on the cycle parity of the line
+start. The row's last beat leaves 2,046 cycles later, at most 2,086 cycles into the line,
+which is inside the shortest legal line period of 2,100 cycles. The frame timer's
+``frame_done`` in cycle 65 of line ACTIVE_ROWS + 8 comes after the last beat of the frame
+for every legal line period.
 
 A dozen multipliers sit in this path. Their coefficients come from the active settings
 registers in the ``clk`` domain, and each multiplier gets its own registered copy where the
@@ -303,12 +302,33 @@ The bit-exact model of the coordinate path fixes these formats, with F = ``FRAC_
      - F
      - x' (1 + c) + cx, rounded half up, saturated to +-8,191 pixels.
 
-The error of the source position is then the final rounding (half an LSB), the
-truncation of x' and y' to three guard bits (1/8 LSB), the reciprocal with its input
-rounded to F + 15 bits (512 x 2^-(F+14), about 1/32 LSB) and the distortion products,
-under 1 LSB in all (estimate). The model test of the coordinate path compares the
-fixed-point path with a floating-point reference over a full frame at F = 10, 12 and 14
-and states the bound that it holds.
+The bound on the source position holds where W >= 2^-4, \|x'\| and \|y'\| stay below
+1,024 pixels and \|k1 r2\| + \|k2 r2^2\| is at most 1/2, which covers the whole image for
+a principal point inside it and a radial factor of at least 0.5. In units of 1/8 LSB the
+error sources are the output rounding (4), the projection and its floors (about 3.1 on
+x', with a gain of 1.5 to 4.5 into xs), and the floors and truncated products of r2, a, c
+and x' c (about 3.9 together). With every source at its limit and the largest gain the
+sum is 2.9 LSB. The sources do not line up in practice, and we state the bound as 1 LSB in
+both coordinates over that region. A worst-case bound of 1 LSB would take two more guard
+bits on every multiplier operand, about 10% of the path.
+
+The model test of the coordinate path checks the bound over a full 1024x768 frame for six
+camera sets (straight, barrel, strong barrel, pincushion, a wide yaw at W = 0.7 and a set
+at W = 0.3) at F = 10, 12 and 14, and checks that a position more than 1 LSB outside the
+image also comes out outside. It fails on a perturbed h00.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - F
+     - Largest error over the six sets (LSB)
+   * - 10
+     - 0.81
+   * - 12
+     - 0.78
+   * - 14
+     - 0.76
 
 Register formats
 ----------------
@@ -415,20 +435,22 @@ where H_cal is the calibrated right homography (HR0 to HR8) and R is the rotatio
 rotation vector theta. The conjugation by S is needed because the first two rows of
 H_cal are in pixels and the third is not. In S R^T S^-1 the terms of the last column of
 the first two rows are multiplied by f and the first two terms of the third row are
-divided by f. The build uses FOCAL and FOCAL_INV for this and second-order terms of R.
-The new homography goes into the shadow registers and sets EKF_DONE.
+divided by f, for which the build uses FOCAL and FOCAL_INV.
 
 Reciprocal and schedule
 -----------------------
 
-1/s comes from a 64-entry seed table and two Newton-Raphson steps. The first step gives
-x1 = x0 (2 - s x0). The second is folded into the gain, K = (P J^T x1)(2 - s x1), so that
-the products P J^T x1 and s x1 run in parallel and the gain takes one multiply fewer on
-the loop. s is formed from precomputed outer products J_i J_k of the record, so it runs in
-parallel with P J^T.
+1/s comes from a 64-entry seed table (within 2^-7) and two Newton-Raphson steps. The
+first step gives x1 = x0 (2 - s x0), within 2^-14. The second is folded into the gain,
+K = (P J^T x1)(2 - s x1), so that the products P J^T x1 and s x1 run in parallel and the
+gain takes one multiply fewer on the loop. K is then within about 2^-21 relative. The
+record's outer products J_i J_k are formed ahead, so s = sum of the six P terms times
+J_i J_k + R starts in the first cycle of an update instead of waiting for P J^T.
 
 The loop from reading theta and P to writing back what the next update reads must take at
-most 24 cycles. Multiplies take two stages and adds one, which gives this schedule.
+most 24 cycles. Two 40 x 24 multipliers, each two stages, carry the chain. A third
+(34 x 24) prepares the next record in the same slot: record read, normalization, J and
+J_i J_k, which overwrite the current record's values only after their last use.
 
 .. list-table::
    :header-rows: 1
@@ -436,95 +458,128 @@ most 24 cycles. Multiplies take two stages and adds one, which gives this schedu
 
    * - Cycle
      - Step
-   * - 0
-     - Read P (six terms) and e. The record's z, J and J_i J_k are already registered.
-   * - 1 to 2
-     - P J^T (nine products), P times the outer products (six), J e (three).
-   * - 3
-     - Sums: P J^T, s = R + sum, y = z - J e (saturated).
-   * - 4
-     - Normalize s to [1, 2) and P J^T by their leading bits.
-   * - 5
-     - Seed x0 from the table.
-   * - 6 to 7
-     - s x0.
-   * - 8
-     - 2 - s x0.
-   * - 9 to 10
-     - x1 = x0 (2 - s x0).
+   * - 0 to 2
+     - P times J_i J_k on both multipliers, partial sums of s from cycle 2.
+   * - 3 to 6
+     - P J^T on both multipliers. s complete at the end of cycle 4, leading-zero count in
+       cycle 5, mantissa and seed in cycle 6.
+   * - 7 to 10
+     - s x0, x1 = x0 (2 - s x0), and J e beside them. P J^T is scaled row by row.
    * - 11 to 12
-     - s x1 and P J^T x1 in parallel.
-   * - 13
-     - 2 - s x1.
-   * - 14 to 15
+     - s x1 and P J^T x1. Mantissas of P J^T, innovation y.
+   * - 13 to 14
      - K = (P J^T x1)(2 - s x1).
-   * - 16 to 17
-     - K y (three products) and K (P J^T)^T (six products).
-   * - 18 to 19
-     - Add to e, subtract from P with saturation, write back.
+   * - 15 to 19
+     - K (P J^T)^T (six products) and K y (three).
+   * - 18 to 21
+     - Write back P and e. The last terms that the next update reads (e1 and e2) are
+       written at the end of cycle 21.
 
-That is 20 cycles (estimate until the RTL is timed). Without the folding the second
-Newton-Raphson step and a separate gain multiply add four cycles, which reaches the limit
-with no margin. A counter measures the longest read-to-write-back interval of any update
-into EKF_MAX_CYCLES, and the workload run prints it as ``ekf_update_cycles``.
+The read-to-write-back interval is 22 cycles, and an update slot is 22 cycles. Without
+the folding the second Newton-Raphson step and a separate gain multiply would add about
+four cycles, which reaches the limit with no margin. A counter measures the interval of
+every update into EKF_MAX_CYCLES, and the workload run prints the largest as
+``ekf_update_cycles``.
 
 The bit-exact filter model fixes the internal formats.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 34 10 16 40
 
    * - Value
      - N
      - Width
-   * - P terms (rad^2)
-     - 51
-     - 40 bits, diagonal clamped to 0 .. 2^-12
+     - Range and rule
+   * - theta, theta_used (rad)
+     - 31
+     - 32
+     - +-1 rad. theta is written once a pass, rounded half up.
    * - e = theta - theta_used (rad)
      - 40
-     - 40 bits
-   * - theta (rad)
-     - 31
-     - 32 bits
-   * - normalized u, v
+     - 40
+     - +-0.5 rad, saturating.
+   * - P terms (rad^2)
+     - 51
+     - 40
+     - Diagonal clamped to 0 .. 2^-12, the INIT_COV range. Off-diagonal saturating.
+   * - u - RCX, v - RCY (px)
+     - 8
+     - 24
+     - +-32,768 px.
+   * - Normalized u, v
      - 22
-     - 24 bits
-   * - J
-     - 20
-     - 24 bits
-   * - J_i J_k
-     - 17
-     - 24 bits
-   * - P J^T and s
-     - 60
-     - wide
+     - 24
+     - +-2, offsets up to 2 f.
    * - z
      - 40
-     - wide
+     - 48
+     - Exact product of v_r - v_l and FOCAL_INV, truncated by 8 bits.
+   * - J
+     - 20
+     - 24
+     - J0 <= 5, \|J1\| <= 4, \|J2\| <= 2.
+   * - J_i J_k
+     - 17
+     - 24
+     - Largest 2 \|J0 J1\| <= 40.
+   * - s and P J^T
+     - 60
+     - 58, 54
+     - s < 2^-3, P J^T < 2^-7.
    * - y
      - 29
-     - 24 bits, saturated
+     - 24
+     - +-2^-6, saturating, so a residual beyond 12.5 px at f = 800 is clamped.
+   * - s mantissa, seed, x1
+     - 38, 22
+     - 39, 22
+     - [1, 2) for the mantissa. 2 - a is the bit inverse of a, one LSB low.
    * - K
      - 30
-     - 40 bits, saturated
-   * - seed and reciprocal mantissas
-     - 22
-     - 24 bits
+     - 40
+     - +-256. Holds for MEAS_NOISE >= 2^14 with P at its largest, and a smaller R only
+       clamps the gain.
+
+P at 2^-51 covers the whole INIT_COV range in 40 bits, while a converged P near
+1e-10 rad^2 keeps about 19 significant bits. The truncations bias P upwards by at most one
+LSB and e by at most one LSB per update. Against a floating-point filter over twelve
+passes the model differs by at most 3.0e-9 rad in theta and 9.2e-6 of the largest diagonal
+term in P.
+
+Homography rebuild
+------------------
+
+The rebuild writes H_R = H_cal + D H_cal with D = S (R^T - I) S^-1, and takes R^T as
+I - a1 A + a2 A^2, where A is the cross-product matrix of theta, t = \|theta\|^2,
+a1 = 1 - t/6 and a2 = 1/2 - t/24. Each entry of R^T is then within 8.5e-8 of the exact
+rotation at \|theta\| = 0.1 rad. The entries of D are 24 bits wide. D00 to D11 and D22
+hold up to \|theta\| of about 0.12 rad, D02 and D12 (f times a rotation term) up to
+512 px, and D20 and D21 (a rotation term over f) up to 2^-11 per pixel. The three products
+of each entry of D H_cal share one scale, and the sum is rounded, added to the H_cal entry
+and saturated to the 32-bit register format. The rebuild takes 57 cycles on the filter's
+first multiplier. Against a floating-point camera projection the rebuilt homography is
+within 1.8e-3 px over a 1024x768 grid for 25 angle sets up to 0.1 rad. A rebuild without
+S and S^-1 is 450 px off in the same test.
 
 Pass timing
 -----------
 
-A pass over 256 records takes at most 256 x 24 = 6,144 update cycles plus the Q add and
-about 100 cycles of rebuild (estimate), about 6,300 cycles. It has 9,600 cycles (see
-frame timing), so about a third of the window is margin.
+A pass of n records takes (n + 1) x 22 cycles, 2 control cycles and 57 rebuild cycles,
+about 5,710 cycles for 256 records. It has 9,600 cycles (see frame timing), so 40% of the
+window is margin.
 
-* A pass that has not finished at the right load point runs on. Its result loads at the
-  next right load point, and DEADLINE_MISS is set.
-* A ``feat_last`` during a running pass aborts it and counts it in EKF_ABORTS, and the new
-  pass starts on the store that just filled.
-* At the right load point that takes a commit, theta is reset to 0 and P to P0
-  (INIT_COV), a running pass is aborted without being counted, and records of frames
-  rectified before that load point are discarded.
+* A pass or rebuild still running at the right load point runs on. Its result loads at a
+  later right load point, and DEADLINE_MISS is set.
+* A ``feat_last`` during a running pass aborts it, restores P to its value at the start of
+  the aborted pass, and counts it in EKF_ABORTS. The new pass starts on the store that
+  just filled.
+* A finished pass writes theta, withdraws a shadow homography that was not yet taken, and
+  rebuilds. The shadow then becomes valid and EKF_DONE is set. When the right camera takes
+  the shadow, theta_used becomes theta.
+* At the right load point that takes a commit, theta and theta_used are reset to 0 and P
+  to P0 (INIT_COV), a running pass or rebuild stops without an abort count, the shadow is
+  withdrawn, and records are discarded until the right camera's ``frame_done``.
 * A frame with no records starts no pass, and the homography in use is kept.
 
 
@@ -621,7 +676,10 @@ leave the bank channel, instead of 256.
      - about 1.0
 
 The macro clock pins sit on their own branches of the clock tree, which may arrive up to
-0.3 ns early and add that to the slack. Address, data and enables into the banks have
+0.3 ns early and add that to the slack. After global placement a script moves each
+capture flop to its pin, in two rows outside the 10 um keep-out. In the first placement
+run that left the farthest capture flop 34.9 um from its pin, where global placement
+alone had left 302 loads beyond 50 um. Address, data and enables into the banks have
 about 5 ns to spare. Their hold requirement is about 1 ns at the slow corner and 0.4 ns at
 the fast one, so we budget one delay cell on each of the about 760 driven macro inputs
 (8 banks of 76, 2 stores of 75), about 2% of cell area. The read path timing rests on the
@@ -663,6 +721,36 @@ At 52% the core is 3.756 mm^2, which at 1.6:1 is 2,451 x 1,532 um. Rounded to th
 grid (3.78 um) and the site (0.48 um) that is 405 rows, 2,449.44 x 1,530.90 um
 (estimate, utilization 52.1%). The outline is fixed at RTL freeze from the synthesized
 netlist's area.
+
+The first placement run synthesized the RTL as it stood then, with not every unit final,
+and measured far more than this estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Figure
+     - Plan
+     - First run
+   * - Cells without buffers and ties
+     - 32,000
+     - 137,708
+   * - Flops
+     - 4,500
+     - 15,744
+   * - Standard cell area at scan flop size (mm^2)
+     - 0.566
+     - 2.20
+   * - Core at 52% and 1.6:1 (um)
+     - 2,449 x 1,531
+     - 3,319.2 x 2,079.0
+
+The filter (3,965 flops), ``settings_sync`` (2,757) and ``distortion`` (2,039) hold the
+most flops. The coordinate path alone synthesizes to 33,302, 36,888 and 40,795 cells at
+F = 10, 12 and 14, most of it in the eight wide multipliers of the distortion stage. A
+path that holds 1 LSB needs operands of about F + 12 significant bits in every product,
+so the coordinate path cannot shrink to its planned share. The known risks below carry
+the consequence for the size limit.
 
 Macro stack
 -----------
@@ -734,6 +822,10 @@ gives, in core coordinates:
      - 1,326.78
      - 1,518.12
      - 191.34
+
+For the first run's outline, 2,079.0 um high, every row keeps its height and the
+central band grows to 912.42 um (y = 516.42 to 1,428.84). The left group then starts at
+y = 1,561.14 and the east part is 1,730 um wide.
 
 Standard cells keep 10 um from a macro's pin edge and 20 um from its other edges. Macros
 keep R0 and MX only.
@@ -823,6 +915,8 @@ Clock tree
   the read path.
 * Skew among the core registers should stay under 150 ps. Our own script measures skew,
   insertion delay and the hold buffers' share of cell area (under 10%).
+* The first routed run built the ``clk`` tree with 2.37 to 2.43 ns of insertion delay and
+  59 ps of skew, and the ``pclk`` tree with 1.17 to 1.19 ns and 22 ps.
 * Crossing paths carry no skew requirement beyond the ``set_max_delay`` bound.
 
 
@@ -836,9 +930,9 @@ after the first global placement. There are eight chains:
 * chain 7, ``scan_in[7]`` to ``scan_out[7]``, on ``pclk``
 
 No chain mixes clocks, so none needs a lockup latch, and no chain ends on a synchronizer's
-first stage. The ``pclk`` domain holds the settings image (1,088 bits) and the status
-snapshot, about 1,450 flops (estimate), so chain 7 is about three times as long as each
-``clk`` chain. In the RTL ``scan_out`` is tied to 0, and the chains are stitched in the
+first stage. In the first placement run the ``clk`` chains held 2,036 or 2,037 flops each
+and the ``pclk`` chain 1,487 (the settings image of 1,088 bits, the status snapshot and
+the APB logic). In the RTL ``scan_out`` is tied to 0, and the chains are stitched in the
 layout. A scan shift simulation flushes every chain.
 
 Three clock gates are instances of ``clock_gate`` (sg13g2_slgcp_1) with the test enable
@@ -878,4 +972,9 @@ Known risks
   ``rst_n``. If ``rst_n`` ends between the two cameras' load points of one frame pair,
   each later pair joins one camera's frame with the other camera's next frame, and a
   commit then starts one camera a frame ahead of the other.
-* Chain 7 on ``pclk`` is much longer than the ``clk`` chains, which sets the shift time.
+* The first synthesis gave 137,708 cells without buffers and ties, more than four times
+  the planned 32,000 and above the 96,000 cells that the locked limit of 64,000 lets
+  through. The outline grows with it to about 3,320 x 2,080 um. Sharing multipliers and
+  registers is the first remedy, and the size limit must be settled before RTL freeze.
+* The first routed run left congested global routing cells in the central band near
+  x = 1,150 to 1,340 um and y = 980 to 1,150 um, which the router resolved.
