@@ -1,9 +1,4 @@
-"""Frame-level reference model of sumbawa_rect.
-
-Feeds ISP frames, register writes, resets and feature records through the unit
-models in time order and gives, for every camera frame, the rectified rows that
-the block must send. Times are core clock cycles as the testbench counts them.
-"""
+"""Frame-level model of sumbawa_rect over the unit models, in core clock cycles as the testbench counts them."""
 
 import copy
 import heapq

@@ -188,6 +188,11 @@ module sumbawa_rect_tb;
     core_high_edges <= rst_n ? core_high_edges + 1 : 0;
   end
 
+  always @(posedge clk) begin
+    if (scan_out !== 8'd0)
+      fail($sformatf("scan_out %h in functional mode", scan_out));
+  end
+
   always @(posedge pclk) begin
     if (!presetn && apb_ready)
       fail("apb_ready while presetn is low");
@@ -243,7 +248,7 @@ module sumbawa_rect_tb;
       $finish;
     end
     for (int index = 0; index < 8192; index++)
-      event_words[index] = {8'd0, 8'(EV_END), 112'd0};
+      event_words[index] = {32'd0, 8'(EV_END), 88'd0};
     for (int index = 0; index < 4096; index++)
       setting_words[index] = {16'hFFFF, 48'd0};
     for (int index = 0; index < 32768; index++)

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Write the testbench's event, settings, record and expected-row files.
-
-Each run is a list of timed events. The same events drive the frame-level
-model, which gives the expected row checksums and register values.
-
-    python3 tests/cases/generate.py [run ...]
-"""
+"""Testbench event, settings, record and expected-row files: generate.py [--summary] [run ...]"""
 
 import math
 import os
@@ -415,6 +409,9 @@ def run_reset_core():
     release = run.reset_core(start, 200)
     time = run.read(start + 40, model.OOW_L, 0)
     time = run.read(time, model.FRAME_COUNT, 0)
+    time = run.read(time, model.RECORD_COUNT, 0)
+    time = run.read(time, model.THETA0, 0)
+    time = run.read(time, model.EKF_MAX_CYCLES, 0)
     time = run.read(time, model.STATUS, 0, model.ST_SETTINGS_VALID)
     run.records(release, make_records(5, THETA_TRUE, [0, 0, 0], 11), last=True, gap=0)
     time = run.read(release + 1500, model.RECORD_COUNT, 5)
