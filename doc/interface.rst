@@ -435,12 +435,12 @@ Register map
      - RECORD_DROPS
      - RO
      - 0x0
-     - Records dropped as the 257th or later of a list.
+     - Records dropped as the 257th or later of a list, saturating.
    * - 0x10C
      - EKF_ABORTS
      - RO
      - 0x0
-     - Passes aborted by a ``feat_last``.
+     - Passes aborted by a ``feat_last``, saturating.
    * - 0x110
      - EKF_MAX_CYCLES
      - RO
@@ -609,9 +609,10 @@ no newer set is waiting in staging. Otherwise it keeps its homography.
 EKF passes and load points
 --------------------------
 
-* A ``feat_last`` while a pass runs aborts that pass, restores P to its value at the
-  start of the aborted pass, increments EKF_ABORTS, sets EKF_ABORT, and starts a pass on
-  the records just stored.
+* A ``feat_last`` while a pass or its rebuild runs aborts it, increments EKF_ABORTS, sets
+  EKF_ABORT, and starts a pass on the records just stored. A pass aborted before it has
+  written its angles leaves P as it found it. One aborted during the rebuild keeps its
+  angles and P and loses only the rebuild.
 * A pass or rebuild that has not finished at the right load point runs on. DEADLINE_MISS
   is set and the result is loaded at a later right load point.
 * At the right load point that loads a commit, a running pass or rebuild stops without
@@ -719,8 +720,8 @@ Requests that meet
    * - A 257th record in one list
      - Accepted and dropped. RECORD_DROPS increments and RECORD_DROP is set.
    * - ``feat_last`` between a commit's right load point and the end of that frame's last
-       right row
-     - No pass starts.
+       right row, or in the cycle of that load point
+     - No pass starts, and a running pass is not counted as aborted.
    * - ``presetn`` during a commit
      - The request clears at once. A copy that the core has already started completes
        with the old register values before the settings registers clear. The staged set

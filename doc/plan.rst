@@ -571,9 +571,10 @@ window is margin.
 
 * A pass or rebuild still running at the right load point runs on. Its result loads at a
   later right load point, and DEADLINE_MISS is set.
-* A ``feat_last`` during a running pass aborts it, restores P to its value at the start of
-  the aborted pass, and counts it in EKF_ABORTS. The new pass starts on the store that
-  just filled.
+* A ``feat_last`` during a running pass aborts it and counts it in EKF_ABORTS. A pass
+  aborted before it has written its angles leaves P as it found it, and one aborted
+  during the rebuild keeps its update. The new pass starts on the store that just
+  filled.
 * A finished pass writes theta, withdraws a shadow homography that was not yet taken, and
   rebuilds. The shadow then becomes valid and EKF_DONE is set. When the right camera takes
   the shadow, theta_used becomes theta.
