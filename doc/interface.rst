@@ -590,8 +590,8 @@ The two cameras load one set for one pair of frames. Load points form frame pair
 
 * A pair opens at a load point of either camera when no pair is open, and also at a
   second load point of the camera that opened the open pair.
-* The pair closes at the other camera's next load point. Load points of both cameras in
-  one cycle form a pair by themselves.
+* The pair closes at the other camera's next load point. When no pair is open, load
+  points of both cameras in one cycle form a pair by themselves.
 * A staged set is loaded at the load point that opens a pair, and the other camera loads
   the same set at the load point that closes it. A set that is staged while a pair is
   open waits for the next pair.
@@ -667,8 +667,9 @@ Resets
        request still pending is copied from the unchanged settings registers.
      - The APB slave leaves reset at the second rising ``pclk`` edge after ``presetn``
        rises. An access whose setup phase is sampled at the first edge takes two wait
-       states, and a write in it takes effect. Later accesses take one. The settings registers read their reset values while the core keeps the
-       committed set, so software must write them again before the next commit.
+       states, and a write in it takes effect. Later accesses take one. The settings
+       registers read their reset values while the core keeps the committed set, so
+       software must write them again before the next commit.
 
 With both resets low together every register of both domains is cleared, both streams
 stay idle until a new commit has loaded, and SETTINGS_LOST stays clear.
