@@ -732,7 +732,9 @@ Requests that meet
        release. A set that the core had already copied is cleared with the other core
        settings.
    * - Both cameras' load points in one cycle
-     - Both load the staged set.
+     - With no pair open, both load a waiting set. With a pair open, the load point of the
+       camera that did not open it closes the pair, and the other load point opens the
+       next one.
    * - APB access when ``presetn`` asserts
      - The access is abandoned (``apb_ready`` = 0). A write that had not completed has no
        effect.
