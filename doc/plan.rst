@@ -642,8 +642,9 @@ the four banks hold 16 rows of 1,024 pixels.
   bank in a cycle of the other camera. A finished word waits at most two cycles for that
   slot.
 * While output row r is issued, input row r + 8 is being written into the slot of row
-  r - 8. Complete rows r - 7 to r + 7 are in the buffer, so a neighbourhood whose rows lie
-  outside that window reads 0 and counts as out of window.
+  r - 8. Complete rows r - 7 to r + 7 are in the buffer. A neighbourhood whose top row
+  lies outside that window gives an out-of-window pixel, and a lower row at r + 8 reads
+  as 0.
 
 The macros of one camera are named by their bank bits, L<y[0]><w[0]> for the left camera
 and R<y[0]><w[0]> for the right, and placed as the floorplan below shows.
@@ -683,7 +684,7 @@ run that left the farthest capture flop 34.9 um from its pin, where global place
 alone had left 302 loads beyond 50 um. Address, data and enables into the banks have
 about 5 ns to spare. Their hold requirement is about 1 ns at the slow corner and 0.4 ns at
 the fast one, so we budget one delay cell on each of the about 760 driven macro inputs
-(8 banks of 76, 2 stores of 75), about 2% of cell area. The read path timing rests on the
+(8 banks of 76, 2 stores of 75), about 2% of the planned cell area. The read path timing rests on the
 macro's Liberty model and is an estimate until the routed design is timed.
 
 
