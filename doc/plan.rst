@@ -766,8 +766,9 @@ The banks of each camera form a 2x2 group with all four pin edges facing one eas
 channel. The right group sits at the south edge, the left group at the north edge, and
 the feature stores sit back to back with the left group's inner row with their pins down
 onto the central band. The floorplan script places the south group up from the south
-edge and the north group down from the north edge, 10 um from each edge, and snaps every
-row to the row grid, so the central band takes what is left. For the outline above that
+edge and the north group down from the north edge, about 10 um from each edge, and snaps
+every row to the row grid (11.34 um and 12.78 um of margin here), so the central band
+takes what is left. For the outline above that
 gives, in core coordinates:
 
 .. list-table::
