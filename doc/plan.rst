@@ -904,7 +904,10 @@ The grid carries VDD and VSS only.
 * The standard cell rows join TopMetal1 through via stacks where the straps cross them.
 
 Strap width and pitch come from the static IR analysis at the workload's activity, with
-3% drop on each rail as the limit. That limit is the block's share. The chip's TopMetal2
+3% drop on each rail as the limit. The grid starts from 2.2 um TopMetal1 straps at
+75.6 um pitch and, over the macros, 2.0 um Metal5 straps at 20 um pitch for each net,
+which take about a fifth of Metal5 above the macros. These values stand until the IR
+analysis has run. That limit is the block's share. The chip's TopMetal2
 grid adds its own drop on top.
 
 
