@@ -37,7 +37,7 @@ def formats(frac_bits):
 def widths(frac_bits):
     """Signed widths of the b operands of the split products."""
     xf = frac_bits + GUARD_BITS
-    return {"r": xf + 13, "p": xf + 12, "r2": xf + 13, "c": xf + 15}
+    return {"r": xf + 13, "r2": xf + 13, "c": xf + 15}
 
 
 def signed32(value):
@@ -128,8 +128,7 @@ def distortion(cam, valid, r, xq, yq, frac_bits):
     yp = clamp(split_product(yq, r, w["r"], project) >> project_shift, -limit, limit)
 
     square_shift = 2 * xf - f["r2f"]
-    square = low_drop(square_shift, w["p"])
-    r2 = (split_product(xp, xp, w["p"], square) >> square_shift) + (split_product(yp, yp, w["p"], square) >> square_shift)
+    r2 = ((xp * xp) >> square_shift) + ((yp * yp) >> square_shift)
 
     k1 = signed32(cam["k1"])
     k2 = signed32(cam["k2"])
@@ -213,8 +212,7 @@ def coord_frame(cam, us, vs, frac_bits):
     xp = np.clip(_split_shift(xq, r, wd["r"], project, project_shift), -limit, limit)
     yp = np.clip(_split_shift(yq, r, wd["r"], project, project_shift), -limit, limit)
     square_shift = 2 * xf - f["r2f"]
-    square = low_drop(square_shift, wd["p"])
-    r2 = _split_shift(xp, xp, wd["p"], square, square_shift) + _split_shift(yp, yp, wd["p"], square, square_shift)
+    r2 = ((xp * xp) >> square_shift) + ((yp * yp) >> square_shift)
 
     k1 = signed32(cam["k1"])
     k2 = signed32(cam["k2"])

@@ -34,7 +34,6 @@ module distortion
   localparam int C_WIDTH = CF + 4;                    // within +-8
   localparam int SUM_WIDTH = XF + 19;
   localparam int PROJECT_DROP = (QF + RF - XF) - 3 - (RF + 2) / 2;
-  localparam int SQUARE_DROP = (XF + 11) - 3 - P_WIDTH / 2;
   localparam int K2_DROP = (K2_FRAC + R2F - AF) - 3 - (R2_WIDTH + 1) / 2;
   localparam int TERM_DROP = (AF + R2F - CF) - 3 - (R2_WIDTH + 1) / 2;
   localparam int OFFSET_DROP = CF - 3 - C_WIDTH / 2;
@@ -121,22 +120,41 @@ module distortion
   end
 
   // STAGES 4-5: SQUARES
+  // Each square is formed from its high and low halves, so that synthesis sees the two half squares as squares.
+  localparam int SQUARE_LOW = P_WIDTH / 2;
+  localparam int SQUARE_HIGH = P_WIDTH - SQUARE_LOW;
+
+  logic signed [SQUARE_HIGH-1:0] x_high;
+  logic signed [SQUARE_HIGH-1:0] y_high;
+  logic signed [SQUARE_LOW:0] x_low;
+  logic signed [SQUARE_LOW:0] y_low;
+  logic signed [2*SQUARE_HIGH-1:0] x_high_square;
+  logic signed [2*SQUARE_HIGH-1:0] y_high_square;
+  logic signed [P_WIDTH:0] x_cross;
+  logic signed [P_WIDTH:0] y_cross;
+  logic signed [2*SQUARE_LOW+1:0] x_low_square;
+  logic signed [2*SQUARE_LOW+1:0] y_low_square;
   logic signed [2*P_WIDTH-1:0] x_square;
   logic signed [2*P_WIDTH-1:0] y_square;
 
-  multiplier #(.A_WIDTH(P_WIDTH), .B_WIDTH(P_WIDTH), .STAGES(2), .LOW_DROP(SQUARE_DROP)) u_square_x (
-    .clk (clk),
-    .a   (x_offset),
-    .b   (x_offset),
-    .p   (x_square)
-  );
+  assign x_high = x_offset[P_WIDTH-1:SQUARE_LOW];
+  assign y_high = y_offset[P_WIDTH-1:SQUARE_LOW];
+  assign x_low = {1'b0, x_offset[SQUARE_LOW-1:0]};
+  assign y_low = {1'b0, y_offset[SQUARE_LOW-1:0]};
 
-  multiplier #(.A_WIDTH(P_WIDTH), .B_WIDTH(P_WIDTH), .STAGES(2), .LOW_DROP(SQUARE_DROP)) u_square_y (
-    .clk (clk),
-    .a   (y_offset),
-    .b   (y_offset),
-    .p   (y_square)
-  );
+  always_ff @(posedge clk) begin
+    x_high_square <= x_high * x_high;
+    y_high_square <= y_high * y_high;
+    x_cross <= x_high * x_low;
+    y_cross <= y_high * y_low;
+    x_low_square <= x_low * x_low;
+    y_low_square <= y_low * y_low;
+  end
+
+  always_ff @(posedge clk) begin
+    x_square <= ((2 * P_WIDTH)'(x_high_square) <<< (2 * SQUARE_LOW)) + ((2 * P_WIDTH)'(x_cross) <<< (SQUARE_LOW + 1)) + (2 * P_WIDTH)'(x_low_square);
+    y_square <= ((2 * P_WIDTH)'(y_high_square) <<< (2 * SQUARE_LOW)) + ((2 * P_WIDTH)'(y_cross) <<< (SQUARE_LOW + 1)) + (2 * P_WIDTH)'(y_low_square);
+  end
 
   // STAGE 6: RADIUS SQUARED, K2 COPY
   logic [R2_WIDTH-1:0] radius;
