@@ -17,7 +17,7 @@ Y_FRAC = 29          # innovation, 24-bit signed, saturating
 GAIN_FRAC = 30       # gain, 40-bit signed, |K| < 256 by the 38-bit limit on P J^T / S
 RECIP_FRAC = 22      # seed and reciprocal mantissas, 24-bit
 
-UPDATE_CYCLES = 22   # first read of P to the last write-back of e
+UPDATE_CYCLES = 22   # first read of P to the last write-back of e (slot of 24 cycles)
 SEED_BITS = 6
 
 P_MAX = (1 << 39) - 1

@@ -38,7 +38,8 @@ module ekf
   output logic [31:0]        ekf_max_cycles
 );
 
-  localparam logic [4:0] LAST_CYCLE = 5'd21;
+  localparam logic [4:0] LAST_CYCLE = 5'd23;
+  localparam logic [4:0] WRITE_CYCLE = 5'd21;          // last write-back of an update
   localparam logic signed [39:0] P_MAX = 40'sh7F_FFFF_FFFF;
 
   typedef enum logic [2:0] {
@@ -182,10 +183,11 @@ module ekf
   logic [4:0] cycle;
   logic       chain;                              // update slot with a record
   logic       fetch;                              // slot that reads the next record
-  logic [21:0] cycle_hot;                         // one-hot copy of cycle for the operand selects
+  logic [23:0] cycle_hot;                         // one-hot copy of cycle for the operand selects
+  logic       fetch_tail;                         // the previous slot read a record
   assign finished = active && (phase == BUILD) && build_done;
   assign build_start = active && (phase == LAUNCH);
-  assign update_written = active && chain && (cycle == LAST_CYCLE);
+  assign update_written = active && chain && (cycle == WRITE_CYCLE);
   assign read_enable = active && fetch && (cycle == 5'd0);
   assign read_address = slot[7:0];
 
@@ -225,14 +227,11 @@ module ekf
   logic signed [54:0] delta [2];
 
   // MULTIPLIERS
-  // Multipliers 0 and 1 carry the update chain, and multiplier 0 also serves the
-  // rebuild. The prefetch multiplier prepares the next record.
+  // Multipliers 0 and 1 carry the update chain and, in the cycles that the chain
+  // leaves free, prepare the next record. Multiplier 0 also serves the rebuild.
   logic signed [39:0] mul_a [2];
   logic signed [23:0] mul_b [2];
   logic signed [63:0] mul_p [2];
-  logic signed [33:0] fetch_a;
-  logic signed [23:0] fetch_b;
-  logic signed [57:0] fetch_p;
 
   for (genvar m = 0; m < 2; m++) begin : g_mul
     multiplier #(
@@ -246,17 +245,6 @@ module ekf
       .p(mul_p[m])
     );
   end
-
-  multiplier #(
-    .A_WIDTH(34),
-    .B_WIDTH(24),
-    .STAGES(2)
-  ) u_fetch_mul (
-    .clk(gclk),
-    .a(fetch_a),
-    .b(fetch_b),
-    .p(fetch_p)
-  );
 
   assign build_product = mul_p[0];
 
@@ -412,59 +400,49 @@ module ekf
         end
       endcase
     end
-  end
 
-  // PREFETCH OPERANDS
-  // The next record's terms overwrite the current ones after their last use in
-  // the chain: JJ after cycle 2, J and z after cycle 10.
-  always_comb begin
-    fetch_a = 34'sd0;
-    fetch_b = 24'sd0;
-    if (fetch) begin
+    // The next record's terms overwrite the current ones after their last use in
+    // the chain: JJ after cycle 2, J and z after cycle 10. The last JJ products
+    // arrive in cycles 0 and 1 of the next slot.
+    if (phase != BUILD && fetch) begin
       unique case (1'b1)
-        cycle_hot[3]: begin
-          fetch_a = {2'd0, settings.focal_inv};
-          fetch_b = du;
-        end
-        cycle_hot[4]: begin
-          fetch_a = {2'd0, settings.focal_inv};
-          fetch_b = dv;
-        end
         cycle_hot[8]: begin
-          fetch_a = 34'(vn);
-          fetch_b = vn;
+          mul_a[0] = {8'd0, settings.focal_inv};
+          mul_b[0] = du;
         end
         cycle_hot[9]: begin
-          fetch_a = 34'(un);
-          fetch_b = vn;
-        end
-        cycle_hot[10]: begin
-          fetch_a = {2'd0, settings.focal_inv};
-          fetch_b = dz;
-        end
-        cycle_hot[12]: begin
-          fetch_a = 34'(j_term[0]);
-          fetch_b = j_term[0];
+          mul_a[1] = {8'd0, settings.focal_inv};
+          mul_b[1] = dv;
         end
         cycle_hot[13]: begin
-          fetch_a = 34'(j_term[0]);
-          fetch_b = j_term[1];
-        end
-        cycle_hot[14]: begin
-          fetch_a = 34'(j_term[0]);
-          fetch_b = j_term[2];
+          mul_a[1] = 40'(vn);
+          mul_b[1] = vn;
         end
         cycle_hot[15]: begin
-          fetch_a = 34'(j_term[1]);
-          fetch_b = j_term[1];
+          mul_a[1] = 40'(un);
+          mul_b[1] = vn;
         end
-        cycle_hot[16]: begin
-          fetch_a = 34'(j_term[1]);
-          fetch_b = j_term[2];
+        cycle_hot[20]: begin
+          mul_a[0] = {8'd0, settings.focal_inv};
+          mul_b[0] = dz;
+          mul_a[1] = 40'(j_term[0]);
+          mul_b[1] = j_term[0];
         end
-        cycle_hot[17]: begin
-          fetch_a = 34'(j_term[2]);
-          fetch_b = j_term[2];
+        cycle_hot[21]: begin
+          mul_a[0] = 40'(j_term[0]);
+          mul_b[0] = j_term[1];
+          mul_a[1] = 40'(j_term[0]);
+          mul_b[1] = j_term[2];
+        end
+        cycle_hot[22]: begin
+          mul_a[0] = 40'(j_term[1]);
+          mul_b[0] = j_term[1];
+          mul_a[1] = 40'(j_term[1]);
+          mul_b[1] = j_term[2];
+        end
+        cycle_hot[23]: begin
+          mul_a[0] = 40'(j_term[2]);
+          mul_b[0] = j_term[2];
         end
         default: begin
         end
@@ -538,31 +516,35 @@ module ekf
       slot <= 9'd0;
       total <= 9'd0;
       cycle <= 5'd0;
-      cycle_hot <= 22'd1;
+      cycle_hot <= 24'd1;
       chain <= 1'b0;
       fetch <= 1'b0;
+      fetch_tail <= 1'b0;
       interval <= 5'd0;
     end else if (right_commit_load) begin
       phase <= IDLE;
       cycle <= 5'd0;
-      cycle_hot <= 22'd1;
+      cycle_hot <= 24'd1;
       chain <= 1'b0;
       fetch <= 1'b0;
+      fetch_tail <= 1'b0;
     end else if (start_pass) begin
       phase <= UPDATE;
       slot <= 9'd0;
       cycle <= 5'd0;
-      cycle_hot <= 22'd1;
+      cycle_hot <= 24'd1;
       total <= frame_records;
       chain <= 1'b0;
       fetch <= 1'b1;
+      fetch_tail <= 1'b0;
     end else if (active) begin
       case (phase)
         UPDATE: begin
           cycle <= (cycle == LAST_CYCLE) ? 5'd0 : cycle + 5'd1;
-          cycle_hot <= {cycle_hot[20:0], cycle_hot[21]};
+          cycle_hot <= {cycle_hot[22:0], cycle_hot[23]};
           interval <= (cycle == 5'd0) ? 5'd2 : interval + 5'd1;
           if (cycle == LAST_CYCLE) begin
+            fetch_tail <= fetch;
             slot <= slot + 9'd1;
             chain <= (slot != total);
             fetch <= (slot + 9'd1 < total);
@@ -694,43 +676,38 @@ module ekf
           dv <= sat24(64'(dv_wide >>> 8));
           dz <= 24'(dz_wide <<< 4);
         end
-        5'd5: begin
-          un <= sat24(64'(fetch_p >>> 26));
-        end
-        5'd6: begin
-          vn <= sat24(64'(fetch_p >>> 26));
-        end
         5'd10: begin
-          j_term[0] <= 24'sd1048576 + 24'(fetch_p >>> 24);
-          j_term[2] <= -(un >>> 2);
+          un <= sat24(mul_p[0] >>> 26);
         end
         5'd11: begin
-          j_term[1] <= -24'(fetch_p >>> 24);
-        end
-        5'd12: begin
-          z_value <= 48'(fetch_p >>> 8);
-        end
-        5'd14: begin
-          jj_term[0] <= 24'(fetch_p >>> 23);
+          vn <= sat24(mul_p[1] >>> 26);
+          j_term[2] <= -(un >>> 2);
         end
         5'd15: begin
-          jj_term[1] <= 24'(fetch_p >>> 22);
-        end
-        5'd16: begin
-          jj_term[2] <= 24'(fetch_p >>> 22);
+          j_term[0] <= 24'sd1048576 + 24'(mul_p[1] >>> 24);
         end
         5'd17: begin
-          jj_term[3] <= 24'(fetch_p >>> 23);
+          j_term[1] <= -24'(mul_p[1] >>> 24);
         end
-        5'd18: begin
-          jj_term[4] <= 24'(fetch_p >>> 22);
+        5'd22: begin
+          z_value <= 48'(mul_p[0] >>> 8);
+          jj_term[0] <= 24'(mul_p[1] >>> 23);
         end
-        5'd19: begin
-          jj_term[5] <= 24'(fetch_p >>> 23);
+        5'd23: begin
+          jj_term[1] <= 24'(mul_p[0] >>> 22);
+          jj_term[2] <= 24'(mul_p[1] >>> 22);
         end
         default: begin
         end
       endcase
+    end
+
+    if (fetch_tail && phase == UPDATE && cycle == 5'd0) begin
+      jj_term[3] <= 24'(mul_p[0] >>> 23);
+      jj_term[4] <= 24'(mul_p[1] >>> 22);
+    end
+    if (fetch_tail && phase == UPDATE && cycle == 5'd1) begin
+      jj_term[5] <= 24'(mul_p[0] >>> 23);
     end
 
     if (chain) begin
