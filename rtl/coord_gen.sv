@@ -67,7 +67,7 @@ module coord_gen
       // ROW CONTROL
       // A row start waits for the camera's own cycle, which loads the row; issuing starts in the next one.
       // Through reciprocal and distortion, a row_start in cycle t gives the first src_tag.valid in cycle
-      // t + 26 (t in the other camera's phase) or t + 27 (t in the camera's own phase).
+      // t + 25 (t in the other camera's phase) or t + 26 (t in the camera's own phase).
       assign own = (phase == 1'(c));
       assign load = own && pending;
       assign issue = own && !pending && busy;

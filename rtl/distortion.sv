@@ -24,7 +24,7 @@ module distortion
   output logic signed [SRC_WIDTH-1:0] src_y
 );
 
-  localparam int LATENCY = 15;
+  localparam int LATENCY = 14;
   localparam int P_WIDTH = XF + 12;                   // x', y' within +-2048 px
   localparam int R2F = XF - 11;                       // r^2 fraction
   localparam int R2_WIDTH = XF + 12;                  // r^2 below 2^23 px^2, unsigned
@@ -107,19 +107,19 @@ module distortion
   end
 
   // OFFSET DELAY TO THE FINAL PRODUCT
-  logic signed [P_WIDTH-1:0] x_pipe [11];
-  logic signed [P_WIDTH-1:0] y_pipe [11];
+  logic signed [P_WIDTH-1:0] x_pipe [10];
+  logic signed [P_WIDTH-1:0] y_pipe [10];
 
   always_ff @(posedge clk) begin
     x_pipe[0] <= x_offset;
     y_pipe[0] <= y_offset;
-    for (int i = 1; i < 11; i++) begin
+    for (int i = 1; i < 10; i++) begin
       x_pipe[i] <= x_pipe[i-1];
       y_pipe[i] <= y_pipe[i-1];
     end
   end
 
-  // STAGES 4-5: SQUARES
+  // STAGE 4: HALF SQUARES
   // Each square is formed from its high and low halves, so that synthesis sees the two half squares as squares.
   localparam int SQUARE_LOW = P_WIDTH / 2;
   localparam int SQUARE_HIGH = P_WIDTH - SQUARE_LOW;
@@ -151,24 +151,22 @@ module distortion
     y_low_square <= y_low * y_low;
   end
 
-  always_ff @(posedge clk) begin
-    x_square <= ((2 * P_WIDTH)'(x_high_square) <<< (2 * SQUARE_LOW)) + ((2 * P_WIDTH)'(x_cross) <<< (SQUARE_LOW + 1)) + (2 * P_WIDTH)'(x_low_square);
-    y_square <= ((2 * P_WIDTH)'(y_high_square) <<< (2 * SQUARE_LOW)) + ((2 * P_WIDTH)'(y_cross) <<< (SQUARE_LOW + 1)) + (2 * P_WIDTH)'(y_low_square);
-  end
+  // STAGE 5: RADIUS SQUARED, K2 COPY
+  assign x_square = ((2 * P_WIDTH)'(x_high_square) <<< (2 * SQUARE_LOW)) + ((2 * P_WIDTH)'(x_cross) <<< (SQUARE_LOW + 1)) + (2 * P_WIDTH)'(x_low_square);
+  assign y_square = ((2 * P_WIDTH)'(y_high_square) <<< (2 * SQUARE_LOW)) + ((2 * P_WIDTH)'(y_cross) <<< (SQUARE_LOW + 1)) + (2 * P_WIDTH)'(y_low_square);
 
-  // STAGE 6: RADIUS SQUARED, K2 COPY
   logic [R2_WIDTH-1:0] radius;
   logic signed [31:0] k2_copy;
 
   always_ff @(posedge clk) begin
     radius <= R2_WIDTH'(x_square >>> (XF + 11)) + R2_WIDTH'(y_square >>> (XF + 11));
-    k2_copy <= tag_pipe[4].cam ? active_right.k2 : active_left.k2;
+    k2_copy <= tag_pipe[3].cam ? active_right.k2 : active_left.k2;
   end
 
-  // STAGES 7-8: K2 R^2, K1 COPY
+  // STAGES 6-7: K2 R^2, K1 COPY
   logic signed [R2_WIDTH+32:0] k2_product;
   logic signed [31:0] k1_copy;
-  logic [R2_WIDTH-1:0] radius_pipe [4];
+  logic [R2_WIDTH-1:0] radius_pipe [3];
 
   multiplier #(.A_WIDTH(32), .B_WIDTH(R2_WIDTH + 1), .STAGES(2), .LOW_DROP(K2_DROP)) u_k2_product (
     .clk (clk),
@@ -178,21 +176,21 @@ module distortion
   );
 
   always_ff @(posedge clk) begin
-    k1_copy <= tag_pipe[6].cam ? active_right.k1 : active_left.k1;
+    k1_copy <= tag_pipe[5].cam ? active_right.k1 : active_left.k1;
     radius_pipe[0] <= radius;
-    for (int i = 1; i < 4; i++) begin
+    for (int i = 1; i < 3; i++) begin
       radius_pipe[i] <= radius_pipe[i-1];
     end
   end
 
-  // STAGE 9: K1 + K2 R^2
+  // STAGE 8: K1 + K2 R^2
   logic signed [A_WIDTH-1:0] coefficient;
 
   always_ff @(posedge clk) begin
     coefficient <= A_WIDTH'(k1_copy >>> (K1_FRAC - AF)) + A_WIDTH'(k2_product >>> (K2_FRAC + R2F - AF));
   end
 
-  // STAGES 10-11: TIMES R^2
+  // STAGES 9-10: TIMES R^2
   logic signed [A_WIDTH+R2_WIDTH:0] term_product;
 
   multiplier #(.A_WIDTH(A_WIDTH), .B_WIDTH(R2_WIDTH + 1), .STAGES(2), .LOW_DROP(TERM_DROP)) u_term_product (
@@ -202,7 +200,7 @@ module distortion
     .p   (term_product)
   );
 
-  // STAGE 12: LIMIT TO +-8
+  // STAGE 11: LIMIT TO +-8
   logic signed [A_WIDTH+R2_WIDTH:0] term_shifted;
   logic signed [C_WIDTH-1:0] term;
 
@@ -218,7 +216,7 @@ module distortion
     end
   end
 
-  // STAGES 13-14: OFFSET TIMES TERM, CENTER COPY
+  // STAGES 12-13: OFFSET TIMES TERM, CENTER COPY
   logic signed [P_WIDTH+C_WIDTH-1:0] x_term;
   logic signed [P_WIDTH+C_WIDTH-1:0] y_term;
   logic [31:0] cx_copy;
@@ -226,24 +224,24 @@ module distortion
 
   multiplier #(.A_WIDTH(P_WIDTH), .B_WIDTH(C_WIDTH), .STAGES(2), .LOW_DROP(OFFSET_DROP)) u_term_x (
     .clk (clk),
-    .a   (x_pipe[8]),
+    .a   (x_pipe[7]),
     .b   (term),
     .p   (x_term)
   );
 
   multiplier #(.A_WIDTH(P_WIDTH), .B_WIDTH(C_WIDTH), .STAGES(2), .LOW_DROP(OFFSET_DROP)) u_term_y (
     .clk (clk),
-    .a   (y_pipe[8]),
+    .a   (y_pipe[7]),
     .b   (term),
     .p   (y_term)
   );
 
   always_ff @(posedge clk) begin
-    cx_copy <= tag_pipe[12].cam ? active_right.cx : active_left.cx;
-    cy_copy <= tag_pipe[12].cam ? active_right.cy : active_left.cy;
+    cx_copy <= tag_pipe[11].cam ? active_right.cx : active_left.cx;
+    cy_copy <= tag_pipe[11].cam ? active_right.cy : active_left.cy;
   end
 
-  // STAGE 15: SUM, ROUND AND SATURATE
+  // STAGE 14: SUM, ROUND AND SATURATE
   logic signed [SUM_WIDTH-1:0] x_center;
   logic signed [SUM_WIDTH-1:0] y_center;
   logic signed [SUM_WIDTH-1:0] x_sum;
@@ -261,20 +259,20 @@ module distortion
     end
   endgenerate
 
-  assign x_sum = SUM_WIDTH'(x_pipe[10]) + SUM_WIDTH'(x_term >>> CF) + x_center + SUM_WIDTH'(1 << (GUARD_BITS - 1));
-  assign y_sum = SUM_WIDTH'(y_pipe[10]) + SUM_WIDTH'(y_term >>> CF) + y_center + SUM_WIDTH'(1 << (GUARD_BITS - 1));
+  assign x_sum = SUM_WIDTH'(x_pipe[9]) + SUM_WIDTH'(x_term >>> CF) + x_center + SUM_WIDTH'(1 << (GUARD_BITS - 1));
+  assign y_sum = SUM_WIDTH'(y_pipe[9]) + SUM_WIDTH'(y_term >>> CF) + y_center + SUM_WIDTH'(1 << (GUARD_BITS - 1));
   assign x_round = x_sum[SUM_WIDTH-1:GUARD_BITS];
   assign y_round = y_sum[SUM_WIDTH-1:GUARD_BITS];
 
   always_ff @(posedge clk) begin
-    if (!valid_pipe[13] || x_round < -(SUM_WIDTH - GUARD_BITS)'(SRC_LIMIT)) begin
+    if (!valid_pipe[12] || x_round < -(SUM_WIDTH - GUARD_BITS)'(SRC_LIMIT)) begin
       src_x <= -SRC_LIMIT;
     end else if (x_round > (SUM_WIDTH - GUARD_BITS)'(SRC_LIMIT)) begin
       src_x <= SRC_LIMIT;
     end else begin
       src_x <= x_round[SRC_WIDTH-1:0];
     end
-    if (!valid_pipe[13] || y_round < -(SUM_WIDTH - GUARD_BITS)'(SRC_LIMIT)) begin
+    if (!valid_pipe[12] || y_round < -(SUM_WIDTH - GUARD_BITS)'(SRC_LIMIT)) begin
       src_y <= -SRC_LIMIT;
     end else if (y_round > (SUM_WIDTH - GUARD_BITS)'(SRC_LIMIT)) begin
       src_y <= SRC_LIMIT;
