@@ -185,6 +185,7 @@ module ekf
   logic       fetch;                              // slot that reads the next record
   logic [23:0] cycle_hot;                         // one-hot copy of cycle for the operand selects
   logic       fetch_tail;                         // the previous slot read a record
+
   assign finished = active && (phase == BUILD) && build_done;
   assign build_start = active && (phase == LAUNCH);
   assign update_written = active && chain && (cycle == WRITE_CYCLE);
@@ -249,18 +250,16 @@ module ekf
   assign build_product = mul_p[0];
 
   // products that feed the next multiply directly
-  logic [22:0]        recip_t0;
+  logic [22:0]        recip_t;                    // 2 - Sm x0, later 2 - Sm x1
   logic [22:0]        recip_x1;
-  logic [22:0]        recip_t1;
   logic signed [39:0] gain_now [2];
   logic signed [39:0] u_now [2];
   logic [56:0]        s_positive;
   logic [21:0]        seed;
   logic [56:0]        s_normal;
 
-  assign recip_t0 = ~mul_p[0][60:38];
+  assign recip_t = ~mul_p[0][60:38];
   assign recip_x1 = mul_p[0][44:22];
-  assign recip_t1 = ~mul_p[0][60:38];
   assign u_now[0] = mul_p[0][61:22];
   assign u_now[1] = mul_p[1][61:22];
   assign s_positive = (s_value <= 58'sd0) ? 57'd1 : s_value[56:0];
@@ -338,7 +337,7 @@ module ekf
         end
         cycle_hot[9]: begin
           mul_a[0] = {18'd0, x0};
-          mul_b[0] = {1'b0, recip_t0};
+          mul_b[0] = {1'b0, recip_t};
         end
         cycle_hot[10]: begin
           mul_a[0] = e_term[1];
@@ -360,7 +359,7 @@ module ekf
         end
         cycle_hot[13]: begin
           mul_a[0] = u_now[1];
-          mul_b[0] = {1'b0, recip_t1};
+          mul_b[0] = {1'b0, recip_t};
         end
         cycle_hot[14]: begin
           mul_a[0] = u_now[0];
@@ -759,7 +758,7 @@ module ekf
         end
         5'd13: begin
           y_value <= sat24(64'(y_wide >>> 11));
-          t1 <= recip_t1;
+          t1 <= recip_t;
           pj_mantissa[2] <= mantissa_wide[53:30];
         end
         // gain
