@@ -1,10 +1,6 @@
-"""Bit-exact model of the feature-record Kalman filter and the right homography rebuild.
-
-Every value is a Python integer that holds the same bits as the matching register in
-rtl/ekf.sv and rtl/homography_build.sv. Right shifts are arithmetic (floor).
-"""
-
 # FORMATS (value = integer * 2^-N)
+# Every value holds the same bits as its register in the RTL. Python's >> is the
+# arithmetic (floor) shift that the RTL uses.
 P_FRAC = 51          # covariance terms, 40-bit signed, rad^2
 E_FRAC = 40          # theta - theta_used during a pass, 40-bit signed, rad
 THETA_FRAC = 31      # theta state and THETA registers, 32-bit signed, rad

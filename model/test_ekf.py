@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
-"""Compare the fixed-point filter and homography rebuild with floating-point references."""
-
 import math
+import os
 import random
 import sys
 
-sys.path.insert(0, __import__("os").path.dirname(__file__))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import ekf  # noqa: E402
 
