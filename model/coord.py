@@ -1,5 +1,3 @@
-"""Bit-exact model of the coordinate path (coord_gen, reciprocal, distortion)."""
-
 import numpy as np
 
 GUARD_BITS = 3

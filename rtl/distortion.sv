@@ -33,6 +33,7 @@ module distortion
   localparam int CF = XF + 11;                        // k1 r^2 + k2 r^4 fraction
   localparam int C_WIDTH = CF + 4;                    // within +-8
   localparam int SUM_WIDTH = XF + 19;
+  // Low bits of a left out of each low-half product, a shortfall below 1/8 of the LSB that is kept
   localparam int PROJECT_DROP = (QF + RF - XF) - 3 - (RF + 2) / 2;
   localparam int K2_DROP = (K2_FRAC + R2F - AF) - 3 - (R2_WIDTH + 1) / 2;
   localparam int TERM_DROP = (AF + R2F - CF) - 3 - (R2_WIDTH + 1) / 2;
