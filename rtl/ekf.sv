@@ -272,128 +272,157 @@ module ekf
     .seed(seed)
   );
 
-  // CHAIN OPERANDS
+  // OPERANDS
+  // The operands of cycle c are selected in cycle c - 1 into registers, so only a
+  // short select is left in front of the first multiplier stage. Operands that a
+  // product of cycle c - 1 gives are taken from that product (JJ1, JJ3, JJ5, Sm,
+  // x0, x1, t1), and the products that feed the next multiply in the same cycle
+  // (2 - Sm x, x1, u and K) pass by the registers.
+  logic [23:0]        next_hot;
+  logic               next_valid;
+  logic               next_chain;
+  logic               next_fetch;
+  logic signed [39:0] next_a [2];
+  logic signed [23:0] next_b [2];
+  logic [2:0]         next_direct_a0;             // u1, u0, K from multiplier 0
+  logic [1:0]         next_direct_b0;             // 2 - Sm x, x1
+  logic [1:0]         next_direct_a1;             // u1, K from multiplier 1
+  logic               next_direct_b1;             // x1
+  logic signed [39:0] operand_a [2];
+  logic signed [23:0] operand_b [2];
+  logic [2:0]         direct_a0;
+  logic [1:0]         direct_b0;
+  logic [1:0]         direct_a1;
+  logic               direct_b1;
+
+  assign next_hot = {cycle_hot[22:0], cycle_hot[23]};
+  assign next_valid = active && (phase == UPDATE) && !start_pass && !right_commit_load;
+  assign next_chain = next_valid && ((cycle == LAST_CYCLE) ? (slot != total) : chain);
+  assign next_fetch = next_valid && ((cycle == LAST_CYCLE) ? (slot + 9'd1 < total) : fetch);
+
   always_comb begin
-    mul_a[0] = 40'sd0;
-    mul_b[0] = 24'sd0;
-    mul_a[1] = 40'sd0;
-    mul_b[1] = 24'sd0;
-    if (phase == BUILD) begin
-      mul_a[0] = build_a;
-      mul_b[0] = build_b;
-    end else if (chain) begin
+    for (int m = 0; m < 2; m++) begin
+      next_a[m] = 40'sd0;
+      next_b[m] = 24'sd0;
+    end
+    next_direct_a0 = 3'd0;
+    next_direct_b0 = 2'd0;
+    next_direct_a1 = 2'd0;
+    next_direct_b1 = 1'b0;
+
+    if (next_chain) begin
       unique case (1'b1)
-        cycle_hot[0]: begin
-          mul_a[0] = p_term[0];
-          mul_b[0] = jj_term[0];
-          mul_a[1] = p_term[1];
-          mul_b[1] = jj_term[1];
+        next_hot[0]: begin
+          next_a[0] = p_term[0];
+          next_b[0] = jj_term[0];
+          next_a[1] = p_term[1];
+          next_b[1] = 24'(mul_p[0] >>> 22);
         end
-        cycle_hot[1]: begin
-          mul_a[0] = p_term[2];
-          mul_b[0] = jj_term[2];
-          mul_a[1] = p_term[3];
-          mul_b[1] = jj_term[3];
+        next_hot[1]: begin
+          next_a[0] = p_term[2];
+          next_b[0] = jj_term[2];
+          next_a[1] = p_term[3];
+          next_b[1] = 24'(mul_p[0] >>> 23);
         end
-        cycle_hot[2]: begin
-          mul_a[0] = p_term[4];
-          mul_b[0] = jj_term[4];
-          mul_a[1] = p_term[5];
-          mul_b[1] = jj_term[5];
+        next_hot[2]: begin
+          next_a[0] = p_term[4];
+          next_b[0] = jj_term[4];
+          next_a[1] = p_term[5];
+          next_b[1] = 24'(mul_p[0] >>> 23);
         end
-        cycle_hot[3]: begin
-          mul_a[0] = p_term[0];
-          mul_b[0] = j_term[0];
-          mul_a[1] = p_term[1];
-          mul_b[1] = j_term[1];
+        next_hot[3]: begin
+          next_a[0] = p_term[0];
+          next_b[0] = j_term[0];
+          next_a[1] = p_term[1];
+          next_b[1] = j_term[1];
         end
-        cycle_hot[4]: begin
-          mul_a[0] = p_term[2];
-          mul_b[0] = j_term[2];
-          mul_a[1] = p_term[1];
-          mul_b[1] = j_term[0];
+        next_hot[4]: begin
+          next_a[0] = p_term[2];
+          next_b[0] = j_term[2];
+          next_a[1] = p_term[1];
+          next_b[1] = j_term[0];
         end
-        cycle_hot[5]: begin
-          mul_a[0] = p_term[3];
-          mul_b[0] = j_term[1];
-          mul_a[1] = p_term[4];
-          mul_b[1] = j_term[2];
+        next_hot[5]: begin
+          next_a[0] = p_term[3];
+          next_b[0] = j_term[1];
+          next_a[1] = p_term[4];
+          next_b[1] = j_term[2];
         end
-        cycle_hot[6]: begin
-          mul_a[0] = p_term[2];
-          mul_b[0] = j_term[0];
-          mul_a[1] = p_term[4];
-          mul_b[1] = j_term[1];
+        next_hot[6]: begin
+          next_a[0] = p_term[2];
+          next_b[0] = j_term[0];
+          next_a[1] = p_term[4];
+          next_b[1] = j_term[1];
         end
-        cycle_hot[7]: begin
-          mul_a[0] = {1'b0, s_mantissa};
-          mul_b[0] = {2'd0, x0};
-          mul_a[1] = p_term[5];
-          mul_b[1] = j_term[2];
+        next_hot[7]: begin
+          next_a[0] = {1'b0, s_normal[56:18]};
+          next_b[0] = {2'd0, seed};
+          next_a[1] = p_term[5];
+          next_b[1] = j_term[2];
         end
-        cycle_hot[8]: begin
-          mul_a[1] = e_term[0];
-          mul_b[1] = j_term[0];
+        next_hot[8]: begin
+          next_a[1] = e_term[0];
+          next_b[1] = j_term[0];
         end
-        cycle_hot[9]: begin
-          mul_a[0] = {18'd0, x0};
-          mul_b[0] = {1'b0, recip_t};
+        next_hot[9]: begin
+          next_a[0] = {18'd0, x0};
+          next_direct_b0 = 2'b01;
         end
-        cycle_hot[10]: begin
-          mul_a[0] = e_term[1];
-          mul_b[0] = j_term[1];
-          mul_a[1] = e_term[2];
-          mul_b[1] = j_term[2];
+        next_hot[10]: begin
+          next_a[0] = e_term[1];
+          next_b[0] = j_term[1];
+          next_a[1] = e_term[2];
+          next_b[1] = j_term[2];
         end
-        cycle_hot[11]: begin
-          mul_a[0] = {1'b0, s_mantissa};
-          mul_b[0] = {1'b0, recip_x1};
-          mul_a[1] = pj_scaled[0];
-          mul_b[1] = {1'b0, recip_x1};
+        next_hot[11]: begin
+          next_a[0] = {1'b0, s_mantissa};
+          next_direct_b0 = 2'b10;
+          next_a[1] = pj_scaled[0];
+          next_direct_b1 = 1'b1;
         end
-        cycle_hot[12]: begin
-          mul_a[0] = pj_scaled[1];
-          mul_b[0] = {1'b0, x1};
-          mul_a[1] = pj_scaled[2];
-          mul_b[1] = {1'b0, x1};
+        next_hot[12]: begin
+          next_a[0] = pj_scaled[1];
+          next_b[0] = {1'b0, recip_x1};
+          next_a[1] = pj_scaled[2];
+          next_b[1] = {1'b0, recip_x1};
         end
-        cycle_hot[13]: begin
-          mul_a[0] = u_now[1];
-          mul_b[0] = {1'b0, recip_t};
+        next_hot[13]: begin
+          next_direct_a0 = 3'b001;
+          next_direct_b0 = 2'b01;
         end
-        cycle_hot[14]: begin
-          mul_a[0] = u_now[0];
-          mul_b[0] = {1'b0, t1};
-          mul_a[1] = u_now[1];
-          mul_b[1] = {1'b0, t1};
+        next_hot[14]: begin
+          next_direct_a0 = 3'b010;
+          next_b[0] = {1'b0, recip_t};
+          next_direct_a1 = 2'b01;
+          next_b[1] = {1'b0, recip_t};
         end
-        cycle_hot[15]: begin
-          mul_a[0] = gain_now[0];
-          mul_b[0] = pj_mantissa[0];
+        next_hot[15]: begin
+          next_direct_a0 = 3'b100;
+          next_b[0] = pj_mantissa[0];
         end
-        cycle_hot[16]: begin
-          mul_a[0] = gain_now[0];
-          mul_b[0] = pj_mantissa[1];
-          mul_a[1] = gain_now[1];
-          mul_b[1] = pj_mantissa[2];
+        next_hot[16]: begin
+          next_direct_a0 = 3'b100;
+          next_b[0] = pj_mantissa[1];
+          next_direct_a1 = 2'b10;
+          next_b[1] = pj_mantissa[2];
         end
-        cycle_hot[17]: begin
-          mul_a[0] = gain[0];
-          mul_b[0] = pj_mantissa[1];
-          mul_a[1] = gain[0];
-          mul_b[1] = pj_mantissa[2];
+        next_hot[17]: begin
+          next_a[0] = gain[0];
+          next_b[0] = pj_mantissa[1];
+          next_a[1] = gain[0];
+          next_b[1] = pj_mantissa[2];
         end
-        cycle_hot[18]: begin
-          mul_a[0] = gain[1];
-          mul_b[0] = pj_mantissa[2];
-          mul_a[1] = gain[0];
-          mul_b[1] = y_value;
+        next_hot[18]: begin
+          next_a[0] = gain[1];
+          next_b[0] = pj_mantissa[2];
+          next_a[1] = gain[0];
+          next_b[1] = y_value;
         end
-        cycle_hot[19]: begin
-          mul_a[0] = gain[1];
-          mul_b[0] = y_value;
-          mul_a[1] = gain[2];
-          mul_b[1] = y_value;
+        next_hot[19]: begin
+          next_a[0] = gain[1];
+          next_b[0] = y_value;
+          next_a[1] = gain[2];
+          next_b[1] = y_value;
         end
         default: begin
         end
@@ -403,50 +432,81 @@ module ekf
     // The next record's terms overwrite the current ones after their last use in
     // the chain: JJ after cycle 2, J and z after cycle 10. The last JJ products
     // arrive in cycles 0 and 1 of the next slot.
-    if (phase != BUILD && fetch) begin
+    if (next_fetch) begin
       unique case (1'b1)
-        cycle_hot[8]: begin
-          mul_a[0] = {8'd0, settings.focal_inv};
-          mul_b[0] = du;
+        next_hot[8]: begin
+          next_a[0] = {8'd0, settings.focal_inv};
+          next_b[0] = du;
         end
-        cycle_hot[9]: begin
-          mul_a[1] = {8'd0, settings.focal_inv};
-          mul_b[1] = dv;
+        next_hot[9]: begin
+          next_a[1] = {8'd0, settings.focal_inv};
+          next_b[1] = dv;
         end
-        cycle_hot[13]: begin
-          mul_a[1] = 40'(vn);
-          mul_b[1] = vn;
+        next_hot[13]: begin
+          next_a[1] = 40'(vn);
+          next_b[1] = vn;
         end
-        cycle_hot[15]: begin
-          mul_a[1] = 40'(un);
-          mul_b[1] = vn;
+        next_hot[15]: begin
+          next_a[1] = 40'(un);
+          next_b[1] = vn;
         end
-        cycle_hot[20]: begin
-          mul_a[0] = {8'd0, settings.focal_inv};
-          mul_b[0] = dz;
-          mul_a[1] = 40'(j_term[0]);
-          mul_b[1] = j_term[0];
+        next_hot[20]: begin
+          next_a[0] = {8'd0, settings.focal_inv};
+          next_b[0] = dz;
+          next_a[1] = 40'(j_term[0]);
+          next_b[1] = j_term[0];
         end
-        cycle_hot[21]: begin
-          mul_a[0] = 40'(j_term[0]);
-          mul_b[0] = j_term[1];
-          mul_a[1] = 40'(j_term[0]);
-          mul_b[1] = j_term[2];
+        next_hot[21]: begin
+          next_a[0] = 40'(j_term[0]);
+          next_b[0] = j_term[1];
+          next_a[1] = 40'(j_term[0]);
+          next_b[1] = j_term[2];
         end
-        cycle_hot[22]: begin
-          mul_a[0] = 40'(j_term[1]);
-          mul_b[0] = j_term[1];
-          mul_a[1] = 40'(j_term[1]);
-          mul_b[1] = j_term[2];
+        next_hot[22]: begin
+          next_a[0] = 40'(j_term[1]);
+          next_b[0] = j_term[1];
+          next_a[1] = 40'(j_term[1]);
+          next_b[1] = j_term[2];
         end
-        cycle_hot[23]: begin
-          mul_a[0] = 40'(j_term[2]);
-          mul_b[0] = j_term[2];
+        next_hot[23]: begin
+          next_a[0] = 40'(j_term[2]);
+          next_b[0] = j_term[2];
         end
         default: begin
         end
       endcase
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    operand_a <= next_a;
+    operand_b <= next_b;
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      direct_a0 <= 3'd0;
+      direct_b0 <= 2'd0;
+      direct_a1 <= 2'd0;
+      direct_b1 <= 1'b0;
+    end else begin
+      direct_a0 <= next_direct_a0;
+      direct_b0 <= next_direct_b0;
+      direct_a1 <= next_direct_a1;
+      direct_b1 <= next_direct_b1;
+    end
+  end
+
+  always_comb begin
+    if (phase == BUILD) begin
+      mul_a[0] = build_a;
+      mul_b[0] = build_b;
+    end else begin
+      mul_a[0] = direct_a0[0] ? u_now[1] : direct_a0[1] ? u_now[0] : direct_a0[2] ? gain_now[0] : operand_a[0];
+      mul_b[0] = direct_b0[0] ? {1'b0, recip_t} : direct_b0[1] ? {1'b0, recip_x1} : operand_b[0];
+    end
+    mul_a[1] = direct_a1[0] ? u_now[1] : direct_a1[1] ? gain_now[1] : operand_a[1];
+    mul_b[1] = direct_b1 ? {1'b0, recip_x1} : operand_b[1];
   end
 
   // COVARIANCE WRITE-BACK VALUES
