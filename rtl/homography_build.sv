@@ -107,7 +107,7 @@ module homography_build (
   logic signed [31:0] sine_coef;                  // 1 - |theta|^2/6
   logic signed [31:0] cosine_coef;                // 1/2 - |theta|^2/24
   logic signed [31:0] sine_term [3];
-  logic signed [23:0] delta [3][3];               // S (R^T - I) S^-1: 2^-26, column 2 2^-14 px, row 2 2^-34 /px
+  logic signed [23:0] delta [3][3];               // S (R^T - I) S^-1, 2^-26; d02 d12 2^-14 px, d20 d21 2^-34 /px
   logic signed [23:0] r02_short;
   logic signed [23:0] r12_short;
   logic signed [23:0] r20_short;
