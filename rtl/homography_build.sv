@@ -108,6 +108,7 @@ module homography_build (
   logic signed [31:0] cosine_coef;                // 1/2 - |theta|^2/24
   logic signed [31:0] sine_term [3];
   logic signed [23:0] delta [3][3];               // S (R^T - I) S^-1, 2^-26; d02 d12 2^-14 px, d20 d21 2^-34 /px
+  logic signed [23:0] scaled [4];                 // f r02, f r12, r20 / f, r21 / f
   logic signed [23:0] r02_short;
   logic signed [23:0] r12_short;
   logic signed [23:0] r20_short;
@@ -249,6 +250,22 @@ module homography_build (
   assign d22 = -(34'(square[0]) + 34'(square[1]));
   assign sixth_of_norm = 40'(mul_p >>> 23);
 
+  // The rotation terms hold still from step 23 on, so the correction entries that
+  // need no product are formed where they are used.
+  assign r02_short = sat24(40'(r02 >>> 7));
+  assign r12_short = sat24(40'(r12 >>> 7));
+  assign r20_short = sat24(40'(r20 >>> 7));
+  assign r21_short = sat24(40'(r21 >>> 7));
+  assign delta[0][0] = sat24(40'(d00 >>> 4));
+  assign delta[0][1] = sat24(40'(r01 >>> 4));
+  assign delta[0][2] = scaled[0];
+  assign delta[1][0] = sat24(40'(r10 >>> 4));
+  assign delta[1][1] = sat24(40'(d11 >>> 4));
+  assign delta[1][2] = scaled[1];
+  assign delta[2][0] = scaled[2];
+  assign delta[2][1] = scaled[3];
+  assign delta[2][2] = sat24(40'(d22 >>> 4));
+
   always_ff @(posedge clk) begin
     if (running) begin
       // angle products
@@ -273,29 +290,18 @@ module homography_build (
         end
       end
 
-      // correction matrix
-      if (step == 6'd23) begin
-        delta[0][0] <= sat24(40'(d00 >>> 4));
-        delta[0][1] <= sat24(40'(r01 >>> 4));
-        delta[1][0] <= sat24(40'(r10 >>> 4));
-        delta[1][1] <= sat24(40'(d11 >>> 4));
-        delta[2][2] <= sat24(40'(d22 >>> 4));
-        r02_short <= sat24(40'(r02 >>> 7));
-        r12_short <= sat24(40'(r12 >>> 7));
-        r20_short <= sat24(40'(r20 >>> 7));
-        r21_short <= sat24(40'(r21 >>> 7));
-      end
+      // correction entries that need a product
       if (step == 6'd27) begin
-        delta[0][2] <= sat24(40'(mul_p >>> 25));
+        scaled[0] <= sat24(40'(mul_p >>> 25));
       end
       if (step == 6'd28) begin
-        delta[1][2] <= sat24(40'(mul_p >>> 25));
+        scaled[1] <= sat24(40'(mul_p >>> 25));
       end
       if (step == 6'd29) begin
-        delta[2][0] <= sat24(40'(mul_p >>> 29));
+        scaled[2] <= sat24(40'(mul_p >>> 29));
       end
       if (step == 6'd30) begin
-        delta[2][1] <= sat24(40'(mul_p >>> 29));
+        scaled[3] <= sat24(40'(mul_p >>> 29));
       end
 
       // products of the correction with H_cal
