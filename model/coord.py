@@ -35,7 +35,7 @@ def formats(frac_bits):
 def widths(frac_bits):
     """Signed widths of the b operands of the split products."""
     xf = frac_bits + GUARD_BITS
-    return {"r": xf + 13, "r2": xf + 13, "c": xf + 15}
+    return {"r": xf + 13, "r2": xf + 13, "c": xf + 13}
 
 
 def signed32(value):
@@ -131,8 +131,10 @@ def distortion(cam, valid, r, xq, yq, frac_bits):
     k1 = signed32(cam["k1"])
     k2 = signed32(cam["k2"])
     k2_shift = K2_FRAC + f["r2f"] - f["af"]
+    a_limit = 1 << (f["af"] - 18)
     a = (k1 >> (K1_FRAC - f["af"])) + (split_product(k2, r2, w["r2"], low_drop(k2_shift, w["r2"])) >> k2_shift)
-    c_limit = 1 << (f["cf"] + 3)
+    a = clamp(a, -a_limit, a_limit - 1)
+    c_limit = 1 << (f["cf"] + 1)
     term_shift = f["af"] + f["r2f"] - f["cf"]
     term = split_product(a, r2, w["r2"], low_drop(term_shift, w["r2"])) >> term_shift
     c = clamp(term, -c_limit, c_limit - 1)
@@ -215,8 +217,10 @@ def coord_frame(cam, us, vs, frac_bits):
     k1 = signed32(cam["k1"])
     k2 = signed32(cam["k2"])
     k2_shift = K2_FRAC + f["r2f"] - f["af"]
+    a_limit = 1 << (f["af"] - 18)
     a = (k1 >> (K1_FRAC - f["af"])) + _split_shift(np.int64(k2), r2, wd["r2"], low_drop(k2_shift, wd["r2"]), k2_shift)
-    c_limit = 1 << (f["cf"] + 3)
+    a = np.clip(a, -a_limit, a_limit - 1)
+    c_limit = 1 << (f["cf"] + 1)
     term_shift = f["af"] + f["r2f"] - f["cf"]
     c = np.clip(_split_shift(a, r2, wd["r2"], low_drop(term_shift, wd["r2"]), term_shift), -c_limit, c_limit - 1)
 

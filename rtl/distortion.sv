@@ -29,9 +29,10 @@ module distortion
   localparam int R2F = XF - 11;                       // r^2 fraction
   localparam int R2_WIDTH = XF + 12;                  // r^2 below 2^23 px^2, unsigned
   localparam int AF = XF + 32;                        // k1 + k2 r^2 fraction
-  localparam int A_WIDTH = XF + 18;
+  localparam int A_WIDTH = XF + 15;                   // within +-2^-18
+  localparam int A_SUM_WIDTH = XF + 18;
   localparam int CF = XF + 11;                        // k1 r^2 + k2 r^4 fraction
-  localparam int C_WIDTH = CF + 4;                    // within +-8
+  localparam int C_WIDTH = CF + 2;                    // within +-2
   localparam int SUM_WIDTH = XF + 19;
   // Low bits of a left out of each low-half product, a shortfall below 1/8 of the LSB that is kept
   localparam int PROJECT_DROP = (QF + RF - XF) - 3 - (RF + 2) / 2;
@@ -39,6 +40,8 @@ module distortion
   localparam int TERM_DROP = (AF + R2F - CF) - 3 - (R2_WIDTH + 1) / 2;
   localparam int OFFSET_DROP = CF - 3 - C_WIDTH / 2;
   localparam logic signed [P_WIDTH-1:0] P_LIMIT = P_WIDTH'((64'sd1 <<< (P_WIDTH - 1)) - 1);
+  localparam logic signed [A_WIDTH-1:0] A_HIGH = A_WIDTH'((64'sd1 <<< (A_WIDTH - 1)) - 1);
+  localparam logic signed [A_WIDTH-1:0] A_LOW = -A_HIGH - 1;
   localparam logic signed [C_WIDTH-1:0] C_HIGH = C_WIDTH'((64'sd1 <<< (C_WIDTH - 1)) - 1);
   localparam logic signed [C_WIDTH-1:0] C_LOW = -C_HIGH - 1;
   localparam logic signed [SRC_WIDTH-1:0] SRC_LIMIT = SRC_WIDTH'(64'sd8191 <<< FRAC_BITS);
@@ -184,11 +187,21 @@ module distortion
     end
   end
 
-  // STAGE 8: K1 + K2 R^2
+  // STAGE 8: K1 + K2 R^2, LIMIT TO +-2^-18
+  // The limit is never reached below r = 1024 px, where k1 and k2 r^2 are each below 2^-19.
+  logic signed [A_SUM_WIDTH-1:0] coefficient_sum;
   logic signed [A_WIDTH-1:0] coefficient;
 
+  assign coefficient_sum = A_SUM_WIDTH'(k1_copy >>> (K1_FRAC - AF)) + A_SUM_WIDTH'(k2_product >>> (K2_FRAC + R2F - AF));
+
   always_ff @(posedge clk) begin
-    coefficient <= A_WIDTH'(k1_copy >>> (K1_FRAC - AF)) + A_WIDTH'(k2_product >>> (K2_FRAC + R2F - AF));
+    if (coefficient_sum > A_SUM_WIDTH'(A_HIGH)) begin
+      coefficient <= A_HIGH;
+    end else if (coefficient_sum < A_SUM_WIDTH'(A_LOW)) begin
+      coefficient <= A_LOW;
+    end else begin
+      coefficient <= coefficient_sum[A_WIDTH-1:0];
+    end
   end
 
   // STAGES 9-10: TIMES R^2
@@ -201,7 +214,7 @@ module distortion
     .p   (term_product)
   );
 
-  // STAGE 11: LIMIT TO +-8
+  // STAGE 11: LIMIT TO +-2
   logic signed [A_WIDTH+R2_WIDTH:0] term_shifted;
   logic signed [C_WIDTH-1:0] term;
 
