@@ -30,7 +30,9 @@ module rect_monitor #(parameter int CAMERA = 0) (
   int errors = 0;
   int active_rows = 16;
   int line_period = 2100;
-  int row_offset = -1;                      // cycles from input line r + 8 to the first beat of row r
+  int frame_offset = 0;                     // cycles from input line r + 8 to the first beat of row r
+  int offset_low = -1;
+  int offset_high = -1;
   longint frame_input_start = 0;
 
   // FRAME STATE
@@ -71,18 +73,28 @@ module rect_monitor #(parameter int CAMERA = 0) (
   endfunction
 
   // ROW START
-  // The first beat of row r leaves a fixed number of cycles, under 64, after
-  // the start of input line r + 8.
+  // The first beat of row r leaves under 64 cycles after the start of input
+  // line r + 8, at one offset for every row of a frame. Because each camera's
+  // pixels leave in its own cycle parity, the offset may differ by one cycle
+  // between frames whose tuser beats fall in different parities.
   function automatic void check_row_start();
     longint offset;
     offset = cycle - frame_input_start - longint'(row + 8) * line_period;
-    if (offset < 0 || offset >= 64)
+    if (offset < 0 || offset >= 64) begin
       fail($sformatf("row %0d of frame %0d starts %0d cycles after input line %0d", row, frame, offset, row + 8));
-    else if (row_offset < 0)
-      row_offset = int'(offset);
-    else if (offset != longint'(row_offset))
-      fail($sformatf("row %0d of frame %0d starts %0d cycles after its input line, earlier rows %0d",
-                     row, frame, offset, row_offset));
+      return;
+    end
+    if (row == 0)
+      frame_offset = int'(offset);
+    else if (offset != longint'(frame_offset))
+      fail($sformatf("row %0d of frame %0d starts %0d cycles after its input line, row 0 %0d",
+                     row, frame, offset, frame_offset));
+    if (offset_low < 0 || int'(offset) < offset_low)
+      offset_low = int'(offset);
+    if (int'(offset) > offset_high)
+      offset_high = int'(offset);
+    if (offset_high - offset_low > 1)
+      fail($sformatf("row start offsets from %0d to %0d cycles", offset_low, offset_high));
   endfunction
 
   // ROW END

@@ -99,6 +99,17 @@ def settings_set(variant, active_rows, frame_lines, line_period):
         if variant == "identity":
             h = identity_homography()
             k1 = k2 = cx = cy = 0
+        elif variant == "extreme" and camera == 0:
+            # W falls through 2^-4 and zero inside the row, and the distortion is at its
+            # register limit, so the saturating stages and the invalid-W path are used.
+            h = identity_homography()
+            h[2] = fixed(-511.5, 18)
+            h[5] = fixed(-center[1], 18)
+            h[6] = fixed(-1.3 / 1023, 40)
+            k1 = fixed(1.5e-6, 50)
+            k2 = fixed(1.0e-12, 70)
+            cx = fixed(511.5, 16)
+            cy = fixed(center[1], 16)
         else:
             angles = [rng.uniform(-2.5e-3, 2.5e-3), rng.uniform(-3e-3, 3e-3), rng.uniform(-3e-3, 3e-3)]
             h = homography(angles, FOCAL * rng.uniform(0.995, 1.005), center)
@@ -124,8 +135,11 @@ def settings_set(variant, active_rows, frame_lines, line_period):
 
 # FEATURE RECORDS
 
-def make_records(count, theta_true, theta_used, seed):
-    """Matched pairs whose vertical residual follows theta_true - theta_used."""
+def make_records(count, theta_true, theta_used, seed, outliers=0.0):
+    """Matched pairs whose vertical residual follows theta_true - theta_used.
+
+    A share of outliers gets residuals of up to 60 pixels, which saturate the innovation.
+    """
     rng = random.Random(seed)
     delta = [theta_true[index] - theta_used[index] * 2.0 ** -31 for index in range(3)]
     records = []
@@ -136,7 +150,9 @@ def make_records(count, theta_true, theta_used, seed):
         un = (ru - RECORD_RCX) / FOCAL
         vn = (lv - RECORD_RCY) / FOCAL
         z = (1 + vn * vn) * delta[0] - un * vn * delta[1] - un * delta[2] + rng.gauss(0, 0.2) / FOCAL
-        rv = lv + FOCAL * z
+        if rng.random() < outliers:
+            z += rng.choice((-1, 1)) * rng.uniform(20, 60) / FOCAL
+        rv = min(4095, max(0, lv + FOCAL * z))
         records.append(tuple(int(round(value * 16)) & 0xFFFF for value in (lu, lv, ru, rv)))
     return records
 
@@ -249,7 +265,7 @@ class Run:
         self.block.at(finish, "records", records, last)
         return finish
 
-    def tracked_records(self, last_time, count, theta_true, seed, gap=30):
+    def tracked_records(self, last_time, count, theta_true, seed, gap=30, outliers=0.0):
         """Records that end with feat_last at last_time; their content follows the model state."""
         number = len(self.blocks)
         self.blocks[number] = None
@@ -257,7 +273,7 @@ class Run:
         self.event(start, EV_RECORDS, number, gap, 1)
 
         def fill(block):
-            records = make_records(count, theta_true, block.last_done_theta, seed)
+            records = make_records(count, theta_true, block.last_done_theta, seed, outliers)
             self.blocks[number] = records
             block.on_records(block.now, records, True)
         self.block.at(last_time, "probe", fill)
@@ -508,7 +524,7 @@ def reset_both_run(name, seed):
 
 def run_stream_errors():
     run = Run("stream_errors")
-    run.write_set(40, "base")
+    run.write_set(40, "extreme")
     run.commit(40)
     run.write(1000, model.IRQ_ENABLE, model.ST_LINE_ERR_L)
     period = lines(run, 1)
@@ -543,9 +559,11 @@ def run_stream_errors():
     run.isp(left4, 0, 4, mode=ISP_CUT, row=5, beat=0)
     left5 = left4 + 5 * period
     run.isp(left5, 0, 5)
-    run.isp(right4 + run.frame_cycles, 1, 5)
+    # the right timer idles after FRAME_LINES + 8 lines before its frame 5 starts
+    right5 = right4 + run.frame_cycles + lines(run, 10)
+    run.isp(right5, 1, 5)
     time = run.read(left5 + 2000, model.STATUS, 0, 0x3C0)
-    time = max(left5, right4 + run.frame_cycles) + lines(run, 25)
+    time = max(left5, right5) + lines(run, 25)
     time = run.read(time, model.STATUS, 0, 0x3C0)
     run.end(time + 200)
     return run
@@ -579,7 +597,7 @@ def run_records():
                     model.ST_RECORD_DROP | model.ST_EKF_DONE | model.ST_EKF_ABORT | model.ST_DEADLINE_MISS)
 
     # frame 3: an ordinary list
-    run.tracked_records(load[4] - lines(run, 4), 100, THETA_TRUE, seed=33)
+    run.tracked_records(load[4] - lines(run, 4), 100, THETA_TRUE, seed=33, outliers=0.2)
     time = run.frame_start(4) + lines(run, 25)
     for index in range(3):
         time = run.read(time, model.THETA0 + 4 * index, probe=lambda block, index=index: block.theta[index])
@@ -656,8 +674,9 @@ def run_skew():
     run = Run("skew")
     skews = [4, 4, 4, 0, -4, -4]
 
+    # In frame 3 both cameras start in one cycle, so their load points form a pair by themselves.
     def start(number, camera):
-        return run.frame_start(number, camera, skews[number] if camera else 0, 1 if camera else 0)
+        return run.frame_start(number, camera, skews[number] if camera else 0, 1 if camera and number != 3 else 0)
 
     run.write_set(40, "base")
     run.commit(40)
