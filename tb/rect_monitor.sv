@@ -11,8 +11,8 @@ module rect_monitor #(parameter int CAMERA = 0) (
   import sumbawa_tb_pkg::*;
 
   // EXPECTED ROWS
-  // expected[{set, frame, row}] is a row checksum; any_frame[frame] allows a
-  // frame of unchecked content; frame_sets[frame] lists the sets of a frame.
+  // A frame may have several candidate settings sets. Each row narrows them to
+  // the sets whose checksum it matches, and the frame fails when none is left.
   logic [31:0] expected [logic [39:0]];
   bit any_frame [int];
   bit may_cut [int];                        // frame may end early at rst_n

@@ -328,8 +328,8 @@ module sumbawa_rect_tb;
   endfunction
 
   // APB MASTER
-  // Every transfer has one setup cycle. apb_ready must come in the second
-  // access cycle, except for the first transfer after presetn.
+  // Every transfer has one setup cycle, and apb_ready must come in the second
+  // access cycle. A presetn during the transfer abandons it.
   bit apb_busy = 0;
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
