@@ -487,6 +487,13 @@ def run_reset_apb():
     time = run.read(release + 40, model.IRQ_ENABLE, 0)
 
     # other register rules
+    time = run.write(time, model.LINE_PERIOD, 0xFFFFFFFF)
+    time = run.read(time, model.LINE_PERIOD, 0xFFF)
+    time = run.write(time, model.FRAME_SIZE, 0xFFFFFFFF)
+    time = run.read(time, model.FRAME_SIZE, 0x03FF03FF)
+    time = run.write(time, model.IRQ_ENABLE, 0xFFFFFFFF)
+    time = run.read(time, model.IRQ_ENABLE, 0x7FC)
+    time = run.write(time, model.IRQ_ENABLE, 0)
     time = run.read(time, 0x3FC, 0)
     time = run.write(time, 0x3FC, 0xFFFFFFFF)
     time = run.write(time, model.ID, 0)
@@ -651,7 +658,8 @@ def run_commit_only():
 
     # frame 1: new calibration, committed after the load point
     run.write_set(run.frame_start(1) + lines(run, 7), "second")
-    run.commit(run.frame_start(1) + lines(run, 7) + 800)
+    time = run.write(run.frame_start(1) + lines(run, 7) + 800, model.CTRL, 3)
+    time = run.read(time + 800, model.FRAME_COUNT, 0)
 
     # a pass that finishes before the load point that takes the commit is dropped
     run.tracked_records(load[2] - 3000, 40, THETA_TRUE, seed=51, gap=2)
@@ -665,7 +673,7 @@ def run_commit_only():
     for index in range(3):
         time = run.read(time, model.THETA0 + 4 * index, probe=lambda block, index=index: block.theta[index])
     time = run.read(time, model.EKF_ABORTS, 0)
-    time = end_checks(run, time, 5, 5)
+    time = end_checks(run, time, 4, 4)
     run.end(time + 200)
     return run
 
@@ -683,6 +691,8 @@ def run_skew():
     for number in range(6):
         run.isp(start(number, 0), 0, number)
         run.isp(start(number, 1), 1, number)
+    run.read(start(0, 0) + lines(run, 8), model.STATUS, 0, model.ST_SETTINGS_VALID)
+    run.read(start(0, 1) + lines(run, 8), model.STATUS, model.ST_SETTINGS_VALID, model.ST_SETTINGS_VALID)
 
     # frame 1, right 4 lines behind: a commit between the left and the right load point
     # waits for the next pair, and a second commit stays pending until both have loaded it
@@ -691,6 +701,7 @@ def run_skew():
     run.write_set(start(1, 0) + lines(run, 8), "third")
     time = run.commit(start(1, 0) + lines(run, 9))
     time = run.read(time + 400, model.CTRL, 1, 1)
+    time = run.commit(time)
     time = run.read(time, model.STATUS, model.ST_COMMIT_PENDING, model.ST_COMMIT_PENDING)
     time = run.write(time, model.HL0, 0x12345, slverr=True)
     time = run.read(time, model.HL0, run.sets[run.set_ids["third"]][model.HL0])
@@ -699,8 +710,18 @@ def run_skew():
     # frame 4, right 4 lines ahead: the same between the right and the left load point
     run.write_set(start(4, 1) + lines(run, 6) + 200, "fourth")
     run.commit(start(4, 1) + lines(run, 8))
-    time = max(start(5, 0), start(5, 1)) + lines(run, 25)
-    time = end_checks(run, time, 6, 6)
+
+    # the right camera stops after frame 5, so a set that only the left camera loads keeps
+    # the next commit pending
+    for number in (6, 7):
+        run.isp(run.frame_start(number), 0, number)
+    run.write_set(run.frame_start(5) + lines(run, 26), "base")
+    run.commit(run.frame_start(5) + lines(run, 27))
+    run.write_set(run.frame_start(6) + lines(run, 8), "second")
+    time = run.commit(run.frame_start(6) + lines(run, 9))
+    time = run.read(run.frame_start(7) + lines(run, 8), model.CTRL, 1, 1)
+    time = run.frame_start(7) + lines(run, 25)
+    time = end_checks(run, time, 8, 6)
     run.end(time + 200)
     return run
 
