@@ -39,7 +39,8 @@ set_timing_derate -late 1.05 -net_delay
 
 # CORE CLOCK INTERFACES
 
-# Port delays count from the mean clock arrival at the registers once the tree is built.
+# Port delays count from the mean clock arrival at the registers once the tree is built. The
+# flow reads this file again after the tree with ::clock_tree_built set to 1.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
