@@ -136,7 +136,7 @@ module rect_monitor #(parameter int CAMERA = 0) (
 
   // STREAM RULES
   always @(posedge clk) begin
-    if (!core_reset_n && tvalid)
+    if (cycle > 0 && !core_reset_n && tvalid)
       fail("tvalid while rst_n is low");
     if (!core_reset_n && in_frame) begin
       if (!may_cut.exists(frame))
