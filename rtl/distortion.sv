@@ -70,14 +70,14 @@ module distortion
   logic signed [Q_WIDTH+RF+1:0] x_product;
   logic signed [Q_WIDTH+RF+1:0] y_product;
 
-  multiplier #(.A_WIDTH(Q_WIDTH), .B_WIDTH(RF + 2), .STAGES(2), .LOW_DROP(PROJECT_DROP)) u_project_x (
+  multiplier #(.A_WIDTH(Q_WIDTH), .B_WIDTH(RF + 2), .STAGES(2), .LOW_DROP(PROJECT_DROP), .P_LSB(QF + RF - XF)) u_project_x (
     .clk (clk),
     .a   (recip_x),
     .b   ({1'b0, recip_value}),
     .p   (x_product)
   );
 
-  multiplier #(.A_WIDTH(Q_WIDTH), .B_WIDTH(RF + 2), .STAGES(2), .LOW_DROP(PROJECT_DROP)) u_project_y (
+  multiplier #(.A_WIDTH(Q_WIDTH), .B_WIDTH(RF + 2), .STAGES(2), .LOW_DROP(PROJECT_DROP), .P_LSB(QF + RF - XF)) u_project_y (
     .clk (clk),
     .a   (recip_y),
     .b   ({1'b0, recip_value}),
@@ -132,12 +132,18 @@ module distortion
   logic signed [SQUARE_HIGH-1:0] y_high;
   logic signed [SQUARE_LOW:0] x_low;
   logic signed [SQUARE_LOW:0] y_low;
-  logic signed [2*SQUARE_HIGH-1:0] x_high_square;
-  logic signed [2*SQUARE_HIGH-1:0] y_high_square;
-  logic signed [P_WIDTH:0] x_cross;
-  logic signed [P_WIDTH:0] y_cross;
-  logic signed [2*SQUARE_LOW+1:0] x_low_square;
-  logic signed [2*SQUARE_LOW+1:0] y_low_square;
+  logic signed [2*SQUARE_HIGH-1:0] x_high_full;
+  logic signed [2*SQUARE_HIGH-1:0] y_high_full;
+  logic signed [2*SQUARE_LOW+1:0] x_low_full;
+  logic signed [2*SQUARE_LOW+1:0] y_low_full;
+  logic signed [P_WIDTH:0] x_cross_full;
+  logic signed [P_WIDTH:0] y_cross_full;
+  logic [2*SQUARE_HIGH-3:0] x_high_square;
+  logic [2*SQUARE_HIGH-3:0] y_high_square;
+  logic [2*SQUARE_LOW-2:0] x_low_square;
+  logic [2*SQUARE_LOW-2:0] y_low_square;
+  logic signed [P_WIDTH-1:0] x_cross;
+  logic signed [P_WIDTH-1:0] y_cross;
   logic signed [2*P_WIDTH-1:0] x_square;
   logic signed [2*P_WIDTH-1:0] y_square;
 
@@ -145,19 +151,28 @@ module distortion
   assign y_high = y_offset[P_WIDTH-1:SQUARE_LOW];
   assign x_low = {1'b0, x_offset[SQUARE_LOW-1:0]};
   assign y_low = {1'b0, y_offset[SQUARE_LOW-1:0]};
+  assign x_high_full = x_high * x_high;
+  assign y_high_full = y_high * y_high;
+  assign x_low_full = x_low * x_low;
+  assign y_low_full = y_low * y_low;
+  assign x_cross_full = x_high * x_low;
+  assign y_cross_full = y_high * y_low;
 
+  // Bit 1 of a square is always zero, and its sign bit too, so neither is registered.
   always_ff @(posedge clk) begin
-    x_high_square <= x_high * x_high;
-    y_high_square <= y_high * y_high;
-    x_cross <= x_high * x_low;
-    y_cross <= y_high * y_low;
-    x_low_square <= x_low * x_low;
-    y_low_square <= y_low * y_low;
+    x_high_square <= {x_high_full[2*SQUARE_HIGH-2:2], x_high_full[0]};
+    y_high_square <= {y_high_full[2*SQUARE_HIGH-2:2], y_high_full[0]};
+    x_low_square <= {x_low_full[2*SQUARE_LOW-1:2], x_low_full[0]};
+    y_low_square <= {y_low_full[2*SQUARE_LOW-1:2], y_low_full[0]};
+    x_cross <= x_cross_full[P_WIDTH-1:0];
+    y_cross <= y_cross_full[P_WIDTH-1:0];
   end
 
   // STAGE 5: RADIUS SQUARED, K2 COPY
-  assign x_square = ((2 * P_WIDTH)'(x_high_square) <<< (2 * SQUARE_LOW)) + ((2 * P_WIDTH)'(x_cross) <<< (SQUARE_LOW + 1)) + (2 * P_WIDTH)'(x_low_square);
-  assign y_square = ((2 * P_WIDTH)'(y_high_square) <<< (2 * SQUARE_LOW)) + ((2 * P_WIDTH)'(y_cross) <<< (SQUARE_LOW + 1)) + (2 * P_WIDTH)'(y_low_square);
+  assign x_square = ((2 * P_WIDTH)'({x_high_square[2*SQUARE_HIGH-3:1], 1'b0, x_high_square[0]}) <<< (2 * SQUARE_LOW))
+    + ((2 * P_WIDTH)'(x_cross) <<< (SQUARE_LOW + 1)) + (2 * P_WIDTH)'({x_low_square[2*SQUARE_LOW-2:1], 1'b0, x_low_square[0]});
+  assign y_square = ((2 * P_WIDTH)'({y_high_square[2*SQUARE_HIGH-3:1], 1'b0, y_high_square[0]}) <<< (2 * SQUARE_LOW))
+    + ((2 * P_WIDTH)'(y_cross) <<< (SQUARE_LOW + 1)) + (2 * P_WIDTH)'({y_low_square[2*SQUARE_LOW-2:1], 1'b0, y_low_square[0]});
 
   logic [R2_WIDTH-1:0] radius;
   logic signed [31:0] k2_copy;
@@ -172,7 +187,7 @@ module distortion
   logic signed [31:0] k1_copy;
   logic [R2_WIDTH-1:0] radius_pipe [3];
 
-  multiplier #(.A_WIDTH(32), .B_WIDTH(R2_WIDTH + 1), .STAGES(2), .LOW_DROP(K2_DROP)) u_k2_product (
+  multiplier #(.A_WIDTH(32), .B_WIDTH(R2_WIDTH + 1), .STAGES(2), .LOW_DROP(K2_DROP), .P_LSB(K2_FRAC + R2F - AF)) u_k2_product (
     .clk (clk),
     .a   (k2_copy),
     .b   ({1'b0, radius}),
@@ -207,7 +222,7 @@ module distortion
   // STAGES 9-10: TIMES R^2
   logic signed [A_WIDTH+R2_WIDTH:0] term_product;
 
-  multiplier #(.A_WIDTH(A_WIDTH), .B_WIDTH(R2_WIDTH + 1), .STAGES(2), .LOW_DROP(TERM_DROP)) u_term_product (
+  multiplier #(.A_WIDTH(A_WIDTH), .B_WIDTH(R2_WIDTH + 1), .STAGES(2), .LOW_DROP(TERM_DROP), .P_LSB(AF + R2F - CF)) u_term_product (
     .clk (clk),
     .a   (coefficient),
     .b   ({1'b0, radius_pipe[2]}),
@@ -236,14 +251,14 @@ module distortion
   logic [31:0] cx_copy;
   logic [31:0] cy_copy;
 
-  multiplier #(.A_WIDTH(P_WIDTH), .B_WIDTH(C_WIDTH), .STAGES(2), .LOW_DROP(OFFSET_DROP)) u_term_x (
+  multiplier #(.A_WIDTH(P_WIDTH), .B_WIDTH(C_WIDTH), .STAGES(2), .LOW_DROP(OFFSET_DROP), .P_LSB(CF)) u_term_x (
     .clk (clk),
     .a   (x_pipe[7]),
     .b   (term),
     .p   (x_term)
   );
 
-  multiplier #(.A_WIDTH(P_WIDTH), .B_WIDTH(C_WIDTH), .STAGES(2), .LOW_DROP(OFFSET_DROP)) u_term_y (
+  multiplier #(.A_WIDTH(P_WIDTH), .B_WIDTH(C_WIDTH), .STAGES(2), .LOW_DROP(OFFSET_DROP), .P_LSB(CF)) u_term_y (
     .clk (clk),
     .a   (y_pipe[7]),
     .b   (term),

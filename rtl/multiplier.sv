@@ -3,7 +3,8 @@ module multiplier #(
   parameter int A_WIDTH = 24,
   parameter int B_WIDTH = 24,
   parameter int STAGES = 2,
-  parameter int LOW_DROP = 0                          // low bits of a left out of the low-half product (two or more stages)
+  parameter int LOW_DROP = 0,                         // low bits of a left out of the low-half product (two or more stages)
+  parameter int P_LSB = 0                             // product bits below this are not registered and read as zero
 ) (
   input  logic                              clk,
   input  logic signed [A_WIDTH-1:0]         a,
@@ -12,21 +13,20 @@ module multiplier #(
 );
 
   localparam int P_WIDTH = A_WIDTH + B_WIDTH;
+  localparam int KEPT = P_WIDTH - P_LSB;
   localparam int LOW_WIDTH = B_WIDTH / 2;
   localparam int HIGH_WIDTH = B_WIDTH - LOW_WIDTH;
   localparam int TAIL = (STAGES > 2) ? STAGES - 2 : 1;
 
-  logic signed [P_WIDTH-1:0] product;
+  logic signed [P_WIDTH-1:0] sum;
+  logic signed [KEPT-1:0] product;
+  logic signed [KEPT-1:0] result;
 
   generate
     if (STAGES == 1) begin : g_single
 
       // ONE STAGE
-      always_ff @(posedge clk) begin
-        product <= a * b;
-      end
-
-      assign p = product;
+      assign sum = a * b;
 
     end else begin : g_split
 
@@ -54,27 +54,36 @@ module multiplier #(
 
       assign low_extended = P_WIDTH'(low_product) <<< LOW_DROP;
       assign high_shifted = P_WIDTH'(high_product) <<< LOW_WIDTH;
+      assign sum = high_shifted + low_extended;
+
+    end
+  endgenerate
+
+  always_ff @(posedge clk) begin
+    product <= sum[P_WIDTH-1:P_LSB];
+  end
+
+  // OUTPUT DELAY
+  generate
+    if (STAGES <= 2) begin : g_direct
+      assign result = product;
+    end else begin : g_tail
+      logic signed [KEPT-1:0] delay [TAIL];
 
       always_ff @(posedge clk) begin
-        product <= high_shifted + low_extended;
-      end
-
-      // OUTPUT DELAY
-      if (STAGES == 2) begin : g_two
-        assign p = product;
-      end else begin : g_tail
-        logic signed [P_WIDTH-1:0] delay [TAIL];
-
-        always_ff @(posedge clk) begin
-          delay[0] <= product;
-          for (int i = 1; i < TAIL; i++) begin
-            delay[i] <= delay[i-1];
-          end
+        delay[0] <= product;
+        for (int i = 1; i < TAIL; i++) begin
+          delay[i] <= delay[i-1];
         end
-
-        assign p = delay[TAIL-1];
       end
 
+      assign result = delay[TAIL-1];
+    end
+
+    if (P_LSB == 0) begin : g_full
+      assign p = result;
+    end else begin : g_zero_low
+      assign p = {result, {P_LSB{1'b0}}};
     end
   endgenerate
 

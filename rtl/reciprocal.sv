@@ -93,23 +93,28 @@ module reciprocal
     end
   end
 
+  // The leading one of the mantissa and bit 9 of the seed are always set, so they are not registered.
+  logic [MF-1:0] fraction_1;
+  logic [8:0] seed_low_1;
   logic [MF:0] mantissa_1;
   logic [9:0] seed_1;
 
   always_ff @(posedge clk) begin
-    mantissa_1 <= mantissa;
-    seed_1 <= seed_rom[seed_index];
+    fraction_1 <= mantissa[MF-1:0];
+    seed_low_1 <= seed_rom[seed_index][8:0];
     x_pipe[0] <= x_scaled;
     y_pipe[0] <= y_scaled;
   end
 
   // STAGE 2: SEED TIMES W
   logic signed [32:0] seed_product;
-  logic [MF:0] mantissa_2;
+  logic [MF-1:0] fraction_2;
+  logic [MF-1:0] fraction_3;
+  logic [8:0] seed_low_2;
   logic [MF:0] mantissa_3;
   logic [9:0] seed_2;
 
-  multiplier #(.A_WIDTH(22), .B_WIDTH(11), .STAGES(1)) u_seed_product (
+  multiplier #(.A_WIDTH(22), .B_WIDTH(11), .STAGES(1), .P_LSB(8)) u_seed_product (
     .clk (clk),
     .a   ({1'b0, mantissa_1[MF -: 21]}),
     .b   ({1'b0, seed_1}),
@@ -117,10 +122,15 @@ module reciprocal
   );
 
   always_ff @(posedge clk) begin
-    mantissa_2 <= mantissa_1;
-    mantissa_3 <= mantissa_2;
-    seed_2 <= seed_1;
+    fraction_2 <= fraction_1;
+    fraction_3 <= fraction_2;
+    seed_low_2 <= seed_low_1;
   end
+
+  assign mantissa_1 = {1'b1, fraction_1};
+  assign mantissa_3 = {1'b1, fraction_3};
+  assign seed_1 = {1'b1, seed_low_1};
+  assign seed_2 = {1'b1, seed_low_2};
 
   // STAGE 3: FIRST STEP
   // 2 - p is taken as the ones' complement of p, one unit of 2^-30 low, so no adder is needed.
@@ -130,7 +140,7 @@ module reciprocal
 
   assign first_factor = ~seed_product[30:8];
 
-  multiplier #(.A_WIDTH(11), .B_WIDTH(24), .STAGES(1)) u_first_step (
+  multiplier #(.A_WIDTH(11), .B_WIDTH(24), .STAGES(1), .P_LSB(12)) u_first_step (
     .clk (clk),
     .a   ({1'b0, seed_2}),
     .b   ({1'b0, first_factor}),
@@ -143,7 +153,7 @@ module reciprocal
   logic signed [MF+22:0] check_product;
   logic [19:0] estimate_pipe [3];
 
-  multiplier #(.A_WIDTH(MF + 2), .B_WIDTH(21), .STAGES(2), .LOW_DROP(7)) u_check_product (
+  multiplier #(.A_WIDTH(MF + 2), .B_WIDTH(21), .STAGES(2), .LOW_DROP(7), .P_LSB(20)) u_check_product (
     .clk (clk),
     .a   ({1'b0, mantissa_3}),
     .b   ({1'b0, first_estimate}),
@@ -166,7 +176,7 @@ module reciprocal
   assign check_inverted = ~check_product[MF+19:0];
   assign correction = check_inverted[XF+19:20];
 
-  multiplier #(.A_WIDTH(21), .B_WIDTH(XF), .STAGES(1)) u_second_step (
+  multiplier #(.A_WIDTH(21), .B_WIDTH(XF), .STAGES(1), .P_LSB(21)) u_second_step (
     .clk (clk),
     .a   ({1'b0, estimate_pipe[1]}),
     .b   (correction),
