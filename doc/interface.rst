@@ -233,10 +233,11 @@ must take every beat.
 * A frame has ACTIVE_ROWS rows of 1,024 pixels. Output row r starts at the camera's input
   line r + 8.
 * Within a row the beats of one camera are two cycles apart, 1,024 beats in 2,047 cycles,
-  which is 57.6 Mpixel/s while the row runs. The first beat of row r leaves 39 or 40
-  cycles after the start of input line r + 8. Which of the two depends on the cycle parity
-  of the line start against the core's cycle parity, which starts anew at each ``rst_n``.
-  With an even LINE_PERIOD every row of a frame has the same offset.
+  which is 57.6 Mpixel/s while the row runs. The first beat of row r leaves a fixed number
+  of cycles after the start of input line r + 8, or one cycle more when the frame's
+  ``tuser`` beat falls in the other cycle parity, and always less than 64 cycles after it.
+  The core's cycle parity starts anew at each ``rst_n``. With an even LINE_PERIOD every
+  row of a frame has the same offset.
 * ``tuser`` is high with pixel 0 of row 0. ``tlast`` is high with pixel 1,023 of every row.
 * ``tvalid`` is low between rows and frames. The cycle alignment between the left and the
   right stream is free.

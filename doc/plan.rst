@@ -178,8 +178,8 @@ share every stage, and their pixels alternate cycle by cycle.
        one-stage multiplies), m y1 (two stages), correction and 1/W. X and Y are scaled
        by the same power of two.
    * - Distortion
-     - 15
-     - X/W and Y/W, squares, r2, k2 r2, a = k1 + k2 r2, c = a r2, x' c, then
+     - 14
+     - X/W and Y/W, half squares, r2, k2 r2, a = k1 + k2 r2, c = a r2, x' c, then
        x' + x' c + cx rounded to ``FRAC_BITS`` and saturated.
    * - Bank fetch
      - 2
@@ -197,13 +197,13 @@ share every stage, and their pixels alternate cycle by cycle.
      - 1
      - ``rect_<c>_t*`` registers.
 
-A ``row_start`` in cycle t gives the row's first source position in cycle t + 26, or
-t + 27 when t falls in the camera's own cycle. The coordinate path delivers positions in
+A ``row_start`` in cycle t gives the row's first source position in cycle t + 25, or
+t + 26 when t falls in the camera's own cycle. The coordinate path delivers positions in
 the other camera's cycle, so the pixel path takes 12 cycles to the port. The first beat of
-output row r therefore leaves 39 or 40 cycles after the start of input line r + 8
-(``row_start`` comes in cycle 1 of the line), depending on the cycle parity of the line
-start. The row's last beat leaves 2,046 cycles later, at most 2,086 cycles into the line,
-which is inside the shortest legal line period of 2,100 cycles. The frame timer's
+output row r therefore leaves about 38 cycles after the start of input line r + 8
+(``row_start`` comes in cycle 1 of the line), one cycle later when the line starts in the
+other cycle parity. The row's last beat leaves 2,046 cycles later, about 2,085 cycles into
+the line, which is inside the shortest legal line period of 2,100 cycles. The frame timer's
 ``frame_done`` in cycle 65 of line ACTIVE_ROWS + 8 comes after the last beat of the frame
 for every legal line period.
 
@@ -292,15 +292,19 @@ The bit-exact model of the coordinate path fixes these formats, with F = ``FRAC_
    * - r2
      - F - 8
      - Pixels squared.
-   * - k1 + k2 r2
+   * - a = k1 + k2 r2
      - F + 35
-     -
-   * - c = k1 r2 + k2 r2^2
+     - Limited to +-2^-18.
+   * - c = a r2 = k1 r2 + k2 r2^2
      - F + 14
-     - Saturated to +-8.
+     - Limited to [-2, 2).
    * - xs, ys
      - F
      - x' (1 + c) + cx, rounded half up, saturated to +-8,191 pixels.
+
+The limits on a and c are never reached within 1,024 pixels of the principal point,
+where k1 and k2 r2 each stay below 2^-19 for any register values. Further out a limited c
+still leaves the position outside the image, because \|c\| >= 2 needs r2 >= 2^19.
 
 The bound on the source position holds where W >= 2^-4, \|x'\| and \|y'\| stay below
 1,024 pixels and \|k1 r2\| + \|k2 r2^2\| is at most 1/2, which covers the whole image for
@@ -982,5 +986,10 @@ Known risks
   the planned 32,000 and above the 96,000 cells that the locked limit of 64,000 lets
   through. The outline grows with it to about 3,320 x 2,080 um. Sharing multipliers and
   registers is the first remedy, and the size limit must be settled before RTL freeze.
+* The line buffers run on the free clock, while the bank fetch and the bilinear stage
+  run on the gated rectification clock. Static timing treats the paths between them as
+  ordinary single-cycle paths, but a zero-delay simulation orders the two clocks by delta
+  cycles, and the RTL flattened for the mutant runs reads the banks one cycle off. Each
+  bank, the flops that drive its inputs and its capture flops must sit on one clock.
 * The first routed run left congested global routing cells in the central band near
   x = 1,150 to 1,340 um and y = 980 to 1,150 um, which the router resolved.
