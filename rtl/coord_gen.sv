@@ -30,9 +30,16 @@ module coord_gen
   assign row_index[1] = row_index_right;
 
   // SHARED STEP REGISTERS
+  // X and Y follow W by XY_LAG cycles, so the reciprocal of W is ready when they reach the projection.
+  localparam int XY_LAG = 6;
+
   logic step_camera;
   logic step_load;
   logic step_issue;
+  logic lag_load [XY_LAG];
+  logic lag_issue [XY_LAG];
+  logic xy_step_load;
+  logic xy_step_issue;
   logic signed [XY_WIDTH-1:0] step_x;
   logic signed [XY_WIDTH-1:0] step_y;
   logic signed [W_WIDTH-1:0] step_w;
@@ -108,27 +115,30 @@ module coord_gen
       assign base_x = zero ? XY_WIDTH'($signed(settings[c].h[2])) <<< OFFSET_SHIFT : next_x;
       assign base_y = zero ? XY_WIDTH'($signed(settings[c].h[5])) <<< OFFSET_SHIFT : next_y;
       assign base_w = zero ? W_WIDTH'($signed(settings[c].h[8])) <<< W_OFFSET_SHIFT : next_w;
-      assign operand_x = pending ? base_x : pixel_x;
-      assign operand_y = pending ? base_y : pixel_y;
+      assign operand_x = lag_load[XY_LAG-1] ? base_x : pixel_x;
+      assign operand_y = lag_load[XY_LAG-1] ? base_y : pixel_y;
       assign operand_w = pending ? base_w : pixel_w;
-      assign increment_x = XY_WIDTH'($signed(pending ? settings[c].h[1] : settings[c].h[0]));
-      assign increment_y = XY_WIDTH'($signed(pending ? settings[c].h[4] : settings[c].h[3]));
+      assign increment_x = XY_WIDTH'($signed(lag_load[XY_LAG-1] ? settings[c].h[1] : settings[c].h[0]));
+      assign increment_y = XY_WIDTH'($signed(lag_load[XY_LAG-1] ? settings[c].h[4] : settings[c].h[3]));
       assign increment_w = W_WIDTH'($signed(pending ? settings[c].h[7] : settings[c].h[6]));
 
       // ACCUMULATORS
       // Written one cycle after their camera's own cycle, in time for its next one.
       always_ff @(posedge clk) begin
         if (step_camera == 1'(c) && step_load) begin
-          pixel_x <= step_x;
-          pixel_y <= step_y;
           pixel_w <= step_w;
-          next_x <= sum_x;
-          next_y <= sum_y;
           next_w <= sum_w;
         end else if (step_camera == 1'(c) && step_issue) begin
+          pixel_w <= sum_w;
+        end
+        if (step_camera == 1'(c) && xy_step_load) begin
+          pixel_x <= step_x;
+          pixel_y <= step_y;
+          next_x <= sum_x;
+          next_y <= sum_y;
+        end else if (step_camera == 1'(c) && xy_step_issue) begin
           pixel_x <= sum_x;
           pixel_y <= sum_y;
-          pixel_w <= sum_w;
         end
       end
 
@@ -148,11 +158,25 @@ module coord_gen
       step_camera <= 1'b0;
       step_load <= 1'b0;
       step_issue <= 1'b0;
+      xy_step_load <= 1'b0;
+      xy_step_issue <= 1'b0;
+      for (int i = 0; i < XY_LAG; i++) begin
+        lag_load[i] <= 1'b0;
+        lag_issue[i] <= 1'b0;
+      end
       coord_tag <= '0;
     end else begin
       step_camera <= phase;
       step_load <= phase ? g_camera[1].load : g_camera[0].load;
       step_issue <= phase ? g_camera[1].issue : g_camera[0].issue;
+      lag_load[0] <= phase ? g_camera[1].load : g_camera[0].load;
+      lag_issue[0] <= phase ? g_camera[1].issue : g_camera[0].issue;
+      for (int i = 1; i < XY_LAG; i++) begin
+        lag_load[i] <= lag_load[i-1];
+        lag_issue[i] <= lag_issue[i-1];
+      end
+      xy_step_load <= lag_load[XY_LAG-1];
+      xy_step_issue <= lag_issue[XY_LAG-1];
       coord_tag.valid <= phase ? g_camera[1].issue : g_camera[0].issue;
       coord_tag.cam <= phase;
       coord_tag.first <= (issue_row == 10'd0) && (issue_column == 10'd0);
@@ -175,7 +199,8 @@ module coord_gen
   assign sum_w = step_w + step_increment_w;
 
   // OUTPUT
-  // The step register holds the pixel before its column step, which is the issued value.
+  // The step register holds the pixel before its column step, which is the issued value. coord_x and
+  // coord_y of a pixel come XY_LAG cycles after its coord_tag and coord_w.
   assign coord_x = step_x;
   assign coord_y = step_y;
   assign coord_w = step_w;

@@ -30,11 +30,9 @@ module reciprocal
   localparam logic signed [Q_WIDTH-1:0] Q_LIMIT = Q_WIDTH'((64'sd1 <<< (Q_WIDTH - 1)) - 1);
   localparam logic signed [Q_WIDTH-1:0] Q_FLOOR = -Q_LIMIT;
 
-  // TAG AND PASSENGERS
+  // TAG PIPELINE
   tag_t tag_pipe [LATENCY];
   logic valid_pipe [LATENCY];
-  logic signed [Q_WIDTH-1:0] x_pipe [LATENCY];
-  logic signed [Q_WIDTH-1:0] y_pipe [LATENCY];
 
   // STAGE 1: NORMALIZE AND SEED
   logic w_valid;
@@ -43,10 +41,7 @@ module reciprocal
   logic [MF:0] mantissa;
   logic [6:0] seed_index;
   logic [9:0] seed_rom [128];
-  logic signed [43:0] x_shifted;
-  logic signed [43:0] y_shifted;
-  logic signed [Q_WIDTH-1:0] x_scaled;
-  logic signed [Q_WIDTH-1:0] y_scaled;
+  logic [2:0] exponent_pipe [LATENCY-1];
 
   assign w_valid = !coord_w[44] && (coord_w[43:W_BASE] != '0);
 
@@ -73,26 +68,6 @@ module reciprocal
     end
   endgenerate
 
-  assign x_shifted = (coord_x >>> exponent) >>> Q_SHIFT;
-  assign y_shifted = (coord_y >>> exponent) >>> Q_SHIFT;
-
-  always_comb begin
-    x_scaled = x_shifted[Q_WIDTH-1:0];
-    if (x_shifted > 44'(Q_LIMIT)) begin
-      x_scaled = Q_LIMIT;
-    end
-    if (x_shifted < 44'(Q_FLOOR)) begin
-      x_scaled = Q_FLOOR;
-    end
-    y_scaled = y_shifted[Q_WIDTH-1:0];
-    if (y_shifted > 44'(Q_LIMIT)) begin
-      y_scaled = Q_LIMIT;
-    end
-    if (y_shifted < 44'(Q_FLOOR)) begin
-      y_scaled = Q_FLOOR;
-    end
-  end
-
   // The leading one of the mantissa and bit 9 of the seed are always set, so they are not registered.
   logic [MF-1:0] fraction_1;
   logic [8:0] seed_low_1;
@@ -102,8 +77,7 @@ module reciprocal
   always_ff @(posedge clk) begin
     fraction_1 <= mantissa[MF-1:0];
     seed_low_1 <= seed_rom[seed_index][8:0];
-    x_pipe[0] <= x_scaled;
-    y_pipe[0] <= y_scaled;
+    exponent_pipe[0] <= exponent;
   end
 
   // STAGE 2: SEED TIMES W
@@ -192,14 +166,47 @@ module reciprocal
     recip_value <= refined[RF + 21:21];
   end
 
-  // PASSENGER PIPELINE
+  // STAGE 7: X AND Y SCALED BY 2^(4-k)
+  // X and Y arrive from coord_gen LATENCY - 1 cycles after W, when the exponent of their pixel leaves the pipeline.
+  logic signed [43:0] x_shifted;
+  logic signed [43:0] y_shifted;
+  logic signed [Q_WIDTH-1:0] x_scaled;
+  logic signed [Q_WIDTH-1:0] y_scaled;
+  logic [2:0] late_exponent;
+
   always_ff @(posedge clk) begin
-    for (int i = 1; i < LATENCY; i++) begin
-      x_pipe[i] <= x_pipe[i-1];
-      y_pipe[i] <= y_pipe[i-1];
+    for (int i = 1; i < LATENCY - 1; i++) begin
+      exponent_pipe[i] <= exponent_pipe[i-1];
     end
   end
 
+  assign late_exponent = exponent_pipe[LATENCY-2];
+  assign x_shifted = (coord_x >>> late_exponent) >>> Q_SHIFT;
+  assign y_shifted = (coord_y >>> late_exponent) >>> Q_SHIFT;
+
+  always_comb begin
+    x_scaled = x_shifted[Q_WIDTH-1:0];
+    if (x_shifted > 44'(Q_LIMIT)) begin
+      x_scaled = Q_LIMIT;
+    end
+    if (x_shifted < 44'(Q_FLOOR)) begin
+      x_scaled = Q_FLOOR;
+    end
+    y_scaled = y_shifted[Q_WIDTH-1:0];
+    if (y_shifted > 44'(Q_LIMIT)) begin
+      y_scaled = Q_LIMIT;
+    end
+    if (y_shifted < 44'(Q_FLOOR)) begin
+      y_scaled = Q_FLOOR;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recip_x <= x_scaled;
+    recip_y <= y_scaled;
+  end
+
+  // TAG AND W VALID
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < LATENCY; i++) begin
@@ -218,7 +225,5 @@ module reciprocal
 
   assign recip_tag = tag_pipe[LATENCY-1];
   assign recip_valid = valid_pipe[LATENCY-1];
-  assign recip_x = x_pipe[LATENCY-1];
-  assign recip_y = y_pipe[LATENCY-1];
 
 endmodule
