@@ -311,7 +311,7 @@ The bound on the source position holds where W >= 2^-4, \|x'\| and \|y'\| stay b
 a principal point inside it and a radial factor of at least 0.5. In units of 1/8 LSB the
 error sources are the output rounding (4), the projection and its floors (about 3.1 on
 x', with a gain of 1.5 to 4.5 into xs), and the floors and truncated products of r2, a, c
-and x' c (about 3.9 together). With every source at its limit and the largest gain the
+and x' c (about 3.8 together). With every source at its limit and the largest gain the
 sum is 2.9 LSB. The sources do not line up in practice, and we state the bound as 1 LSB in
 both coordinates over that region. A worst-case bound of 1 LSB would take two more guard
 bits on every multiplier operand, about 10% of the path.
@@ -330,7 +330,7 @@ image also comes out outside. It fails on a perturbed h00.
    * - 10
      - 0.81
    * - 12
-     - 0.78
+     - 0.77
    * - 14
      - 0.76
 
@@ -752,8 +752,9 @@ and measured far more than this estimate.
      - 3,319.2 x 2,079.0
 
 The filter (3,965 flops), ``settings_sync`` (2,757) and ``distortion`` (2,039) hold the
-most flops. The coordinate path alone synthesizes to 33,302, 36,888 and 40,795 cells at
-F = 10, 12 and 14, most of it in the eight wide multipliers of the distortion stage. A
+most flops. The coordinate path alone now synthesizes to 30,911, 33,851 and 37,375 cells
+at F = 10, 12 and 14, most of it in the six wide multipliers and two squares of the
+distortion stage. A
 path that holds 1 LSB needs operands of about F + 12 significant bits in every product,
 so the coordinate path cannot shrink to its planned share. The known risks below carry
 the consequence for the size limit.
