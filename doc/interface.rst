@@ -508,6 +508,9 @@ The homographies map output pixel (u, v) to X = h00 u + h01 v + h02,
 Y = h10 u + h11 v + h12 and W = h20 u + h21 v + h22. The undistorted source offset is
 x' = X/W, y' = Y/W from the principal point, and with r2 = x'^2 + y'^2 the source position
 is xs = x' (1 + k1 r2 + k2 r2^2) + cx and ys = y' (1 + k1 r2 + k2 r2^2) + cy.
+The bit-exact model of the coordinate path gives xs and ys to the last bit. It stays
+within 1 LSB (2^-FRAC_BITS pixel) of these formulas wherever W >= 2^-4, \|x'\| and
+\|y'\| are below 1,024 pixels and \|k1 r2\| + \|k2 r2^2\| <= 1/2.
 
 Legal frame settings are LINE_PERIOD >= 2,100, ACTIVE_ROWS >= 16 and
 FRAME_LINES >= ACTIVE_ROWS + 16. Other values are not specified.
