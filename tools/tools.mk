@@ -23,7 +23,11 @@ endef
 # EQUIVALENCE
 # $(1) run folder (a real path), $(2) netlist to prove, with the scan outputs
 # already taken off. The reference is the RTL without them too, since the RTL
-# ties them low and the layout drives them from the chains.
+# ties them low and the layout drives them from the chains. Both designs start
+# from the resets, because registers without a reset may power up in states
+# that the RTL never reaches. Where the reference findings name values that the
+# RTL leaves open (x, undriven, full_case, parallel_case), those may take any
+# value.
 define eqcheck_command
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTH_EXE) ref --top $(DESIGN_TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
@@ -32,6 +36,8 @@ define eqcheck_command
 	  || { tail -20 $(1)/ref.log; exit 1; }
 	cp $(2) $(1)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/in/findings.txt; then \
+	  echo dont_care > $(1)/golden_x; else echo free > $(1)/golden_x; fi
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -40,11 +46,13 @@ define eqcheck_command
 	  "verilog_design2_top: '$(DESIGN_TOP)'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: $$(cat $(1)/golden_x)" \
 	  "coarse_cells: true" \
 	  "clock: [clk, pclk]" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
+	  "reset: {$(subst @, ,$(subst $(space),$(comma)@,$(foreach reset,$(DESIGN_RESETS),$(reset):@0)))}" \
+	  "reset_cycles: 4" \
 	  "hints: ['in/stages']" \
 	  "report_json: eqcheck.json" \
 	  "log_file: eqcheck.log" \
