@@ -8,6 +8,7 @@ DESIGN_TOP := sumbawa_rect
 DESIGN_FILES ?= $(if $(wildcard $(ROOT_DIR)/design.json),$(addprefix $(ROOT_DIR)/,$(shell \
   python3 -c 'import json; print(" ".join(json.load(open("$(ROOT_DIR)/design.json"))["files"]))')))
 DESIGN_PARAMETERS ?=
+DESIGN_RESETS := rst_n presetn
 FLOW_SDC ?= $(ROOT_DIR)/constraints/func.sdc
 SYNTH_SDC ?= $(FLOW_SDC)
 SDC_HELPER_DIR := /opt/signoff
