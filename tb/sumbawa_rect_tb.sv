@@ -185,15 +185,18 @@ module sumbawa_rect_tb;
   end
 
   // PORTS AROUND RESETS
-  // feat_ready is 0 while rst_n is low and must be back 1 within five edges of
-  // the release. While presetn is low apb_ready and irq stay 0.
+  // The core reset leaves its synchronizer two clk edges after rst_n rises, and
+  // feat_ready rises one cycle later, so it is first seen high at the fourth
+  // rising edge. While presetn is low apb_ready and irq stay 0.
   int core_high_edges = 0;
 
   always @(posedge clk) begin
     if (cycle > 0 && !rst_n && feat_ready)
       fail("feat_ready while rst_n is low");
-    if (rst_n && core_high_edges >= 5 && !feat_ready)
+    if (rst_n && core_high_edges >= 3 && !feat_ready)
       fail("feat_ready low outside reset");
+    if (rst_n && core_high_edges < 3 && feat_ready)
+      fail($sformatf("feat_ready high %0d edges after the rst_n release", core_high_edges + 1));
     core_high_edges <= rst_n ? core_high_edges + 1 : 0;
   end
 
