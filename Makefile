@@ -1,0 +1,39 @@
+# Sumbawa-RECT build, checks and hand-off views
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+SIGNOFF_CONFIG := signoff/sumbawa_rect.toml
+SIGNOFF_OUT := build/signoff
+SIGNOFF_CORES := 8
+
+include flow/flow.mk
+
+.PHONY: all ci model-test signoff-lock signoff-function signoff-early signoff clean
+
+all: place
+
+# CONTINUOUS INTEGRATION
+# Sources, bench and model tests first, then the layout through placement.
+ci: signoff-lock model-test signoff-function place eqcheck signoff-early
+
+signoff-lock:
+	signoff lock
+
+model-test:
+	$(PYTHON) model/test_precision.py
+	$(PYTHON) model/test_ekf.py
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+
+signoff-early: early-def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/placed.def --out $(SIGNOFF_OUT)/early
+
+# SIGN-OFF
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
+
+clean:
+	rm -rf build/*
