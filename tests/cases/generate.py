@@ -798,7 +798,26 @@ def run_commit_reset():
             run.optional.add((0, number + 1))
             run.optional.add((1, number + 1))
         run.same((0, number + 1), (1, number + 1))
-    time = run.frame_start(len(offsets)) + lines(run, 25)
+
+    # Both resets together in the same window clear the request or the staged set, so the
+    # next frame stays idle and SETTINGS_LOST stays clear. A new commit restores the frame after.
+    first = len(offsets)
+    both_offsets = [4, 6, 8, 10, 12]
+    for number in range(first + 1, first + 2 * len(both_offsets) + 1):
+        run.isp(run.frame_start(number), 0, number, scene=0)
+        run.isp(run.frame_start(number, 1, 0, 1), 1, number, scene=0)
+    for index, offset in enumerate(both_offsets):
+        number = first + 2 * index
+        target = variants[index % 2]
+        run.write_set(run.frame_start(number) + lines(run, 24), target)
+        commit = run.frame_start(number) + lines(run, 25)
+        run.event(commit, EV_APB_WRITE, model.CTRL, 1, 0x100)
+        run.apb_slot(commit)
+        run.reset_both(commit + offset, 4, 4)
+        run.read(commit + 600, model.STATUS, 0, model.ST_SETTINGS_LOST | model.ST_COMMIT_PENDING)
+        run.write_set(run.frame_start(number + 1) + lines(run, 24), target)
+        run.commit(run.frame_start(number + 1) + lines(run, 25))
+    time = run.frame_start(first + 2 * len(both_offsets)) + lines(run, 25)
     run.end(time + 200)
     return run
 
