@@ -46,7 +46,7 @@ module rect_monitor #(parameter int CAMERA = 0) (
   bit [15:0] candidates = 0;
   bit checked = 0;
 
-  string name = CAMERA == 0 ? "left" : "right";
+  string name = CAMERA == 0 ? string'("left") : string'("right");
 
   function automatic void fail(string text);
     errors++;

@@ -315,7 +315,7 @@ module sumbawa_rect_tb;
         end
         EV_SAME_SET:
           same_set_pairs.push_back('{item.a >> 16, item.a & 'hFFFF, item.b >> 16, item.b & 'hFFFF});
-        EV_EXPECT_IRQ:
+        EV_EXPECT_IRQ, EV_POWER_WINDOW:
           misc_queue.push_back(item);
         EV_END: begin
           end_cycle = item.at;
@@ -579,6 +579,8 @@ module sumbawa_rect_tb;
   endtask
 
   // OTHER EVENTS
+  // The power window spans rows in which both line writers and both output
+  // streams run, as they do through most of a full-size frame.
   task automatic run_misc();
     bench_event_t item;
     while (misc_queue.size() > 0) begin
@@ -586,6 +588,10 @@ module sumbawa_rect_tb;
       wait_cycle(item.at);
       if (item.kind == EV_EXPECT_IRQ && irq !== item.a[0])
         fail($sformatf("event %0d: irq %0d, expected %0d", item.index, irq, item.a[0]));
+      if (item.kind == EV_POWER_WINDOW && item.a == 0)
+        $display("FIGURE power_from_ns %0d", longint'($realtime));
+      if (item.kind == EV_POWER_WINDOW && item.a == 1)
+        $display("FIGURE power_to_ns %0d", longint'($realtime));
     end
   endtask
 

@@ -15,6 +15,7 @@ package sumbawa_tb_pkg;
   localparam int EV_FIGURES = 'h0A;
   localparam int EV_GEOMETRY = 'h0B;            // a = active rows, b = line period
   localparam int EV_RESET_BOTH = 'h0C;
+  localparam int EV_POWER_WINDOW = 'h0D;            // a = 0 start, 1 end
   localparam int EV_SAME_SET = 'h10;
   localparam int EV_END = 'hFF;
 

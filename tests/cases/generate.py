@@ -25,6 +25,7 @@ EV_EXPECT_IRQ = 0x09
 EV_FIGURES = 0x0A
 EV_GEOMETRY = 0x0B
 EV_RESET_BOTH = 0x0C
+EV_POWER_WINDOW = 0x0D
 EV_SAME_SET = 0x10
 EV_END = 0xFF
 
@@ -377,6 +378,8 @@ def run_workload():
     for number in range(frames - 1):
         start = run.frame_start(number, 1, 0, 1)
         run.tracked_records(start + (run.frame_lines + 2) * run.line_period, 256, THETA_TRUE, seed=number)
+    run.event(run.frame_start(2) + lines(run, 8), EV_POWER_WINDOW, 0)
+    run.event(run.frame_start(2) + lines(run, 16), EV_POWER_WINDOW, 1)
     done = run.frame_start(frames - 1) + (run.active_rows + 9) * run.line_period
     time = done
     time = run.read(time, model.STATUS, 0, model.ST_DEADLINE_MISS | model.ST_RECORD_DROP | model.ST_EKF_ABORT)
