@@ -9,10 +9,8 @@ module isp_source #(parameter int CAMERA = 0) (
 
   int frame_id = -1;                        // id of the newest frame start sent
   longint frame_start = 0;                  // cycle of its tuser beat
-  int scene = 0;
   int line_period = 2100;
   int active_rows = 16;
-  bit busy = 0;
 
   initial begin
     tdata = 8'd0;
@@ -45,23 +43,19 @@ module isp_source #(parameter int CAMERA = 0) (
     longint at;
     int beats;
     logic last;
-    busy = 1;
     start = cycle;
     for (int row = 0; row < active_rows; row++) begin
       at = start + longint'(row) * line_period;
       beats = (mode == ISP_LONG_LINE && row == error_row) ? PIXELS + 2 : PIXELS;
       for (int x = 0; x < beats; x++) begin
-        if (mode == ISP_CUT && row == error_row && x == error_beat) begin
-          busy = 0;
+        if (mode == ISP_CUT && row == error_row && x == error_beat)
           return;
-        end
         last = (x == beats - 1);
         if (mode == ISP_SHORT_LINE && row == error_row)
           last = (x == error_beat) || (x == beats - 1);
         if (row == 0 && x == 0) begin
           frame_id = id;
           frame_start = at;
-          scene = scene_id;
         end
         beat(at, source_pixel(CAMERA, scene_id, row, x), row == 0 && x == 0, last);
         at = at + 2;
@@ -69,7 +63,6 @@ module isp_source #(parameter int CAMERA = 0) (
           at = at + longint'(beat_gap(scene_id, row, x));
       end
     end
-    busy = 0;
   endtask
 
 endmodule
