@@ -2,19 +2,14 @@
 
 import copy
 import heapq
-import math
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import coord  # noqa: E402
 import ekf  # noqa: E402
 import pixel  # noqa: E402
-
-try:
-    import coord  # noqa: E402
-except ImportError:
-    coord = None
 
 PIXELS = 1024
 LOAD_LINE = 6
@@ -146,40 +141,16 @@ def frame_geometry(image):
     return image[LINE_PERIOD] & 0xFFF, image[FRAME_SIZE] & 0x3FF, (image[FRAME_SIZE] >> 16) & 0x3FF
 
 
-def float_coord(settings, u, v, frac_bits):
-    """Floating-point source position, used only where the coordinate model is missing."""
-    h = settings["h"]
-    x = h[0] * 2.0 ** -28 * u + h[1] * 2.0 ** -28 * v + h[2] * 2.0 ** -18
-    y = h[3] * 2.0 ** -28 * u + h[4] * 2.0 ** -28 * v + h[5] * 2.0 ** -18
-    w = h[6] * 2.0 ** -40 * u + h[7] * 2.0 ** -40 * v + h[8] * 2.0 ** -28
-    xn = x / w
-    yn = y / w
-    r2 = xn * xn + yn * yn
-    factor = 1.0 + settings["k1"] * 2.0 ** -50 * r2 + settings["k2"] * 2.0 ** -70 * r2 * r2
-    limit = 8191 << frac_bits
-    xs = max(-limit, min(limit, math.floor((xn * factor + settings["cx"] * 2.0 ** -16) * 2 ** frac_bits)))
-    ys = max(-limit, min(limit, math.floor((yn * factor + settings["cy"] * 2.0 ** -16) * 2 ** frac_bits)))
-    return xs, ys
-
-
-def source_position(settings, u, v, frac_bits):
-    if coord is not None:
-        return coord.coord_pixel(settings, u, v, frac_bits)
-    return float_coord(settings, u, v, frac_bits)
-
-
 def rectify(settings, image, active_rows, frac_bits):
     """Rows of one rectified frame and its count of out-of-window pixels."""
     rows = []
     outside = 0
     for v in range(active_rows):
         line = []
-        if coord is not None and hasattr(coord, "coord_row"):
-            positions = coord.coord_row(settings, v, frac_bits)
-            positions = list(zip((int(x) for x in positions[0]), (int(y) for y in positions[1])))
-        else:
-            positions = [source_position(settings, u, v, frac_bits) for u in range(PIXELS)]
-        for src_x, src_y in positions:
+        columns_x, columns_y = coord.coord_row(settings, v, frac_bits)
+        for src_x, src_y in zip(columns_x, columns_y):
+            src_x = int(src_x)
+            src_y = int(src_y)
             value, oow = pixel.sample(image, src_x, src_y, v, active_rows, frac_bits)
             line.append(value)
             outside += int(oow)

@@ -859,9 +859,8 @@ def main(names):
         run.write_files()
         if show:
             summary(run)
-        print("%s: %d events, %d frames, FRAC_BITS %d, end at cycle %d%s" % (
-            name, len(run.events), len(run.block.frames), run.frac_bits, run.end_cycle,
-            "" if model.coord is not None else " (coordinate model missing: floating-point positions)"))
+        print("%s: %d events, %d frames, FRAC_BITS %d, end at cycle %d" % (
+            name, len(run.events), len(run.block.frames), run.frac_bits, run.end_cycle))
 
 
 if __name__ == "__main__":
