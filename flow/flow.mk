@@ -45,13 +45,13 @@ REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/$(DESIGN_TOP)/base
 CHECKS := $(FLOW_BUILD)/checks
 
 export FLOW_DIR FLOW_BUILD FLOW_SDC NETLIST
-
-# The layout times the shift paths too, so the constraints leave the test
-# controls free.
-export TEST_CONTROLS := free
 export NUM_CORES := $(FLOW_THREADS)
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+# The layout times the shift paths too, so its runs leave the test controls
+# free in the constraints. Sign-off runs keep their own setting.
+LAYOUT_ENV := TEST_CONTROLS=free
+
+ORFS := $(LAYOUT_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
         WORK_HOME=$(ORFS_WORK) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth outline floorplan place cts route final eqcheck early-def flow-checks clean-flow
@@ -114,7 +114,7 @@ endef
 
 define run_placed_checks
 	$(write_placed_def)
-	PLACED_DB=$(RESULTS)/3_place.odb $(call layout_command,$(FLOW_DIR)/placed_checks.tcl) \
+	$(LAYOUT_ENV) PLACED_DB=$(RESULTS)/3_place.odb $(call layout_command,$(FLOW_DIR)/placed_checks.tcl) \
 	  > $(CHECKS)/placed_checks.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/placed_checks.log; \
 	  [ $$status -eq 0 ] || { tail -5 $(CHECKS)/placed_checks.log; exit 1; }
 	FLOORPLAN_DEF_FILE=$(FLOW_BUILD)/placed.def $(call layout_command,$(ROOT_DIR)/scripts/check_floorplan.tcl) \
