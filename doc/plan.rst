@@ -728,36 +728,42 @@ grid (3.78 um) and the site (0.48 um) that is 405 rows, 2,449.44 x 1,530.90 um
 (estimate, utilization 52.1%). The outline is fixed at RTL freeze from the synthesized
 netlist's area.
 
-The first placement run synthesized the RTL as it stood then, with not every unit final,
-and measured far more than this estimate.
+The placement runs synthesize the RTL as it stands, and they measured far more than this
+estimate. The first run took the RTL before every unit was final, and the latest is a
+clean build of the main branch.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 20 25
+   :widths: 46 18 18 18
 
    * - Figure
      - Plan
      - First run
+     - Latest run
    * - Cells without buffers and ties
      - 32,000
      - 137,708
+     - 91,813
    * - Flops
      - 4,500
      - 15,744
+     - 12,770
    * - Standard cell area at scan flop size (mm^2)
      - 0.566
      - 2.20
+     - 1.59
    * - Core at 52% and 1.6:1 (um)
      - 2,449 x 1,531
      - 3,319.2 x 2,079.0
+     - 3,027.8 x 1,893.8
 
-The filter (3,965 flops), ``settings_sync`` (2,757) and ``distortion`` (2,039) hold the
-most flops. The coordinate path alone now synthesizes to 30,911, 33,851 and 37,375 cells
-at F = 10, 12 and 14, most of it in the six wide multipliers and two squares of the
-distortion stage. A
-path that holds 1 LSB needs operands of about F + 12 significant bits in every product,
-so the coordinate path cannot shrink to its planned share. The known risks below carry
-the consequence for the size limit.
+The settings crossing (2,757 flops in ``settings_sync``), the filter (2,751) and the
+distortion stage (2,039) hold the most flops. The coordinate path alone synthesizes to
+30,911, 33,851 and 37,375 cells at F = 10, 12 and 14, most of it in the six wide
+multipliers and two squares of the distortion stage. A path that holds 1 LSB needs
+operands of about F + 12 significant bits in every product, so the coordinate path cannot
+shrink to its planned share. The known risks below carry the consequence for the size
+limit.
 
 Macro stack
 -----------
@@ -831,9 +837,9 @@ gives, in core coordinates:
      - 1,518.12
      - 191.34
 
-For the first run's outline, 2,079.0 um high, every row keeps its height and the
-central band grows to 912.42 um (y = 516.42 to 1,428.84). The left group then starts at
-y = 1,561.14 and the east part is 1,730 um wide.
+For the latest run's outline, 1,893.78 um high, every row keeps its height and the
+central band grows to 727.20 um (y = 516.42 to 1,243.62). The feature stores then start
+at y = 1,243.62, the left group at y = 1,375.92, and the east part is 1,439 um wide.
 
 Standard cells keep 10 um from a macro's pin edge and 20 um from its other edges. Macros
 keep R0 and MX only.
@@ -912,7 +918,8 @@ Strap width and pitch come from the static IR analysis at the workload's activit
 3% drop on each rail as the limit. The grid starts from 2.2 um TopMetal1 straps at
 75.6 um pitch and, over the macros, 2.0 um Metal5 straps at 20 um pitch for each net,
 which take about a fifth of Metal5 above the macros. These values stand until the IR
-analysis has run. That limit is the block's share. The chip's TopMetal2
+analysis has run. The flow's own power report of the latest routed run gives 0.37 W and
+0.57 W at its two corners (estimate, without the workload's activity). That limit is the block's share. The chip's TopMetal2
 grid adds its own drop on top.
 
 
@@ -926,8 +933,8 @@ Clock tree
   the read path.
 * Skew among the core registers should stay under 150 ps. Our own script measures skew,
   insertion delay and the hold buffers' share of cell area (under 10%).
-* The first routed run built the ``clk`` tree with 2.37 to 2.43 ns of insertion delay and
-  59 ps of skew, and the ``pclk`` tree with 1.17 to 1.19 ns and 22 ps.
+* The latest routed run built the ``clk`` tree with 2.12 to 2.19 ns of insertion delay
+  and 67 ps of skew, and the ``pclk`` tree with 1.34 to 1.36 ns and 24 ps.
 * Crossing paths carry no skew requirement beyond the ``set_max_delay`` bound.
 
 
@@ -983,14 +990,16 @@ Known risks
   ``rst_n``. If ``rst_n`` ends between the two cameras' load points of one frame pair,
   each later pair joins one camera's frame with the other camera's next frame, and a
   commit then starts one camera a frame ahead of the other.
-* The first synthesis gave 137,708 cells without buffers and ties, more than four times
-  the planned 32,000 and above the 96,000 cells that the locked limit of 64,000 lets
-  through. The outline grows with it to about 3,320 x 2,080 um. Sharing multipliers and
-  registers is the first remedy, and the size limit must be settled before RTL freeze.
+* The design synthesizes to about three times the planned 32,000 cells (91,813 without
+  buffers and ties in the latest run, 137,708 in the first), close to the 96,000 cells
+  that the locked limit of 64,000 lets through. The outline grows with it to about
+  3,030 x 1,890 um. Sharing multipliers and registers is the remedy in hand, and the size
+  limit must be settled before RTL freeze.
 * The line buffers run on the free clock, while the bank fetch and the bilinear stage
   run on the gated rectification clock. Static timing treats the paths between them as
   ordinary single-cycle paths, but a zero-delay simulation orders the two clocks by delta
   cycles, and the RTL flattened for the mutant runs reads the banks one cycle off. Each
   bank, the flops that drive its inputs and its capture flops must sit on one clock.
-* The first routed run left congested global routing cells in the central band near
-  x = 1,150 to 1,340 um and y = 980 to 1,150 um, which the router resolved.
+* Global routing overflows at first in the central band (13,322 tracks in the latest run)
+  and needs its extra iterations to clear, which left 11 tracks on 8 edges before a
+  detailed route without violations.
