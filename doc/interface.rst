@@ -290,7 +290,8 @@ Records use a valid and ready handshake. A record transfers in a ``clk`` cycle w
      - right v
 
 * ``feat_ready`` is 1 except while ``rst_n`` is low and for one cycle after the core reset
-  is released.
+  is released. It rises at the third rising ``clk`` edge after ``rst_n`` rises, so the
+  first record can transfer at the fourth.
 * ``feat_last`` is high with the last record of a frame's list. That beat carries a record
   too. A frame with no records has no transfer and starts no pass.
 * The first 256 records of a list are stored. The 257th and later records of the same
@@ -665,8 +666,8 @@ Resets
      - Core events during the reset appear in STATUS after the release. The events of a
        snapshot that was in flight when ``presetn`` asserted can be lost.
    * - After release
-     - The reset synchronizer releases after two ``clk`` edges. ``feat_ready`` rises one
-       cycle later. Line writers and frame timers wait for the next ``tuser``. Both
+     - The reset synchronizer releases at the second rising ``clk`` edge after ``rst_n``
+       rises, and ``feat_ready`` rises at the third. Line writers and frame timers wait for the next ``tuser``. Both
        streams stay idle until a commit has loaded at each camera's load point. A commit
        request still pending is copied from the unchanged settings registers.
      - The APB slave leaves reset at the second rising ``pclk`` edge after ``presetn``
