@@ -54,12 +54,29 @@
   "bench": {
     "top": "sumbawa_rect_tb",
     "files": [
+      "tb/sumbawa_tb_pkg.sv",
+      "tb/isp_source.sv",
+      "tb/rect_monitor.sv",
       "tb/sumbawa_rect_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=2",
+      "+test=stream_errors",
+      "+test=records",
+      "+test=late_last",
+      "+test=commit_only",
+      "+test=skew",
+      "+test=commit_presetn",
+      "+test=commit_reset"
     ]
   },
   "spec": "doc/plan.rst",

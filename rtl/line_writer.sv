@@ -103,9 +103,14 @@ module line_writer #(
   end
 
   // WORD PACKING
+  // Each byte lane is written through a constant select. Yosys writes a
+  // variable part-select back with a negative start index, which Verilator
+  // then reads as 0, so the mutant runs would lose the packed pixels.
   always_ff @(posedge clk) begin
-    if (accept && pixel[2:0] != 3'd7) begin
-      pack[8*pixel[2:0] +: 8] <= beat_data;
+    for (int lane = 0; lane < 7; lane++) begin
+      if (accept && pixel[2:0] == 3'(lane)) begin
+        pack[8*lane +: 8] <= beat_data;
+      end
     end
   end
 
