@@ -652,8 +652,8 @@ Resets
        ``apb_slverr``, ``apb_rdata`` and the snapshots.
    * - Cleared later
      - Nothing.
-     - The settings registers take their reset values at the third ``pclk`` edge after
-       ``presetn`` falls.
+     - The settings registers take their reset values two ``pclk`` cycles after the first
+       edge that samples ``presetn`` low, at the third rising edge after it falls.
    * - While low
      - ``feat_ready`` = 0, rectified streams idle, ISP beats ignored. The APB port works.
        Registers 0x100 to 0x124 and SETTINGS_VALID read 0, and a pending commit stays
