@@ -31,6 +31,10 @@ export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
+# Repairs aim a fifth under the slew and capacitance limits, which one long
+# net missed by 12 ps at sign-off without a margin.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1

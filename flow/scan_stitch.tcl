@@ -64,6 +64,24 @@ proc remove_dead_drivers { net } {
   }
 }
 
+# A buffer between a scan port and the chain, as every other port has one.
+# The port placer ran before the chains existed, so these ports got none.
+proc buffer_port { bterm input_net output_net } {
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set name "[string map {[ _ ] {}} [$bterm getName]]_buffer"
+  set buffer [odb::dbInst_create $::block $master $name]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $output_net
+  set core [$::block getCoreArea]
+  set pin [$bterm getBBox]
+  set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 proc is_first_stage { inst } {
   set name [string map {\\ ""} [$inst getName]]
   foreach part $::first_stage_names {
@@ -122,11 +140,13 @@ dict for {port chains} $domain_chains {
     }
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set previous [$scan_in getNet]
-    if { $previous eq "NULL" } {
-      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-      $scan_in connect $previous
+    set port_net [$scan_in getNet]
+    if { $port_net eq "NULL" } {
+      set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $port_net
     }
+    set previous [odb::dbNet_create $block "scan_chain_${chain}_in"]
+    buffer_port $scan_in $port_net $previous
     foreach inst $flops {
       [$inst findITerm SCD] connect $previous
       set previous [net_of_output [$inst findITerm Q] "scan_chain_${chain}_[llength $flops]_[$inst getId]"]
@@ -138,7 +158,12 @@ dict for {port chains} $domain_chains {
       $scan_out disconnect
       remove_dead_drivers $old
     }
-    $scan_out connect $previous
+    set port_net [odb::dbNet_create $block "scan_chain_${chain}_out"]
+    $scan_out connect $port_net
+    buffer_port $scan_out $previous $port_net
     puts "scan chain $chain on $port: [llength $flops] flops, last [[lindex $flops end] getName]"
   }
 }
+
+# The port buffers join the supplies by the grid's connection rules.
+global_connect
