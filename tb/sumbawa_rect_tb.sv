@@ -341,7 +341,9 @@ module sumbawa_rect_tb;
 
   // APB MASTER
   // Every transfer has one setup cycle, and apb_ready must come in the second
-  // access cycle. A presetn during the transfer abandons it.
+  // access cycle. A transfer whose setup is sampled at the first pclk edge after
+  // presetn rises meets the slave still in reset and takes one wait state more.
+  // A presetn during the transfer abandons it.
   bit apb_busy = 0;
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -387,7 +389,7 @@ module sumbawa_rect_tb;
     apb_sel = 1'b0;
     apb_enable = 1'b0;
     apb_write = 1'b0;
-    if (!aborted && waits != 1)
+    if (!aborted && waits != (start_now ? 2 : 1))
       fail($sformatf("APB access to %03h took %0d wait states", address, waits));
   endtask
 
