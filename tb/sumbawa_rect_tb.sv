@@ -388,10 +388,19 @@ module sumbawa_rect_tb;
     @(negedge pclk);
     apb_sel = 1'b0;
     apb_enable = 1'b0;
-    apb_write = 1'b0;
     if (!aborted && waits != (start_now ? 2 : 1))
       fail($sformatf("APB access to %03h took %0d wait states", address, waits));
   endtask
+
+  // Between transfers the bus carries random address, data and direction with
+  // apb_sel low, which the slave must ignore.
+  always @(negedge pclk) begin
+    if (!apb_busy) begin
+      apb_addr = 12'($urandom);
+      apb_wdata = $urandom;
+      apb_write = 1'($urandom);
+    end
+  end
 
   task automatic apb_check(bench_event_t item, bit write, logic [11:0] address, logic [31:0] data,
                            logic [31:0] mask, bit expect_slverr, bit may_abort, bit start_now);
