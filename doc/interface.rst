@@ -671,8 +671,10 @@ Resets
        streams stay idle until a commit has loaded at each camera's load point. A commit
        request still pending is copied from the unchanged settings registers.
      - The APB slave leaves reset at the second rising ``pclk`` edge after ``presetn``
-       rises. An access whose setup phase is sampled at the first edge takes two wait
-       states, and a write in it takes effect. Later accesses take one. The settings
+       rises. An access whose setup phase falls in the first two ``pclk`` cycles gets
+       extra wait states until then and completes normally, with a write taking effect.
+       A setup phase sampled at the first edge gives two wait states, one sampled at the
+       second edge the usual one. The settings
        registers read their reset values while the core keeps the committed set, so
        software must write them again before the next commit.
 

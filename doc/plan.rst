@@ -995,11 +995,6 @@ Known risks
   that the locked limit of 64,000 lets through. The outline grows with it to about
   3,030 x 1,890 um. Sharing multipliers and registers is the remedy in hand, and the size
   limit must be settled before RTL freeze.
-* The line buffers run on the free clock, while the bank fetch and the bilinear stage
-  run on the gated rectification clock. Static timing treats the paths between them as
-  ordinary single-cycle paths, but a zero-delay simulation orders the two clocks by delta
-  cycles, and the RTL flattened for the mutant runs reads the banks one cycle off. Each
-  bank, the flops that drive its inputs and its capture flops must sit on one clock.
 * Global routing overflows at first in the central band (13,322 tracks in the latest run)
   and needs its extra iterations to clear, which left 11 tracks on 8 edges before a
   detailed route without violations.
