@@ -2,7 +2,7 @@
 module sumbawa_rect
   import sumbawa_pkg::*;
 #(
-  parameter int FRAC_BITS = 12
+  parameter int FRAC_BITS = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,
