@@ -122,9 +122,9 @@ First review
      - None. The limit is twice the estimate because synthesis settings alone move the
        count by half. The planned size is held by the FRAC_BITS step and the cell count
        reported in the README.
-     - Synthesis in the placement run: cell count without buffers and ties. The latest
-       clean build gives 91,813, close to what the limit lets through, which the plan
-       lists as a known risk.
+     - Synthesis in the placement run: cell count without buffers and ties. A clean
+       build at FRAC_BITS 12 gave 91,813, close to what the limit lets through, so
+       FRAC_BITS is set to 10. The plan lists the size as a known risk.
 
 Second review
 =============

@@ -10,9 +10,10 @@ filter (EKF) turns the vertical residuals of matched point pairs into a correcti
 right camera's rotation, and the right homography is rebuilt for the next frame.
 
 The block is one flat level, top module ``sumbawa_rect``, in IHP SG13G2 at 115.2 MHz. It
-holds ten SRAM macros and about 32,000 standard cells (estimate). Its one parameter,
-``FRAC_BITS``, is the sub-pixel width of the coordinate datapath, planned at 12 and
-accepted from 10 to 14. We do not harden partitions, because the bank read path and the
+holds ten SRAM macros and was planned at about 32,000 standard cells (estimate). Its one
+parameter, ``FRAC_BITS``, is the sub-pixel width of the coordinate datapath. It was
+planned at 12 and is accepted from 10 to 14. We set it to 10, the accepted value nearest
+the planned cell count, because the design at 12 synthesized to 91,813 cells. We do not harden partitions, because the bank read path and the
 pass-through bus both cross most of the die.
 
 What is seen at the ports and registers is specified in the interface specification.
@@ -228,7 +229,8 @@ F sets the bilinear weights. A weight error of 2^-F on a step of 255 between two
 moves the output by at most 255 x 2^-F output LSB, which is 0.25 at F = 10, 0.06 at F = 12
 and 0.016 at F = 14. Below 10 the position quantization alone changes the rounding of
 many output pixels, and above 14 the multipliers grow with no visible gain. This is the
-accepted range. Throughput does not depend on F.
+accepted range. Throughput does not depend on F. At the chosen F = 10 a source LSB is
+1/1,024 pixel and the weight quantization moves the output by at most a quarter LSB.
 
 Accumulator guard bits
 ----------------------
@@ -739,7 +741,7 @@ clean build of the main branch.
    * - Figure
      - Plan
      - First run
-     - Latest run
+     - Latest run (F = 12)
    * - Cells without buffers and ties
      - 32,000
      - 137,708
@@ -762,8 +764,9 @@ distortion stage (2,039) hold the most flops. The coordinate path alone synthesi
 30,911, 33,851 and 37,375 cells at F = 10, 12 and 14, most of it in the six wide
 multipliers and two squares of the distortion stage. A path that holds 1 LSB needs
 operands of about F + 12 significant bits in every product, so the coordinate path cannot
-shrink to its planned share. The known risks below carry the consequence for the size
-limit.
+shrink to its planned share. The step from F = 12 to F = 10 saves about 2,900 cells in
+this path and two bits in every datapath register behind it, which is why we chose 10.
+The known risks below carry the consequence for the size limit.
 
 Macro stack
 -----------
@@ -991,10 +994,10 @@ Known risks
   each later pair joins one camera's frame with the other camera's next frame, and a
   commit then starts one camera a frame ahead of the other.
 * The design synthesizes to about three times the planned 32,000 cells (91,813 without
-  buffers and ties in the latest run, 137,708 in the first), close to the 96,000 cells
-  that the locked limit of 64,000 lets through. The outline grows with it to about
-  3,030 x 1,890 um. Sharing multipliers and registers is the remedy in hand, and the size
-  limit must be settled before RTL freeze.
+  buffers and ties at F = 12 in the latest run, 137,708 in the first), close to the
+  96,000 cells that the locked limit of 64,000 lets through. The outline grows with it to
+  about 3,030 x 1,890 um. The step to F = 10 and shared multipliers and registers are the
+  remedies in hand, and the outline is set from the synthesized area at RTL freeze.
 * Global routing overflows at first in the central band (13,322 tracks in the latest run)
   and needs its extra iterations to clear, which left 11 tracks on 8 edges before a
   detailed route without violations.
