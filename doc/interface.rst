@@ -249,7 +249,8 @@ Output pixel value
 ------------------
 
 The coordinate path maps output pixel (u, v) of row v to a source position (xs, ys) in
-source pixels with F = ``FRAC_BITS`` fractional bits, as the plan describes. With
+source pixels with F = ``FRAC_BITS`` fractional bits, as the plan describes. The block
+is built with ``FRAC_BITS`` = 10. With
 xi = floor(xs), yi = floor(ys) and the fractions fx, fy (integers 0 to 2^F - 1):
 
 * A pixel whose W is below 2^-4 has no valid projection. Its source position is
