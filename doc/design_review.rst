@@ -112,7 +112,7 @@ First review
      - One frame timer served both cameras. With the right sensor 4 lines behind, right
        output row 760 read rows 749 to 751 from slots that passed the window test without
        a flag, and a larger skew put the load point inside the right output frame.
-     - Each camera has its own frame timer, driven by its own stream, and loads at its own
+     - Each camera has its own frame timer, driven by its stream, and loads at its
        load point.
      - ``test=skew``: right sensor 4 lines behind and 4 lines ahead.
    * - DR-12

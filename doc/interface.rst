@@ -16,7 +16,7 @@ Ports
 
 Budgets are the external delays of the port, against the clock named in the table, in
 functional mode. The block has the rest of the period less 0.26 ns of uncertainty. Inputs
-are driven by a sg13g2_buf_4 and outputs drive 20 fF. In scan shift every scan port has
+are driven by a sg13g2_buf_4 and outputs drive 20 fF. In scan shift each scan port has
 10 ns in and 10 ns out of a 40 ns period.
 
 .. list-table::
@@ -647,7 +647,7 @@ Resets
      - 4 ``clk`` cycles.
      - 4 ``pclk`` cycles.
    * - Cleared at assertion
-     - Every ``clk`` register with a reset: staged and active settings, frame timers, line
+     - All ``clk`` registers with a reset: staged and active settings, frame timers, line
        writers, stores, EKF state, counters, the commit acknowledge.
      - The commit request, STATUS bits 2 to 10, IRQ_ENABLE, ``irq``, ``apb_ready``,
        ``apb_slverr``, ``apb_rdata`` and the snapshots.
@@ -679,7 +679,7 @@ Resets
        registers read their reset values while the core keeps the committed set, so
        software must write them again before the next commit.
 
-With both resets low together every register of both domains is cleared, both streams
+With both resets low together all registers of both domains is cleared, both streams
 stay idle until a new commit has loaded, and SETTINGS_LOST stays clear.
 
 The minimum lengths cover the two synchronizer stages of each domain, the three

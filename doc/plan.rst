@@ -3,7 +3,7 @@ Sumbawa-RECT plan
 =================
 
 Sumbawa-RECT rectifies the two 8-bit luma streams of a stereo camera and tracks the
-rotation between the two cameras. For every output pixel it maps the rectified position
+rotation between the two cameras. For each output pixel it maps the rectified position
 back into the camera image through a homography and a radial distortion model, and
 interpolates the source pixel from a 16-line buffer. Once a frame an extended Kalman
 filter (EKF) turns the vertical residuals of matched point pairs into a correction of the
@@ -25,7 +25,7 @@ Data flow
 * The line writer of each camera packs eight ISP pixels into a 64-bit word and writes it
   into one of that camera's four 512x64 banks. The bank is chosen by row parity and word
   parity, and the four banks hold a window of 16 input lines.
-* The frame timer of each camera counts that camera's input lines from its own start of
+* The frame timer of each camera counts that camera's input lines from its start of
   frame. It starts output row r at input line r + 8 and gives the load point at input
   line 6.
 * The coordinate generator steps X, Y and W of the camera's homography per output pixel.
@@ -49,7 +49,7 @@ The two cameras share the coordinate path and alternate cycles. A free-running `
 bit marks a left cycle (0) or a right cycle (1). In a left cycle the left banks are read
 and the right banks are written, and the other way round. Each camera therefore gets one
 output pixel every second cycle, which is the sensors' pixel clock, and each camera keeps
-its own homography accumulators, row state and frame timer.
+separate homography accumulators, row state and frame timer.
 
 A frame is 800 lines of 2,400 cycles, or 1,920,000 cycles, which is 60.0 frames per second
 at 115.2 MHz. A line carries 1,024 pixels at one per two cycles (2,048 cycles) and 352
@@ -112,7 +112,7 @@ pending and is copied into the staging registers in one ``clk`` edge, on the acc
 follows the synchronized request. The statistics snapshot (ten words and eight event
 bits) is written only on capture and stays stable until the APB side has taken it after
 the synchronized acknowledge. In both cases the data are stable at least two destination
-edges before the enable that samples them, and every crossing path is bounded by
+edges before the enable that samples them, and each crossing path is bounded by
 ``set_max_delay`` of one core period (8.68 ns).
 
 .. list-table::
@@ -206,7 +206,7 @@ output row r therefore leaves about 38 cycles after the start of input line r + 
 other cycle parity. The row's last beat leaves 2,046 cycles later, about 2,085 cycles into
 the line, which is inside the shortest legal line period of 2,100 cycles. The frame timer's
 ``frame_done`` in cycle 65 of line ACTIVE_ROWS + 8 comes after the last beat of the frame
-for every legal line period.
+for any legal line period.
 
 A dozen multipliers sit in this path. Their coefficients come from the active settings
 registers in the ``clk`` domain, and each multiplier gets its own registered copy where the
@@ -363,7 +363,7 @@ register times 2^-N.
      - 40
      - +-2^-9 per px
      - Rotation terms over the focal length, up to 1/512 per pixel. The LSB keeps the W
-       steps at 40 fractional bits, above F + 21 for every accepted F.
+       steps at 40 fractional bits, above F + 21 for any accepted F.
    * - k1
      - 50
      - +-2^-19 per px^2
@@ -594,7 +594,7 @@ Frame timing
 ============
 
 All frame events are timed on the output frame, which trails the input by 8 lines. Each
-camera has its own frame timer, driven by its own ``tuser``, so a skew between the
+camera has its own frame timer, driven by its ``tuser``, so a skew between the
 sensors needs no alignment. With the default settings (LINE_PERIOD 2,400, ACTIVE_ROWS 768,
 FRAME_LINES 800) the events of one camera fall on these input lines, counted from its
 ``tuser``:
@@ -683,7 +683,7 @@ leave the bank channel, instead of 256.
    * - Slack
      - about 1.0
 
-The macro clock pins sit on their own branches of the clock tree, which may arrive up to
+The macro clock pins sit on separate branches of the clock tree, which may arrive up to
 0.3 ns early and add that to the slack. After global placement a script moves each
 capture flop to its pin, in two rows outside the 10 um keep-out. In the first placement
 run that left the farthest capture flop 34.9 um from its pin, where global placement
@@ -731,7 +731,7 @@ grid (3.78 um) and the site (0.48 um) that is 405 rows, 2,449.44 x 1,530.90 um
 netlist's area.
 
 The placement runs synthesize the RTL as it stands, and they measured far more than this
-estimate. The first run took the RTL before every unit was final, and the latest is a
+estimate. The first run took the RTL before all units were final, and the latest is a
 clean build of the main branch.
 
 .. list-table::
@@ -765,7 +765,7 @@ distortion stage (2,039) hold the most flops. The coordinate path alone synthesi
 multipliers and two squares of the distortion stage. A path that holds 1 LSB needs
 operands of about F + 12 significant bits in every product, so the coordinate path cannot
 shrink to its planned share. The step from F = 12 to F = 10 saves about 2,900 cells in
-this path and two bits in every datapath register behind it, which is why we chose 10.
+this path and two bits in each datapath register behind it, which is why we chose 10.
 The known risks below carry the consequence for the size limit.
 
 Macro stack
@@ -781,7 +781,7 @@ channel. The right group sits at the south edge, the left group at the north edg
 the feature stores sit back to back with the left group's inner row with their pins down
 onto the central band. The floorplan script places the south group up from the south
 edge and the north group down from the north edge, about 10 um from each edge, and snaps
-every row to the row grid (11.34 um and 12.78 um of margin here), so the central band
+each row to the row grid (11.34 um and 12.78 um of margin here), so the central band
 takes what is left. For the outline above that
 gives, in core coordinates:
 
@@ -840,7 +840,7 @@ gives, in core coordinates:
      - 1,518.12
      - 191.34
 
-For the latest run's outline, 1,893.78 um high, every row keeps its height and the
+For the latest run's outline, 1,893.78 um high, each row keeps its height and the
 central band grows to 727.20 um (y = 516.42 to 1,243.62). The feature stores then start
 at y = 1,243.62, the left group at y = 1,375.92, and the east part is 1,439 um wide.
 
@@ -912,7 +912,7 @@ The grid carries VDD and VSS only.
 * Metal1 rails follow the standard cell rows.
 * TopMetal1 straps run north-south across the whole die and are the block's supply pins.
   The chip's TopMetal2 grid joins them. Nothing of the block is drawn on TopMetal2.
-* Metal5 straps run east-west and cross every SRAM, joining its ``VDD!``, ``VDDARRAY!``
+* Metal5 straps run east-west and cross each SRAM, joining its ``VDD!``, ``VDDARRAY!``
   and ``VSS!`` stripes on Metal4. Metal5 is the only layer that crosses the macros, so
   these straps are kept as sparse as the IR drop allows.
 * The standard cell rows join TopMetal1 through via stacks where the straps cross them.
@@ -921,9 +921,9 @@ Strap width and pitch come from the static IR analysis at the workload's activit
 3% drop on each rail as the limit. The grid starts from 2.2 um TopMetal1 straps at
 75.6 um pitch and, over the macros, 2.0 um Metal5 straps at 20 um pitch for each net,
 which take about a fifth of Metal5 above the macros. These values stand until the IR
-analysis has run. The flow's own power report of the latest routed run gives 0.37 W and
+analysis has run. The flow's power report of the latest routed run gives 0.37 W and
 0.57 W at its two corners (estimate, without the workload's activity). That limit is the block's share. The chip's TopMetal2
-grid adds its own drop on top.
+grid adds its drop on top.
 
 
 Clock tree
@@ -932,9 +932,9 @@ Clock tree
 * One tree for ``clk`` with its root at the pin on the south edge of the east part, and
   one for ``pclk`` from the north pin into the east part, where its registers sit.
 * Leaves are clustered by at most 8, the kit's fanout limit.
-* The macro clock pins sit on their own branches, which may run up to 0.3 ns early for
+* The macro clock pins sit on separate branches, which may run up to 0.3 ns early for
   the read path.
-* Skew among the core registers should stay under 150 ps. Our own script measures skew,
+* Skew among the core registers should stay under 150 ps. A project script measures skew,
   insertion delay and the hold buffers' share of cell area (under 10%).
 * The latest routed run built the ``clk`` tree with 2.12 to 2.19 ns of insertion delay
   and 67 ps of skew, and the ``pclk`` tree with 1.34 to 1.36 ns and 24 ps.
@@ -954,7 +954,7 @@ No chain mixes clocks, so none needs a lockup latch, and no chain ends on a sync
 first stage. In the first placement run the ``clk`` chains held 2,036 or 2,037 flops each
 and the ``pclk`` chain 1,487 (the settings image of 1,088 bits, the status snapshot and
 the APB logic). In the RTL ``scan_out`` is tied to 0, and the chains are stitched in the
-layout. A scan shift simulation flushes every chain.
+layout. A scan shift simulation flushes all eight chains.
 
 Three clock gates are instances of ``clock_gate`` (sg13g2_slgcp_1) with the test enable
 on ``scan_en``:
@@ -987,7 +987,7 @@ Known risks
   straps. Congestion at the channel mouths is judged at global routing, and soft
   blockages at the mouths are the first remedy.
 * The coefficients fan out from the settings registers into a dozen multipliers.
-* The EKF loop grows with every pipeline stage that timing adds. The plan leaves four
+* The EKF loop grows with each pipeline stage that timing adds. The plan leaves four
   cycles.
 * The frame pairs of the commit rule are formed by the order of the load points after
   ``rst_n``. If ``rst_n`` ends between the two cameras' load points of one frame pair,
