@@ -111,7 +111,8 @@ def reciprocal(x, y, w, frac_bits):
     d = low >> (f["mf"] + 20 - f["df"])
     assert abs(d) < (1 << (f["xf"] - 1))
     r = ((y1 << f["df"]) + y1 * d) >> (20 + f["df"] - f["rf"])
-    assert (1 << (f["rf"] - 1)) <= r < (1 << (f["rf"] + 1))
+    # For a mantissa of all ones the truncated estimate lands one LSB below 0.5.
+    assert (1 << (f["rf"] - 1)) - 1 <= r < (1 << f["rf"])
     return valid, r, xq, yq
 
 
