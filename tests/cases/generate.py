@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Testbench event, settings, record and expected-row files: generate.py [--summary] [run ...]"""
+"""Testbench event, settings, record and expected-row files for the runs of the bench."""
 
+import argparse
 import math
 import os
 import random
@@ -46,11 +47,10 @@ RECORD_RCY = 384.0
 def frac_bits_of_design():
     """FRAC_BITS default of the top module, which the bench builds without override."""
     path = os.path.join(ROOT, "rtl", "sumbawa_rect.sv")
-    if os.path.exists(path):
-        match = re.search(r"FRAC_BITS\s*=\s*(\d+)", open(path).read())
-        if match:
-            return int(match.group(1))
-    return 12
+    match = re.search(r"FRAC_BITS\s*=\s*(\d+)", open(path).read())
+    if not match:
+        raise SystemExit("no FRAC_BITS default in %s" % path)
+    return int(match.group(1))
 
 
 # SETTINGS SETS
@@ -851,17 +851,26 @@ def summary(run):
             " theta %s" % frame.theta if frame.camera else "", " may be cut" if frame.may_cut else ""))
 
 
-def main(names):
-    show = "--summary" in names
-    names = [name for name in names if not name.startswith("--")]
-    for name in names or sorted(RUNS):
+def main():
+    global OUT
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--summary", action="store_true", help="list the frames of each run and their sets")
+    parser.add_argument("--out", default=OUT, help="folder for the files (default: this folder)")
+    parser.add_argument("runs", nargs="*", metavar="run", help="runs to write (default: all): " + " ".join(sorted(RUNS)))
+    args = parser.parse_args()
+    for name in args.runs:
+        if name not in RUNS:
+            parser.error("no run named %s" % name)
+    OUT = args.out
+    os.makedirs(OUT, exist_ok=True)
+    for name in args.runs or sorted(RUNS):
         run = RUNS[name]()
         run.write_files()
-        if show:
+        if args.summary:
             summary(run)
         print("%s: %d events, %d frames, FRAC_BITS %d, end at cycle %d" % (
             name, len(run.events), len(run.block.frames), run.frac_bits, run.end_cycle))
 
 
 if __name__ == "__main__":
-    main(sys.argv[1:])
+    main()
