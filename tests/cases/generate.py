@@ -625,19 +625,31 @@ def run_late_last():
     run = Run("late_last")
     run.write_set(40, "base")
     run.commit(40)
+    run.write(1000, model.IRQ_ENABLE, model.ST_DEADLINE_MISS)
     for number in range(6):
         run.frame_pair(number)
     load = [right_load_point(run, number) for number in range(6)]
 
     # frame 0: the pass still runs at the load point of frame 1 and loads at frame 2
     run.tracked_records(load[1] - 300, 200, THETA_TRUE, seed=40, gap=4)
+    run.expect_irq(load[1] - 100, 0)
     time = run.read(load[1] + 1000, model.STATUS, model.ST_DEADLINE_MISS, model.ST_DEADLINE_MISS | model.ST_EKF_ABORT)
+    run.expect_irq(time, 1)
     time = run.write(time, model.STATUS, 0x7FC)
+    run.expect_irq(time + 200, 0)
     time = run.read(load[2] + 1000, model.STATUS, model.ST_EKF_DONE, model.ST_DEADLINE_MISS | model.ST_EKF_DONE)
     time = run.write(time, model.STATUS, 0x7FC)
 
-    # frame 2: feat_last after the load point of frame 3, so the result loads at frame 4
-    run.tracked_records(load[3] + 3000, 96, THETA_TRUE, seed=41, gap=40)
+    # frame 2: feat_last after the load point of frame 3. No pass runs at that load point,
+    # so DEADLINE_MISS stays clear and the result loads at frame 4.
+    late = load[3] + 3000
+    run.tracked_records(late, 96, THETA_TRUE, seed=41, gap=40)
+    time = run.read(load[3] + 1000, model.STATUS, 0, model.ST_DEADLINE_MISS | model.ST_EKF_DONE)
+    time = run.read(late + lines(run, 4), model.STATUS, model.ST_EKF_DONE, model.ST_DEADLINE_MISS | model.ST_EKF_DONE)
+    for index in range(3):
+        time = run.read(time, model.THETA0 + 4 * index, probe=lambda block, index=index: block.theta[index])
+    time = run.read(load[4] + 1000, model.STATUS, model.ST_EKF_DONE, model.ST_DEADLINE_MISS | model.ST_EKF_DONE)
+    run.expect_irq(time, 0)
 
     # frame 4: an ordinary list after the late one
     run.tracked_records(load[5] - lines(run, 4), 64, THETA_TRUE, seed=42)
@@ -645,6 +657,7 @@ def run_late_last():
     for index in range(3):
         time = run.read(time, model.THETA0 + 4 * index, probe=lambda block, index=index: block.theta[index])
     time = run.read(time, model.EKF_ABORTS, 0)
+    time = run.read(time, model.STATUS, model.ST_EKF_DONE, model.ST_DEADLINE_MISS | model.ST_EKF_DONE | model.ST_EKF_ABORT)
     time = end_checks(run, time, 6, 6)
     run.end(time + 200)
     return run
