@@ -111,6 +111,15 @@ def settings_set(variant, active_rows, frame_lines, line_period):
             k2 = fixed(1.0e-12, 70)
             cx = fixed(511.5, 16)
             cy = fixed(center[1], 16)
+        elif variant == "slant" and camera == 0:
+            # The source row runs from 9.13 rows above the output row at u = 0 to 9.87 below
+            # it at u = 1023, so every offset of the window rule and both ends of a row are used.
+            h = identity_homography()
+            h[0] = fixed(1.0006, 28)
+            h[2] = fixed(-0.6, 18)
+            h[3] = fixed(19.0 / 1023, 28)
+            h[5] = fixed(-9.13, 18)
+            k1 = k2 = cx = cy = 0
         else:
             angles = [rng.uniform(-2.5e-3, 2.5e-3), rng.uniform(-3e-3, 3e-3), rng.uniform(-3e-3, 3e-3)]
             h = homography(angles, FOCAL * rng.uniform(0.995, 1.005), center)
@@ -581,7 +590,7 @@ def run_stream_errors():
 
 def run_records():
     run = Run("records")
-    run.write_set(40, "base")
+    run.write_set(40, "slant")
     run.commit(40)
     for number in range(5):
         run.frame_pair(number)
