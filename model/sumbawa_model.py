@@ -141,11 +141,11 @@ def frame_geometry(image):
     return image[LINE_PERIOD] & 0xFFF, image[FRAME_SIZE] & 0x3FF, (image[FRAME_SIZE] >> 16) & 0x3FF
 
 
-def rectify(settings, image, active_rows, frac_bits):
-    """Rows of one rectified frame and its count of out-of-window pixels."""
+def rectify(settings, image, active_rows, frac_bits, row_count=None):
+    """Rows of one rectified frame (its first row_count rows) and their count of out-of-window pixels."""
     rows = []
     outside = 0
-    for v in range(active_rows):
+    for v in range(active_rows if row_count is None else row_count):
         line = []
         columns_x, columns_y = coord.coord_row(settings, v, frac_bits)
         for src_x, src_y in zip(columns_x, columns_y):
@@ -176,6 +176,7 @@ class Frame:
         self.done_time = None
         self.rows = None
         self.may_cut = False          # output may end early at rst_n
+        self.cut_rows = None          # rows sent before a tuser cut the output frame short
 
 
 class BlockModel:
@@ -332,6 +333,7 @@ class BlockModel:
     def on_tuser(self, time, frame):
         if time <= self.ignore_until:
             return
+        self.cut_short(time, self.running[frame.camera])
         frame.epoch = self.epoch
         self.running[frame.camera] = frame
         if frame.mode == "cut_early":
@@ -339,6 +341,20 @@ class BlockModel:
         geometry = self.active[frame.camera] or self.staged or self.registers
         line_period = frame_geometry(geometry)[0]
         self.at(time + LOAD_LINE * line_period, "load_point", frame)
+
+    def cut_short(self, time, frame):
+        """A tuser during the output rows: the row in flight drains, later rows never start."""
+        if frame is None or frame.done_time is None or frame.done_time <= time or frame.epoch != self.epoch:
+            return
+        line_period, _, active_rows = frame_geometry(frame.settings)
+        started = 0
+        for row in range(active_rows):
+            row_line = frame.start + (ROW_DELAY + row) * line_period
+            if row_line <= time < row_line + 64:
+                raise ValueError("tuser at cycle %d falls where row %d may or may not have started" % (time, row))
+            if row_line < time:
+                started = row + 1
+        frame.cut_rows = started
 
     def load_pair(self, camera):
         """Frame-pair rule at one load point. Returns the set loaded here, if any."""
@@ -397,6 +413,8 @@ class BlockModel:
         if frame.epoch != self.epoch:
             return
         self.oow[frame.camera] = min(0xFFFFFFFF, self.oow[frame.camera] + outside)
+        if frame.cut_rows is not None:
+            return
         self.frame_count[frame.camera] = (self.frame_count[frame.camera] + 1) & 0xFFFF
         if frame.camera == 1:
             self.last_done_theta = list(frame.theta)
@@ -449,4 +467,4 @@ class BlockModel:
             homography = [image[HR0 + 4 * index] for index in range(9)]
         camera = camera_settings(image, frame.camera, homography)
         source = source_image(frame.camera, frame.scene, active_rows)
-        return rectify(camera, source, active_rows, self.frac_bits)
+        return rectify(camera, source, active_rows, self.frac_bits, frame.cut_rows)

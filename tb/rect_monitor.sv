@@ -17,6 +17,7 @@ module rect_monitor #(parameter int CAMERA = 0) (
   bit any_frame [int];
   bit may_cut [int];                        // frame may end early at rst_n
   bit optional [int];                       // frame may be missing
+  int cut_short [int];                      // rows of a frame that a tuser cuts short
   bit [15:0] frame_sets [int];
   int dump_frame = -1;
   int dump_row = -1;
@@ -64,6 +65,10 @@ module rect_monitor #(parameter int CAMERA = 0) (
     end
     if (row_index == ROW_OPTIONAL) begin
       optional[frame_id] = 1;
+      return;
+    end
+    if (row_index == ROW_CUT_SHORT) begin
+      cut_short[frame_id] = int'(checksum);
       return;
     end
     expected[{8'(set), 16'(frame_id), 16'(row_index)}] = checksum;
@@ -147,7 +152,11 @@ module rect_monitor #(parameter int CAMERA = 0) (
     end
     if (tvalid) begin
       if (tuser) begin
-        if (in_frame)
+        // A frame that its input cut short ends at a row boundary after exactly the
+        // rows that had started, the row in flight included.
+        if (in_frame && cut_short.exists(frame) && column == 0 && row == cut_short[frame])
+          finish_frame();
+        else if (in_frame)
           fail($sformatf("tuser in row %0d pixel %0d of frame %0d", row, column, frame));
         in_frame = 1;
         frame = input_frame;
@@ -182,6 +191,8 @@ module rect_monitor #(parameter int CAMERA = 0) (
           finish_row();
           column = 0;
           row++;
+          if (cut_short.exists(frame) && row > cut_short[frame])
+            fail($sformatf("frame %0d sent row %0d after its input was cut short", frame, row - 1));
           if (row == active_rows) begin
             finish_frame();
             in_frame = 0;
@@ -197,6 +208,10 @@ module rect_monitor #(parameter int CAMERA = 0) (
 
   // END OF RUN
   function automatic void final_check();
+    if (in_frame && cut_short.exists(frame) && column == 0 && row == cut_short[frame]) begin
+      finish_frame();
+      in_frame = 0;
+    end
     foreach (frame_sets[id])
       if (!frames_done.exists(id) && !cut_frames.exists(id) && !optional.exists(id))
         fail($sformatf("no complete output frame for input frame %0d", id));

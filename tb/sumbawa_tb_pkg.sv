@@ -30,6 +30,7 @@ package sumbawa_tb_pkg;
   localparam int ROW_ANY_FRAME = 'hFFFF;    // frame may appear, content not checked
   localparam int ROW_MAY_CUT = 'hFFFE;      // frame may end early at rst_n
   localparam int ROW_OPTIONAL = 'hFFFD;     // frame may be missing, content checked if it comes
+  localparam int ROW_CUT_SHORT = 'hFFFC;    // frame ends after the given number of rows
 
   localparam int PIXELS = 1024;
 

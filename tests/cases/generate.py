@@ -352,6 +352,8 @@ class Run:
                 lines.append("%02x%02x%04x%04x%08x" % (0, frame.camera, frame.frame_id, 0xFFFE, 0))
             if key in self.optional:
                 lines.append("%02x%02x%04x%04x%08x" % (0, frame.camera, frame.frame_id, 0xFFFD, 0))
+            if frame.cut_rows is not None:
+                lines.append("%02x%02x%04x%04x%08x" % (0, frame.camera, frame.frame_id, 0xFFFC, frame.cut_rows))
             if key in self.unchecked:
                 lines.append("%02x%02x%04x%04x%08x" % (0, frame.camera, frame.frame_id, 0xFFFF, 0))
                 continue
@@ -584,6 +586,18 @@ def run_stream_errors():
     time = run.read(left5 + 2000, model.STATUS, 0, 0x3C0)
     time = max(left5, right5) + lines(run, 25)
     time = run.read(time, model.STATUS, 0, 0x3C0)
+
+    # right frame 6 restarts in the middle of its input row 12, while output row 4 runs:
+    # that row drains and rows 5 to 15 never start
+    right6 = right5 + run.frame_cycles
+    run.isp(right6, 1, 6, mode=ISP_CUT, row=12, beat=300)
+    right7 = right6 + 12 * period + 2 * 300
+    run.isp(right7, 1, 7)
+    time = run.read(right7 + 2000, model.STATUS, model.ST_FRAME_ERR_R, 0x3C0)
+    time = right7 + lines(run, 25)
+    time = run.read(time, model.FRAME_COUNT, probe=lambda block: block.frame_count[0] | (block.frame_count[1] << 16))
+    time = run.read(time, model.OOW_L, probe=lambda block: block.oow[0])
+    time = run.read(time, model.OOW_R, probe=lambda block: block.oow[1])
     run.end(time + 200)
     return run
 
