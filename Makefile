@@ -9,6 +9,9 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES := 8
 
 include flow/flow.mk
+include scripts/checks.mk
+
+.DEFAULT_GOAL := all
 
 .PHONY: all ci model-test signoff-lock signoff-function signoff-early signoff clean
 
