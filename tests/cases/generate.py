@@ -140,6 +140,11 @@ def settings_set(variant, active_rows, frame_lines, line_period):
     image[model.MEAS_NOISE] = int(round((0.3 / FOCAL) ** 2 * 2 ** 44))
     image[model.PROC_NOISE] = int(round(1e-5 ** 2 * 2 ** 44))
     image[model.INIT_COV] = int(round(2e-3 ** 2 * 2 ** 44))
+    if variant == "loose":
+        # The widest prior and process noise let two passes carry theta past the range of the
+        # rebuild, and P meets its upper limit when Q is added.
+        image[model.PROC_NOISE] = 0xFFFFFFFF
+        image[model.INIT_COV] = 0xFFFFFFFF
     return image
 
 
@@ -690,13 +695,13 @@ def run_commit_only():
     run = Run("commit_only")
     run.write_set(40, "base")
     run.commit(40)
-    for number in range(5):
+    for number in range(7):
         run.frame_pair(number)
-    load = [right_load_point(run, number) for number in range(5)]
+    load = [right_load_point(run, number) for number in range(7)]
     run.tracked_records(load[1] - lines(run, 4), 128, THETA_TRUE, seed=50)
 
     # frame 1: new calibration, committed after the load point
-    run.write_set(run.frame_start(1) + lines(run, 7), "second")
+    run.write_set(run.frame_start(1) + lines(run, 7), "loose")
     time = run.write(run.frame_start(1) + lines(run, 7) + 800, model.CTRL, 3)
     time = run.read(time + 800, model.FRAME_COUNT, 0)
 
@@ -712,7 +717,15 @@ def run_commit_only():
     for index in range(3):
         time = run.read(time, model.THETA0 + 4 * index, probe=lambda block, index=index: block.theta[index])
     time = run.read(time, model.EKF_ABORTS, 0)
-    time = end_checks(run, time, 4, 4)
+
+    # frames 4 and 5: a roll of 0.2 rad, which two passes reach, saturates the rebuild's
+    # in-plane rotation terms; the right stream of frame 6 shows the saturated homography
+    for number in (4, 5):
+        run.tracked_records(load[number + 1] - lines(run, 4), 256, (0.0, 0.0, 0.2), seed=50 + number, gap=4)
+    time = run.frame_start(6) + lines(run, 25)
+    for index in range(3):
+        time = run.read(time, model.THETA0 + 4 * index, probe=lambda block, index=index: block.theta[index])
+    time = end_checks(run, time, 6, 6)
     run.end(time + 200)
     return run
 
