@@ -21,15 +21,29 @@ define layout_command
 endef
 
 # EQUIVALENCE
-# $(1) run folder (a real path), $(2) netlist to prove, with the scan outputs
-# already taken off. The reference is the RTL without them too, since the RTL
-# ties them low and the layout drives them from the chains. Both designs start
-# from the resets, because registers without a reset may power up in states
-# that the RTL never reaches. Where the reference findings name values that the
-# RTL leaves open (x, undriven, full_case, parallel_case), those may take any
-# value.
+# Two proofs, both with the scan outputs taken off and scan_en held at 0:
+# the RTL against the synthesized netlist, guided by the synthesis stages, and
+# that netlist against the layout netlist, register by register. The layout's
+# repairs rebuild logic that the stages no longer describe, and one proof of
+# the RTL against the placed netlist ran out of its 20 minutes on multiplier
+# products where the two proofs together took under a minute.
+# $(1) run folder (a real path), $(2) synthesized netlist, $(3) layout netlist.
 define eqcheck_command
-	rm -rf $(1) && mkdir -p $(1)/in
+	rm -rf $(1) && mkdir -p $(1)/rtl/in $(1)/layout/in
+	$(call eqcheck_rtl_job,$(1)/rtl,$(2))
+	$(call eqcheck_layout_job,$(1)/layout,$(2),$(3))
+	cd $(1)/rtl && $(EQCHECK_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -v 'is at work' eqcheck.out | tail -3; exit $$status
+	cd $(1)/layout && $(EQCHECK_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -v 'is at work' eqcheck.out | tail -3; exit $$status
+endef
+
+# The reference is the RTL without the scan outputs, which it ties low while
+# the layout drives them from the chains. Both designs start from the resets,
+# because registers without a reset may power up in states that the RTL never
+# reaches. Where the reference findings name values that the RTL leaves open
+# (x, undriven, full_case, parallel_case), those may take any value.
+define eqcheck_rtl_job
 	$(SYNTH_EXE) ref --top $(DESIGN_TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
 	  $(foreach parameter,$(DESIGN_PARAMETERS),-G $(parameter)) --remove-port scan_out \
 	  --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(DESIGN_FILES) > $(1)/ref.log 2>&1 \
@@ -44,7 +58,7 @@ define eqcheck_command
 	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
 	  "verilog_design1_top: '$(DESIGN_TOP)'" \
 	  "verilog_design2_top: '$(DESIGN_TOP)'" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]" \
+	  "liberty_files: [$(EQCHECK_LIBS)]" \
 	  "mode: replace" \
 	  "golden_x: $$(cat $(1)/golden_x)" \
 	  "coarse_cells: true" \
@@ -58,8 +72,29 @@ define eqcheck_command
 	  "log_file: eqcheck.log" \
 	  "budget_wall_s: $(EQCHECK_BUDGET_S)" \
 	  "threads: $(FLOW_THREADS)" > $(1)/job.yaml
-	cd $(1) && $(EQCHECK_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -15 eqcheck.out; exit $$status
 endef
+
+# The scan flops pair with the flops of synthesis by name. With scan_en at 0
+# they load D, so the claim is register by register.
+define eqcheck_layout_job
+	cp $(2) $(1)/in/golden.v
+	cp $(3) $(1)/in/netlist.v
+	printf '%s\n' \
+	  "input_paths: [in/golden.v, in/netlist.v]" \
+	  "verilog_design1_top: '$(DESIGN_TOP)'" \
+	  "verilog_design2_top: '$(DESIGN_TOP)'" \
+	  "liberty_files: [$(EQCHECK_LIBS)]" \
+	  "registers: paired" \
+	  "clock: [clk, pclk]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "report_json: eqcheck.json" \
+	  "log_file: eqcheck.log" \
+	  "budget_wall_s: $(EQCHECK_BUDGET_S)" \
+	  "threads: $(FLOW_THREADS)" > $(1)/job.yaml
+endef
+
+EQCHECK_LIBS = $(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))
 
 empty :=
 space := $(empty) $(empty)
