@@ -16,7 +16,7 @@ SDC_HELPER_DIR := /opt/signoff
 # The build folder is a link; tools that refuse links get its real path.
 FLOW_BUILD ?= $(or $(realpath $(ROOT_DIR)/build),$(ROOT_DIR)/build)/flow
 FLOW_THREADS := 4
-EQCHECK_BUDGET_S := 1200
+EQCHECK_BUDGET_S := 600
 
 # LIBRARIES
 # Slow corner first, SRAM views last, so the standard cells set the units.
@@ -132,13 +132,17 @@ $(FLOW_BUILD)/placed.def: $(RESULTS)/3_place.odb
 	$(write_placed_def)
 
 # EQUIVALENCE
-# The placed netlist, scan chains stitched, against the RTL.
+# The placed netlist, scan chains stitched, against the RTL, by way of the
+# synthesized netlist.
 eqcheck: $(RESULTS)/3_place.odb
 	mkdir -p $(FLOW_BUILD)/equivalence
-	DB_FILE=$< NETLIST_FILE=$(FLOW_BUILD)/equivalence/placed.v \
+	DB_FILE=$(RESULTS)/1_synth.odb NETLIST_FILE=$(FLOW_BUILD)/equivalence/synthesized.v \
 	  $(call layout_command,$(FLOW_DIR)/write_netlist.tcl) > $(FLOW_BUILD)/equivalence/write_netlist.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/equivalence/write_netlist.log; exit 1; }
-	$(call eqcheck_command,$(FLOW_BUILD)/equivalence/run,$(FLOW_BUILD)/equivalence/placed.v)
+	DB_FILE=$< NETLIST_FILE=$(FLOW_BUILD)/equivalence/placed.v \
+	  $(call layout_command,$(FLOW_DIR)/write_netlist.tcl) >> $(FLOW_BUILD)/equivalence/write_netlist.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/equivalence/write_netlist.log; exit 1; }
+	$(call eqcheck_command,$(FLOW_BUILD)/equivalence/run,$(FLOW_BUILD)/equivalence/synthesized.v,$(FLOW_BUILD)/equivalence/placed.v)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
