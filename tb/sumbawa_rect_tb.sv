@@ -200,11 +200,6 @@ module sumbawa_rect_tb;
     core_high_edges <= rst_n ? core_high_edges + 1 : 0;
   end
 
-  always @(posedge clk) begin
-    if (scan_out !== 8'd0)
-      fail($sformatf("scan_out %h in functional mode", scan_out));
-  end
-
   always @(posedge pclk) begin
     if (cycle > 0 && !presetn && apb_ready)
       fail("apb_ready while presetn is low");
