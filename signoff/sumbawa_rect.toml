@@ -25,6 +25,12 @@ vars = { TEST_CONTROLS = "held" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "APB addresses are byte addresses of 32-bit registers; accesses are word aligned, so the two low bits select nothing"
+
 # SCAN
 
 # Scan ports in functional mode keep the feature record budget, so that the
@@ -63,14 +69,6 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers pass the reset ports straight to the registers; the tester drives them in step with the test clocks, and shift mode times them as inputs"
 
-# scan_en is timed against clk and also reaches the pclk scan flops and clock gates.
-[[crossing]]
-scheme = "other"
-from = ["scan_en"]
-modes = ["shift"]
-reason = "scan enable from the tester, which pulses both clocks in step; it changes only between shift and capture, and its paths into pclk registers are timed at the shift period"
-
-# pclk to clk: request and toggle levels into sync_2ff u_settings_sync.u_to_core.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_settings_sync.commit_request", "u_settings_sync.snapshot_request", "u_settings_sync.clear_toggle"]
