@@ -123,7 +123,8 @@ def settings_set(variant, active_rows, frame_lines, line_period):
         else:
             angles = [rng.uniform(-2.5e-3, 2.5e-3), rng.uniform(-3e-3, 3e-3), rng.uniform(-3e-3, 3e-3)]
             h = homography(angles, FOCAL * rng.uniform(0.995, 1.005), center)
-            k1 = fixed(rng.uniform(0.6e-8, 1.6e-8), 50)
+            # barrel distortion on the left lens, pincushion on the right
+            k1 = fixed(rng.uniform(0.6e-8, 1.6e-8) * (-1 if camera == 0 else 1), 50)
             k2 = fixed(rng.uniform(-4e-14, 4e-14), 70)
             cx = fixed(511.5 + rng.uniform(-1.5, 1.5), 16)
             cy = fixed(center[1] + rng.uniform(-0.8, 0.8), 16)
