@@ -7,12 +7,9 @@ set die_margin_y 11.34                   ;# 3 rows
 set scan_master sg13g2_sdfrbpq_1
 
 # DESIGN
-foreach lef [concat $::env(SRAM_LEFS)] {
-  lappend lefs $lef
-}
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-foreach lef $lefs {
+foreach lef $::env(SRAM_LEFS) {
   read_lef $lef
 }
 foreach lib $::env(SLOW_LIBS) {
