@@ -109,6 +109,21 @@ foreach inst $macros {
 }
 verdict [expr { $banks == 8 && $stores == 2 }] "8 banks and 2 stores ($banks and $stores found)"
 
+# Each 2x2 group holds the four banks of one line buffer.
+set group_owners {north {} south {}}
+foreach inst $macros {
+  if { [[$inst getMaster] getName] ne $::stack_bank_master } {
+    continue
+  }
+  set owner [lindex [split [$inst getName] .] 0]
+  set group [expr { [[$inst getBBox] yMin] > ([$core yMin] + [$core yMax]) / 2 ? "north" : "south" }]
+  dict set group_owners $group [lsort -unique [concat [dict get $group_owners $group] [list $owner]]]
+}
+set north [dict get $group_owners north]
+set south [dict get $group_owners south]
+verdict [expr { [llength $north] == 1 && [llength $south] == 1 && $north ne $south }] \
+  "north banks belong to {$north}, south banks to {$south}"
+
 set overlaps 0
 foreach first $macros {
   foreach second $macros {
