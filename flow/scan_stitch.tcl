@@ -108,6 +108,19 @@ foreach inst [$block getInsts] {
   dict lappend domains $port [list $strip $key $inst]
 }
 
+# The names of the synchronizer stages come from the RTL. Stop if a rename
+# leaves none to find, since no chain could then be kept off them.
+set first_stages 0
+dict for {port entries} $domains {
+  foreach entry $entries {
+    incr first_stages [is_first_stage [lindex $entry 2]]
+  }
+}
+if { $first_stages == 0 } {
+  error "scan stitch: no flop matches the synchronizer first stage names $::first_stage_names"
+}
+puts "scan stitch: $first_stages synchronizer first stages kept off the chain ends"
+
 # STITCH
 # Each domain's flops are ordered in a serpentine over horizontal strips and
 # cut into chains of equal length.
