@@ -166,7 +166,17 @@ are driven by a sg13g2_buf_4 and outputs drive 20 fF. In scan shift each scan po
      - 8
      - south
      - both
-     - Bits 0 to 6 on ``clk``, bit 7 on ``pclk``. Tied to 0 in the RTL.
+     - Bits 0 to 6 on ``clk``, bit 7 on ``pclk``. Defined only in scan shift.
+
+
+Scan
+====
+
+In scan shift (``test_mode`` = 1, ``scan_en`` = 1) chain n shifts from ``scan_in[n]`` to
+``scan_out[n]``, chains 0 to 6 on ``clk`` and chain 7 on ``pclk``, at 25 MHz. The chains
+are stitched in the layout. The RTL ties ``scan_out`` to 0, and a netlist drives it from
+the last flop of each chain whatever ``scan_en`` is, so ``scan_out`` carries no defined
+value in functional mode and must not be judged there.
 
 
 Pass-through bus

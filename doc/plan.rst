@@ -731,33 +731,38 @@ grid (3.78 um) and the site (0.48 um) that is 405 rows, 2,449.44 x 1,530.90 um
 netlist's area.
 
 The placement runs synthesize the RTL as it stands, and they measured far more than this
-estimate. The first run took the RTL before all units were final, and the latest is a
-clean build of the main branch.
+estimate. The first run took the RTL before all units were final. The last two columns
+are clean builds of the main branch at F = 12 and, after the step to 10, at F = 10.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
    * - Figure
      - Plan
      - First run
-     - Latest run (F = 12)
+     - F = 12
+     - F = 10
    * - Cells without buffers and ties
      - 32,000
      - 137,708
      - 91,813
+     - 88,143
    * - Flops
      - 4,500
      - 15,744
      - 12,770
+     - 12,565
    * - Standard cell area at scan flop size (mm^2)
      - 0.566
      - 2.20
      - 1.59
+     - 1.55
    * - Core at 52% and 1.6:1 (um)
      - 2,449 x 1,531
      - 3,319.2 x 2,079.0
      - 3,027.8 x 1,893.8
+     - 3,005.8 x 1,878.7
 
 The settings crossing (2,757 flops in ``settings_sync``), the filter (2,751) and the
 distortion stage (2,039) hold the most flops. The coordinate path alone synthesizes to
@@ -840,9 +845,9 @@ gives, in core coordinates:
      - 1,518.12
      - 191.34
 
-For the latest run's outline, 1,893.78 um high, each row keeps its height and the
-central band grows to 727.20 um (y = 516.42 to 1,243.62). The feature stores then start
-at y = 1,243.62, the left group at y = 1,375.92, and the east part is 1,439 um wide.
+For the outline of the F = 10 build, 1,878.66 um high, each row keeps its height and the
+central band grows to 712.08 um (y = 516.42 to 1,228.50). The feature stores then start
+at y = 1,228.50, the left group at y = 1,360.80, and the east part is 1,417 um wide.
 
 Standard cells keep 10 um from a macro's pin edge and 20 um from its other edges. Macros
 keep R0 and MX only.
@@ -993,10 +998,10 @@ Known risks
   ``rst_n``. If ``rst_n`` ends between the two cameras' load points of one frame pair,
   each later pair joins one camera's frame with the other camera's next frame, and a
   commit then starts one camera a frame ahead of the other.
-* The design synthesizes to about three times the planned 32,000 cells (91,813 without
-  buffers and ties at F = 12 in the latest run, 137,708 in the first), close to the
+* The design synthesizes to nearly three times the planned 32,000 cells (88,143 without
+  buffers and ties at F = 10, 91,813 at F = 12, 137,708 in the first run), close to the
   96,000 cells that the locked limit of 64,000 lets through. The outline grows with it to
-  about 3,030 x 1,890 um. The step to F = 10 and shared multipliers and registers are the
+  about 3,010 x 1,880 um. The step to F = 10 and shared multipliers and registers are the
   remedies in hand, and the outline is set from the synthesized area at RTL freeze.
 * Global routing overflows at first in the central band (13,322 tracks in the latest run)
   and needs its extra iterations to clear, which left 11 tracks on 8 edges before a
