@@ -706,8 +706,11 @@ def run_commit_only():
     time = run.write(run.frame_start(1) + lines(run, 7) + 800, model.CTRL, 3)
     time = run.read(time + 800, model.FRAME_COUNT, 0)
 
-    # a pass that finishes before the load point that takes the commit is dropped
+    # a pass that finishes before the load point that takes the commit is dropped, and one
+    # still running there stops without a deadline miss or an abort
     run.tracked_records(load[2] - 3000, 40, THETA_TRUE, seed=51, gap=2)
+    run.tracked_records(load[2] - 300, 64, THETA_TRUE, seed=54, gap=2)
+    run.read(load[2] + 1000, model.STATUS, 0, model.ST_DEADLINE_MISS | model.ST_EKF_ABORT)
     # a list that ends after that load point but before the last right row of frame 2 starts no pass
     run.tracked_records(load[2] + lines(run, 2), 30, THETA_TRUE, seed=52, gap=10)
     time = run.read(load[2] + lines(run, 3), model.RECORD_COUNT, 30)
