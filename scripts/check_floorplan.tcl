@@ -295,25 +295,40 @@ close $file
 set signal_layers ""
 regexp -- {-signal\s+(\S+)} $text -> signal_layers
 verdict [expr { $signal_layers eq "Metal1-Metal5" }] "global router signal layers $signal_layers"
+# Routed signal wires, read from the DEF's NETS section.
 set stray 0
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire eq "NULL" } {
-    continue
-  }
-  foreach shape [$wire getGeometries] {
-    if { [[$shape getTechLayer] getName] ni $routing_layers } {
-      incr stray
+set file [open $::env(FLOORPLAN_DEF_FILE)]
+set in_nets 0
+while { [gets $file line] >= 0 } {
+  if { [regexp {^NETS } $line] } {
+    set in_nets 1
+  } elseif { [regexp {^END NETS} $line] } {
+    set in_nets 0
+  } elseif { $in_nets } {
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)} $line] {
+      if { $layer ni $routing_layers } {
+        incr stray
+      }
     }
   }
 }
+close $file
 verdict [expr { $stray == 0 }] "no signal wire above Metal5 ($stray found)"
 
 # SCAN CHAINS
+# Buffers and inverters, which the clock tree and repairs add.
+proc is_repeater { master } {
+  if { [$master isBlock] } {
+    return 0
+  }
+  set cell [get_lib_cells */[$master getName]]
+  return [expr { [get_property $cell is_buffer] || [get_property $cell is_inverter] }]
+}
+
+# The clock port behind a clock pin, through clock gates, buffers and an even
+# number of inverters.
 proc clock_port { iterm } {
+  set inverted 0
   for { set depth 0 } { $depth < 64 } { incr depth } {
     set net [$iterm getNet]
     if { $net eq "NULL" } {
@@ -321,7 +336,7 @@ proc clock_port { iterm } {
     }
     foreach bterm [$net getBTerms] {
       if { [$bterm getIoType] eq "INPUT" } {
-        return [$bterm getName]
+        return [expr { $inverted ? "inverted [$bterm getName]" : [$bterm getName] }]
       }
     }
     set driver [$net getFirstOutput]
@@ -332,7 +347,10 @@ proc clock_port { iterm } {
     set master [$inst getMaster]
     if { [$master findMTerm GCLK] ne "NULL" } {
       set iterm [$inst findITerm CLK]
-    } elseif { [get_property [get_lib_cells */[$master getName]] is_buffer] } {
+    } elseif { [is_repeater $master] } {
+      if { [get_property [get_lib_cells */[$master getName]] is_inverter] } {
+        set inverted [expr { !$inverted }]
+      }
       foreach candidate [$inst getITerms] {
         if { [$candidate isInputSignal] } {
           set iterm $candidate
@@ -345,16 +363,16 @@ proc clock_port { iterm } {
   return ""
 }
 
-# What a chain net leads to, through buffers that repair added: scan flops
-# by their SCD pin and scan outputs by name.
+# What a chain net leads to, through buffers and inverter pairs that repair
+# added: scan flops by their SCD pin and scan outputs by name.
 proc chain_successors { net } {
   set found {}
-  set pending [list $net]
+  set pending [list [list $net 0]]
   while { [llength $pending] > 0 } {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net inverted
     set pending [lrange $pending 1 end]
     foreach bterm [$net getBTerms] {
-      if { [string match scan_out* [$bterm getName]] } {
+      if { [string match scan_out* [$bterm getName]] && !$inverted } {
         lappend found [$bterm getName]
       }
     }
@@ -362,12 +380,14 @@ proc chain_successors { net } {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if { [[$iterm getMTerm] getName] eq "SCD" } {
-        lappend found $inst
-      } elseif { [$iterm isInputSignal] && ![$master isBlock]
-                 && [get_property [get_lib_cells */[$master getName]] is_buffer] } {
+        if { !$inverted } {
+          lappend found $inst
+        }
+      } elseif { [$iterm isInputSignal] && [is_repeater $master] } {
+        set flip [get_property [get_lib_cells */[$master getName]] is_inverter]
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-            lappend pending [$output getNet]
+            lappend pending [list [$output getNet] [expr { $inverted ^ $flip }]]
           }
         }
       }
