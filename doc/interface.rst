@@ -632,7 +632,8 @@ EKF passes and load points
 * A pass or rebuild that has not finished at the right load point runs on. DEADLINE_MISS
   is set and the result is loaded at a later right load point.
 * At the right load point that loads a commit, a running pass or rebuild stops without
-  being counted, and the result of a finished pass is not loaded.
+  being counted, DEADLINE_MISS and EKF_ABORT stay clear, and the result of a finished
+  pass is not loaded.
 * After that load point, a ``feat_last`` that arrives before the right camera's last
   output row of the same frame has left starts no pass, because its records were
   rectified with the old calibration.
