@@ -23,10 +23,11 @@ endef
 # EQUIVALENCE
 # Two proofs, both with the scan outputs taken off and scan_en held at 0:
 # the RTL against the synthesized netlist, guided by the synthesis stages, and
-# that netlist against the layout netlist, register by register. The layout's
-# repairs rebuild logic that the stages no longer describe, and one proof of
-# the RTL against the placed netlist ran out of its 20 minutes on multiplier
-# products where the two proofs together took under a minute.
+# that netlist against the layout netlist, register by register. The stages
+# describe the synthesized netlist only. The timing repair at the floorplan
+# removes and inserts buffers and reconnects inverter chains, and one proof of
+# the RTL against such a placed netlist ran out of its 20 minutes on multiplier
+# products, where the two proofs together take under half a minute.
 # $(1) run folder (a real path), $(2) synthesized netlist, $(3) layout netlist.
 define eqcheck_command
 	rm -rf $(1) && mkdir -p $(1)/rtl/in $(1)/layout/in
