@@ -3,7 +3,8 @@ set ::stack_bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set ::stack_store_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set ::stack_margin 10.0                 ;# outer macros to core edge
 set ::stack_channel 120.0               ;# bank channel between facing pin edges
-set ::stack_gap 10.0                    ;# store row to left inner row, and between columns
+set ::stack_gap 10.0                    ;# store row to left inner row
+set ::stack_column_gap 30.0             ;# between the two columns, a north-south routing channel
 set ::stack_band 356.0                  ;# least height of the central band
 set ::stack_pin_halo 10.0               ;# cells to a macro pin edge
 set ::stack_side_halo 20.0              ;# cells to other macro edges
@@ -46,7 +47,7 @@ proc stack_plan { } {
   set row_height [expr { [$site getHeight] / double($dbu) }]
 
   set x_west [stack_snap $::stack_margin $site_width]
-  set x_east [stack_snap [expr { $::stack_margin + $width + $::stack_gap }] $site_width]
+  set x_east [stack_snap [expr { $::stack_margin + $width + $::stack_column_gap }] $site_width]
 
   # South group from the bottom edge, north group from the top edge. The
   # central band takes whatever height is left.
