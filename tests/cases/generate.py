@@ -111,7 +111,7 @@ def settings_set(variant, active_rows, frame_lines, line_period):
             k2 = fixed(1.0e-12, 70)
             cx = fixed(511.5, 16)
             cy = fixed(center[1], 16)
-        elif variant == "slant" and camera == 0:
+        elif (variant, camera) in (("slant", 0), ("slant_right", 1)):
             # The source row runs from 9.13 rows above the output row at u = 0 to 9.87 below
             # it at u = 1023, so every offset of the window rule and both ends of a row are used.
             h = identity_homography()
@@ -754,13 +754,13 @@ def run_skew():
     # waits for the next pair, and a second commit stays pending until both have loaded it
     run.write_set(start(1, 0) + lines(run, 6) + 200, "second")
     run.commit(start(1, 0) + lines(run, 7) + 200)
-    run.write_set(start(1, 0) + lines(run, 8), "third")
+    run.write_set(start(1, 0) + lines(run, 8), "slant_right")
     time = run.commit(start(1, 0) + lines(run, 9))
     time = run.read(time + 400, model.CTRL, 1, 1)
     time = run.commit(time)
     time = run.read(time, model.STATUS, model.ST_COMMIT_PENDING, model.ST_COMMIT_PENDING)
     time = run.write(time, model.HL0, 0x12345, slverr=True)
-    time = run.read(time, model.HL0, run.sets[run.set_ids["third"]][model.HL0])
+    time = run.read(time, model.HL0, run.sets[run.set_ids["slant_right"]][model.HL0])
     run.read(start(3, 1) + lines(run, 8), model.CTRL, 0, 1)
 
     # frame 4, right 4 lines ahead: the same between the right and the left load point
