@@ -776,10 +776,19 @@ The known risks below carry the consequence for the size limit.
 Macro stack
 -----------
 
-Two macros side by side take 2 x 784.48 + 10 = 1,578.96 um of the 2,449 um width, so all
-ten macros stand in two columns in the west part. The east part, about 860 um wide, has no
-macros from the south edge to the north edge. The columns start about 10 um from the west core
-edge (x = 10.08 and 804.48 after snapping to the 0.48 um site).
+Two macros side by side with a 30 um gap take 2 x 784.48 + 30 = 1,598.96 um of the
+2,449 um width, so all ten macros stand in two columns in the west part. The east part,
+about 840 um wide, has no macros from the south edge to the north edge. The columns start
+about 10 um from the west core edge (x = 10.08 and 824.64 after snapping to the 0.48 um
+site).
+
+The gap between the columns is a north-south routing channel of about 62 tracks on each
+of Metal2 and Metal4, and the side halos keep cells out of it. We first planned the
+columns 10 um apart. With no track across the macro stack, nets between a bank channel
+and the central band went round the east end of a macro row. On one routed build 104 nets
+were longer than 500 um and three times their half perimeter (145 mm in excess), and the
+slowest reached 3.9 ns of slew against the 1.5 ns limit. With the 30 um gap 28 such nets
+remain (29.5 mm) and the sign-off slew check passes.
 
 The banks of each camera form a 2x2 group with all four pin edges facing one east-west
 channel. The right group sits at the south edge, the left group at the north edge, and
@@ -847,7 +856,7 @@ gives, in core coordinates:
 
 For the outline of the F = 10 build, 1,878.66 um high, each row keeps its height and the
 central band grows to 712.08 um (y = 516.42 to 1,228.50). The feature stores then start
-at y = 1,228.50, the left group at y = 1,360.80, and the east part is 1,417 um wide.
+at y = 1,228.50, the left group at y = 1,360.80, and the east part is 1,397 um wide.
 
 Standard cells keep 10 um from a macro's pin edge and 20 um from its other edges. Macros
 keep R0 and MX only.
@@ -858,7 +867,7 @@ Regions
 * Each bank channel holds the capture flops (256 per camera), the pixel select (64 select
   flops and their multiplexers), the hold delay cells of the bank inputs and the tie cells
   of the ``A_BM`` and BIST pins. That is about 29,000 um^2 (estimate) in about
-  1,579 x 102 um after the halos, 18% of the area, because the channel is sized by its
+  1,599 x 102 um after the halos, 18% of the area, because the channel is sized by its
   wires. About 180 wires per camera run its length (64 select outputs east to the
   bilinear stage, 41 read address and control wires from the bank fetch, 77 write word,
   address and strobe wires from the line writer at the west mouth). A 122 um channel has
@@ -875,7 +884,8 @@ Regions
   the east pins.
 
 No signal crosses a macro north-south, because the macros block Metal1 to Metal4 and
-Metal5 runs east-west. The west part's north and south edges therefore take no pins.
+Metal5 runs east-west. North-south wires in the west part use the gap between the
+columns. The west part's north and south edges take no pins.
 
 Pins
 ----
@@ -905,8 +915,8 @@ Pins
        over the east part. Metal2 and Metal4 alternately.
 
 The band (364 um) carries 118 pins on each of the west and east edges, about 3.1 um apart
-against a 0.42 um track pitch. The north edge of the east part (about 840 um after the
-halo) carries 151 pins about 5.6 um apart.
+against a 0.42 um track pitch. The north edge of the east part (about 820 um after the
+halo) carries 151 pins about 5.4 um apart.
 
 
 Power grid
