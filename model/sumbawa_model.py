@@ -203,6 +203,8 @@ class BlockModel:
         self.staged = None
         self.owed = [None, None]
         self.pair_open = None
+        self.pair_time = 0
+        self.pair_geometry = reset_registers()
         self.active = [None, None]
         self.right_h = None
         self.right_theta = [0, 0, 0]
@@ -287,6 +289,7 @@ class BlockModel:
         if self.staged is not None or self.owed != [None, None]:
             return
         self.staged = dict(self.registers)
+        self.pair_geometry = self.staged
         self.request = None
         self.busy_until = time + self.HANDSHAKE_CYCLES
         self.log.append((time, "staged"))
@@ -310,6 +313,7 @@ class BlockModel:
         self.staged = None
         self.owed = [None, None]
         self.pair_open = None
+        self.pair_geometry = reset_registers()
         self.active = [None, None]
         self.right_h = None
         self.ekf = None
@@ -356,27 +360,38 @@ class BlockModel:
                 started = row + 1
         frame.cut_rows = started
 
-    def load_pair(self, camera):
-        """Frame-pair rule at one load point. Returns the set loaded here, if any."""
+    def pair_window(self):
+        """Cycles after a pair's first load point in which the other camera's load point closes it."""
+        line_period, frame_lines, _ = frame_geometry(self.pair_geometry)
+        return (frame_lines // 2) * line_period
+
+    def load_pair(self, camera, time):
+        """Frame-pair rule at one load point. Returns the set loaded here, if any.
+
+        A camera that owes a set loads it at its next load point, whether that point
+        closes the pair or comes too late and opens the next one.
+        """
         other = 1 - camera
-        if self.pair_open is None or self.pair_open == camera:
-            self.pair_open = camera
-            if self.staged is not None:
-                loaded = self.staged
-                self.owed[other] = loaded
-                self.staged = None
-                return loaded
-            return None
-        self.pair_open = None
+        if self.pair_open is not None and time - self.pair_time > self.pair_window():
+            self.pair_open = None
         loaded = self.owed[camera]
         self.owed[camera] = None
+        if self.pair_open == other:
+            self.pair_open = None
+            return loaded
+        self.pair_open = camera
+        self.pair_time = time
+        if self.staged is not None:
+            loaded = self.staged
+            self.owed[other] = loaded
+            self.staged = None
         return loaded
 
     def on_load_point(self, time, frame):
         if frame.epoch != self.epoch or self.running[frame.camera] is not frame:
             return
         camera = frame.camera
-        loaded = self.load_pair(camera)
+        loaded = self.load_pair(camera, time)
         if loaded is not None:
             self.active[camera] = loaded
         if camera == 1 and self.active[1] is not None:

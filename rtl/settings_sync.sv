@@ -134,13 +134,30 @@ module settings_sync
   end
 
   // FRAME PAIRS
-  // The first load point of a pair decides for both cameras whether the staged set applies.
-  // The other camera's next load point closes the pair and follows that decision.
+  // The load point that opens a pair decides for both cameras whether the staged set applies.
+  // Only the other camera's load point within half a frame of the staged geometry closes the
+  // pair. Pairing by order alone stayed one frame off for good when rst_n ended between the
+  // two tusers of a pair.
   logic pair_open;
   logic pair_first;          // camera whose load point opened the pair
+  logic [20:0] pair_age;     // cycles since the pair opened
+  logic [20:0] pair_window;  // half a frame in cycles
+  logic pair_expired;
   logic [1:0] pair_close;
   logic [1:0] pair_start;
   logic [1:0] load;
+
+  localparam logic [20:0] PAIR_WINDOW_RESET = 21'(FRAME_RESET.frame_lines[9:1]) * 21'(FRAME_RESET.line_period);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_window <= PAIR_WINDOW_RESET;
+    end else begin
+      pair_window <= 21'(staged.frame.frame_lines[9:1]) * 21'(staged.frame.line_period);
+    end
+  end
+
+  assign pair_expired = pair_age >= pair_window;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -156,6 +173,7 @@ module settings_sync
       owed <= 2'b00;
       pair_open <= 1'b0;
       pair_first <= 1'b0;
+      pair_age <= '0;
     end else begin
       if (accept) begin
         staged_new <= 1'b1;
@@ -179,8 +197,14 @@ module settings_sync
       end else if (pair_start[1]) begin
         pair_open <= 1'b1;
         pair_first <= 1'b1;
-      end else if (|pair_close) begin
+      end else if (|pair_close || pair_expired) begin
         pair_open <= 1'b0;
+      end
+
+      if (|pair_start) begin
+        pair_age <= 21'd1;
+      end else if (pair_open) begin
+        pair_age <= pair_age + 21'd1;
       end
     end
   end

@@ -778,6 +778,20 @@ def run_skew():
     time = run.read(run.frame_start(7) + lines(run, 8), model.CTRL, 1, 1)
     time = run.frame_start(7) + lines(run, 25)
     time = end_checks(run, time, 8, 6)
+
+    # frame 8, right 4 lines behind again: rst_n ends between the two tusers, so only the
+    # right frame starts, and the commit still pending loads there alone. Pairs then form
+    # as left 9 with right 9, and a commit between their load points waits for frame 10.
+    for number in (8, 9, 10):
+        run.isp(run.frame_start(number), 0, number)
+        run.isp(run.frame_start(number, 1, 4, 1), 1, number)
+    run.reset_core(run.frame_start(8) + lines(run, 2), 4)
+    run.write_set(run.frame_start(9) + lines(run, 6) + 200, "fourth")
+    run.commit(run.frame_start(9) + lines(run, 7) + 200)
+    run.same((0, 9), (1, 9))
+    run.same((0, 10), (1, 10))
+    time = run.frame_start(10) + lines(run, 29)
+    time = end_checks(run, time, 2, 3)
     run.end(time + 200)
     return run
 
