@@ -164,9 +164,13 @@ Second review
        pair was rectified with two calibrations.
      - Frame-pair rule. A set is loaded at the load point that opens a pair and by the
        other camera at the one that closes it, and a set staged inside a pair waits. A
-       newer commit stays pending until both cameras have loaded.
+       newer commit stays pending until both cameras have loaded. Only the other
+       camera's load point within half a frame of the opening one closes a pair. Pairs
+       formed by order alone stayed one frame apart for good after an ``rst_n`` that
+       ended between the two ``tuser`` beats of a pair.
      - ``test=skew``: commits between the two load points, with the right sensor behind
-       and ahead.
+       and ahead, and an ``rst_n`` that ends between the two ``tuser`` beats of frame 8
+       with a commit pending and a second commit inside the pair of frame 9.
    * - DR-16
      - high
      - W with 24 fractional bits at FRAC_BITS 12: 1,024 steps of half an LSB put 2^-15

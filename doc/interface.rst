@@ -602,17 +602,28 @@ never reach the core.
 4. The right camera's load point that loads a commit also loads H_cal (HR0 to HR8) as the
    right homography and resets the EKF (theta = 0, P = INIT_COV on the diagonal).
 
-The two cameras load one set for one pair of frames. Load points form frame pairs:
+The two cameras load one set for one pair of frames. Load points form frame pairs by
+their time. The pair window is half a frame of the staged geometry,
+W = floor(FRAME_LINES / 2) x LINE_PERIOD cycles, taken from the reset values until the
+first commit after ``rst_n`` has been copied.
 
-* A pair opens at a load point of either camera when no pair is open, and also at a
-  second load point of the camera that opened the open pair.
-* The pair closes at the other camera's next load point. When no pair is open, load
-  points of both cameras in one cycle form a pair by themselves.
-* A staged set is loaded at the load point that opens a pair, and the other camera loads
-  the same set at the load point that closes it. A set that is staged while a pair is
-  open waits for the next pair.
+* A pair opens at a load point of either camera when no pair is open. A second load point
+  of the camera that opened the pair, or a load point of the other camera more than W
+  cycles after the opening one, also opens a new pair.
+* The other camera's load point at most W cycles after the opening one closes the pair.
+  When no pair is open, load points of both cameras in one cycle form a pair by
+  themselves.
+* A staged set is loaded at the load point that opens a pair, and the other camera then
+  owes it. A camera loads a set it owes at its next load point, whether that point closes
+  the pair or comes too late and opens the next one. A set that is staged while a pair
+  is open waits for the next pair.
 * The core takes a new commit only when no staged set is waiting and no camera still has
   to load the current one. Until then COMMIT reads 1.
+
+The pairs follow the sensors' frames when both sensors run at the frame period
+FRAME_LINES x LINE_PERIOD and their ``tuser`` times differ by at most W cycles. The other
+camera's load point of the next frame then comes more than W cycles after the opening one,
+so a pair never joins one camera's frame with the other camera's next frame.
 
 Until its first load after ``rst_n`` a camera's frame timer runs on the staged
 LINE_PERIOD and FRAME_SIZE, which hold their reset values until a commit has been copied.
@@ -754,6 +765,12 @@ Requests that meet
      - With no pair open, both load a waiting set. With a pair open, the load point of the
        camera that did not open it closes the pair, and the other load point opens the
        next one.
+   * - ``rst_n`` ends between the two ``tuser`` beats of a frame pair
+     - The earlier camera's frame is ignored, so the later camera's load point opens a pair
+       that no load point closes. A set staged by then, such as a commit that was pending
+       across the reset, is loaded by the later camera alone and only its frame is
+       rectified. The earlier camera loads that set at its next load point, which opens
+       the next pair, and the two cameras load every later set in the same frame pair.
    * - APB access when ``presetn`` asserts
      - The access is abandoned (``apb_ready`` = 0). A write that had not completed has no
        effect.
