@@ -106,7 +106,9 @@ First review
        the pass finished on overwritten records or delayed the next one.
      - The gate stays open until the pass and the rebuild finish. A ``feat_last`` during a
        pass aborts and counts it, then starts the new pass.
-     - ``test=late_last``.
+     - ``test=late_last``: a pass still running at a load point sets DEADLINE_MISS and
+       ``irq`` and loads one frame later. A ``feat_last`` after the load point leaves
+       DEADLINE_MISS clear, and its result loads at the next load point.
    * - DR-11
      - medium
      - One frame timer served both cameras. With the right sensor 4 lines behind, right

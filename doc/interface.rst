@@ -558,7 +558,8 @@ Status and interrupt
    * - 3
      - DEADLINE_MISS
      - W1C
-     - A pass had not finished at the right load point.
+     - A pass or its rebuild was still running at a right load point that took no
+       commit.
    * - 4
      - EKF_ABORT
      - W1C
@@ -640,8 +641,11 @@ EKF passes and load points
   EKF_ABORT, and starts a pass on the records just stored. A pass aborted before it has
   written its angles leaves P as it found it. One aborted during the rebuild keeps its
   angles and P and loses only the rebuild.
-* A pass or rebuild that has not finished at the right load point runs on. DEADLINE_MISS
-  is set and the result is loaded at a later right load point.
+* A pass or rebuild that is still running at a right load point that takes no commit
+  runs on. DEADLINE_MISS is set, and the result loads at the next right load point.
+* A ``feat_last`` that arrives after the right load point, when no pass is running at that
+  load point, is not a deadline miss. DEADLINE_MISS stays clear, and the result of the pass
+  that it starts loads at the next right load point.
 * At the right load point that loads a commit, a running pass or rebuild stops without
   being counted, DEADLINE_MISS and EKF_ABORT stay clear, and the result of a finished
   pass is not loaded.
@@ -746,8 +750,11 @@ Requests that meet
    * - ``feat_last`` during a running pass
      - The pass is aborted and counted, and a new pass starts on the new store.
    * - A pass still running at the right load point
-     - It runs on, DEADLINE_MISS is set, and its result loads at a later right load
+     - It runs on, DEADLINE_MISS is set, and its result loads at the next right load
        point.
+   * - ``feat_last`` after the right load point, with no pass running at that load point
+     - DEADLINE_MISS stays clear. The pass runs, and its result loads at the next right
+       load point.
    * - A 257th record in one list
      - Accepted and dropped. RECORD_DROPS increments and RECORD_DROP is set.
    * - ``feat_last`` between a commit's right load point and the end of that frame's last
