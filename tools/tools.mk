@@ -4,6 +4,11 @@ EQCHECK_EXE := eqcheck
 
 TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
+# LAYOUT HOOKS
+# Scripts of the layout tool's own commands, which flow/config.mk names.
+export ROUTED_CLOCK_HOOK := $(TOOLS_DIR)/route_clock.tcl
+LAYOUT_HOOKS := $(ROUTED_CLOCK_HOOK)
+
 # SYNTHESIS
 # $(1) output folder. Inputs come from SYNTH_* variables of flow.mk.
 define synth_command
