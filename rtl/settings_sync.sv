@@ -140,24 +140,16 @@ module settings_sync
   // two tusers of a pair.
   logic pair_open;
   logic pair_first;          // camera whose load point opened the pair
-  logic [20:0] pair_age;     // cycles since the pair opened
-  logic [20:0] pair_window;  // half a frame in cycles
+  logic [11:0] pair_cycle;   // cycles into the current line of the pair
+  logic [9:0] pair_lines;    // whole lines since the pair opened
+  logic pair_line_end;
   logic pair_expired;
   logic [1:0] pair_close;
   logic [1:0] pair_start;
   logic [1:0] load;
 
-  localparam logic [20:0] PAIR_WINDOW_RESET = 21'(FRAME_RESET.frame_lines[9:1]) * 21'(FRAME_RESET.line_period);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_window <= PAIR_WINDOW_RESET;
-    end else begin
-      pair_window <= 21'(staged.frame.frame_lines[9:1]) * 21'(staged.frame.line_period);
-    end
-  end
-
-  assign pair_expired = pair_age >= pair_window;
+  assign pair_line_end = {1'b0, pair_cycle} + 13'd1 >= {1'b0, staged.frame.line_period};
+  assign pair_expired = pair_lines >= {1'b0, staged.frame.frame_lines[9:1]};
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -173,7 +165,8 @@ module settings_sync
       owed <= 2'b00;
       pair_open <= 1'b0;
       pair_first <= 1'b0;
-      pair_age <= '0;
+      pair_cycle <= '0;
+      pair_lines <= '0;
     end else begin
       if (accept) begin
         staged_new <= 1'b1;
@@ -202,9 +195,13 @@ module settings_sync
       end
 
       if (|pair_start) begin
-        pair_age <= 21'd1;
+        pair_cycle <= 12'd1;
+        pair_lines <= '0;
+      end else if (pair_open && pair_line_end) begin
+        pair_cycle <= '0;
+        pair_lines <= pair_lines + 10'd1;
       end else if (pair_open) begin
-        pair_age <= pair_age + 21'd1;
+        pair_cycle <= pair_cycle + 12'd1;
       end
     end
   end
