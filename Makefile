@@ -27,6 +27,7 @@ signoff-lock:
 model-test:
 	$(PYTHON) model/test_precision.py
 	$(PYTHON) model/test_ekf.py
+	$(PYTHON) tests/cases/check_generated.py
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
@@ -35,8 +36,13 @@ signoff-early: early-def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/placed.def --out $(SIGNOFF_OUT)/early
 
 # SIGN-OFF
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
+# The whole run on the final layout, then the project's own checks on the same
+# layout; make fails if either does.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory checks SCAN_STAGE=6_final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
