@@ -55,5 +55,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING AND FILL
+# The clock tree is evened out once more on the routed layout.
+export POST_DETAIL_ROUTE_TCL = $(ROUTED_CLOCK_HOOK)
 # Decap cells break the Metal1 spacing rule next to some cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
