@@ -91,3 +91,9 @@ reason = "settings registers do not change while a commit is pending; the core c
 scheme = "qualified"
 from = ["u_settings_sync.snapshot", "u_settings_sync.snapshot_events"]
 reason = "the snapshot is written only on capture and stays stable until the request falls; the APB side takes it only after the acknowledge has passed the synchronizer"
+
+# DECKS
+# The kit's extra rules run on one core and took over an hour at this size; a
+# release run of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
