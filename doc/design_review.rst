@@ -2,9 +2,9 @@
 Sumbawa-RECT design review
 ==========================
 
-The plan was reviewed against the requirements before design work, by reviewers who had
-no part in it, and the plan was then fixed. A second review of the fixed plan found six
-more cases, listed here as DR-13 to DR-18. Each row gives the failing case, its severity,
+The plan was held against the requirements in two reviews before and during the design
+work. The first gave DR-1 to DR-12, and the second six more cases, listed here as DR-13 to
+DR-18. Each row gives the failing case, its severity,
 the fix now in the plan and the interface specification (or the reason for none), and the
 test or run that covers it. Testbench runs are named by their plusargs. A cover marked
 planned does not exist yet.

@@ -1004,10 +1004,10 @@ Known risks
 * The coefficients fan out from the settings registers into a dozen multipliers.
 * The EKF loop grows with each pipeline stage that timing adds. The plan leaves four
   cycles.
-* The frame pairs of the commit rule are formed by the order of the load points after
-  ``rst_n``. If ``rst_n`` ends between the two cameras' load points of one frame pair,
-  each later pair joins one camera's frame with the other camera's next frame, and a
-  commit then starts one camera a frame ahead of the other.
+* A frame pair closes only within half a frame of its first load point, so the pairing
+  holds while both sensors run at FRAME_LINES x LINE_PERIOD and their start-of-frame
+  skew stays within half a frame. A skew that drifts across that window while a set is
+  loading splits that one pair.
 * The design synthesizes to nearly three times the planned 32,000 cells (88,143 without
   buffers and ties at F = 10, 91,813 at F = 12, 137,708 in the first run), close to the
   96,000 cells that the locked limit of 64,000 lets through. The outline grows with it to
