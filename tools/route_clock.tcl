@@ -3,4 +3,10 @@
 # out up to 60 ps early or late against the free registers, so the tree is
 # evened out again on the extracted layout and the changed nets are routed
 # again.
-log_cmd repair_clock_tree -max_skew 0.10 -route_args $::all_args -extract_args "-ext_model_file $::env(RCX_RULES)"
+
+# A round is kept only if no met check fails after it. The layout leaves the
+# test controls free, and paths from test_mode into the APB registers, which
+# both sign-off modes hold constant, then vetoed the rounds that helped most.
+set_case_analysis 0 [get_ports test_mode]
+log_cmd repair_clock_tree -max_skew 0.10 -rounds 4 -route_args $::all_args -extract_args "-ext_model_file $::env(RCX_RULES)"
+unset_case_analysis [get_ports test_mode]
