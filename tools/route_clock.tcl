@@ -9,4 +9,9 @@
 # both sign-off modes hold constant, then vetoed the rounds that helped most.
 set_case_analysis 0 [get_ports test_mode]
 log_cmd repair_clock_tree -max_skew 0.10 -rounds 4 -route_args $::all_args -extract_args "-ext_model_file $::env(RCX_RULES)"
+
+# The moved clocks leave hold into the SRAM data pins a few ps from zero here,
+# and sign-off's fast corner, with less capacitance, read one of them 4 ps
+# short. Hold is repaired again with a margin for that difference.
+log_cmd repair_routed_timing -hold_margin 0.03 -route_args $::all_args -extract_args "-ext_model_file $::env(RCX_RULES)"
 unset_case_analysis [get_ports test_mode]
