@@ -12,6 +12,10 @@ log_cmd repair_clock_tree -max_skew 0.10 -rounds 4 -route_args $::all_args -extr
 
 # The moved clocks leave hold into the SRAM data pins a few ps from zero here,
 # and sign-off's fast corner, with less capacitance, read one of them 4 ps
-# short. Hold is repaired again with a margin for that difference.
+# short. Hold is repaired again with a margin for that difference. Sign-off's
+# slow corner reads 12% more capacitance, and two pins at 1.4 ns here came to
+# 1.55 ns there, so the slew limit is 1.2 ns for this repair and the rest of
+# the stage.
+set_max_transition 1.2 [current_design]
 log_cmd repair_routed_timing -hold_margin 0.03 -route_args $::all_args -extract_args "-ext_model_file $::env(RCX_RULES)"
 unset_case_analysis [get_ports test_mode]
