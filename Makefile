@@ -13,7 +13,7 @@ include scripts/checks.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci model-test signoff-lock signoff-function signoff-early signoff clean
+.PHONY: all ci model-test signoff-lock signoff-function signoff-early signoff placed-timing clean
 
 all: place
 
@@ -34,6 +34,13 @@ signoff-function:
 
 signoff-early: early-def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/placed.def --out $(SIGNOFF_OUT)/early
+
+# PLACED TIMING
+# Functional mode at the slow corner on the placed database, ideal clocks.
+placed-timing: $(RESULTS)/3_place.odb
+	PLACED_DB=$< $(call layout_command,scripts/placed_timing.tcl) > $(FLOW_BUILD)/placed_timing.rpt 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/placed_timing.rpt; exit 1; }
+	grep -E '^(tns|wns|worst slack)' $(FLOW_BUILD)/placed_timing.rpt
 
 # SIGN-OFF
 # The whole run on the final layout, then the project's own checks on the same

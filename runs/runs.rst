@@ -4,7 +4,7 @@ Run record
 
 One line per layout run that decided something. Slack figures are at the slow corner
 (1.08 V, 125 C). Flow figures come from the layout tool's own reports, sign-off figures
-from the sign-off command with extracted parasitics. Runs F1 to F14 and S1 were made on
+from the sign-off command with extracted parasitics. Runs F1 to F14, P1, S1 and S2 were made on
 22 and 23 December 2026 from the commit named, or from a working-tree copy where the
 commit column says so.
 
@@ -31,7 +31,7 @@ commit column says so.
      - not routed
      - not run
      - 137,708
-     - :doc:`f02_first_rtl`
+     - ``f02_first_rtl.rst``
    * - F3
      - tree copy 22:22
      - GDS
@@ -41,7 +41,7 @@ commit column says so.
      - 0 after extra iterations
      - 0 router markers
      - 137,708
-     - :doc:`f02_first_rtl`
+     - ``f02_first_rtl.rst``
    * - F4
      - tree copy 22:30
      - placement
@@ -51,7 +51,7 @@ commit column says so.
      - not routed
      - not run
      - 100,824
-     - :doc:`f04_capture_flops`
+     - ``f04_capture_flops.rst``
    * - F9
      - e8d494f
      - placement
@@ -61,7 +61,7 @@ commit column says so.
      - not routed
      - not run
      - 91,813 (FRAC_BITS 12)
-     - :doc:`f09_frac_bits`
+     - ``f09_frac_bits.rst``
    * - F10
      - tree copy 22:34
      - GDS, sign-off slack
@@ -71,7 +71,7 @@ commit column says so.
      - 0 after extra iterations
      - 0 router markers
      - 100,824
-     - :doc:`f10_port_buffers`
+     - ``f10_port_buffers.rst``
    * - F12
      - f1b410e
      - placement, equivalence
@@ -81,7 +81,7 @@ commit column says so.
      - not routed
      - not run
      - 88,143 (FRAC_BITS 10)
-     - :doc:`f12_equivalence`
+     - ``f12_equivalence.rst``
    * - F13a
      - cf472e8
      - GDS, sign-off slack
@@ -91,7 +91,7 @@ commit column says so.
      - 0 after extra iterations
      - 0 router markers
      - 88,143
-     - :doc:`f13_column_gap`
+     - ``f13_column_gap.rst``
    * - F13b
      - cf472e8 with 30 um gap
      - GDS, sign-off slack
@@ -101,7 +101,7 @@ commit column says so.
      - 0 after extra iterations
      - 0 router markers
      - 88,143
-     - :doc:`f13_column_gap`
+     - ``f13_column_gap.rst``
    * - S1
      - ef1079b
      - whole sign-off
@@ -111,4 +111,24 @@ commit column says so.
      - 0 after extra iterations
      - see record
      - 88,143
-     - :doc:`s1_first_signoff`
+     - ``s1_first_signoff.rst``
+   * - P1
+     - 34a8ee0
+     - placement timing
+     - -2.87 (as placed)
+     - -648.47 (as placed)
+     - not timed
+     - not routed
+     - not run
+     - 88,313
+     - ``p1_placed_timing.rst``
+   * - S2
+     - 34a8ee0
+     - whole sign-off
+     - +0.603 (sign-off)
+     - 0
+     - -0.003 (sign-off, fast)
+     - 0 after extra iterations
+     - 0 markers
+     - 88,313
+     - ``s2_signoff.rst``

@@ -1,0 +1,115 @@
+# Sumbawa-RECT
+
+Sumbawa-RECT is the stereo rectifier and extrinsic tracker of an automotive stereo camera
+ECU. It takes two 8-bit luma streams of 1,024-pixel lines, maps every output pixel back
+into its camera image through a homography and a radial distortion model, and
+interpolates it from a 16-line buffer of four SRAM banks per camera. Once a frame an
+extended Kalman filter turns the vertical residuals of up to 256 matched point pairs into
+a correction of the right camera's rotation and rebuilds the right homography. The block
+is one flat level, `sumbawa_rect`, in IHP SG13G2 at 115.2 MHz, with ten kit SRAMs.
+
+![Routed layout](doc/layout.png)
+
+The picture shows the routed block of run S2: the left camera's banks north, the right
+camera's south, the feature stores under the left group, and the logic in the central
+band and the east part.
+
+**The design is not signed off.** The open items are listed in `signoff/pending` and
+below.
+
+## Targets and results
+
+Slack is at the slow corner (1.08 V, 125 C) from the sign-off command, with extracted
+parasitics and 5% derates. Runs are recorded in `runs/runs.rst`.
+
+| Target | Specification | Result | Run, commit |
+|---|---|---|---|
+| Core clock, setup WNS, slow corner | 8.68 ns, at least 0 | +0.603 ns (func), +7.144 ns (shift) | S2, 34a8ee0 |
+| Hold WNS, all corners | 40 ps uncertainty, at least 0 | -0.003 ns at the fast corner, one SRAM data input | S2, 34a8ee0 |
+| Max transition | 1.5 ns | 2 pins at 1.533 and 1.555 ns, slow corner | S2, 34a8ee0 |
+| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass | S2, 34a8ee0 |
+| Rectified throughput | 57.6 Mpixel/s per stream | 57.6 | bench `test=workload`, S2 |
+| Kalman update latency | at most 24 cycles | 22 | bench `test=workload`, S2 |
+| Static IR drop | 3% per rail | 0.07% (0.84 mV), fed along the TopMetal1 straps | S2, 34a8ee0 |
+| Hold buffers | under 10% of cell area | 0.74% (1,033 cells) | own clock check on S2 |
+| Clock skew among core registers | under 150 ps | 140 ps on clk, 78 ps on pclk | own clock check on S2 |
+| Scan chains | eight, flushed | eight chains, 12,587 flops, all shift their pattern | own scan check on S2 |
+| DRC (main rules), LVS, antennas, routing | clean | 0 markers, pass, pass, 0 violations | S2, 34a8ee0 |
+| Standard cells | about 32,000 (estimate) | 88,143 without buffers and ties at FRAC_BITS 10, 91,813 at 12 | F12 f1b410e, F9 e8d494f |
+| Outline | about 1.6:1, 52% starting utilization | 3,004.8 x 1,882.4 um core, 1.596:1, 52% at the outline | S2, 34a8ee0 |
+| Power on the workload | | 80.8 mW, typical corner | S2, 34a8ee0 |
+| Bench coverage | 90% of lines and branches | 97.1% and 97.1% | S2 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | S2 |
+
+## Building
+
+The build needs the installed sign-off command `signoff`, OpenROAD-flow-scripts at
+`$FLOW_HOME`, the IHP SG13G2 kit at `$PDK_ROOT`, Verilator, Yosys, OpenROAD, KLayout and
+Python 3 with NumPy. Synthesis, layout, the simulator and the equivalence checker are
+named in `tools/`, whose README gives their versions and the step each one runs.
+
+| Command | What it does |
+|---|---|
+| `.ci/run` | the test command: `make ci` from a clean clone |
+| `make ci` | lock check, model tests, bench and mutants, placement with its checks, equivalence, early sign-off |
+| `make place` | synthesis, floorplan and placement, with the placed-design and floorplan checks |
+| `make final` | the flow to GDS |
+| `make checks` | scan shift simulation, four-state simulation and clock figures |
+| `make signoff` | the whole sign-off run on the final layout |
+| `make model-test` | the coordinate-path precision test and the filter model check |
+
+`build/` holds every result and is never committed. It may be a link to a folder
+elsewhere.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `sumbawa_rect` |
+| `tb/` | self-checking top-level testbench (twelve runs, listed in `design.json`) |
+| `model/` | bit-exact Python reference models and their precision tests |
+| `tests/` | inputs and expected outputs the project generates, and the own checks' benches |
+| `constraints/` | SDC of the functional and scan shift modes |
+| `flow/` | layout flow settings and hooks: floorplan, pins, grid, scan, clock tree |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `runs/` | run table and run records |
+| `doc/` | plan, interface specification and design review |
+| `tools/` | tool-specific scripts and command lines |
+
+## Status
+
+The RTL was frozen at fbb0faa. From there on an RTL change names the report, review or
+failing test that calls for it in its commit message.
+
+The block is one flat level, so flat timing across a hierarchy does not apply: the
+sign-off command times the whole layout flat.
+
+## Open items and weaknesses
+
+`signoff/pending` lists what the sign-off command still fails, each with its figure.
+These are known to be open:
+
+- One hold path at the fast corner misses by 3 ps (a line writer word register into an
+  SRAM data input), and two nets exceed the 1.5 ns slew limit by up to 55 ps at the slow
+  corner (run S2). Both are left for a scripted repair stage on the routed database.
+- The design is 2.75 times the planned 32,000 cells. The coordinate path holds products
+  of about FRAC_BITS + 12 bits to keep its 1 LSB bound, and the filter carries a 40-bit
+  covariance format. See `runs/f09_frac_bits.rst`.
+- Placement timing before the flow's timing repair misses the 5% target (see
+  `runs/p1_placed_timing.rst`); the routed layout meets setup at every corner.
+- The static IR drop is computed with the supply fed along the full length of every
+  TopMetal1 strap, as the block's pins. The chip's TopMetal2 grid joins those straps only
+  where it crosses them, so the drop at the chip level will be higher than 0.07%.
+- Four mutants of the default draw change no output and survive: bit 9 of the saturation
+  compare in the rebuild's scaled terms (the compare reads only the sign and bits 23 and
+  up), the rebuild's step-11 operand select taken at step 10 (the other operand is 0
+  there), feature store write data bit 10 (the left u field, which the filter never reads
+  and no register returns), and the rectification clock gate's row flag held at 1 (it
+  only keeps the gate open). With another draw (seed 2) the all-modules bar is missed,
+  22 of 30, by survivors of the same kind.
+- The value of `rect_*_tdata` while `tvalid` is low is not specified and not checked.
+- The zero-delay scan shift simulation does not check hold on the shift paths; the
+  sign-off command times them in the shift mode.
+- The kit's extra DRC rules are left out of the whole run, as a release run of this size
+  does.
