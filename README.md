@@ -51,7 +51,7 @@ named in `tools/`, whose README gives their versions and the step each one runs.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` from a clean clone |
-| `make ci` | lock check, model tests, bench and mutants, placement with its checks, equivalence, early sign-off |
+| `make ci` | lock check, model tests, bench, coverage and mutants, placement with its checks, equivalence, early sign-off |
 | `make place` | synthesis, floorplan and placement, with the placed-design and floorplan checks |
 | `make final` | the flow to GDS |
 | `make checks` | scan shift simulation, four-state simulation and clock figures |
