@@ -97,3 +97,12 @@ reason = "the snapshot is written only on capture and stays stable until the req
 # release run of over 10,000 cells leaves them out as well.
 [decks]
 extra_rules = false
+
+# RTL COMPARISON
+# Synthesis and this comparison name the bits of these unpacked arrays
+# differently, so they find no partner and what they feed differs in the random
+# runs. The equivalence steps of the flow prove them: the RTL against the
+# synthesized netlist, and that netlist against the layout register by register.
+[[retimed]]
+registers = ["u_distortion.valid_pipe*", "u_reciprocal.valid_pipe*", "u_ekf.operand_a*", "u_ekf.operand_b*"]
+reason = "unpacked array registers named differently by synthesis and by the comparison; proved equal by the flow's two equivalence steps"
