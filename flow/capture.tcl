@@ -51,3 +51,9 @@ foreach macro [$block getInsts] {
   }
 }
 puts "capture flops moved to their SRAM pins: $moved"
+
+# Release the read data nets that the pre-placement hook held.
+source [file join $::env(FLOW_DIR) read_data_nets.tcl]
+foreach net [read_data_nets $block] {
+  $net setDoNotTouch 0
+}

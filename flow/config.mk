@@ -36,7 +36,12 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 0
+# The placer works timing-driven: it sizes and buffers the paths that it
+# finds long and keeps those repairs, so the placed database is timed with
+# sized cells. The SRAM read data nets are held out of those repairs until
+# their capture flops stand at the pins.
+export GPL_TIMING_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 # First stages of sync_2ff and reset_sync, which must not end a chain.
