@@ -191,7 +191,8 @@ ISP streams
 
 Each camera sends an AXI4-Stream of 8-bit pixels without TREADY. The sensor's pixel clock
 is ``clk``/2, but at this boundary the streams are synchronous to ``clk``. A cycle in
-which ``tvalid`` is high is one beat, and the block accepts every beat.
+which ``tvalid`` is high is one beat, and the block accepts every beat. In a cycle with
+``tvalid`` low the block ignores ``tdata``, ``tuser`` and ``tlast``.
 
 * ``tvalid`` is never high in two consecutive cycles of one camera. The beats may fall in
   either phase of the block's cycle parity, and the two cameras need no alignment.
@@ -251,6 +252,8 @@ must take every beat.
 * ``tuser`` is high with pixel 0 of row 0. ``tlast`` is high with pixel 1,023 of every row.
 * ``tvalid`` is low between rows and frames. The cycle alignment between the left and the
   right stream is free.
+* While ``tvalid`` is low, ``tuser`` and ``tlast`` are low and ``tdata`` holds the pixel of
+  the stream's last beat. From ``rst_n`` until the first beat ``tdata`` is 0.
 * A camera's output frame runs only if that camera's active settings are valid, which
   means that a commit has loaded at its load point since the last ``rst_n``. Until then
   its stream stays idle.
@@ -283,7 +286,8 @@ Feature records
 
 Records use a valid and ready handshake. A record transfers in a ``clk`` cycle with
 ``feat_valid`` and ``feat_ready`` both high. The matcher holds ``feat_data`` and
-``feat_last`` until the transfer.
+``feat_last`` until the transfer. While ``feat_valid`` is low the block ignores
+``feat_data`` and ``feat_last``.
 
 .. list-table::
    :header-rows: 1
