@@ -4,9 +4,8 @@ Run record
 
 One line per layout run that decided something. Slack figures are at the slow corner
 (1.08 V, 125 C). Flow figures come from the layout tool's own reports, sign-off figures
-from the sign-off command with extracted parasitics. Runs F1 to F14, P1, S1 and S2 were made on
-22 and 23 December 2026 from the commit named, or from a working-tree copy where the
-commit column says so.
+from the sign-off command with extracted parasitics. Runs were made on 22 and 23 December
+2026 from the commit named, or from a working-tree copy where the commit column says so.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +131,53 @@ commit column says so.
      - 0 markers
      - 88,313
      - ``s2_signoff.rst``
+   * - S3
+     - 482db89
+     - whole sign-off
+     - +0.589 (sign-off)
+     - 0
+     - +0.024 (sign-off, fast)
+     - 0 after extra iterations
+     - 0 markers
+     - 88,313
+     - ``s4_signoff.rst``
+   * - S4
+     - f992f19
+     - whole sign-off, SIGNOFF PASS
+     - +0.589 (sign-off)
+     - 0
+     - +0.024 (sign-off, fast)
+     - 0 after extra iterations
+     - 0 markers
+     - 88,313
+     - ``s4_signoff.rst``
+   * - P2
+     - 1e086e1
+     - placement timing
+     - 0.00 (as placed, worst slack +0.16)
+     - 0.00 (as placed)
+     - not timed
+     - not routed
+     - not run
+     - 88,313
+     - ``p2_timing_driven.rst``
+
+Outline and area of the signed-off layouts, from the sign-off command's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Die (um)
+     - Core (um)
+     - Die area (mm2)
+     - Cell area (mm2)
+     - Macro area (mm2)
+     - Utilization of the core
+   * - S4
+     - 3,024.96 x 1,905.12
+     - 3,004.80 x 1,882.44
+     - 5.763
+     - 1.729
+     - 1.387
+     - 55.1%
