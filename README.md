@@ -14,8 +14,9 @@ The picture shows the routed block of run S2: the left camera's banks north, the
 camera's south, the feature stores under the left group, and the logic in the central
 band and the east part.
 
-**The design is not signed off.** The open items are listed in `signoff/pending` and
-below.
+**Signed off.** `make signoff` on a clean clone of f992f19 (run S4) gave SIGNOFF PASS
+from the sign-off command, with every check passed and none on an open-items list, and
+the project's own scan, four-state and clock checks passed on the same layout.
 
 ## Targets and results
 
@@ -24,22 +25,23 @@ parasitics and 5% derates. Runs are recorded in `runs/runs.rst`.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, setup WNS, slow corner | 8.68 ns, at least 0 | +0.603 ns (func), +7.144 ns (shift) | S2, 34a8ee0 |
-| Hold WNS, all corners | 40 ps uncertainty, at least 0 | -0.003 ns at the fast corner, one SRAM data input | S2, 34a8ee0 |
-| Max transition | 1.5 ns | 2 pins at 1.533 and 1.555 ns, slow corner | S2, 34a8ee0 |
-| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass | S2, 34a8ee0 |
-| Rectified throughput | 57.6 Mpixel/s per stream | 57.6 | bench `test=workload`, S2 |
-| Kalman update latency | at most 24 cycles | 22 | bench `test=workload`, S2 |
-| Static IR drop | 3% per rail | 0.07% (0.84 mV), fed along the TopMetal1 straps | S2, 34a8ee0 |
-| Hold buffers | under 10% of cell area | 0.74% (1,033 cells) | own clock check on S2 |
-| Clock skew among core registers | under 150 ps | 140 ps on clk, 78 ps on pclk | own clock check on S2 |
-| Scan chains | eight, flushed | eight chains, 12,587 flops, all shift their pattern | own scan check on S2 |
-| DRC (main rules), LVS, antennas, routing | clean | 0 markers, pass, pass, 0 violations | S2, 34a8ee0 |
-| Standard cells | about 32,000 (estimate) | 88,143 without buffers and ties at FRAC_BITS 10, 91,813 at 12 | F12 f1b410e, F9 e8d494f |
-| Outline | about 1.6:1, 52% starting utilization | 3,004.8 x 1,882.4 um core, 1.596:1, 52% at the outline | S2, 34a8ee0 |
-| Power on the workload | | 80.8 mW, typical corner | S2, 34a8ee0 |
-| Bench coverage | 90% of lines and branches | 97.1% and 97.1% | S2 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | S2 |
+| Core clock, setup WNS, slow corner | 8.68 ns, at least 0 | +0.589 ns (func), +7.144 ns (shift), TNS 0 | S4, f992f19 |
+| Hold WNS, all corners | 40 ps uncertainty, at least 0 | +0.024 ns at the fast corner, TNS 0 | S4, f992f19 |
+| Max transition, capacitance, fanout | 1.5 ns and the kit's limits | 0 pins over | S4, f992f19 |
+| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass | S4, f992f19 |
+| Placed timing, func setup WNS, slow corner | at least -0.43 ns (5% of the period) | 0.00 ns (worst slack +0.16 ns), timing-driven placement | P2, 1e086e1 |
+| Rectified throughput | 57.6 Mpixel/s per stream | 57.6 | bench `test=workload`, S4 |
+| Kalman update latency | at most 24 cycles | 22 | bench `test=workload`, S4 |
+| Static IR drop | 3% per rail | 0.07% (0.84 mV), fed along the TopMetal1 straps | S4, f992f19 |
+| Hold buffers | under 10% of cell area | 0.74% (1,037 cells) | own clock check on S4 |
+| Clock skew among core registers | under 150 ps | 129 ps on clk, 78 ps on pclk | own clock check on S4 |
+| Scan chains | eight, flushed | eight chains, 12,587 flops, all shift their pattern | own scan check on S4 |
+| DRC (main rules), LVS, antennas, routing | clean | 0 markers, pass, pass, 0 violations | S4, f992f19 |
+| Standard cells | about 32,000 (estimate) | 88,313 without buffers and ties at FRAC_BITS 10, 91,813 at 12 | S4 f992f19, F9 e8d494f |
+| Outline | about 1.6:1, 52% starting utilization | 3,004.8 x 1,882.4 um core, 1.596:1, 55.1% of the core at sign-off | S4, f992f19 |
+| Power on the workload | | 80.7 mW, typical corner | S4, f992f19 |
+| Bench coverage | 90% of lines and branches | 97.1% and 97.1% | S4 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | S4 |
 
 ## Building
 
@@ -89,17 +91,16 @@ sign-off command times the whole layout flat.
 
 ## Open items and weaknesses
 
-`signoff/pending` lists what the sign-off command still fails, each with its figure.
-These are known to be open:
+Nothing is on the sign-off command's open-items list. These are known to be open:
 
-- One hold path at the fast corner misses by 3 ps (a line writer word register into an
-  SRAM data input), and two nets exceed the 1.5 ns slew limit by up to 55 ps at the slow
-  corner (run S2). Both are left for a scripted repair stage on the routed database.
 - The design is 2.75 times the planned 32,000 cells. The coordinate path holds products
   of about FRAC_BITS + 12 bits to keep its 1 LSB bound, and the filter carries a 40-bit
   covariance format. See `runs/f09_frac_bits.rst`.
-- Placement timing before the flow's timing repair misses the 5% target (see
-  `runs/p1_placed_timing.rst`); the routed layout meets setup at every corner.
+- The placed-timing target is met by the timing-driven placer's sizing (P2), not by an
+  RTL change. The filter multipliers' first stage, an operand select and a 40 x 12
+  partial product, is the longest logic at +0.16 ns as placed, and missed by 2.87 ns with
+  the cells as synthesis left them (P1). The signed-off layout S4 was placed before that
+  change.
 - The static IR drop is computed with the supply fed along the full length of every
   TopMetal1 strap, as the block's pins. The chip's TopMetal2 grid joins those straps only
   where it crosses them, so the drop at the chip level will be higher than 0.07%.
@@ -114,4 +115,5 @@ These are known to be open:
 - The zero-delay scan shift simulation does not check hold on the shift paths; the
   sign-off command times them in the shift mode.
 - The kit's extra DRC rules are left out of the whole run, as a release run of this size
-  does.
+  does, and the drc check reports the metal and active density rules as not checked.
+  No fill for density is drawn.
