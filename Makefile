@@ -13,7 +13,7 @@ include scripts/checks.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci model-test signoff-lock signoff-function signoff-early signoff placed-timing clean
+.PHONY: all ci model-test signoff-lock signoff-function signoff-early signoff placed-timing picture clean
 
 all: place
 
@@ -41,6 +41,14 @@ placed-timing: $(RESULTS)/3_place.odb
 	PLACED_DB=$< $(call layout_command,scripts/placed_timing.tcl) > $(FLOW_BUILD)/placed_timing.rpt 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/placed_timing.rpt; exit 1; }
 	grep -E '^(tns|wns|worst slack)' $(FLOW_BUILD)/placed_timing.rpt
+
+# LAYOUT PICTURE
+# doc/layout.png is this picture of the signed-off run, copied by hand.
+picture: $(RESULTS)/6_final.def
+	PICTURE_DEF=$< PICTURE_WIDTH=640 PICTURE_FILE=$(FLOW_BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/layout_picture.log 2>&1 \
+	  || { tail -5 $(FLOW_BUILD)/layout_picture.log; exit 1; }
+	test -s $(FLOW_BUILD)/layout.png
 
 # SIGN-OFF
 # The whole run on the final layout, then the project's own checks on the same
