@@ -71,9 +71,9 @@
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2",
       "+test=stream_errors",
-      "+test=records",
+      "+test=records +pair_window",
       "+test=late_last",
-      "+test=commit_only",
+      "+test=commit_only +shadow_hold=1",
       "+test=skew",
       "+test=commit_presetn",
       "+test=commit_reset"

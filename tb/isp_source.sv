@@ -19,10 +19,26 @@ module isp_source #(parameter int CAMERA = 0) (
     tlast = 1'b0;
   end
 
+  // IDLE CYCLES
+  // The block ignores tdata, tuser and tlast while tvalid is low, so they carry
+  // noise. A beat that starts at the same falling edge overwrites it.
+  function automatic void drive_idle();
+    logic [63:0] noise;
+    noise = idle_noise(CAMERA, cycle);
+    tdata = noise[7:0];
+    tuser = noise[8];
+    tlast = noise[9];
+  endfunction
+
+  always @(negedge clk)
+    if (!tvalid)
+      drive_idle();
+
   // ONE BEAT AT A GIVEN CYCLE
   // Inputs change at the falling clk edge, so the block samples them at the
   // rising edge that ends the cycle.
   task automatic beat(longint at, logic [7:0] data, logic first, logic last);
+    sleep_until(at);
     while (cycle < at)
       @(negedge clk);
     tdata = data;
@@ -31,8 +47,7 @@ module isp_source #(parameter int CAMERA = 0) (
     tlast = last;
     @(negedge clk);
     tvalid = 1'b0;
-    tuser = 1'b0;
-    tlast = 1'b0;
+    drive_idle();
   endtask
 
   // ONE FRAME FROM THE CURRENT CYCLE

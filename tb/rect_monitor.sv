@@ -206,6 +206,26 @@ module rect_monitor #(parameter int CAMERA = 0) (
     end
   end
 
+  // IDLE OUTPUTS
+  // The outputs are registers cleared when rst_n falls, so an edge sampled with
+  // rst_n high shows either a beat or what the last beat since rst_n left.
+  logic [7:0] held_pixel = 8'd0;            // pixel of the last beat, 0 after rst_n
+
+  always @(posedge clk) begin
+    if (!core_reset_n) begin
+      held_pixel = 8'd0;
+      if (cycle > 0 && (tdata != 8'd0 || tuser || tlast))
+        fail($sformatf("tdata %02h, tuser %0d and tlast %0d while rst_n is low", tdata, tuser, tlast));
+    end else if (tvalid) begin
+      held_pixel = tdata;
+    end else begin
+      if (tuser || tlast)
+        fail($sformatf("tuser %0d and tlast %0d while tvalid is low", tuser, tlast));
+      if (tdata != held_pixel)
+        fail($sformatf("tdata %02h while tvalid is low, last beat %02h", tdata, held_pixel));
+    end
+  end
+
   // END OF RUN
   function automatic void final_check();
     if (in_frame && cut_short.exists(frame) && column == 0 && row == cut_short[frame]) begin

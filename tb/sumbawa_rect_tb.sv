@@ -11,6 +11,7 @@ module sumbawa_rect_tb;
     real period;
     if ($value$plusargs("period_ns=%f", period))
       clk_half_ns = period / 2.0;
+    clk_period_ns = 2.0 * clk_half_ns;
     #3.1;
     forever #10 pclk = ~pclk;
   end
@@ -231,6 +232,7 @@ module sumbawa_rect_tb;
   logic [31:0] setting_values [int][$];
   logic [11:0] setting_addresses [int][$];
   longint end_cycle = 64'd2_000_000;
+  int frame_lines = 32;
   int same_set_pairs [$][4];
 
   function automatic bit file_exists(string name);
@@ -307,6 +309,7 @@ module sumbawa_rect_tb;
           isp_right.line_period = item.b;
           monitor_left.line_period = item.b;
           monitor_right.line_period = item.b;
+          frame_lines = item.c;
         end
         EV_SAME_SET:
           same_set_pairs.push_back('{item.a >> 16, item.a & 'hFFFF, item.b >> 16, item.b & 'hFFFF});
@@ -322,9 +325,64 @@ module sumbawa_rect_tb;
     end
   endtask
 
+  // SHADOW HOLD
+  // With +shadow_hold=N a list of 24 records ends 300 cycles before the right load
+  // point of right frame N. The run must have a finished pass whose result waits for
+  // that load point. The new pass is still in its updates there, so the load point
+  // takes the waiting result and sets DEADLINE_MISS, which a read checks and a write
+  // clears. The run must take a commit at the next right load point, which drops the
+  // new result.
+  localparam int HOLD_BLOCK = 'h10000;      // above every block id of the files
+  localparam int HOLD_RECORDS = 24;
+  localparam int HOLD_LEAD = 300;           // feat_last to the load point
+  localparam int DEADLINE_MISS = 'h8;       // STATUS[3]
+
+  function automatic void insert_in_order(ref bench_event_t queue [$], input bench_event_t item);
+    int position;
+    position = 0;
+    while (position < queue.size() && queue[position].at <= item.at)
+      position++;
+    queue.insert(position, item);
+  endfunction
+
+  function automatic void add_shadow_hold(int frame_id);
+    bench_event_t item;
+    longint load_point;
+    longint first;
+    logic [63:0] noise;
+    load_point = -1;
+    foreach (isp_queue[1][index])
+      if ((isp_queue[1][index].b & 'hFFFF) == frame_id)
+        load_point = isp_queue[1][index].at + longint'(LOAD_LINE) * isp_right.line_period;
+    if (load_point < 0) begin
+      fail($sformatf("shadow hold: no right frame %0d", frame_id));
+      return;
+    end
+    first = load_point - HOLD_LEAD - (HOLD_RECORDS - 1);
+    foreach (record_queue[index]) begin
+      item = record_queue[index];
+      if (item.at + longint'(record_blocks[item.a].size()) * (1 + item.b) > first - 2000 && item.at < load_point + 2000)
+        fail($sformatf("shadow hold: record event %0d too close to the load point at cycle %0d", item.index, load_point));
+    end
+
+    // Records of matched points in rows 100 to 468, right v a few rows off
+    for (int index = 0; index < HOLD_RECORDS; index++) begin
+      noise = idle_noise(4, index);
+      record_blocks[HOLD_BLOCK].push_back({16'((100 + 16 * index + noise[2:0]) << 4), 16'((64 + noise[17:8] % 900) << 4),
+                                           16'((100 + 16 * index) << 4), 16'((64 + noise[41:32] % 900) << 4)});
+    end
+    item = '{at: first, kind: EV_RECORDS, a: HOLD_BLOCK, b: 0, c: 1, index: 8192};
+    insert_in_order(record_queue, item);
+    item = '{at: load_point + 900, kind: EV_APB_READ, a: ADDR_STATUS, b: DEADLINE_MISS, c: DEADLINE_MISS, index: 8193};
+    insert_in_order(apb_queue, item);
+    item = '{at: load_point + 1000, kind: EV_APB_WRITE, a: ADDR_STATUS, b: DEADLINE_MISS, c: 0, index: 8194};
+    insert_in_order(apb_queue, item);
+  endfunction
+
   // Every input changes at a falling edge of its clock. wait_cycle returns at
   // the falling clk edge after rising edge number at.
   task automatic wait_cycle(longint at);
+    sleep_until(at);
     while (cycle < at)
       @(negedge clk);
   endtask
@@ -387,13 +445,14 @@ module sumbawa_rect_tb;
       fail($sformatf("APB access to %03h took %0d wait states", address, waits));
   endtask
 
-  // Between transfers the bus carries random address, data and direction with
-  // apb_sel low, which the slave must ignore.
+  // Between transfers the bus carries random address, data, direction and enable
+  // with apb_sel low, which the slave must ignore.
   always @(negedge pclk) begin
     if (!apb_busy) begin
       apb_addr = 12'($urandom);
       apb_wdata = $urandom;
       apb_write = 1'($urandom);
+      apb_enable = 1'($urandom);
     end
   end
 
@@ -480,6 +539,18 @@ module sumbawa_rect_tb;
   // FEATURE RECORDS
   bit records_idle = 0;
 
+  // While feat_valid is low, feat_data and feat_last carry noise.
+  function automatic void drive_records_idle();
+    logic [63:0] noise;
+    noise = idle_noise(2, cycle);
+    feat_data = noise;
+    feat_last = 1'(idle_noise(3, cycle));
+  endfunction
+
+  always @(negedge clk)
+    if (!feat_valid)
+      drive_records_idle();
+
   task automatic send_records(bench_event_t item);
     int count;
     if (!record_blocks.exists(item.a)) begin
@@ -498,7 +569,7 @@ module sumbawa_rect_tb;
       end
       @(negedge clk);
       feat_valid = 1'b0;
-      feat_last = 1'b0;
+      drive_records_idle();
       repeat (item.b)
         @(negedge clk);
     end
@@ -601,6 +672,62 @@ module sumbawa_rect_tb;
     end
   endtask
 
+  // PAIR WINDOW
+  // With +pair_window the run goes on, once its own events are done, with three
+  // frames whose expectations the bench sets itself. A commit of the unchanged image loads at a left load
+  // point, and the right load point follows 10 cycles inside the pair window, so it
+  // closes the pair. A commit of the image with HL6 to HL8 at 0 is then staged with
+  // no pair open, so the next left load point opens a pair and loads it. W is 0 for
+  // every pixel of that left frame, which sends rows of zeros.
+  localparam int PAIR_FRAME = 'h8000;       // above every frame id of the files
+  localparam longint PAIR_INSIDE = 10;      // right load point to the end of the window
+  localparam longint PAIR_NEXT = 20000;     // right load point to the next left one
+
+  task automatic commit_write(bench_event_t item);
+    apb_check(item, 1'b1, ADDR_CTRL, 32'd1, 32'd0, 1'b0, 1'b0, 1'b0);
+  endtask
+
+  task automatic run_pair_window();
+    bench_event_t item;
+    longint window;
+    longint left_start;
+    longint right_start;
+    logic [31:0] zero_row;
+    window = longint'(frame_lines / 2) * isp_left.line_period;
+    zero_row = FNV_BASIS;
+    for (int x = 0; x < PIXELS; x++)
+      zero_row = fnv_step(zero_row, 8'd0);
+    monitor_left.add_expected(0, PAIR_FRAME, ROW_ANY_FRAME, 0);
+    monitor_right.add_expected(0, PAIR_FRAME, ROW_ANY_FRAME, 0);
+    for (int row = 0; row < isp_left.active_rows; row++)
+      monitor_left.add_expected(0, PAIR_FRAME + 1, row, zero_row);
+
+    item = '{at: cycle, kind: EV_APB_WRITE, a: ADDR_CTRL, b: 1, c: 0, index: 8195};
+    commit_write(item);
+    left_start = cycle + 1000;
+    right_start = left_start + window - PAIR_INSIDE;
+    fork
+      begin
+        wait_cycle(left_start);
+        isp_left.send_frame(PAIR_FRAME, 0, ISP_NORMAL, 0, 0);
+        wait_cycle(right_start + PAIR_NEXT);
+        isp_left.send_frame(PAIR_FRAME + 1, 0, ISP_NORMAL, 0, 0);
+      end
+      begin
+        wait_cycle(right_start);
+        isp_right.send_frame(PAIR_FRAME, 0, ISP_NORMAL, 0, 0);
+      end
+      begin
+        wait_cycle(right_start + 2000);
+        item.index = 8196;
+        for (int index = 6; index < 9; index++)
+          apb_check(item, 1'b1, ADDR_HL0 + 12'(4 * index), 32'd0, 32'd0, 1'b0, 1'b0, 1'b0);
+        commit_write(item);
+      end
+    join
+    wait_cycle(cycle + longint'(OUTPUT_ROW_DELAY + 1) * isp_left.line_period);
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     int set_first;
@@ -608,6 +735,8 @@ module sumbawa_rect_tb;
     wait_cycle(end_cycle);
     while (!(apb_idle && records_idle && resets_idle && isp_idle == 2'b11))
       @(posedge clk);
+    if ($test$plusargs("pair_window"))
+      run_pair_window();
     monitor_left.final_check();
     monitor_right.final_check();
     foreach (same_set_pairs[index]) begin
@@ -650,16 +779,21 @@ module sumbawa_rect_tb;
   end
 
   // MAIN
+  int hold_frame;
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("seed=%d", noise_seed));
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("dump_frame=%d", monitor_left.dump_frame));
     void'($value$plusargs("dump_row=%d", monitor_left.dump_row));
     monitor_right.dump_frame = monitor_left.dump_frame;
     monitor_right.dump_row = monitor_left.dump_row;
     load_files();
+    if ($value$plusargs("shadow_hold=%d", hold_frame))
+      add_shadow_hold(hold_frame);
     $display("%s: %0d APB, %0d record, %0d reset and %0d + %0d ISP events, end at cycle %0d", test_name,
              apb_queue.size(), record_queue.size(), reset_queue.size(), isp_queue[0].size(), isp_queue[1].size(), end_cycle);
 

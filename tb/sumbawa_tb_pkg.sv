@@ -2,6 +2,17 @@ package sumbawa_tb_pkg;
 
   // SHARED BENCH STATE
   longint cycle = 0;                        // rising clk edges since time 0
+  int noise_seed = 0;                       // +seed of the run
+  real clk_period_ns = 8.68;
+
+  // LONG WAITS
+  // A process that waits many cycles sleeps until a few edges before cycle at and
+  // polls the falling edges from there, which saves a wake-up in every cycle. It
+  // always stops short of cycle at, so the edge it returns at is unchanged.
+  task automatic sleep_until(longint at);
+    if (at - cycle > 8)
+      #(real'(at - cycle - 4) * clk_period_ns);
+  endtask
 
   // EVENT KINDS
   localparam int EV_APB_WRITE = 'h01;
@@ -60,6 +71,18 @@ package sumbawa_tb_pkg;
     if (beat % 128 == 64)
       return 1 + (row + beat / 128 + scene) % 3;
     return 0;
+  endfunction
+
+  // IDLE NOISE
+  // Data that a low valid leaves unqualified carries this value. It is a hash of the
+  // seed, the stream and the cycle (SplitMix64 finalizer), so it does not depend on
+  // the order in which processes wake at an edge.
+  function automatic logic [63:0] idle_noise(int stream, longint at);
+    logic [63:0] value;
+    value = {32'(noise_seed), 32'(stream)} + 64'(at) * 64'h9E37_79B9_7F4A_7C15;
+    value = (value ^ (value >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    value = (value ^ (value >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return value ^ (value >> 31);
   endfunction
 
 endpackage
