@@ -161,6 +161,26 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - not run
      - 88,313
      - ``p2_timing_driven.rst``
+   * - S5
+     - cf0873a
+     - whole sign-off, record off by 2 figures
+     - +0.534 (sign-off)
+     - 0
+     - +0.036 (sign-off, fast)
+     - 0 after extra iterations
+     - 0 markers
+     - 88,313
+     - ``s5_signoff.rst``
+   * - S5R
+     - cf0873a
+     - sign-off of S5's layout with ``--record``, SIGNOFF PASS
+     - +0.534 (sign-off)
+     - 0
+     - +0.036 (sign-off, fast)
+     - 0 after extra iterations
+     - 0 markers
+     - 88,313
+     - ``s5_signoff.rst``
 
 Outline and area of the signed-off layouts, from the sign-off command's figures:
 
@@ -181,3 +201,10 @@ Outline and area of the signed-off layouts, from the sign-off command's figures:
      - 1.729
      - 1.387
      - 55.1%
+   * - S5
+     - 3,024.96 x 1,905.12
+     - 3,004.80 x 1,882.44
+     - 5.763
+     - 1.722
+     - 1.387
+     - 55.0%
