@@ -12,10 +12,6 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} 
 read_def $::env(PICTURE_DEF)
 
 # PICTURE
-# Signal layers only, so the grid straps do not hide the placement.
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+# Batch mode draws every layer, the grid straps on Metal5 and TopMetal1 too, since
+# the display controls work only in the interactive viewer.
 save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
