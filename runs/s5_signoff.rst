@@ -1,6 +1,6 @@
-==============================================
-S5 and S5R: sign-off of timing-driven placement
-==============================================
+======================================================
+S5, S5R and S6: sign-off of timing-driven placement
+======================================================
 
 S5 ran ``make signoff`` on a clean clone of cf0873a, the first commit after the
 timing-driven placement of 1e086e1 (run P2), with an empty build folder and six cores
@@ -107,5 +107,22 @@ in a copy changed so that only a diode of more than 0.16 um2 on a net protects i
 gates, and every other gate is held to the limits without a diode. It read the whole
 GDS, ran all 31 rule groups to the last (Ant.i) in 54 minutes, and its report holds no
 marker. The copy is not kept in the project.
+
+S6 ran ``make signoff`` on a clean clone of f66c3f1, which holds the figures of S5R and
+the bench with noise on idle inputs and its idle-output checks, with eight cores, in 66
+minutes. Its final DEF is byte for byte that of S5, and its slack, area, wiring and IR
+figures are those of S5. Only the power moved, to 84.1 mW, since the bench's noise on
+the idle inputs adds activity to the workload run:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       19 of 19 items passed
+     power_mw  84.053, recorded as 83.733 (within 1.67)
+   SIGNOFF PASS sumbawa_rect: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks on S6 gave the same clock, hold-buffer, four-state and scan results as on
+S5. The twelve bench runs took 34.6 s in the sign-off command's RTL simulation.
 
 Left out, as in S4: the kit's extra DRC rules and the density rules.
