@@ -64,9 +64,9 @@ S5R ran the sign-off command again on the same layout with ``--record``, six cor
    * - Wire length
      - 6.77 m
      - 6.41 m
-   * - Static IR drop, worst rail
-     - 0.07% (0.84 mV)
-     - 0.06% (0.68 mV)
+   * - Static IR drop, VDD and VSS
+     - 0.07% (0.84 mV) on the worse rail
+     - 0.048% (0.58 mV) and 0.057% (0.68 mV)
    * - Cell area, utilization of the core
      - 1.729 mm2, 55.1%
      - 1.722 mm2, 55.0%
