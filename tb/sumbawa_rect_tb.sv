@@ -3,7 +3,6 @@ module sumbawa_rect_tb;
   import sumbawa_tb_pkg::*;
 
   // CLOCKS
-  real clk_half_ns = 4.34;
   logic clk = 1'b0;
   logic pclk = 1'b0;
 
@@ -11,7 +10,6 @@ module sumbawa_rect_tb;
     real period;
     if ($value$plusargs("period_ns=%f", period))
       clk_half_ns = period / 2.0;
-    clk_period_ns = 2.0 * clk_half_ns;
     #3.1;
     forever #10 pclk = ~pclk;
   end
@@ -674,9 +672,9 @@ module sumbawa_rect_tb;
 
   // PAIR WINDOW
   // With +pair_window the run goes on, once its own events are done, with three
-  // frames whose expectations the bench sets itself. A commit of the unchanged image loads at a left load
-  // point, and the right load point follows 10 cycles inside the pair window, so it
-  // closes the pair. A commit of the image with HL6 to HL8 at 0 is then staged with
+  // frames whose expectations the bench sets itself. A commit of the unchanged
+  // image loads at a left load point, and the right load point follows 10 cycles
+  // inside the pair window, so it closes the pair. A commit of the image with HL6 to HL8 at 0 is then staged with
   // no pair open, so the next left load point opens a pair and loads it. W is 0 for
   // every pixel of that left frame, which sends rows of zeros.
   localparam int PAIR_FRAME = 'h8000;       // above every frame id of the files

@@ -3,15 +3,18 @@ package sumbawa_tb_pkg;
   // SHARED BENCH STATE
   longint cycle = 0;                        // rising clk edges since time 0
   int noise_seed = 0;                       // +seed of the run
-  real clk_period_ns = 8.68;
+  real clk_half_ns = 4.34;                  // +period_ns sets it before the first edge
 
   // LONG WAITS
   // A process that waits many cycles sleeps until a few edges before cycle at and
-  // polls the falling edges from there, which saves a wake-up in every cycle. It
-  // always stops short of cycle at, so the edge it returns at is unchanged.
+  // polls the falling edges from there, which saves a wake-up in every cycle. A
+  // sleep that passes cycle at would move the event, so it stops the run.
   task automatic sleep_until(longint at);
-    if (at - cycle > 8)
-      #(real'(at - cycle - 4) * clk_period_ns);
+    if (at - cycle > 8) begin
+      #(real'(at - cycle - 4) * 2.0 * clk_half_ns);
+      if (cycle >= at)
+        $fatal(1, "BENCH FAIL: cycle %0d: a sleep passed cycle %0d", cycle, at);
+    end
   endtask
 
   // EVENT KINDS
