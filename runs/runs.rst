@@ -191,6 +191,16 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - 0 markers
      - 88,313
      - ``s5_signoff.rst``
+   * - S7
+     - 8522acb
+     - whole sign-off, SIGNOFF PASS
+     - +0.534 (sign-off)
+     - 0
+     - +0.036 (sign-off, fast)
+     - 0 after extra iterations
+     - 0 markers
+     - 88,313
+     - ``s5_signoff.rst``
 
 Outline and area of the signed-off layouts, from the sign-off command's figures:
 
@@ -211,7 +221,7 @@ Outline and area of the signed-off layouts, from the sign-off command's figures:
      - 1.729
      - 1.387
      - 55.1%
-   * - S5, S6
+   * - S5 to S7
      - 3,024.96 x 1,905.12
      - 3,004.80 x 1,882.44
      - 5.763

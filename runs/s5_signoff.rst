@@ -1,5 +1,5 @@
 ======================================================
-S5, S5R and S6: sign-off of timing-driven placement
+S5 to S7: sign-off of timing-driven placement
 ======================================================
 
 S5 ran ``make signoff`` on a clean clone of cf0873a, the first commit after the
@@ -124,5 +124,17 @@ the idle inputs adds activity to the workload run:
 
 The own checks on S6 gave the same clock, hold-buffer, four-state and scan results as on
 S5. The twelve bench runs took 34.6 s in the sign-off command's RTL simulation.
+
+S7 ran ``make signoff`` on a clean clone of 8522acb, whose bench takes its long waits
+from the clock's own half-period and stops on a wait that passes its cycle. The stimulus
+is unchanged. With twelve cores it took 44 minutes, and its final DEF and every figure
+equal those of S6:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS sumbawa_rect: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its own checks passed with the figures of S6.
 
 Left out, as in S4: the kit's extra DRC rules and the density rules.

@@ -10,12 +10,12 @@ is one flat level, `sumbawa_rect`, in IHP SG13G2 at 115.2 MHz, with ten kit SRAM
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block of run S5, whose final DEF run S6 rebuilt byte for
-byte, with the grid straps on Metal5 and TopMetal1 drawn over it: the left camera's banks
+The picture shows the routed block of run S5, whose final DEF runs S6 and S7 rebuilt byte
+for byte, with the grid straps on Metal5 and TopMetal1 drawn over it: the left camera's banks
 north, the right camera's south, the feature stores under the left group, and the logic
 in the central band and the east part. `make picture` draws it from the final DEF.
 
-**Signed off.** `make signoff` on a clean clone of f66c3f1 (run S6) gave SIGNOFF PASS
+**Signed off.** `make signoff` on a clean clone of 8522acb (run S7) gave SIGNOFF PASS
 from the sign-off command, with every check passed and none on an open-items list, and
 the project's own scan, four-state and clock checks passed on the same layout.
 
@@ -26,23 +26,23 @@ parasitics and 5% derates. Runs are recorded in `runs/runs.rst`.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, setup WNS, slow corner | 8.68 ns, at least 0 | +0.534 ns (func), +7.146 ns (shift), TNS 0 | S6, f66c3f1 |
-| Hold WNS, all corners | 40 ps uncertainty, at least 0 | +0.036 ns at the fast corner, TNS 0 | S6, f66c3f1 |
-| Max transition, capacitance, fanout | 1.5 ns and the kit's limits | 0 pins over | S6, f66c3f1 |
-| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass | S6, f66c3f1 |
+| Core clock, setup WNS, slow corner | 8.68 ns, at least 0 | +0.534 ns (func), +7.146 ns (shift), TNS 0 | S7, 8522acb |
+| Hold WNS, all corners | 40 ps uncertainty, at least 0 | +0.036 ns at the fast corner, TNS 0 | S7, 8522acb |
+| Max transition, capacitance, fanout | 1.5 ns and the kit's limits | 0 pins over | S7, 8522acb |
+| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass | S7, 8522acb |
 | Placed timing, func setup WNS, slow corner | at least -0.43 ns (5% of the period) | 0.00 ns (worst slack +0.16 ns), timing-driven placement | P2, 1e086e1 |
-| Rectified throughput | 57.6 Mpixel/s per stream | 57.6 | bench `test=workload`, S6 |
-| Kalman update latency | at most 24 cycles | 22 | bench `test=workload`, S6 |
-| Static IR drop | 3% per rail | 0.06% (0.68 mV), fed along the TopMetal1 straps | S6, f66c3f1 |
-| Hold buffers | under 10% of cell area | 0.89% (1,230 cells) | own clock check on S6 |
-| Clock skew among core registers | under 150 ps | 104 ps on clk, 24 ps on pclk | own clock check on S6 |
-| Scan chains | eight, flushed | eight chains, 12,587 flops, all shift their pattern | own scan check on S6 |
-| DRC (main rules), LVS, antennas, routing | clean | 0 markers, pass, pass, 0 violations | S6, f66c3f1 |
-| Standard cells | about 32,000 (estimate) | 88,313 without buffers and ties at FRAC_BITS 10, 91,813 at 12 | S6 f66c3f1, F9 e8d494f |
-| Outline | about 1.6:1, 52% starting utilization | 3,004.8 x 1,882.4 um core, 1.596:1, 55.0% of the core at sign-off | S6, f66c3f1 |
-| Power on the workload | | 84.1 mW, typical corner | S6, f66c3f1 |
-| Bench coverage | 90% of lines and branches | 97.1% and 97.1% | S6 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | S6 |
+| Rectified throughput | 57.6 Mpixel/s per stream | 57.6 | bench `test=workload`, S7 |
+| Kalman update latency | at most 24 cycles | 22 | bench `test=workload`, S7 |
+| Static IR drop | 3% per rail | 0.06% (0.68 mV), fed along the TopMetal1 straps | S7, 8522acb |
+| Hold buffers | under 10% of cell area | 0.89% (1,230 cells) | own clock check on S7 |
+| Clock skew among core registers | under 150 ps | 104 ps on clk, 24 ps on pclk | own clock check on S7 |
+| Scan chains | eight, flushed | eight chains, 12,587 flops, all shift their pattern | own scan check on S7 |
+| DRC (main rules), LVS, antennas, routing | clean | 0 markers, pass, pass, 0 violations | S7, 8522acb |
+| Standard cells | about 32,000 (estimate) | 88,313 without buffers and ties at FRAC_BITS 10, 91,813 at 12 | S7 8522acb, F9 e8d494f |
+| Outline | about 1.6:1, 52% starting utilization | 3,004.8 x 1,882.4 um core, 1.596:1, 55.0% of the core at sign-off | S7, 8522acb |
+| Power on the workload | | 84.1 mW, typical corner | S7, 8522acb |
+| Bench coverage | 90% of lines and branches | 97.1% and 97.1% | S7 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | S7 |
 
 ## Building
 
@@ -101,7 +101,7 @@ Nothing is on the sign-off command's open-items list. These are known to be open
 - The placed-timing target is met by the timing-driven placer's sizing (P2), not by an
   RTL change. The filter multipliers' first stage, an operand select and a 40 x 12
   partial product, is the longest logic at +0.16 ns as placed, and missed by 2.87 ns with
-  the cells as synthesis left them (P1). The signed-off layout S6 is placed this way.
+  the cells as synthesis left them (P1). The signed-off layout S7 is placed this way.
 - Timing-driven placement raised the clock power from 13.5 to 17.0 mW (S4 to S5), as the
   tree of `clk` grew from 3,099 to 3,541 buffers. The cause was not analysed.
 - The static IR drop is computed with the supply fed along the full length of every
