@@ -97,3 +97,9 @@ min = 57.6
 [[goal]]
 figure = "bench_ekf_update_cycles"
 max = 24
+
+# OUTLINE, FIXED AT RTL FREEZE
+
+[[goal]]
+figure = "die_area_um2"
+max = 5770000                      # 3,024.96 x 1,905.12 um: 52% starting utilization at 1.6:1
