@@ -10,6 +10,7 @@ SIGNOFF_CORES := 8
 
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := all
 
