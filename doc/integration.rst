@@ -1,0 +1,364 @@
+========================
+Sumbawa-RECT integration
+========================
+
+Sumbawa-RECT is one flat hard block, ``sumbawa_rect``, in IHP SG13G2. The die is
+3,024.96 x 1,905.12 um with its origin at the lower left corner, and it holds ten kit
+SRAMs in two columns in the west part. These notes give what the chip needs to place,
+power, clock, route and test the block. Figures are from the signed-off run S7
+(commit 8522acb) unless another run is named. Port budgets, resets and registers are
+specified in the interface specification, and the floorplan is derived in the plan.
+
+We hand off two revisions of the same layout, the signed-off base and an ECO revision
+that repairs hold and slew on it. The last section says what differs and which views
+belong together.
+
+
+Layers, fill and design rules
+=============================
+
+* Signals are routed on Metal1 to Metal5 only. The sign-off routing check found no
+  signal net above Metal5.
+* Signal pins sit on the die edge, on Metal3 on the west and east edges and on Metal2
+  and Metal4 alternately on the north and south edges.
+* TopMetal1 carries only the VDD and VSS straps, which are the supply pins.
+* Nothing of the block is drawn on TopMetal2, which is free for the chip.
+* The abstract view obstructs Metal1 to TopMetal1 over the whole die, so the chip must
+  not route over the block below TopMetal2.
+
+No metal fill is drawn in the block, and the standard-cell rows are filled with filler
+cells (``sg13g2_fill_1``, ``sg13g2_fill_2``) only. The metal and active density rules
+were not checked at block level. Fill over the block and the density check are left to
+the chip.
+
+The kit's extra DRC rules were left out of the block's sign-off (``extra_rules = false``
+in the sign-off configuration), as a release run of this size does. S7 ran the kit's
+main rules (590 rules) with no marker, with the SRAMs as black boxes. The extra rules
+must be run on the assembled chip.
+
+
+Clocks
+======
+
+The block has two clock ports, which are asynchronous to each other. They meet only in
+the settings crossing, which is bounded by ``set_max_delay`` of one core period, so the
+chip need not align them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 14 18 12 22
+
+   * - Port
+     - Edge
+     - Period
+     - Registers
+     - Insertion delay (ns)
+     - Skew (ps)
+     - Buffers and gates
+   * - ``clk``
+     - south
+     - 8.680 ns
+     - 11,100 and 10 SRAM clock pins
+     - 2.097 to 2.201
+     - 104
+     - 3,541 buffers, 3 clock gates
+   * - ``pclk``
+     - north
+     - 20.0 ns
+     - 1,487
+     - 1.164 to 1.189
+     - 24
+     - 430 buffers
+
+Insertion delay and skew come from the project's clock check on the final database of
+S7, at the slow corner with the flow's extracted parasitics and without derates. The SRAM
+clock pins arrive between 0.039 ns before and 0.056 ns after the mean of the ``clk``
+registers. The largest clock slew at a register is 75.3 ps at the typical corner.
+
+The sign-off command times the layout with its own extraction, which has 12% more wire
+capacitance at the slow corner and 12% less at the fast one, and with the constraints as
+written. Its mean clock arrival at the registers is the reference of the port budgets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Port
+     - Slow (1.08 V, 125 C)
+     - Typical (1.20 V, 25 C)
+     - Fast (1.32 V, -40 C)
+   * - ``clk``
+     - 2.302 ns
+     - 1.441 ns
+     - 0.950 ns
+   * - ``pclk``
+     - 1.262 ns
+     - 0.784 ns
+     - 0.512 ns
+
+In scan shift both ports run at 40 ns (25 MHz).
+
+
+Port timing
+===========
+
+The budgets of every port are given in the interface specification (section Ports).
+They are external delays that count from the mean clock arrival at the block's own
+registers, not from the edge at the clock port. The constraints state this through the
+sign-off helper ``at_mean_arrival``, which times a port against the clock as it arrives
+at the registers once the tree is built.
+
+For a chip that times the block against its clock pins, the reference is the edge at the
+``clk`` or ``pclk`` port delayed by the mean arrival of that corner in the table above.
+An input budget of 3.5 ns on ``isp_l_tdata`` therefore means that the data must be valid
+at the pin 2.302 + 3.5 = 5.802 ns after the edge at ``clk`` at the slow corner, and
+0.950 + 3.5 = 4.450 ns after it at the fast corner. An output budget of 3.9 ns means
+that the outside logic gets the last 3.9 ns before the next edge at the same reference.
+The minimum delays of 0 ns hold the data at an input pin until the reference edge, and
+an output changes no earlier than that edge. Because the reference moves with the
+corner, a port delay stated as a plain number against the clock pin is valid for one
+corner only.
+
+The port skew check of the sign-off command kept the registers on port paths within
+52 ps of the mean on ``clk`` and 17 ps on ``pclk`` at the slow corner, so the mean is a
+fair reference for every port register.
+
+Inputs are timed as driven by a ``sg13g2_buf_4`` and outputs against 20 fF. Every signal
+input pin drives exactly one cell input and every output pin is driven by exactly one
+cell, so the chip sees one gate load or one driver at each pin.
+
+
+Resets
+======
+
+Both resets assert asynchronously and are released through a two-flop synchronizer in
+their own domain. Their minimum lengths, 4 ``clk`` cycles for ``rst_n`` and 4 ``pclk``
+cycles for ``presetn``, and the outcome of every order of assertion and release are given
+in the interface specification (section Resets). The lengths count clock edges, so each
+clock must run while its reset is low.
+
+No order between the two resets is required. Either may be asserted alone while the other
+domain runs, and both may be asserted together. The chip may drive them from any clock
+domain, because the constraints bound each reset port to every reset pin by one core
+period (8.68 ns) and time no removal against a clock.
+
+With ``test_mode`` = 1 the synchronizers pass the reset ports straight to the registers,
+and the scan shift mode times them as inputs at 25 MHz. They must then be held high
+unless the test asks for a reset.
+
+
+Supplies
+========
+
+The supply pins are the TopMetal1 straps of ``flow/pdn.tcl`` (2.2 um wide, 75.6 um pitch
+for each net, offset 13.6 um from the core's west edge). In the final DEF they run
+north-south over the whole die height, from y = 0 to y = 1,905.12 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 45 30
+
+   * - Net
+     - Straps
+     - Centre lines (um, die coordinates)
+     - Width
+   * - VSS
+     - 40
+     - x = 23.68 + 75.6 k, k = 0 to 39
+     - 2.2 um
+   * - VDD
+     - 40
+     - x = 61.48 + 75.6 k, k = 0 to 39
+     - 2.2 um
+
+VDD and VSS alternate 37.8 um apart. The pins also hold short TopMetal1 pieces beside
+the west macro column (VDD at x = 12.86 um, VSS at x = 17.42 and 810.86 um), which the
+block's grid joins to the full straps. Inside the block, Metal1 rails follow the rows
+and Metal5 straps (2.0 um at 20 um pitch for each net) cross each SRAM.
+
+The chip's TopMetal2 grid must join the straps from above. TopMetal2 runs east-west
+over the block, and every TopMetal2 strap of VDD or VSS must have TopVia2 down to each
+TopMetal1 strap of its own net that it crosses. Nothing of the block lies on TopMetal2,
+so the chip may choose the pitch of these straps freely.
+
+The static IR drop of S7 is 0.048% (0.577 mV) on VDD and 0.057% (0.678 mV) on VSS, against
+a limit of 3% on each rail for the block. That analysis put an ideal supply on every pin
+shape, which feeds each TopMetal1 strap along its full length.
+The chip feeds the straps only where its TopMetal2 crosses them, so the drop at the chip
+level will be higher.
+
+We estimate the extra drop along one strap from the workload's current spread evenly
+over the straps. At 1.20 V the block draws 70 mA, which is 1.75 mA for each of the 40
+straps of a net, or 0.92 uA per um of strap. TopMetal1 has 0.021 ohm per square, so a
+2.2 um strap has 9.5 mohm per um. Between two feed points P apart the drop rises to
+j r P^2 / 8 at the middle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Feed points on each strap
+     - Extra drop
+     - Of 1.20 V
+   * - every 200 um
+     - 0.04 mV
+     - 0.004%
+   * - every 500 um
+     - 0.27 mV
+     - 0.02%
+   * - at both ends only (P = 1,905 um)
+     - 4.0 mV
+     - 0.33%
+   * - at one end only
+     - 15.9 mV
+     - 1.3%
+
+Local current above the average, such as under the clock buffers, adds to these, and the
+chip's own grid adds its drop on top. The chip-level IR analysis should take the block's
+grid from the final DEF.
+
+
+Antennas at the boundary
+========================
+
+The flow puts a buffer on every signal port during placement, and the scan stitch puts
+a ``sg13g2_buf_2`` on each of the 16 scan ports. In the final layout each of the 243
+connected input pins drives one cell input (200 buffers, 37 hold delay cells and
+6 inverters), and each of the 162 output pins is driven by one buffer or inverter. The
+two unused address bits ``apb_addr[1:0]`` connect to nothing.
+
+The flow's antenna repair after global routing, and the router's own, see only the
+block's wiring and know nothing of the wire that the chip adds to a pin. On S7 they
+inserted antenna diodes (``sg13g2_antennanp``) on 25 input port nets, all on the north
+and west edges (``apb_addr``, ``apb_wdata``, ``feat_data``, ``isp_l_tuser``,
+``isp_r_tuser`` and ``isp_r_tlast``), and no other port has a diode.
+
+The abstract view, as the hand-off writes it from the S7 database, carries the pins'
+antenna data: the gate area on each of the 243
+input pins (0.109 to 1.93 um2, most of them 0.18 um2), the diffusion area on the
+outputs and on the 25 inputs with a diode, and the partial metal areas of the block's
+wire behind each pin. The chip's antenna check must use these figures for the wire that
+it adds, and put a diode or a layer change on its own side where that wire is long.
+
+The sign-off antenna check on S7 found no net that breaks a rule. A stricter copy of the
+kit's antenna deck, in which only a diode larger than 0.16 um2 protects a net, ran once on
+the GDS of S5, whose final DEF S7 rebuilt byte for byte, and found no marker. Neither
+check counts the chip's wire.
+
+
+Scan
+====
+
+Every flop is a scan flop (``sg13g2_sdfrbpq_1``), swapped in after the floorplan and
+stitched by placement after the first global placement. No chain mixes clocks and none
+inverts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 14
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 0, 1
+     - ``scan_in[n]`` to ``scan_out[n]``
+     - ``clk``
+     - 1,585 each
+   * - 2 to 6
+     - ``scan_in[n]`` to ``scan_out[n]``
+     - ``clk``
+     - 1,586 each
+   * - 7
+     - ``scan_in[7]`` to ``scan_out[7]``
+     - ``pclk``
+     - 1,487
+
+The chains hold all 12,587 flops. The project's scan check traced them on the final
+netlist of S7 and shifted a pattern through all eight.
+
+The test runs with ``test_mode`` = 1 throughout, which makes the reset ports drive the
+registers directly. ``scan_en`` = 1 shifts and ``scan_en`` = 0 captures. ``scan_en`` is
+also the test enable of the three clock gates, so the gated branches of ``clk`` run
+during the shift. The tester pulses ``clk`` and ``pclk`` in step, at up to 25 MHz, the
+shift frequency of the locked limits. In that mode every port has 10 ns in and 10 ns out
+of the 40 ns period, against the same reference as in functional mode. The shift mode
+leaves ``scan_en`` free, so its timing covers the capture cycle at 25 MHz as well. At
+speed capture is not timed as a mode of its own.
+
+In functional mode the chip must hold ``test_mode`` and ``scan_en`` at 0. ``scan_out`` is
+driven from the last flop of each chain whatever ``scan_en`` is, so it carries no defined
+value in functional mode. The scan ports keep a functional budget of 3.9 ns in and out,
+which only keeps the chain ends timed.
+
+
+Power
+=====
+
+On the bench's workload run (``test=workload``) S7 dissipates 84.1 mW at the typical corner, 70 mA at 1.20 V:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part
+     - mW
+   * - Clock network
+     - 17.0
+   * - SRAMs
+     - 16.2
+   * - Registers
+     - 37.7
+   * - Combinational logic
+     - 13.1
+   * - Total (internal 64.7, switching 19.3, leakage 0.03)
+     - 84.1
+
+The activity comes from a simulation without cell delays, so glitch power is left out.
+
+
+Base and ECO revisions
+======================
+
+The ECO revision is a hold and slew repair made on the routed base layout. Its function
+is that of the base, and the clock tree, the SRAMs, the pins and the power grid are left
+as they are. The repair adds buffers and resizes or moves cells, and moves at most 4% of
+the standard cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Base
+     - ECO revision
+   * - Hold uncertainty, both clocks
+     - 40 ps
+     - 60 ps
+   * - Max transition
+     - 1.5 ns
+     - 1.0 ns
+   * - Setup uncertainty, periods, port budgets, derates
+     - as specified
+     - the same
+   * - Clock tree, SRAM placement, pins, power grid
+     - signed off at S7
+     - the same as the base
+   * - Standard cells
+     - as routed in S7
+     - buffers added, cells resized or moved, at most 4% moved
+   * - Sign-off configuration
+     - ``signoff/sumbawa_rect.toml``
+     - ``signoff/sumbawa_rect_eco.toml``
+
+The views of each revision are kept in a folder of their own, the base's in
+``build/handoff/base`` and the ECO revision's in ``build/handoff/eco``. Each folder holds the GDS, the abstract LEF, Liberty and SPEF at the slow, typical and fast
+corners, the netlist and the two SDC files (``func.sdc``, ``shift.sdc``). The ECO
+revision's SDC files are the project's constraints with the hold uncertainty and the max
+transition changed as in the table.
+
+The views of one folder belong together. The netlist, the SPEF and the Liberty views
+describe the cells and wires of their own GDS, so a chip that takes one revision's GDS
+must take that revision's netlist, parasitics and timing views. The abstract LEF has the
+same outline, pins and supply straps in both revisions, but the pins' antenna figures
+follow the cells behind them and belong to their own revision.

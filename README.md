@@ -80,7 +80,7 @@ elsewhere.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table and run records |
-| `doc/` | plan, interface specification and design review |
+| `doc/` | plan, interface specification, integration notes and design review |
 | `tools/` | tool-specific scripts and command lines |
 
 ## Status
