@@ -14,7 +14,7 @@ include eco/eco.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci model-test signoff-lock signoff-function signoff-early signoff placed-timing picture clean
+.PHONY: all ci model-test signoff-lock signoff-function signoff-early signoff placed-timing picture unit-sizes clean
 
 all: place
 
@@ -50,6 +50,29 @@ picture: $(RESULTS)/6_final.def
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/layout_picture.log 2>&1 \
 	  || { tail -5 $(FLOW_BUILD)/layout_picture.log; exit 1; }
 	test -s $(FLOW_BUILD)/layout.png
+
+# UNIT SIZES
+# Each unit synthesized on its own at the block's FRAC_BITS, for the plan's
+# size figures. Units that share a module are synthesized once.
+UNIT_BUILD := $(FLOW_BUILD)/units
+UNIT_NAMES := reset_sync pass_through apb_regs settings_sync frame_timer line_writer line_buffer coord_gen \
+              reciprocal distortion bank_fetch bilinear rect_out feature_store ekf homography_build
+UNIT_FRAC_BITS := 10
+FRAC_BITS_UNITS := reciprocal distortion bank_fetch bilinear
+
+unit-sizes: $(foreach unit,$(UNIT_NAMES),$(UNIT_BUILD)/$(unit)/cells.txt)
+	$(PYTHON) scripts/unit_sizes.py --top rtl/sumbawa_rect.sv --frac-bits $(UNIT_FRAC_BITS) \
+	  --output runs/unit_sizes.csv $^
+	cat runs/unit_sizes.csv
+
+$(UNIT_BUILD)/%/cells.txt: DESIGN_TOP = $*
+$(UNIT_BUILD)/%/cells.txt: SYNTH_SDC = $(ROOT_DIR)/constraints/units.sdc
+$(UNIT_BUILD)/%/cells.txt: DESIGN_PARAMETERS = $(if $(filter $*,$(FRAC_BITS_UNITS)),FRAC_BITS=$(UNIT_FRAC_BITS))
+$(UNIT_BUILD)/%/cells.txt: $(DESIGN_FILES) constraints/units.sdc tools/synth.tcl scripts/unit_cells.tcl
+	mkdir -p $(@D)
+	$(call synth_command,$(@D))
+	UNIT_TOP=$* UNIT_NETLIST=$(@D)/$*.v UNIT_CELLS=$@ $(call layout_command,scripts/unit_cells.tcl) \
+	  > $(@D)/unit_cells.log 2>&1 || { tail -20 $(@D)/unit_cells.log; exit 1; }
 
 # SIGN-OFF
 # The whole run on the final layout, then the project's own checks on the same

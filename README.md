@@ -60,6 +60,7 @@ named in `tools/`, whose README gives their versions and the step each one runs.
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, netlist and both SDCs, in `build/handoff/` |
 | `make placed-timing` | functional setup timing of the placed database |
 | `make picture` | the layout picture of the final layout, in `build/flow/layout.png` |
+| `make unit-sizes` | each unit synthesized on its own at FRAC_BITS 10, counted into `runs/unit_sizes.csv` |
 | `make checks` | scan shift simulation, four-state simulation and clock figures |
 | `make signoff` | the whole sign-off run on the final layout |
 | `make model-test` | the coordinate-path precision test and the filter model check |
