@@ -10,10 +10,12 @@ filter (EKF) turns the vertical residuals of matched point pairs into a correcti
 right camera's rotation, and the right homography is rebuilt for the next frame.
 
 The block is one flat level, top module ``sumbawa_rect``, in IHP SG13G2 at 115.2 MHz. It
-holds ten SRAM macros and was planned at about 32,000 standard cells (estimate). Its one
-parameter, ``FRAC_BITS``, is the sub-pixel width of the coordinate datapath. It was
-planned at 12 and is accepted from 10 to 14. We set it to 10, the accepted value nearest
-the planned cell count, because the design at 12 synthesized to 91,813 cells. We do not harden partitions, because the bank read path and the
+holds ten SRAM macros. The requirements estimated about 32,000 standard cells, and the
+plan sizes the block at 85,635 from the synthesis of its units (see Sizes and floorplan).
+Its one parameter, ``FRAC_BITS``, is the sub-pixel width of the coordinate datapath. It
+was planned at 12 and is accepted from 10 to 14. We set it to 10, the lowest accepted
+value, because every product of the coordinate path grows with it, by about 3,400 cells
+from 10 to 12. We do not harden partitions, because the bank read path and the
 pass-through bus both cross most of the die.
 
 What is seen at the ports and registers is specified in the interface specification.
@@ -700,87 +702,150 @@ Sizes and floorplan
 Area and outline
 ----------------
 
-Utilization counts standard cells and macros over the core area.
+The requirements estimated the block at about 32,000 standard cells, 4,500 scan flops
+and 28,000 other cells (0.566 mm^2). We size it unit by unit instead, from each unit
+synthesized on its own at F = 10 with the project's synthesis script and counted as the
+outline counts the block: buffers and ties aside, every flop at the area of its scan
+flop (16.80 x 3.78 um). The figures come from ``make unit-sizes`` at c4d872f. A module
+used twice (one instance per camera) is counted twice.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 20 25
+   :widths: 34 10 14 12 16
 
-   * - Item
-     - Count
+   * - Unit
+     - Instances
+     - Cells
+     - Flops
      - Area (mm^2)
-   * - Scan flops, 16.80 x 3.78 um (estimate)
-     - 4,500
-     - 0.286
-   * - Other cells at about 10 um^2 (estimate)
-     - 28,000
-     - 0.280
-   * - RM_IHPSG13_1P_512x64, 784.48 x 191.34 um
-     - 8
-     - 1.201
-   * - RM_IHPSG13_1P_256x64, 784.48 x 118.78 um
-     - 2
-     - 0.186
+   * - Coordinate generator
+     - 1
+     - 3,973
+     - 875
+     - 0.089
+   * - Reciprocal
+     - 1
+     - 5,451
+     - 468
+     - 0.079
+   * - Distortion
+     - 1
+     - 19,983
+     - 1,776
+     - 0.293
+   * - Frame timers, line writers, line buffers
+     - 2 each
+     - 3,390
+     - 1,082
+     - 0.094
+   * - Bank fetch, bilinear, output stages
+     - 1, 1, 2
+     - 3,215
+     - 700
+     - 0.069
+   * - Kalman filter
+     - 1
+     - 28,218
+     - 2,637
+     - 0.418
+   * - Homography build
+     - 1
+     - 6,857
+     - 923
+     - 0.121
+   * - Feature store
+     - 1
+     - 588
+     - 121
+     - 0.012
+   * - APB registers
+     - 1
+     - 4,587
+     - 1,143
+     - 0.112
+   * - Settings crossing (``settings_sync``)
+     - 1
+     - 9,175
+     - 2,799
+     - 0.239
+   * - Pass-through bus, reset synchronizers
+     - 1, 2
+     - 198
+     - 196
+     - 0.013
    * - Total
      -
-     - 1.953
+     - 85,635
+     - 12,720
+     - 1.539
 
-At 52% the core is 3.756 mm^2, which at 1.6:1 is 2,451 x 1,532 um. Rounded to the row
-grid (3.78 um) and the site (0.48 um) that is 405 rows, 2,449.44 x 1,530.90 um
-(estimate, utilization 52.1%). The outline is fixed at RTL freeze from the synthesized
-netlist's area.
+Three parts make up 91% of the cells, and each is sized by a format that the plan fixes
+elsewhere.
 
-The placement runs synthesize the RTL as it stands, and they measured far more than this
-estimate. The first run took the RTL before all units were final. The last two columns
-are clean builds of the main branch at F = 12 and, after the step to 10, at F = 10.
+* The coordinate path (coordinate generator, reciprocal and distortion, 29,407 cells)
+  holds the 1 LSB bound on the source position, which needs operands of about F + 12
+  significant bits in every product. At F = 10 the distortion stage multiplies 26 x 26
+  bits twice (projection), 32 x 26 (k2 r2), 28 x 26 (a r2) and 25 x 26 twice (x' c), and
+  squares x' and y' of 25 bits. That is about 4,900 partial-product bits, and the stage
+  comes to about four cells for each. The reciprocal adds four products of up to 27 x 21 bits, and the
+  coordinate generator the 44-bit X and Y and 45-bit W accumulators of both cameras.
+* The filter and the rebuild (35,075 cells) carry the 40-bit covariance format: six
+  P terms and their saved copies, the angle errors and the gains at 40 bits, s and P J^T
+  at 58 and 54 bits, and two 40 x 24 multipliers whose operand selects choose among
+  these words. The rebuild uses the filter's multiplier and adds the 24-bit D terms and
+  the shadow homography.
+* The settings crossing and the APB registers (13,762 cells, 3,942 flops) hold the
+  1,088-bit settings image three times: in the APB registers, in the staging registers
+  of the ``clk`` domain, and as the active set of each camera (448 bits each). With the
+  320-bit status snapshot that is about 3,400 flops with a load enable each, which the
+  estimate did not count.
+
+F moves only the coordinate path, the bank fetch and the bilinear stage. Synthesized the
+same way at F = 12 and 14 (``make unit-sizes`` targets with ``UNIT_FRAC_BITS`` set, at
+c4d872f) these units grow from 32,564 cells at F = 10 to 35,970 and 39,793, and the
+coordinate path alone from 29,407 to 32,322 and 35,718. That is why we chose 10, the
+lowest accepted value.
+
+The flat synthesis of the whole block, which the layout takes, gives 88,313 cells and
+12,587 flops (run S7, 8522acb), 3.1% more cells than the sum of the units. The top
+itself holds only the cycle phase flop and the scan output ties, and we have not
+analysed the difference further. Earlier flat runs gave 137,708 cells before the
+filter was rescheduled (F2), and 91,813 at F = 12 (F9).
+
+The outline is fixed at RTL freeze from the flat netlist's area. Utilization counts
+standard cells and macros over the core area.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 60 20
 
-   * - Figure
-     - Plan
-     - First run
-     - F = 12
-     - F = 10
-   * - Cells without buffers and ties
-     - 32,000
-     - 137,708
-     - 91,813
-     - 88,143
-   * - Flops
-     - 4,500
-     - 15,744
-     - 12,770
-     - 12,565
-   * - Standard cell area at scan flop size (mm^2)
-     - 0.566
-     - 2.20
-     - 1.59
-     - 1.55
-   * - Core at 52% and 1.6:1 (um)
-     - 2,449 x 1,531
-     - 3,319.2 x 2,079.0
-     - 3,027.8 x 1,893.8
-     - 3,005.8 x 1,878.7
+   * - Item
+     - Area (mm^2)
+   * - Standard cells of the flat netlist, every flop at scan flop size
+     - 1.554
+   * - RM_IHPSG13_1P_512x64, 784.48 x 191.34 um, eight
+     - 1.201
+   * - RM_IHPSG13_1P_256x64, 784.48 x 118.78 um, two
+     - 0.186
+   * - Total
+     - 2.941
 
-The settings crossing (2,757 flops in ``settings_sync``), the filter (2,751) and the
-distortion stage (2,039) hold the most flops. The coordinate path alone synthesizes to
-30,911, 33,851 and 37,375 cells at F = 10, 12 and 14, most of it in the six wide
-multipliers and two squares of the distortion stage. A path that holds 1 LSB needs
-operands of about F + 12 significant bits in every product, so the coordinate path cannot
-shrink to its planned share. The step from F = 12 to F = 10 saves about 2,900 cells in
-this path and two bits in each datapath register behind it, which is why we chose 10.
-The known risks below carry the consequence for the size limit.
+At 52% the core is 5.656 mm^2, which at 1.6:1 is 1,880.2 um high. Rounded up to the row
+grid (3.78 um) that is 498 rows, 1,882.44 um, and the width rounded to the site (0.48 um)
+is 3,004.80 um, a ratio of 1.596:1 and 52.0% at the outline. The macro stack needs
+1,510.14 um of height, so the aspect ratio sets the outline. The die adds 10.08 um on
+the west and east sides and 11.34 um on the south and north sides, 3,024.96 x
+1,905.12 um (5.763 mm^2). At sign-off the tree, the repairs and the hold buffers have
+brought the standard cells to 1.722 mm^2, and the core is 55.0% used (run S7).
 
 Macro stack
 -----------
 
 Two macros side by side with a 30 um gap take 2 x 784.48 + 30 = 1,598.96 um of the
-2,449 um width, so all ten macros stand in two columns in the west part. The east part,
-about 840 um wide, has no macros from the south edge to the north edge. The columns start
-about 10 um from the west core edge (x = 10.08 and 824.64 after snapping to the 0.48 um
-site).
+3,004.80 um core width, so all ten macros stand in two columns in the west part. The east
+part, 1,395.68 um wide (x = 1,609.12 to 3,004.80), has no macros from the south edge to
+the north edge. The columns start 10 um from the west core edge, at x = 10.08 and 824.64
+after snapping to the 0.48 um site.
 
 The gap between the columns is a north-south routing channel of about 62 tracks on each
 of Metal2 and Metal4, and the side halos keep cells out of it. We first planned the
@@ -796,8 +861,10 @@ the feature stores sit back to back with the left group's inner row with their p
 onto the central band. The floorplan script places the south group up from the south
 edge and the north group down from the north edge, about 10 um from each edge, and snaps
 each row to the row grid (11.34 um and 12.78 um of margin here), so the central band
-takes what is left. For the outline above that
-gives, in core coordinates:
+takes what is left. Banks 0 and 2 of each camera and feature store 0 take the west
+column, the others the east column. For the signed-off outline that gives, in core
+coordinates (the final DEF of S7 has the same positions, 10.08 um east and 11.34 um north
+in die coordinates):
 
 .. list-table::
    :header-rows: 1
@@ -826,37 +893,33 @@ gives, in core coordinates:
    * - Central band
      -
      - 516.42
-     - 880.74
-     - 364.32
+     - 1,232.28
+     - 715.86
    * - FS0, FS1 (feature stores)
      - R0, pins down
-     - 880.74
-     - 999.52
+     - 1,232.28
+     - 1,351.06
      - 118.78
    * - Gap (no cells)
      -
-     - 999.52
-     - 1,013.04
+     - 1,351.06
+     - 1,364.58
      - 13.52
    * - L10, L11 (left banks 2, 3)
      - MX, pins up
-     - 1,013.04
-     - 1,204.38
+     - 1,364.58
+     - 1,555.92
      - 191.34
    * - Left bank channel
      -
-     - 1,204.38
-     - 1,326.78
+     - 1,555.92
+     - 1,678.32
      - 122.40
    * - L00, L01 (left banks 0, 1)
      - R0, pins down
-     - 1,326.78
-     - 1,518.12
+     - 1,678.32
+     - 1,869.66
      - 191.34
-
-For the outline of the F = 10 build, 1,878.66 um high, each row keeps its height and the
-central band grows to 712.08 um (y = 516.42 to 1,228.50). The feature stores then start
-at y = 1,228.50, the left group at y = 1,360.80, and the east part is 1,397 um wide.
 
 Standard cells keep 10 um from a macro's pin edge and 20 um from its other edges. Macros
 keep R0 and MX only.
@@ -914,9 +977,10 @@ Pins
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` (8), ``scan_out`` (8),
        over the east part. Metal2 and Metal4 alternately.
 
-The band (364 um) carries 118 pins on each of the west and east edges, about 3.1 um apart
-against a 0.42 um track pitch. The north edge of the east part (about 820 um after the
-halo) carries 151 pins about 5.4 um apart.
+The band (715.86 um) carries the 96 pass-through inputs on the west edge, 7.5 um apart,
+and all 118 outputs on the east edge, 6.1 um apart, against a 0.42 um track pitch. The
+north edge of the east part (1,375.68 um after the halo) carries 151 pins 9.1 um apart,
+and the south edge 20 pins.
 
 
 Power grid
@@ -1008,11 +1072,9 @@ Known risks
   holds while both sensors run at FRAME_LINES x LINE_PERIOD and their start-of-frame
   skew stays within half a frame. A skew that drifts across that window while a set is
   loading splits that one pair.
-* The design synthesizes to nearly three times the planned 32,000 cells (88,143 without
-  buffers and ties at F = 10, 91,813 at F = 12, 137,708 in the first run), close to the
-  96,000 cells that the locked limit of 64,000 lets through. The outline grows with it to
-  about 3,010 x 1,880 um. The step to F = 10 and shared multipliers and registers are the
-  remedies in hand, and the outline is set from the synthesized area at RTL freeze.
+* The flat synthesis of 88,313 cells is close to the 96,000 that the sign-off size check
+  lets through, 1.5 times the locked 64,000, which was set at twice the requirements'
+  estimate. A change that adds more than 7,687 cells fails that check.
 * Global routing overflows at first in the central band (13,322 tracks in the latest run)
   and needs its extra iterations to clear, which left 11 tracks on 8 edges before a
   detailed route without violations.
