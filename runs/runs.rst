@@ -9,7 +9,7 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 14 10 10 10 10 10 8 12 10
+   :widths: 5 11 11 9 9 9 9 8 9 12 8
 
    * - Run
      - Commit
@@ -20,6 +20,7 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - Global route overflow
      - DRC
      - Cells (no buffers, ties)
+     - Standard-cell area
      - Record
    * - F2
      - tree copy 22:22
@@ -27,9 +28,10 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - -4.94 (flow)
      - -1,586.6 (flow)
      - -0.66 (before repair)
-     - not routed
+     - not run
      - not run
      - 137,708
+     - 2.20 mm2 at synthesis
      - ``f02_first_rtl.rst``
    * - F3
      - tree copy 22:22
@@ -40,6 +42,7 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - 0 after extra iterations
      - 0 router markers
      - 137,708
+     - 2.20 mm2 at synthesis (netlist of F2)
      - ``f02_first_rtl.rst``
    * - F4
      - tree copy 22:30
@@ -47,9 +50,10 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - not recorded
      - not recorded
      - not recorded
-     - not routed
+     - not run
      - not run
      - 100,824
+     - not recorded
      - ``f04_capture_flops.rst``
    * - F9
      - e8d494f
@@ -57,9 +61,10 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - synthesis estimate +0.11
      - not recorded
      - not recorded
-     - not routed
+     - not run
      - not run
      - 91,813 (FRAC_BITS 12)
+     - 1.59 mm2 at synthesis
      - ``f09_frac_bits.rst``
    * - F10
      - tree copy 22:34
@@ -70,6 +75,7 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - 0 after extra iterations
      - 0 router markers
      - 100,824
+     - not recorded
      - ``f10_port_buffers.rst``
    * - F12
      - f1b410e
@@ -77,9 +83,10 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - not recorded
      - not recorded
      - not recorded
-     - not routed
+     - not run
      - not run
      - 88,143 (FRAC_BITS 10)
+     - 1.55 mm2 at synthesis
      - ``f12_equivalence.rst``
    * - F13a
      - cf472e8
@@ -90,6 +97,7 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - 0 after extra iterations
      - 0 router markers
      - 88,143
+     - 1.55 mm2 at synthesis (netlist of F12)
      - ``f13_column_gap.rst``
    * - F13b
      - cf472e8 with 30 um gap
@@ -100,26 +108,29 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - 0 after extra iterations
      - 0 router markers
      - 88,143
+     - 1.55 mm2 at synthesis (netlist of F12)
      - ``f13_column_gap.rst``
    * - S1
      - ef1079b
-     - whole sign-off
-     - see record
-     - see record
-     - see record
+     - whole sign-off, stopped in the extra DRC rules
+     - +0.153 (sign-off)
+     - 0
+     - +0.035 (sign-off, fast)
      - 0 after extra iterations
-     - see record
+     - 0 markers, main rules
      - 88,143
+     - 1.55 mm2 at synthesis (netlist of F12)
      - ``s1_first_signoff.rst``
    * - P1
      - 34a8ee0
      - placement timing
      - -2.87 (as placed)
      - -648.47 (as placed)
-     - not timed
-     - not routed
+     - not run (setup only)
+     - not run
      - not run
      - 88,313
+     - 52.0% at the outline (of S2)
      - ``p1_placed_timing.rst``
    * - S2
      - 34a8ee0
@@ -130,6 +141,7 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - 0 after extra iterations
      - 0 markers
      - 88,313
+     - 1.729 mm2 (sign-off)
      - ``s2_signoff.rst``
    * - S3
      - 482db89
@@ -140,6 +152,7 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - 0 after extra iterations
      - 0 markers
      - 88,313
+     - 1.729 mm2, 55.1% (sign-off)
      - ``s4_signoff.rst``
    * - S4
      - f992f19
@@ -150,16 +163,18 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - 0 after extra iterations
      - 0 markers
      - 88,313
+     - 1.729 mm2, 55.1% (sign-off)
      - ``s4_signoff.rst``
    * - P2
      - 1e086e1
      - placement timing
      - 0.00 (as placed, worst slack +0.16)
      - 0.00 (as placed)
-     - not timed
-     - not routed
+     - not run (setup only)
+     - not run
      - not run
      - 88,313
+     - 52.0% at the outline (of S7)
      - ``p2_timing_driven.rst``
    * - S5
      - cf0873a
@@ -170,6 +185,7 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - 0 after extra iterations
      - 0 markers
      - 88,313
+     - 1.722 mm2, 55.0% (sign-off)
      - ``s5_signoff.rst``
    * - S5R
      - cf0873a
@@ -180,6 +196,7 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - 0 after extra iterations
      - 0 markers
      - 88,313
+     - 1.722 mm2, 55.0% (sign-off)
      - ``s5_signoff.rst``
    * - S6
      - f66c3f1
@@ -190,6 +207,7 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - 0 after extra iterations
      - 0 markers
      - 88,313
+     - 1.722 mm2, 55.0% (sign-off)
      - ``s5_signoff.rst``
    * - S7
      - 8522acb
@@ -200,7 +218,20 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - 0 after extra iterations
      - 0 markers
      - 88,313
+     - 1.722 mm2, 55.0% (sign-off)
      - ``s5_signoff.rst``
+
+Every row has every column. "not run" marks a stage that the run did not reach or a
+figure that its script does not produce, and "not recorded" a figure that the run had
+but no record or commit kept. The area is the standard-cell area. For runs that stopped
+before sign-off it is the synthesized area with every flop at scan flop size, from which
+the outline is made, as the plan gave it up to 8522acb for F2, F9 and F12, or the
+utilization at the outline (cells and macros over the core) as the README gave it for
+S2 and the outline file of S7 gives it. F3, F13a, F13b, S1, P1 and P2 synthesized the
+same RTL with the same script and settings as the run named, which gives the same
+netlist. For sign-off runs it is the sign-off command's cell area after the tree and the
+repairs, with the utilization of the core where the record has it. No record or commit
+gives an area for the 100,824-cell netlist of F4 and F10.
 
 Outline and area of the signed-off layouts, from the sign-off command's figures:
 
