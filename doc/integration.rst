@@ -250,7 +250,7 @@ Scan
 ====
 
 Every flop is a scan flop (``sg13g2_sdfrbpq_1``), swapped in after the floorplan and
-stitched by placement after the first global placement. No chain mixes clocks and none
+stitched in placement order after the first global placement. No chain mixes clocks and none
 inverts.
 
 .. list-table::
