@@ -14,16 +14,20 @@ include eco/eco.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci model-test signoff-lock signoff-function signoff-early signoff placed-timing picture unit-sizes clean
+.PHONY: all ci eco-validate signoff-record model-test signoff-lock signoff-function signoff-early signoff placed-timing picture unit-sizes clean
 
 all: place
 
 # CONTINUOUS INTEGRATION
 # Sources, bench and model tests first, then the layout through placement.
-ci: signoff-lock model-test signoff-function place eqcheck signoff-early
+ci: signoff-lock eco-validate model-test signoff-function place eqcheck signoff-early
 
 signoff-lock:
 	signoff lock
+
+# The ECO's configuration is read, and its patches are applied to a copy.
+eco-validate: eco-source
+	signoff validate $(ECO_SIGNOFF_CONFIG)
 
 model-test:
 	$(PYTHON) model/test_precision.py
@@ -75,13 +79,23 @@ $(UNIT_BUILD)/%/cells.txt: $(DESIGN_FILES) constraints/units.sdc tools/synth.tcl
 	  > $(@D)/unit_cells.log 2>&1 || { tail -20 $(@D)/unit_cells.log; exit 1; }
 
 # SIGN-OFF
-# The whole run on the final layout, then the project's own checks on the same
-# layout; make fails if either does.
-signoff: final
+# Both revisions, each with the whole release run on its final layout and the
+# project's own checks on the same layout. make fails if any of them does. The
+# record of figures that a release compares with is written by signoff-record,
+# in a run of its own.
+SIGNOFF_RUN_ARGS ?= --release
+
+signoff: final eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory checks SCAN_STAGE=6_final || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco || status=1; \
+	$(MAKE) --no-print-directory eco-checks eco-eqcheck || status=1; \
 	exit $$status
+
+signoff-record: final eco
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/record
+	signoff run $(ECO_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/record_eco
 
 clean:
 	rm -rf build/*

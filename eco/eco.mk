@@ -16,7 +16,7 @@ ECO_SIGNOFF_CONFIG := signoff/sumbawa_rect_eco.toml
 
 .PHONY: eco eco-source eco-measure-base eco-measure eco-repair eco-finish eco-eqcheck eco-checks
 
-eco: $(ECO_RESULTS)/6_final.gds
+eco: $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/measure_eco/summary.txt
 
 # SOURCES
 # The patches change copies of the project's constraints. A patch that does
@@ -61,15 +61,19 @@ endef
 define eco_measure
 	rm -rf $(2) && mkdir -p $(2)
 	$(foreach corner,$(ECO_CORNERS),$(call eco_measure_corner,$(1),$(2),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(word 3,$(subst :, ,$(corner))),$(word 4,$(subst :, ,$(corner)))))
-	$(PYTHON) $(ECO_DIR)/measure_table.py $(2) > $(2)/summary.txt || { echo "FAIL: measurement summary"; exit 1; }
+	$(PYTHON) $(ECO_DIR)/measure_table.py $(2) > $(2)/table.txt || { cat $(2)/table.txt; exit 1; }
+	mv $(2)/table.txt $(2)/summary.txt
 	cat $(2)/summary.txt
 endef
 
-eco-measure-base: $(ECO_SOURCE)/applied
-	$(call eco_measure,$(RESULTS),$(ECO_BUILD)/measure_base)
+eco-measure-base: $(ECO_BUILD)/measure_base/summary.txt
+eco-measure: $(ECO_BUILD)/measure_eco/summary.txt
 
-eco-measure: $(ECO_SOURCE)/applied
-	$(call eco_measure,$(ECO_RESULTS),$(ECO_BUILD)/measure_eco)
+$(ECO_BUILD)/measure_base/summary.txt: $(RESULTS)/6_final.odb $(ECO_SOURCE)/applied $(ECO_DIR)/measure.tcl $(ECO_DIR)/measure_table.py
+	$(call eco_measure,$(RESULTS),$(@D))
+
+$(ECO_BUILD)/measure_eco/summary.txt: $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/measure.tcl $(ECO_DIR)/measure_table.py
+	$(call eco_measure,$(ECO_RESULTS),$(@D))
 
 # REPAIR
 # The repair reads the base's final database and extraction, both corners at
@@ -78,7 +82,8 @@ ECO_SLEW_MARGIN := 10
 ECO_HOLD_MARGIN := 0.03
 ECO_SCRIPTS := $(ECO_DIR)/eco.tcl $(ECO_DIR)/eco.mk
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(ECO_SOURCE)/applied $(ECO_SCRIPTS)
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(ECO_SOURCE)/applied $(ECO_SCRIPTS) \
+                             $(ECO_BUILD)/measure_base/summary.txt
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_BUILD)/repair
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_BUILD)/repair
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(RESULTS)/6_final.spef > $(ECO_BUILD)/repair/slow.spef
@@ -111,3 +116,31 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.spef && test -s $@
 
 eco-finish: $(ECO_RESULTS)/6_final.gds
+
+# EQUIVALENCE
+# The ECO's netlist against the base's synthesized netlist, which the flow's
+# own step proves equal to the RTL.
+ECO_EQUIVALENCE := $(ECO_BUILD)/equivalence
+
+eco-eqcheck: $(ECO_RESULTS)/6_final.gds
+	rm -rf $(ECO_EQUIVALENCE) && mkdir -p $(ECO_EQUIVALENCE)
+	DB_FILE=$(RESULTS)/1_synth.odb NETLIST_FILE=$(ECO_EQUIVALENCE)/synthesized.v \
+	  $(call layout_command,$(FLOW_DIR)/write_netlist.tcl) > $(ECO_EQUIVALENCE)/write_netlist.log 2>&1 \
+	  || { tail -20 $(ECO_EQUIVALENCE)/write_netlist.log; exit 1; }
+	DB_FILE=$(ECO_RESULTS)/6_final.odb NETLIST_FILE=$(ECO_EQUIVALENCE)/eco.v \
+	  $(call layout_command,$(FLOW_DIR)/write_netlist.tcl) >> $(ECO_EQUIVALENCE)/write_netlist.log 2>&1 \
+	  || { tail -20 $(ECO_EQUIVALENCE)/write_netlist.log; exit 1; }
+	$(call eqcheck_command,$(ECO_EQUIVALENCE)/run,$(ECO_EQUIVALENCE)/synthesized.v,$(ECO_EQUIVALENCE)/eco.v)
+
+# PROJECT CHECKS ON THE ECO LAYOUT
+eco-checks: $(ECO_RESULTS)/6_final.gds
+	status=0; \
+	$(MAKE) --no-print-directory scan-check SCAN_DB=$(ECO_RESULTS)/6_final.odb SCAN_DIR=$(CHECK_DIR)/scan_eco || status=1; \
+	$(MAKE) --no-print-directory fourstate-check FOURSTATE_DIR=$(CHECK_DIR)/fourstate_eco || status=1; \
+	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SDC=$(ECO_RESULTS)/6_final.sdc \
+	  CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_LOG=$(CHECK_DIR)/clock_eco.log || status=1; \
+	exit $$status
+
+# The base's final database comes from the flow.
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef:
+	$(MAKE) --no-print-directory final

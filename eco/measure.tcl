@@ -21,6 +21,27 @@ puts $report [format "setup_tns %.4f" [expr {[sta::total_negative_slack_cmd max]
 puts $report [format "hold_wns %.4f" [expr {[sta::worst_slack_cmd min] * 1e9}]]
 puts $report [format "hold_tns %.4f" [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
 
+# FILTER MULTIPLIERS
+# Their first stage was the longest logic as placed, so slew buffers on its
+# operand nets are watched here.
+set first_stage {}
+foreach pin [get_pins -hierarchical {*_product*/D}] {
+    if {[string match {u_ekf.g_mul*} [get_full_name $pin]]} {
+        lappend first_stage $pin
+    }
+}
+if {[llength $first_stage] == 0} {
+    error "no first-stage registers of the filter multipliers"
+}
+set worst ""
+foreach path_end [find_timing_paths -to $first_stage -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set worst [get_property $path_end slack]
+}
+if {$worst eq ""} {
+    error "no setup path into the filter multipliers"
+}
+puts $report [format "multiplier_setup %.4f" $worst]
+
 # NET CLASSES
 # A net falls in the first class that fits, in this order.
 proc net_class {net_name} {

@@ -25,7 +25,7 @@ def read_report(path):
             figures[key] = float(fields[1])
         else:
             raise ValueError(f"{path}: unread line: {line}")
-    needed = ["setup_wns", "setup_tns", "hold_wns", "hold_tns", "slew_nets_over", "hold_ends_short"]
+    needed = ["setup_wns", "setup_tns", "hold_wns", "hold_tns", "multiplier_setup", "slew_nets_over", "hold_ends_short"]
     missing = [key for key in needed if key not in figures]
     if missing or set(figures["slew_class"]) != set(SLEW_CLASSES) or set(figures["hold_class"]) != set(HOLD_CLASSES):
         raise ValueError(f"{path}: missing {missing or 'classes'}")
@@ -42,10 +42,10 @@ def main(folder):
                 raise FileNotFoundError(path)
             rows.append((mode, corner, read_report(path)))
     print(f"{'mode':6} {'corner':6} {'setup_wns':>9} {'setup_tns':>9} {'hold_wns':>9} {'hold_tns':>9} "
-          f"{'slew_nets':>9} {'hold_short':>10} {'hold_near':>9}")
+          f"{'mul_setup':>9} {'slew_nets':>9} {'hold_short':>10} {'hold_near':>9}")
     for mode, corner, figures in rows:
         print(f"{mode:6} {corner:6} {figures['setup_wns']:9.3f} {figures['setup_tns']:9.3f} {figures['hold_wns']:9.3f} "
-              f"{figures['hold_tns']:9.3f} {int(figures['slew_nets_over']):9d} {int(figures['hold_ends_short']):10d} "
+              f"{figures['hold_tns']:9.3f} {figures['multiplier_setup']:9.3f} {int(figures['slew_nets_over']):9d} {int(figures['hold_ends_short']):10d} "
               f"{figures['hold_ends_within_window']:9d}")
     print()
     print("slew nets over the limit by class (func, slow): "
