@@ -80,9 +80,9 @@ remove_fillers
 set base_cells {}
 set base_names [dict create]
 foreach inst [$block getInsts] {
+    dict set base_names [$inst getName] 1
     if {[$inst getPlacementStatus] eq "PLACED"} {
         lappend base_cells $inst [$inst getMaster] [$inst getLocation]
-        dict set base_names [$inst getName] 1
         $inst setPlacementStatus LOCKED
     }
 }
