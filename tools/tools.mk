@@ -9,6 +9,12 @@ TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 export ROUTED_CLOCK_HOOK := $(TOOLS_DIR)/route_clock.tcl
 LAYOUT_HOOKS := $(ROUTED_CLOCK_HOOK)
 
+# ECO HOLD REPAIR
+# The layout tool's hold repair pads every endpoint near the margin by default:
+# 210 buffers for the 6 SRAM inputs that missed it on the base. These options
+# keep it to the endpoints that miss, and keep placed cells where they are.
+ECO_HOLD_REPAIR_ARGS := -hold_missed_only -skip_cell_moves
+
 # SYNTHESIS
 # $(1) output folder. Inputs come from SYNTH_* variables of flow.mk.
 define synth_command
