@@ -80,7 +80,7 @@ $(ECO_BUILD)/measure_eco/summary.txt: $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/meas
 # once, and writes the filled database of its own flow variant.
 ECO_SLEW_MARGIN := 10
 ECO_HOLD_MARGIN := 0.03
-ECO_SCRIPTS := $(ECO_DIR)/eco.tcl $(ECO_DIR)/eco.mk
+ECO_SCRIPTS := $(ECO_DIR)/eco.tcl $(ECO_DIR)/eco.mk $(TOOLS_DIR)/tools.mk
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(ECO_SOURCE)/applied $(ECO_SCRIPTS) \
                              $(ECO_BUILD)/measure_base/summary.txt
@@ -92,7 +92,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(EC
 	ECO_SLOW_LIBS='$(SLOW_LIBS)' ECO_FAST_LIBS='$(FAST_LIBS)' ECO_BASE_DB=$(RESULTS)/6_final.odb \
 	  ECO_SDC=$(ECO_SDC) TEST_CONTROLS=free PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  ECO_SLOW_SPEF=$(ECO_BUILD)/repair/slow.spef ECO_FAST_SPEF=$(ECO_BUILD)/repair/fast.spef \
-	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_ARGS='$(ECO_HOLD_REPAIR_ARGS)' \
 	  ECO_ROUTE_ARGS='-droute_end_iter 64 -verbose 1 -output_drc $(ECO_REPORTS)/route_drc.rpt' \
 	  ECO_FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' ECO_REPORT=$(ECO_BUILD)/repair/figures.txt \
 	  ECO_OUT_DB=$(ECO_BUILD)/repair/6_1_fill.odb ECO_OUT_SDC=$(ECO_BUILD)/repair/6_1_fill.sdc \

@@ -97,7 +97,7 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 
 # Hold keeps a margin over the new uncertainty, since sign-off's fast corner
 # has read a few ps less than this session on the SRAM inputs.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_ARGS)
 
 write_figures $report repaired
 detailed_placement
