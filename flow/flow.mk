@@ -54,7 +54,7 @@ LAYOUT_ENV := TEST_CONTROLS=free
 ORFS := $(LAYOUT_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
         WORK_HOME=$(ORFS_WORK) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth outline floorplan place cts route final handoff eqcheck early-def flow-checks clean-flow
+.PHONY: synth outline floorplan place cts route final eqcheck early-def flow-checks clean-flow
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -76,7 +76,7 @@ $(FLOW_BUILD)/outline.mk: $(NETLIST) $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/stack.t
 # make is told that the netlist and constraints in the results folder are
 # current, so it cannot see them change. A new netlist, constraint file,
 # outline or flow setting clears the stage results instead.
-HANDOFF_SCRIPTS := $(FLOW_DIR)/timing_view.tcl $(FLOW_DIR)/abstract_view.tcl
+HANDOFF_SCRIPTS := $(FLOW_DIR)/timing_view.tcl $(FLOW_DIR)/abstract_view.tcl $(wildcard $(FLOW_DIR)/handoff_*.tcl)
 FLOW_SETTINGS := $(filter-out $(HANDOFF_SCRIPTS),$(wildcard $(FLOW_DIR)/*.tcl $(FLOW_DIR)/config.mk)) $(LAYOUT_HOOKS)
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST) $(FLOW_SDC) $(FLOW_BUILD)/outline.mk $(FLOW_SETTINGS)
@@ -103,45 +103,10 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# HAND-OFF VIEWS
-# Liberty views of the functional mode, one corner a session, because a
-# session with several corners gives the fast view the slow clock-to-output.
-# The driving cells are taken out of the constraints, since the view would
-# count the clock port's driver into every arc. The kit has one set of
-# extraction rules, so the slow and fast SPEF carry its capacitance scaled
-# by 1.12 and 0.88, the corners at which sign-off times the layout.
-HANDOFF_DIR := $(ROOT_DIR)/build/handoff
-HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_SDC := $(HANDOFF_WORK)/func_views.sdc
-HANDOFF_CORNERS := slow_1p08V_125C:slow_1p08V_125C:1.12 typ_1p20V_25C:typ_1p20V_25C:1 fast_1p32V_m40C:fast_1p32V_m55C:0.88
-
-# $(1) corner of the standard cells, $(2) corner of the SRAM views, $(3) capacitance scale
-define handoff_corner
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(3) PF/' $(RESULTS)/6_final.spef > $(HANDOFF_DIR)/$(DESIGN_TOP)_$(1).spef
-	grep -q '^\*C_UNIT $(3) PF$$' $(HANDOFF_DIR)/$(DESIGN_TOP)_$(1).spef \
-	  || { echo "FAIL: no capacitance unit in $(RESULTS)/6_final.spef"; exit 1; }
-	VIEW_LIBS='$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/lib/$(name)_$(2).lib)' \
-	  VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1).spef VIEW_SDC=$(HANDOFF_SDC) \
-	  VIEW_LIBRARY=$(DESIGN_TOP)_$(1) VIEW_CELL=$(DESIGN_TOP) VIEW_FILE=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1).lib TEST_CONTROLS=held \
-	  $(call layout_command,$(FLOW_DIR)/timing_view.tcl) > $(HANDOFF_WORK)/timing_view_$(1).log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/timing_view_$(1).log; exit 1; }
-	grep -q 'cell *( *"\?$(DESIGN_TOP)"\? *)' $(HANDOFF_DIR)/$(DESIGN_TOP)_$(1).lib \
-	  || { echo "FAIL: no cell $(DESIGN_TOP) in the $(1) view"; exit 1; }
-
-endef
-
-handoff: final
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_WORK)
-	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
-	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/$(DESIGN_TOP).v
-	cp $(ROOT_DIR)/constraints/func.sdc $(ROOT_DIR)/constraints/shift.sdc $(HANDOFF_DIR)/
-	grep -v '^ *set_driving_cell' $(ROOT_DIR)/constraints/func.sdc > $(HANDOFF_SDC)
-	VIEW_DB=$(RESULTS)/6_final.odb VIEW_FILE=$(HANDOFF_DIR)/$(DESIGN_TOP).lef \
-	  $(call layout_command,$(FLOW_DIR)/abstract_view.tcl) > $(HANDOFF_WORK)/abstract_view.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/abstract_view.log; exit 1; }
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(word 3,$(subst :, ,$(corner)))))
-	ls -l $(HANDOFF_DIR)
+# The final files are built by make final only where they are missing, so the
+# hand-off views and the picture read a finished layout as it stands.
+$(addprefix $(RESULTS)/6_final.,odb def gds v) &:
+	$(MAKE) --no-print-directory final
 
 # CHECKS AFTER PLACEMENT
 # Supplies, endpoints and constraint names on the placed database, then the
@@ -187,3 +152,5 @@ eqcheck: $(RESULTS)/3_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+include $(FLOW_DIR)/handoff.mk

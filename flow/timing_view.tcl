@@ -4,10 +4,8 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(VIEW_DB)
 read_spef $::env(VIEW_SPEF)
 
-# Port delays count from the built tree, whose arrivals need the parasitics.
 # The output loads of the constraints are timed only once the SPEF is read
 # after them, so it is read again.
-set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)

@@ -1,0 +1,106 @@
+# HAND-OFF VIEWS
+# Each revision gets a folder of its own under HANDOFF_DIR: GDS, netlist and
+# abstract LEF, and for each corner the SPEF, the Liberty view of the
+# functional mode and the SDC of both modes. The views are timed with the
+# Liberty files that sign-off reads, the flow platform's.
+HANDOFF_DIR := $(ROOT_DIR)/build/handoff
+HANDOFF_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HANDOFF_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+HANDOFF_MODES := func shift
+# standard cell corner : SRAM corner : capacitance scale
+HANDOFF_CORNERS := slow_1p08V_125C:slow_1p08V_125C:1.12 typ_1p20V_25C:typ_1p20V_25C:1 fast_1p32V_m40C:fast_1p32V_m55C:0.88
+
+OPENROAD_SESSION := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
+handoff_corner_names := $(foreach corner,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(corner))))
+handoff_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(HANDOFF_CORNERS))))
+handoff_libs = $(HANDOFF_LIB_DIR)/sg13g2_stdcell_$(1).lib \
+               $(foreach name,$(SRAM_NAMES),$(HANDOFF_LIB_DIR)/$(name)_$(call handoff_field,$(1),2).lib)
+
+.PHONY: handoff
+
+# $(1) revision, $(2) flow results folder, $(3) constraints folder
+define handoff_revision
+handoff_$(1) := $(HANDOFF_DIR)/$(1)
+handoff_$(1)_views := $(addprefix $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP),.gds .v .lef \
+  $(foreach corner,$(handoff_corner_names),_$(corner).spef _$(corner).lib $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc))) \
+  $(HANDOFF_DIR)/$(1)/notes.rst
+
+handoff: $$(handoff_$(1)_views)
+
+$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP).gds: $(2)/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# NETLIST AND PARASITICS
+# One extraction at the kit's single RC corner. The corners' files differ only
+# in their capacitance unit, which carries sign-off's scale.
+$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP).v $(HANDOFF_DIR)/$(1)/work/extracted.spef &: $(2)/6_final.def $(FLOW_DIR)/handoff_extract.tcl
+	mkdir -p $(HANDOFF_DIR)/$(1)/work
+	EXTRACT_DEF=$(2)/6_final.def EXTRACT_RULES=$(HANDOFF_RULES) EXTRACT_NETLIST=$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP).v \
+	  EXTRACT_SPEF=$(HANDOFF_DIR)/$(1)/work/extracted.spef \
+	  $(OPENROAD_SESSION) $(FLOW_DIR)/handoff_extract.tcl > $(HANDOFF_DIR)/$(1)/work/extract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/$(1)/work/extract.log; exit 1; }
+
+$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_%.spef: $(HANDOFF_DIR)/$(1)/work/extracted.spef
+	sed 's/^\*C_UNIT 1 PF$$$$/*C_UNIT $$(call handoff_field,$$*,3) PF/' $$< > $$@
+	grep -q '^\*C_UNIT $$(call handoff_field,$$*,3) PF$$$$' $$@ \
+	  || { echo "FAIL: no capacitance unit in $$<"; exit 1; }
+
+# ABSTRACT
+$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP).lef: $(2)/6_final.odb $(FLOW_DIR)/abstract_view.tcl
+	mkdir -p $(HANDOFF_DIR)/$(1)/work
+	VIEW_DB=$$< VIEW_FILE=$$@ $$(call layout_command,$(FLOW_DIR)/abstract_view.tcl) \
+	  > $(HANDOFF_DIR)/$(1)/work/abstract_view.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/$(1)/work/abstract_view.log; exit 1; }
+
+# LIBERTY
+# Functional mode, one corner a session, because a session with several
+# corners gives the fast view the slow clock-to-output. The driving cells are
+# taken out of the constraints, since the view would count the clock port's
+# driver into every arc.
+$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_%.lib: $(2)/6_final.odb $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_%.spef \
+    $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_func_%.sdc $(FLOW_DIR)/timing_view.tcl
+	grep -v '^ *set_driving_cell' $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_func_$$*.sdc > $(HANDOFF_DIR)/$(1)/work/view_$$*.sdc
+	TEST_CONTROLS=held VIEW_LIBS='$$(call handoff_libs,$$*)' VIEW_DB=$$< VIEW_SPEF=$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_$$*.spef \
+	  VIEW_SDC=$(HANDOFF_DIR)/$(1)/work/view_$$*.sdc VIEW_LIBRARY=$(DESIGN_TOP)_$$* VIEW_CELL=$(DESIGN_TOP) VIEW_FILE=$$@ \
+	  $$(call layout_command,$(FLOW_DIR)/timing_view.tcl) > $(HANDOFF_DIR)/$(1)/work/timing_view_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/$(1)/work/timing_view_$$*.log; exit 1; }
+	grep -q 'cell *( *"\?$(DESIGN_TOP)"\? *)' $$@ || { echo "FAIL: no cell $(DESIGN_TOP) in $$@"; exit 1; }
+
+$$(foreach mode,$(HANDOFF_MODES),$$(eval $$(call handoff_mode,$(1),$(3),$$(mode))))
+
+# NOTES
+$(HANDOFF_DIR)/$(1)/notes.rst: $(FLOW_DIR)/handoff_notes.rst $(FLOW_DIR)/handoff_notes.py \
+    $(foreach corner,$(handoff_corner_names),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
+	$(PYTHON) $(FLOW_DIR)/handoff_notes.py --template $(FLOW_DIR)/handoff_notes.rst --revision $(1) \
+	  --constraints $(patsubst $(ROOT_DIR)/%,%,$(3)) --output $$@ $(HANDOFF_DIR)/$(1)/work/*_arrivals.tsv
+
+endef
+
+# $(1) revision, $(2) constraints folder, $(3) mode
+define handoff_mode
+$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_$(3)_%.sdc: $(2)/$(3).sdc $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP).v \
+    $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_%.spef $(FLOW_DIR)/handoff_sdc.tcl
+	$(if $(filter func,$(3)),TEST_CONTROLS=held) HANDOFF_LIBS='$$(call handoff_libs,$$*)' \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP).v HANDOFF_TOP=$(DESIGN_TOP) \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_$$*.spef HANDOFF_SDC_IN=$(2)/$(3).sdc \
+	  HANDOFF_SDC_NAME=$(patsubst $(ROOT_DIR)/%,%,$(2)/$(3).sdc) HANDOFF_SDC_OUT=$$@ HANDOFF_MODE=$(3) HANDOFF_CORNER=$$* \
+	  HANDOFF_BUDGETS=$(HANDOFF_DIR)/$(1)/work/$(3)_$$*_budgets.sdc HANDOFF_ARRIVALS=$(HANDOFF_DIR)/$(1)/work/$(3)_$$*_arrivals.tsv \
+	  $(OPENROAD_SESSION) $(FLOW_DIR)/handoff_sdc.tcl > $(HANDOFF_DIR)/$(1)/work/sdc_$(3)_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/$(1)/work/sdc_$(3)_$$*.log; exit 1; }
+
+endef
+
+$(eval $(call handoff_revision,base,$(RESULTS),$(ROOT_DIR)/constraints))
+
+# The ECO revision needs ECO_RESULTS, with the flow's final files of the ECO
+# layout, and ECO_SOURCE, with the patched constraints.
+ifneq ($(and $(ECO_RESULTS),$(ECO_SOURCE)),)
+$(eval $(call handoff_revision,eco,$(ECO_RESULTS),$(ECO_SOURCE)/constraints))
+else
+handoff: handoff-no-eco
+
+.PHONY: handoff-no-eco
+handoff-no-eco:
+	@echo "FAIL: ECO_RESULTS and ECO_SOURCE are not set, so the ECO revision has no views"; exit 1
+endif

@@ -1,0 +1,142 @@
+# LIBRARIES AND LAYOUT
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef $platform/sg13g2_tech.lef
+read_lef $platform/sg13g2_stdcell.lef
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(HANDOFF_NETLIST)
+link_design $::env(HANDOFF_TOP)
+read_spef $::env(HANDOFF_SPEF)
+
+# PLAIN CONSTRAINTS
+# The project's SDC takes its port budgets from the sign-off helper, which the
+# chip team does not have. Each delay line that counts from the helper's
+# reference register is rewritten to count from the clock edge at the port,
+# with the clock's arrival at its registers added as a number. A line that
+# uses the helper in any other way stops the run.
+set source_lines [split [string trimright [read [open $::env(HANDOFF_SDC_IN)]]] \n]
+set references {}
+set plain {}
+foreach line $source_lines {
+  if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
+    while {[lindex $plain end 0] eq "text" && [string match "#*" [string trim [lindex $plain end 1]]]} {
+      set plain [lrange $plain 0 end-1]
+    }
+    continue
+  }
+  if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line - name clock]} {
+    dict set references $name $clock
+    lappend plain [list clock $clock]
+    continue
+  }
+  if {[regexp {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(min|max)\s+(-?[0-9.]+)\s+(.*)$} \
+         $line - indent command name side value rest]} {
+    if {![dict exists $references $name]} {
+      error "$::env(HANDOFF_SDC_IN): \$$name is no clock reference: $line"
+    }
+    lappend plain [list delay $indent $command [dict get $references $name] $side $value $rest]
+    continue
+  }
+  if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff|\{\*\}\$} $line]} {
+    error "$::env(HANDOFF_SDC_IN): no plain form for: $line"
+  }
+  lappend plain [list text $line]
+}
+
+# A -max delay takes the late arrival and a -min delay the early one, inputs
+# and outputs alike, as the timer does for a delay against a reference
+# register. Inputs add the arrival and outputs subtract it.
+proc shifted {command side value early late} {
+  set arrival [expr {$side eq "max" ? $late : $early}]
+  if {$command eq "set_output_delay"} {
+    set arrival [expr {-$arrival}]
+  }
+  return [format %.3f [expr {$value + $arrival}]]
+}
+
+proc write_plain {file arrivals header} {
+  set out [open $file w]
+  foreach line $header {
+    puts $out $line
+  }
+  foreach item $::plain {
+    switch [lindex $item 0] {
+      text {
+        puts $out [lindex $item 1]
+      }
+      clock {
+        set clock [lindex $item 1]
+        if {[dict exists $arrivals $clock]} {
+          lassign [dict get $arrivals $clock] early late
+          puts $out [format "# %s reaches its registers %.3f ns (early) to %.3f ns (late) after its port edge." \
+            $clock $early $late]
+        }
+      }
+      delay {
+        lassign $item - indent command clock side value rest
+        lassign {0 0} early late
+        if {[dict exists $arrivals $clock]} {
+          lassign [dict get $arrivals $clock] early late
+        }
+        puts $out "$indent$command -clock $clock -$side [shifted $command $side $value $early $late] $rest"
+      }
+    }
+  }
+  close $out
+}
+
+# MEAN CLOCK ARRIVAL
+# The constraints are read first with the bare budgets, so that drivers,
+# case analysis and derates shape the clock tree as they will in use. The
+# sinks are the rising-edge flops; SRAMs and clock gates are left out.
+write_plain $::env(HANDOFF_BUDGETS) {} {}
+read_sdc $::env(HANDOFF_BUDGETS)
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+read_spef $::env(HANDOFF_SPEF)
+report_worst_slack -max -digits 3
+
+set arrivals {}
+set report {}
+foreach clock [lsort -unique [dict values $references]] {
+  set sums {0.0 0.0}
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+      set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+      if {$path eq "NULL"} {
+        error "no clock arrival at [get_full_name $pin]"
+      }
+      lappend times [$path arrival]
+    }
+    set sums [lmap sum $sums time $times { expr {$sum + $time} }]
+    incr count
+  }
+  if {!$count} {
+    error "$clock reaches no register"
+  }
+  lassign [lmap sum $sums { sta::time_sta_ui [expr {$sum / $count}] }] early late
+  dict set arrivals $clock [list $early $late]
+  lappend report [format "%s\t%s\t%s\t%d\t%.6f\t%.6f" $::env(HANDOFF_MODE) $::env(HANDOFF_CORNER) $clock $count $early $late]
+  puts [format "%s: %d registers, mean arrival %.6f ns early, %.6f ns late" $clock $count $early $late]
+}
+
+# HAND-OFF CONSTRAINTS
+set header [list \
+  "# Generated by flow/handoff_sdc.tcl from $::env(HANDOFF_SDC_NAME) and the routed layout at $::env(HANDOFF_CORNER)." \
+  "# Port delays count from the clock edge at the clock port, and hold the clock's mean arrival at" \
+  "# its registers at this corner, as stated in each interface section below." \
+  ""]
+write_plain $::env(HANDOFF_SDC_OUT) $arrivals $header
+set out [open $::env(HANDOFF_ARRIVALS) w]
+puts $out [join $report \n]
+close $out

@@ -57,7 +57,7 @@ named in `tools/`, whose README gives their versions and the step each one runs.
 | `make ci` | lock check, model tests, bench, coverage and mutants, placement with its checks, equivalence, early sign-off |
 | `make place` | synthesis, floorplan and placement, with the placed-design and floorplan checks |
 | `make final` | the flow to GDS |
-| `make handoff` | GDS, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, netlist and both SDCs, in `build/handoff/` |
+| `make handoff` | views of the base and ECO revisions, each in `build/handoff/REVISION/`: GDS, abstract LEF, netlist, and at the slow, typical and fast corners SPEF, Liberty and the SDC of both modes, which stand alone; needs `ECO_RESULTS` and `ECO_SOURCE` |
 | `make placed-timing` | functional setup timing of the placed database |
 | `make picture` | the layout picture of the final layout, in `build/flow/layout.png` |
 | `make unit-sizes` | each unit synthesized on its own at FRAC_BITS 10, counted into `runs/unit_sizes.csv` |
