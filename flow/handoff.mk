@@ -9,6 +9,9 @@ HANDOFF_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patt
 HANDOFF_MODES := func shift
 # standard cell corner : SRAM corner : capacitance scale
 HANDOFF_CORNERS := slow_1p08V_125C:slow_1p08V_125C:1.12 typ_1p20V_25C:typ_1p20V_25C:1 fast_1p32V_m40C:fast_1p32V_m55C:0.88
+HANDOFF_TOLERANCE_NS := 0.003
+HANDOFF_SIGNOFF_base ?= $(ROOT_DIR)/$(SIGNOFF_OUT)/full
+HANDOFF_SIGNOFF_eco ?= $(ROOT_DIR)/$(SIGNOFF_OUT)/eco
 
 OPENROAD_SESSION := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 handoff_corner_names := $(foreach corner,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(corner))))
@@ -16,7 +19,7 @@ handoff_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(HANDOFF_CORNERS))))
 handoff_libs = $(HANDOFF_LIB_DIR)/sg13g2_stdcell_$(1).lib \
                $(foreach name,$(SRAM_NAMES),$(HANDOFF_LIB_DIR)/$(name)_$(call handoff_field,$(1),2).lib)
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 
 # $(1) revision, $(2) flow results folder, $(3) constraints folder
 define handoff_revision
@@ -75,6 +78,14 @@ $(HANDOFF_DIR)/$(1)/notes.rst: $(FLOW_DIR)/handoff_notes.rst $(FLOW_DIR)/handoff
 	$(PYTHON) $(FLOW_DIR)/handoff_notes.py --template $(FLOW_DIR)/handoff_notes.rst --revision $(1) \
 	  --constraints $(patsubst $(ROOT_DIR)/%,%,$(3)) --output $$@ $(HANDOFF_DIR)/$(1)/work/*_arrivals.tsv
 
+# CHECK
+# Each hand-off SDC is read in a fresh session with the hand-off netlist and
+# SPEF, and its slack compared with sign-off's on the same layout.
+handoff-check: handoff-check-$(1)
+
+.PHONY: handoff-check-$(1)
+handoff-check-$(1): $(foreach corner,$(handoff_corner_names),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/check/$(mode)_$(corner).slacks))
+	$(PYTHON) $(FLOW_DIR)/handoff_check.py --signoff $(HANDOFF_SIGNOFF_$(1)) --tolerance $(HANDOFF_TOLERANCE_NS) $$^
 endef
 
 # $(1) revision, $(2) constraints folder, $(3) mode
@@ -89,6 +100,14 @@ $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_$(3)_%.sdc: $(2)/$(3).sdc $(HANDOFF_DIR)/$(1)/
 	  $(OPENROAD_SESSION) $(FLOW_DIR)/handoff_sdc.tcl > $(HANDOFF_DIR)/$(1)/work/sdc_$(3)_$$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/$(1)/work/sdc_$(3)_$$*.log; exit 1; }
 
+$(HANDOFF_DIR)/$(1)/check/$(3)_%.slacks: $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_$(3)_%.sdc $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP).v \
+    $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_%.spef $(FLOW_DIR)/handoff_timing.tcl
+	mkdir -p $$(@D)
+	HANDOFF_LIBS='$$(call handoff_libs,$$*)' HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP).v HANDOFF_TOP=$(DESIGN_TOP) \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_$$*.spef HANDOFF_SDC=$$< HANDOFF_SLACKS=$$@.tmp \
+	  $(OPENROAD_SESSION) $(FLOW_DIR)/handoff_timing.tcl > $$(@:.slacks=.log) 2>&1 \
+	  || { tail -20 $$(@:.slacks=.log); exit 1; }
+	mv $$@.tmp $$@
 endef
 
 $(eval $(call handoff_revision,base,$(RESULTS),$(ROOT_DIR)/constraints))
@@ -98,7 +117,7 @@ $(eval $(call handoff_revision,base,$(RESULTS),$(ROOT_DIR)/constraints))
 ifneq ($(and $(ECO_RESULTS),$(ECO_SOURCE)),)
 $(eval $(call handoff_revision,eco,$(ECO_RESULTS),$(ECO_SOURCE)/constraints))
 else
-handoff: handoff-no-eco
+handoff handoff-check: handoff-no-eco
 
 .PHONY: handoff-no-eco
 handoff-no-eco:
