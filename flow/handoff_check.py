@@ -4,7 +4,7 @@ import pathlib
 import re
 import sys
 
-HELPER_WORDS = re.compile(r"^\s*source\b|at_mean_arrival|mean_clock_arrival|/opt/signoff")
+SIGNOFF_SDC_WORDS = re.compile(r"^\s*source\b|at_mean_arrival|mean_clock_arrival|/opt/signoff")
 WARNING_WORDS = re.compile(r"\[WARNING|\[ERROR|^Warning|^Error", re.IGNORECASE)
 WORST_FIGURES = {"max": "setup_slack_{mode}_{corner}_ns", "min": "hold_slack_{mode}_{corner}_ns"}
 
@@ -63,8 +63,8 @@ def main():
         warnings = [line for line in log.read_text().splitlines() if WARNING_WORDS.search(line)]
         failures += [f"{mode} {corner}: {line}" for line in warnings]
         for sdc in slacks.parent.parent.glob(f"*_{mode}_{corner}.sdc"):
-            helper = [line for line in sdc.read_text().splitlines() if HELPER_WORDS.search(line)]
-            failures += [f"{sdc.name} uses the sign-off helper: {line}" for line in helper]
+            sourced = [line for line in sdc.read_text().splitlines() if SIGNOFF_SDC_WORDS.search(line)]
+            failures += [f"{sdc.name} sources sign-off's sdc.tcl: {line}" for line in sourced]
 
         ours = read_session(slacks)
         theirs = read_signoff_paths(arguments.signoff / "timing" / mode / corner / "sta.tsv")

@@ -13,11 +13,11 @@ link_design $::env(HANDOFF_TOP)
 read_spef $::env(HANDOFF_SPEF)
 
 # PLAIN CONSTRAINTS
-# The project's SDC takes its port budgets from the sign-off helper, which the
-# chip team does not have. Each delay line that counts from the helper's
+# The project's SDC takes its port budgets from sign-off's sdc.tcl, which the
+# chip team does not have. Each delay line that counts from its
 # reference register is rewritten to count from the clock edge at the port,
 # with the clock's arrival at its registers added as a number. A line that
-# uses the helper in any other way stops the run.
+# uses that file in any other way stops the run.
 set source_lines [split [string trimright [read [open $::env(HANDOFF_SDC_IN)]]] \n]
 set references {}
 set plain {}

@@ -13,13 +13,13 @@ link_design $::env(HANDOFF_TOP)
 read_spef $::env(HANDOFF_SPEF)
 
 # CONSTRAINTS
-# Read as the chip team will, with no helper. The SPEF is read again after the
+# Read as the chip team will, without sign-off's sdc.tcl. The SPEF is read again after the
 # constraints, because an output load set after it is timed only then.
 puts "HANDOFF SDC BEGIN"
 read_sdc $::env(HANDOFF_SDC)
 puts "HANDOFF SDC END"
 if {[info commands at_mean_arrival] ne "" || [info commands mean_clock_arrival] ne ""} {
-  error "$::env(HANDOFF_SDC) loaded the sign-off helper"
+  error "$::env(HANDOFF_SDC) loaded sign-off's sdc.tcl"
 }
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation

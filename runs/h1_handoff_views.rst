@@ -12,7 +12,7 @@ uncertainty (60 ps) and the slew limit (1.0 ns).
 Constraints
 -----------
 
-The hand-off SDC files source no helper. Each port delay is the budget of
+The hand-off SDC files source nothing from the sign-off command. Each port delay is the budget of
 ``constraints/func.sdc`` or ``shift.sdc`` plus the clock's mean arrival at its registers,
 late for ``-max`` and early for ``-min``, so there is one file per mode and corner.
 ``make handoff-check`` read each file in a fresh OpenROAD session with the hand-off netlist
