@@ -11,6 +11,7 @@ SIGNOFF_CORES := 8
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 .DEFAULT_GOAL := all
 
@@ -80,7 +81,8 @@ $(UNIT_BUILD)/%/cells.txt: $(DESIGN_FILES) constraints/units.sdc tools/synth.tcl
 
 # SIGN-OFF
 # Both revisions, each with the whole release run on its final layout and the
-# project's own checks on the same layout. make fails if any of them does. The
+# project's own checks on the same layout, then the hand-off views of both and
+# their check against the sign-off runs. make fails if any of them does. The
 # record of figures that a release compares with is written by signoff-record,
 # in a run of its own.
 SIGNOFF_RUN_ARGS ?= --release
@@ -91,6 +93,8 @@ signoff: final eco
 	$(MAKE) --no-print-directory checks SCAN_STAGE=6_final || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco || status=1; \
 	$(MAKE) --no-print-directory eco-checks eco-eqcheck || status=1; \
+	$(MAKE) --no-print-directory -j 4 handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
 
 signoff-record: final eco

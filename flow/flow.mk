@@ -152,5 +152,3 @@ eqcheck: $(RESULTS)/3_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
-
-include $(FLOW_DIR)/handoff.mk
