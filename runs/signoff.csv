@@ -16,3 +16,20 @@ sumbawa_rect,setup_slack_ns,0.533509
 sumbawa_rect,synth_cells,93638
 sumbawa_rect,timed_endpoints,74053
 sumbawa_rect,wire_length_um,6.40784e+06
+sumbawa_rect_eco,bench_ekf_update_cycles,22
+sumbawa_rect_eco,bench_power_from_ns,1.34714e+06
+sumbawa_rect_eco,bench_power_to_ns,1.49296e+06
+sumbawa_rect_eco,bench_rect_mpixel_s,57.6
+sumbawa_rect_eco,cell_area_um2,1.7221e+06
+sumbawa_rect_eco,core_area_um2,5.65636e+06
+sumbawa_rect_eco,die_area_um2,5.76291e+06
+sumbawa_rect_eco,excepted_endpoints,5622
+sumbawa_rect_eco,exceptions,15
+sumbawa_rect_eco,hold_slack_ns,0.040515
+sumbawa_rect_eco,max_delays_ns,8.68
+sumbawa_rect_eco,period_ns,8.68
+sumbawa_rect_eco,power_mw,84.0526
+sumbawa_rect_eco,setup_slack_ns,0.547899
+sumbawa_rect_eco,synth_cells,93638
+sumbawa_rect_eco,timed_endpoints,74053
+sumbawa_rect_eco,wire_length_um,6.40702e+06
