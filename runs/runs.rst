@@ -220,6 +220,50 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - 88,313
      - 1.722 mm2, 55.0% (sign-off)
      - ``s5_signoff.rst``
+   * - E0
+     - c8f077a
+     - base timed at the ECO limits (sign-off slack and electrical)
+     - +0.534 (sign-off)
+     - 0
+     - +0.016 (sign-off, fast, 60 ps uncertainty)
+     - not run (routed base)
+     - not run; 26 pins over 1.0 ns slew
+     - 88,313
+     - 1.722 mm2, 55.0% (base)
+     - ``e0_eco_repair.rst``
+   * - E1
+     - tree copy 13:00
+     - ECO repair and final views, measurement only
+     - +0.526 (measurement)
+     - 0
+     - +0.072 (measurement, fast)
+     - not run (incremental route)
+     - 0 router violations
+     - 88,313
+     - not recorded
+     - ``e0_eco_repair.rst``
+   * - E2
+     - tree copy 13:00
+     - ECO final views, sign-off frozen, slack and electrical
+     - +0.548 (sign-off)
+     - 0
+     - +0.041 (sign-off, fast)
+     - not run (incremental route)
+     - 0 router violations
+     - 88,313
+     - not recorded
+     - ``e0_eco_repair.rst``
+   * - E3
+     - 988683d
+     - whole sign-off of the ECO revision, SIGNOFF PASS, record written
+     - +0.548 (sign-off)
+     - 0
+     - +0.041 (sign-off, fast)
+     - not run (incremental route)
+     - 0 markers
+     - 88,313
+     - 1.722 mm2, 55.0% (sign-off)
+     - ``e0_eco_repair.rst``
 
 Every row has every column. "not run" marks a stage that the run did not reach or a
 figure that its script does not produce, and "not recorded" a figure that the run had
