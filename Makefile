@@ -49,11 +49,17 @@ placed-timing: $(RESULTS)/3_place.odb
 	grep -E '^(tns|wns|worst slack)' $(FLOW_BUILD)/placed_timing.rpt
 
 # LAYOUT PICTURE
+# Standard cells coloured by unit, SRAMs outlined, grid and wires left out.
 # doc/layout.png is this picture of the signed-off run, copied by hand.
-picture: $(RESULTS)/6_final.def
-	PICTURE_DEF=$< PICTURE_WIDTH=640 PICTURE_FILE=$(FLOW_BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/layout_picture.log 2>&1 \
+PICTURE_DEF ?= $(RESULTS)/6_final.def
+
+picture: $(PICTURE_DEF)
+	mkdir -p $(FLOW_BUILD)
+	rm -f $(FLOW_BUILD)/layout.png
+	PICTURE_DEF=$< PICTURE_WIDTH=900 PICTURE_FILE=$(FLOW_BUILD)/layout.png \
+	  klayout -zz -r scripts/layout_picture.py > $(FLOW_BUILD)/layout_picture.log 2>&1 \
 	  || { tail -5 $(FLOW_BUILD)/layout_picture.log; exit 1; }
+	cat $(FLOW_BUILD)/layout_picture.log
 	test -s $(FLOW_BUILD)/layout.png
 
 # UNIT SIZES

@@ -8,12 +8,21 @@ extended Kalman filter turns the vertical residuals of up to 256 matched point p
 a correction of the right camera's rotation and rebuilds the right homography. The block
 is one flat level, `sumbawa_rect`, in IHP SG13G2 at 115.2 MHz, with ten kit SRAMs.
 
-![Routed layout](doc/layout.png)
+![Routed layout, standard cells coloured by unit](doc/layout.png)
 
-The picture shows the routed block of run S5, whose final DEF runs S6 and S7 rebuilt byte
-for byte, with the grid straps on Metal5 and TopMetal1 drawn over it: the left camera's banks
-north, the right camera's south, the feature stores under the left group, and the logic
-in the central band and the east part. `make picture` draws it from the final DEF.
+The picture is drawn from the final DEF of run S7 (commit 8522acb), the same DEF that
+runs S5 and S6 built. Each standard cell is coloured by its unit, as the legend gives,
+and the wiring and the power grid are left out. The ten SRAMs are outlined in white. The
+left camera's banks lie north, the right camera's south and the two feature banks under
+the left group, and the line buffers' own logic sits in the channel between their two bank
+rows. The rest of the logic fills the central band and the east part.
+
+In the flat DEF only registers and SRAMs keep the unit's instance name as a prefix, so
+every other cell is given the unit of the nearest register or SRAM whose data it feeds.
+Grey cells feed no data pin (clock, reset and scan enable trees, output buffers and
+antenna diodes). The other units are the pass-through, frame timers, output stages,
+reset synchronizers and clock gates. `make picture` draws it with KLayout from the final
+DEF, or from the DEF named by `PICTURE_DEF`.
 
 **Signed off.** `make signoff` on a clean clone of 8522acb (run S7) gave SIGNOFF PASS
 from the sign-off command, with every check passed and none on an open-items list, and
@@ -60,7 +69,7 @@ named in `tools/`, whose README gives their versions and the step each one runs.
 | `make handoff` | views of the base and ECO revisions, each in `build/handoff/REVISION/`: GDS, abstract LEF, netlist, and at the slow, typical and fast corners SPEF, Liberty and the SDC of both modes, which stand alone; needs `ECO_RESULTS` and `ECO_SOURCE` |
 | `make handoff-check` | reads each hand-off SDC with the hand-off netlist and SPEF and compares the slack with sign-off's (`build/signoff/full` for the base, `build/signoff/eco` for the ECO) |
 | `make placed-timing` | functional setup timing of the placed database |
-| `make picture` | the layout picture of the final layout, in `build/flow/layout.png` |
+| `make picture` | the picture of the final layout, cells coloured by unit, in `build/flow/layout.png` |
 | `make unit-sizes` | each unit synthesized on its own at FRAC_BITS 10, counted into `runs/unit_sizes.csv` |
 | `make checks` | scan shift simulation, four-state simulation and clock figures |
 | `make signoff` | the whole sign-off run on the final layout |
