@@ -59,10 +59,13 @@ The build needs the installed sign-off command `signoff`, OpenROAD-flow-scripts 
 `$FLOW_HOME`, the IHP SG13G2 kit at `$PDK_ROOT`, Verilator, Yosys, OpenROAD, KLayout and
 Python 3 with NumPy. Synthesis, layout, the simulator and the equivalence checker are
 named in `tools/`, whose README gives their versions and the step each one runs.
+`.ci/run` installs what is missing of make, GNU time (the flow times its stages with it)
+and NumPy for the `python3` that make runs, and stops on a missing EDA tool, which it
+never installs.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: `make ci` from a clean clone |
+| `.ci/run` | the test command: installs missing packages, then `make ci` from a clean clone |
 | `make ci` | lock check, model tests, bench, coverage and mutants, placement with its checks, equivalence, early sign-off |
 | `make place` | synthesis, floorplan and placement, with the placed-design and floorplan checks |
 | `make final` | the flow to GDS |
