@@ -24,34 +24,53 @@ antenna diodes). The other units are the pass-through, frame timers, output stag
 reset synchronizers and clock gates. `make picture` draws it with KLayout from the final
 DEF, or from the DEF named by `PICTURE_DEF`.
 
-**Signed off.** `make signoff` on a clean clone of 8522acb (run S7) gave SIGNOFF PASS
-from the sign-off command, with every check passed and none on an open-items list, and
-the project's own scan, four-state and clock checks passed on the same layout.
+**Signed off.** Both revisions are signed off. The base passed the sign-off command at
+the base limits and the ECO revision at the ECO limits, each with SIGNOFF PASS, every
+check passed and none on an open-items list, and the project's own scan, four-state and
+clock checks passed on both layouts. The base's figures come from run S7 (`make signoff`
+on a clean clone of 8522acb), whose final DEF every later build has reproduced byte for
+byte. The ECO revision's come from run E3 (988683d).
+
+## The two revisions
+
+The ECO revision carries the aging guard band of the B stepping: 60 ps of hold
+uncertainty in place of 40 ps, and a 1.0 ns transition limit in place of 1.5 ns. It is
+a scripted stage on the base's routed database (`make eco`). The base's RTL, constraints
+and flow stay as they are, and the ECO's constraints are the base's with the patch in
+`eco/` applied to a copy under `build/eco/source`. The stage times the base against the
+ECO limits at every corner, repairs slew and hold with every base cell locked, reroutes
+only the changed nets, fills, and writes its own final views in a flow variant of its
+own. Its sign-off configuration, `signoff/sumbawa_rect_eco.toml`, freezes the logic, the
+clock tree, pins, ports, outline and the TopMetal1 grid against the base's final DEF, and
+proves the ECO netlist equal to the base's synthesized netlist. `runs/e0_eco_repair.rst`
+has the measurement and the runs.
 
 ## Targets and results
 
 Slack is at the slow corner (1.08 V, 125 C) from the sign-off command, with extracted
 parasitics and 5% derates. Runs are recorded in `runs/runs.rst`.
 
-| Target | Specification | Result | Run, commit |
+| Target | Specification | Base | ECO revision |
 |---|---|---|---|
-| Core clock, setup WNS, slow corner | 8.68 ns, at least 0 | +0.534 ns (func), +7.146 ns (shift), TNS 0 | S7, 8522acb |
-| Hold WNS, all corners | 40 ps uncertainty, at least 0 | +0.036 ns at the fast corner, TNS 0 | S7, 8522acb |
-| Max transition, capacitance, fanout | 1.5 ns and the kit's limits | 0 pins over | S7, 8522acb |
-| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass | S7, 8522acb |
-| Placed timing, func setup WNS, slow corner | at least -0.43 ns (5% of the period) | 0.00 ns (worst slack +0.16 ns), timing-driven placement | P2, 1e086e1 |
-| Rectified throughput | 57.6 Mpixel/s per stream | 57.6 | bench `test=workload`, S7 |
-| Kalman update latency | at most 24 cycles | 22 | bench `test=workload`, S7 |
-| Static IR drop | 3% per rail | 0.06% (0.68 mV), fed along the TopMetal1 straps | S7, 8522acb |
-| Hold buffers | under 10% of cell area | 0.89% (1,230 cells) | own clock check on S7 |
-| Clock skew among core registers | under 150 ps | 104 ps on clk, 24 ps on pclk | own clock check on S7 |
-| Scan chains | eight, flushed | eight chains, 12,587 flops, all shift their pattern | own scan check on S7 |
-| DRC (main rules), LVS, antennas, routing | clean | 0 markers, pass, pass, 0 violations | S7, 8522acb |
-| Standard cells | 85,635 planned from the units' synthesis at FRAC_BITS 10, set by the coordinate path's operand widths, the filter's 40-bit covariance and the settings crossing (requirements' estimate about 32,000) | 88,313 without buffers and ties, flat synthesis | S7 8522acb, units c4d872f |
-| Outline | about 1.6:1, 52% starting utilization | 3,004.8 x 1,882.4 um core, 1.596:1, 55.0% of the core at sign-off | S7, 8522acb |
-| Power on the workload | | 84.1 mW, typical corner | S7, 8522acb |
-| Bench coverage | 90% of lines and branches | 97.1% and 97.1% | S7 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | S7 |
+| Core clock, setup WNS, slow corner | 8.68 ns, at least 0 | +0.534 ns (func), +7.146 ns (shift), TNS 0 (S7, 8522acb) | +0.548 ns (func), +7.146 ns (shift), TNS 0 (E3, 988683d) |
+| Hold WNS, all corners | base 40 ps, ECO 60 ps of uncertainty, at least 0 | +0.036 ns at the fast corner, TNS 0 (S7) | +0.041 ns at the fast corner, TNS 0 (E3) |
+| Max transition, capacitance, fanout | base 1.5 ns, ECO 1.0 ns, and the kit's limits | 0 pins over (S7) | 0 pins over, worst slew 0.903 ns (E3) |
+| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass (S7) | sdc, constrained, exceptions pass (E3) |
+| ECO moved cells | at most 4% of the base's 112,015 standard cells | not applicable | 0 moved, 0 resized, 42 buffers added, 94 nets rerouted (E3) |
+| No function change | proved equal to the frozen RTL | equiv and rtl pass (S7) | equiv, rtl and frozen pass (E3); eqcheck of the ECO netlist passes |
+| Placed timing, func setup WNS, slow corner | at least -0.43 ns (5% of the period) | 0.00 ns (worst slack +0.16 ns), timing-driven placement (P2, 1e086e1) | as the base |
+| Rectified throughput | 57.6 Mpixel/s per stream | 57.6 (bench `test=workload`, S7) | 57.6 (E3) |
+| Kalman update latency | at most 24 cycles | 22 (S7) | 22 (E3) |
+| Static IR drop | 3% per rail | 0.057% (0.68 mV), fed along the TopMetal1 straps (S7) | 0.057% (0.68 mV) (E3) |
+| Hold buffers | under 10% of cell area | 0.89% (1,230 cells), own clock check on S7 | 0.89% (1,235 cells), own clock check on E3 |
+| Clock skew among core registers | under 150 ps | 104 ps on clk, 24 ps on pclk (S7) | 104 ps, 24 ps (E3) |
+| Scan chains | eight, flushed | eight chains, 12,587 flops, all shift their pattern (S7) | the same (E3) |
+| DRC (main rules), LVS, antennas, routing | clean | 0 markers, pass, pass, 0 violations (S7) | 0 markers, pass, pass, 0 violations (E3) |
+| Standard cells | 85,635 planned from the units' synthesis at FRAC_BITS 10, set by the coordinate path's operand widths, the filter's 40-bit covariance and the settings crossing (requirements' estimate about 32,000) | 88,313 without buffers and ties, flat synthesis (S7; units c4d872f) | the base's netlist and 42 buffers |
+| Outline | about 1.6:1, 52% starting utilization; die at most 5,770,000 um2 | 3,024.96 x 1,905.12 um die (5,762,912 um2), 3,004.8 x 1,882.4 um core, 1.596:1, 55.0% of the core (S7) | the same outline, 55.0% (E3) |
+| Power on the workload | no limit | 84.1 mW, typical corner (S7) | 84.1 mW (E3) |
+| Bench coverage | 90% of lines and branches | 97.1% and 97.1% (S7) | 97.1% and 97.1% (E3) |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (S7) | 27 of 30, 19 of 20 (E3) |
 
 ## Building
 
@@ -75,7 +94,9 @@ never installs.
 | `make picture` | the picture of the final layout, cells coloured by unit, in `build/flow/layout.png` |
 | `make unit-sizes` | each unit synthesized on its own at FRAC_BITS 10, counted into `runs/unit_sizes.csv` |
 | `make checks` | scan shift simulation, four-state simulation and clock figures |
-| `make signoff` | the whole sign-off run on the final layout |
+| `make eco` | the ECO revision on the base's routed database, with its measurements before and after |
+| `make signoff` | both revisions built, the whole release run of the sign-off command on each, the project's checks on both layouts, and the hand-off views with their check |
+| `make signoff-record` | the whole sign-off run on each revision with `--record`, which writes `runs/signoff.csv` |
 | `make model-test` | the coordinate-path precision test and the filter model check |
 
 `build/` holds every result and is never committed. It may be a link to a folder
@@ -90,6 +111,7 @@ elsewhere.
 | `model/` | bit-exact Python reference models and their precision tests |
 | `tests/` | inputs and expected outputs the project generates, and the own checks' benches |
 | `constraints/` | SDC of the functional and scan shift modes |
+| `eco/` | the ECO revision: constraint patch, measurement and repair scripts, make rules |
 | `flow/` | layout flow settings and hooks: floorplan, pins, grid, scan, clock tree |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
@@ -139,6 +161,19 @@ Nothing is on the sign-off command's open-items list. These are known to be open
   proved equivalent by a tool.
 - The zero-delay scan shift simulation does not check hold on the shift paths; the
   sign-off command times them in the shift mode.
+- The layout flow and the ECO time with the kit's Liberty files in `libs.ref`, while the
+  sign-off command reads the flow platform's copies, a later release with other tables.
+  The hand-off views use the platform's. Both revisions pass at sign-off, but the ECO's
+  own measurement read setup 20 to 24 ps and slow-corner hold up to 35 ps below
+  sign-off's, partly for this reason and partly because the layout tool's extraction
+  carries 2.4% more capacitance than sign-off's.
+- The ECO revision's hold margin at the fast corner is 41 ps, and the base's hold
+  repair already padded the paths around its six tightest SRAM inputs. A guard band
+  beyond 80 ps would need hold cells on many more endpoints.
+- In the hand-off Liberty views, delay arcs carry no derate while setup and hold arcs
+  include the 5% derates. The `feat_valid` hold arc asks 39 ps more than flat timing at
+  the slow corner, and the `clk` latency arc is 34 ps longer than the latest register.
+  Neither was analysed (`runs/h1_handoff_views.rst`).
 - The kit's extra DRC rules are left out of the whole run, as a release run of this size
   does, and the drc check reports the metal and active density rules as not checked.
   No fill for density is drawn.
