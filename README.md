@@ -167,9 +167,9 @@ Nothing is on the sign-off command's open-items list. These are known to be open
   own measurement read setup 20 to 24 ps and slow-corner hold up to 35 ps below
   sign-off's, partly for this reason and partly because the layout tool's extraction
   carries 2.4% more capacitance than sign-off's.
-- The ECO revision's hold margin at the fast corner is 41 ps, and the base's hold
-  repair already padded the paths around its six tightest SRAM inputs. A guard band
-  beyond 80 ps would need hold cells on many more endpoints.
+- The ECO revision keeps 41 ps of hold slack at the fast corner. Its hold repair aimed
+  30 ps past the limit only at the six SRAM write-data inputs that were within 30 ps of
+  it, so other endpoints keep what the base gave them, as little as 41 ps.
 - In the hand-off Liberty views, delay arcs carry no derate while setup and hold arcs
   include the 5% derates. The `feat_valid` hold arc asks 39 ps more than flat timing at
   the slow corner, and the `clk` latency arc is 34 ps longer than the latest register.
