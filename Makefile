@@ -12,6 +12,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
 include flow/handoff.mk
+include scripts/mutants.mk
 
 .DEFAULT_GOAL := all
 
@@ -21,7 +22,7 @@ all: place
 
 # CONTINUOUS INTEGRATION
 # Sources, bench and model tests first, then the layout through placement.
-ci: signoff-lock eco-validate model-test signoff-function place eqcheck signoff-early
+ci: signoff-lock eco-validate model-test signoff-function mutant-proofs place eqcheck signoff-early
 
 signoff-lock:
 	signoff lock
