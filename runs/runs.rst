@@ -277,6 +277,9 @@ netlist. For sign-off runs it is the sign-off command's cell area after the tree
 repairs, with the utilization of the core where the record has it. No record or commit
 gives an area for the 100,824-cell netlist of F4 and F10.
 
+Runs of the function checks alone have records of their own: M1, the survivors of
+the seed-2 mutant draw (``m1_mutant_survivors.rst``).
+
 Outline and area of the signed-off layouts, from the sign-off command's figures:
 
 .. list-table::

@@ -70,7 +70,7 @@ parasitics and 5% derates. Runs are recorded in `runs/runs.rst`.
 | Outline | about 1.6:1, 52% starting utilization; die at most 5,770,000 um2 | 3,024.96 x 1,905.12 um die (5,762,912 um2), 3,004.8 x 1,882.4 um core, 1.596:1, 55.0% of the core (S7) | the same outline, 55.0% (E3) |
 | Power on the workload | no limit | 84.1 mW, typical corner (S7) | 84.1 mW (E3) |
 | Bench coverage | 90% of lines and branches | 97.1% and 97.1% (S7) | 97.1% and 97.1% (E3) |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (S7) | 27 of 30, 19 of 20 (E3) |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (S7); seed-2 draw 24 of 30, one survivor proved equivalent (M1) | 27 of 30, 19 of 20 (E3) |
 
 ## Building
 
@@ -85,7 +85,7 @@ never installs.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: installs missing packages, then `make ci` from a clean clone |
-| `make ci` | lock check, model tests, bench, coverage and mutants, placement with its checks, equivalence, early sign-off |
+| `make ci` | lock check, ECO configuration and patch, model tests, bench, coverage and mutants, mutant proofs, placement with its checks, equivalence, early sign-off |
 | `make place` | synthesis, floorplan and placement, with the placed-design and floorplan checks |
 | `make final` | the flow to GDS |
 | `make handoff` | views of the base and ECO revisions, each in `build/handoff/REVISION/`: GDS, abstract LEF, netlist, and at the slow, typical and fast corners SPEF, Liberty and the SDC of both modes, which stand alone; needs `ECO_RESULTS` and `ECO_SOURCE` |
@@ -98,6 +98,7 @@ never installs.
 | `make signoff` | both revisions built, the whole release run of the sign-off command on each, the project's checks on both layouts, and the hand-off views with their check |
 | `make signoff-record` | the whole sign-off run on each revision with `--record`, which writes `runs/signoff.csv` |
 | `make model-test` | the coordinate-path precision test and the filter model check |
+| `make mutant-proofs` | equivalence of the surviving mutants in `tests/mutants` to the RTL |
 
 `build/` holds every result and is never committed. It may be a link to a folder
 elsewhere.
@@ -151,14 +152,18 @@ Nothing is on the sign-off command's open-items list. These are known to be open
   up), the rebuild's step-11 operand select taken at step 10 (its product reaches a stage
   that nothing captures), feature store write data bit 10 (the left u field, which the
   filter never reads and no register returns), and the rectification clock gate's row
-  flag held at 1 (it only keeps the gate open). With another draw (seed 2) the
-  all-modules bar is missed, 24 of 30 (17 of 20 in control). Each of its survivors was
-  judged by reading the RTL to change no output: a frame timer's tail count and the
+  flag held at 1 (it only keeps the gate open). With another draw (seed 2, run M1) the
+  all-modules bar is missed, 24 of 30 (17 of 20 in control). `make mutant-proofs` proves
+  the first of the default survivors and one seed-2 survivor, the filter's variance floor
+  compared with 1 in place of 0, equivalent to the RTL. The other survivors of seed 2
+  were judged by reading the RTL to change no output: a frame timer's tail count and the
   gate's test enable, which only hold the rectification clock gate open, a reset dropped
   from one bit of the reciprocal's tag that a cleared valid bit masks, a synchronizer
-  output inverted that gives the same toggles, and two filter terms whose changed values
-  are never read. The three control survivors are of the same kinds. None of these was
-  proved equivalent by a tool.
+  output inverted whose extra clear of the statistics falls in reset and the cycle after
+  it, when they are 0 already, and a filter exponent written again in cycles that do not
+  read it. The three control survivors are of the same kinds.
+  The equivalence proof gave no answer on them, except on the line writer's repeated
+  write, which differs only at an SRAM write enable. See `runs/m1_mutant_survivors.rst`.
 - The zero-delay scan shift simulation does not check hold on the shift paths; the
   sign-off command times them in the shift mode.
 - The layout flow and the ECO time with the kit's Liberty files in `libs.ref`, while the
