@@ -143,6 +143,7 @@ same nine survivors:
      fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
      note: survivor 29 (all): rtl/ekf.sv:265: bit 0 of a constant inverted in 's_value <= 58'sd0', in the logic of u_ekf.s_positive
      note: control: set aside by rule, without proof, and redrawn: 99, 104, 108
+
 The default draw leaves survivors 1, 20, 25 (all modules) and 99 (control), as at S7,
 and proves one more control mutant itself. The bench and coverage are unchanged, with
 the twelve runs taking 28.2 s of simulation together:
