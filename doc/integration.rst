@@ -117,7 +117,9 @@ that the outside logic gets the last 3.9 ns before the next edge at the same ref
 The minimum delays of 0 ns hold the data at an input pin until the reference edge, and
 an output changes no earlier than that edge. Because the reference moves with the
 corner, a port delay stated as a plain number against the clock pin is valid for one
-corner only.
+corner only. The hand-off SDC is therefore written for each corner, with every port
+delay as a plain number that already holds the mean arrival of that corner, and needs
+no helper file.
 
 The port skew check of the sign-off command kept the registers on port paths within
 52 ps of the mean on ``clk`` and 17 ps on ``pclk`` at the slow corner, so the mean is a
@@ -346,16 +348,35 @@ the standard cells.
      - the same as the base
    * - Standard cells
      - as routed in S7
-     - buffers added, cells resized or moved, at most 4% moved
+     - 42 buffers added (37 for slew, 5 for hold), none resized or moved, 94 nets
+       rerouted (E3)
+   * - Setup WNS func, slow corner
+     - +0.534 ns
+     - +0.548 ns
+   * - Hold WNS, fast corner
+     - +0.036 ns
+     - +0.041 ns
+   * - Worst slew, slow corner
+     - 1.289 ns
+     - 0.903 ns
+   * - Hold buffers, share of cell area
+     - 0.89% (1,230 cells)
+     - 0.89% (1,235 cells)
+   * - Power on the workload, IR drop
+     - 84.1 mW, 0.057%
+     - 84.1 mW, 0.057%
    * - Sign-off configuration
      - ``signoff/sumbawa_rect.toml``
      - ``signoff/sumbawa_rect_eco.toml``
 
 The views of each revision are kept in a folder of their own, the base's in
-``build/handoff/base`` and the ECO revision's in ``build/handoff/eco``. Each folder holds the GDS, the abstract LEF, Liberty and SPEF at the slow, typical and fast
-corners, the netlist and the two SDC files (``func.sdc``, ``shift.sdc``). The ECO
-revision's SDC files are the project's constraints with the hold uncertainty and the max
-transition changed as in the table.
+``build/handoff/base`` and the ECO revision's in ``build/handoff/eco``. Each folder
+holds the GDS, the abstract LEF, the netlist, and for each of the slow, typical and fast
+corners the SPEF, the Liberty view and the SDC of both modes
+(``sumbawa_rect_func_slow_1p08V_125C.sdc`` and so on), with a ``notes.rst`` that gives
+the clock reference of the port delays. The ECO revision's SDC files carry its hold
+uncertainty and max transition. The figures of the table are the sign-off command's from
+runs S7 and E3, and the hold buffers the project's clock check on the same layouts.
 
 The views of one folder belong together. The netlist, the SPEF and the Liberty views
 describe the cells and wires of their own GDS, so a chip that takes one revision's GDS
