@@ -264,6 +264,17 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - 88,313
      - 1.722 mm2, 55.0% (sign-off)
      - ``e0_eco_repair.rst``
+   * - R1
+     - ca98194
+     - release run of both revisions to GDS, SIGNOFF PASS on each, hand-off views
+     - +0.534 base, +0.548 ECO (sign-off)
+     - 0
+     - +0.036 base, +0.041 ECO (sign-off, fast)
+     - 0 after extra iterations (base); not run (ECO, incremental route)
+     - 0 markers
+     - 88,313
+     - 1.722 mm2, 55.0% (sign-off, both)
+     - ``r1_release.rst``
 
 Every row has every column. "not run" marks a stage that the run did not reach or a
 figure that its script does not produce, and "not recorded" a figure that the run had

@@ -24,12 +24,15 @@ antenna diodes). The other units are the pass-through, frame timers, output stag
 reset synchronizers and clock gates. `make picture` draws it with KLayout from the final
 DEF, or from the DEF named by `PICTURE_DEF`.
 
-**Signed off.** Both revisions are signed off. The base passed the sign-off command at
-the base limits and the ECO revision at the ECO limits, each with SIGNOFF PASS, every
-check passed and none on an open-items list, and the project's own scan, four-state and
-clock checks passed on both layouts. The base's figures come from run S7 (`make signoff`
-on a clean clone of 8522acb), whose final DEF every later build has reproduced byte for
-byte. The ECO revision's come from run E3 (988683d).
+**Signed off, release 1.0.** Both revisions are signed off. Run R1, `make signoff` on a
+clean clone of ca98194, built the base and the ECO revision from the RTL to GDS in one
+call and gave SIGNOFF PASS from the sign-off command with `--release` on each, the base
+at the base limits and the ECO revision at the ECO limits, with every check passed, the
+figures equal to the record and nothing on an open-items list. The project's scan,
+four-state and clock checks and the equivalence proofs passed on both layouts, and the
+hand-off views of both were built and checked. Both final DEFs equal those of S7 (base,
+8522acb) and E3 (ECO, 988683d) byte for byte, so the figures below name those runs.
+The release is tagged v1.0; it holds the commit of R1 and the records written after it.
 
 ## The two revisions
 
