@@ -32,7 +32,8 @@ figures equal to the record and nothing on an open-items list. The project's sca
 four-state and clock checks and the equivalence proofs passed on both layouts, and the
 hand-off views of both were built and checked. Both final DEFs equal those of S7 (base,
 8522acb) and E3 (ECO, 988683d) byte for byte, so the figures below name those runs.
-The release is tagged v1.0; it holds the commit of R1 and the records written after it.
+The tag v1.0 adds to ca98194 the run records, the documents and the mutant proofs that
+CI runs (`make mutant-proofs`), none of which `make signoff` reads.
 
 ## The two revisions
 
