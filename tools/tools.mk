@@ -56,12 +56,23 @@ endef
 # reaches. Where the reference findings name values that the RTL leaves open
 # (x, undriven, full_case, parallel_case), those may take any value.
 define eqcheck_rtl_job
-	$(SYNTH_EXE) ref --top $(DESIGN_TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
-	  $(foreach parameter,$(DESIGN_PARAMETERS),-G $(parameter)) --remove-port scan_out \
-	  --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(DESIGN_FILES) > $(1)/ref.log 2>&1 \
-	  || { tail -20 $(1)/ref.log; exit 1; }
+	$(call reference_command,$(1)/in,$(DESIGN_FILES),--remove-port scan_out,$(1)/ref.log)
 	cp $(2) $(1)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	$(call eqcheck_rtl_config,$(1),$(EQCHECK_BUDGET_S))
+endef
+
+# $(1) output folder, $(2) design files, $(3) further options, $(4) log file
+define reference_command
+	$(SYNTH_EXE) ref --top $(DESIGN_TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	  $(foreach parameter,$(DESIGN_PARAMETERS),-G $(parameter)) $(3) \
+	  --findings $(1)/findings.txt -o $(1)/reference.v $(2) > $(4) 2>&1 \
+	  || { tail -20 $(4); exit 1; }
+endef
+
+# $(1) run folder with in/reference.v, in/findings.txt, in/netlist.v and
+# in/stages, $(2) wall-clock budget in seconds.
+define eqcheck_rtl_config
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/in/findings.txt; then \
 	  echo dont_care > $(1)/golden_x; else echo free > $(1)/golden_x; fi
 	printf '%s\n' \
@@ -82,7 +93,7 @@ define eqcheck_rtl_job
 	  "hints: ['in/stages']" \
 	  "report_json: eqcheck.json" \
 	  "log_file: eqcheck.log" \
-	  "budget_wall_s: $(EQCHECK_BUDGET_S)" \
+	  "budget_wall_s: $(2)" \
 	  "threads: $(FLOW_THREADS)" > $(1)/job.yaml
 endef
 
