@@ -69,29 +69,27 @@ endef
 eco-measure-base: $(ECO_BUILD)/measure_base/summary.txt
 eco-measure: $(ECO_BUILD)/measure_eco/summary.txt
 
-$(ECO_BUILD)/measure_base/summary.txt: $(RESULTS)/6_final.odb $(ECO_SOURCE)/applied $(ECO_DIR)/measure.tcl $(ECO_DIR)/measure_table.py
+$(ECO_BUILD)/measure_base/summary.txt: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(ECO_SOURCE)/applied $(ECO_DIR)/measure.tcl $(ECO_DIR)/measure_table.py
 	$(call eco_measure,$(RESULTS),$(@D))
 
 $(ECO_BUILD)/measure_eco/summary.txt: $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/measure.tcl $(ECO_DIR)/measure_table.py
 	$(call eco_measure,$(ECO_RESULTS),$(@D))
 
 # REPAIR
-# The repair reads the base's final database and extraction, both corners at
-# once, and writes the filled database of its own flow variant.
+# The repair reads the base's final database, and the scaled extraction that
+# its measurement wrote, both corners at once. It writes the filled database of
+# its own flow variant.
 ECO_SLEW_MARGIN := 10
 ECO_HOLD_MARGIN := 0.03
 ECO_SCRIPTS := $(ECO_DIR)/eco.tcl $(ECO_DIR)/eco.mk $(TOOLS_DIR)/tools.mk
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(ECO_SOURCE)/applied $(ECO_SCRIPTS) \
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_SOURCE)/applied $(ECO_SCRIPTS) \
                              $(ECO_BUILD)/measure_base/summary.txt
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_BUILD)/repair
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_BUILD)/repair
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(RESULTS)/6_final.spef > $(ECO_BUILD)/repair/slow.spef
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(RESULTS)/6_final.spef > $(ECO_BUILD)/repair/fast.spef
-	grep -q '^\*C_UNIT 1.12 PF$$' $(ECO_BUILD)/repair/slow.spef || { echo "FAIL: no capacitance unit in $(RESULTS)/6_final.spef"; exit 1; }
 	ECO_SLOW_LIBS='$(SLOW_LIBS)' ECO_FAST_LIBS='$(FAST_LIBS)' ECO_BASE_DB=$(RESULTS)/6_final.odb \
 	  ECO_SDC=$(ECO_SDC) TEST_CONTROLS=free PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	  ECO_SLOW_SPEF=$(ECO_BUILD)/repair/slow.spef ECO_FAST_SPEF=$(ECO_BUILD)/repair/fast.spef \
+	  ECO_SLOW_SPEF=$(ECO_BUILD)/measure_base/slow.spef ECO_FAST_SPEF=$(ECO_BUILD)/measure_base/fast.spef \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_ARGS='$(ECO_HOLD_REPAIR_ARGS)' \
 	  ECO_ROUTE_ARGS='-droute_end_iter 64 -verbose 1 -output_drc $(ECO_REPORTS)/route_drc.rpt' \
 	  ECO_FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' ECO_REPORT=$(ECO_BUILD)/repair/figures.txt \
