@@ -91,7 +91,7 @@ endef
 # $(1) revision, $(2) constraints folder, $(3) mode
 define handoff_mode
 $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_$(3)_%.sdc: $(2)/$(3).sdc $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP).v \
-    $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_%.spef $(FLOW_DIR)/handoff_sdc.tcl
+    $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_%.spef $(FLOW_DIR)/handoff_sdc.tcl $(FLOW_DIR)/handoff_design.tcl
 	$(if $(filter func,$(3)),TEST_CONTROLS=held) HANDOFF_LIBS='$$(call handoff_libs,$$*)' \
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP).v HANDOFF_TOP=$(DESIGN_TOP) \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_$$*.spef HANDOFF_SDC_IN=$(2)/$(3).sdc \
@@ -101,7 +101,7 @@ $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_$(3)_%.sdc: $(2)/$(3).sdc $(HANDOFF_DIR)/$(1)/
 	  || { tail -20 $(HANDOFF_DIR)/$(1)/work/sdc_$(3)_$$*.log; exit 1; }
 
 $(HANDOFF_DIR)/$(1)/check/$(3)_%.slacks: $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_$(3)_%.sdc $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP).v \
-    $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_%.spef $(FLOW_DIR)/handoff_timing.tcl
+    $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_%.spef $(FLOW_DIR)/handoff_timing.tcl $(FLOW_DIR)/handoff_design.tcl
 	mkdir -p $$(@D)
 	HANDOFF_LIBS='$$(call handoff_libs,$$*)' HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP).v HANDOFF_TOP=$(DESIGN_TOP) \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_$$*.spef HANDOFF_SDC=$$< HANDOFF_SLACKS=$$@.tmp \
