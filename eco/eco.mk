@@ -138,7 +138,3 @@ eco-checks: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SDC=$(ECO_RESULTS)/6_final.sdc \
 	  CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_LOG=$(CHECK_DIR)/clock_eco.log || status=1; \
 	exit $$status
-
-# The base's final database comes from the flow.
-$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef:
-	$(MAKE) --no-print-directory final

@@ -104,8 +104,8 @@ final: route
 	$(ORFS) finish
 
 # The final files are built by make final only where they are missing, so the
-# hand-off views and the picture read a finished layout as it stands.
-$(addprefix $(RESULTS)/6_final.,odb def gds v) &:
+# hand-off views, the ECO and the picture read a finished layout as it stands.
+$(addprefix $(RESULTS)/6_final.,odb def gds v spef) &:
 	$(MAKE) --no-print-directory final
 
 # CHECKS AFTER PLACEMENT
