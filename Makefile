@@ -16,7 +16,7 @@ include scripts/mutants.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci eco-validate signoff-record model-test signoff-lock signoff-function signoff-early signoff placed-timing picture unit-sizes clean
+.PHONY: all ci eco-validate drc-extra signoff-record model-test signoff-lock signoff-function signoff-early signoff placed-timing picture unit-sizes clean
 
 all: place
 
@@ -102,6 +102,23 @@ signoff: final eco
 	$(MAKE) --no-print-directory eco-checks eco-eqcheck || status=1; \
 	$(MAKE) --no-print-directory -j 4 handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
+	exit $$status
+
+# KIT'S EXTRA DRC RULES
+# The drc check alone on each revision, from a copy of its configuration that
+# differs only in the [decks] setting. The extra rules run on one core and take
+# over an hour at this size, so the release run leaves them out.
+DRC_EXTRA_DIR := build/drc_extra
+
+drc-extra: final eco
+	mkdir -p $(DRC_EXTRA_DIR)
+	status=0; \
+	for config in $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG); do \
+	  name=$$(basename $$config .toml); \
+	  sed 's/^extra_rules = false$$/extra_rules = true/' $$config > $(DRC_EXTRA_DIR)/$$name.toml; \
+	  grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/$$name.toml || { echo "FAIL: no [decks] setting in $$config"; exit 1; }; \
+	  signoff run $(DRC_EXTRA_DIR)/$$name.toml --only drc -j 3 --out $(SIGNOFF_OUT)/drc_extra_$$name || status=1; \
+	done; \
 	exit $$status
 
 signoff-record: final eco
