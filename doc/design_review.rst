@@ -6,8 +6,8 @@ The plan was held against the requirements in two reviews before and during the 
 work. The first gave DR-1 to DR-12, and the second six more cases, listed here as DR-13 to
 DR-18. Each row gives the failing case, its severity,
 the fix now in the plan and the interface specification (or the reason for none), and the
-test or run that covers it. Testbench runs are named by their plusargs. A cover marked
-planned does not exist yet.
+test or run that covers it. Testbench runs are named by their plusargs, and layout and
+sign-off runs by their names in the run record.
 
 First review
 ============
@@ -47,7 +47,8 @@ First review
        mouth to 7 um.
      - Two macro columns in the west part. The feature stores sit back to back with the
        left group's inner row, and the east part has no macros.
-     - Floorplan check, placement run.
+     - The floorplan check after placement in ``make place`` (every CI run), and the
+       sign-off command's macros, placement and routing checks (S7, R1).
    * - DR-4
      - high
      - With FRAC_BITS in normalized units one LSB was 0.24 pixel at f = 1,000, h00 = 1/f
@@ -80,7 +81,8 @@ First review
        stops with a value set twice, so the ECO could not be signed off at its own limits.
      - The ECO has its own locked limits file, equal to the base's except 1.0 ns slew and
        60 ps hold uncertainty, included instead of the base's.
-     - ECO sign-off run (planned).
+     - Runs E3 (the ECO revision's whole sign-off at the ECO limits) and R1 (release of
+       both revisions, each at its own limits).
    * - DR-8
      - medium
      - The 19-cycle EKF loop assumed a 6-cycle reciprocal. Two Newton-Raphson steps are
