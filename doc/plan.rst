@@ -483,7 +483,8 @@ J_i J_k, which overwrite the current record's values only after their last use.
      - Write back P and e. The last terms that the next update reads (e1 and e2) are
        written at the end of cycle 21.
 
-The read-to-write-back interval is 22 cycles, and an update slot is 22 cycles. Without
+The read-to-write-back interval is 22 cycles, and an update slot is 24 cycles, so the
+next update reads two cycles after the last write-back. Without
 the folding the second Newton-Raphson step and a separate gain multiply would add about
 four cycles, which reaches the limit with no margin. A counter measures the interval of
 every update into EKF_MAX_CYCLES, and the workload run prints the largest as
@@ -573,9 +574,11 @@ S and S^-1 is 450 px off in the same test.
 Pass timing
 -----------
 
-A pass of n records takes (n + 1) x 22 cycles, 2 control cycles and 57 rebuild cycles,
-about 5,710 cycles for 256 records. It has 9,600 cycles (see frame timing), so 40% of the
-window is margin.
+A pass of n records takes n + 1 update slots of 24 cycles (each update reads the state
+and writes it back within 22 of them), one start cycle, and 64 cycles for the finish,
+launch and rebuild, of which the rebuild takes 57 on the filter's first multiplier. That
+is 24(n + 1) + 65 cycles, 6,233 for 256 records. It has 9,600 cycles (see frame timing),
+so 35% of the window is margin.
 
 * A pass or rebuild still running at the right load point runs on. Its result loads at a
   later right load point, and DEADLINE_MISS is set.
@@ -1035,23 +1038,139 @@ and the ``pclk`` chain 1,487 (the settings image of 1,088 bits, the status snaps
 the APB logic). In the RTL ``scan_out`` is tied to 0, and the chains are stitched in the
 layout. A scan shift simulation flushes all eight chains.
 
-Three clock gates are instances of ``clock_gate`` (sg13g2_slgcp_1) with the test enable
-on ``scan_en``:
+Three clock gates are instances of ``clock_gate`` (sg13g2_slgcp_1, a latch that is open
+while ``clk`` is low, with GATE the enable below and SCE on ``scan_en``). Cycle c is the
+``clk`` period that ends with rising edge E(c), and a signal is "in cycle c" when E(c)
+samples it, as the bench counts cycles and drives inputs at falling edges. Each gated clock
+has a rising edge at E(c), coincident with it and with ``clk``'s high phase, exactly when
+``scan_en`` or the gate's enable is 1 in cycle c, and no edge anywhere else. With
+``scan_en`` at 1 every gate passes every edge, whatever its enable and the resets.
+The rules below are for ``scan_en`` at 0 and ``test_mode`` at 0.
+
+Terms. t is the cycle of a ``tuser`` beat (``tvalid`` and ``tuser`` high) of a camera, P
+and A that camera's LINE_PERIOD and ACTIVE_ROWS as loaded at its load point, and the
+load point is cycle t + 6P + 1. a is the cycle of the transfer (``feat_valid`` and
+``feat_ready``) that carries ``feat_last``, and n the record count of its list: the
+transfers since the previous ``feat_last`` transfer or ``rst_n`` release, this one
+included, at most 256. r is a right load point.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 18 82
 
    * - Gate
-     - Open
-   * - EKF and homography build
-     - From ``feat_last`` or a commit until the pass and the rebuild have finished.
-   * - Feature store path
-     - While records can arrive or a pass reads the store.
-   * - Rectification pipeline
-     - From one line ahead of either camera's output row 0 until both cameras' last
-       output row has drained. It follows the output frames, so the last rows still run
-       in the input blanking.
+     - Enable in cycle c
+   * - ``u_gate_rect``, rectification pipeline
+     - Either camera is in its row window or its tail. The row window of a frame is
+       cycles t + 7P + 1 to t + (A + 8)P + 64, (A + 1)P + 64 cycles, for a frame whose
+       camera has loaded a commit since ``rst_n`` (at the latest at this load point).
+       Before that load the timer runs on the previous P (P0, the staged one if the
+       camera has not loaded yet), so a commit that changes LINE_PERIOD moves the window
+       to t + 6 P0 + P + 1 to t + 6 P0 + (A + 2)P + 64. A ``tuser`` in cycle t' inside a
+       row window ends it and opens a tail, cycles t' + 1 to t' + 4,095 (a ``tuser`` in
+       the tail holds its count for that cycle). The next frame's window follows from t'.
+   * - ``u_gate_store``, feature store
+     - ``feat_valid`` in cycle c, or a transfer in cycle c - 1, or a filter pass active
+       (cycles s + 1 to s + 24(n + 1) + 64 of a pass that starts in cycle s, see below).
+   * - ``u_gate_filter``, EKF and homography build
+     - A pass active or starting (cycles s to s + 24(n + 1) + 64), or a right load point
+       that takes a commit, or a right load point that takes the shadow homography.
+
+A pass starts in cycle s = a + 2, unless s is a right load point that takes a commit, or
+falls after such a load point r and no later than the ``frame_done`` cycle of that right
+frame, t + (A + 8)P + 65 (records discarded). A pass that starts while one is active
+aborts it and goes on from s. A right load point r that takes a commit ends an active
+pass at r, with no finish and no rebuild. A right load point takes the shadow when it
+takes no commit, no commit is staged, and a pass finished (last cycle
+s + 24(n + 1) + 64) before it and after the last take, commit or FINISH step
+(s + 24(n + 1) + 1) of a newer pass.
+
+Idle, no edge in cycle c: rect when neither camera is in a row window or tail, for
+example from t + (A + 8)P + 65 to the next t' + 7P, and always before the first load of a
+commit after ``rst_n``; store when ``feat_valid`` is 0 in c, there is no transfer in
+c - 1 and no pass is active; filter when no pass is active or starting and c is no right
+load point that takes a commit or the shadow. A frame without records (no ``feat_last``)
+adds no store or filter edge, a record list without ``feat_last`` only its store edges.
+
+Resets. ``rst_n`` clears the frame timers, the store's input stage and the filter
+asynchronously: if it falls in cycle c, rect and filter pass no edge from E(c) on, and
+store only edges with ``feat_valid`` in their cycle, because ``feat_valid`` gates the
+store clock directly, also while ``rst_n`` is low and ``feat_ready`` is 0. If ``rst_n``
+rises in cycle c, the core leaves reset at E(c + 1), ``feat_ready`` is 1 from cycle c + 3,
+and a ``tuser`` before cycle c + 2 is ignored. The staged and active settings are lost,
+so rect stays closed until a new commit loads, and filter until its right load point or
+a pass. ``presetn`` changes no enable. Only a commit request that it cancels before the
+core copied it removes that commit's right load point edge.
+
+Edges per unit of work, m being the ``feat_valid`` cycles of a list. Records with
+``feat_valid`` high for one cycle each and gaps give 2m store edges, a list without gaps
+m + 1. The store gate passes no edge in the start cycle s of a pass unless ``feat_valid``
+is 1 in it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Event
+     - rect
+     - store, filter
+   * - Frame, one camera
+     - (A + 1)P + 64
+     - 0, 0
+   * - Frame pair, right ``tuser`` d cycles after left, \|d\| < (A + 1)P + 64
+     - (A + 1)P + 64 + \|d\|
+     - 0, 0
+   * - Pass of n records that finishes (24 per slot, n + 1 slots, one start, FINISH and
+       LAUNCH, 62 rebuild cycles)
+     - 0
+     - 24(n + 1) + 64, 24(n + 1) + 65
+   * - Pass aborted in cycle s' by the next pass
+     - 0
+     - s' - s - 1, s' - s (then the new pass)
+   * - Pass ended by a commit at r
+     - 0
+     - r - s, r - s + 1
+   * - Right load point that takes a commit or the shadow, no pass active
+     - 0
+     - 0, 1
+
+The workload run (``+test=workload``, LINE_PERIOD 2,100, ACTIVE_ROWS 16, FRAME_LINES 32)
+commits once and sends four frame pairs, left ``tuser`` at 4,000 + 67,200k, right one
+cycle later. After frames 0 to 2 come 256 records each, one every 31 cycles, with
+``feat_last`` in cycle 75,371 + 67,200k. The RTL simulation of release 1.0 gives these
+counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 22 20 20
+
+   * - k
+     - rect (cycles)
+     - store (cycles)
+     - filter at load point
+     - filter pass (cycles)
+   * - 0
+     - 35,765 (18,701 to 54,465)
+     - 6,744 (67,466 to 81,605)
+     - 1, commit at 16,602
+     - 6,233 (75,373 to 81,605)
+   * - 1
+     - 35,765 (85,901 to 121,665)
+     - 6,744 (134,666 to 148,805)
+     - 1, shadow at 83,802
+     - 6,233 (142,573 to 148,805)
+   * - 2
+     - 35,765 (153,101 to 188,865)
+     - 6,744 (201,866 to 216,005)
+     - 1, shadow at 151,002
+     - 6,233 (209,773 to 216,005)
+   * - 3
+     - 35,765 (220,301 to 256,065)
+     - 0
+     - 1, shadow at 218,202
+     - 0
+
+The totals are 143,060 rect, 20,232 store and 18,703 filter edges.
 
 The frame timers, line writers, settings and APB logic stay on the free-running clocks.
 Synthesis may infer more gates for enables of 8 bits or more.
