@@ -13,6 +13,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include flow/handoff.mk
 include scripts/mutants.mk
+include scripts/power.mk
 
 .DEFAULT_GOAL := all
 
