@@ -102,7 +102,7 @@ signoff: final eco
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco || status=1; \
 	$(MAKE) --no-print-directory eco-checks eco-eqcheck || status=1; \
 	$(MAKE) --no-print-directory -j 4 handoff || status=1; \
-	$(MAKE) --no-print-directory handoff-check || status=1; \
+	$(MAKE) --no-print-directory handoff-check handoff-arcs || status=1; \
 	exit $$status
 
 # KIT'S EXTRA DRC RULES

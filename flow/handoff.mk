@@ -19,7 +19,18 @@ handoff_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(HANDOFF_CORNERS))))
 handoff_libs = $(HANDOFF_LIB_DIR)/sg13g2_stdcell_$(1).lib \
                $(foreach name,$(SRAM_NAMES),$(HANDOFF_LIB_DIR)/$(name)_$(call handoff_field,$(1),2).lib)
 
-.PHONY: handoff handoff-check
+# Liberty arcs against flat timing, at the corners that bound setup and hold.
+HANDOFF_ARC_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+HANDOFF_ARC_TOLERANCE_NS := 0.010
+HANDOFF_ARC_INPUTS := feat_valid:clk feat_last:clk pt_in[0]:clk isp_l_tvalid:clk apb_sel:pclk
+HANDOFF_ARC_OUTPUTS := feat_ready pt_out[0] rect_l_tvalid irq
+HANDOFF_ARC_CLOCKS := clk pclk
+# The view's timer gives one a22oi gate on the shortest path of feat_valid a
+# smaller delay than OpenROAD does, so its hold arc asks 41 ps (slow) and
+# 17 ps (fast) more than flat timing. That errs on the safe side at the top.
+HANDOFF_ARC_KNOWN := feat_valid:hold
+
+.PHONY: handoff handoff-check handoff-arcs
 
 # $(1) revision, $(2) flow results folder, $(3) constraints folder
 define handoff_revision
@@ -60,10 +71,12 @@ $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP).lef: $(2)/6_final.odb $(FLOW_DIR)/abstract_vie
 # Functional mode, one corner a session, because a session with several
 # corners gives the fast view the slow clock-to-output. The driving cells are
 # taken out of the constraints, since the view would count the clock port's
-# driver into every arc.
+# driver into every arc. The derates are taken out too: every arc of the view
+# is nominal, and the chip applies its own derates to it.
 $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_%.lib: $(2)/6_final.odb $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_%.spef \
     $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_func_%.sdc $(FLOW_DIR)/timing_view.tcl
-	grep -v '^ *set_driving_cell' $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_func_$$*.sdc > $(HANDOFF_DIR)/$(1)/work/view_$$*.sdc
+	grep -Ev '^\s*(set_driving_cell|set_timing_derate)\b' $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_func_$$*.sdc \
+	  > $(HANDOFF_DIR)/$(1)/work/view_$$*.sdc
 	TEST_CONTROLS=held VIEW_LIBS='$$(call handoff_libs,$$*)' VIEW_DB=$$< VIEW_SPEF=$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_$$*.spef \
 	  VIEW_SDC=$(HANDOFF_DIR)/$(1)/work/view_$$*.sdc VIEW_LIBRARY=$(DESIGN_TOP)_$$* VIEW_CELL=$(DESIGN_TOP) VIEW_FILE=$$@ \
 	  $$(call layout_command,$(FLOW_DIR)/timing_view.tcl) > $(HANDOFF_DIR)/$(1)/work/timing_view_$$*.log 2>&1 \
@@ -76,7 +89,7 @@ $$(foreach mode,$(HANDOFF_MODES),$$(eval $$(call handoff_mode,$(1),$(3),$$(mode)
 $(HANDOFF_DIR)/$(1)/notes.rst: $(FLOW_DIR)/handoff_notes.rst $(FLOW_DIR)/handoff_notes.py \
     $(foreach corner,$(handoff_corner_names),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
 	$(PYTHON) $(FLOW_DIR)/handoff_notes.py --template $(FLOW_DIR)/handoff_notes.rst --revision $(1) \
-	  --constraints $(patsubst $(ROOT_DIR)/%,%,$(3)) --output $$@ $(HANDOFF_DIR)/$(1)/work/*_arrivals.tsv
+	  --constraints $(patsubst $(ROOT_DIR)/%,%,$(3)) --sdc $(3)/func.sdc --output $$@ $(HANDOFF_DIR)/$(1)/work/*_arrivals.tsv
 
 # CHECK
 # Each hand-off SDC is read in a fresh session with the hand-off netlist and
@@ -86,6 +99,26 @@ handoff-check: handoff-check-$(1)
 .PHONY: handoff-check-$(1)
 handoff-check-$(1): $(foreach corner,$(handoff_corner_names),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/check/$(mode)_$(corner).slacks))
 	$(PYTHON) $(FLOW_DIR)/handoff_check.py --signoff $(HANDOFF_SIGNOFF_$(1)) --tolerance $(HANDOFF_TOLERANCE_NS) $$^
+
+# LIBERTY ARCS
+# Each view is read beside flat timing of the same netlist, SPEF and view SDC
+# in OpenROAD, and its first table points compared.
+handoff-arcs: handoff-arcs-$(1)
+
+.PHONY: handoff-arcs-$(1)
+handoff-arcs-$(1): $(foreach corner,$(HANDOFF_ARC_CORNERS),$(HANDOFF_DIR)/$(1)/check/arcs_$(corner).txt)
+
+$(HANDOFF_DIR)/$(1)/check/arcs_%.txt: $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP).v \
+    $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_%.spef $(FLOW_DIR)/handoff_arcs.tcl $(FLOW_DIR)/handoff_design.tcl
+	mkdir -p $$(@D)
+	TEST_CONTROLS=held HANDOFF_LIBS='$$(call handoff_libs,$$*)' HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP).v \
+	  HANDOFF_TOP=$(DESIGN_TOP) HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_$$*.spef \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/work/view_$$*.sdc HANDOFF_VIEW=$$< ARC_TOLERANCE_NS=$(HANDOFF_ARC_TOLERANCE_NS) \
+	  ARC_INPUTS='$(HANDOFF_ARC_INPUTS)' ARC_OUTPUTS='$(HANDOFF_ARC_OUTPUTS)' ARC_CLOCKS='$(HANDOFF_ARC_CLOCKS)' \
+	  ARC_KNOWN='$(HANDOFF_ARC_KNOWN)' $(OPENROAD_SESSION) $(FLOW_DIR)/handoff_arcs.tcl > $$(@:.txt=.log) 2>&1 \
+	  || { tail -40 $$(@:.txt=.log); exit 1; }
+	awk '/^port /{found=1} found' $$(@:.txt=.log) > $$@
+	cat $$@
 endef
 
 # $(1) revision, $(2) constraints folder, $(3) mode
@@ -117,7 +150,7 @@ $(eval $(call handoff_revision,base,$(RESULTS),$(ROOT_DIR)/constraints))
 ifneq ($(and $(ECO_RESULTS),$(ECO_SOURCE)),)
 $(eval $(call handoff_revision,eco,$(ECO_RESULTS),$(ECO_SOURCE)/constraints))
 else
-handoff handoff-check: handoff-no-eco
+handoff handoff-check handoff-arcs: handoff-no-eco
 
 .PHONY: handoff-no-eco
 handoff-no-eco:

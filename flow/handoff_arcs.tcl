@@ -12,10 +12,6 @@ foreach input $::env(ARC_INPUTS) {
   lassign [split $input :] port clock
   set_input_delay 0 -clock $clock [get_ports $port]
 }
-# ARC_NOMINAL=1 times without the derates, for the view's delay arcs.
-if {[info exists ::env(ARC_NOMINAL)] && $::env(ARC_NOMINAL)} {
-  unset_timing_derate
-}
 read_spef $::env(HANDOFF_SPEF)
 
 # VIEW TABLES
@@ -63,26 +59,44 @@ proc ns {seconds} {
   sta::time_sta_ui $seconds
 }
 
+# Rows marked "checked" must agree within ARC_TOLERANCE_NS, unless the arc is
+# listed in ARC_KNOWN (port:arc) with its cause. The mean latency rows are
+# for reading only.
+set known {}
+if {[info exists ::env(ARC_KNOWN)]} {
+  set known $::env(ARC_KNOWN)
+}
 set rows {}
-proc row {port arc liberty flat} {
-  lappend ::rows [format "%-18s %-22s %9.4f %9.4f %+8.4f" $port $arc $liberty $flat [expr {$flat - $liberty}]]
+set misses {}
+proc row {port arc liberty flat {judged checked}} {
+  set diff [expr {$flat - $liberty}]
+  if {$judged eq "checked" && abs($diff) > $::env(ARC_TOLERANCE_NS)} {
+    if {"$port:$arc" in $::known} {
+      set judged known
+    } else {
+      set judged MISS
+      lappend ::misses "$port $arc"
+    }
+  }
+  lappend ::rows [format "%-18s %-30s %9.4f %9.4f %+8.4f  %s" $port $arc $liberty $flat $diff $judged]
 }
 
 # INPUT SETUP AND HOLD
-# Constraint against the clock edge at the clock port, clock uncertainty
-# included.
+# Data against the clock's latency at the register and the register's own
+# check, as the view counts it. The clock uncertainty is left out, because
+# the views leave it to the chip.
 foreach input $::env(ARC_INPUTS) {
   set port [lindex [split $input :] 0]
   set tables [view_values $port]
   set end [worst_end $port max from]
-  set period [ns [[$end target_clk] period]]
-  set flat [expr {[ns [$end data_arrival_time]] - ([ns [$end data_required_time]] - $period)}]
+  set flat [expr {[ns [$end data_arrival_time]] - [ns [$end target_clk_delay]] + [ns [$end margin]]}]
   set liberty [tcl::mathfunc::max [dict get $tables setup_rising rise_constraint] [dict get $tables setup_rising fall_constraint]]
-  row $port "setup" $liberty $flat
+  row $port setup $liberty $flat
   set end [worst_end $port min from]
-  set flat [expr {[ns [$end data_required_time]] - [ns [$end data_arrival_time]]}]
+  set flat [expr {[ns [$end target_clk_delay]] - [ns [$end data_arrival_time]] + [ns [$end margin]]}]
   set liberty [tcl::mathfunc::max [dict get $tables hold_rising rise_constraint] [dict get $tables hold_rising fall_constraint]]
-  row $port "hold" $liberty $flat
+  row $port hold $liberty $flat
+  puts "$port: hold checked at [get_full_name [[$end vertex] pin]]"
 }
 
 # CLOCK TO OUTPUT
@@ -97,26 +111,41 @@ foreach port $::env(ARC_OUTPUTS) {
 }
 
 # CLOCK LATENCY
-# The view's clock tree paths against the registers' arrivals, at the
-# rising edge with no slew at the clock port.
+# The view's clock tree paths against the arrivals at the rising-edge clock
+# pins, with no slew at the clock port. The tree paths cover every sink, the
+# SRAM clock pins too, so the least and most count them as well.
 foreach clock $::env(ARC_CLOCKS) {
   set tables [view_values $clock]
-  set early {}
-  set late {}
+  set flops {early {} late {}}
+  set sinks {early {} late {}}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      continue
-    }
     set vertex [lindex [$pin vertices] 0]
-    lappend early [ns [[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival]]
-    lappend late [ns [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]]
+    set name [get_full_name $pin]
+    set early [ns [[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival]]
+    set late [ns [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]]
+    dict lappend sinks early [list $early $name]
+    dict lappend sinks late [list $late $name]
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      dict lappend flops early $early
+      dict lappend flops late $late
+    }
   }
-  set count [llength $early]
-  row $clock "latency min, least" [dict get $tables min_clock_tree_path cell_rise] [tcl::mathfunc::min {*}$early]
-  row $clock "latency min, mean" [dict get $tables min_clock_tree_path cell_rise] [expr {[tcl::mathop::+ {*}$early] / $count}]
-  row $clock "latency max, mean" [dict get $tables max_clock_tree_path cell_rise] [expr {[tcl::mathop::+ {*}$late] / $count}]
-  row $clock "latency max, most" [dict get $tables max_clock_tree_path cell_rise] [tcl::mathfunc::max {*}$late]
+  set count [llength [dict get $flops early]]
+  set least [lindex [lsort -real -index 0 [dict get $sinks early]] 0]
+  set most [lindex [lsort -real -index 0 [dict get $sinks late]] end]
+  set min_path [dict get $tables min_clock_tree_path cell_rise]
+  set max_path [dict get $tables max_clock_tree_path cell_rise]
+  row $clock "latency min, least sink" $min_path [lindex $least 0]
+  row $clock "latency min, least flop" $min_path [tcl::mathfunc::min {*}[dict get $flops early]] read
+  row $clock "latency min, mean flop" $min_path [expr {[tcl::mathop::+ {*}[dict get $flops early]] / $count}] read
+  row $clock "latency max, mean flop" $max_path [expr {[tcl::mathop::+ {*}[dict get $flops late]] / $count}] read
+  row $clock "latency max, most flop" $max_path [tcl::mathfunc::max {*}[dict get $flops late]] read
+  row $clock "latency max, most sink" $max_path [lindex $most 0]
+  puts "$clock: least sink [lindex $least 1], most sink [lindex $most 1]"
 }
 
-puts [format "%-18s %-22s %9s %9s %8s" port arc liberty flat diff]
+puts [format "%-18s %-30s %9s %9s %8s  %s" port arc liberty flat diff judged]
 puts [join $rows \n]
+if {[llength $misses]} {
+  error "[llength $misses] arcs differ from flat timing by more than $::env(ARC_TOLERANCE_NS) ns: [join $misses {, }]"
+}
