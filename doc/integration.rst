@@ -317,6 +317,158 @@ On the bench's workload run (``test=workload``) S7 dissipates 84.1 mW at the typ
      - 84.1
 
 The activity comes from a simulation without cell delays, so glitch power is left out.
+Of the registers' 37.7 mW, 29.7 mW is drawn at their clock pins (run W1).
+
+Run W1 split the same figure by unit with ``make power-by-unit``, on the same layout,
+parasitics and activity, and its total agrees with sign-off's to within 0.001 uW.
+Registers and SRAMs count in their own unit, and other logic in the unit of the nearest
+register or SRAM whose data it feeds. The clock tree is listed once. Clocked is the mean
+share of cycles in which the unit's registers see a clock edge, and loads the mean share
+in which they take a new value:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 18 10 12 10 10
+
+   * - Unit
+     - Registers
+     - Clock gate
+     - mW
+     - Clock pins (mW)
+     - Clocked (%)
+     - Loads (%)
+   * - ``u_distortion``
+     - 1,776
+     - ``u_gate_rect``
+     - 12.57
+     - 3.88
+     - 55.4
+     - 20.2
+   * - ``u_settings_sync``
+     - 2,755
+     - none
+     - 12.44
+     - 12.29
+     - 100
+     - 0.05
+   * - ``u_line_buffer_l``
+     - 328
+     - none
+     - 9.83
+     - 1.25
+     - 100
+     - 2.9
+   * - ``u_line_buffer_r``
+     - 328
+     - none
+     - 9.48
+     - 1.25
+     - 100
+     - 2.8
+   * - ``u_coord_gen``
+     - 875
+     - ``u_gate_rect``
+     - 4.19
+     - 1.98
+     - 55.4
+     - 8.8
+   * - ``u_reciprocal``
+     - 468
+     - ``u_gate_rect``
+     - 3.58
+     - 1.03
+     - 55.4
+     - 23.7
+   * - ``u_apb_regs``
+     - 1,143
+     - none (``pclk``)
+     - 3.14
+     - 2.49
+     - 100
+     - 0.00
+   * - ``u_ekf``
+     - 2,637
+     - ``u_gate_filter`` (2,567)
+     - 2.09
+     - 1.14
+     - 9.7
+     - 0.67
+   * - ``u_bilinear``
+     - 260
+     - ``u_gate_rect``
+     - 1.96
+     - 0.60
+     - 55.4
+     - 22.3
+   * - ``u_pass_through``
+     - 192
+     - none
+     - 1.72
+     - 0.72
+     - 100
+     - 50.0
+   * - ``u_bank_fetch``
+     - 328
+     - ``u_gate_rect``
+     - 1.39
+     - 0.73
+     - 55.4
+     - 14.0
+   * - ``u_line_writer_l``, ``_r``
+     - 2 x 162
+     - none
+     - 1.61
+     - 1.25
+     - 100
+     - 4.6
+   * - ``u_feature_store``
+     - 121
+     - ``u_gate_store`` (64)
+     - 0.45
+     - 0.30
+     - 51.2
+     - 0.08
+   * - ``u_homography_build``
+     - 923
+     - ``u_gate_filter``
+     - 0.39
+     - 0.29
+     - 7.2
+     - 0.00
+   * - Frame timers, rect outputs, reset synchronizers, top level
+     - 129
+     - none
+     - 0.67
+     - 0.56
+     - 100
+     -
+   * - Clock tree (3,971 buffers) and the three clock gates
+     -
+     -
+     - 17.01
+     -
+     -
+     -
+   * - Reset and scan-enable trees, output logic
+     -
+     -
+     - 1.54
+     -
+     -
+     -
+   * - Total
+     - 12,587
+     -
+     - 84.05
+     - 29.74
+     -
+     -
+
+The settings crossing (2,413 registers on ``clk`` and 342 on ``pclk``) and the APB
+registers run on free clocks, and their registers load in 0.05% and 0.00% of cycles on
+average. Their clock pins draw 14.8 mW, and the clock tree branches that feed them a
+further 8.4 mW when the tree's power is shared by clock pin. The run record of W1 gives
+the tree by clock domain.
 
 
 Base and ECO revisions
@@ -377,6 +529,18 @@ corners the SPEF, the Liberty view and the SDC of both modes
 the clock reference of the port delays. The ECO revision's SDC files carry its hold
 uncertainty and max transition. The figures of the table are the sign-off command's from
 runs S7 and E3, and the hold buffers the project's clock check on the same layouts.
+
+Every arc of the Liberty views is nominal. The setup and hold arcs, the clock-to-output
+arcs and the clock tree paths carry neither derates nor clock uncertainty, so the chip
+applies its own on-chip variation and uncertainty to the block as to its own cells. The
+block was signed off with derates of 0.95 (early) and 1.05 (late) on cell and net delays
+and with the uncertainties of the constraints (260 ps setup, and 40 ps hold on the base
+or 60 ps on the ECO revision). Each folder's ``notes.rst`` repeats these figures. The
+maximum clock tree path of ``clk`` is that of an SRAM clock pin, which arrives 35 ps
+after the latest flop at the slow corner. Run H2 compared the views of both revisions
+with flat timing at the slow and fast corners, and every arc compared agreed within
+10 ps except the hold arc of ``feat_valid``, which asks up to 41 ps more than flat timing
+and so errs on the safe side.
 
 The views of one folder belong together. The netlist, the SPEF and the Liberty views
 describe the cells and wires of their own GDS, so a chip that takes one revision's GDS
