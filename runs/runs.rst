@@ -275,6 +275,17 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - 88,313
      - 1.722 mm2, 55.0% (sign-off, both)
      - ``r1_release.rst``
+   * - H2
+     - tree copy of 56f42f4
+     - hand-off views of both revisions rebuilt nominal, Liberty arcs against flat timing at slow and fast, hand-off check PASS on each
+     - +0.534 base, +0.548 ECO (hand-off SDC, equal to sign-off)
+     - 0
+     - +0.036 base, +0.041 ECO (hand-off SDC, fast)
+     - not run (layouts of R1)
+     - not run (layouts of R1)
+     - 88,313
+     - 1.722 mm2, 55.0% (sign-off S7 and E3, layouts unchanged)
+     - ``h2_liberty_derates.rst``
 
 Every row has every column. "not run" marks a stage that the run did not reach or a
 figure that its script does not produce, and "not recorded" a figure that the run had
@@ -288,8 +299,10 @@ netlist. For sign-off runs it is the sign-off command's cell area after the tree
 repairs, with the utilization of the core where the record has it. No record or commit
 gives an area for the 100,824-cell netlist of F4 and F10.
 
-Runs of the function checks alone have records of their own: M1, the survivors of
-the seed-2 mutant draw (``m1_mutant_survivors.rst``).
+Runs of the function checks alone, and analyses of a signed-off layout, have records
+of their own: M1, the survivors of the seed-2 mutant draw (``m1_mutant_survivors.rst``),
+and W1, sign-off's 84.05 mW of the S7 layout by group, unit and clock domain
+(``w1_power_by_unit.rst``).
 
 Outline and area of the signed-off layouts, from the sign-off command's figures:
 
