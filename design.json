@@ -57,6 +57,7 @@
       "tb/sumbawa_tb_pkg.sv",
       "tb/isp_source.sv",
       "tb/rect_monitor.sv",
+      "tb/gate_checker.sv",
       "tb/sumbawa_rect_tb.sv"
     ],
     "inc": [],

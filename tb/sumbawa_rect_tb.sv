@@ -1,6 +1,7 @@
 module sumbawa_rect_tb;
   import sumbawa_pkg::*;
   import sumbawa_tb_pkg::*;
+  import clock_gate_count_pkg::*;
 
   // CLOCKS
   logic clk = 1'b0;
@@ -145,6 +146,16 @@ module sumbawa_rect_tb;
     .tlast(rect_r_tlast)
   );
 
+  gate_checker gates (
+    .clk(clk),
+    .rst_n(rst_n),
+    .isp_tvalid({isp_r_tvalid, isp_l_tvalid}),
+    .isp_tuser({isp_r_tuser, isp_l_tuser}),
+    .feat_valid(feat_valid),
+    .feat_ready(feat_ready),
+    .feat_last(feat_last)
+  );
+
   // ERRORS
   int errors = 0;
   string test_name = "workload";
@@ -160,8 +171,8 @@ module sumbawa_rect_tb;
   int max_errors = 5;
 
   always @(posedge clk) begin
-    if (errors + monitor_left.errors + monitor_right.errors >= max_errors) begin
-      $display("BENCH FAIL: %s stopped after %0d errors", test_name, errors + monitor_left.errors + monitor_right.errors);
+    if (errors + monitor_left.errors + monitor_right.errors + gates.errors >= max_errors) begin
+      $display("BENCH FAIL: %s stopped after %0d errors", test_name, errors + monitor_left.errors + monitor_right.errors + gates.errors);
       $finish;
     end
   end
@@ -181,6 +192,16 @@ module sumbawa_rect_tb;
     pt_sampled_2 <= pt_sampled_1;
     pt_sampled_1 <= pt_in;
     pt_edges <= pt_edges + 1;
+  end
+
+  // CLOCK GATE CELLS
+  // Each gate must be one cell of the counting model, on the RTL and on a netlist
+  // alike. Gates that synthesis adds on its own are not counted.
+  initial begin
+    #2;
+    for (int gate = 0; gate < GATES; gate++)
+      if (gate_cells[gate] != 1)
+        fail($sformatf("%0d counting cells for clock gate %s, expected 1", gate_cells[gate], GATE_NAMES[gate]));
   end
 
   // PORTS AROUND RESETS
@@ -308,7 +329,11 @@ module sumbawa_rect_tb;
           monitor_left.line_period = item.b;
           monitor_right.line_period = item.b;
           frame_lines = item.c;
+          gates.active_rows = item.a;
+          gates.line_period = item.b;
         end
+        EV_GATE_EDGES:
+          gates.expect_edges(item.a, item.at, longint'(unsigned'(item.b)), longint'(unsigned'(item.c)));
         EV_SAME_SET:
           same_set_pairs.push_back('{item.a >> 16, item.a & 'hFFFF, item.b >> 16, item.b & 'hFFFF});
         EV_EXPECT_IRQ, EV_POWER_WINDOW:
@@ -737,6 +762,7 @@ module sumbawa_rect_tb;
       run_pair_window();
     monitor_left.final_check();
     monitor_right.final_check();
+    gates.final_check();
     foreach (same_set_pairs[index]) begin
       set_first = -1;
       set_second = -1;
@@ -759,12 +785,14 @@ module sumbawa_rect_tb;
       foreach (monitor_right.frames_done[id])
         $display("right frame %0d matched set %0d", id, monitor_right.frames_done[id]);
     end
+    $display("%s: gated clock edges %0d rect, %0d store, %0d filter", test_name,
+             gate_edges[GATE_RECT], gate_edges[GATE_STORE], gate_edges[GATE_FILTER]);
     $display("%s: %0d left and %0d right frames, %0d and %0d rows",
              test_name, monitor_left.frames_seen, monitor_right.frames_seen, monitor_left.rows_seen, monitor_right.rows_seen);
-    if (errors + monitor_left.errors + monitor_right.errors == 0)
+    if (errors + monitor_left.errors + monitor_right.errors + gates.errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %s, %0d errors", test_name, errors + monitor_left.errors + monitor_right.errors);
+      $display("BENCH FAIL: %s, %0d errors", test_name, errors + monitor_left.errors + monitor_right.errors + gates.errors);
     $finish;
   endtask
 

@@ -30,6 +30,7 @@ package sumbawa_tb_pkg;
   localparam int EV_GEOMETRY = 'h0B;            // a = active rows, b = line period
   localparam int EV_RESET_BOTH = 'h0C;
   localparam int EV_POWER_WINDOW = 'h0D;            // a = 0 start, 1 end
+  localparam int EV_GATE_EDGES = 'h0E;      // at = first cycle, a = gate, b = last cycle, c = edges
   localparam int EV_SAME_SET = 'h10;
   localparam int EV_END = 'hFF;
 

@@ -27,8 +27,15 @@ EV_FIGURES = 0x0A
 EV_GEOMETRY = 0x0B
 EV_RESET_BOTH = 0x0C
 EV_POWER_WINDOW = 0x0D
+EV_GATE_EDGES = 0x0E
 EV_SAME_SET = 0x10
 EV_END = 0xFF
+
+GATE_RECT = 0
+GATE_STORE = 1
+GATE_FILTER = 2
+PASS_SLOT_CYCLES = 24
+PASS_EXTRA_CYCLES = 64
 
 ISP_NORMAL = 0
 ISP_SHORT_LINE = 1
@@ -251,6 +258,9 @@ class Run:
             self.block.at(done - APB_CYCLES // 2, "probe", fill)
         return done
 
+    def gate_edges(self, gate, first, last, edges):
+        self.event(first, EV_GATE_EDGES, gate, last, edges)
+
     def figures(self, time, max_update_cycles=24):
         self.event(time, EV_FIGURES, max_update_cycles)
         return self.apb_slot(time)
@@ -282,7 +292,7 @@ class Run:
         return finish
 
     def tracked_records(self, last_time, count, theta_true, seed, gap=30, outliers=0.0):
-        """Records that end with feat_last at last_time; their content follows the model state."""
+        """Records whose last transfer, with feat_last, comes gap cycles before last_time; their content follows the model state."""
         number = len(self.blocks)
         self.blocks[number] = None
         start = last_time - count * (1 + gap) + 1
@@ -392,9 +402,31 @@ def run_workload():
     frames = 4
     for number in range(frames):
         run.frame_pair(number)
+    gap = 30
+    totals = [0, 0, 0]
     for number in range(frames - 1):
         start = run.frame_start(number, 1, 0, 1)
-        run.tracked_records(start + (run.frame_lines + 2) * run.line_period, 256, THETA_TRUE, seed=number)
+        first = run.tracked_records(start + (run.frame_lines + 2) * run.line_period, 256, THETA_TRUE, seed=number, gap=gap)
+
+        # store and filter edges of the pass after this frame
+        last = first + 255 * (1 + gap)
+        pass_start = last + 2
+        pass_end = pass_start + PASS_SLOT_CYCLES * (256 + 1) + PASS_EXTRA_CYCLES
+        run.gate_edges(GATE_STORE, first, pass_end, 2 * 256 + pass_end - pass_start)
+        run.gate_edges(GATE_FILTER, pass_start, pass_end, pass_end - pass_start + 1)
+        totals[GATE_STORE] += 2 * 256 + pass_end - pass_start
+        totals[GATE_FILTER] += pass_end - pass_start + 1
+
+    # rect edges of each frame pair, and a filter edge at each right load point
+    window = (run.active_rows + 1) * run.line_period + 64
+    for number in range(frames):
+        left = run.frame_start(number)
+        right = run.frame_start(number, 1, 0, 1)
+        run.gate_edges(GATE_RECT, left + lines(run, 7) + 1, right + lines(run, run.active_rows + 8) + 64,
+                       window + right - left)
+        run.gate_edges(GATE_FILTER, right + lines(run, 6) + 1, right + lines(run, 6) + 1, 1)
+        totals[GATE_RECT] += window + right - left
+        totals[GATE_FILTER] += 1
     run.event(run.frame_start(2) + lines(run, 8), EV_POWER_WINDOW, 0)
     run.event(run.frame_start(2) + lines(run, 16), EV_POWER_WINDOW, 1)
     done = run.frame_start(frames - 1) + (run.active_rows + 9) * run.line_period
@@ -412,6 +444,10 @@ def run_workload():
     time = run.read(time, model.OOW_R, probe=lambda block: block.oow[1])
     time = run.figures(time)
     run.end(time + 200)
+
+    # totals, so that no edge falls outside the spans above
+    for gate, edges in enumerate(totals):
+        run.gate_edges(gate, 0, time + 100, edges)
     return run
 
 
