@@ -7,6 +7,14 @@ synth = "build/flow/synth/sumbawa_rect.v"
 def = "build/flow/orfs/results/ihp-sg13g2/sumbawa_rect/base/6_final.def"
 gds = "build/flow/orfs/results/ihp-sg13g2/sumbawa_rect/base/6_final.gds"
 
+# SIMULATION
+# The clock gate cell's model counts each gated clock's edges for the bench's
+# idle and count checks, which can't reach into the design. Its function is the
+# kit cell's, and it stands for that cell in the RTL, both netlists and the
+# mutants.
+[sim]
+models = ["tb/sg13g2_slgcp_1.v"]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

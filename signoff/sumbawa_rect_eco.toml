@@ -25,6 +25,14 @@ reason = "the ECO may add buffers and resize or move standard cells; clock tree,
 figure = "cells_moved"
 max = 4480
 
+# SIMULATION
+# The clock gate cell's model counts each gated clock's edges for the bench's
+# idle and count checks, which can't reach into the design. Its function is the
+# kit cell's, and it stands for that cell in the RTL, both netlists and the
+# mutants.
+[sim]
+models = ["tb/sg13g2_slgcp_1.v"]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
