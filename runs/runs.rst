@@ -301,8 +301,9 @@ gives an area for the 100,824-cell netlist of F4 and F10.
 
 Runs of the function checks alone, and analyses of a signed-off layout, have records
 of their own: M1, the survivors of the seed-2 mutant draw (``m1_mutant_survivors.rst``),
-and W1, sign-off's 84.05 mW of the S7 layout by group, unit and clock domain
-(``w1_power_by_unit.rst``).
+M2, the bench's checks of the three clock gates and both mutant draws after them
+(``m2_gate_checks.rst``), and W1, sign-off's 84.05 mW of the S7 layout by group, unit
+and clock domain (``w1_power_by_unit.rst``).
 
 Outline and area of the signed-off layouts, from the sign-off command's figures:
 
