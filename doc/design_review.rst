@@ -39,7 +39,8 @@ First review
      - The gate follows the output frames. It opens one line ahead of output row 0 and
        closes after both cameras' last row has drained.
      - ``test=workload``: every row of both streams, with ``tuser`` and ``tlast``,
-       against the model.
+       against the model, and the rectification gate's edges in each frame against the
+       plan's count (M2).
    * - DR-3
      - high
      - Three macros side by side took 2,353 um of a 2,430 um core, leaving 38 um per gap
@@ -108,7 +109,8 @@ First review
        the pass finished on overwritten records or delayed the next one.
      - The gate stays open until the pass and the rebuild finish. A ``feat_last`` during a
        pass aborts and counts it, then starts the new pass.
-     - ``test=late_last``: a pass still running at a load point sets DEADLINE_MISS and
+     - ``test=workload``: the filter gate's edges in each pass against the plan's count
+       (M2). ``test=late_last``: a pass still running at a load point sets DEADLINE_MISS and
        ``irq`` and loads one frame later. A ``feat_last`` after the load point leaves
        DEADLINE_MISS clear, and its result loads at the next load point.
    * - DR-11
