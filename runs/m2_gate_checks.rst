@@ -206,7 +206,10 @@ Not done
   was tried on the survivors and gave no answer, because the RTL without a mutant
   already fails it (``apb_ready while presetn is low`` in cycle 2). The sign-off command
   does not start the RTL runs that way, and gate-level simulation from random starts
-  passes. The cause was not analysed.
+  passes. A probable cause is an effect of event-driven simulation: where the APB reset
+  synchronizer's output starts at 0, it has no falling edge when ``presetn`` falls, so the
+  registers on it keep their random values until the first ``pclk`` edge, while in
+  silicon the asserted reset level clears them at once. This was not confirmed.
 - The checker holds each gate to a superset of its open cycles and counts edges exactly
   only in the workload run. The rules for a load point that takes a commit or the
   shadow, a pass cut short by the next pass or by a commit, the exact tail length and
