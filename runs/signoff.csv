@@ -11,7 +11,7 @@ sumbawa_rect,exceptions,15
 sumbawa_rect,hold_slack_ns,0.036128
 sumbawa_rect,max_delays_ns,8.68
 sumbawa_rect,period_ns,8.68
-sumbawa_rect,power_mw,83.7332
+sumbawa_rect,power_mw,84.0531
 sumbawa_rect,setup_slack_ns,0.533509
 sumbawa_rect,synth_cells,93638
 sumbawa_rect,timed_endpoints,74053
