@@ -94,12 +94,15 @@ never installs.
 | `make final` | the flow to GDS |
 | `make handoff` | views of the base and ECO revisions, each in `build/handoff/REVISION/`: GDS, abstract LEF, netlist, and at the slow, typical and fast corners SPEF, Liberty and the SDC of both modes, which stand alone; needs `ECO_RESULTS` and `ECO_SOURCE` |
 | `make handoff-check` | reads each hand-off SDC with the hand-off netlist and SPEF and compares the slack with sign-off's (`build/signoff/full` for the base, `build/signoff/eco` for the ECO) |
+| `make handoff-arcs` | compares the arcs of each hand-off Liberty view with flat timing of the same netlist and SPEF at the slow and fast corners |
 | `make placed-timing` | functional setup timing of the placed database |
 | `make picture` | the picture of the final layout, cells coloured by unit, in `build/flow/layout.png` |
 | `make unit-sizes` | each unit synthesized on its own at FRAC_BITS 10, counted into `runs/unit_sizes.csv` |
 | `make checks` | scan shift simulation, four-state simulation and clock figures |
 | `make eco` | the ECO revision on the base's routed database, with its measurements before and after |
-| `make signoff` | both revisions built, the whole release run of the sign-off command on each, the project's checks on both layouts, and the hand-off views with their check |
+| `make signoff` | both revisions built, the whole release run of the sign-off command on each, the project's checks on both layouts, and the hand-off views with their checks |
+| `make drc-extra` | the sign-off command's drc check alone on each revision with the kit's extra rules, from a copy of its configuration that differs only in `[decks]` |
+| `make power-by-unit` | sign-off's power figure of the base split by group, unit and clock domain, into `build/power/` and `runs/power_by_unit.csv` |
 | `make signoff-record` | the whole sign-off run on each revision with `--record`, which writes `runs/signoff.csv` |
 | `make model-test` | the coordinate-path precision test and the filter model check |
 | `make mutant-proofs` | equivalence of the surviving mutants in `tests/mutants` to the RTL |
