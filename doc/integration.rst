@@ -33,8 +33,11 @@ the chip.
 
 The kit's extra DRC rules were left out of the block's sign-off (``extra_rules = false``
 in the sign-off configuration), as a release run of this size does. S7 ran the kit's
-main rules (590 rules) with no marker, with the SRAMs as black boxes. The extra rules
-must be run on the assembled chip.
+main rules (590 rules) with no marker, with the SRAMs as black boxes. Run D1 ran the
+extra rules alone on the GDS of both revisions. The 96 rules of the parts that ended
+found no marker on either. The latch-up tie rules LU.c and LU.c1 and a part of 179
+further rules gave no result after over five hours, so they must still be run, on the
+block or on the assembled chip.
 
 
 Clocks

@@ -286,6 +286,28 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - 88,313
      - 1.722 mm2, 55.0% (sign-off S7 and E3, layouts unchanged)
      - ``h2_liberty_derates.rst``
+   * - D1
+     - layouts of R1, checked on 36af5ed
+     - drc check with the kit's extra rules on both revisions; main rules and 96 extra rules clean, 181 extra rules without a result
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 markers in the parts that ended; no verdict
+     - 88,313
+     - not run
+     - ``d1_extra_rules.rst``
+   * - R2
+     - 0b4b28a
+     - release run, base rebuilt to GDS (DEF equal to S7), both sign-off runs killed for lack of memory, no verdict
+     - not recorded (sign-off stopped before its end)
+     - not recorded
+     - not recorded
+     - 0 after extra iterations (base)
+     - not run
+     - 88,313
+     - not recorded
+     - ``r2_release.rst``
 
 Every row has every column. "not run" marks a stage that the run did not reach or a
 figure that its script does not produce, and "not recorded" a figure that the run had

@@ -24,16 +24,23 @@ antenna diodes). The other units are the pass-through, frame timers, output stag
 reset synchronizers and clock gates. `make picture` draws it with KLayout from the final
 DEF, or from the DEF named by `PICTURE_DEF`.
 
-**Signed off, release 1.0.** Both revisions are signed off. Run R1, `make signoff` on a
-clean clone of ca98194, built the base and the ECO revision from the RTL to GDS in one
-call and gave SIGNOFF PASS from the sign-off command with `--release` on each, the base
-at the base limits and the ECO revision at the ECO limits, with every check passed, the
-figures equal to the record and nothing on an open-items list. The project's scan,
-four-state and clock checks and the equivalence proofs passed on both layouts, and the
-hand-off views of both were built and checked. Both final DEFs equal those of S7 (base,
-8522acb) and E3 (ECO, 988683d) byte for byte, so the figures below name those runs.
-The tag v1.0 adds to ca98194 the run records, the documents and the mutant proofs that
-CI runs (`make mutant-proofs`), none of which `make signoff` reads.
+**Signed off, release 1.0 (commit ca98194).** Both revisions are signed off at that
+commit. Run R1, `make signoff` on a clean clone of ca98194, built the base and the ECO
+revision from the RTL to GDS in one call and gave SIGNOFF PASS from the sign-off command
+with `--release` on each, the base at the base limits and the ECO revision at the ECO
+limits, with every check passed, the figures equal to the record and nothing on an
+open-items list. The project's scan, four-state and clock checks and the equivalence
+proofs passed on both layouts, and the hand-off views of both were built and checked.
+Both final DEFs equal those of S7 (base, 8522acb) and E3 (ECO, 988683d) byte for byte,
+so the figures below name those runs. Commit 7adc8fb adds to ca98194 the run records,
+the documents and the mutant proofs that CI runs, none of which `make signoff` reads.
+
+**Not yet released: 1.0.1.** The current commit adds clock gate checks to the bench (M2),
+nominal hand-off Liberty views (H2), the power split by unit (W1) and the extra-rules
+DRC runs (D1). Its layouts are those of 1.0 (the base DEF was rebuilt equal in R2), but
+the release run R2 on 0b4b28a was killed for lack of memory before either sign-off run
+ended, so this commit has no SIGNOFF PASS of its own. `runs/r2_release.rst` has what
+passed.
 
 ## The two revisions
 
@@ -72,9 +79,10 @@ parasitics and 5% derates. Runs are recorded in `runs/runs.rst`.
 | DRC (main rules), LVS, antennas, routing | clean | 0 markers, pass, pass, 0 violations (S7) | 0 markers, pass, pass, 0 violations (E3) |
 | Standard cells | 85,635 planned from the units' synthesis at FRAC_BITS 10, set by the coordinate path's operand widths, the filter's 40-bit covariance and the settings crossing (requirements' estimate about 32,000) | 88,313 without buffers and ties, flat synthesis (S7; units c4d872f) | the base's netlist and 42 buffers |
 | Outline | about 1.6:1, 52% starting utilization; die at most 5,770,000 um2 | 3,024.96 x 1,905.12 um die (5,762,912 um2), 3,004.8 x 1,882.4 um core, 1.596:1, 55.0% of the core (S7) | the same outline, 55.0% (E3) |
-| Power on the workload | no limit | 84.1 mW, typical corner (S7) | 84.1 mW (E3) |
+| Power on the workload | no limit | 84.1 mW, typical corner (S7), by unit in the integration notes (W1) | 84.1 mW (E3) |
 | Bench coverage | 90% of lines and branches | 97.1% and 97.1% (S7) | 97.1% and 97.1% (E3) |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (S7); seed-2 draw 24 of 30, one survivor proved equivalent (M1) | 27 of 30, 19 of 20 (E3) |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (S7); with the gate checks 27 of 30, 20 of 20, and seed 2 26 of 30, 18 of 20 (M2) | 27 of 30, 19 of 20 (E3) |
+| Kit's extra DRC rules | clean | 96 rules clean, 181 without a result (D1) | 96 rules clean, 181 without a result (D1) |
 
 ## Building
 
@@ -154,23 +162,20 @@ Nothing is on the sign-off command's open-items list. These are known to be open
 - The static IR drop is computed with the supply fed along the full length of every
   TopMetal1 strap, as the block's pins. The chip's TopMetal2 grid joins those straps only
   where it crosses them, so the drop at the chip level will be higher than 0.06%.
-- Four mutants of the default draw change no output and survive: bit 9 of the saturation
-  compare in the rebuild's scaled terms (the compare reads only the sign and bits 23 and
-  up), the rebuild's step-11 operand select taken at step 10 (its product reaches a stage
-  that nothing captures), feature store write data bit 10 (the left u field, which the
-  filter never reads and no register returns), and the rectification clock gate's row
-  flag held at 1 (it only keeps the gate open). With another draw (seed 2, run M1) the
-  all-modules bar is missed, 24 of 30 (17 of 20 in control). `make mutant-proofs` proves
-  the first of the default survivors and one seed-2 survivor, the filter's variance floor
-  compared with 1 in place of 0, equivalent to the RTL. The other survivors of seed 2
-  were judged by reading the RTL to change no output: a frame timer's tail count and the
-  gate's test enable, which only hold the rectification clock gate open, a reset dropped
-  from one bit of the reciprocal's tag that a cleared valid bit masks, a synchronizer
-  output inverted whose extra clear of the statistics falls in reset and the cycle after
-  it, when they are 0 already, and a filter exponent written again in cycles that do not
-  read it. The three control survivors are of the same kinds.
-  The equivalence proof gave no answer on them, except on the line writer's repeated
-  write, which differs only at an SRAM write enable. See `runs/m1_mutant_survivors.rst`.
+- Mutant survivors (M2): the bench now counts the edges of the three gated clocks
+  through a model of the clock gate cell named under `[sim]` in both sign-off
+  configurations, because the sign-off command refused a bound checker as a reach into
+  the design. The model replaces the kit's model of that cell in the RTL runs, the
+  gate-level runs and the mutants. The default draw leaves three survivors (a
+  saturation compare bit proved equivalent, a feature store data bit that nothing
+  reads, and a rebuild operand select whose product nothing captures), and seed 2 leaves
+  six, of which one is proved equivalent and five are judged by reading
+  (`runs/m2_gate_checks.rst`). The gate rules for commits, shadow takes, cut passes and
+  `scan_en` at 1 are not checked cycle by cycle.
+- The RTL bench fails from Verilator's random start (`+verilator+rand+reset+2`) in
+  cycle 2 with `apb_ready` high under `presetn`. The sign-off command does not start RTL
+  runs that way, and gate-level runs from random starts pass. A probable simulation
+  cause is given in M2, unconfirmed.
 - The zero-delay scan shift simulation does not check hold on the shift paths; the
   sign-off command times them in the shift mode.
 - The layout flow and the ECO time with the kit's Liberty files in `libs.ref`, while the
@@ -182,10 +187,14 @@ Nothing is on the sign-off command's open-items list. These are known to be open
 - The ECO revision keeps 41 ps of hold slack at the fast corner. Its hold repair aimed
   30 ps past the limit only at the six SRAM write-data inputs that were within 30 ps of
   it, so other endpoints keep what the base gave them, as little as 41 ps.
-- In the hand-off Liberty views, delay arcs carry no derate while setup and hold arcs
-  include the 5% derates. The `feat_valid` hold arc asks 39 ps more than flat timing at
-  the slow corner, and the `clk` latency arc is 34 ps longer than the latest register.
-  Neither was analysed (`runs/h1_handoff_views.rst`).
-- The kit's extra DRC rules are left out of the whole run, as a release run of this size
-  does, and the drc check reports the metal and active density rules as not checked.
-  No fill for density is drawn.
+- The hand-off Liberty views are nominal on every arc (H2). The `feat_valid` hold arc
+  asks 41 ps (slow) and 17 ps (fast) more than flat timing, because the layout tool
+  times one a22oi gate faster than OpenROAD. It errs on the safe side and is listed.
+- The kit's extra DRC rules are left out of the release run. D1 ran them alone: the main
+  rules and 96 extra rules are clean on both revisions, and the latch-up tie rules
+  LU.c and LU.c1 and one part of 179 rules had no result after over five hours. The
+  drc check reports the metal and active density rules as not checked, and no fill for
+  density is drawn.
+- The clock network and register clock pins draw 46.8 of the 84.1 mW (W1). The
+  settings crossing's 2,755 registers and the APB registers run on free clocks and load
+  in under 0.1% of cycles.
