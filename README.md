@@ -79,10 +79,10 @@ parasitics and 5% derates. Runs are recorded in `runs/runs.rst`.
 | DRC (main rules), LVS, antennas, routing | clean | 0 markers, pass, pass, 0 violations (S7) | 0 markers, pass, pass, 0 violations (E3) |
 | Standard cells | 85,635 planned from the units' synthesis at FRAC_BITS 10, set by the coordinate path's operand widths, the filter's 40-bit covariance and the settings crossing (requirements' estimate about 32,000) | 88,313 without buffers and ties, flat synthesis (S7; units c4d872f) | the base's netlist and 42 buffers |
 | Outline | about 1.6:1, 52% starting utilization; die at most 5,770,000 um2 | 3,024.96 x 1,905.12 um die (5,762,912 um2), 3,004.8 x 1,882.4 um core, 1.596:1, 55.0% of the core (S7) | the same outline, 55.0% (E3) |
-| Power on the workload | no limit | 84.1 mW, typical corner (S7), by unit in the integration notes (W1) | 84.1 mW (E3) |
+| Power on the workload | no limit | 84.1 mW, typical corner (S7), by unit in the integration notes (W1, 4242c3b on the S7 layout) | 84.1 mW (E3) |
 | Bench coverage | 90% of lines and branches | 97.1% and 97.1% (S7) | 97.1% and 97.1% (E3) |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (S7); with the gate checks 27 of 30, 20 of 20, and seed 2 26 of 30, 18 of 20 (M2) | 27 of 30, 19 of 20 (E3) |
-| Kit's extra DRC rules | clean | 96 rules clean, 181 without a result (D1) | 96 rules clean, 181 without a result (D1) |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (S7); with the gate checks 27 of 30, 20 of 20, and seed 2 26 of 30, 18 of 20 (M2, bench of aad30be on the S7 netlists) | 27 of 30, 19 of 20 (E3) |
+| Kit's extra DRC rules | clean | open: 96 rules clean, 181 without a result (D1, GDS of R1) | open: 96 rules clean, 181 without a result (D1, GDS of R1) |
 
 ## Building
 
@@ -145,7 +145,7 @@ sign-off command times the whole layout flat.
 
 ## Open items and weaknesses
 
-Nothing is on the sign-off command's open-items list. These are known to be open:
+`signoff/pending` lists the extra DRC rules of D1, which have no result yet. These are known to be open:
 
 - The design is 2.75 times the requirements' estimate of 32,000 cells. The plan (section
   Sizes and floorplan) sizes it at 85,635 from its units' synthesis: the coordinate path
