@@ -204,12 +204,10 @@ Not done
 
 - A run of the RTL bench from a random start, with Verilator's ``+verilator+rand+reset+2``,
   was tried on the survivors and gave no answer, because the RTL without a mutant
-  already fails it (``apb_ready while presetn is low`` in cycle 2). The sign-off command
-  does not start the RTL runs that way, and gate-level simulation from random starts
-  passes. A probable cause is an effect of event-driven simulation: where the APB reset
-  synchronizer's output starts at 0, it has no falling edge when ``presetn`` falls, so the
-  registers on it keep their random values until the first ``pclk`` edge, while in
-  silicon the asserted reset level clears them at once. This was not confirmed.
+  already fails it. The sign-off command does not start the RTL runs that way, and
+  gate-level simulation from random starts passes. The cause was looked for in run
+  ``randreset`` below: it is an effect of event-driven simulation, seen as a pattern
+  in 24 starts and not proved.
 - The checker holds each gate to a superset of its open cycles and counts edges exactly
   only in the workload run. The rules for a load point that takes a commit or the
   shadow, a pass cut short by the next pass or by a commit, the exact tail length and
@@ -223,3 +221,31 @@ Not done
   (enable tied to 1), since neither draw has a mutant of those enables.
 - Default-draw survivors 20 and 25 were not tried, and seed-2 survivors 9, 15, 28, 97 and
   98 are judged by reading, not proved.
+
+Random-start runs of the RTL bench (run ``randreset``)
+------------------------------------------------------
+
+On 24 December the RTL bench of e039c20 was built as the sign-off command builds it (its
+Verilator command line from the ``bench`` check's ``build.log.cmd``), once as it stands
+and once from a copy of ``tb/sumbawa_rect_tb.sv`` with one added ``initial`` block that
+prints both reset synchronizers' outputs (``u_reset_apb``, ``u_reset_core``), ``apb_ready``
+and ``irq`` at 0.5 ns and 1.5 ns. The bench drives both resets low at 1 ns. The test
+``reset_apb`` was run with ``+verilator+rand+reset+2`` and ``+verilator+seed+1`` to ``24``
+on the probed build; the build as it stands gave the same verdicts on seeds 1 to 12.
+
+- In the 9 starts in which both synchronizer outputs start at 1, the bench passes.
+- In each of the 8 failing starts, at least one synchronizer output starts at 0. In 7
+  further starts one output starts at 0 and the bench passes.
+- The failures are of three kinds: ``apb_ready`` and ``irq`` while ``presetn`` is low
+  in cycle 2 (seed 7, APB output at 0), a gated edge in cycle 0 while its unit is idle
+  (seeds 3, 10, 16), and stream checks in cycle 0 (seeds 6, 14, 17, 18).
+- Seed 7: at 1.5 ns, half a nanosecond after ``presetn`` fell, ``apb_ready`` is still 1.
+
+A synchronizer output that starts at 0 has no falling edge when its reset port falls,
+and the registers that take it as their asynchronous reset (``negedge`` in their
+sensitivity list) keep their random values until their first clock edge. In silicon, the
+low reset level clears them at once. The ``--x-initial-edge`` option of the simulator,
+which would give such an edge at time 0, was tried on seeds 1 to 3 of three reset tests,
+and each of the nine runs failed in cycle 0 on stream or line-buffer checks, so it does
+not serve. The RTL and the bench are
+unchanged.
