@@ -172,10 +172,12 @@ sign-off command times the whole layout flat.
   six, of which one is proved equivalent and five are judged by reading
   (`runs/m2_gate_checks.rst`). The gate rules for commits, shadow takes, cut passes and
   `scan_en` at 1 are not checked cycle by cycle.
-- The RTL bench fails from Verilator's random start (`+verilator+rand+reset+2`) in
-  cycle 2 with `apb_ready` high under `presetn`. The sign-off command does not start RTL
-  runs that way, and gate-level runs from random starts pass. A probable simulation
-  cause is given in M2, unconfirmed.
+- The RTL bench fails from Verilator's random start (`+verilator+rand+reset+2`) in 8
+  of 24 starts, in cycles 0 to 2. The sign-off command does not start RTL runs that
+  way, and gate-level runs from random starts pass. In every failing start a reset
+  synchronizer's output starts at 0, so the registers reset by it see no falling edge
+  and keep their random values until their first clock edge, which the low level would
+  prevent in silicon (run `randreset` in M2). This is a pattern, not a proof.
 - The zero-delay scan shift simulation does not check hold on the shift paths; the
   sign-off command times them in the shift mode.
 - The layout flow and the ECO time with the kit's Liberty files in `libs.ref`, while the
