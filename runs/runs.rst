@@ -4,7 +4,7 @@ Run record
 
 One line per layout run that decided something. Slack figures are at the slow corner
 (1.08 V, 125 C). Flow figures come from the layout tool's own reports, sign-off figures
-from the sign-off command with extracted parasitics. Runs were made on 22 and 23 December
+from the sign-off command with extracted parasitics. Runs were made from 22 to 24 December
 2026 from the commit named, or from a working-tree copy where the commit column says so.
 
 .. list-table::
@@ -308,6 +308,17 @@ from the sign-off command with extracted parasitics. Runs were made on 22 and 23
      - 88,313
      - not recorded
      - ``r2_release.rst``
+   * - R3
+     - e039c20
+     - release 1.0.1: both revisions to GDS (DEFs equal to R1), SIGNOFF PASS with ``--release`` on each, project checks, hand-off views and arc comparison
+     - +0.534 base, +0.548 ECO (sign-off)
+     - 0
+     - +0.036 base, +0.041 ECO (sign-off, fast)
+     - 0 after extra iterations (base); not run (ECO, incremental route)
+     - 0 markers (main rules)
+     - 88,313
+     - 1.722 mm2, 55.0% (sign-off, both)
+     - ``r3_release.rst``
 
 Every row has every column. "not run" marks a stage that the run did not reach or a
 figure that its script does not produce, and "not recorded" a figure that the run had
