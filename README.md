@@ -24,23 +24,24 @@ antenna diodes). The other units are the pass-through, frame timers, output stag
 reset synchronizers and clock gates. `make picture` draws it with KLayout from the final
 DEF, or from the DEF named by `PICTURE_DEF`.
 
-**Signed off, release 1.0 (commit ca98194).** Both revisions are signed off at that
-commit. Run R1, `make signoff` on a clean clone of ca98194, built the base and the ECO
-revision from the RTL to GDS in one call and gave SIGNOFF PASS from the sign-off command
-with `--release` on each, the base at the base limits and the ECO revision at the ECO
-limits, with every check passed, the figures equal to the record and nothing on an
-open-items list. The project's scan, four-state and clock checks and the equivalence
-proofs passed on both layouts, and the hand-off views of both were built and checked.
-Both final DEFs equal those of S7 (base, 8522acb) and E3 (ECO, 988683d) byte for byte,
-so the figures below name those runs. Commit 7adc8fb adds to ca98194 the run records,
-the documents and the mutant proofs that CI runs, none of which `make signoff` reads.
+**Signed off, release 1.0.1 (commit e039c20).** Both revisions are signed off at that
+commit. Run R3, `make signoff` on a clean clone of e039c20 with an empty home folder and
+an empty build folder, built the base and the ECO revision from the RTL to GDS in one
+call and gave SIGNOFF PASS from the sign-off command with `--release` on each, the base
+at the base limits and the ECO revision at the ECO limits, with every check passed, the
+figures equal to the record and no check of either configuration on the open-items list.
+The project's scan, four-state and clock checks and the ECO's equivalence proof passed
+on both layouts, and the hand-off views of both were built, checked against sign-off and
+compared arc by arc with flat timing. 1.0.1 adds to 1.0 the bench's clock gate checks
+(M2), nominal hand-off Liberty views (H2), the power split by unit (W1) and the record
+of the extra-rules DRC runs (D1, D2). Its layouts are those of 1.0: both final DEFs
+equal those of S7 (base, 8522acb) and E3 (ECO, 988683d) byte for byte, so the figures
+below name those runs. The commits after e039c20 change only the run records, the README
+and the project's own row in the open items, none of which changes what `make signoff`
+builds or judges. `runs/r3_release.rst` has the run.
 
-**Not yet released: 1.0.1.** The current commit adds clock gate checks to the bench (M2),
-nominal hand-off Liberty views (H2), the power split by unit (W1) and the extra-rules
-DRC runs (D1). Its layouts are those of 1.0 (the base DEF was rebuilt equal in R2), but
-the release run R2 on 0b4b28a was killed for lack of memory before either sign-off run
-ended, so this commit has no SIGNOFF PASS of its own. `runs/r2_release.rst` has what
-passed.
+Release 1.0 (commit ca98194, run R1, records at 7adc8fb) signed off the same layouts
+with the bench before M2.
 
 ## The two revisions
 
@@ -81,7 +82,7 @@ parasitics and 5% derates. Runs are recorded in `runs/runs.rst`.
 | Outline | about 1.6:1, 52% starting utilization; die at most 5,770,000 um2 | 3,024.96 x 1,905.12 um die (5,762,912 um2), 3,004.8 x 1,882.4 um core, 1.596:1, 55.0% of the core (S7) | the same outline, 55.0% (E3) |
 | Power on the workload | no limit | 84.1 mW, typical corner (S7), by unit in the integration notes (W1, 4242c3b on the S7 layout) | 84.1 mW (E3) |
 | Bench coverage | 90% of lines and branches | 97.1% and 97.1% (S7) | 97.1% and 97.1% (E3) |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (S7); with the gate checks 27 of 30, 20 of 20, and seed 2 26 of 30, 18 of 20 (M2, bench of aad30be on the S7 netlists) | 27 of 30, 19 of 20 (E3) |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (R3, with the gate checks); seed 2 26 of 30, 18 of 20 (M2, bench of aad30be on the S7 netlists) | 27 of 30, 20 of 20 (R3) |
 | Kit's extra DRC rules | clean | open: 96 rules clean, 181 without a result (D1, GDS of R1) | open: 96 rules clean, 181 without a result (D1, GDS of R1) |
 
 ## Building
