@@ -59,7 +59,7 @@ and none of them found a marker:
      - 2,124
      - 0 on both
    * - extra part 5
-     - 93
+     - 88 (first given as 93, see below)
      - 1,129
      - 1,138
      - 0 on both
@@ -74,11 +74,15 @@ and none of them found a marker:
      - not finished after 5 h 30 min
      - not known
 
-So 96 extra rules (parts 1, 2, 3 and 5) and the main rules are clean on both revisions,
-and 181 extra rules (parts 0 and 4) gave no result. Part 0 of the base was killed by the
-kernel when the machine ran out of memory: it ran beside a release run and CI, and we
-had raised its OOM score so that the release run would not be the one killed. The
-others were still running when the work was set down, each on one core with 3 to 5 GB.
+So the extra rules of parts 1, 2, 3 and 5 and the main rules are clean on both
+revisions, and 181 extra rules (parts 0 and 4) gave no result. The count of 93 rules for
+part 5, and so the 96 rules and the 277 in all that this record gave, is not borne out
+by the decks that the check wrote in D2 on the same kit: part 5 holds 88 rules and the
+deck 272, so parts 1, 2, 3 and 5 hold 91 (``d2_extra_rules.rst``). Part 0 of the base
+was killed by the kernel when the machine ran out of memory: it ran beside a release run
+and CI, and its OOM score had been raised so that the release run would not be the one
+killed. The others were still running when the runs were stopped, each on one core with
+3 to 5 GB.
 The check gave no verdict on either revision, so D1 is not a pass.
 
 Not done
