@@ -288,7 +288,7 @@ from the sign-off command with extracted parasitics. Runs were made from 22 to 2
      - ``h2_liberty_derates.rst``
    * - D1
      - layouts of R1, checked on 36af5ed
-     - drc check with the kit's extra rules on both revisions; main rules and 96 extra rules clean, 181 extra rules without a result
+     - drc check with the kit's extra rules on both revisions; main rules and 91 extra rules clean, 181 extra rules without a result
      - not run
      - not run
      - not run
@@ -319,6 +319,17 @@ from the sign-off command with extracted parasitics. Runs were made from 22 to 2
      - 88,313
      - 1.722 mm2, 55.0% (sign-off, both)
      - ``r3_release.rst``
+   * - D2
+     - GDS of R3 (e039c20)
+     - drc check with the kit's extra rules on both revisions beside R3; 91 extra rules clean on both and the main rules on the base, 181 extra rules without a result
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 markers in the parts that ended; no verdict
+     - 88,313
+     - not run
+     - ``d2_extra_rules.rst``
 
 Every row has every column. "not run" marks a stage that the run did not reach or a
 figure that its script does not produce, and "not recorded" a figure that the run had
