@@ -32,13 +32,14 @@ were not checked at block level. Fill over the block and the density check are l
 the chip.
 
 The kit's extra DRC rules were left out of the block's sign-off (``extra_rules = false``
-in the sign-off configuration), as a release run of this size does. S7 ran the kit's
-main rules (590 rules) with no marker, with the SRAMs as black boxes. Run D1 ran the
-extra rules alone on the GDS of both revisions. The 96 rules of the parts that ended
-found no marker on either. The latch-up tie rules LU.c and LU.c1 and a part of 179
-further rules gave no result after over five hours, so they must still be run, on the
-block or on the assembled chip.
-
+in the sign-off configuration), as a release run of this size does. S7 and R3 ran the
+kit's main rules (590 rules) with no marker, with the SRAMs as black boxes. Runs D1 and
+D2 ran the extra rules alone on the GDS of both revisions. Of the deck's 272 extra rules,
+the 91 of the parts that ended (LU.a, LU.d, LU.d1 and the 88 metal, via and slit rules)
+found no marker on either revision. The latch-up tie rules LU.c and LU.c1 and a part of
+179 further rules, mostly front-end rules, gave no result in either run: run flat on one
+core they had not ended after over five hours, and one of their checks alone takes over
+20 minutes on this die. They must still be run, on the block or on the assembled chip.
 
 Clocks
 ======

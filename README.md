@@ -83,7 +83,7 @@ parasitics and 5% derates. Runs are recorded in `runs/runs.rst`.
 | Power on the workload | no limit | 84.1 mW, typical corner (S7), by unit in the integration notes (W1, 4242c3b on the S7 layout) | 84.1 mW (E3) |
 | Bench coverage | 90% of lines and branches | 97.1% and 97.1% (S7) | 97.1% and 97.1% (E3) |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (R3, with the gate checks); seed 2 26 of 30, 18 of 20 (M2, bench of aad30be on the S7 netlists) | 27 of 30, 20 of 20 (R3) |
-| Kit's extra DRC rules | clean | open: 96 rules clean, 181 without a result (D1, GDS of R1) | open: 96 rules clean, 181 without a result (D1, GDS of R1) |
+| Kit's extra DRC rules | clean | open: 91 of 272 rules clean, 181 without a result after over five hours (D1 on R1's GDS, D2 on R3's) | open: as the base (D1, D2) |
 
 ## Building
 
@@ -193,11 +193,12 @@ sign-off command times the whole layout flat.
 - The hand-off Liberty views are nominal on every arc (H2). The `feat_valid` hold arc
   asks 41 ps (slow) and 17 ps (fast) more than flat timing, because the layout tool
   times one a22oi gate faster than OpenROAD. It errs on the safe side and is listed.
-- The kit's extra DRC rules are left out of the release run. D1 ran them alone: the main
-  rules and 96 extra rules are clean on both revisions, and the latch-up tie rules
-  LU.c and LU.c1 and one part of 179 rules had no result after over five hours. The
-  drc check reports the metal and active density rules as not checked, and no fill for
-  density is drawn.
+- The kit's extra DRC rules are left out of the release run. D1 and D2 ran them alone:
+  the main rules and 91 of the 272 extra rules are clean on both revisions, and the
+  latch-up tie rules LU.c and LU.c1 and one part of 179 rules had no result in either
+  run after over five hours, flat on one core, where a single one of their checks takes
+  over 20 minutes (`runs/d2_extra_rules.rst`). The drc check reports the metal and
+  active density rules as not checked, and no fill for density is drawn.
 - The clock network and register clock pins draw 46.8 of the 84.1 mW (W1). The
   settings crossing's 2,755 registers and the APB registers run on free clocks and load
   in under 0.1% of cycles.
