@@ -38,8 +38,8 @@ D2 ran the extra rules alone on the GDS of both revisions. Of the deck's 272 ext
 the 91 of the parts that ended (LU.a, LU.d, LU.d1 and the 88 metal, via and slit rules)
 found no marker on either revision. The latch-up tie rules LU.c and LU.c1 and a part of
 179 further rules, mostly front-end rules, gave no result in either run: run flat on one
-core they had not ended after over five hours, and one of their checks alone takes over
-20 minutes on this die. They must still be run, on the block or on the assembled chip.
+core they had not ended after three to five and a half hours, and one of their checks
+alone had not ended after 23 minutes on this die. They must still be run, on the block or on the assembled chip.
 
 Clocks
 ======

@@ -75,9 +75,11 @@ Parts that did not end
 ----------------------
 
 Extra part 0 (179 rules) and extra part 4 (LU.c and LU.c1) ran from 02:48 on the base
-and from 04:43 on the ECO revision, and had not ended at 07:45, when D2 was recorded, after 4 h 57 min on the base and
-3 h 2 min on the ECO revision. With ``patience = 3`` the check allows each
-part 9 hours. D1 saw the same two parts run for over 5 h 30 min without an end.
+and from 04:43 on the ECO revision, and had not ended at 07:45, when D2 was recorded,
+after 4 h 57 min on the base and 3 h 2 min on the ECO revision. They were then stopped.
+With ``patience = 3`` the check allows each part of a large die 9 hours (180 minutes in
+the sign-off command's source, times the patience). D1 saw the same two parts run for
+over 5 h 30 min without an end.
 
 To see where the time goes, copies of the two parts that the check had written
 (``drc/extra0.drc``, ``drc/extra4.drc``) were run on the base's checked GDS in the same
@@ -86,13 +88,14 @@ from 05:07 until they were stopped at 05:53 (run ``prog``):
 
 - Part 0 spent 21 minutes deriving its layers and then checked 16 rules (NW.a to NBLB.d)
   in 2 minutes. Its 17th rule, Act.c (GatPoly enclosed by Activ, projection metric,
-  0.23 um), had not ended after 23 minutes. Such flat checks over every transistor of
-  the die take the time; 162 rules follow it.
+  0.23 um), had not ended after 23 minutes. The check runs flat over every transistor
+  of the die, and 162 rules follow it.
 - Part 4 had not reached its first rule after 46 minutes. One interaction step of the
   latch-up tie layers (deck line 859) had run for 31 minutes.
 
-At that rate part 0 needs many hours more than the 2 to 4 h of the other parts, and a
-run of it does not fit into one working session on this machine.
+Every other part took 18 to 47 minutes. From these figures part 0 needs hours more,
+which is an estimate, not a measurement of its end: a run of it to its end did not fit
+into one working session on this machine.
 
 Deep mode, tried as a faster way
 --------------------------------

@@ -10,8 +10,8 @@ project's scan, four-state and clock checks and the ECO's equivalence proof on b
 layouts, and then the hand-off views of both revisions with the hand-off check and the
 arc comparison. It started at 02:23:42 and ended at 05:05:52 with exit code 0. The base's
 sign-off run took 51 minutes (02:32 to 03:23) and the ECO's 55 minutes (03:27 to 04:22).
-Those times are longer than R1's 36 and 38 minutes because the extra-rules DRC runs of
-D2 ran beside them from 02:32 (three KLayout processes, later six, each on one core and
+Those times are longer than R1's 36 and 38 minutes, most likely because the extra-rules
+DRC runs of D2 ran beside them from 02:32 (three KLayout processes, later six, each on one core and
 under a memory limit of their own), so R3's times are no measure of the release run
 alone.
 

@@ -30,8 +30,8 @@ an empty build folder, built the base and the ECO revision from the RTL to GDS i
 call and gave SIGNOFF PASS from the sign-off command with `--release` on each, the base
 at the base limits and the ECO revision at the ECO limits, with every check passed, the
 figures equal to the record and no check of either configuration on the open-items list.
-The project's scan, four-state and clock checks and the ECO's equivalence proof passed
-on both layouts, and the hand-off views of both were built, checked against sign-off and
+The project's scan, four-state and clock checks passed on both layouts, the ECO's
+equivalence proof on its own, and the hand-off views of both were built, checked against sign-off and
 compared arc by arc with flat timing. 1.0.1 adds to 1.0 the bench's clock gate checks
 (M2), nominal hand-off Liberty views (H2), the power split by unit (W1) and the record
 of the extra-rules DRC runs (D1, D2). Its layouts are those of 1.0: both final DEFs
@@ -83,7 +83,7 @@ parasitics and 5% derates. Runs are recorded in `runs/runs.rst`.
 | Power on the workload | no limit | 84.1 mW, typical corner (S7), by unit in the integration notes (W1, 4242c3b on the S7 layout) | 84.1 mW (E3) |
 | Bench coverage | 90% of lines and branches | 97.1% and 97.1% (S7) | 97.1% and 97.1% (E3) |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (R3, with the gate checks); seed 2 26 of 30, 18 of 20 (M2, bench of aad30be on the S7 netlists) | 27 of 30, 20 of 20 (R3) |
-| Kit's extra DRC rules | clean | open: 91 of 272 rules clean, 181 without a result after over five hours (D1 on R1's GDS, D2 on R3's) | open: as the base (D1, D2) |
+| Kit's extra DRC rules | clean | open: 91 of 272 rules clean, 181 without a result after 3 to 5.5 hours (D1 on R1's GDS, D2 on R3's) | open: as the base (D1, D2) |
 
 ## Building
 
@@ -193,12 +193,13 @@ sign-off command times the whole layout flat.
 - The hand-off Liberty views are nominal on every arc (H2). The `feat_valid` hold arc
   asks 41 ps (slow) and 17 ps (fast) more than flat timing, because the layout tool
   times one a22oi gate faster than OpenROAD. It errs on the safe side and is listed.
-- The kit's extra DRC rules are left out of the release run. D1 and D2 ran them alone:
-  the main rules and 91 of the 272 extra rules are clean on both revisions, and the
-  latch-up tie rules LU.c and LU.c1 and one part of 179 rules had no result in either
-  run after over five hours, flat on one core, where a single one of their checks takes
-  over 20 minutes (`runs/d2_extra_rules.rst`). The drc check reports the metal and
-  active density rules as not checked, and no fill for density is drawn.
+- The kit's extra DRC rules are left out of the release run. D1 and D2 ran them in drc
+  checks of their own: the main rules and 91 of the 272 extra rules are clean on both
+  revisions. The latch-up tie rules LU.c and LU.c1 and one part of 179 rules had no
+  result, after over five hours in D1 and three to five hours in D2, flat on one core;
+  one of their checks alone had not ended after 23 minutes (`runs/d2_extra_rules.rst`).
+  The drc check reports the metal and active density rules as not checked, and no fill
+  for density is drawn.
 - The clock network and register clock pins draw 46.8 of the 84.1 mW (W1). The
   settings crossing's 2,755 registers and the APB registers run on free clocks and load
   in under 0.1% of cycles.
