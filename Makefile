@@ -17,6 +17,28 @@ include scripts/power.mk
 
 .DEFAULT_GOAL := all
 
+# LOW-POWER DERIVATIVE
+# make FLOW_VARIANT=lp TARGET builds and checks the derivative (flow/flow.mk
+# says how). Its sign-off configuration and runs are its own. Targets that
+# need the ECO revision, or write results of the base outside the variant's
+# build folder (hand-off views, power and unit tables, run records), are the
+# base's alone.
+LP_STAGES := synth place cts route final
+LP_REFUSED := ci clean drc-extra signoff signoff-record unit-sizes mutant-proofs power-by-unit handoff handoff-% eco eco-%
+
+ifeq ($(FLOW_VARIANT),lp)
+SIGNOFF_CONFIG := signoff/sumbawa_rect_lp.toml
+SIGNOFF_OUT := build/signoff/lp
+ifneq ($(filter $(LP_REFUSED),$(MAKECMDGOALS)),)
+$(error $(filter $(LP_REFUSED),$(MAKECMDGOALS)): the base's alone, not made for FLOW_VARIANT=lp (its build folder is emptied by clean-flow))
+endif
+endif
+
+.PHONY: $(addprefix lp-,$(LP_STAGES))
+
+$(addprefix lp-,$(LP_STAGES)): lp-%:
+	$(MAKE) FLOW_VARIANT=lp $*
+
 .PHONY: all ci eco-validate drc-extra signoff-record model-test signoff-lock signoff-function signoff-early signoff placed-timing picture unit-sizes clean
 
 all: place

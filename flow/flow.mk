@@ -3,10 +3,42 @@ ROOT_DIR := $(abspath $(FLOW_DIR)/..)
 
 include $(ROOT_DIR)/tools/tools.mk
 
+# FLOW VARIANT
+# base, the default, is the block as released. lp is the low-power derivative
+# (sign-off configuration sumbawa_rect_lp): its RTL from design_lp.json, its
+# own build folder build/lp/flow, the flow platform's standard-cell Liberty,
+# which sign-off reads, and the layout settings of flow/lp/config.mk, which
+# include the base's. Its stage results depend on the base's settings and on
+# everything in flow/lp/, which the base's settings wildcard leaves out.
+# The variant reaches this make's own recursive calls and the flow scripts,
+# where it names the results folder, through the environment only, never as
+# a command-line variable, so that the ECO's call of the flow scripts keeps
+# its own variant.
+FLOW_VARIANT ?= base
+MAKEOVERRIDES := $(filter-out FLOW_VARIANT=%,$(MAKEOVERRIDES))
+ifeq ($(FLOW_VARIANT),base)
+DESIGN_JSON := $(ROOT_DIR)/design.json
+FLOW_CONFIG := $(FLOW_DIR)/config.mk
+VARIANT_BUILD := flow
+STDCELL_LIB_DIR = $(KIT_REF)/sg13g2_stdcell/lib
+VARIANT_INPUTS :=
+VARIANT_SETTINGS :=
+else ifeq ($(FLOW_VARIANT),lp)
+DESIGN_JSON := $(ROOT_DIR)/design_lp.json
+FLOW_CONFIG := $(FLOW_DIR)/lp/config.mk
+VARIANT_BUILD := lp/flow
+STDCELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+VARIANT_INPUTS := $(DESIGN_JSON)
+VARIANT_SETTINGS := $(wildcard $(FLOW_DIR)/lp/*)
+export FLOW_VARIANT
+else
+$(error FLOW_VARIANT is base or lp, not $(FLOW_VARIANT))
+endif
+
 # DESIGN
 DESIGN_TOP := sumbawa_rect
-DESIGN_FILES ?= $(if $(wildcard $(ROOT_DIR)/design.json),$(addprefix $(ROOT_DIR)/,$(shell \
-  python3 -c 'import json; print(" ".join(json.load(open("$(ROOT_DIR)/design.json"))["files"]))')))
+DESIGN_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(addprefix $(ROOT_DIR)/,$(shell \
+  python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')))
 DESIGN_PARAMETERS ?=
 DESIGN_RESETS := rst_n presetn
 FLOW_SDC ?= $(ROOT_DIR)/constraints/func.sdc
@@ -14,19 +46,27 @@ SYNTH_SDC ?= $(FLOW_SDC)
 SDC_HELPER_DIR := /opt/signoff
 
 # The build folder is a link; tools that refuse links get its real path.
-FLOW_BUILD ?= $(or $(realpath $(ROOT_DIR)/build),$(ROOT_DIR)/build)/flow
+# The derivative's is set, not defaulted, so that the base's FLOW_BUILD, which
+# a base make exports to its recipes (make lp-final), cannot stand for it.
+ifeq ($(FLOW_VARIANT),lp)
+FLOW_BUILD := $(or $(realpath $(ROOT_DIR)/build),$(ROOT_DIR)/build)/$(VARIANT_BUILD)
+else
+FLOW_BUILD ?= $(or $(realpath $(ROOT_DIR)/build),$(ROOT_DIR)/build)/$(VARIANT_BUILD)
+endif
 FLOW_THREADS := 4
 EQCHECK_BUDGET_S := 600
 
 # LIBRARIES
 # Slow corner first, SRAM views last, so the standard cells set the units.
+# The standard cells come from STDCELL_LIB_DIR of the variant, the SRAM views
+# from the kit in both variants.
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_NAMES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 export SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/lef/$(name).lef)
 export SRAM_GDS := $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/gds/$(name).gds)
-export SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+export SLOW_LIBS := $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
                     $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
-export FAST_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIBS := $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                     $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/lib/$(name)_fast_1p32V_m55C.lib)
 SYNTH_LIBS := $(SLOW_LIBS)
 SYNTH_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
@@ -39,9 +79,9 @@ SYNTH_DONT_USE := sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13
 SYNTH_DIR := $(FLOW_BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 ORFS_WORK := $(FLOW_BUILD)/orfs
-RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN_TOP)/base
-LOGS := $(ORFS_WORK)/logs/ihp-sg13g2/$(DESIGN_TOP)/base
-REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/$(DESIGN_TOP)/base
+RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)
+LOGS := $(ORFS_WORK)/logs/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)
+REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)
 CHECKS := $(FLOW_BUILD)/checks
 
 export FLOW_DIR FLOW_BUILD FLOW_SDC NETLIST
@@ -51,7 +91,7 @@ export NUM_CORES := $(FLOW_THREADS)
 # free in the constraints. Sign-off runs keep their own setting.
 LAYOUT_ENV := TEST_CONTROLS=free
 
-ORFS := $(LAYOUT_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+ORFS := $(LAYOUT_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
         WORK_HOME=$(ORFS_WORK) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth outline floorplan place cts route final eqcheck early-def flow-checks clean-flow
@@ -59,7 +99,7 @@ ORFS := $(LAYOUT_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESI
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(NETLIST): $(DESIGN_FILES) $(SYNTH_SDC) $(ROOT_DIR)/tools/synth.tcl
+$(NETLIST): $(DESIGN_FILES) $(SYNTH_SDC) $(ROOT_DIR)/tools/synth.tcl $(VARIANT_INPUTS)
 	mkdir -p $(SYNTH_DIR)
 	$(call synth_command,$(SYNTH_DIR))
 
@@ -77,7 +117,8 @@ $(FLOW_BUILD)/outline.mk: $(NETLIST) $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/stack.t
 # current, so it cannot see them change. A new netlist, constraint file,
 # outline or flow setting clears the stage results instead.
 HANDOFF_SCRIPTS := $(FLOW_DIR)/timing_view.tcl $(FLOW_DIR)/abstract_view.tcl $(wildcard $(FLOW_DIR)/handoff_*.tcl)
-FLOW_SETTINGS := $(filter-out $(HANDOFF_SCRIPTS),$(wildcard $(FLOW_DIR)/*.tcl $(FLOW_DIR)/config.mk)) $(LAYOUT_HOOKS)
+FLOW_SETTINGS := $(filter-out $(HANDOFF_SCRIPTS),$(wildcard $(FLOW_DIR)/*.tcl $(FLOW_DIR)/config.mk)) $(LAYOUT_HOOKS) \
+                 $(VARIANT_SETTINGS)
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST) $(FLOW_SDC) $(FLOW_BUILD)/outline.mk $(FLOW_SETTINGS)
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(ORFS_WORK)/objects
