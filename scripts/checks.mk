@@ -8,9 +8,38 @@ CHECK_DIR := $(FLOW_BUILD)/checks
 CHECK_TIMEOUT := 1200
 STDCELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: checks scan-check fourstate-check clock-check
+.PHONY: checks clock-gate-check clock-gate-check-synth scan-check fourstate-check clock-check
 
-checks: scan-check fourstate-check clock-check
+checks: clock-gate-check scan-check fourstate-check clock-check
+
+# CLOCK GATE TEST ENABLE
+# Every clock gate must take SCE from scan_en, directly or through the
+# buffers and inverter pairs of its tree, and must have a GATE net that is not
+# constant. CLOCK_GATE_STAGE picks the database, the scan check's by default.
+# CLOCK_GATE_NETLIST takes a netlist file in its place, such as the
+# synthesized netlist.
+CLOCK_GATE_STAGE ?= $(SCAN_STAGE)
+CLOCK_GATE_DB ?= $(RESULTS)/$(CLOCK_GATE_STAGE).odb
+CLOCK_GATE_NETLIST ?=
+CLOCK_GATE_DIR ?= $(CHECK_DIR)/clock_gates_$(if $(CLOCK_GATE_NETLIST),netlist,$(CLOCK_GATE_STAGE))
+clock_gate_netlist = $(or $(CLOCK_GATE_NETLIST),$(CLOCK_GATE_DIR)/netlist.v)
+
+clock-gate-check:
+	rm -rf $(CLOCK_GATE_DIR) && mkdir -p $(CLOCK_GATE_DIR)
+ifeq ($(CLOCK_GATE_NETLIST),)
+	@test -f $(CLOCK_GATE_DB) || { echo "FAIL: no database $(CLOCK_GATE_DB)"; exit 1; }
+	DB_FILE=$(CLOCK_GATE_DB) NETLIST_FILE=$(CLOCK_GATE_DIR)/netlist.v timeout $(CHECK_TIMEOUT) \
+	  $(call layout_command,$(ROOT_DIR)/scripts/write_check_netlist.tcl) > $(CLOCK_GATE_DIR)/write_netlist.log 2>&1 \
+	  || { tail -20 $(CLOCK_GATE_DIR)/write_netlist.log; echo "FAIL: no netlist from $(CLOCK_GATE_DB)"; exit 1; }
+else
+	@test -f $(CLOCK_GATE_NETLIST) || { echo "FAIL: no netlist $(CLOCK_GATE_NETLIST)"; exit 1; }
+endif
+	$(PYTHON) $(ROOT_DIR)/scripts/clock_gates.py --netlist $(clock_gate_netlist) --liberty $(STDCELL_LIB) \
+	  --report $(CLOCK_GATE_DIR)/gates.tsv > $(CLOCK_GATE_DIR)/check.log 2>&1; status=$$?; \
+	  cat $(CLOCK_GATE_DIR)/check.log; [ $$status -eq 0 ]
+
+clock-gate-check-synth:
+	$(MAKE) --no-print-directory clock-gate-check CLOCK_GATE_NETLIST=$(NETLIST) CLOCK_GATE_DIR=$(CHECK_DIR)/clock_gates_synth
 
 # SCAN SHIFT
 # SCAN_STAGE picks the database (3_place or 6_final). SCAN_NETLIST takes a
