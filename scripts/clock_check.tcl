@@ -45,6 +45,7 @@ proc is_buffer_master { name } {
 # CLOCK NETWORK
 # Walk each clock port through buffers, inverters and clock gates. Every cell
 # that drives part of the network is a tree driver, with its load pin count.
+# Each net carries the number of gates between it and the port.
 set failures 0
 set report {}
 set register_counts [dict create]
@@ -55,16 +56,19 @@ foreach clock_name $clock_names {
     incr failures
     continue
   }
-  set pending [list [$bterm getNet]]
+  set pending [list [list [$bterm getNet] 0]]
   set visited [dict create]
   set register_pins {}
   set sram_pins {}
+  set gated_pins [dict create]
   set gate_count 0
+  set gate_depth 0
+  set idle_gates {}
   set buffer_count 0
   set fanout_max 0
   set fanout_over {}
   while { [llength $pending] > 0 } {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net gates_above
     set pending [lrange $pending 1 end]
     if { [dict exists $visited [$net getName]] } {
       continue
@@ -85,16 +89,25 @@ foreach clock_name $clock_names {
         lappend sram_pins "[$inst getName]/$pin_name"
       } elseif { [$master findMTerm GCLK] ne "NULL" && $pin_name eq "CLK" } {
         incr gate_count
-        lappend pending [[$inst findITerm GCLK] getNet]
+        set gate_depth [expr { max($gate_depth, $gates_above + 1) }]
+        set gated_net [[$inst findITerm GCLK] getNet]
+        if { $gated_net eq "NULL" } {
+          lappend idle_gates [$inst getName]
+        } else {
+          lappend pending [list $gated_net [expr { $gates_above + 1 }]]
+        }
       } elseif { [is_buffer_master $master_name] } {
         incr buffer_count
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-            lappend pending [$output getNet]
+            lappend pending [list [$output getNet] $gates_above]
           }
         }
       } elseif { $pin_name eq "CLK" } {
         lappend register_pins "[$inst getName]/$pin_name"
+        if { $gates_above > 0 } {
+          dict set gated_pins "[$inst getName]/$pin_name" 1
+        }
       }
     }
 
@@ -109,10 +122,14 @@ foreach clock_name $clock_names {
 
   # INSERTION DELAY AND SKEW
   set arrivals {}
+  set gated_arrivals {}
   set earliest ""
   set latest ""
   foreach name $register_pins {
     set arrival [get_property [get_pins $name] arrival_max_rise]
+    if { [dict exists $gated_pins $name] } {
+      lappend gated_arrivals $arrival
+    }
     if { $earliest eq "" || $arrival < [lindex $earliest 0] } {
       set earliest [list $arrival $name]
     }
@@ -167,6 +184,15 @@ foreach clock_name $clock_names {
   }
   say [format "%s: %s tree drivers at most %d loads each (largest %d, %d above)" $verdict $clock_name \
     $fanout_limit $fanout_max [llength $fanout_over]]
+  if { [llength $gated_arrivals] > 0 } {
+    set gated_arrivals [lsort -real $gated_arrivals]
+    say [format "NOTE: %s %d of %d registers behind %d clock gates, up to %d deep, arrivals %.3f to %.3f" \
+      $clock_name [llength $gated_arrivals] [llength $arrivals] $gate_count $gate_depth \
+      [lindex $gated_arrivals 0] [lindex $gated_arrivals end]]
+  }
+  if { [llength $idle_gates] > 0 } {
+    say "NOTE: $clock_name [llength $idle_gates] clock gates drive nothing: [lrange $idle_gates 0 9]"
+  }
   if { [llength $sram_pins] > 0 } {
     set early [expr { -$sram_offset_min }]
     set note [expr { $early <= $sram_early_allowance ? "within" : "beyond" }]

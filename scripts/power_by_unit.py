@@ -1,6 +1,7 @@
 import argparse
 import collections
 import csv
+import hashlib
 import json
 import os
 import re
@@ -35,10 +36,16 @@ def milliwatts(*values):
     return 1e3 * sum(values)
 
 
+def gate_domain(name):
+    """Domain name of a clock gate cell: its wrapper's instance path."""
+    return re.sub(r"[./]u_cell$", "", name)
+
+
 # ARGUMENTS
 parser = argparse.ArgumentParser()
 parser.add_argument("--power-dir", required=True)
 parser.add_argument("--design", required=True)
+parser.add_argument("--layout-def", required=True)
 parser.add_argument("--activity", required=True)
 parser.add_argument("--reference", required=True)
 parser.add_argument("--tolerance-pct", type=float, default=0.1)
@@ -119,12 +126,12 @@ kinds = {name: kind_of(name) for name in instances}
 
 # CLOCK TREE
 # Every cell that a clock port reaches through buffers, inverters and other
-# logic, up to register and SRAM clock pins. A clock gate starts the domain
-# of its own name.
+# logic, up to register and SRAM clock pins. Each clock gate starts a domain
+# named after its wrapper, fed by the domain on its CLK pin.
 clock_domain_of_cell = {}
-register_domain = {}
 sink_domain = {}
 clock_parent = {}
+domain_source = {}
 pending = []
 for port in CLOCK_PORTS:
     nets = [net for net, driver in net_driver.items() if driver == ("PORT", port)]
@@ -141,9 +148,12 @@ while pending:
             continue
         if name in clock_domain_of_cell:
             continue
-        next_domain = name.split(".")[0] if kind == "gate" else domain
         if kind == "gate" and pin != "CLK":
             continue
+        next_domain = domain
+        if kind == "gate":
+            next_domain = gate_domain(name)
+            domain_source[next_domain] = domain
         clock_domain_of_cell[name] = (root, next_domain)
         clock_parent[name] = parent
         for output in instance_outputs[name]:
@@ -316,17 +326,23 @@ group_table.append({"group": "total", "cells": len(instances), "internal_mw": f"
                     "total_mw": f"{group_total:.3f}"})
 
 # TABLE BY CLOCK DOMAIN
-gate_domains = sorted({domain for _, domain in clock_domain_of_cell.values()} - set(CLOCK_PORTS))
-domain_names = CLOCK_PORTS[:1] + gate_domains + CLOCK_PORTS[1:]
+# Each clock port comes first, then the domains of the gates that it feeds,
+# directly or behind other gates.
+domain_names = []
+for port in CLOCK_PORTS:
+    domain_names.append(port)
+    domain_names += sorted({domain for root, domain in clock_domain_of_cell.values()
+                            if root == port and domain != port})
 domain_table = []
 for domain in domain_names:
     cells = [name for name in clock_tree if clock_domain_of_cell[name][1] == domain]
-    gate = [name for name in gates if name.split(".")[0] == domain]
+    gate = [name for name in gates if gate_domain(name) == domain]
     sinks = [name for name, (_, sink, _) in sink_domain.items() if sink == domain]
     clocked = [loading[name][1] for name in sinks if name in loading]
     masters = collections.Counter(instances[name]["master"] for name in cells)
     domain_table.append({
         "domain": domain,
+        "fed_by": domain_source.get(domain, "port"),
         "tree_cells": len(cells),
         "tree_mw": f"{milliwatts(*(sum(instances[name]['power']) for name in cells)):.3f}",
         "gate_mw": f"{milliwatts(*(sum(instances[name]['power']) for name in gate)):.3f}",
@@ -337,11 +353,23 @@ for domain in domain_names:
     })
 
 # CHECKS
-# The sum must match sign-off's figure for the same layout and activity.
+# The sum must match sign-off's figure for the same layout and activity, and
+# the DEF must be the one that sign-off read.
 with open(arguments.reference) as report:
-    reference = json.load(report)["figures"]["power_mw"]
+    signoff_report = json.load(report)
+reference = signoff_report["figures"]["power_mw"]
 difference_pct = 100 * (total - reference) / reference
 problems = []
+signoff_defs = {path: digest for path, digest in signoff_report.get("inputs", {}).items() if path.endswith(".def")}
+layout_hash = hashlib.sha256()
+with open(arguments.layout_def, "rb") as layout:
+    for block in iter(lambda: layout.read(1 << 20), b""):
+        layout_hash.update(block)
+layout_digest = layout_hash.hexdigest()
+if len(signoff_defs) != 1:
+    problems.append(f"{arguments.reference} names {len(signoff_defs)} DEF inputs, not one")
+elif layout_digest not in signoff_defs.values():
+    problems.append(f"{arguments.layout_def} is not the DEF that sign-off read ({next(iter(signoff_defs))})")
 if abs(difference_pct) > arguments.tolerance_pct:
     problems.append(f"total {total:.3f} mW against sign-off's {reference:.3f} mW "
                     f"({difference_pct:+.4f} %, tolerance {arguments.tolerance_pct} %)")
@@ -350,6 +378,9 @@ if abs(unit_total - total) > 0.01 or abs(group_total - total) > 0.01:
 unreached = [name for name in instances if kinds[name] == "register" and name not in sink_domain]
 if unreached:
     problems.append(f"{len(unreached)} registers without a clock, {unreached[0]} first")
+unreached = [name for name in gates if name not in clock_domain_of_cell]
+if unreached:
+    problems.append(f"{len(unreached)} clock gates without a clock, {unreached[0]} first")
 if arguments.reference_clocks:
     listed = set()
     with open(arguments.reference_clocks) as clocks:
