@@ -39,13 +39,29 @@ endif
 $(addprefix lp-,$(LP_STAGES)): lp-%:
 	$(MAKE) FLOW_VARIANT=lp $*
 
+# The derivative's whole sign-off run and the project's checks on its layout,
+# apart from make signoff until the derivative passes.
+.PHONY: lp-signoff lp-checks
+
+lp-signoff: lp-final
+	status=0; \
+	signoff run signoff/sumbawa_rect_lp.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/lp/full || status=1; \
+	$(MAKE) --no-print-directory lp-checks || status=1; \
+	exit $$status
+
+lp-checks:
+	status=0; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=lp clock-gate-check-synth || status=1; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=lp checks SCAN_STAGE=6_final || status=1; \
+	exit $$status
+
 .PHONY: all ci eco-validate drc-extra signoff-record model-test signoff-lock signoff-function signoff-early signoff placed-timing picture unit-sizes clean
 
 all: place
 
 # CONTINUOUS INTEGRATION
 # Sources, bench and model tests first, then the layout through placement.
-ci: signoff-lock eco-validate model-test signoff-function mutant-proofs place eqcheck signoff-early
+ci: signoff-lock eco-validate model-test signoff-function mutant-proofs place clock-gate-check-synth eqcheck signoff-early
 
 signoff-lock:
 	signoff lock
