@@ -205,6 +205,71 @@ Second review
      - ``test=reset_core``, and ``test=commit_reset`` with ``rst_n`` in each cycle of a
        window around a commit.
 
+Low-power derivative
+====================
+
+The low-power derivative (Sumbawa-RECT plan, section Low-power derivative) was held
+against the base's bench, flow and sign-off before any run, which gave LP-1 to LP-5.
+None of their covers has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - LP-1
+     - high
+     - The bench's clock gate model counts the cells whose instance path holds a base
+       gate's name. An added gate named with ``u_gate_filter`` in it, or a copy of
+       ``u_gate_rect`` made by the tree builder, counts as a second cell of that gate,
+       and every bench run fails.
+     - The three base gates stay one cell each and are never copied. Added gates are
+       named ``u_clock_gate_*`` and hold none of ``u_gate_rect``, ``u_gate_store`` and
+       ``u_gate_filter``.
+     - Planned: the derivative's bench runs on its RTL and on its final netlist, in
+       sign-off's bench and gate-level runs.
+   * - LP-2
+     - high
+     - With the bank reads and gates put behind parameters of the shared RTL and the
+       base's design file unchanged, sign-off's bench, coverage and mutants would run the
+       released code. The RTL comparison would then fail at the first read with
+       ``xi[2:0]`` other than 7.
+     - The derivative has its own design file (``design_lp.json``), with its own RTL
+       file list and the base's bench, cases and runs.
+     - Planned: the sign-off command on ``sumbawa_rect_lp`` with
+       ``--only design,bench,rtl``.
+   * - LP-3
+     - high
+     - A new sg13g2_slgcp_1 that drives eight flops directly gives a rising edge of about
+       150 to 170 ps at typical, over the 150 ps limit on clock-pin slew. A gated net of
+       ten registers or fewer may be left without a tree, which sign-off fails.
+     - The tree plan holds the clock-pin slew under 150 ps at typical (about 100 ps
+       planned). A gate that drives more than five flops gets a leaf buffer, and every
+       gated net gets a tree.
+     - Planned: sign-off's clocks and electrical checks on the derivative after the tree
+       stage, and the project's clock check.
+   * - LP-4
+     - high
+     - A generate branch or parameter added to ``line_buffer`` for the derivative renames
+       registers of the base. The base's final DEF then changes (md5 014fdc98...), and
+       the ECO starts from a new database.
+     - No file that the base's synthesis reads changes. The derivative's changed modules
+       are files of their own, listed only in its design file.
+     - Planned: ``make signoff``, then the md5 of both released final DEFs.
+   * - LP-5
+     - medium
+     - Synthesis that infers clock gates picks the cheapest cell, sg13g2_lgcp_1, which
+       has no test enable. In shift mode the 1,066 staged flops would see no edge, and
+       their chain would shift nothing.
+     - Every gate is sg13g2_slgcp_1 with SCE on ``scan_en``. A tied or open SCE fails
+       the flow.
+     - Planned: the scan shift simulation on the derivative's final netlist, with every
+       chain flushed.
+
 Figures and items without a fault
 =================================
 

@@ -1197,3 +1197,432 @@ Known risks
 * Global routing overflows at first in the central band (13,322 tracks in the latest run)
   and needs its extra iterations to clear, which left 11 tracks on 8 edges before a
   detailed route without violations.
+
+
+Low-power derivative (release 1.1)
+==================================
+
+Release 1.1 is a low-power derivative of the signed-off block. It keeps the function,
+the interface and the layout frame of the base and cuts the power on the workload by
+gating the clocks of registers that rarely load, reading only the line buffer banks that
+a pixel needs, and building a clock tree with fewer, fuller leaves. It is signed off with
+the sign-off configuration ``sumbawa_rect_lp``, which reads its own design file
+(``design_lp.json``). The modules that change are files of their own, listed only in
+that design file, so the base builds from exactly the files it was released from.
+
+Power target
+------------
+
+The derivative must draw at most 60.0 mW on the workload. The figure is sign-off's
+``power_mw``: the bench run ``+test=workload``, the typical corner ``typ_1p20V_25C``,
+and the activity that sign-off takes from the final netlist, with ``clk`` at 8.68 ns and
+``pclk`` at 20 ns. The base draws 84.05 mW on the same run (W1), so the derivative must
+save at least 24.05 mW, 28.6% of the base.
+
+What stays as in the base
+-------------------------
+
+* The top module ``sumbawa_rect`` and every port, with the modes ``func`` and ``shift``.
+* The clocks, the constraints of both modes and the port budgets.
+* The outline, 3,024.96 x 1,905.12 um, the pin places and the places of the ten SRAMs.
+* The power grid.
+* The timing targets, the limits on slew, capacitance, fanout and hold buffers, and the
+  skew targets of the clock tree.
+* The function, cycle for cycle at the ports. The same bench, cases and runs must pass on
+  the derivative's RTL and on its final netlist.
+
+Clock gates
+-----------
+
+Every added gate is an instance of ``clock_gate`` (sg13g2_slgcp_1), with ``scan_en`` on
+SCE, so that in shift mode every gated register sees every edge and its chain shifts.
+An added gate's instance name starts with ``u_clock_gate_`` and contains none of
+``u_gate_rect``, ``u_gate_store`` and ``u_gate_filter``. The three base gates stay one
+cell each and are never cloned, because the bench counts gated edges by the gate name
+that a cell's instance path holds. Each enable comes from a register or from a few gates
+of logic behind registers, and the gating check at each gate's clock pin is timed in both
+modes. The APB write enable is the one enable that starts at ports, and it has the APB
+input budget of 9.0 ns of the 20 ns period. ``settings_clear`` also holds the APB reset
+synchronizer's output, which asserts asynchronously, but it can rise only two ``pclk``
+edges after that output falls. Only a ``presetn`` that asserts again within two ``pclk``
+edges of its release reaches the enable asynchronously. A short pulse on the gated clock
+is harmless then, because ``presetn`` stays low for at least four ``pclk`` cycles and the
+clean edges that follow clear the settings again.
+
+Registers are counted as in the base's netlist (S7). Synthesis keeps 405 of the 416 bits
+of each camera's active set and 1,066 of the 1,088 staged bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 32 28
+
+   * - Gate
+     - Clock
+     - Registers
+     - Enable in cycle c
+   * - ``u_settings_sync.u_clock_gate_staged``
+     - ``clk``
+     - ``staged``, 1,066
+     - ``accept``, the cycle that copies a commit into the staging registers
+   * - ``u_settings_sync.u_clock_gate_camera_l``
+     - ``clk``
+     - left ``camera_settings``, ``frame_active`` and ``settings_valid``, 438
+     - ``load[0]``
+   * - ``u_settings_sync.u_clock_gate_camera_r``
+     - ``clk``
+     - right ``camera_settings``, ``frame_active`` and ``settings_valid``, 438
+     - ``load[1]`` or ``shadow_taken``
+   * - ``u_settings_sync.u_clock_gate_snapshot``
+     - ``clk``
+     - ``snapshot`` and ``snapshot_events``, 328
+     - ``snapshot_capture``
+   * - ``u_settings_sync.u_clock_gate_statistics``
+     - ``clk``
+     - ``oow_count`` and ``frame_count``, 96
+     - ``clear_stats``, or an out-of-window pixel or ``frame_done`` of either camera
+   * - ``u_settings_sync.u_clock_gate_core_registers``
+     - ``pclk``
+     - ``core_registers``, 320
+     - ``!core_active_apb`` or ``snapshot_take``
+   * - ``u_apb_regs.u_clock_gate_settings``
+     - ``pclk``
+     - ``settings``, 1,088
+     - ``settings_clear`` or ``settings_write``
+   * - ``u_feature_store.u_clock_gate_drops``
+     - ``clk``
+     - ``record_drops``, 32
+     - ``clear_stats``, or a record beat dropped because the store is full
+   * - ``u_ekf.u_clock_gate_statistics``
+     - ``clk``
+     - ``ekf_aborts`` and ``ekf_max_cycles``, 64
+     - ``clear_stats``, a pass that starts while one is active, or an update written with
+       a longer interval than ``ekf_max_cycles`` holds
+   * - ``u_coord_gen.g_camera[c].u_clock_gate_row_w``, c = 0, 1
+     - ``clk`` behind ``u_gate_rect``
+     - ``next_w`` of camera c, 45 each
+     - ``step_load`` for camera c, once a row
+   * - ``u_coord_gen.g_camera[c].u_clock_gate_row_xy``, c = 0, 1
+     - ``clk`` behind ``u_gate_rect``
+     - ``next_x`` and ``next_y`` of camera c, 88 each
+     - ``xy_step_load`` for camera c, once a row
+
+That is 13 gates in front of 4,136 registers. The register outputs keep their base
+values in every cycle, because a gated register is clocked in every cycle in which the
+base loads it.
+
+Bank reads by need
+------------------
+
+In the base every read cycle of a camera enables all four banks. In the derivative a read
+cycle enables the two banks of word parity ``w[0]`` (both row parities), and the other
+two only when ``xi[2:0]`` is 7, where the right pixel of the neighbourhood lies in word
+w + 1. The per-bank chip select is a register output of the bank fetch, so the read path
+gains no logic. An SRAM holds ``A_DOUT`` between reads, so the capture flops of a bank
+that was not read keep their value and the pixel select needs no change.
+
+For a source x that steps by about one pixel per output pixel, ``xi[2:0]`` is 7 in one
+read of eight, so a read enables 2 + 2/8 = 2.25 of the four banks.
+
+Expected savings
+----------------
+
+The estimates start from the power split of the base (W1). A register's clock pin on a
+free ``clk`` draws 4.78 uW and on ``pclk`` 2.18 uW (the settings crossing's and the APB
+registers' averages). A register's tree share is W1's, and 90% of it lies behind the
+gate: a gated branch of the base costs 2.1 uW per register at full rate (``u_gate_rect``
+and ``u_gate_filter`` in W1), against 2.3 uW of tree share per free register of the
+settings crossing. The estimates take the new gates as closed on the workload. W1 saw
+2,748 of the settings crossing's 2,755 registers and every APB register load in under 1%
+of the cycles, and the row-start registers load once a row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 34 12
+
+   * - Means
+     - Base figure (W1)
+     - Estimate
+     - Saving (mW)
+   * - Settings crossing, six gates
+     - 2,755 registers: clock pins 12.29 mW, tree share 6.25 mW
+     - clock pins of the 2,686 gated registers (``staged`` 5.30, cameras 4.07,
+       snapshot 1.53, statistics 0.46, ``core_registers`` 0.70), and 90% of their
+       tree share (6.09 mW)
+     - 17.53
+   * - APB settings image
+     - 1,143 registers: clock pins 2.49 mW, tree share 2.11 mW
+     - clock pins of ``settings`` (2.37 mW), and 90% of its tree share (2.01 mW)
+     - 4.18
+   * - Bank reads by need
+     - line buffer SRAMs 16.20 mW
+     - reads take 96.5% of the SRAM energy and fall to 2.25 of 4 banks
+     - 6.84
+   * - Statistics counters of the store and filter
+     - 96 registers on the free ``clk``
+     - 96 clock pins at 4.78 uW, and 90% of their tree share
+     - 0.66
+   * - Row-start registers
+     - 266 registers behind ``u_gate_rect``: 2.27 uW clock pin and 1.21 uW tree share
+       each
+     - clock pin and 90% of the tree share
+     - 0.89
+   * - Clock tree with fuller leaves
+     - tree 17.01 mW, of which 9.23 mW still switches once the gates above close
+     - 20% of that, the planned tree's cut at equal activity (see Clock tree below)
+     - 1.85
+   * - Added gate cells and their leaf buffers
+     - three gate cells 0.008 mW
+     - 13 more gates
+     - -0.05
+   * - Total
+     -
+     - needed 24.05 mW
+     - 31.90
+
+The estimates add up to 31.90 mW, 7.85 mW more than needed, which puts the derivative
+at about 52.2 mW on the workload. The SRAM energy per access is the typical Liberty's
+``A_CLK`` energy, 68.9 pJ a read and 80.0 pJ a write. In each line a camera reads all
+four banks in 1,024 cycles and writes 128 words, one bank each, so the reads carry
+4,096 x 68.9 pJ against 128 x 80.0 pJ, 96.5% of the energy. The same counts give
+8.0 mW per camera on the workload's frames, close to W1's 8.29 and 7.91 mW. The
+saving is 16.20 x 0.965 x (1 - 2.25/4) = 6.84 mW, and the line buffer SRAMs should
+draw about 9.4 mW.
+
+Each run of the derivative's layout is held against this table with the power split by
+unit, made as in W1. The settings crossing and APB rows are held against the units'
+clock-pin power and tree share, which should fall to under 0.3 and 0.2 mW of clock pins
+and under 1.2 and 0.4 mW of tree share. The SRAM row is held against the line buffers'
+SRAM power and against the banks per read that the workload run counts (chip selects
+over read cycles, 2.25 expected). The tree row is held against the clock group's power
+and the tree's buffer count. A row that misses its estimate by more than a fifth is
+analysed before the next change.
+
+Clock tree
+----------
+
+Tree growth at timing-driven placement
+``````````````````````````````````````
+
+When the placer became timing-driven (S4 to S5), the ``clk`` tree grew from 3,099 to
+3,541 buffers and the clock power from 13.5 to 17.0 mW, while the ``pclk`` tree went
+from 459 to 430 buffers. The netlist and the tree builder's arguments were the same. We
+measured both trees at the tree stage: R3's, whose final DEF equals S5's, and S4's,
+rebuilt by the flow of f992f19 to the tree stage, which gave 3,099 and 459 buffers as
+recorded, from the same synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure (``clk``, tree stage)
+     - S4
+     - S5, R3
+   * - Tree buffers
+     - 3,099
+     - 3,541
+   * - Leaf buffers
+     - 2,587
+     - 2,902
+   * - Buffers above the leaves
+     - 512
+     - 639
+   * - Sinks (registers and SRAM clock pins) per leaf buffer, mean
+     - 4.29
+     - 3.83
+   * - Cells from the clock pin to a sink, gate included
+     - 10 to 11
+     - 10 to 12
+   * - Insertion delay, tree builder's estimate, slow corner
+     - 2.02 to 2.12 ns
+     - 2.14 to 2.21 ns
+   * - Registers of the same clock net within 25 um of a register, mean
+       (``u_gate_rect``, free ``clk``, ``u_gate_filter``, ``pclk``)
+     - 10.8, 8.8, 8.8, 8.7
+     - 9.7, 8.3, 8.8, 8.4
+   * - Tree buffers when built without regard to timing
+     - 3,141
+     - 3,450
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 9 9 9 9 9 9 9
+
+   * - Sinks per leaf buffer
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - S4, leaf buffers
+     - 45
+     - 223
+     - 305
+     - 618
+     - 1,150
+     - 242
+     - 2
+     - 2
+   * - S5, R3, leaf buffers
+     - 62
+     - 213
+     - 464
+     - 1,601
+     - 547
+     - 14
+     - 1
+     - 0
+
+The growth lies in the leaves (315 more) and in the levels above them (127 more, one more
+level on part of the tree). Leaf clusters are bounded by the cluster diameter of 50 um,
+not by the fanout limit of 8. The timing-driven placer draws registers towards the logic
+of their paths, so registers of one clock net sit further apart, most of all in the
+rectification pipeline, and a 50 um cluster holds fewer of them. The leaves behind
+``u_gate_rect`` rose from 826 to 980, those of the free ``clk`` from 942 to 1,048 and
+those behind ``u_gate_filter`` from 806 to 860. Built without regard to timing the two
+trees differ by about as much (3,141 and 3,450), so the placement causes it, not the
+tree builder's use of timing.
+
+The cluster diameter sets the leaf size. 12,587 registers sit in 4.16 mm^2 of rows, one
+per 330 um^2, and around each register its own clock net holds a median of 8 to 10
+registers within 25 um, one per 200 to 250 um^2. The tree builder measures the diameter
+about as the x span plus the y span (95% of R3's leaf clusters span at most 50 um that
+way), so a 50 um cluster covers about 25 x 25 um, room for three or four registers of one
+net. Trees built on R3's placed database with only the named arguments changed confirm
+this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 9 10 11 9 11
+
+   * - Arguments
+     - ``clk`` buffers
+     - Leaf buffers
+     - Sinks per leaf
+     - Insertion delay, slow (ns)
+     - Skew, estimate (ps)
+     - Clock-pin slew, typical (ps)
+     - Clock group, typical (mW)
+   * - The flow's (8, 50 um)
+     - 3,541
+     - 2,905
+     - 3.8
+     - 2.14 to 2.21
+     - 67
+     - 77
+     - 28.5
+   * - Diameter 25 um
+     - 6,528
+     - 5,583
+     - 2.0
+     - 2.02 to 2.11
+     - 87
+     - not run
+     - not run
+   * - Diameter 100 um
+     - 2,138
+     - 1,729
+     - 6.4
+     - 2.25 to 2.34
+     - 97
+     - 61
+     - 25.7
+   * - Diameter 120 um
+     - 2,116
+     - 1,681
+     - 6.6
+     - 2.29 to 2.39
+     - 102
+     - 61
+     - 25.6
+   * - 100 um, leaves sg13g2_buf_4
+     - 2,113
+     - 1,742
+     - 6.4
+     - 1.91 to 2.01
+     - 99
+     - 63
+     - 24.5
+   * - 100 um, slew aim 150 ps
+     - 1,982
+     - 1,579
+     - 7.0
+     - 2.60 to 2.70
+     - 97
+     - 98
+     - 22.1
+   * - Planned: 100 um, slew aim 150 ps, leaves sg13g2_buf_2, root sg13g2_buf_16
+     - 2,435
+     - 1,978
+     - 5.6
+     - 2.09 to 2.19
+     - 97
+     - 100
+     - 22.8
+
+The figures of the last two columns come from the typical corner with every clock net
+switching at its clock's rate, so they compare trees and are not the workload's power.
+The slew aim is the tree builder's, at the slow corner. Its default of 92.5 ps comes from
+the libraries. A slew aim or a leaf cell changed alone, at 50 um, moved the buffer count
+by under 2%.
+
+Planned tree
+````````````
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Plan
+   * - Leaf cluster
+     - At most 8 sinks (``CTS_CLUSTER_SIZE``), within a diameter of 100 um
+       (``CTS_CLUSTER_DIAMETER``). The fanout limit of 8 counts clock nets too.
+   * - Slew aim
+     - 150 ps at the slow corner (``-max_slew 0.150``), about 100 ps at typical, where the
+       limit is 150 ps.
+   * - Cells
+     - sg13g2_buf_2 at the leaves (``-sink_clustering_buffer``), sg13g2_buf_2 to
+       sg13g2_buf_16 in the tree (``-buf_list``), sg13g2_buf_16 at the root.
+   * - Levels
+     - 10 to 12 cells from the ``clk`` pin to a register, gates included, and 6 on
+       ``pclk``.
+   * - Skew
+     - Under 150 ps among the core registers of each clock, and the registers on port
+       paths within 300 ps of the mean arrival. The route hook evens the routed tree out
+       with its 100 ps aim, as in the base.
+   * - Gated nets
+     - Every gated net gets a tree. A gate that drives more than five registers gets a
+       leaf buffer behind it, and a gated net of ten registers or fewer, which the tree
+       builder may leave without a tree, gets a buffer inserted on it after the tree
+       stage.
+
+The leaf cell follows from the typical Liberty. Eight sg13g2_sdfrbpq_1 clock pins are
+23.5 fF. A cluster of eight in 100 um takes about 100 um of leaf wire at the 0.135 fF/um
+that R3's routed leaves show, 13.5 fF, so a leaf drives about 37 fF. At typical
+sg13g2_buf_1 reaches 150 ps at 35 fF and sg13g2_buf_2 at 69 fF, and at 37 fF
+sg13g2_buf_2 gives 86 ps. At the slow corner, where the tree builder aims, sg13g2_buf_2
+gives 133 ps at 37 fF, which is why the default aim of 92.5 ps splits its clusters to
+four or five sinks and the planned aim of 150 ps lets them grow to six or seven.
+
+A gate cell drives like sg13g2_buf_1. With about 10 um of wire per register,
+sg13g2_slgcp_1 gives at typical 98 ps on five registers, 115 ps on six, 149 ps on eight
+and 166 ps on nine, so more than five registers take a leaf buffer.
+
+The insertion delay should stay that of the base. The planned tree keeps the base's
+levels, and its upper cells are those of the base (sg13g2_buf_8 and sg13g2_buf_16). At
+the slow corner a sg13g2_buf_2 leaf with six sinks and 60 um of wire (about 25 fF) takes
+182 ps against 164 ps for the base's typical leaf of four sinks and 43 um (17.5 fF), so
+the leaf stage adds about 18 ps. The trial gave 2.09 to 2.19 ns against the base's 2.14
+to 2.21 ns, the difference lying in where the trunk's cells were placed, and sign-off
+should read about the base's 2.30 ns. The skew estimate of 97 ps is 30 ps above the
+base's 67 ps. The base's tree came to 142 ps once routed and to 104 ps after the route
+hook (S5), so we expect 100 to 120 ps after the route hook, under the 150 ps target. The
+trial's worst clock-pin slew at typical is 100 ps, 50 ps inside the limit.
+
+The trial ran on the base's placement with the kit's Liberty. The derivative is placed
+with its own netlist and the flow platform's Liberty, so its first tree is held against
+these figures: 2,435 ``clk`` buffers, 5.6 sinks per leaf, 2.09 to 2.19 ns, 97 ps and
+100 ps at the tree stage.
