@@ -15,3 +15,15 @@ include $(FLOW_DIR)/config.mk
 # base's die and core, not the outline that its own smaller netlist would give.
 export DIE_AREA = 0 0 3024.96 1905.12
 export CORE_AREA = 10.08 11.34 3014.88 1893.78
+
+# CLOCK TREE
+# The 50 um cluster diameter, not the fanout limit of 8, bounds the base's
+# leaves at about four sinks, because the timing-driven placer spreads each
+# clock net's registers to one per 200 to 250 um2. 100 um lets a leaf take up
+# to eight. The slew aim of 150 ps lets an sg13g2_buf_2 drive those eight
+# clock pins, where the default aim stops it at four or five.
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -max_skew 0.15 -apply_ndr half -max_slew 0.150 \
+                  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+                  -sink_clustering_buffer sg13g2_buf_2 -root_buf sg13g2_buf_16
