@@ -330,6 +330,28 @@ from the sign-off command with extracted parasitics. Runs were made from 22 to 2
      - 88,313
      - not run
      - ``d2_extra_rules.rst``
+   * - L1
+     - 6183422
+     - low-power derivative to GDS with the base's tree settings; sign-off's power, ir, slack, clocks and electrical checks pass, 54.12 mW
+     - +1.044 (sign-off)
+     - 0
+     - +0.004 (sign-off, fast)
+     - not read
+     - not run
+     - 82,814
+     - 1.664 mm2, 54% with SRAMs (flow)
+     - ``l1_low_power.rst``
+   * - L2
+     - 6183422 with the tree settings of the commit that records it
+     - as L1 with the planned clock tree (2,268 ``clk`` buffers against 3,799); slack and electrical pass, 52.39 mW, clocks and ir not read
+     - pass (sign-off)
+     - 0
+     - pass (sign-off)
+     - not read
+     - not run
+     - 82,814
+     - 1.642 mm2, 54% with SRAMs (flow)
+     - ``l1_low_power.rst``
 
 Every row has every column. "not run" marks a stage that the run did not reach or a
 figure that its script does not produce, and "not recorded" a figure that the run had

@@ -57,6 +57,25 @@ clock tree, pins, ports, outline and the TopMetal1 grid against the base's final
 proves the ECO netlist equal to the base's synthesized netlist. `runs/e0_eco_repair.rst`
 has the measurement and the runs.
 
+## Low-power derivative (in progress, not signed off)
+
+A third configuration, `signoff/sumbawa_rect_lp.toml`, builds a low-power derivative of
+the base for release 1.1, with a power goal of 60 mW on the workload. It keeps the base's
+ports, modes, constraints, outline, pin and SRAM places and grid, and passes the same
+bench. Its RTL changes are files of their own under `rtl/lp/`, listed in
+`design_lp.json`, so the base and ECO revision build from exactly their released files.
+It adds 13 clock gates (the settings crossing, the APB settings image, the statistics
+counters and the coordinate generator's row-start registers), reads only the line buffer
+banks that a pixel needs, and builds its clock tree with leaves of up to eight sinks.
+`make lp-final` builds it into `build/lp/flow`, with the Liberty files that sign-off
+reads, and `make lp-signoff` runs its whole sign-off and the project's checks. The plan's
+section Low-power derivative (release 1.1) specifies it.
+
+So far (`runs/l1_low_power.rst`), its first layout L1 passed sign-off's slack and
+electrical checks and drew 54.12 mW on the workload, against the base's 84.05 mW. No
+whole sign-off run of the derivative has been made, so it is not signed off, and
+`make signoff` does not build it yet.
+
 ## Targets and results
 
 Slack is at the slow corner (1.08 V, 125 C) from the sign-off command, with extracted
