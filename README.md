@@ -178,7 +178,10 @@ sign-off command times the whole layout flat.
   partial product, is the longest logic at +0.16 ns as placed, and missed by 2.87 ns with
   the cells as synthesis left them (P1). The signed-off layout S7 is placed this way.
 - Timing-driven placement raised the clock power from 13.5 to 17.0 mW (S4 to S5), as the
-  tree of `clk` grew from 3,099 to 3,541 buffers. The cause was not analysed.
+  tree of `clk` grew from 3,099 to 3,541 buffers. The placer spread each clock net's
+  registers, and the tree's 50 um cluster diameter, not the fanout limit of 8, then held
+  the leaves to about four sinks (plan, section Low-power derivative, Clock tree). The
+  released revisions keep that tree; the derivative builds its own.
 - The static IR drop is computed with the supply fed along the full length of every
   TopMetal1 strap, as the block's pins. The chip's TopMetal2 grid joins those straps only
   where it crosses them, so the drop at the chip level will be higher than 0.06%.
