@@ -74,7 +74,8 @@ Results
 
 L1's figures come from the report of its sign-off run, which also passed clocks (16 of
 16) and ir (0.049%, 0.59 mV). L2's power is the sum of its run's ``power/instances.tsv``,
-read before that run had ended, so its clocks and ir checks have no result here. Both
+read before that run had ended. Its clocks check passed later (16 of 16), and its ir
+check has no result here. Both
 meet the goal of 60 mW. The SRAMs came to 9.54 mW against the plan's estimate of 9.4 mW
 for reads by need, and the planned tree took 1.73 mW more off L1 with 1,531 fewer
 ``clk`` tree buffers, near the plan's 1.85 mW. L1's hold slack at the fast corner,
@@ -85,5 +86,5 @@ Not done
 
 * Neither layout has had a whole sign-off run, the project's scan, four-state and clock
   checks, or the power split by unit. Those come with the derivative's release run.
-* L2's tree was judged by buffer counts, the power figure and sign-off's slack and
-  electrical checks. Its insertion delay, skew and clock-pin slew were not read.
+* L2's tree was judged by buffer counts, the power figure and sign-off's slack,
+  electrical and clocks checks. Its insertion delay and skew figures were not read.

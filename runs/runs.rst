@@ -343,7 +343,7 @@ from the sign-off command with extracted parasitics. Runs were made from 22 to 2
      - ``l1_low_power.rst``
    * - L2
      - 6183422 with the tree settings of the commit that records it
-     - as L1 with the planned clock tree (2,268 ``clk`` buffers against 3,799); slack and electrical pass, 52.39 mW, clocks and ir not read
+     - as L1 with the planned clock tree (2,268 ``clk`` buffers against 3,799); slack, electrical and clocks pass, 52.39 mW, ir not read
      - pass (sign-off)
      - 0
      - pass (sign-off)
