@@ -26,8 +26,10 @@ include scripts/power.mk
 LP_STAGES := synth place cts route final
 LP_REFUSED := ci clean drc-extra signoff signoff-record unit-sizes mutant-proofs power-by-unit handoff handoff-% eco eco-%
 
+LP_SIGNOFF_CONFIG := signoff/sumbawa_rect_lp.toml
+
 ifeq ($(FLOW_VARIANT),lp)
-SIGNOFF_CONFIG := signoff/sumbawa_rect_lp.toml
+SIGNOFF_CONFIG := $(LP_SIGNOFF_CONFIG)
 SIGNOFF_OUT := build/signoff/lp
 ifneq ($(filter $(LP_REFUSED),$(MAKECMDGOALS)),)
 $(error $(filter $(LP_REFUSED),$(MAKECMDGOALS)): the base's alone, not made for FLOW_VARIANT=lp (its build folder is emptied by clean-flow))
@@ -45,7 +47,7 @@ $(addprefix lp-,$(LP_STAGES)): lp-%:
 
 lp-signoff: lp-final
 	status=0; \
-	signoff run signoff/sumbawa_rect_lp.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/lp/full || status=1; \
+	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/lp/full || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
 	exit $$status
 

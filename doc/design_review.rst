@@ -250,8 +250,9 @@ None of their covers has run yet.
      - The tree plan holds the clock-pin slew under 150 ps at typical (about 100 ps
        planned). A gate that drives more than five flops gets a leaf buffer, and every
        gated net gets a tree.
-     - Planned: sign-off's clocks and electrical checks on the derivative after the tree
-       stage, and the project's clock check.
+     - Sign-off's clocks and electrical checks on the routed layouts L1 and L2 passed
+       (16 of 16 and 19 of 19 each). The project's clock check on the derivative is
+       planned.
    * - LP-4
      - high
      - A generate branch or parameter added to ``line_buffer`` for the derivative renames
@@ -259,7 +260,9 @@ None of their covers has run yet.
        the ECO starts from a new database.
      - No file that the base's synthesis reads changes. The derivative's changed modules
        are files of their own, listed only in its design file.
-     - Planned: ``make signoff``, then the md5 of both released final DEFs.
+     - The base's final DEF, rebuilt twice with the derivative's files and flow variant
+       in the tree, kept md5 014fdc98. Planned: ``make signoff`` with all three
+       configurations, then the md5 of both released final DEFs.
    * - LP-5
      - medium
      - Synthesis that infers clock gates picks the cheapest cell, sg13g2_lgcp_1, which
@@ -267,8 +270,10 @@ None of their covers has run yet.
        their chain would shift nothing.
      - Every gate is sg13g2_slgcp_1 with SCE on ``scan_en``. A tied or open SCE fails
        the flow.
-     - Planned: the scan shift simulation on the derivative's final netlist, with every
-       chain flushed.
+     - The clock gate check passes on the derivative's synthesized netlist (16 of 16
+       gates take SCE from ``scan_en``) and fails on a copy with one SCE tied low and
+       on one with SCE open. Planned: the scan shift simulation on the derivative's
+       final netlist, with every chain flushed.
 
 Figures and items without a fault
 =================================

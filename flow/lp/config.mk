@@ -7,9 +7,6 @@
 # of the base's.
 include $(FLOW_DIR)/config.mk
 
-# OVERRIDES
-# None yet.
-
 # FLOORPLAN
 # The derivative drops into the chip where the base sits, so it keeps the
 # base's die and core, not the outline that its own smaller netlist would give.
