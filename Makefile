@@ -41,19 +41,27 @@ endif
 $(addprefix lp-,$(LP_STAGES)): lp-%:
 	$(MAKE) FLOW_VARIANT=lp $*
 
-# The derivative's whole sign-off run and the project's checks on its layout,
-# apart from make signoff until the derivative passes.
+# The derivative's whole sign-off run and the project's checks on its layout:
+# the synthesized netlist's clock gates, the equivalence of the placed netlist
+# with its RTL, and the scan, four-state, clock gate and clock checks on the
+# routed layout. make signoff runs them after the two revisions; lp-signoff
+# runs them alone.
 .PHONY: lp-signoff lp-checks
+
+define lp_signoff_commands
+	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/lp/full || status=1; \
+	$(MAKE) --no-print-directory lp-checks || status=1;
+endef
 
 lp-signoff: lp-final
 	status=0; \
-	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/lp/full || status=1; \
-	$(MAKE) --no-print-directory lp-checks || status=1; \
+	$(lp_signoff_commands) \
 	exit $$status
 
 lp-checks:
 	status=0; \
 	$(MAKE) --no-print-directory FLOW_VARIANT=lp clock-gate-check-synth || status=1; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=lp eqcheck || status=1; \
 	$(MAKE) --no-print-directory FLOW_VARIANT=lp checks SCAN_STAGE=6_final || status=1; \
 	exit $$status
 
@@ -128,19 +136,22 @@ $(UNIT_BUILD)/%/cells.txt: $(DESIGN_FILES) constraints/units.sdc tools/synth.tcl
 	  > $(@D)/unit_cells.log 2>&1 || { tail -20 $(@D)/unit_cells.log; exit 1; }
 
 # SIGN-OFF
-# Both revisions, each with the whole release run on its final layout and the
-# project's own checks on the same layout, then the hand-off views of both and
+# The base, the ECO revision and the low-power derivative, each with the whole
+# release run on its final layout and the project's own checks on the same
+# layout, one sign-off run after another (two at once do not fit in memory at
+# this size), then the hand-off views of the base and the ECO revision and
 # their check against the sign-off runs. make fails if any of them does. The
 # record of figures that a release compares with is written by signoff-record,
 # in a run of its own.
 SIGNOFF_RUN_ARGS ?= --release
 
-signoff: final eco
+signoff: final eco lp-final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory checks SCAN_STAGE=6_final || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco || status=1; \
 	$(MAKE) --no-print-directory eco-checks eco-eqcheck || status=1; \
+	$(lp_signoff_commands) \
 	$(MAKE) --no-print-directory -j 4 handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-check handoff-arcs || status=1; \
 	exit $$status
@@ -162,9 +173,10 @@ drc-extra: final eco
 	done; \
 	exit $$status
 
-signoff-record: final eco
+signoff-record: final eco lp-final
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/record
 	signoff run $(ECO_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/record_eco
+	signoff run $(LP_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out build/signoff/lp/record
 
 clean:
 	rm -rf build/*
