@@ -352,6 +352,28 @@ from the sign-off command with extracted parasitics. Runs were made from 22 to 2
      - 82,814
      - 1.642 mm2, 54% with SRAMs (flow)
      - ``l1_low_power.rst``
+   * - L3
+     - d08eb04
+     - the derivative's whole sign-off run with ``--record``: SIGNOFF PASS, 52.39 mW; the project's clock check fails at 162 ps of ``clk`` skew
+     - +0.860 (sign-off)
+     - 0
+     - +0.024 (sign-off, fast)
+     - not read
+     - 0 markers (sign-off)
+     - 82,814
+     - 1.642 mm2 (sign-off)
+     - ``l3_low_power_signoff.rst``
+   * - L4
+     - working-tree copies of d08eb04, 14 trials
+     - the derivative's clock skew under other tree and repair settings: 151 to 202 ps, none under 150 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 82,814
+     - not read
+     - ``l3_low_power_signoff.rst``
 
 Every row has every column. "not run" marks a stage that the run did not reach or a
 figure that its script does not produce, and "not recorded" a figure that the run had
