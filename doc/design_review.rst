@@ -210,7 +210,8 @@ Low-power derivative
 
 The low-power derivative (Sumbawa-RECT plan, section Low-power derivative) was held
 against the base's bench, flow and sign-off before any run, which gave LP-1 to LP-5.
-None of their covers has run yet.
+The covers below name the runs that have been made; the release run of the derivative has
+not been made.
 
 .. list-table::
    :header-rows: 1
@@ -230,8 +231,9 @@ None of their covers has run yet.
      - The three base gates stay one cell each and are never copied. Added gates are
        named ``u_clock_gate_*`` and hold none of ``u_gate_rect``, ``u_gate_store`` and
        ``u_gate_filter``.
-     - Planned: the derivative's bench runs on its RTL and on its final netlist, in
-       sign-off's bench and gate-level runs.
+     - Sign-off's bench (16 of 16) and gate-level runs (24 of 24) on the derivative's
+       RTL and final netlist passed in L3, with the clock gate model counting each base
+       gate once.
    * - LP-2
      - high
      - With the bank reads and gates put behind parameters of the shared RTL and the
@@ -240,8 +242,8 @@ None of their covers has run yet.
        ``xi[2:0]`` other than 7.
      - The derivative has its own design file (``design_lp.json``), with its own RTL
        file list and the base's bench, cases and runs.
-     - Planned: the sign-off command on ``sumbawa_rect_lp`` with
-       ``--only design,bench,rtl``.
+     - The sign-off command's whole run on ``sumbawa_rect_lp`` (L3) passed design (14 of
+       14), bench (16 of 16) and rtl (7 of 7) on the derivative's own design file.
    * - LP-3
      - high
      - A new sg13g2_slgcp_1 that drives eight flops directly gives a rising edge of about
@@ -250,9 +252,11 @@ None of their covers has run yet.
      - The tree plan holds the clock-pin slew under 150 ps at typical (about 100 ps
        planned). A gate that drives more than five flops gets a leaf buffer, and every
        gated net gets a tree.
-     - Sign-off's clocks and electrical checks on the routed layouts L1 and L2 passed
-       (16 of 16 and 19 of 19 each). The project's clock check on the derivative is
-       planned.
+     - Sign-off's clocks and electrical checks passed on L1, L2 and L3 (16 of 16 and 19
+       of 19 each; clock-pin slew at typical 101.9 ps in L3), and every gated net has a
+       tree. The project's clock check on L3 passes fanout (8 at most) and hold buffers
+       (0.79%) but fails skew: 162 ps against 150 ps, 151 ps at best in the trials of L4.
+       Open.
    * - LP-4
      - high
      - A generate branch or parameter added to ``line_buffer`` for the derivative renames
@@ -261,8 +265,9 @@ None of their covers has run yet.
      - No file that the base's synthesis reads changes. The derivative's changed modules
        are files of their own, listed only in its design file.
      - The base's final DEF, rebuilt twice with the derivative's files and flow variant
-       in the tree, kept md5 014fdc98. Planned: ``make signoff`` with all three
-       configurations, then the md5 of both released final DEFs.
+       in the tree, kept md5 014fdc98. ``make signoff`` now builds all three
+       configurations; its first run from a clean checkout, with the md5 of both
+       released final DEFs, has not ended yet.
    * - LP-5
      - medium
      - Synthesis that infers clock gates picks the cheapest cell, sg13g2_lgcp_1, which
@@ -272,8 +277,8 @@ None of their covers has run yet.
        the flow.
      - The clock gate check passes on the derivative's synthesized netlist (16 of 16
        gates take SCE from ``scan_en``) and fails on a copy with one SCE tied low and
-       on one with SCE open. Planned: the scan shift simulation on the derivative's
-       final netlist, with every chain flushed.
+       on one with SCE open. It passes on the final netlist of L3 too, and the scan
+       shift simulation on that netlist flushed all eight chains (12,593 flops).
 
 Figures and items without a fault
 =================================

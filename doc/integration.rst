@@ -475,6 +475,52 @@ further 8.4 mW when the tree's power is shared by clock pin. The run record of W
 the tree by clock domain.
 
 
+Low-power derivative: power
+===========================
+
+The low-power derivative, ``sumbawa_rect_lp``, fits where the base fits: the same ports,
+modes, constraints, outline, pins, SRAM places and power grid, and the same function
+cycle for cycle. It is not released yet (its clock skew is over the plan's target), and
+its hand-off views (abstract, timing views and constraints) are not built; they are to
+follow in a later release. Its pins and outline are the base's, but its timing is its
+own, so the base's timing views do not stand for it. Its
+power, from the sign-off command on its layout of run L3 on the bench's workload run
+(``test=workload``) at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 20
+
+   * - Part
+     - Base (mW)
+     - Derivative (mW)
+   * - Clock network (tree and gates)
+     - 17.0
+     - 7.2
+   * - SRAMs
+     - 16.2
+     - 9.5
+   * - Registers (clock pins and data)
+     - 37.7
+     - 22.8
+   * - Combinational logic
+     - 13.1
+     - 12.9
+   * - Total
+     - 84.1
+     - 52.4
+
+That is 43.7 mA at 1.20 V, against 70 mA for the base, within a goal of 60 mW. The
+saving comes from 13 added clock gates, which hold the settings crossing, the APB
+settings image, two statistics counters and the coordinate generator's row-start
+registers while they do not load, from reading only the line buffer banks that a pixel
+needs (two of four, or all four when the pixel's neighbourhood crosses a word), and from
+a clock tree with fuller leaves. The supply current follows the traffic more than the
+base's does: with the settings unchanged and the streams idle, the gated registers see
+no clock edges. As for the base, the activity comes from a simulation without cell
+delays, so glitch power is left out. ``runs/power_by_unit_lp.csv`` has the split by unit
+and clock domain.
+
 Base and ECO revisions
 ======================
 

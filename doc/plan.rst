@@ -1626,3 +1626,14 @@ The trial ran on the base's placement with the kit's Liberty. The derivative is 
 with its own netlist and the flow platform's Liberty, so its first tree is held against
 these figures: 2,435 ``clk`` buffers, 5.6 sinks per leaf, 2.09 to 2.19 ns, 97 ps and
 100 ps at the tree stage.
+
+Held against them, the derivative's layout of runs L2 and L3 has 2,268 ``clk`` buffers,
+6.0 sinks per leaf and 1.91 to 2.06 ns at the tree stage, and 101.9 ps of clock-pin slew
+at typical in sign-off, as planned, but a skew estimate of 151 ps at the tree stage
+against 97 ps. Once routed the tree builder's measure gave 237 ps, and the route hook
+brought it to 162 ps, which the project's clock check reads too: over the 150 ps target.
+The base's tree settings on the derivative's netlist gave 136 ps at the tree stage and
+192 ps after the route hook, so the larger leaves are not the only cause; the fourteen
+gated and free trees each spread by up to 140 ps, and the small gated trees lie up to
+90 ps apart (run L4). The skew target stands, and the derivative is not released until
+a layout meets it.

@@ -36,9 +36,12 @@ compared arc by arc with flat timing. 1.0.1 adds to 1.0 the bench's clock gate c
 (M2), nominal hand-off Liberty views (H2), the power split by unit (W1) and the record
 of the extra-rules DRC runs (D1, D2). Its layouts are those of 1.0: both final DEFs
 equal those of S7 (base, 8522acb) and E3 (ECO, 988683d) byte for byte, so the figures
-below name those runs. The commits after e039c20 change only the run records, the README
-and the project's own row in the open items, none of which changes what `make signoff`
-builds or judges. `runs/r3_release.rst` has the run.
+below name those runs. The commits after e039c20 add the low-power derivative in files,
+settings and targets of its own, and `make signoff` now builds and judges it after the two
+revisions. Their RTL, constraints, sign-off configurations, layout settings and hooks
+are as at e039c20; the Makefile, the flow's make include and the project's checks gained
+the derivative's variant and checks, and the base's final DEF, rebuilt on the edited
+flow, stayed 014fdc98. `runs/r3_release.rst` has the run.
 
 Release 1.0 (commit ca98194, run R1, records at 7adc8fb) signed off the same layouts
 with the bench before M2.
@@ -57,7 +60,7 @@ clock tree, pins, ports, outline and the TopMetal1 grid against the base's final
 proves the ECO netlist equal to the base's synthesized netlist. `runs/e0_eco_repair.rst`
 has the measurement and the runs.
 
-## Low-power derivative (in progress, not signed off)
+## Low-power derivative (signed off by the sign-off command, not released)
 
 A third configuration, `signoff/sumbawa_rect_lp.toml`, builds a low-power derivative of
 the base for release 1.1, with a power goal of 60 mW on the workload. It keeps the base's
@@ -68,41 +71,52 @@ It adds 13 clock gates (the settings crossing, the APB settings image, the stati
 counters and the coordinate generator's row-start registers), reads only the line buffer
 banks that a pixel needs, and builds its clock tree with leaves of up to eight sinks.
 `make lp-final` builds it into `build/lp/flow`, with the Liberty files that sign-off
-reads, and `make lp-signoff` runs its whole sign-off and the project's checks. The plan's
-section Low-power derivative (release 1.1) specifies it.
+reads, `make lp-signoff` runs its whole sign-off and the project's checks, and
+`make signoff` does both after the two revisions. The plan's section Low-power derivative
+(release 1.1) specifies it.
 
-So far (`runs/l1_low_power.rst`), its first layout L1 passed sign-off's slack and
-electrical checks and drew 54.12 mW on the workload, against the base's 84.05 mW. No
-whole sign-off run of the derivative has been made, so it is not signed off, and
-`make signoff` does not build it yet.
+![Routed layout of the derivative, standard cells coloured by unit](doc/layout_lp.png)
+
+The picture is drawn from the derivative's final DEF of run L3 (commit d08eb04, md5
+fcca2fe8...), as the base's above.
+
+Run L3 (`runs/l3_low_power_signoff.rst`), the whole sign-off run on that layout with
+`--record`, gave SIGNOFF PASS at 52.39 mW on the workload, 31.66 mW under the base's
+84.05 mW (W1) against the 31.90 mW that the plan expected, with every timing, slew, IR,
+bench, coverage and mutant figure within its limits. The project's scan, four-state and
+clock gate checks and the flow's equivalence proofs pass on it, but the project's clock
+check does not: the `clk` registers are 162 ps apart against the plan's 150 ps. Fourteen
+trial layouts (L4) with other tree and repair settings came to 151 ps at best. So the
+derivative is not released: release 1.1 waits for a layout that meets the skew target,
+and the figures in its column below are L3's.
 
 ## Targets and results
 
 Slack is at the slow corner (1.08 V, 125 C) from the sign-off command, with extracted
 parasitics and 5% derates. Runs are recorded in `runs/runs.rst`.
 
-| Target | Specification | Base | ECO revision |
-|---|---|---|---|
-| Core clock, setup WNS, slow corner | 8.68 ns, at least 0 | +0.534 ns (func), +7.146 ns (shift), TNS 0 (S7, 8522acb) | +0.548 ns (func), +7.146 ns (shift), TNS 0 (E3, 988683d) |
-| Hold WNS, all corners | base 40 ps, ECO 60 ps of uncertainty, at least 0 | +0.036 ns at the fast corner, TNS 0 (S7) | +0.041 ns at the fast corner, TNS 0 (E3) |
-| Max transition, capacitance, fanout | base 1.5 ns, ECO 1.0 ns, and the kit's limits | 0 pins over (S7) | 0 pins over, worst slew 0.903 ns (E3) |
-| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass (S7) | sdc, constrained, exceptions pass (E3) |
-| ECO moved cells | at most 4% of the base's 112,015 standard cells | not applicable | 0 moved, 0 resized, 42 buffers added, 94 nets rerouted (E3) |
-| No function change | proved equal to the frozen RTL | equiv and rtl pass (S7) | equiv, rtl and frozen pass (E3); eqcheck of the ECO netlist passes |
-| Placed timing, func setup WNS, slow corner | at least -0.43 ns (5% of the period) | 0.00 ns (worst slack +0.16 ns), timing-driven placement (P2, 1e086e1) | as the base |
-| Rectified throughput | 57.6 Mpixel/s per stream | 57.6 (bench `test=workload`, S7) | 57.6 (E3) |
-| Kalman update latency | at most 24 cycles | 22 (S7) | 22 (E3) |
-| Static IR drop | 3% per rail | 0.057% (0.68 mV), fed along the TopMetal1 straps (S7) | 0.057% (0.68 mV) (E3) |
-| Hold buffers | under 10% of cell area | 0.89% (1,230 cells), own clock check on S7 | 0.89% (1,235 cells), own clock check on E3 |
-| Clock skew among core registers | under 150 ps | 104 ps on clk, 24 ps on pclk (S7) | 104 ps, 24 ps (E3) |
-| Scan chains | eight, flushed | eight chains, 12,587 flops, all shift their pattern (S7) | the same (E3) |
-| DRC (main rules), LVS, antennas, routing | clean | 0 markers, pass, pass, 0 violations (S7) | 0 markers, pass, pass, 0 violations (E3) |
-| Standard cells | 85,635 planned from the units' synthesis at FRAC_BITS 10, set by the coordinate path's operand widths, the filter's 40-bit covariance and the settings crossing (requirements' estimate about 32,000) | 88,313 without buffers and ties, flat synthesis (S7; units c4d872f) | the base's netlist and 42 buffers |
-| Outline | about 1.6:1, 52% starting utilization; die at most 5,770,000 um2 | 3,024.96 x 1,905.12 um die (5,762,912 um2), 3,004.8 x 1,882.4 um core, 1.596:1, 55.0% of the core (S7) | the same outline, 55.0% (E3) |
-| Power on the workload | no limit | 84.1 mW, typical corner (S7), by unit in the integration notes (W1, 4242c3b on the S7 layout) | 84.1 mW (E3) |
-| Bench coverage | 90% of lines and branches | 97.1% and 97.1% (S7) | 97.1% and 97.1% (E3) |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (R3, with the gate checks); seed 2 26 of 30, 18 of 20 (M2, bench of aad30be on the S7 netlists) | 27 of 30, 20 of 20 (R3) |
-| Kit's extra DRC rules | clean | open: 91 of 272 rules clean, 181 without a result after 3 to 5.5 hours (D1 on R1's GDS, D2 on R3's) | open: as the base (D1, D2) |
+| Target | Specification | Base | ECO revision | Low-power derivative |
+|---|---|---|---|---|
+| Core clock, setup WNS, slow corner | 8.68 ns, at least 0 | +0.534 ns (func), +7.146 ns (shift), TNS 0 (S7, 8522acb) | +0.548 ns (func), +7.146 ns (shift), TNS 0 (E3, 988683d) | +0.860 ns (func), +6.801 ns (shift) (L3, d08eb04) |
+| Hold WNS, all corners | base 40 ps, ECO 60 ps of uncertainty, at least 0 | +0.036 ns at the fast corner, TNS 0 (S7) | +0.041 ns at the fast corner, TNS 0 (E3) | +0.024 ns at the fast corner (L3) |
+| Max transition, capacitance, fanout | base 1.5 ns, ECO 1.0 ns, and the kit's limits | 0 pins over (S7) | 0 pins over, worst slew 0.903 ns (E3) | 0 pins over (L3) |
+| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass (S7) | sdc, constrained, exceptions pass (E3) | sdc, constrained, exceptions pass (L3) |
+| ECO moved cells | at most 4% of the base's 112,015 standard cells | not applicable | 0 moved, 0 resized, 42 buffers added, 94 nets rerouted (E3) | not applicable |
+| No function change | proved equal to the frozen RTL | equiv and rtl pass (S7) | equiv, rtl and frozen pass (E3); eqcheck of the ECO netlist passes | equiv and rtl pass (L3); the flow's two equivalence proofs pass on L3's placed netlist |
+| Placed timing, func setup WNS, slow corner | at least -0.43 ns (5% of the period) | 0.00 ns (worst slack +0.16 ns), timing-driven placement (P2, 1e086e1) | as the base | not read |
+| Rectified throughput | 57.6 Mpixel/s per stream | 57.6 (bench `test=workload`, S7) | 57.6 (E3) | 57.6 (L3) |
+| Kalman update latency | at most 24 cycles | 22 (S7) | 22 (E3) | 22 (L3) |
+| Static IR drop | 3% per rail | 0.057% (0.68 mV), fed along the TopMetal1 straps (S7) | 0.057% (0.68 mV) (E3) | 0.052% (VDD), 0.057% (VSS) (L3) |
+| Hold buffers | under 10% of cell area | 0.89% (1,230 cells), own clock check on S7 | 0.89% (1,235 cells), own clock check on E3 | 0.79% (1,053 cells), own clock check on L3 |
+| Clock skew among core registers | under 150 ps | 104 ps on clk, 24 ps on pclk (S7) | 104 ps, 24 ps (E3) | **162 ps on clk, over the target** (L3), 151 ps at best in the trials of L4; 51 ps on pclk (L3) |
+| Scan chains | eight, flushed | eight chains, 12,587 flops, all shift their pattern (S7) | the same (E3) | eight chains, 12,593 flops, all shift their pattern (L3) |
+| DRC (main rules), LVS, antennas, routing | clean | 0 markers, pass, pass, 0 violations (S7) | 0 markers, pass, pass, 0 violations (E3) | 0 markers, pass, pass, 0 violations (L3) |
+| Standard cells | 85,635 planned from the units' synthesis at FRAC_BITS 10, set by the coordinate path's operand widths, the filter's 40-bit covariance and the settings crossing (requirements' estimate about 32,000) | 88,313 without buffers and ties, flat synthesis (S7; units c4d872f) | the base's netlist and 42 buffers | 82,814 without buffers and ties (L3) |
+| Outline | about 1.6:1, 52% starting utilization; die at most 5,770,000 um2 | 3,024.96 x 1,905.12 um die (5,762,912 um2), 3,004.8 x 1,882.4 um core, 1.596:1, 55.0% of the core (S7) | the same outline, 55.0% (E3) | the base's die and core (L3) |
+| Power on the workload | no limit; the derivative at most 60 mW | 84.1 mW, typical corner (S7), by unit in the integration notes (W1, 4242c3b on the S7 layout) | 84.1 mW (E3) | 52.39 mW, typical corner (L3), by unit in `runs/power_by_unit_lp.csv` |
+| Bench coverage | 90% of lines and branches | 97.1% and 97.1% (S7) | 97.1% and 97.1% (E3) | 97.1% and 96.9% (L3) |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (R3, with the gate checks); seed 2 26 of 30, 18 of 20 (M2, bench of aad30be on the S7 netlists) | 27 of 30, 20 of 20 (R3) | 27 of 30, 20 of 20 (L3); seed 2 26 of 30, 16 of 20 (L3's seed-2 run) |
+| Kit's extra DRC rules | clean | open: 91 of 272 rules clean, 181 without a result after 3 to 5.5 hours (D1 on R1's GDS, D2 on R3's) | open: as the base (D1, D2) | not run |
 
 ## Building
 
@@ -124,14 +138,18 @@ never installs.
 | `make handoff-check` | reads each hand-off SDC with the hand-off netlist and SPEF and compares the slack with sign-off's (`build/signoff/full` for the base, `build/signoff/eco` for the ECO) |
 | `make handoff-arcs` | compares the arcs of each hand-off Liberty view with flat timing of the same netlist and SPEF at the slow and fast corners |
 | `make placed-timing` | functional setup timing of the placed database |
-| `make picture` | the picture of the final layout, cells coloured by unit, in `build/flow/layout.png` |
+| `make picture` | the picture of the final layout, cells coloured by unit, in `build/flow/layout.png` (`build/lp/flow/layout.png` with `FLOW_VARIANT=lp`) |
 | `make unit-sizes` | each unit synthesized on its own at FRAC_BITS 10, counted into `runs/unit_sizes.csv` |
 | `make checks` | scan shift simulation, four-state simulation and clock figures |
 | `make eco` | the ECO revision on the base's routed database, with its measurements before and after |
-| `make signoff` | both revisions built, the whole release run of the sign-off command on each, the project's checks on both layouts, and the hand-off views with their checks |
+| `make signoff` | both revisions and the low-power derivative built, the whole release run of the sign-off command on each, one after another, the project's checks on all three layouts, and the hand-off views of the two revisions with their checks |
+| `make lp-final` | the low-power derivative to GDS, in `build/lp/flow` (`make lp-synth`, `lp-place`, `lp-cts` and `lp-route` stop earlier) |
+| `make lp-signoff` | the derivative alone: its whole release run of the sign-off command and `make lp-checks` |
+| `make lp-checks` | on the derivative: the clock gate check of its synthesized netlist, the flow's equivalence proofs, and the scan, four-state, clock gate and clock checks of its final layout |
 | `make drc-extra` | the sign-off command's drc check alone on each revision with the kit's extra rules, from a copy of its configuration that differs only in `[decks]` |
-| `make power-by-unit` | sign-off's power figure of the base split by group, unit and clock domain, into `build/power/` and `runs/power_by_unit.csv` |
-| `make signoff-record` | the whole sign-off run on each revision with `--record`, which writes `runs/signoff.csv` |
+| `make power-by-unit` | sign-off's power figure of the base split by group, unit and clock domain, into `build/power/` and `runs/power_by_unit.csv`; with `POWER_LAYOUT=lp` that of the derivative, into `build/power_lp/` and `runs/power_by_unit_lp.csv` |
+| `make power-compare` | the two power splits side by side, by unit and by group, into `build/power_compare/` |
+| `make signoff-record` | the whole sign-off run on each revision and on the derivative with `--record`, which writes `runs/signoff.csv` |
 | `make model-test` | the coordinate-path precision test and the filter model check |
 | `make mutant-proofs` | equivalence of the surviving mutants in `tests/mutants` to the RTL |
 
@@ -225,3 +243,28 @@ sign-off command times the whole layout flat.
 - The clock network and register clock pins draw 46.8 of the 84.1 mW (W1). The
   settings crossing's 2,755 registers and the APB registers run on free clocks and load
   in under 0.1% of cycles.
+
+The low-power derivative has these open:
+
+- The project's clock check fails on its layout: the `clk` registers arrive 162 ps apart
+  (L3) against the plan's 150 ps, and 151 to 202 ps in fourteen trials of other tree and
+  repair settings (L4). The large gated and free trees spread by about 100 to 140 ps
+  each, and the small gated branches up to 90 ps apart in their means. An ECO stage on
+  the routed database that evens out the leaves at both ends is planned and not written.
+  Until the check passes, the derivative is not released.
+- Its hold slack at the fast corner is +24 ps (L3), less than the base's +36 ps.
+- The `settings_clear` gate enable in the settings crossing can rise without a clock
+  edge if `presetn` is asserted again within two `pclk` edges of its release. The plan
+  reasons that harmless; no test covers it.
+- Of the feature store's statistics only the drop counter is gated; the record and write
+  counters still run on the free clock.
+- The derivative's changed modules are whole copies of the base's under `rtl/lp/`, so a
+  later fix to one of those base modules must be made in both by hand. Its sign-off
+  configuration is a copy of the base's with its own design and files, and its flow
+  settings type the base's die and core figures.
+- Two of each camera's four read-enable bits always take the same value; synthesis keeps
+  them as six more flops than the base has.
+- Two survivors of the seed-2 mutant draw lie in its own fetch (`rd_addr_l` loading in
+  the other camera's cycles); they change the address of deselected SRAMs only, as judged
+  by reading, without a proof.
+- Its hand-off views (abstract, Liberty, SPEF, SDC) are not built yet.
