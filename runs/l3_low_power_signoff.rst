@@ -286,10 +286,17 @@ registers it drives. After the tree, the builder has moved 14 of the 16 gates to
 theirs. The gated groups themselves spread wide: the snapshot registers over 931 x 586 um,
 each camera's active set over about 1,200 x 825 um. So placing the gates beside their
 registers, as the plan asks, was already mostly done by the builder and would not narrow
-those groups. One way is left open and was not tried: an ECO stage on the routed database
-that delays the leaves of the earliest registers (``u_coord_gen``'s row registers behind
-``u_gate_rect``) and speeds those of the latest (the snapshot registers), scripted as the
-ECO revision's repair is.
+those groups.
+
+On L3 the figure is decided by one branch. The best 150 ps window of ``clk`` arrivals
+(1.870 to 2.020 ns) holds 10,981 of the 11,106 registers; 5 lie before it, all behind
+``u_gate_rect``, and the other 120 after it, all behind ``u_clock_gate_snapshot``. That
+gate takes its clock at 1.188 ns, where the other gates of the settings crossing take it
+at 1.020 to 1.022 ns, so the tree builder tapped it one stage lower, and its branch comes
+out late by up to 12 ps at its end. One way is left open and was not tried: an ECO stage
+on the routed database that takes the snapshot gate's clock from the tree at its
+siblings' level, or sizes up its branch's upper buffers, and reroutes only the changed
+nets, scripted as the ECO revision's repair is.
 
 Hold buffers stayed between 0.61% and 0.79% of cell area in every trial, and the
 ``pclk`` skew between 42 and 76 ps.

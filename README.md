@@ -249,9 +249,12 @@ The low-power derivative has these open:
 - The project's clock check fails on its layout: the `clk` registers arrive 162 ps apart
   (L3) against the plan's 150 ps, and 151 to 202 ps in fourteen trials of other tree and
   repair settings (L4). The large gated and free trees spread by about 100 to 140 ps
-  each, and the small gated branches up to 90 ps apart in their means. An ECO stage on
-  the routed database that evens out the leaves at both ends is planned and not written.
-  Until the check passes, the derivative is not released.
+  each, and the small gated branches up to 90 ps apart in their means. On L3 the figure
+  is decided by one branch: all but 125 of the 11,106 registers lie within 150 ps, and
+  120 of those 125 are behind the snapshot gate, which takes its clock one tree stage
+  below its siblings. An ECO stage on the routed database that moves that gate's tap or
+  speeds its branch is planned and not written. Until the check passes, the derivative
+  is not released.
 - Its hold slack at the fast corner is +24 ps (L3), less than the base's +36 ps.
 - The `settings_clear` gate enable in the settings crossing can rise without a clock
   edge if `presetn` is asserted again within two `pclk` edges of its release. The plan
