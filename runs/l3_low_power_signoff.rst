@@ -293,7 +293,7 @@ On L3 the figure is decided by one branch. The best 150 ps window of ``clk`` arr
 ``u_gate_rect``, and the other 120 after it, all behind ``u_clock_gate_snapshot``. That
 gate takes its clock at 1.188 ns, where the other gates of the settings crossing take it
 at 1.020 to 1.022 ns, so the tree builder tapped it one stage lower, and its branch comes
-out late by up to 12 ps at its end. One way is left open and was not tried: an ECO stage
+ends up to 9 ps past the window. One way is left open and was not tried: an ECO stage
 on the routed database that takes the snapshot gate's clock from the tree at its
 siblings' level, or sizes up its branch's upper buffers, and reroutes only the changed
 nets, scripted as the ECO revision's repair is.
