@@ -293,10 +293,18 @@ On L3 the figure is decided by one branch. The best 150 ps window of ``clk`` arr
 ``u_gate_rect``, and the other 120 after it, all behind ``u_clock_gate_snapshot``. That
 gate takes its clock at 1.188 ns, where the other gates of the settings crossing take it
 at 1.020 to 1.022 ns, so the tree builder tapped it one stage lower, and its branch comes
-ends up to 9 ps past the window. One way is left open and was not tried: an ECO stage
-on the routed database that takes the snapshot gate's clock from the tree at its
-siblings' level, or sizes up its branch's upper buffers, and reroutes only the changed
-nets, scripted as the ECO revision's repair is.
+ends up to 9 ps past the window.
+
+Two hand trials on a copy of L3's routed database resized the one buffer behind the
+snapshot gate (an sg13g2_buf_8 that drives two sg13g2_buf_16), locked every other cell,
+rerouted its two nets, extracted and ran the clock check. As sg13g2_buf_16 it loads the
+gate more and the branch came 14 ps later (skew 176 ps); as sg13g2_buf_4 it came 77 ps
+later (239 ps). So the sizes are right and the tap is not: the only free ``clk`` nets
+within 500 um of the gate are driven at 1.014 ns (the tap of the settings crossing's
+other gates, which would make the branch about 160 ps early) and at 1.169 to 1.174 ns
+(the present tap, 312 um away, and one like it). A fix has to build the snapshot branch's
+tap at a level between those, by the tree builder or by a scripted stage that adds it;
+neither was tried.
 
 Hold buffers stayed between 0.61% and 0.79% of cell area in every trial, and the
 ``pclk`` skew between 42 and 76 ps.

@@ -252,8 +252,9 @@ The low-power derivative has these open:
   each, and the small gated branches up to 90 ps apart in their means. On L3 the figure
   is decided by one branch: all but 125 of the 11,106 registers lie within 150 ps, and
   120 of those 125 are behind the snapshot gate, which takes its clock one tree stage
-  below its siblings. An ECO stage on the routed database that moves that gate's tap or
-  speeds its branch is planned and not written. Until the check passes, the derivative
+  below its siblings. Resizing that branch's first buffer made it later in two hand
+  trials, and no free `clk` net near the gate is driven at the level between; a tap
+  built for it at that level is planned and not written. Until the check passes, the derivative
   is not released.
 - Its hold slack at the fast corner is +24 ps (L3), less than the base's +36 ps.
 - The `settings_clear` gate enable in the settings crossing can rise without a clock
