@@ -299,7 +299,9 @@ Two hand trials on a copy of L3's routed database resized the one buffer behind 
 snapshot gate (an sg13g2_buf_8 that drives two sg13g2_buf_16), locked every other cell,
 rerouted its two nets, extracted and ran the clock check. As sg13g2_buf_16 it loads the
 gate more and the branch came 14 ps later (skew 176 ps); as sg13g2_buf_4 it came 77 ps
-later (239 ps). So the sizes are right and the tap is not: the only free ``clk`` nets
+later (239 ps). A third trial sized the branch's seven sg13g2_buf_8 of the third level
+up to sg13g2_buf_16, and the skew came to 170 ps. So the sizes are not what is wrong, and
+the tap is: the only free ``clk`` nets
 within 500 um of the gate are driven at 1.014 ns (the tap of the settings crossing's
 other gates, which would make the branch about 160 ps early) and at 1.169 to 1.174 ns
 (the present tap, 312 um away, and one like it). A fix has to build the snapshot branch's

@@ -252,7 +252,7 @@ The low-power derivative has these open:
   each, and the small gated branches up to 90 ps apart in their means. On L3 the figure
   is decided by one branch: all but 125 of the 11,106 registers lie within 150 ps, and
   120 of those 125 are behind the snapshot gate, which takes its clock one tree stage
-  below its siblings. Resizing that branch's first buffer made it later in two hand
+  below its siblings. Resizing that branch's buffers made it later in three hand
   trials, and no free `clk` net near the gate is driven at the level between; a tap
   built for it at that level is planned and not written. Until the check passes, the derivative
   is not released.
