@@ -266,8 +266,9 @@ not been made.
        are files of their own, listed only in its design file.
      - The base's final DEF, rebuilt twice with the derivative's files and flow variant
        in the tree, kept md5 014fdc98. ``make signoff`` now builds all three
-       configurations; its first run from a clean checkout, with the md5 of both
-       released final DEFs, has not ended yet.
+       configurations. Its first run from a clean checkout (R4, ad27452) gave both
+       released final DEFs byte for byte (014fdc98 and c92e8d64), and SIGNOFF PASS with
+       ``--release`` on the base and the ECO revision.
    * - LP-5
      - medium
      - Synthesis that infers clock gates picks the cheapest cell, sg13g2_lgcp_1, which

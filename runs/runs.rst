@@ -374,6 +374,17 @@ from the sign-off command with extracted parasitics. Runs were made from 22 to 2
      - 82,814
      - not read
      - ``l3_low_power_signoff.rst``
+   * - R4
+     - ad27452
+     - release run of all three configurations from a clean checkout; base and ECO SIGNOFF PASS with ``--release``, DEFs byte-equal; derivative as its record says
+     - +0.534, +0.548, +0.860 (sign-off)
+     - 0
+     - +0.036, +0.041, +0.024 (sign-off, fast)
+     - not read
+     - 0 markers (sign-off)
+     - 88,313 (base), 82,814 (derivative)
+     - as S7, E3 and L3
+     - ``r4_release_run.rst``
 
 Every row has every column. "not run" marks a stage that the run did not reach or a
 figure that its script does not produce, and "not recorded" a figure that the run had

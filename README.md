@@ -86,9 +86,12 @@ Run L3 (`runs/l3_low_power_signoff.rst`), the whole sign-off run on that layout 
 bench, coverage and mutant figure within its limits. The project's scan, four-state and
 clock gate checks and the flow's equivalence proofs pass on it, but the project's clock
 check does not: the `clk` registers are 162 ps apart against the plan's 150 ps. Fourteen
-trial layouts (L4) with other tree and repair settings came to 151 ps at best. So the
-derivative is not released: release 1.1 waits for a layout that meets the skew target,
-and the figures in its column below are L3's.
+trial layouts (L4) with other tree and repair settings came to 151 ps at best. Run R4
+(`runs/r4_release_run.rst`), `make signoff` on a clean checkout of ad27452, gave SIGNOFF
+PASS with `--release` on all three configurations, the derivative's figures equal to
+its record, and both released final DEFs byte for byte. It was stopped before the
+hand-off views. So the derivative is not released: release 1.1 waits for a layout that
+meets the skew target, and the figures in its column below are L3's, which R4 repeated.
 
 ## Targets and results
 
