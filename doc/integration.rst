@@ -479,8 +479,9 @@ Low-power derivative: power
 ===========================
 
 The low-power derivative, ``sumbawa_rect_lp``, fits where the base fits: the same ports,
-modes, constraints, outline, pins, SRAM places and power grid, and the same function
-cycle for cycle. It is not released yet (its clock skew is over the plan's target), and
+modes, constraints, outline, pins, SRAM places and power grid, and the plan holds it to
+the base's function cycle for cycle, which the base's bench, passed unchanged, checks
+at its outputs. It is not released yet (its clock skew is over the plan's target), and
 its hand-off views (abstract, timing views and constraints) are not built; they are to
 follow in a later release. Its pins and outline are the base's, but its timing is its
 own, so the base's timing views do not stand for it. Its

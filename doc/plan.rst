@@ -1633,7 +1633,7 @@ at typical in sign-off, as planned, but a skew estimate of 151 ps at the tree st
 against 97 ps. Once routed the tree builder's measure gave 237 ps, and the route hook
 brought it to 162 ps, which the project's clock check reads too: over the 150 ps target.
 The base's tree settings on the derivative's netlist gave 136 ps at the tree stage and
-192 ps after the route hook, so the larger leaves are not the only cause; the fourteen
-gated and free trees each spread by up to 140 ps, and the small gated trees lie up to
+192 ps after the route hook, so the larger leaves are not the only cause; the gated and
+free trees each spread by up to 140 ps, and the small gated trees lie up to
 90 ps apart (run L4). The skew target stands, and the derivative is not released until
 a layout meets it.

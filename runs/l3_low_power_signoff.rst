@@ -2,8 +2,9 @@
 L3 and L4: the derivative's whole sign-off run, and its clock skew
 =====================================================================
 
-L3 is the first whole sign-off run of the low-power derivative: ``make lp-final`` at
-d08eb04, then ``signoff run signoff/sumbawa_rect_lp.toml --record -j 8`` on its final
+L3 is the first whole sign-off run of the low-power derivative: ``make lp-final`` on the
+derivative's files and settings as committed at d08eb04 (unchanged since c1479fb but for
+comments), then ``signoff run signoff/sumbawa_rect_lp.toml --record -j 8`` on its final
 layout, then ``make lp-checks`` (the project's checks) on the same layout, all on 24
 December from 17:04 to 18:17. The final DEF (md5 fcca2fe8...) is byte for byte that of
 L2, built from the same settings in another folder, so the derivative's flow repeats
@@ -105,8 +106,8 @@ L3: seed-2 mutants
 ------------------
 
 ``signoff run signoff/sumbawa_rect_lp.toml --only mutants -j 4 --seed 2`` on the RTL of
-d08eb04 passed: 26 of 30 (bar 85%) and 16 of 20 in control (bar 70%). The survivors are
-those of the base's seed-2 draw in M1 and M2 (``reciprocal.tag_pipe`` never reset, a
+d08eb04 passed: 26 of 30 (bar 85%) and 16 of 20 in control (bar 70%). Six survivors are
+of the same kinds as the six of the base's seed-2 draw that M2 lists (``reciprocal.tag_pipe`` never reset, a
 ``sync_2ff`` output bit inverted, the filter's ``vector_exp`` case and ``s_value`` reset
 constant, the right line writer's ``word_ready`` and the rebuild's ``cancel``), and two in
 the derivative's own fetch, 103 and 108. Both make ``rd_addr_l`` load in right-camera

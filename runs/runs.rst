@@ -364,8 +364,8 @@ from the sign-off command with extracted parasitics. Runs were made from 22 to 2
      - 1.642 mm2 (sign-off)
      - ``l3_low_power_signoff.rst``
    * - L4
-     - working-tree copies of d08eb04, 14 trials
-     - the derivative's clock skew under other tree and repair settings: 151 to 202 ps, none under 150 ps
+     - working-tree copies of d08eb04: 14 trial layouts and 3 hand resizings
+     - the derivative's clock skew under other tree and repair settings, and with the snapshot branch's buffers resized: 151 to 239 ps, none under 150 ps
      - not read
      - not read
      - not read
@@ -376,7 +376,7 @@ from the sign-off command with extracted parasitics. Runs were made from 22 to 2
      - ``l3_low_power_signoff.rst``
    * - R4
      - ad27452
-     - release run of all three configurations from a clean checkout; base and ECO SIGNOFF PASS with ``--release``, DEFs byte-equal; derivative as its record says
+     - release run of all three configurations from a clean checkout; SIGNOFF PASS with ``--release`` on the base, the ECO revision and the derivative, the three final DEFs byte-equal to S7, E3 and L3; stopped before the derivative's clock check and the hand-off views
      - +0.534, +0.548, +0.860 (sign-off)
      - 0
      - +0.036, +0.041, +0.024 (sign-off, fast)
