@@ -186,7 +186,7 @@ sign-off command times the whole layout flat.
 
 ## Open items and weaknesses
 
-`signoff/pending` lists the extra DRC rules of D1, which have no result yet. These are known to be open:
+`signoff/pending` lists the extra DRC rules of D1, which have no result yet, and the derivative's clock skew (162 ps against 150 ps), a miss of the project's own clock check. These are known to be open:
 
 - The design is 2.75 times the requirements' estimate of 32,000 cells. The plan (section
   Sizes and floorplan) sizes it at 85,635 from its units' synthesis: the coordinate path
