@@ -24,3 +24,16 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max
                   -max_skew 0.15 -apply_ndr half -max_slew 0.150 \
                   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
                   -sink_clustering_buffer sg13g2_buf_2 -root_buf sg13g2_buf_16
+
+# CLOCK SKEW STAGE
+# After detailed routing and the routed evening-out of the tree, the stage of
+# clock_skew.tcl moves the snapshot gate of the settings crossing to a tap of
+# its own on the net that clocks its sibling gates, and delays the leaves
+# that arrive more than the window before the latest register. The net name
+# is the tree builder's, which repeats at a fixed thread count; the stage
+# stops if it is gone.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/lp/route.tcl
+export LP_SKEW_SCRIPT = $(FLOW_DIR)/lp/clock_skew.tcl
+export LP_SKEW_RETAP = u_settings_sync.u_clock_gate_snapshot.u_cell clknet_leaf_3_clk sg13g2_buf_4
+export LP_SKEW_WINDOW = 0.130
+export LP_SKEW_DELAY_CELL = sg13g2_buf_2

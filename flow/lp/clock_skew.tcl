@@ -1,0 +1,214 @@
+# CLOCK SKEW ECO OF THE DERIVATIVE, ON THE ROUTED LAYOUT
+# Sourced after detailed routing and the routed evening-out of the tree. On
+# the derivative's routed layout of run L3 the project's clock check read
+# 162 ps of clk register skew against its limit of 150 ps. Two causes were
+# found in the extracted arrivals (run L4):
+#   - the tree builder tapped the snapshot gate of the settings crossing one
+#     buffer stage below its sibling gates, by a 312 um wire, so its 328
+#     registers came last (up to 2.029 ns);
+#   - about 300 registers on some 35 leaf nets came first (from 1.867 ns),
+#     up to 150 ps before the latest free register.
+# Tree options, the routed repair by skew alone and resizing the snapshot
+# branch each left 151 ps or more. This stage edits the tree by rule:
+#   1. each gate named in LP_SKEW_RETAP gets a new buffer of its own beside
+#      it, fed from the named clock net, in place of its present tap;
+#   2. each clk leaf net whose registers all arrive more than LP_SKEW_WINDOW
+#      before the latest register (the re-tapped branches left out) gets a
+#      buffer of LP_SKEW_DELAY_CELL behind its driver, which delays them.
+# The changed nets are routed again. Arrivals are read at the slow corner
+# from this layout's extraction, without the derates of the constraints, as
+# the project's clock check reads them; the figures go to the stage's report.
+
+set skew_block [ord::get_db_block]
+set ::skew_report [open [file join $::env(REPORTS_DIR) 5_route_clock_skew.rpt] w]
+proc skew_say { text } {
+  puts $text
+  puts $::skew_report $text
+  flush $::skew_report
+}
+
+# The derates of the stage's constraints, to set again after measuring. Hook
+# scripts run inside a procedure, so what the procedures below share is global.
+set ::skew_derates {}
+set sdc_file [open $::env(RESULTS_DIR)/5_1_grt.sdc]
+foreach line [split [read $sdc_file] "\n"] {
+  if { [string match "set_timing_derate *" $line] } {
+    lappend ::skew_derates $line
+  }
+}
+close $sdc_file
+if { [llength $::skew_derates] == 0 } {
+  error "clock skew stage: no set_timing_derate in $::env(RESULTS_DIR)/5_1_grt.sdc"
+}
+
+proc skew_is_buffer { master } {
+  set cells [get_lib_cells -quiet */[$master getName]]
+  if { [llength $cells] == 0 } {
+    return 0
+  }
+  set cell [lindex $cells 0]
+  return [expr { [get_property $cell is_buffer] || [get_property $cell is_inverter] }]
+}
+
+# Register clock pins of clk, grouped by leaf net, with the gate above each
+# leaf, walked from the port through buffers and clock gates. Returns a dict
+# net -> {gate count earliest latest}.
+proc skew_leaves {} {
+  set block [ord::get_db_block]
+  unset_timing_derate
+  set leaves [dict create]
+  set pending [list [list [[$block findBTerm clk] getNet] root]]
+  set visited [dict create]
+  while { [llength $pending] > 0 } {
+    lassign [lindex $pending 0] net gate
+    set pending [lrange $pending 1 end]
+    if { [dict exists $visited [$net getName]] } {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if { [$master isBlock] } {
+        continue
+      } elseif { [$master findMTerm GCLK] ne "NULL" && $pin eq "CLK" } {
+        lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+      } elseif { [skew_is_buffer $master] } {
+        set output [$inst findITerm X]
+        if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+          lappend pending [list [$output getNet] $gate]
+        }
+      } elseif { $pin eq "CLK" } {
+        set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+        set name [$net getName]
+        if { [dict exists $leaves $name] } {
+          lassign [dict get $leaves $name] g count earliest latest
+          dict set leaves $name [list $g [incr count] [expr { min($earliest, $arrival) }] [expr { max($latest, $arrival) }]]
+        } else {
+          dict set leaves $name [list $gate 1 $arrival $arrival]
+        }
+      }
+    }
+  }
+  foreach line $::skew_derates {
+    eval $line
+  }
+  return $leaves
+}
+
+# Timing reads an extraction through a SPEF file.
+proc skew_extract {} {
+  set spef [file join $::env(OBJECTS_DIR) clock_skew.spef]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+proc skew_figures { stage leaves } {
+  set earliest 1e9
+  set latest -1e9
+  set count 0
+  dict for {name entry} $leaves {
+    lassign $entry gate n first last
+    incr count $n
+    set earliest [expr { min($earliest, $first) }]
+    set latest [expr { max($latest, $last) }]
+  }
+  skew_say [format "%s clk registers %d earliest %.3f latest %.3f skew %.3f ns" $stage $count $earliest $latest \
+    [expr { $latest - $earliest }]]
+}
+
+skew_extract
+set leaves [skew_leaves]
+skew_figures before $leaves
+
+# Gates to re-tap: instance, source net and buffer cell, three words each.
+set retap_gates [dict create]
+foreach {gate_name source_name cell} $::env(LP_SKEW_RETAP) {
+  if { [$skew_block findInst $gate_name] eq "NULL" } {
+    error "clock skew stage: no gate $gate_name"
+  }
+  if { [$skew_block findNet $source_name] eq "NULL" } {
+    error "clock skew stage: no clock net $source_name"
+  }
+  dict set retap_gates $gate_name [list $source_name $cell]
+}
+
+# The latest register outside the re-tapped branches sets the window.
+set top -1e9
+dict for {name entry} $leaves {
+  lassign $entry gate n first last
+  if { ![dict exists $retap_gates $gate] } {
+    set top [expr { max($top, $last) }]
+  }
+}
+set early_limit [expr { $top - $::env(LP_SKEW_WINDOW) }]
+skew_say [format "window latest %.3f ns outside the re-tapped branches, leaves ending before %.3f ns are delayed" \
+  $top $early_limit]
+
+# Every placed cell is locked while the new buffers are legalised.
+set skew_locked {}
+foreach inst [$skew_block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    lappend skew_locked $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+set rerouted {}
+
+# 1. RE-TAPPED GATES
+dict for {gate_name entry} $retap_gates {
+  lassign $entry source_name cell
+  set gate [$skew_block findInst $gate_name]
+  set old_net [[$gate findITerm CLK] getNet]
+  set source [$skew_block findNet $source_name]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $gate_name/CLK] \
+                -buffer_name clkskew_tap -net_name clkskew_tap_net]
+  set buffer [$skew_block findInst [get_full_name $buffer]]
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $source
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  lappend rerouted $old_net $source
+  skew_say "retap $gate_name from [$old_net getName] to $source_name by [$buffer getName] ($cell)"
+}
+
+# 2. DELAYED LEAVES
+set delayed 0
+dict for {name entry} $leaves {
+  lassign $entry gate n first last
+  if { $last >= $early_limit || [dict exists $retap_gates $gate] } {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $::env(LP_SKEW_DELAY_CELL) -net [get_nets $name] \
+                -buffer_name clkskew_delay -net_name clkskew_delay_net]
+  set buffer [$skew_block findInst [get_full_name $buffer]]
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  lappend rerouted [$skew_block findNet $name]
+  incr delayed
+  skew_say [format "delay %s (%d registers, %.3f to %.3f ns) by %s" $name $n $first $last [$buffer getName]]
+}
+skew_say "delayed leaves $delayed"
+
+detailed_placement
+foreach inst $skew_locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+foreach net $rerouted {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route {*}$::all_args
+
+skew_extract
+skew_figures after [skew_leaves]
+close $::skew_report
