@@ -255,9 +255,11 @@ fails on the same layout (L3).
        gated net gets a tree.
      - Sign-off's clocks and electrical checks passed on L1, L2 and L3 (16 of 16 and 19
        of 19 each; clock-pin slew at typical 101.9 ps in L3), and every gated net has a
-       tree. The project's clock check on L3 passes fanout (8 at most) and hold buffers
-       (0.79%) but fails skew: 162 ps against 150 ps, 151 ps at best in the trials of L4.
-       Open.
+       tree. The project's clock check on L3 passed fanout (8 at most) and hold buffers
+       (0.79%) but failed skew: 162 ps against 150 ps, 151 ps at best in the trials of
+       L4. With the clock skew stage after routing (L5) it passes all three: 128 ps of
+       ``clk`` skew, 8 loads at most, hold buffers 0.79%; sign-off's clocks and
+       electrical checks pass on that layout too.
    * - LP-4
      - high
      - A generate branch or parameter added to ``line_buffer`` for the derivative renames

@@ -1635,5 +1635,11 @@ brought it to 162 ps, which the project's clock check reads too: over the 150 ps
 The base's tree settings on the derivative's netlist gave 136 ps at the tree stage and
 192 ps after the route hook, so the larger leaves are not the only cause; the gated and
 free trees each spread by up to 140 ps, and the small gated trees lie up to
-90 ps apart (run L4). The skew target stands, and the derivative is not released until
-a layout meets it.
+90 ps apart (run L4). On L3 one branch decided the figure: the tree builder clocked the
+settings crossing's snapshot gate one stage below its sibling gates, so its 328
+registers came last, and some 30 leaves of the free and ``u_gate_rect`` trees came
+first. The derivative's flow therefore ends detailed routing with a clock skew stage
+(``flow/lp/clock_skew.tcl``): the snapshot gate gets a tap of its own from the net that
+clocks its siblings, and every ``clk`` leaf that ends more than 130 ps before the latest
+register gets a buffer behind its driver (34 on this layout). The skew came to 128 ps
+(run L5), under the 150 ps target.

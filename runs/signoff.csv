@@ -37,16 +37,16 @@ sumbawa_rect_lp,bench_ekf_update_cycles,22
 sumbawa_rect_lp,bench_power_from_ns,1.34714e+06
 sumbawa_rect_lp,bench_power_to_ns,1.49296e+06
 sumbawa_rect_lp,bench_rect_mpixel_s,57.6
-sumbawa_rect_lp,cell_area_um2,1.64205e+06
+sumbawa_rect_lp,cell_area_um2,1.64237e+06
 sumbawa_rect_lp,core_area_um2,5.65636e+06
 sumbawa_rect_lp,die_area_um2,5.76291e+06
 sumbawa_rect_lp,excepted_endpoints,5622
 sumbawa_rect_lp,exceptions,15
-sumbawa_rect_lp,hold_slack_ns,0.023921
+sumbawa_rect_lp,hold_slack_ns,0.019976
 sumbawa_rect_lp,max_delays_ns,8.68
 sumbawa_rect_lp,period_ns,8.68
-sumbawa_rect_lp,power_mw,52.3897
-sumbawa_rect_lp,setup_slack_ns,0.860034
+sumbawa_rect_lp,power_mw,52.4578
+sumbawa_rect_lp,setup_slack_ns,0.861885
 sumbawa_rect_lp,synth_cells,87270
 sumbawa_rect_lp,timed_endpoints,74086
-sumbawa_rect_lp,wire_length_um,6.20323e+06
+sumbawa_rect_lp,wire_length_um,6.20352e+06
