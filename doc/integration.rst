@@ -481,11 +481,10 @@ Low-power derivative: power
 The low-power derivative, ``sumbawa_rect_lp``, fits where the base fits: the same ports,
 modes, constraints, outline, pins, SRAM places and power grid, and the plan holds it to
 the base's function cycle for cycle, which the base's bench, passed unchanged, checks
-at its outputs. It is not released yet (its clock skew is over the plan's target), and
-its hand-off views (abstract, timing views and constraints) are not built; they are to
-follow in a later release. Its pins and outline are the base's, but its timing is its
+at its outputs. It is the derivative of release 1.1, and its hand-off views (abstract,
+timing views and constraints) are not built; they are to follow in a later release. Its pins and outline are the base's, but its timing is its
 own, so the base's timing views do not stand for it. Its
-power, from the sign-off command on its layout of run L3 on the bench's workload run
+power, from the sign-off command on its layout of run L5 on the bench's workload run
 (``test=workload``) at the typical corner:
 
 .. list-table::
@@ -509,7 +508,7 @@ power, from the sign-off command on its layout of run L3 on the bench's workload
      - 12.9
    * - Total
      - 84.1
-     - 52.4
+     - 52.5
 
 That is 43.7 mA at 1.20 V, against 70 mA for the base, within a goal of 60 mW. The
 saving comes from 13 added clock gates, which hold the settings crossing, the APB

@@ -171,5 +171,58 @@ parasitics, corners, macros, exceptions, constrained, sdc and goals passed too.)
      - 27 of 30, 20 of 20
      - 27 of 30, 20 of 20
 
-The stage costs 0.07 mW (35 buffers) and 4 ps of fast-corner hold, which stays positive.
+The stage costs 0.07 mW (35 buffers). The worst data hold at the fast corner is L3's,
++0.024 ns into a line buffer SRAM's data input. The recorded hold figure, +0.020 ns, is
+now the removal check of ``rst_n`` into the core reset synchronizer's first stage in the
+shift mode at the fast corner; on L3 that check was above +0.024 ns, so the stage's
+buffers moved it by some 4 ps or more, and it stays positive. Sign-off's own clock skew
+figure, which its clocks check reports without a limit, reads 179 ps on L5 against
+200 ps on L3 (R4's report); it measures otherwise than the project's check, and only the
+project's check holds the plan's 150 ps.
 The mutants' survivors are L3's three (1, 21 and 25), since the RTL is unchanged.
+
+L5: power against the base
+--------------------------
+
+``make power-by-unit POWER_LAYOUT=lp POWER_SIGNOFF=build/signoff/lp/record`` split L5's
+figure (52.458 mW) and wrote ``runs/power_by_unit_lp.csv`` in place of L3's split, and
+``make power-compare`` put it beside W1's. By group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Base (W1), mW
+     - L3, mW
+     - L5, mW
+   * - Clock tree (3,971, 2,573 and 2,608 cells)
+     - 17.01
+     - 7.14
+     - 7.21
+   * - Clock gates (3, 16 and 16)
+     - 0.01
+     - 0.03
+     - 0.03
+   * - Register clock pins
+     - 29.74
+     - 14.46
+     - 14.45
+   * - Register data
+     - 7.99
+     - 8.38
+     - 8.38
+   * - SRAMs
+     - 16.22
+     - 9.54
+     - 9.54
+   * - Combinational logic
+     - 13.09
+     - 12.85
+     - 12.85
+   * - Total
+     - 84.05
+     - 52.39
+     - 52.46
+
+The cut against the base is 31.60 mW, against 31.90 mW planned. The stage's 35 buffers
+add 0.07 mW to the clock tree; the unit figures move by under 0.1 mW each.

@@ -4,7 +4,7 @@ Run record
 
 One line per layout run that decided something. Slack figures are at the slow corner
 (1.08 V, 125 C). Flow figures come from the layout tool's own reports, sign-off figures
-from the sign-off command with extracted parasitics. Runs were made from 22 to 24 December
+from the sign-off command with extracted parasitics. Runs were made from 22 to 25 December
 2026 from the commit named, or from a working-tree copy where the commit column says so.
 
 .. list-table::
@@ -385,6 +385,17 @@ from the sign-off command with extracted parasitics. Runs were made from 22 to 2
      - 88,313 (base), 82,814 (derivative)
      - as S7, E3 and L3
      - ``r4_release_run.rst``
+   * - L5
+     - ee7f0f5 (flow), e0bde88 (record)
+     - the derivative with the clock skew stage after routing: the project's clock check passes at 128 ps of ``clk`` skew; its whole sign-off run with ``--record``: SIGNOFF PASS, 52.46 mW
+     - +0.862 (sign-off)
+     - 0
+     - +0.020 (sign-off, fast)
+     - not read
+     - 0 markers (sign-off)
+     - 82,814
+     - 1.642 mm2 (sign-off)
+     - ``l5_derivative_clock_skew.rst``
 
 Every row has every column. "not run" marks a stage that the run did not reach or a
 figure that its script does not produce, and "not recorded" a figure that the run had

@@ -60,7 +60,7 @@ clock tree, pins, ports, outline and the TopMetal1 grid against the base's final
 proves the ECO netlist equal to the base's synthesized netlist. `runs/e0_eco_repair.rst`
 has the measurement and the runs.
 
-## Low-power derivative (signed off by the sign-off command, not released)
+## Low-power derivative (release 1.1)
 
 A third configuration, `signoff/sumbawa_rect_lp.toml`, builds a low-power derivative of
 the base for release 1.1, with a power goal of 60 mW on the workload. It keeps the base's
@@ -71,27 +71,29 @@ It adds 13 clock gates (the settings crossing, the APB settings image, the stati
 counters and the coordinate generator's row-start registers), reads only the line buffer
 banks that a pixel needs, and builds its clock tree with leaves of up to eight sinks.
 `make lp-final` builds it into `build/lp/flow`, with the Liberty files that sign-off
-reads, `make lp-signoff` runs its whole sign-off and the project's checks, and
+reads (its flow ends detailed routing with a clock skew stage of its own,
+`flow/lp/clock_skew.tcl`), `make lp-signoff` runs its whole sign-off and the project's checks, and
 `make signoff` does both after the two revisions. The plan's section Low-power derivative
 (release 1.1) specifies it.
 
 ![Routed layout of the derivative, standard cells coloured by unit](doc/layout_lp.png)
 
-The picture is drawn from the derivative's final DEF of run L3 (commit d08eb04, md5
-fcca2fe8...), as the base's above.
+The picture is drawn from the derivative's final DEF of run L5 (commit ee7f0f5, md5
+116817a4...), as the base's above.
 
-Run L3 (`runs/l3_low_power_signoff.rst`), the whole sign-off run on that layout with
-`--record`, gave SIGNOFF PASS at 52.39 mW on the workload, 31.66 mW under the base's
-84.05 mW (W1) against the 31.90 mW that the plan expected, with every timing, slew, IR,
-bench, coverage and mutant figure within its limits. The project's scan, four-state and
-clock gate checks and the flow's equivalence proofs pass on it, but the project's clock
-check does not: the `clk` registers are 162 ps apart against the plan's 150 ps. Fourteen
-trial layouts (L4) with other tree and repair settings came to 151 ps at best. Run R4
-(`runs/r4_release_run.rst`), `make signoff` on a clean checkout of ad27452, gave SIGNOFF
-PASS with `--release` on all three configurations, the derivative's figures equal to
-its record, and both released final DEFs byte for byte. It was stopped before the
-hand-off views. So the derivative is not released: release 1.1 waits for a layout that
-meets the skew target, and the figures in its column below are L3's, which R4 repeated.
+Run L3 (`runs/l3_low_power_signoff.rst`), the first whole sign-off run of the
+derivative, passed the sign-off command, but the project's clock check read 162 ps of
+`clk` skew against the plan's 150 ps, and fourteen trial layouts with other tree and
+repair settings came to 151 ps at best (L4). One gated branch decided it: the tree
+builder clocked the settings crossing's snapshot gate one stage below its siblings. Run
+L5 (`runs/l5_derivative_clock_skew.rst`) adds a clock skew stage after detailed routing:
+the snapshot gate gets a tap of its own from the net that clocks its siblings, and the
+34 leaves that arrive more than 130 ps before the latest register get a buffer each.
+The clock check then reads 128 ps. L5's whole sign-off run with `--record` gave SIGNOFF
+PASS at 52.46 mW on the workload, 31.60 mW under the base's 84.05 mW (W1) against the
+31.90 mW that the plan expected, with every timing, slew, IR, bench, coverage and mutant
+figure within its limits; the project's checks and the flow's equivalence proofs pass
+on its layout. The figures in its column below are L5's.
 
 ## Targets and results
 
@@ -100,25 +102,25 @@ parasitics and 5% derates. Runs are recorded in `runs/runs.rst`.
 
 | Target | Specification | Base | ECO revision | Low-power derivative |
 |---|---|---|---|---|
-| Core clock, setup WNS, slow corner | 8.68 ns, at least 0 | +0.534 ns (func), +7.146 ns (shift), TNS 0 (S7, 8522acb) | +0.548 ns (func), +7.146 ns (shift), TNS 0 (E3, 988683d) | +0.860 ns (func), +6.801 ns (shift) (L3, d08eb04) |
-| Hold WNS, all corners | base 40 ps, ECO 60 ps of uncertainty, at least 0 | +0.036 ns at the fast corner, TNS 0 (S7) | +0.041 ns at the fast corner, TNS 0 (E3) | +0.024 ns at the fast corner (L3) |
-| Max transition, capacitance, fanout | base 1.5 ns, ECO 1.0 ns, and the kit's limits | 0 pins over (S7) | 0 pins over, worst slew 0.903 ns (E3) | 0 pins over (L3) |
-| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass (S7) | sdc, constrained, exceptions pass (E3) | sdc, constrained, exceptions pass (L3) |
+| Core clock, setup WNS, slow corner | 8.68 ns, at least 0 | +0.534 ns (func), +7.146 ns (shift), TNS 0 (S7, 8522acb) | +0.548 ns (func), +7.146 ns (shift), TNS 0 (E3, 988683d) | +0.862 ns (func), +6.801 ns (shift) (L5, ee7f0f5) |
+| Hold WNS, all corners | base 40 ps, ECO 60 ps of uncertainty, at least 0 | +0.036 ns at the fast corner, TNS 0 (S7) | +0.041 ns at the fast corner, TNS 0 (E3) | +0.020 ns at the fast corner, a reset removal in the shift mode; data hold +0.024 ns (L5) |
+| Max transition, capacitance, fanout | base 1.5 ns, ECO 1.0 ns, and the kit's limits | 0 pins over (S7) | 0 pins over, worst slew 0.903 ns (E3) | 0 pins over (L5) |
+| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass (S7) | sdc, constrained, exceptions pass (E3) | sdc, constrained, exceptions pass (L5) |
 | ECO moved cells | at most 4% of the base's 112,015 standard cells | not applicable | 0 moved, 0 resized, 42 buffers added, 94 nets rerouted (E3) | not applicable |
-| No function change | proved equal to the frozen RTL | equiv and rtl pass (S7) | equiv, rtl and frozen pass (E3); eqcheck of the ECO netlist passes | equiv and rtl pass (L3); the flow's two equivalence proofs pass on L3's placed netlist |
+| No function change | proved equal to the frozen RTL | equiv and rtl pass (S7) | equiv, rtl and frozen pass (E3); eqcheck of the ECO netlist passes | equiv and rtl pass (L5); the flow's two equivalence proofs pass on L5's placed netlist |
 | Placed timing, func setup WNS, slow corner | at least -0.43 ns (5% of the period) | 0.00 ns (worst slack +0.16 ns), timing-driven placement (P2, 1e086e1) | as the base | not read |
-| Rectified throughput | 57.6 Mpixel/s per stream | 57.6 (bench `test=workload`, S7) | 57.6 (E3) | 57.6 (L3) |
-| Kalman update latency | at most 24 cycles | 22 (S7) | 22 (E3) | 22 (L3) |
-| Static IR drop | 3% per rail | 0.057% (0.68 mV), fed along the TopMetal1 straps (S7) | 0.057% (0.68 mV) (E3) | 0.052% (VDD), 0.057% (VSS) (L3) |
-| Hold buffers | under 10% of cell area | 0.89% (1,230 cells), own clock check on S7 | 0.89% (1,235 cells), own clock check on E3 | 0.79% (1,053 cells), own clock check on L3 |
-| Clock skew among core registers | under 150 ps | 104 ps on clk, 24 ps on pclk (S7) | 104 ps, 24 ps (E3) | **162 ps on clk, over the target** (L3), 151 ps at best in the trials of L4; 51 ps on pclk (L3) |
-| Scan chains | eight, flushed | eight chains, 12,587 flops, all shift their pattern (S7) | the same (E3) | eight chains, 12,593 flops, all shift their pattern (L3) |
-| DRC (main rules), LVS, antennas, routing | clean | 0 markers, pass, pass, 0 violations (S7) | 0 markers, pass, pass, 0 violations (E3) | 0 markers, pass, pass, 0 violations (L3) |
-| Standard cells | 85,635 planned from the units' synthesis at FRAC_BITS 10, set by the coordinate path's operand widths, the filter's 40-bit covariance and the settings crossing (requirements' estimate about 32,000) | 88,313 without buffers and ties, flat synthesis (S7; units c4d872f) | the base's netlist and 42 buffers | 82,814 without buffers and ties (L3) |
-| Outline | about 1.6:1, 52% starting utilization; die at most 5,770,000 um2 | 3,024.96 x 1,905.12 um die (5,762,912 um2), 3,004.8 x 1,882.4 um core, 1.596:1, 55.0% of the core (S7) | the same outline, 55.0% (E3) | the base's die and core (L3) |
-| Power on the workload | no limit; the derivative at most 60 mW | 84.1 mW, typical corner (S7), by unit in the integration notes (W1, 4242c3b on the S7 layout) | 84.1 mW (E3) | 52.39 mW, typical corner (L3), by unit in `runs/power_by_unit_lp.csv` |
-| Bench coverage | 90% of lines and branches | 97.1% and 97.1% (S7) | 97.1% and 97.1% (E3) | 97.1% and 96.9% (L3) |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (R3, with the gate checks); seed 2 26 of 30, 18 of 20 (M2, bench of aad30be on the S7 netlists) | 27 of 30, 20 of 20 (R3) | 27 of 30, 20 of 20 (L3); seed 2 26 of 30, 16 of 20 (L3's seed-2 run) |
+| Rectified throughput | 57.6 Mpixel/s per stream | 57.6 (bench `test=workload`, S7) | 57.6 (E3) | 57.6 (L5) |
+| Kalman update latency | at most 24 cycles | 22 (S7) | 22 (E3) | 22 (L5) |
+| Static IR drop | 3% per rail | 0.057% (0.68 mV), fed along the TopMetal1 straps (S7) | 0.057% (0.68 mV) (E3) | 0.052% (VDD), 0.057% (VSS) (L5) |
+| Hold buffers | under 10% of cell area | 0.89% (1,230 cells), own clock check on S7 | 0.89% (1,235 cells), own clock check on E3 | 0.79% (1,053 cells), own clock check on L5 |
+| Clock skew among core registers | under 150 ps | 104 ps on clk, 24 ps on pclk (S7) | 104 ps, 24 ps (E3) | 128 ps on clk with the clock skew stage (L5; 162 ps on L3 without it), 51 ps on pclk (L5) |
+| Scan chains | eight, flushed | eight chains, 12,587 flops, all shift their pattern (S7) | the same (E3) | eight chains, 12,593 flops, all shift their pattern (L5) |
+| DRC (main rules), LVS, antennas, routing | clean | 0 markers, pass, pass, 0 violations (S7) | 0 markers, pass, pass, 0 violations (E3) | 0 markers, pass, pass, 0 violations (L5) |
+| Standard cells | 85,635 planned from the units' synthesis at FRAC_BITS 10, set by the coordinate path's operand widths, the filter's 40-bit covariance and the settings crossing (requirements' estimate about 32,000) | 88,313 without buffers and ties, flat synthesis (S7; units c4d872f) | the base's netlist and 42 buffers | 82,814 without buffers and ties (L5) |
+| Outline | about 1.6:1, 52% starting utilization; die at most 5,770,000 um2 | 3,024.96 x 1,905.12 um die (5,762,912 um2), 3,004.8 x 1,882.4 um core, 1.596:1, 55.0% of the core (S7) | the same outline, 55.0% (E3) | the base's die and core (L5) |
+| Power on the workload | no limit; the derivative at most 60 mW | 84.1 mW, typical corner (S7), by unit in the integration notes (W1, 4242c3b on the S7 layout) | 84.1 mW (E3) | 52.46 mW, typical corner (L5), by unit in `runs/power_by_unit_lp.csv` |
+| Bench coverage | 90% of lines and branches | 97.1% and 97.1% (S7) | 97.1% and 97.1% (E3) | 97.1% and 96.9% (L5) |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (R3, with the gate checks); seed 2 26 of 30, 18 of 20 (M2, bench of aad30be on the S7 netlists) | 27 of 30, 20 of 20 (R3) | 27 of 30, 20 of 20 (L5); seed 2 26 of 30, 16 of 20 (L3's seed-2 run, same RTL) |
 | Kit's extra DRC rules | clean | open: 91 of 272 rules clean, 181 without a result after 3 to 5.5 hours (D1 on R1's GDS, D2 on R3's) | open: as the base (D1, D2) | not run |
 
 ## Building
@@ -186,7 +188,7 @@ sign-off command times the whole layout flat.
 
 ## Open items and weaknesses
 
-`signoff/pending` lists the extra DRC rules of D1, which have no result yet, and the derivative's clock skew (162 ps against 150 ps), a miss of the project's own clock check. These are known to be open:
+`signoff/pending` lists the extra DRC rules of D1, which have no result yet. These are known to be open:
 
 - The design is 2.75 times the requirements' estimate of 32,000 cells. The plan (section
   Sizes and floorplan) sizes it at 85,635 from its units' synthesis: the coordinate path
@@ -249,17 +251,12 @@ sign-off command times the whole layout flat.
 
 The low-power derivative has these open:
 
-- The project's clock check fails on its layout: the `clk` registers arrive 162 ps apart
-  (L3) against the plan's 150 ps, and 151 to 202 ps in fourteen trials of other tree and
-  repair settings (L4). The large gated and free trees spread by about 100 to 140 ps
-  each, and the small gated branches up to 90 ps apart in their means. On L3 the figure
-  is decided by one branch: all but 125 of the 11,106 registers lie within 150 ps, and
-  120 of those 125 are behind the snapshot gate, which takes its clock one tree stage
-  below its siblings. Resizing that branch's buffers made it later in three hand
-  trials, and no free `clk` net near the gate is driven at the level between; a tap
-  built for it at that level is planned and not written. Until the check passes, the derivative
-  is not released.
-- Its hold slack at the fast corner is +24 ps (L3), less than the base's +36 ps.
+- Its `clk` skew of 128 ps (L5) is reached by a clock skew stage after routing that
+  names one gate and one net of the tree builder's (`LP_SKEW_RETAP` in
+  `flow/lp/config.mk`). The builder's names repeat at the flow's fixed thread count, and
+  the stage stops if the net is gone, but a change to the netlist or tree settings may
+  need a new tap named there. The tree builder alone gave 151 ps at best (L4).
+- Its hold slack at the fast corner is +20 ps (a reset removal in the shift mode) and +24 ps for data (L5), less than the base's +36 ps.
 - The `settings_clear` gate enable in the settings crossing can rise without a clock
   edge if `presetn` is asserted again within two `pclk` edges of its release. The plan
   reasons that harmless; no test covers it.
