@@ -210,9 +210,10 @@ Low-power derivative
 
 The low-power derivative (Sumbawa-RECT plan, section Low-power derivative) was held
 against the base's bench, flow and sign-off before any run, which gave LP-1 to LP-5.
-The covers below name the runs that have been made. The release run R4 gave the
-derivative SIGNOFF PASS with ``--release`` and was stopped before its clock check, which
-fails on the same layout (L3).
+The covers below name the runs that have been made. The release run R5 (e0bde88) gave
+the derivative SIGNOFF PASS with ``--release`` on the layout of L5, whose clock check
+passes (128 ps), and the base and ECO revision theirs with their released DEFs; its
+derivative part was run again by hand in the same clone after the disk filled.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +272,8 @@ fails on the same layout (L3).
        in the tree, kept md5 014fdc98. ``make signoff`` now builds all three
        configurations. Its first run from a clean checkout (R4, ad27452) gave both
        released final DEFs byte for byte (014fdc98 and c92e8d64), and SIGNOFF PASS with
-       ``--release`` on the base, the ECO revision and the derivative.
+       ``--release`` on the base, the ECO revision and the derivative; R5 (e0bde88) did so
+       again with the derivative's layout of L5.
    * - LP-5
      - medium
      - Synthesis that infers clock gates picks the cheapest cell, sg13g2_lgcp_1, which

@@ -396,6 +396,17 @@ from the sign-off command with extracted parasitics. Runs were made from 22 to 2
      - 82,814
      - 1.642 mm2 (sign-off)
      - ``l5_derivative_clock_skew.rst``
+   * - R5
+     - e0bde88
+     - release run of all three configurations from a clean checkout; SIGNOFF PASS with ``--release`` on the base, the ECO revision and the derivative, the three final DEFs byte-equal to S7, E3 and L5; the project's checks and the hand-off views pass; the derivative's run, its checks and the hand-off views run again by hand in the same clone after the disk filled
+     - +0.534, +0.548, +0.862 (sign-off)
+     - 0
+     - +0.036, +0.041, +0.020 (sign-off, fast)
+     - not read
+     - 0 markers (sign-off)
+     - 88,313 (base), 82,814 (derivative)
+     - as S7, E3 and L5
+     - ``r5_release_run.rst``
 
 Every row has every column. "not run" marks a stage that the run did not reach or a
 figure that its script does not produce, and "not recorded" a figure that the run had

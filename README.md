@@ -24,6 +24,18 @@ antenna diodes). The other units are the pass-through, frame timers, output stag
 reset synchronizers and clock gates. `make picture` draws it with KLayout from the final
 DEF, or from the DEF named by `PICTURE_DEF`.
 
+**Release 1.1 (commit e0bde88, run R5).** The base, the ECO revision and the low-power
+derivative gave SIGNOFF PASS from the sign-off command with `--release` on a clean clone
+of e0bde88 with an empty home folder and an empty build folder, each compared with its
+record, and their three final DEFs are those of S7 (014fdc98...), E3 (c92e8d64...) and
+L5 (116817a4...) byte for byte. The project's checks passed on all three layouts, and
+the hand-off views of the base and the ECO revision were built and checked. The
+machine's disk filled during the derivative's sign-off run, so that run, the
+derivative's checks and the hand-off views were run again by hand in the same clone with
+the commands that `make signoff` runs for them; R5 is a release run in two parts, not
+one make call (`runs/r5_release_run.rst`). The commits after e0bde88 change only run
+records and documents. The derivative's hand-off views follow in a later release.
+
 **Signed off, release 1.0.1 (commit e039c20).** Both revisions are signed off at that
 commit. Run R3, `make signoff` on a clean clone of e039c20 with an empty home folder and
 an empty build folder, built the base and the ECO revision from the RTL to GDS in one
