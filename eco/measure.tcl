@@ -144,14 +144,14 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -e
     set start_clock [get_property $path_end startpoint_clock]
     set end_name [get_full_name $end_pin]
     set start_name [get_full_name $start_pin]
-    if {[get_property $end_pin is_port] || [get_property $start_pin is_port]} {
+    if {![get_property $end_pin is_port] && [get_property $end_pin lib_pin_name] eq "RESET_B"} {
+        set class reset_removal
+    } elseif {[get_property $end_pin is_port] || [get_property $start_pin is_port]} {
         set class port_register
     } elseif {[string match RM_IHPSG13_* [get_property [get_property $end_pin instance] ref_name]]} {
         set class sram_input
     } elseif {[get_property $end_pin lib_pin_name] eq "SCD"} {
         set class scan_path
-    } elseif {[get_property $end_pin lib_pin_name] eq "RESET_B"} {
-        set class reset_removal
     } elseif {$start_clock ne "" && $end_clock ne "" && [get_name $start_clock] ne [get_name $end_clock]} {
         set class crossing
     } else {

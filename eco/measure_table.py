@@ -32,7 +32,19 @@ def read_report(path):
     return figures
 
 
-def main(folder):
+def unmet(rows):
+    """Rows with a negative setup or hold slack, or a net over the slew limit."""
+    misses = []
+    for mode, corner, figures in rows:
+        for key in ("setup_wns", "hold_wns"):
+            if figures[key] < 0.0:
+                misses.append(f"{mode} {corner} {key} {figures[key]:.4f}")
+        if figures["slew_nets_over"] > 0:
+            misses.append(f"{mode} {corner} slew_nets_over {int(figures['slew_nets_over'])}")
+    return misses
+
+
+def main(folder, require_met):
     folder = pathlib.Path(folder)
     rows = []
     for mode in ("func", "shift"):
@@ -50,14 +62,26 @@ def main(folder):
     print()
     print("slew nets over the limit by class (func, slow): "
           + ", ".join(f"{name} {rows[0][2]['slew_class'][name]}" for name in SLEW_CLASSES))
-    fast = rows[2][2]
-    print(f"hold endpoints by class (func, fast), short / within {fast['hold_window']:.3f} ns: "
-          + ", ".join(f"{name} {fast['hold_class'][name][0]}/{fast['hold_class'][name][1]}" for name in HOLD_CLASSES))
+    for mode, figures in (("func", rows[2][2]), ("shift", rows[5][2])):
+        print(f"hold endpoints by class ({mode}, fast), short / within {figures['hold_window']:.3f} ns: "
+              + ", ".join(f"{name} {figures['hold_class'][name][0]}/{figures['hold_class'][name][1]}"
+                          for name in HOLD_CLASSES))
+    if require_met:
+        misses = unmet(rows)
+        if misses:
+            print()
+            for miss in misses:
+                print(f"FAIL: {miss}")
+            return 1
+        print()
+        print("PASS: no negative setup or hold slack and no net over the slew limit in either mode at any corner")
+    return 0
 
 
 if __name__ == "__main__":
+    arguments = [argument for argument in sys.argv[1:] if argument != "--require-met"]
     try:
-        main(sys.argv[1])
-    except (OSError, ValueError) as error:
+        sys.exit(main(arguments[0], "--require-met" in sys.argv[1:]))
+    except (OSError, ValueError, IndexError) as error:
         print(f"FAIL: {error}")
         sys.exit(1)
