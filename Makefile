@@ -24,7 +24,7 @@ include scripts/power.mk
 # build folder (hand-off views, power and unit tables, run records), are the
 # base's alone.
 LP_STAGES := synth place cts route final
-LP_REFUSED := ci clean drc-extra signoff signoff-record unit-sizes mutant-proofs power-by-unit handoff handoff-% eco eco-%
+LP_REFUSED := ci clean drc-extra signoff signoff-record unit-sizes mutant-proofs power-by-unit handoff handoff-%
 
 LP_SIGNOFF_CONFIG := signoff/sumbawa_rect_lp.toml
 
@@ -39,6 +39,16 @@ endif
 .PHONY: $(addprefix lp-,$(LP_STAGES))
 
 $(addprefix lp-,$(LP_STAGES)): lp-%:
+	$(MAKE) FLOW_VARIANT=lp $*
+
+# B STEPPING OF THE DERIVATIVE
+# make lp-eco repairs the derivative's released routed database for the ECO
+# limits into the flow variant lp_eco (eco/eco.mk says how).
+LP_ECO_TARGETS := eco eco-measure-base eco-measure eco-repair eco-finish eco-eqcheck eco-checks
+
+.PHONY: $(addprefix lp-,$(LP_ECO_TARGETS))
+
+$(addprefix lp-,$(LP_ECO_TARGETS)): lp-%:
 	$(MAKE) FLOW_VARIANT=lp $*
 
 # The derivative's whole sign-off run and the project's checks on its layout:

@@ -1643,3 +1643,169 @@ first. The derivative's flow therefore ends detailed routing with a clock skew s
 clocks its siblings, and every ``clk`` leaf that ends more than 130 ps before the latest
 register gets a buffer behind its driver (34 on this layout). The skew came to 128 ps
 (run L5), under the 150 ps target.
+
+
+B stepping of the derivative (release 1.2)
+==========================================
+
+The aging guard band of the B stepping applies to the derivative as to the base, so the
+derivative ships in both steppings. Its B stepping, ``sumbawa_rect_lp_eco``, is a hold
+and slew repair of the derivative's routed database as released in 1.1 (run L5, final
+DEF md5 116817a4...), at the limits of the base's ECO revision: 60 ps of hold
+uncertainty and a 1.0 ns transition limit. The power goal of 60 mW stays. It is a metal
+and placement change of the A stepping's masks, so the stage starts only from that DEF
+and stops on any other.
+
+Frozen and allowed
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - B stepping
+   * - Clock tree
+     - Frozen: the 16 clock gates, the tree builder's buffers and the clock skew stage's
+       35 buffers. Every net of type clock (2,626 on L5) and its driver are held.
+   * - SRAMs, pins, ports, outline, grid
+     - Frozen as routed in the derivative.
+   * - Standard cells
+     - Buffers may be added and cells resized or moved. At most 4% of the derivative's
+       103,362 standard cells (4,134) may move.
+   * - Function
+     - No change. The derivative's RTL is proved against its synthesized netlist by the
+       flow, and that netlist against the B stepping's netlist with registers paired and
+       ``scan_en`` at 0. Shift mode is covered by the scan shift simulation on the B
+       stepping's layout.
+
+The constraints are the base's with the ECO revision's patches of ``eco/`` applied, the
+same files as for the base's ECO revision.
+
+Starting point
+--------------
+
+We timed L5's final database at the B stepping's limits in both modes at the three
+corners, one mode and one corner a session, with the extraction scaled as sign-off scales
+it (``make lp-eco-measure-base``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 14 16 16 16
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Nets over 1.0 ns
+     - Hold ends short
+     - Hold ends within 30 ps
+   * - func
+     - slow
+     - 0.883
+     - 0.097
+     - 4
+     - 0
+     - 0
+   * - func
+     - typ
+     - 2.830
+     - 0.026
+     - 0
+     - 0
+     - 2
+   * - func
+     - fast
+     - 3.328
+     - -0.011
+     - 0
+     - 3
+     - 12
+   * - shift
+     - slow
+     - 6.820
+     - 0.064
+     - 4
+     - 0
+     - 0
+   * - shift
+     - typ
+     - 7.598
+     - 0.026
+     - 0
+     - 0
+     - 4
+   * - shift
+     - fast
+     - 8.022
+     - -0.011
+     - 0
+     - 3
+     - 14
+
+The violators fall into three classes:
+
+* SRAM data inputs, both modes, fast corner. Three pins of the feature store's second
+  bank (``A_DIN[12]``, ``[22]`` and ``[31]``) miss by up to 11 ps, and 12 more data pins of
+  the feature store and the line buffers lie within 30 ps. At 40 ps of uncertainty the
+  worst of them was +24 ps in sign-off (L5), which gives about +4 ps at 60 ps, so our
+  own session reads these pins about 15 ps lower than sign-off does.
+* Reset removal, shift mode only, fast corner. ``rst_n`` reaches the first and second
+  stage of the core reset synchronizer ``u_reset_core`` with +2.5 and +3.3 ps of removal
+  slack. The functional constraints make ``rst_n`` a false path for hold, so a repair
+  that reads them alone does not see these two ends.
+* Slew, both modes, slow corner. Four nets exceed 1.0 ns: two long record nets into the
+  filter (``u_ekf.record[20]`` at 1.068 ns and ``[21]`` at 1.025 ns) and two short nets into
+  the filter's operand registers (1.011 and 1.008 ns).
+
+Setup keeps 0.88 ns, so setup is not at risk from the repair.
+
+Repair by class
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Class
+     - Repair at its cause
+     - Expected
+   * - SRAM data inputs
+     - A hold buffer on each data net at the SRAM pin, behind the writer register's
+       fanout, up to a 30 ps margin over the 60 ps uncertainty
+     - 15 ends, 15 to 30 buffers (one to two each)
+   * - Reset removal
+     - A hold buffer on the ``rst_n`` branch that feeds only the two synchronizer stages,
+       at their side. In functional mode ``rst_n`` has 8.68 ns of recovery budget and over
+       8 ns to spare.
+     - 1 to 2 buffers
+   * - Slew
+     - Split the net with a buffer near its far loads, or size up the driver, to 10% under
+       the limit to allow for the new wires
+     - 15 to 20 nets
+   * - Clock nets
+     - None. No buffer is placed on a clock net and no clock cell is resized.
+     - 0
+
+About 35 to 50 cells are expected. The base's ECO revision added 42 cells and its power
+stayed at 84.05 mW, so the B stepping's power should stay within 0.1 mW of L5's
+52.46 mW, well under the 60 mW goal. Setup loses at most a few ps on the repaired nets.
+
+The repair session reads both modes' constraints at once, each at the slow and fast
+corner (four scenes), so that the removal ends in shift mode take part in the hold
+repair. Cells of the derivative are locked while the new cells are placed, so that only
+new cells move. After the finishing steps the B stepping's layout is timed again as the
+starting point was, and the stage fails unless no setup or hold slack is negative and no
+net is over the slew limit in either mode at any corner.
+
+Release run
+-----------
+
+A release run builds and signs off four configurations, runs the project's checks on
+four layouts and builds four sets of hand-off views. In series that took about 4 h 30 min
+on a clean checkout (three configurations took 3 h 00 min). One sign-off run keeps about
+five cores busy on average (R5) and peaks at 15.5 GB in one process, so the release run
+overlaps what fits: each configuration's hand-off views are built beside the next sign-off
+run at a low thread count, and the views are checked once the sign-off runs that they
+are compared with have ended. The run checks its free disk space before it starts, and
+its record gives its start, end, peak memory and disk use.

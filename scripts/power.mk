@@ -1,7 +1,7 @@
 # POWER BY UNIT
 # Sign-off's power figure of a final layout, split by group, unit and clock
-# domain. POWER_LAYOUT picks the layout, base or lp (the low-power
-# derivative). The rule reads the final DEF and, from the sign-off run of that
+# domain. POWER_LAYOUT picks the layout, base, lp (the low-power derivative)
+# or lp_eco (its B stepping). The rule reads the final DEF and, from the sign-off run of that
 # layout, the typical corner's parasitics, the workload's activity and the
 # SRAM views that the power step read. make fails if the inputs are missing,
 # if the DEF is not the one the sign-off run read, if a pin is left without
@@ -10,7 +10,14 @@
 PYTHON ?= python3
 POWER_LAYOUT ?= base
 
-ifeq ($(POWER_LAYOUT),lp)
+ifeq ($(POWER_LAYOUT),lp_eco)
+POWER_RESULTS ?= build/lp/flow/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/lp_eco
+POWER_SIGNOFF ?= build/signoff/lp_eco/full
+POWER_DESIGN ?= rtl/lp/sumbawa_rect.sv
+POWER_BUILD ?= build/power_lp_eco
+POWER_CSV ?= runs/power_by_unit_lp_eco.csv
+POWER_TITLE ?= B stepping of the low-power layout (sumbawa_rect_lp_eco)
+else ifeq ($(POWER_LAYOUT),lp)
 POWER_RESULTS ?= build/lp/flow/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/lp
 POWER_SIGNOFF ?= build/signoff/lp/full
 POWER_DESIGN ?= rtl/lp/sumbawa_rect.sv
@@ -45,7 +52,7 @@ POWER_SESSION := openroad -exit -no_init -no_splash -threads 1
 .PHONY: power-by-unit power-compare
 
 power-by-unit:
-	@case "$(POWER_LAYOUT)" in base|lp) ;; *) echo "FAIL: POWER_LAYOUT is base or lp, not $(POWER_LAYOUT)"; exit 1;; esac
+	@case "$(POWER_LAYOUT)" in base|lp|lp_eco) ;; *) echo "FAIL: POWER_LAYOUT is base, lp or lp_eco, not $(POWER_LAYOUT)"; exit 1;; esac
 	@for file in $(POWER_DEF) $(POWER_LEFS) $(POWER_LIBS) $(POWER_SPEF) $(POWER_ACTIVITY) $(POWER_REFERENCE) \
 	  $(POWER_CLOCKS) $(POWER_DESIGN); do test -f $$file || { echo "FAIL: no file $$file"; exit 1; }; done
 	rm -rf $(POWER_BUILD) && mkdir -p $(POWER_BUILD)
