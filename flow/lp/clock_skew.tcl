@@ -11,7 +11,8 @@
 # Tree options, the routed repair by skew alone and resizing the snapshot
 # branch each left 151 ps or more. This stage edits the tree by rule:
 #   1. each gate named in LP_SKEW_RETAP gets a new buffer of its own beside
-#      it, fed from the named clock net, in place of its present tap;
+#      it, fed from the net that clocks its sibling gates, in place of its
+#      present tap;
 #   2. each clk leaf net whose registers all arrive more than LP_SKEW_WINDOW
 #      before the latest register (the re-tapped branches left out) gets a
 #      buffer of LP_SKEW_DELAY_CELL behind its driver, which delays them.
@@ -52,11 +53,13 @@ proc skew_is_buffer { master } {
 
 # Register clock pins of clk, grouped by leaf net, with the gate above each
 # leaf, walked from the port through buffers and clock gates. Returns a dict
-# net -> {gate count earliest latest}.
+# net -> {gate count earliest latest}. The clock net of every gate on the way
+# is kept in ::skew_gate_nets.
 proc skew_leaves {} {
   set block [ord::get_db_block]
   unset_timing_derate
   set leaves [dict create]
+  set ::skew_gate_nets [dict create]
   set pending [list [list [[$block findBTerm clk] getNet] root]]
   set visited [dict create]
   while { [llength $pending] > 0 } {
@@ -76,6 +79,7 @@ proc skew_leaves {} {
       if { [$master isBlock] } {
         continue
       } elseif { [$master findMTerm GCLK] ne "NULL" && $pin eq "CLK" } {
+        dict set ::skew_gate_nets [$inst getName] [$net getName]
         lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName]]
       } elseif { [skew_is_buffer $master] } {
         set output [$inst findITerm X]
@@ -126,14 +130,52 @@ skew_extract
 set leaves [skew_leaves]
 skew_figures before $leaves
 
-# Gates to re-tap: instance, source net and buffer cell, three words each.
+# Gates to re-tap: instance and buffer cell, two words each. The new tap is
+# the one net that clocks the gate's siblings, the other clk gates in the
+# module around the gate's own wrapper (u_settings_sync for the snapshot
+# gate). The walk starts at the clk port, so a gate of that module on pclk is
+# no sibling. A sibling on the gate's own net shares its late tap and is left
+# out, as the statistics gate of the settings crossing is.
 set retap_gates [dict create]
-foreach {gate_name source_name cell} $::env(LP_SKEW_RETAP) {
+foreach {gate_name cell} $::env(LP_SKEW_RETAP) {
   if { [$skew_block findInst $gate_name] eq "NULL" } {
     error "clock skew stage: no gate $gate_name"
   }
-  if { [$skew_block findNet $source_name] eq "NULL" } {
-    error "clock skew stage: no clock net $source_name"
+  if { ![dict exists $::skew_gate_nets $gate_name] } {
+    error "clock skew stage: $gate_name is no clock gate of the clk tree"
+  }
+  set levels [split $gate_name .]
+  if { [llength $levels] < 3 } {
+    error "clock skew stage: $gate_name has no module around its wrapper"
+  }
+  set scope "[join [lrange $levels 0 end-2] .]."
+  set own_net [dict get $::skew_gate_nets $gate_name]
+  set sibling_nets [dict create]
+  set alongside {}
+  dict for {other net_name} $::skew_gate_nets {
+    if { $other eq $gate_name || [string first $scope $other] != 0 } {
+      continue
+    }
+    if { $net_name eq $own_net } {
+      lappend alongside $other
+    } else {
+      dict lappend sibling_nets $net_name $other
+    }
+  }
+  if { [dict size $sibling_nets] == 0 } {
+    error "clock skew stage: no sibling clk gates of $gate_name in $scope* off its own net $own_net"
+  }
+  if { [dict size $sibling_nets] > 1 } {
+    set found {}
+    dict for {net_name gates} $sibling_nets {
+      lappend found "$net_name ([join $gates {, }])"
+    }
+    error "clock skew stage: the siblings of $gate_name share no one clock net: [join $found {; }]"
+  }
+  set source_name [lindex [dict keys $sibling_nets] 0]
+  skew_say "tap of $gate_name is $source_name, the clock net of [join [dict get $sibling_nets $source_name] {, }]"
+  if { [llength $alongside] > 0 } {
+    skew_say "  left on its own net $own_net: [join $alongside {, }]"
   }
   dict set retap_gates $gate_name [list $source_name $cell]
 }

@@ -28,12 +28,13 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max
 # CLOCK SKEW STAGE
 # After detailed routing and the routed evening-out of the tree, the stage of
 # clock_skew.tcl moves the snapshot gate of the settings crossing to a tap of
-# its own on the net that clocks its sibling gates, and delays the leaves
-# that arrive more than the window before the latest register. The net name
-# is the tree builder's, which repeats at a fixed thread count; the stage
-# stops if it is gone.
+# its own, and delays the leaves that arrive more than the window before the
+# latest register. LP_SKEW_RETAP names each gate and the buffer cell of its
+# tap. The stage takes the tap from the tree, as the net that clocks the
+# other clk gates of the crossing (those on the gate's own net aside), and
+# stops if they share no one net or there are none.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/lp/route.tcl
 export LP_SKEW_SCRIPT = $(FLOW_DIR)/lp/clock_skew.tcl
-export LP_SKEW_RETAP = u_settings_sync.u_clock_gate_snapshot.u_cell clknet_leaf_3_clk sg13g2_buf_4
+export LP_SKEW_RETAP = u_settings_sync.u_clock_gate_snapshot.u_cell sg13g2_buf_4
 export LP_SKEW_WINDOW = 0.130
 export LP_SKEW_DELAY_CELL = sg13g2_buf_2
