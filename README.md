@@ -263,11 +263,20 @@ sign-off command times the whole layout flat.
 
 The low-power derivative has these open:
 
-- Its `clk` skew of 128 ps (L5) is reached by a clock skew stage after routing that
-  names one gate and one net of the tree builder's (`LP_SKEW_RETAP` in
-  `flow/lp/config.mk`). The builder's names repeat at the flow's fixed thread count, and
-  the stage stops if the net is gone, but a change to the netlist or tree settings may
-  need a new tap named there. The tree builder alone gave 151 ps at best (L4).
+- Its `clk` skew of 128 ps (L5, L8) is reached by a clock skew stage after routing. The
+  stage moves the settings crossing's snapshot gate to the net that clocks the
+  crossing's other `clk` gates, which it finds in the tree (`LP_SKEW_RETAP` in
+  `flow/lp/config.mk` names only the gate and the buffer cell). Gates on the snapshot
+  gate's own net are left out, and the stage stops if the others share no one net or
+  there are none. A change to the netlist or the tree settings can stop it there, also
+  where the tree puts the gate on its siblings' net and no move is needed. The tree
+  builder alone gave 151 ps at best (L4).
+- Sign-off's own clock skew figure reads 179 ps on L5, with no limit, where the project's
+  clock check reads 128 ps. Both take the same 11,106 `clk` register pins at the slow
+  corner, and neither carries the derates. Sign-off's own extraction adds 25 ps and its
+  12% more capacitance at the slow corner another 26 ps (L8,
+  `runs/l8_skew_tap_from_tree.rst`). Only the project's check holds the plan's 150 ps,
+  and it times the slow cells with nominal wires.
 - Its hold slack at the fast corner is +20 ps (a reset removal in the shift mode) and +24 ps for data (L5), less than the base's +36 ps.
 - The `settings_clear` gate enable in the settings crossing can rise without a clock
   edge if `presetn` is asserted again within two `pclk` edges of its release. The plan
