@@ -45,6 +45,62 @@ FLOW_SDC ?= $(ROOT_DIR)/constraints/func.sdc
 SYNTH_SDC ?= $(FLOW_SDC)
 SDC_HELPER_DIR := /opt/signoff
 
+# DERIVATIVE'S RTL
+# Each module that the derivative changes is the base's file with its patch
+# rtl/lp/NAME.patch applied, written to build/lp/rtl, where design_lp.json
+# lists it. The patch applies without fuzz, so a base edit within its three
+# lines of context stops make, and a base edit elsewhere is carried over.
+LP_RTL_DIR := $(ROOT_DIR)/build/lp/rtl
+LP_PATCHES := $(sort $(wildcard $(ROOT_DIR)/rtl/lp/*.patch))
+LP_RTL_FILES := $(patsubst $(ROOT_DIR)/rtl/lp/%.patch,$(LP_RTL_DIR)/%.sv,$(LP_PATCHES))
+
+.PHONY: lp-rtl lp-rtl-check lp-patches
+
+lp-rtl: $(LP_RTL_FILES)
+
+$(LP_RTL_DIR)/%.sv: $(ROOT_DIR)/rtl/%.sv $(ROOT_DIR)/rtl/lp/%.patch | lp-rtl-check
+	@mkdir -p $(@D) && rm -f $@ $@.md5 $@.base.md5
+	@patch --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- -o $@.new -i $(word 2,$^) $< \
+	  || { rm -f $@.new; echo "FAIL: rtl/lp/$*.patch does not apply to rtl/$*.sv"; exit 1; }
+	@chmod 444 $@.new && mv $@.new $@
+	@md5sum $< > $@.base.md5 && md5sum $@ > $@.md5
+
+# A copy edited by hand is newer than its sources, so make would build it as
+# it stands. The check stops make instead, before any copy is written.
+lp-rtl-check:
+	@for copy in $(LP_RTL_FILES); do \
+	  [ ! -e $$copy ] || md5sum --status -c $$copy.md5 2>/dev/null \
+	    || { echo "FAIL: $$copy differs from what its patch gave; make lp-patches writes the patch from it"; exit 1; }; \
+	done
+
+# The patches are written again from the copies that differ from what they
+# gave, each keeping its first line, which says what the change is for. A
+# base file that changed since its copy was written stops this, because the
+# new patch would take that change out of the derivative.
+lp-patches:
+	@for patch in $(LP_PATCHES); do \
+	  name=$$(basename $$patch .patch); copy=$(LP_RTL_DIR)/$$name.sv; \
+	  test -f $$copy.md5 || { echo "FAIL: no $$copy; make lp-rtl writes it"; exit 1; }; \
+	  md5sum --status -c $$copy.md5 2>/dev/null && continue; \
+	  md5sum --status -c $$copy.base.md5 \
+	    || { echo "FAIL: rtl/$$name.sv changed since $$copy was written; carry the edit over by hand"; exit 1; }; \
+	  { head -1 $$patch; echo; } > $$patch.new; \
+	  diff -u --label a/rtl/$$name.sv --label b/rtl/$$name.sv $(ROOT_DIR)/rtl/$$name.sv $$copy >> $$patch.new; \
+	  [ $$? -eq 1 ] || { rm -f $$patch.new; echo "FAIL: $$copy equals rtl/$$name.sv or cannot be read"; exit 1; }; \
+	  mv $$patch.new $$patch; \
+	  md5sum $$copy > $$copy.md5; \
+	  echo "wrote rtl/lp/$$name.patch"; \
+	done
+
+# Every target of the derivative that reads its RTL outside synthesis gets the
+# copies made first.
+ifeq ($(FLOW_VARIANT),lp)
+ifneq ($(LP_RTL_FILES),$(sort $(filter $(LP_RTL_DIR)/%,$(DESIGN_FILES))))
+$(error design_lp.json and the patches in rtl/lp name different modules)
+endif
+eqcheck fourstate-check signoff-function signoff-early: $(LP_RTL_FILES)
+endif
+
 # The build folder is a link; tools that refuse links get its real path.
 # The derivative's is set, not defaulted, so that the base's FLOW_BUILD, which
 # a base make exports to its recipes (make lp-final), cannot stand for it.

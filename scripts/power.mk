@@ -13,10 +13,11 @@ POWER_LAYOUT ?= base
 ifeq ($(POWER_LAYOUT),lp)
 POWER_RESULTS ?= build/lp/flow/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/lp
 POWER_SIGNOFF ?= build/signoff/lp/full
-POWER_DESIGN ?= rtl/lp/sumbawa_rect.sv
+POWER_DESIGN ?= $(LP_RTL_DIR)/sumbawa_rect.sv
 POWER_BUILD ?= build/power_lp
 POWER_CSV ?= runs/power_by_unit_lp.csv
 POWER_TITLE ?= low-power layout (sumbawa_rect_lp)
+power-by-unit: $(LP_RTL_DIR)/sumbawa_rect.sv
 else
 POWER_RESULTS ?= $(RESULTS)
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)/full
