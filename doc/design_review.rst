@@ -266,14 +266,17 @@ derivative part was run again by hand in the same clone after the disk filled.
      - A generate branch or parameter added to ``line_buffer`` for the derivative renames
        registers of the base. The base's final DEF then changes (md5 014fdc98...), and
        the ECO starts from a new database.
-     - No file that the base's synthesis reads changes. The derivative's changed modules
-       are files of their own, listed only in its design file.
+     - No file that the base's synthesis reads changes. Each module that the derivative
+       changes is the base's file with a patch of the derivative's applied into its
+       build folder, and only the derivative's design file lists the patched copies.
      - The base's final DEF, rebuilt twice with the derivative's files and flow variant
        in the tree, kept md5 014fdc98. ``make signoff`` now builds all three
        configurations. Its first run from a clean checkout (R4, ad27452) gave both
        released final DEFs byte for byte (014fdc98 and c92e8d64), and SIGNOFF PASS with
        ``--release`` on the base, the ECO revision and the derivative; R5 (e0bde88) did so
-       again with the derivative's layout of L5.
+       again with the derivative's layout of L5. With the patches (L6) make prints the
+       same commands for the base's targets, and the derivative's RTL, synthesized
+       netlist and final DEF (116817a4...) are L5's byte for byte.
    * - LP-5
      - medium
      - Synthesis that infers clock gates picks the cheapest cell, sg13g2_lgcp_1, which

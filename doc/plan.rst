@@ -1207,8 +1207,11 @@ the interface and the layout frame of the base and cuts the power on the workloa
 gating the clocks of registers that rarely load, reading only the line buffer banks that
 a pixel needs, and building a clock tree with fewer, fuller leaves. It is signed off with
 the sign-off configuration ``sumbawa_rect_lp``, which reads its own design file
-(``design_lp.json``). The modules that change are files of their own, listed only in
-that design file, so the base builds from exactly the files it was released from.
+(``design_lp.json``). Each module that changes is the base's file with a patch of the
+derivative's (``rtl/lp/NAME.patch``) applied without fuzz into the derivative's build
+folder, and only that design file lists the patched copies, so the base builds from
+exactly the files it was released from. A base edit within a patch's context lines
+stops the derivative's build, and one elsewhere is carried into it.
 
 Power target
 ------------

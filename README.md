@@ -33,8 +33,11 @@ the hand-off views of the base and the ECO revision were built and checked. The
 machine's disk filled during the derivative's sign-off run, so that run, the
 derivative's checks and the hand-off views were run again by hand in the same clone with
 the commands that `make signoff` runs for them; R5 is a release run in two parts, not
-one make call (`runs/r5_release_run.rst`). The commits after e0bde88 change only run
-records and documents. The derivative's hand-off views follow in a later release.
+one make call (`runs/r5_release_run.rst`). The commits after e0bde88 change run records
+and documents, add the locked limits of the derivative's B stepping, and keep the
+derivative's changed modules as patches of the base's files, which give the same RTL,
+synthesized netlist and final DEF (L6, `runs/l6_derivative_rtl_patches.rst`). The
+derivative's hand-off views follow in a later release.
 
 **Signed off, release 1.0.1 (commit e039c20).** Both revisions are signed off at that
 commit. Run R3, `make signoff` on a clean clone of e039c20 with an empty home folder and
@@ -77,16 +80,23 @@ has the measurement and the runs.
 A third configuration, `signoff/sumbawa_rect_lp.toml`, builds a low-power derivative of
 the base for release 1.1, with a power goal of 60 mW on the workload. It keeps the base's
 ports, modes, constraints, outline, pin and SRAM places and grid, and passes the same
-bench. Its RTL changes are files of their own under `rtl/lp/`, listed in
-`design_lp.json`, so the base and ECO revision build from exactly their released files.
-It adds 13 clock gates (the settings crossing, the APB settings image, the statistics
-counters and the coordinate generator's row-start registers), reads only the line buffer
-banks that a pixel needs, and builds its clock tree with leaves of up to eight sinks.
+bench. Each module that it changes is kept as a patch against the base's file in
+`rtl/lp/`. make applies the patches without fuzz to copies in `build/lp/rtl`, which
+`design_lp.json` lists, so the base and ECO revision build from exactly their released
+files. It adds 13 clock gates (the settings crossing, the APB settings image, the
+statistics counters and the coordinate generator's row-start registers), reads only the
+line buffer banks that a pixel needs, and builds its clock tree with leaves of up to
+eight sinks.
 `make lp-final` builds it into `build/lp/flow`, with the Liberty files that sign-off
 reads (its flow ends detailed routing with a clock skew stage of its own,
 `flow/lp/clock_skew.tcl`), `make lp-signoff` runs its whole sign-off and the project's checks, and
 `make signoff` does both after the two revisions. The plan's section Low-power derivative
 (release 1.1) specifies it.
+
+A base edit away from a patch's changed lines reaches the derivative, and one within
+three lines of them stops the derivative's build until the patch is mended. To change a
+module of the derivative, edit its copy in `build/lp/rtl`, which make leaves read-only,
+and run `make lp-patches`. make stops on a copy that was edited and not written back.
 
 ![Routed layout of the derivative, standard cells coloured by unit](doc/layout_lp.png)
 
@@ -160,6 +170,8 @@ never installs.
 | `make checks` | scan shift simulation, four-state simulation and clock figures |
 | `make eco` | the ECO revision on the base's routed database, with its measurements before and after |
 | `make signoff` | both revisions and the low-power derivative built, the whole release run of the sign-off command on each, one after another, the project's checks on all three layouts, and the hand-off views of the two revisions with their checks |
+| `make lp-rtl` | the derivative's changed modules, the base's files with the patches of `rtl/lp/` applied, in `build/lp/rtl`; every target of the derivative that reads its RTL makes them first, and a sign-off run of the derivative started by hand needs them |
+| `make lp-patches` | writes the patch of each copy in `build/lp/rtl` that was edited, against the base's file |
 | `make lp-final` | the low-power derivative to GDS, in `build/lp/flow` (`make lp-synth`, `lp-place`, `lp-cts` and `lp-route` stop earlier) |
 | `make lp-signoff` | the derivative alone: its whole release run of the sign-off command and `make lp-checks` |
 | `make lp-checks` | on the derivative: the clock gate check of its synthesized netlist, the flow's equivalence proofs, and the scan, four-state, clock gate and clock checks of its final layout |
@@ -177,7 +189,7 @@ elsewhere.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `sumbawa_rect` |
+| `rtl/` | SystemVerilog, one module per file, top `sumbawa_rect`; in `rtl/lp/` the derivative's patches |
 | `tb/` | self-checking top-level testbench (twelve runs, listed in `design.json`) |
 | `model/` | bit-exact Python reference models and their precision tests |
 | `tests/` | inputs and expected outputs the project generates, and the own checks' benches |
@@ -274,10 +286,12 @@ The low-power derivative has these open:
   reasons that harmless; no test covers it.
 - Of the feature store's statistics only the drop counter is gated; the record and write
   counters still run on the free clock.
-- The derivative's changed modules are whole copies of the base's under `rtl/lp/`, so a
-  later fix to one of those base modules must be made in both by hand. Its sign-off
-  configuration is a copy of the base's with its own design and files, and its flow
-  settings type the base's die and core figures.
+- A base edit to one of the eight modules that the derivative patches, if it lies away
+  from the patch's changed lines, is built into the derivative with no review of how
+  it meets the derivative's change. Only the derivative's own bench, proofs and
+  sign-off run judge it (run L6).
+- Its sign-off configuration is a copy of the base's with its own design and files, and
+  its flow settings type the base's die and core figures.
 - Two of each camera's four read-enable bits always take the same value; synthesis keeps
   them as six more flops than the base has.
 - Two survivors of the seed-2 mutant draw lie in its own fetch (`rd_addr_l` loading in
