@@ -1,22 +1,23 @@
 # POWER BY UNIT
 # Sign-off's power figure of a final layout, split by group, unit and clock
 # domain. POWER_LAYOUT picks the layout, base, lp (the low-power derivative)
-# or lp_eco (its B stepping). The rule reads the final DEF and, from the sign-off run of that
-# layout, the typical corner's parasitics, the workload's activity and the
-# SRAM views that the power step read. make fails if the inputs are missing,
-# if the DEF is not the one the sign-off run read, if a pin is left without
-# activity, or if the total is off sign-off's figure by more than
-# POWER_TOLERANCE_PCT.
+# or lp_eco (its B stepping). The rule reads the final DEF and, from the
+# sign-off run of that layout, the typical corner's parasitics, the workload's
+# activity and the SRAM views that the power step read. make fails if the
+# inputs are missing, if the DEF is not the one the sign-off run read, if a pin
+# is left without activity, or if the total is off sign-off's figure by more
+# than POWER_TOLERANCE_PCT.
 PYTHON ?= python3
 POWER_LAYOUT ?= base
 
 ifeq ($(POWER_LAYOUT),lp_eco)
 POWER_RESULTS ?= build/lp/flow/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/lp_eco
 POWER_SIGNOFF ?= build/signoff/lp_eco/full
-POWER_DESIGN ?= rtl/lp/sumbawa_rect.sv
+POWER_DESIGN ?= $(LP_RTL_DIR)/sumbawa_rect.sv
 POWER_BUILD ?= build/power_lp_eco
 POWER_CSV ?= runs/power_by_unit_lp_eco.csv
 POWER_TITLE ?= B stepping of the low-power layout (sumbawa_rect_lp_eco)
+power-by-unit: $(LP_RTL_DIR)/sumbawa_rect.sv
 else ifeq ($(POWER_LAYOUT),lp)
 POWER_RESULTS ?= build/lp/flow/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/lp
 POWER_SIGNOFF ?= build/signoff/lp/full
