@@ -27,6 +27,7 @@ LP_STAGES := synth place cts route final
 LP_REFUSED := ci clean drc-extra signoff signoff-record unit-sizes mutant-proofs power-by-unit handoff handoff-%
 
 LP_SIGNOFF_CONFIG := signoff/sumbawa_rect_lp.toml
+LP_ECO_SIGNOFF_CONFIG := signoff/sumbawa_rect_lp_eco.toml
 
 ifeq ($(FLOW_VARIANT),lp)
 SIGNOFF_CONFIG := $(LP_SIGNOFF_CONFIG)
@@ -74,6 +75,22 @@ lp-checks:
 	$(MAKE) --no-print-directory FLOW_VARIANT=lp eqcheck || status=1; \
 	$(MAKE) --no-print-directory FLOW_VARIANT=lp checks SCAN_STAGE=6_final || status=1; \
 	exit $$status
+
+# B STEPPING'S POWER BY UNIT
+# The power split of the derivative and of its B stepping, each from its own
+# sign-off run, side by side. The tables stay in the build folder.
+LP_POWER_SIGNOFF ?= build/signoff/lp/full
+LP_ECO_POWER_SIGNOFF ?= build/signoff/lp_eco/full
+
+.PHONY: lp-eco-power
+
+lp-eco-power:
+	$(MAKE) --no-print-directory power-by-unit POWER_LAYOUT=lp POWER_SIGNOFF=$(LP_POWER_SIGNOFF) \
+	  POWER_CSV=build/power_lp/table.csv
+	$(MAKE) --no-print-directory power-by-unit POWER_LAYOUT=lp_eco POWER_SIGNOFF=$(LP_ECO_POWER_SIGNOFF) \
+	  POWER_CSV=build/power_lp_eco/table.csv
+	$(MAKE) --no-print-directory power-compare POWER_BEFORE=build/power_lp POWER_AFTER=build/power_lp_eco \
+	  POWER_COMPARE=build/power_compare_lp_eco
 
 .PHONY: all ci eco-validate drc-extra signoff-record model-test signoff-lock signoff-function signoff-early signoff placed-timing picture unit-sizes clean
 
@@ -146,25 +163,72 @@ $(UNIT_BUILD)/%/cells.txt: $(DESIGN_FILES) constraints/units.sdc tools/synth.tcl
 	  > $(@D)/unit_cells.log 2>&1 || { tail -20 $(@D)/unit_cells.log; exit 1; }
 
 # SIGN-OFF
-# The base, the ECO revision and the low-power derivative, each with the whole
-# release run on its final layout and the project's own checks on the same
-# layout, one sign-off run after another (two at once do not fit in memory at
-# this size), then the hand-off views of the base and the ECO revision and
-# their check against the sign-off runs. make fails if any of them does. The
-# record of figures that a release compares with is written by signoff-record,
-# in a run of its own.
+# The release run: the base, its ECO revision, the low-power derivative and
+# its B stepping, each with the whole release run of the sign-off command on
+# its final layout and the project's checks on that layout, and the hand-off
+# views of all four with their checks. make fails if any of them does.
+# The sign-off runs go one after another, because one run reaches 15.5 GB in a
+# single process and near 29 GB in all. The project's checks and the hand-off
+# views need only the layouts, so they are made beside the sign-off runs at a
+# lower priority, and the views are checked against the runs once these have
+# ended. The run does not start with less than SIGNOFF_FREE_GB of free disk
+# space, and it writes its times, peak memory and disk use to RELEASE_DIR.
+# The record of figures that a release compares with is written by
+# signoff-record, in a run of its own.
 SIGNOFF_RUN_ARGS ?= --release
+SIGNOFF_FREE_GB := 40
+RELEASE_DIR := build/release
+PEAK_RSS = /usr/bin/time -a -o $(RELEASE_DIR)/peak_rss.txt -f "$(1) %M kB %e s"
 
-signoff: final eco lp-final
+.PHONY: release-space release-side release-figures
+
+release-space:
+	@mkdir -p $(RELEASE_DIR)
+	@free=$$(df -P -k $(RELEASE_DIR)/ | awk 'NR == 2 { printf "%d", $$4 / 1048576 }'); \
+	  echo "free disk space $$free GB, $(SIGNOFF_FREE_GB) GB needed"; \
+	  [ $$free -ge $(SIGNOFF_FREE_GB) ] || { echo "FAIL: too little free disk space for a release run"; exit 1; }
+	date +%s > $(RELEASE_DIR)/start
+	rm -f $(RELEASE_DIR)/peak_rss.txt
+
+signoff: release-space final eco lp-final lp-eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) --no-print-directory checks SCAN_STAGE=6_final || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco || status=1; \
-	$(MAKE) --no-print-directory eco-checks eco-eqcheck || status=1; \
-	$(lp_signoff_commands) \
-	$(MAKE) --no-print-directory -j 4 handoff || status=1; \
+	( while true; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ { print $$3 }') $$(du -sm $(RELEASE_DIR)/.. | cut -f1)"; \
+	    sleep 60; done ) > $(RELEASE_DIR)/resources.log 2>&1 & monitor=$$!; \
+	( nice -n 10 $(MAKE) --no-print-directory release-side > $(RELEASE_DIR)/side.log 2>&1; echo $$? > $(RELEASE_DIR)/side.status ) & \
+	side=$$!; \
+	$(call PEAK_RSS,$(SIGNOFF_CONFIG)) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(call PEAK_RSS,$(ECO_SIGNOFF_CONFIG)) signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco || status=1; \
+	$(call PEAK_RSS,$(LP_SIGNOFF_CONFIG)) signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/lp/full || status=1; \
+	$(call PEAK_RSS,$(LP_ECO_SIGNOFF_CONFIG)) signoff run $(LP_ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/lp_eco/full || status=1; \
+	wait $$side; cat $(RELEASE_DIR)/side.log; [ "$$(cat $(RELEASE_DIR)/side.status)" = 0 ] || status=1; \
 	$(MAKE) --no-print-directory handoff-check handoff-arcs || status=1; \
+	$(MAKE) --no-print-directory lp-eco-power || status=1; \
+	kill $$monitor; \
+	$(MAKE) --no-print-directory release-figures || status=1; \
 	exit $$status
+
+# The project's checks on the four layouts and the hand-off views, beside the
+# sign-off runs.
+release-side:
+	status=0; \
+	$(MAKE) --no-print-directory -j 2 handoff || status=1; \
+	$(MAKE) --no-print-directory checks SCAN_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory eco-checks eco-eqcheck || status=1; \
+	$(MAKE) --no-print-directory lp-checks || status=1; \
+	$(MAKE) --no-print-directory lp-eco-checks lp-eco-eqcheck || status=1; \
+	exit $$status
+
+release-figures:
+	date +%s > $(RELEASE_DIR)/end
+	@test -s $(RELEASE_DIR)/resources.log && test -s $(RELEASE_DIR)/peak_rss.txt \
+	  || { echo "FAIL: no resource figures in $(RELEASE_DIR)"; exit 1; }
+	@awk -v start=$$(cat $(RELEASE_DIR)/start) -v end=$$(cat $(RELEASE_DIR)/end) \
+	  '{ if ($$2 > memory) memory = $$2; if ($$3 > disk) disk = $$3 } \
+	   END { printf "release run %.2f h, peak memory in use %.1f GB, build folder up to %.1f GB\n", \
+	         (end - start) / 3600, memory / 1024, disk / 1024 }' $(RELEASE_DIR)/resources.log \
+	  | tee $(RELEASE_DIR)/figures.txt
+	@awk '{ printf "sign-off run %s: largest process %.1f GB, %.0f min\n", $$1, $$2 / 1048576, $$4 / 60 }' \
+	  $(RELEASE_DIR)/peak_rss.txt | tee -a $(RELEASE_DIR)/figures.txt
 
 # KIT'S EXTRA DRC RULES
 # The drc check alone on each revision, from a copy of its configuration that
@@ -183,10 +247,11 @@ drc-extra: final eco
 	done; \
 	exit $$status
 
-signoff-record: final eco lp-final
+signoff-record: final eco lp-final lp-eco
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/record
 	signoff run $(ECO_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/record_eco
 	signoff run $(LP_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out build/signoff/lp/record
+	signoff run $(LP_ECO_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out build/signoff/lp_eco/record
 
 clean:
 	rm -rf build/*
