@@ -27,7 +27,8 @@ set_timing_derate -late 1.05 -net_delay
 # UNIT PORTS
 
 # Unit ports are timed as register boundaries on the unit's first clock, which holds for most
-# of them. This file serves the per-unit size figures only, never the layout.
+# of them. This file serves the per-unit size figures and the derivative's unit proofs only,
+# never the layout.
 set unit_clock [lindex [all_clocks] 0]
 set_input_delay -clock $unit_clock 0.0 [all_inputs -no_clocks]
 set_output_delay -clock $unit_clock 0.0 [all_outputs]
