@@ -14,6 +14,7 @@ include eco/eco.mk
 include flow/handoff.mk
 include scripts/mutants.mk
 include scripts/power.mk
+include tools/lp_rtl_equivalence.mk
 
 .DEFAULT_GOAL := all
 
@@ -43,8 +44,9 @@ $(addprefix lp-,$(LP_STAGES)): lp-%:
 
 # The derivative's whole sign-off run and the project's checks on its layout:
 # the synthesized netlist's clock gates, the equivalence of the placed netlist
-# with its RTL, and the scan, four-state, clock gate and clock checks on the
-# routed layout. make signoff runs them after the two revisions; lp-signoff
+# with its RTL, the equivalence of its clock-gated units with the base's
+# (lp-rtl-eqcheck), and the scan, four-state, clock gate and clock checks on
+# the routed layout. make signoff runs them after the two revisions; lp-signoff
 # runs them alone.
 .PHONY: lp-signoff lp-checks
 
@@ -62,6 +64,7 @@ lp-checks:
 	status=0; \
 	$(MAKE) --no-print-directory FLOW_VARIANT=lp clock-gate-check-synth || status=1; \
 	$(MAKE) --no-print-directory FLOW_VARIANT=lp eqcheck || status=1; \
+	$(MAKE) --no-print-directory lp-rtl-eqcheck || status=1; \
 	$(MAKE) --no-print-directory FLOW_VARIANT=lp checks SCAN_STAGE=6_final || status=1; \
 	exit $$status
 
