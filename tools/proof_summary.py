@@ -1,6 +1,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 
 STEPS = (
@@ -28,6 +29,16 @@ def read_step(folder):
     return (int(status), report), None
 
 
+# Flip-flops of a synthesized netlist are named after their register bit,
+# followed by the cell kind ($_DFFE_PN0P_ and the like).
+FLOP_NAME = re.compile(r"^\s*\w+\s+\\(\S+?)\$_[A-Z0-9_]+_\s+\(", re.M)
+
+
+def flop_names(path):
+    with open(path) as file:
+        return set(FLOP_NAME.findall(file.read()))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Judge and tabulate the unit proofs of the derivative.")
     parser.add_argument("--units", nargs="+", required=True)
@@ -37,6 +48,7 @@ def main():
     args = parser.parse_args()
 
     rows = []
+    notes = []
     failures = []
     for unit in args.units:
         for step, title in STEPS:
@@ -62,19 +74,35 @@ def main():
             elif paired and ("register by register" not in claim or not registers.get("paired")):
                 failures.append(f"{unit}, {title}: registers not paired")
 
+            # Registers of the two netlists whose names agree, the cell kind aside.
+            by_name = "-"
+            if step == "gated":
+                folder = os.path.join(args.folder, unit, step, "in")
+                golden = flop_names(os.path.join(folder, "golden.v"))
+                candidate = flop_names(os.path.join(folder, "netlist.v"))
+                by_name = f"{len(golden & candidate)}/{len(golden)}"
+                renamed = {}
+                for name in golden - candidate:
+                    register = re.sub(r"(\[\d+\])+$", "", name)
+                    renamed[register] = renamed.get(register, 0) + 1
+                if renamed:
+                    listed = ", ".join(f"{name} ({count})" for name, count in sorted(renamed.items()))
+                    notes.append(f"{unit}: {len(golden - candidate)} registers of the base have no namesake "
+                                 f"in the derivative: {listed}")
+
             rows.append((unit, title, verdict or "none", str(status),
                          f"{wall:.1f}" if isinstance(wall, (int, float)) else "-",
                          str(registers.get("paired", "-")) if paired else "free",
                          f"{unpaired[0]}/{unpaired[1]}" if paired else "-",
-                         str(registers.get("renamed_count", "-")) if paired else "-",
+                         by_name,
                          str(len(opened[1])) if len(opened) > 1 else "-"))
 
-    header = ("unit", "proof", "verdict", "exit", "wall s", "paired", "unpaired g/c", "renamed", "gates opened")
+    header = ("unit", "proof", "verdict", "exit", "wall s", "paired", "unpaired g/c", "same name", "gates opened")
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     lines = ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [header] + rows]
     with open(args.table, "w") as file:
-        file.write("\n".join(lines) + "\n")
-    print("\n".join(lines))
+        file.write("\n".join(lines + notes) + "\n")
+    print("\n".join(lines + notes))
 
     for failure in failures:
         print(f"FAIL: {failure}")
