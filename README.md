@@ -107,6 +107,16 @@ PASS at 52.46 mW on the workload, 31.60 mW under the base's 84.05 mW (W1) agains
 figure within its limits; the project's checks and the flow's equivalence proofs pass
 on its layout. The figures in its column below are L5's.
 
+`make lp-rtl-eqcheck` proves the five units whose only change is clock gating (the
+settings crossing, the APB registers, the coordinate generator, the feature store and the
+filter) equal to the base's units with the equivalence checker, by way of both versions'
+synthesized netlists, with `scan_en` held at 0 and each library clock gate read as the
+enable of its flip-flops. In run L7 (`runs/l7_derivative_rtl_equivalence.rst`) all fifteen
+proofs ended equivalent in 2 minutes, and the netlist proofs paired every register one to
+one, all by name except 898 of the settings crossing's, which the derivative renames. The
+filter's RTL proofs leave registers free. The line buffer and the fetch change the SRAM
+reads by design and are covered by the bench alone. `make lp-checks` runs the target.
+
 ## Targets and results
 
 Slack is at the slow corner (1.08 V, 125 C) from the sign-off command, with extracted
@@ -162,7 +172,8 @@ never installs.
 | `make signoff` | both revisions and the low-power derivative built, the whole release run of the sign-off command on each, one after another, the project's checks on all three layouts, and the hand-off views of the two revisions with their checks |
 | `make lp-final` | the low-power derivative to GDS, in `build/lp/flow` (`make lp-synth`, `lp-place`, `lp-cts` and `lp-route` stop earlier) |
 | `make lp-signoff` | the derivative alone: its whole release run of the sign-off command and `make lp-checks` |
-| `make lp-checks` | on the derivative: the clock gate check of its synthesized netlist, the flow's equivalence proofs, and the scan, four-state, clock gate and clock checks of its final layout |
+| `make lp-checks` | on the derivative: the clock gate check of its synthesized netlist, the flow's equivalence proofs, `make lp-rtl-eqcheck`, and the scan, four-state, clock gate and clock checks of its final layout |
+| `make lp-rtl-eqcheck` | equivalence of the derivative's five clock-gated units with the base's, unit by unit, into `build/lp/rtl_equivalence` |
 | `make drc-extra` | the sign-off command's drc check alone on each revision with the kit's extra rules, from a copy of its configuration that differs only in `[decks]` |
 | `make power-by-unit` | sign-off's power figure of the base split by group, unit and clock domain, into `build/power/` and `runs/power_by_unit.csv`; with `POWER_LAYOUT=lp` that of the derivative, into `build/power_lp/` and `runs/power_by_unit_lp.csv` |
 | `make power-compare` | the two power splits side by side, by unit and by group, into `build/power_compare/` |
