@@ -7,21 +7,21 @@
 #          every library clock gate read as an enable
 # The units are found by module name in the two design files. make fails
 # unless every proof ends equivalent with the claim that its step asks for.
-LP_RTL_UNITS := settings_sync apb_regs coord_gen feature_store ekf
-LP_RTL_DIR := $(or $(realpath $(ROOT_DIR)/build),$(ROOT_DIR)/build)/lp/rtl_equivalence
-LP_RTL_BUDGET_S := 900
+LP_EQUIV_UNITS := settings_sync apb_regs coord_gen feature_store ekf
+LP_EQUIV_DIR := $(or $(realpath $(ROOT_DIR)/build),$(ROOT_DIR)/build)/lp/rtl_equivalence
+LP_EQUIV_BUDGET_S := 900
 
 # The checker names the bits of a register by their offset and not by the
 # declared index, so a register of the RTL declared [63:16] (the filter's
 # record) meets the netlist's bit 16 at its own bit 0 and cannot pair by name.
 # The RTL proofs of these units leave registers free and start from the reset,
 # as the flow's proof does. Their gated proof is paired.
-LP_RTL_FREE_UNITS := ekf
+LP_EQUIV_FREE_UNITS := ekf
 
 design_json_files = $(addprefix $(ROOT_DIR)/,$(shell \
   python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))'))
-LP_RTL_BASE_FILES := $(call design_json_files,$(ROOT_DIR)/design.json)
-LP_RTL_FILES := $(call design_json_files,$(ROOT_DIR)/design_lp.json)
+LP_EQUIV_BASE_FILES := $(call design_json_files,$(ROOT_DIR)/design.json)
+LP_EQUIV_FILES := $(call design_json_files,$(ROOT_DIR)/design_lp.json)
 
 .PHONY: lp-rtl-eqcheck
 
@@ -31,39 +31,39 @@ ifneq ($(FLOW_VARIANT),lp)
 lp-rtl-eqcheck:
 	$(MAKE) --no-print-directory FLOW_VARIANT=lp lp-rtl-eqcheck
 else
-lp-rtl-eqcheck: $(foreach unit,$(LP_RTL_UNITS),$(foreach step,lp base gated,$(LP_RTL_DIR)/$(unit)/$(step)/status))
-	@$(PYTHON) $(TOOLS_DIR)/proof_summary.py --units $(LP_RTL_UNITS) --free-units $(LP_RTL_FREE_UNITS) \
-	  --folder $(LP_RTL_DIR) --table $(LP_RTL_DIR)/summary.txt
+lp-rtl-eqcheck: $(foreach unit,$(LP_EQUIV_UNITS),$(foreach step,lp base gated,$(LP_EQUIV_DIR)/$(unit)/$(step)/status))
+	@$(PYTHON) $(TOOLS_DIR)/proof_summary.py --units $(LP_EQUIV_UNITS) --free-units $(LP_EQUIV_FREE_UNITS) \
+	  --folder $(LP_EQUIV_DIR) --table $(LP_EQUIV_DIR)/summary.txt
 endif
 
-.PRECIOUS: $(LP_RTL_DIR)/%/ports_lp.json $(LP_RTL_DIR)/%/ports_base.json $(LP_RTL_DIR)/%/proof_lp.sv \
-           $(LP_RTL_DIR)/%/proof_base.sv $(LP_RTL_DIR)/%/synth_lp/netlist.v $(LP_RTL_DIR)/%/synth_base/netlist.v
+.PRECIOUS: $(LP_EQUIV_DIR)/%/ports_lp.json $(LP_EQUIV_DIR)/%/ports_base.json $(LP_EQUIV_DIR)/%/proof_lp.sv \
+           $(LP_EQUIV_DIR)/%/proof_base.sv $(LP_EQUIV_DIR)/%/synth_lp/netlist.v $(LP_EQUIV_DIR)/%/synth_base/netlist.v
 
 # PORTS AND WRAPPERS
 # Both versions of a unit are wrapped in a module with the derivative's ports,
 # so that the base's unit gains scan_en as an open input and every register
 # has the same path in both designs.
-$(LP_RTL_DIR)/%/ports_lp.json: $(LP_RTL_FILES)
+$(LP_EQUIV_DIR)/%/ports_lp.json: $(LP_EQUIV_FILES)
 	mkdir -p $(@D)
-	$(SYNTH_EXE) ports --top $* -o $@ $(LP_RTL_FILES) > $(@D)/ports_lp.log 2>&1 || { tail -20 $(@D)/ports_lp.log; exit 1; }
+	$(SYNTH_EXE) ports --top $* -o $@ $(LP_EQUIV_FILES) > $(@D)/ports_lp.log 2>&1 || { tail -20 $(@D)/ports_lp.log; exit 1; }
 
-$(LP_RTL_DIR)/%/ports_base.json: $(LP_RTL_BASE_FILES)
+$(LP_EQUIV_DIR)/%/ports_base.json: $(LP_EQUIV_BASE_FILES)
 	mkdir -p $(@D)
-	$(SYNTH_EXE) ports --top $* -o $@ $(LP_RTL_BASE_FILES) > $(@D)/ports_base.log 2>&1 || { tail -20 $(@D)/ports_base.log; exit 1; }
+	$(SYNTH_EXE) ports --top $* -o $@ $(LP_EQUIV_BASE_FILES) > $(@D)/ports_base.log 2>&1 || { tail -20 $(@D)/ports_base.log; exit 1; }
 
-$(LP_RTL_DIR)/%/proof_lp.sv: $(LP_RTL_DIR)/%/ports_lp.json $(ROOT_DIR)/scripts/proof_wrapper.py
+$(LP_EQUIV_DIR)/%/proof_lp.sv: $(LP_EQUIV_DIR)/%/ports_lp.json $(ROOT_DIR)/scripts/proof_wrapper.py
 	$(PYTHON) $(ROOT_DIR)/scripts/proof_wrapper.py --module $* --ports $< --unit-ports $< --output $@
 
-$(LP_RTL_DIR)/%/proof_base.sv: $(LP_RTL_DIR)/%/ports_lp.json $(LP_RTL_DIR)/%/ports_base.json $(ROOT_DIR)/scripts/proof_wrapper.py
+$(LP_EQUIV_DIR)/%/proof_base.sv: $(LP_EQUIV_DIR)/%/ports_lp.json $(LP_EQUIV_DIR)/%/ports_base.json $(ROOT_DIR)/scripts/proof_wrapper.py
 	$(PYTHON) $(ROOT_DIR)/scripts/proof_wrapper.py --module $* --ports $< --unit-ports $(word 2,$^) --output $@
 
 # SYNTHESIS OF BOTH UNITS
 # The flow's synthesis script, with the unit constraints.
-$(LP_RTL_DIR)/%/status $(LP_RTL_DIR)/%/netlist.v: DESIGN_TOP = $*_proof
-$(LP_RTL_DIR)/%/status $(LP_RTL_DIR)/%/netlist.v: DESIGN_PARAMETERS =
-$(LP_RTL_DIR)/%/synth_lp/netlist.v: DESIGN_FILES = $(LP_RTL_FILES) $(LP_RTL_DIR)/$*/proof_lp.sv
-$(LP_RTL_DIR)/%/synth_base/netlist.v: DESIGN_FILES = $(LP_RTL_BASE_FILES) $(LP_RTL_DIR)/$*/proof_base.sv
-$(LP_RTL_DIR)/%/netlist.v: SYNTH_SDC = $(ROOT_DIR)/constraints/units.sdc
+$(LP_EQUIV_DIR)/%/status $(LP_EQUIV_DIR)/%/netlist.v: DESIGN_TOP = $*_proof
+$(LP_EQUIV_DIR)/%/status $(LP_EQUIV_DIR)/%/netlist.v: DESIGN_PARAMETERS =
+$(LP_EQUIV_DIR)/%/synth_lp/netlist.v: DESIGN_FILES = $(LP_EQUIV_FILES) $(LP_EQUIV_DIR)/$*/proof_lp.sv
+$(LP_EQUIV_DIR)/%/synth_base/netlist.v: DESIGN_FILES = $(LP_EQUIV_BASE_FILES) $(LP_EQUIV_DIR)/$*/proof_base.sv
+$(LP_EQUIV_DIR)/%/netlist.v: SYNTH_SDC = $(ROOT_DIR)/constraints/units.sdc
 
 define lp_rtl_synthesis
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -71,11 +71,11 @@ define lp_rtl_synthesis
 	cp $(@D)/$(DESIGN_TOP).v $@
 endef
 
-$(LP_RTL_DIR)/%/synth_lp/netlist.v: $(LP_RTL_DIR)/%/proof_lp.sv $(LP_RTL_FILES) $(ROOT_DIR)/constraints/units.sdc \
+$(LP_EQUIV_DIR)/%/synth_lp/netlist.v: $(LP_EQUIV_DIR)/%/proof_lp.sv $(LP_EQUIV_FILES) $(ROOT_DIR)/constraints/units.sdc \
                                     $(TOOLS_DIR)/synth.tcl
 	$(lp_rtl_synthesis)
 
-$(LP_RTL_DIR)/%/synth_base/netlist.v: $(LP_RTL_DIR)/%/proof_base.sv $(LP_RTL_BASE_FILES) \
+$(LP_EQUIV_DIR)/%/synth_base/netlist.v: $(LP_EQUIV_DIR)/%/proof_base.sv $(LP_EQUIV_BASE_FILES) \
                                       $(ROOT_DIR)/constraints/units.sdc $(TOOLS_DIR)/synth.tcl
 	$(lp_rtl_synthesis)
 
@@ -88,12 +88,12 @@ define lp_rtl_job
 	  "verilog_design2_top: '$(2)_proof'" \
 	  "liberty_files: [$(EQCHECK_LIBS)]" \
 	  $(3) \
-	  "clock: [$$($(PYTHON) -c '$(lp_rtl_ports)' $(LP_RTL_DIR)/$(2)/ports_lp.json $(2) clk gclk pclk)]" \
+	  "clock: [$$($(PYTHON) -c '$(lp_rtl_ports)' $(LP_EQUIV_DIR)/$(2)/ports_lp.json $(2) clk gclk pclk)]" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
 	  "report_json: eqcheck.json" \
 	  "log_file: eqcheck.log" \
-	  "budget_wall_s: $(LP_RTL_BUDGET_S)" \
+	  "budget_wall_s: $(LP_EQUIV_BUDGET_S)" \
 	  "threads: $(FLOW_THREADS)" >> $(1)/job.yaml
 endef
 
@@ -113,7 +113,7 @@ endef
 
 lp_rtl_free = "mode: replace" \
   "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/in/findings.txt && echo dont_care || echo free)" \
-  "reset: {$$($(PYTHON) -c '$(lp_rtl_ports)' $(LP_RTL_DIR)/$(2)/ports_lp.json $(2) rst_n presetn | sed 's/$(comma)/: 0$(comma)/g; s/$$/: 0/')}" \
+  "reset: {$$($(PYTHON) -c '$(lp_rtl_ports)' $(LP_EQUIV_DIR)/$(2)/ports_lp.json $(2) rst_n presetn | sed 's/$(comma)/: 0$(comma)/g; s/$$/: 0/')}" \
   "reset_cycles: 4"
 
 # RTL PROOFS
@@ -133,15 +133,15 @@ define lp_rtl_proof
 	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
 	  "coarse_cells: true" \
 	  "hints: ['in/stages']" > $(1)/job.yaml
-	$(call lp_rtl_job,$(1),$(2),$(if $(filter $(2),$(LP_RTL_FREE_UNITS)),$(lp_rtl_free),$(lp_rtl_paired) "golden_x: free"))
+	$(call lp_rtl_job,$(1),$(2),$(if $(filter $(2),$(LP_EQUIV_FREE_UNITS)),$(lp_rtl_free),$(lp_rtl_paired) "golden_x: free"))
 	$(call lp_rtl_run,$(1))
 endef
 
-$(LP_RTL_DIR)/%/lp/status: $(LP_RTL_DIR)/%/synth_lp/netlist.v $(TOOLS_DIR)/lp_rtl_equivalence.mk
-	$(call lp_rtl_proof,$(@D),$*,$(LP_RTL_FILES) $(LP_RTL_DIR)/$*/proof_lp.sv,$<)
+$(LP_EQUIV_DIR)/%/lp/status: $(LP_EQUIV_DIR)/%/synth_lp/netlist.v $(TOOLS_DIR)/lp_rtl_equivalence.mk
+	$(call lp_rtl_proof,$(@D),$*,$(LP_EQUIV_FILES) $(LP_EQUIV_DIR)/$*/proof_lp.sv,$<)
 
-$(LP_RTL_DIR)/%/base/status: $(LP_RTL_DIR)/%/synth_base/netlist.v $(TOOLS_DIR)/lp_rtl_equivalence.mk
-	$(call lp_rtl_proof,$(@D),$*,$(LP_RTL_BASE_FILES) $(LP_RTL_DIR)/$*/proof_base.sv,$<)
+$(LP_EQUIV_DIR)/%/base/status: $(LP_EQUIV_DIR)/%/synth_base/netlist.v $(TOOLS_DIR)/lp_rtl_equivalence.mk
+	$(call lp_rtl_proof,$(@D),$*,$(LP_EQUIV_BASE_FILES) $(LP_EQUIV_DIR)/$*/proof_base.sv,$<)
 
 # GATED PROOF
 # A flip-flop clocked through sg13g2_slgcp_1 is read as a flip-flop on the
@@ -149,7 +149,7 @@ $(LP_RTL_DIR)/%/base/status: $(LP_RTL_DIR)/%/synth_base/netlist.v $(TOOLS_DIR)/l
 # This is exact for the cell: its latch is open while CLK is low and GCLK is
 # CLK and the latch, so GCLK rises exactly at the CLK edges before which the
 # enable was 1 and never between them.
-$(LP_RTL_DIR)/%/gated/status: $(LP_RTL_DIR)/%/synth_base/netlist.v $(LP_RTL_DIR)/%/synth_lp/netlist.v \
+$(LP_EQUIV_DIR)/%/gated/status: $(LP_EQUIV_DIR)/%/synth_base/netlist.v $(LP_EQUIV_DIR)/%/synth_lp/netlist.v \
                               $(TOOLS_DIR)/lp_rtl_equivalence.mk
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	cp $< $(@D)/in/golden.v
