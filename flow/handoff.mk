@@ -32,7 +32,8 @@ HANDOFF_ARC_KNOWN := feat_valid:hold
 
 .PHONY: handoff handoff-check handoff-arcs
 
-# $(1) revision, $(2) flow results folder, $(3) constraints folder
+# $(1) revision, $(2) flow results folder, $(3) constraints folder, $(4) closing
+# paragraph of the notes
 define handoff_revision
 handoff_$(1) := $(HANDOFF_DIR)/$(1)
 handoff_$(1)_views := $(addprefix $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP),.gds .v .lef \
@@ -86,10 +87,10 @@ $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_%.lib: $(2)/6_final.odb $(HANDOFF_DIR)/$(1)/$(
 $$(foreach mode,$(HANDOFF_MODES),$$(eval $$(call handoff_mode,$(1),$(3),$$(mode))))
 
 # NOTES
-$(HANDOFF_DIR)/$(1)/notes.rst: $(FLOW_DIR)/handoff_notes.rst $(FLOW_DIR)/handoff_notes.py \
+$(HANDOFF_DIR)/$(1)/notes.rst: $(FLOW_DIR)/handoff_notes.rst $(FLOW_DIR)/handoff_notes.py $(4) \
     $(foreach corner,$(handoff_corner_names),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
 	$(PYTHON) $(FLOW_DIR)/handoff_notes.py --template $(FLOW_DIR)/handoff_notes.rst --revision $(1) \
-	  --constraints $(patsubst $(ROOT_DIR)/%,%,$(3)) --sdc $(3)/func.sdc --output $$@ $(HANDOFF_DIR)/$(1)/work/*_arrivals.tsv
+	  --constraints $(patsubst $(ROOT_DIR)/%,%,$(3)) --sdc $(3)/func.sdc --remarks $(4) --output $$@ $(HANDOFF_DIR)/$(1)/work/*_arrivals.tsv
 
 # CHECK
 # Each hand-off SDC is read in a fresh session with the hand-off netlist and
@@ -143,12 +144,12 @@ $(HANDOFF_DIR)/$(1)/check/$(3)_%.slacks: $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_$(3)_
 	mv $$@.tmp $$@
 endef
 
-$(eval $(call handoff_revision,base,$(RESULTS),$(ROOT_DIR)/constraints))
+$(eval $(call handoff_revision,base,$(RESULTS),$(ROOT_DIR)/constraints,$(FLOW_DIR)/handoff_notes_base.rst))
 
 # The ECO revision needs ECO_RESULTS, with the flow's final files of the ECO
 # layout, and ECO_SOURCE, with the patched constraints.
 ifneq ($(and $(ECO_RESULTS),$(ECO_SOURCE)),)
-$(eval $(call handoff_revision,eco,$(ECO_RESULTS),$(ECO_SOURCE)/constraints))
+$(eval $(call handoff_revision,eco,$(ECO_RESULTS),$(ECO_SOURCE)/constraints,$(FLOW_DIR)/handoff_notes_base.rst))
 else
 handoff handoff-check handoff-arcs: handoff-no-eco
 

@@ -7,6 +7,7 @@ parser.add_argument("--template", type=pathlib.Path, required=True)
 parser.add_argument("--revision", required=True)
 parser.add_argument("--constraints", required=True, help="constraints folder, relative to the project")
 parser.add_argument("--sdc", type=pathlib.Path, required=True, help="functional constraints, for the derates and uncertainty")
+parser.add_argument("--remarks", type=pathlib.Path, required=True, help="closing paragraph on the views of this layout")
 parser.add_argument("--output", type=pathlib.Path, required=True)
 parser.add_argument("arrivals", type=pathlib.Path, nargs="+", help="arrival tables of the SDC runs")
 arguments = parser.parse_args()
@@ -54,5 +55,6 @@ text = arguments.template.read_text().format(revision=arguments.revision, constr
                                              early=f"{derates[('early', 'cell_delay')]:.2f}",
                                              late=f"{derates[('late', 'cell_delay')]:.2f}",
                                              setup_uncertainty=f"{uncertainty['setup'] * 1000:.0f}",
-                                             hold_uncertainty=f"{uncertainty['hold'] * 1000:.0f}")
+                                             hold_uncertainty=f"{uncertainty['hold'] * 1000:.0f}",
+                                             remarks=arguments.remarks.read_text().rstrip("\n"))
 arguments.output.write_text(text)
