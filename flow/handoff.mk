@@ -12,6 +12,8 @@ HANDOFF_CORNERS := slow_1p08V_125C:slow_1p08V_125C:1.12 typ_1p20V_25C:typ_1p20V_
 HANDOFF_TOLERANCE_NS := 0.003
 HANDOFF_SIGNOFF_base ?= $(ROOT_DIR)/$(SIGNOFF_OUT)/full
 HANDOFF_SIGNOFF_eco ?= $(ROOT_DIR)/$(SIGNOFF_OUT)/eco
+HANDOFF_SIGNOFF_lp ?= $(ROOT_DIR)/build/signoff/lp/full
+HANDOFF_SIGNOFF_lp_eco ?= $(ROOT_DIR)/build/signoff/lp_eco/full
 
 OPENROAD_SESSION := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 handoff_corner_names := $(foreach corner,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(corner))))
@@ -28,6 +30,7 @@ HANDOFF_ARC_CLOCKS := clk pclk
 # The view's timer gives one a22oi gate on the shortest path of feat_valid a
 # smaller delay than OpenROAD does, so its hold arc asks 41 ps (slow) and
 # 17 ps (fast) more than flat timing. That errs on the safe side at the top.
+# The derivative's arc asks 32 and 14 ps more; its path was not traced.
 HANDOFF_ARC_KNOWN := feat_valid:hold
 
 .PHONY: handoff handoff-check handoff-arcs
@@ -40,7 +43,10 @@ handoff_$(1)_views := $(addprefix $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP),.gds .v .lef
   $(foreach corner,$(handoff_corner_names),_$(corner).spef _$(corner).lib $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc))) \
   $(HANDOFF_DIR)/$(1)/notes.rst
 
-handoff: $$(handoff_$(1)_views)
+handoff: handoff-$(1)
+
+.PHONY: handoff-$(1)
+handoff-$(1): $$(handoff_$(1)_views)
 
 $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP).gds: $(2)/6_final.gds
 	mkdir -p $$(@D)
@@ -156,4 +162,20 @@ handoff handoff-check handoff-arcs: handoff-no-eco
 .PHONY: handoff-no-eco
 handoff-no-eco:
 	@echo "FAIL: ECO_RESULTS and ECO_SOURCE are not set, so the ECO revision has no views"; exit 1
+endif
+
+# LOW-POWER DERIVATIVE AND ITS B STEPPING
+# Both are made by the base's make from the derivative's build folder, and an
+# lp make refuses them. The derivative's final files are built by make
+# lp-final only where they are missing, as the base's are. The B stepping's
+# final files come from its own rules, and its constraints are the ECO
+# revision's patched copy.
+ifeq ($(FLOW_VARIANT),base)
+HANDOFF_LP_RESULTS := $(or $(realpath $(ROOT_DIR)/build),$(ROOT_DIR)/build)/lp/flow/orfs/results/ihp-sg13g2/$(DESIGN_TOP)
+
+$(addprefix $(HANDOFF_LP_RESULTS)/lp/6_final.,odb def gds) &:
+	$(MAKE) --no-print-directory lp-final
+
+$(eval $(call handoff_revision,lp,$(HANDOFF_LP_RESULTS)/lp,$(ROOT_DIR)/constraints,$(FLOW_DIR)/handoff_notes_lp.rst))
+$(eval $(call handoff_revision,lp_eco,$(HANDOFF_LP_RESULTS)/lp_eco,$(ECO_SOURCE)/constraints,$(FLOW_DIR)/handoff_notes_lp.rst))
 endif
