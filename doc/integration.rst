@@ -9,9 +9,11 @@ power, clock, route and test the block. Figures are from the signed-off run S7
 (commit 8522acb) unless another run is named. Port budgets, resets and registers are
 specified in the interface specification, and the floorplan is derived in the plan.
 
-We hand off two revisions of the same layout, the signed-off base and an ECO revision
-that repairs hold and slew on it. The last section says what differs and which views
-belong together.
+We hand off two revisions of the base layout, the signed-off base and an ECO revision
+that repairs hold and slew on it, and two of the low-power derivative of release 1.1, the
+derivative and its B stepping. The section Base and ECO revisions says what differs
+between the first two and which views belong together. The last section gives what
+changes for the chip with the derivative.
 
 
 Layers, fill and design rules
@@ -475,52 +477,6 @@ further 8.4 mW when the tree's power is shared by clock pin. The run record of W
 the tree by clock domain.
 
 
-Low-power derivative: power
-===========================
-
-The low-power derivative, ``sumbawa_rect_lp``, fits where the base fits: the same ports,
-modes, constraints, outline, pins, SRAM places and power grid, and the plan holds it to
-the base's function cycle for cycle, which the base's bench, passed unchanged, checks
-at its outputs. It is the derivative of release 1.1, and its hand-off views (abstract,
-timing views and constraints) are not built; they are to follow in a later release. Its pins and outline are the base's, but its timing is its
-own, so the base's timing views do not stand for it. Its
-power, from the sign-off command on its layout of run L5 on the bench's workload run
-(``test=workload``) at the typical corner:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 20 20
-
-   * - Part
-     - Base (mW)
-     - Derivative (mW)
-   * - Clock network (tree and gates)
-     - 17.0
-     - 7.2
-   * - SRAMs
-     - 16.2
-     - 9.5
-   * - Registers (clock pins and data)
-     - 37.7
-     - 22.8
-   * - Combinational logic
-     - 13.1
-     - 12.9
-   * - Total
-     - 84.1
-     - 52.5
-
-That is 43.7 mA at 1.20 V, against 70 mA for the base, within a goal of 60 mW. The
-saving comes from 13 added clock gates, which hold the settings crossing, the APB
-settings image, two statistics counters and the coordinate generator's row-start
-registers while they do not load, from reading only the line buffer banks that a pixel
-needs (two of four, or all four when the pixel's neighbourhood crosses a word), and from
-a clock tree with fuller leaves. The supply current follows the traffic more than the
-base's does: with the settings unchanged and the streams idle, the gated registers see
-no clock edges. As for the base, the activity comes from a simulation without cell
-delays, so glitch power is left out. ``runs/power_by_unit_lp.csv`` has the split by unit
-and clock domain.
-
 Base and ECO revisions
 ======================
 
@@ -597,3 +553,349 @@ describe the cells and wires of their own GDS, so a chip that takes one revision
 must take that revision's netlist, parasitics and timing views. The abstract LEF has the
 same outline, pins and supply straps in both revisions, but the pins' antenna figures
 follow the cells behind them and belong to their own revision.
+
+
+Low-power derivative and its B stepping
+=======================================
+
+The low-power derivative, ``sumbawa_rect_lp``, is the block of release 1.1. It fits where
+the base fits, with the same ports, modes, constraints and port budgets, die and core,
+pin shapes, SRAM places and power grid. The plan holds it to the base's function cycle
+for cycle at the ports, and the base's bench passed unchanged on its RTL and on its final
+netlist (L5). It adds 13 clock gates, reads only the line
+buffer banks that a pixel needs, and has a clock tree with fuller leaves. Its B stepping,
+``sumbawa_rect_lp_eco``, carries the aging guard band that the ECO revision carries for
+the base. Figures in this section are from the derivative's layout of run L5 (final DEF
+md5 116817a4...) and from its hand-off views of run H3, unless another run is named.
+
+The derivative's timing, antenna figures and power are its own, so none of the base's or
+ECO revision's views stands for it. For the chip this changes the following:
+
+* The views are taken from ``build/handoff/lp``, or from ``build/handoff/lp_eco`` for the
+  B stepping, and never mixed with another folder's.
+* The chip's clock tree is balanced to the derivative's insertion delay. By the clock
+  tree paths of the views it is 130 to 142 ps shorter on ``clk`` and 183 to 210 ps longer
+  on ``pclk`` than the base's at the slow corner.
+* Port timing uses the derivative's SDC of each corner, whose port delays hold its own
+  clock arrivals.
+* The chip's antenna check reads the derivative's abstract LEF.
+* The test program takes the derivative's chain lengths.
+* The supply is planned for 43.7 mA on the workload, a current that follows the traffic
+  more than the base's does.
+
+Clocks
+------
+
+The derivative's tree has 14 clock gates on ``clk``, the base's three among them and up to
+two in series, and two on ``pclk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 20 12 32
+
+   * - Port
+     - Registers
+     - Insertion delay (ns)
+     - Skew (ps)
+     - Buffers and gates
+   * - ``clk``
+     - 11,106 (9,729 behind a gate) and 10 SRAM clock pins
+     - 1.887 to 2.015
+     - 128
+     - 2,303 buffers, 14 clock gates
+   * - ``pclk``
+     - 1,487 (1,408 behind a gate)
+     - 1.248 to 1.299
+     - 51
+     - 305 buffers, 2 clock gates
+
+These figures come from the project's clock check on the final database of L5, at the slow
+corner with the flow's extracted parasitics and without derates, as for the base in the
+section Clocks (base 2.097 to 2.201 ns and 104 ps on ``clk``, 1.164 to 1.189 ns and
+24 ps on ``pclk``). Run H3 repeated the check on a copy of the same database with the same
+result. The SRAM clock pins arrive between 0.028 ns before and 0.004 ns after the mean of
+the ``clk`` registers. The largest clock slew at a register is 101.9 ps at the typical
+corner (L5), against 75.3 ps on the base.
+
+The Liberty views give the insertion delay at each corner as the clock tree paths of
+their clock pins, nominal, with sign-off's extraction and an ideal edge at the pin. The
+chip adds the delay of its own driver into the pin. Sign-off's mean arrival at the
+registers, the reference of the port budgets, includes the constraints' ``sg13g2_buf_4``
+driver and the 5% derates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 20 20 19 19
+
+   * - Port
+     - Corner
+     - Tree paths, derivative (H3)
+     - Tree paths, base (H2)
+     - Mean arrival, derivative (L5)
+     - Mean arrival, base (S7)
+   * - ``clk``
+     - slow
+     - 1.9524 to 2.1315
+     - 2.0945 to 2.2619
+     - 2.087
+     - 2.302
+   * - ``clk``
+     - typical
+     - 1.2170 to 1.3695
+     - not recorded
+     - 1.320
+     - 1.441
+   * - ``clk``
+     - fast
+     - 0.7984 to 0.9405
+     - 0.8718 to 0.9766
+     - 0.880
+     - 0.950
+   * - ``pclk``
+     - slow
+     - 1.2414 to 1.2963
+     - 1.0583 to 1.0867
+     - 1.353
+     - 1.262
+   * - ``pclk``
+     - typical
+     - 0.8071 to 0.8421
+     - not recorded
+     - 0.878
+     - 0.784
+   * - ``pclk``
+     - fast
+     - 0.5406 to 0.5846
+     - 0.4460 to 0.4656
+     - 0.600
+     - 0.512
+
+All figures are in ns. The earliest and latest sinks of the derivative are flops at every
+corner, so its tree paths are flop latencies, where the base's latest ``clk`` sink is an
+SRAM clock pin. At the slow corner the derivative's ``clk`` comes 130 to 142 ps earlier
+than the base's by the views but 215 ps earlier by sign-off's mean, and its ``pclk``
+183 to 210 ps later by the views but 91 ps later by sign-off. The difference lies in the
+load of the clock port nets, which sets the delay of the driver that sign-off counts and
+the views leave to the chip. The derivative's tree starts with an
+``sg13g2_buf_16`` next to each clock pin, and its port nets carry 9.8 fF (``clk``) and
+16.5 fF (``pclk``) of wire at the typical corner, against 55.6 and 72.7 fF in the base
+(H1), whose tree starts with an ``sg13g2_buf_4`` and an ``sg13g2_buf_8``. The views give
+the derivative's pins 27.2 fF and 34.7 fF at the slow corner, so the chip's clock drivers
+see a lighter load than on the base, and the chip's own driver decides how much of the
+views' difference remains.
+
+Clock gates
+-----------
+
+All 16 gates are ``sg13g2_slgcp_1`` cells. The plan's section Low-power derivative
+(release 1.1) lists the 13 added ones with their registers and enables. The project's
+clock gate check found on L5's final netlist that every gate takes its test enable (SCE)
+from ``scan_en`` through the scan-enable tree and has a GATE net that is not constant.
+In scan shift every gated register therefore sees every edge, as on the base. Sign-off
+times the gating check at each gate's clock pin in both modes.
+
+No port budget changes. The APB write enable of the settings image's gate starts at the
+APB ports, within the base's 9.0 ns input budget. The reset rules of the section Resets
+hold unchanged. The enable that clears the settings can rise without a clock edge only
+if ``presetn`` is asserted again within two ``pclk`` edges of its release. The plan
+reasons that case harmless, because ``presetn`` stays low for at least four ``pclk``
+cycles, but no test covers it.
+
+Port timing
+-----------
+
+The budgets are the base's and count from the mean clock arrival at the registers, as
+explained in the section Port timing. The reference is the derivative's, from the table
+above. An input budget of 3.5 ns on ``isp_l_tdata`` means that the data must be valid at
+the pin 2.087 + 3.5 = 5.587 ns after the edge at ``clk`` at the slow corner, 215 ps
+earlier than on the base, and 0.880 + 3.5 = 4.380 ns after it at the fast corner. The
+hand-off SDC of each corner holds the derivative's arrivals as numbers, the late mean in
+each ``-max`` delay and the early mean in each ``-min`` delay, and its ``notes.rst``
+lists them. Sign-off's port skew check kept the
+registers on port paths within 93 ps of the mean on ``clk`` and 28 ps on ``pclk`` at the
+slow corner (L5).
+
+Timing of the block, from sign-off's L5 run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base (S7)
+     - Derivative (L5)
+   * - Setup WNS func, slow corner
+     - +0.534 ns
+     - +0.862 ns
+   * - Hold WNS, fast corner
+     - +0.036 ns
+     - +0.020 ns, the removal of ``rst_n`` at the core reset synchronizer in the shift
+       mode; data +0.024 ns
+   * - Hold uncertainty, max transition
+     - 40 ps, 1.5 ns
+     - 40 ps, 1.5 ns
+
+Cells and area
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Item
+     - Base (S7)
+     - Derivative (L5)
+   * - Standard cells placed, fill left out
+     - 112,015
+     - 103,362
+   * - Cells without buffers and ties
+     - 88,313
+     - 82,814
+   * - Standard-cell area
+     - 1,721,750 um2
+     - 1,642,371 um2
+   * - Share of the core
+     - 55.0%
+     - 53.6%
+   * - Flops, all scan flops
+     - 12,587
+     - 12,593
+   * - Clock gates
+     - 3
+     - 16
+   * - Clock tree buffers
+     - 3,971
+     - 2,608
+   * - Hold buffers, share of cell area
+     - 1,230 cells, 0.89%
+     - 1,053 cells, 0.79%
+   * - Antenna diodes
+     - 29
+     - 26
+
+The placed cells and diodes are counted from the two final DEFs (H3). The ten SRAMs, the
+die and the core are the same in both.
+
+Power
+-----
+
+The derivative's power, from the sign-off command on its layout of run L5 on the bench's
+workload run (``test=workload``) at the typical corner, against the base's of W1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 20
+
+   * - Part
+     - Base (mW)
+     - Derivative (mW)
+   * - Clock network (tree and gates)
+     - 17.0
+     - 7.2
+   * - SRAMs
+     - 16.2
+     - 9.5
+   * - Registers (clock pins and data)
+     - 37.7
+     - 22.8
+   * - Combinational logic
+     - 13.1
+     - 12.9
+   * - Total
+     - 84.05
+     - 52.46
+
+That is 43.7 mA at 1.20 V, against 70 mA for the base, within a goal of 60 mW. The
+saving comes from the 13 added clock gates, which hold the settings crossing, the APB
+settings image, two statistics counters and the coordinate generator's row-start
+registers while they do not load, from reading only two of the four line buffer banks,
+or all four when the pixel's neighbourhood crosses a word, and from the tree's fuller
+leaves. The supply current follows the traffic more than the base's does. With the
+settings unchanged and the streams idle, the gated registers see no clock edges. The
+current of an idle block was not measured. As for the base, the activity comes from a
+simulation without cell delays, so glitch power is left out. ``runs/power_by_unit_lp.csv``
+has the split by unit and clock domain.
+
+The static IR drop of L5 is 0.052% on VDD and 0.057% on VSS with an ideal supply on every
+pin shape. The strap estimate of the section Supplies scales with the current, so at
+43.7 mA a strap fed at both ends only drops a further 2.5 mV at its middle, and one fed
+at one end only 9.9 mV.
+
+Scan
+----
+
+The eight chains keep their ports and clocks, but their lengths change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 14
+
+   * - Chain
+     - Clock
+     - Flops, base
+     - Flops, derivative
+   * - 0, 1
+     - ``clk``
+     - 1,585 each
+     - 1,586 each
+   * - 2
+     - ``clk``
+     - 1,586
+     - 1,586
+   * - 3 to 6
+     - ``clk``
+     - 1,586 each
+     - 1,587 each
+   * - 7
+     - ``pclk``
+     - 1,487
+     - 1,487
+
+The project's scan check traced the eight chains on L5's final netlist and shifted a
+pattern through all of them. ``scan_en`` is the test enable of all 16 clock gates.
+
+Antennas at the boundary
+------------------------
+
+The abstract LEF of the derivative has the base's outline, pins, pin shapes and
+obstructions. Run H3 compared it with an abstract written by the same rule from a copy
+of the base's final database, whose DEF is S7's (md5 014fdc98...), and only the antenna
+figures differ, on 394 of the 409 pins. The gate area on the 243 connected inputs lies
+between 0.109 and 1.45 um2, most of it 0.18 um2. Diodes sit on 24 input port nets, all on
+the north and west edges
+(``apb_addr``, ``apb_wdata``, ``apb_write``, ``feat_data``, ``feat_last``,
+``isp_l_tuser``, ``isp_r_tuser`` and ``pt_in[82]``), 12 of them on other pins than the
+base's 25. The chip's antenna check must read these figures from the derivative's LEF.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the derivative's views into ``build/handoff/lp`` and the B
+stepping's into ``build/handoff/lp_eco``, with the same files and notes as the base's.
+They are timed with the flow platform's Liberty files, which sign-off reads for the
+derivative as for the base, and the derivative's flow uses for its standard cells too.
+Run H3 built the derivative's views from copies of L5's final files and checked them:
+
+* Each hand-off SDC, read in a fresh session with the hand-off netlist and SPEF, gave
+  sign-off's slack within 0.5 ps in all 63 figures of the six sessions, with no warning.
+* Each SPEF equals the parasitics that sign-off timed, line for line apart from the date.
+* The Liberty arcs agreed with flat timing within 4.0 ps at the slow, typical and fast
+  corners, except the hold arc of ``feat_valid``, which asks 32 ps (slow), 20 ps
+  (typical) and 14 ps (fast) more and so errs on the safe side, as on the base.
+
+The derivative's views were checked against the record run of L5, not yet against a
+release run. Each folder's ``notes.rst`` gives the clock arrivals of its SDC files and
+the derates and uncertainties that the block was signed off with.
+
+B stepping
+----------
+
+The B stepping is held to the ECO revision's limits: 60 ps of hold uncertainty in place
+of 40 ps and a 1.0 ns transition limit in place of 1.5 ns, with the derivative's power
+goal of 60 mW (``signoff/sumbawa_rect_lp_eco.limits.toml``). Its constraints are the ECO
+revision's, the base's with the patch in ``eco/`` applied. Its layout and its sign-off run
+did not exist when H3 ran, so this section gives none of its figures and its views have
+not been built. Once they exist, ``make handoff``, ``make handoff-check`` and
+``make handoff-arcs`` build and check them with the other three revisions, and its
+``notes.rst`` states its hold uncertainty and transition limit. A chip that takes the
+B stepping takes the whole ``build/handoff/lp_eco`` folder.

@@ -151,8 +151,8 @@ never installs.
 | `make ci` | lock check, ECO configuration and patch, model tests, bench, coverage and mutants, mutant proofs, placement with its checks, equivalence, early sign-off |
 | `make place` | synthesis, floorplan and placement, with the placed-design and floorplan checks |
 | `make final` | the flow to GDS |
-| `make handoff` | views of the base and ECO revisions, each in `build/handoff/REVISION/`: GDS, abstract LEF, netlist, and at the slow, typical and fast corners SPEF, Liberty and the SDC of both modes, which stand alone; needs `ECO_RESULTS` and `ECO_SOURCE` |
-| `make handoff-check` | reads each hand-off SDC with the hand-off netlist and SPEF and compares the slack with sign-off's (`build/signoff/full` for the base, `build/signoff/eco` for the ECO) |
+| `make handoff` | views of the base, the ECO revision, the low-power derivative (`lp`) and its B stepping (`lp_eco`), each in `build/handoff/REVISION/`: GDS, abstract LEF, netlist, and at the slow, typical and fast corners SPEF, Liberty and the SDC of both modes, which stand alone; `make handoff-REVISION` builds one revision's; needs `ECO_RESULTS` and `ECO_SOURCE` |
+| `make handoff-check` | reads each hand-off SDC with the hand-off netlist and SPEF and compares the slack with sign-off's (`build/signoff/full` for the base, `build/signoff/eco` for the ECO, `build/signoff/lp/full` and `build/signoff/lp_eco/full` for the derivative and its B stepping) |
 | `make handoff-arcs` | compares the arcs of each hand-off Liberty view with flat timing of the same netlist and SPEF at the slow and fast corners |
 | `make placed-timing` | functional setup timing of the placed database |
 | `make picture` | the picture of the final layout, cells coloured by unit, in `build/flow/layout.png` (`build/lp/flow/layout.png` with `FLOW_VARIANT=lp`) |
@@ -283,4 +283,6 @@ The low-power derivative has these open:
 - Two survivors of the seed-2 mutant draw lie in its own fetch (`rd_addr_l` loading in
   the other camera's cycles); they change the address of deselected SRAMs only, as judged
   by reading, without a proof.
-- Its hand-off views (abstract, Liberty, SPEF, SDC) are not built yet.
+- Its hand-off views were built and checked on L5's layout against L5's record run (H3),
+  not yet in a release run. Its B stepping's views wait for that layout and its sign-off
+  run.
