@@ -12,6 +12,8 @@ HANDOFF_CORNERS := slow_1p08V_125C:slow_1p08V_125C:1.12 typ_1p20V_25C:typ_1p20V_
 HANDOFF_TOLERANCE_NS := 0.003
 HANDOFF_SIGNOFF_base ?= $(ROOT_DIR)/$(SIGNOFF_OUT)/full
 HANDOFF_SIGNOFF_eco ?= $(ROOT_DIR)/$(SIGNOFF_OUT)/eco
+HANDOFF_SIGNOFF_lp ?= $(ROOT_DIR)/build/signoff/lp/full
+HANDOFF_SIGNOFF_lp_eco ?= $(ROOT_DIR)/build/signoff/lp_eco/full
 
 OPENROAD_SESSION := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 handoff_corner_names := $(foreach corner,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(corner))))
@@ -28,18 +30,23 @@ HANDOFF_ARC_CLOCKS := clk pclk
 # The view's timer gives one a22oi gate on the shortest path of feat_valid a
 # smaller delay than OpenROAD does, so its hold arc asks 41 ps (slow) and
 # 17 ps (fast) more than flat timing. That errs on the safe side at the top.
+# The derivative's arc asks 32 and 14 ps more; its path was not traced.
 HANDOFF_ARC_KNOWN := feat_valid:hold
 
 .PHONY: handoff handoff-check handoff-arcs
 
-# $(1) revision, $(2) flow results folder, $(3) constraints folder
+# $(1) revision, $(2) flow results folder, $(3) constraints folder, $(4) closing
+# paragraph of the notes
 define handoff_revision
 handoff_$(1) := $(HANDOFF_DIR)/$(1)
 handoff_$(1)_views := $(addprefix $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP),.gds .v .lef \
   $(foreach corner,$(handoff_corner_names),_$(corner).spef _$(corner).lib $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc))) \
   $(HANDOFF_DIR)/$(1)/notes.rst
 
-handoff: $$(handoff_$(1)_views)
+handoff: handoff-$(1)
+
+.PHONY: handoff-$(1)
+handoff-$(1): $$(handoff_$(1)_views)
 
 $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP).gds: $(2)/6_final.gds
 	mkdir -p $$(@D)
@@ -86,10 +93,10 @@ $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_%.lib: $(2)/6_final.odb $(HANDOFF_DIR)/$(1)/$(
 $$(foreach mode,$(HANDOFF_MODES),$$(eval $$(call handoff_mode,$(1),$(3),$$(mode))))
 
 # NOTES
-$(HANDOFF_DIR)/$(1)/notes.rst: $(FLOW_DIR)/handoff_notes.rst $(FLOW_DIR)/handoff_notes.py \
+$(HANDOFF_DIR)/$(1)/notes.rst: $(FLOW_DIR)/handoff_notes.rst $(FLOW_DIR)/handoff_notes.py $(4) \
     $(foreach corner,$(handoff_corner_names),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
 	$(PYTHON) $(FLOW_DIR)/handoff_notes.py --template $(FLOW_DIR)/handoff_notes.rst --revision $(1) \
-	  --constraints $(patsubst $(ROOT_DIR)/%,%,$(3)) --sdc $(3)/func.sdc --output $$@ $(HANDOFF_DIR)/$(1)/work/*_arrivals.tsv
+	  --constraints $(patsubst $(ROOT_DIR)/%,%,$(3)) --sdc $(3)/func.sdc --remarks $(4) --output $$@ $(HANDOFF_DIR)/$(1)/work/*_arrivals.tsv
 
 # CHECK
 # Each hand-off SDC is read in a fresh session with the hand-off netlist and
@@ -143,16 +150,32 @@ $(HANDOFF_DIR)/$(1)/check/$(3)_%.slacks: $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)_$(3)_
 	mv $$@.tmp $$@
 endef
 
-$(eval $(call handoff_revision,base,$(RESULTS),$(ROOT_DIR)/constraints))
+$(eval $(call handoff_revision,base,$(RESULTS),$(ROOT_DIR)/constraints,$(FLOW_DIR)/handoff_notes_base.rst))
 
 # The ECO revision needs ECO_RESULTS, with the flow's final files of the ECO
 # layout, and ECO_SOURCE, with the patched constraints.
 ifneq ($(and $(ECO_RESULTS),$(ECO_SOURCE)),)
-$(eval $(call handoff_revision,eco,$(ECO_RESULTS),$(ECO_SOURCE)/constraints))
+$(eval $(call handoff_revision,eco,$(ECO_RESULTS),$(ECO_SOURCE)/constraints,$(FLOW_DIR)/handoff_notes_base.rst))
 else
 handoff handoff-check handoff-arcs: handoff-no-eco
 
 .PHONY: handoff-no-eco
 handoff-no-eco:
 	@echo "FAIL: ECO_RESULTS and ECO_SOURCE are not set, so the ECO revision has no views"; exit 1
+endif
+
+# LOW-POWER DERIVATIVE AND ITS B STEPPING
+# Both are made by the base's make from the derivative's build folder, and an
+# lp make refuses them. The derivative's final files are built by make
+# lp-final only where they are missing, as the base's are. The B stepping's
+# final files come from its own rules, and its constraints are the ECO
+# revision's patched copy.
+ifeq ($(FLOW_VARIANT),base)
+HANDOFF_LP_RESULTS := $(or $(realpath $(ROOT_DIR)/build),$(ROOT_DIR)/build)/lp/flow/orfs/results/ihp-sg13g2/$(DESIGN_TOP)
+
+$(addprefix $(HANDOFF_LP_RESULTS)/lp/6_final.,odb def gds) &:
+	$(MAKE) --no-print-directory lp-final
+
+$(eval $(call handoff_revision,lp,$(HANDOFF_LP_RESULTS)/lp,$(ROOT_DIR)/constraints,$(FLOW_DIR)/handoff_notes_lp.rst))
+$(eval $(call handoff_revision,lp_eco,$(HANDOFF_LP_RESULTS)/lp_eco,$(ECO_SOURCE)/constraints,$(FLOW_DIR)/handoff_notes_lp.rst))
 endif
