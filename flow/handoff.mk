@@ -167,14 +167,17 @@ endif
 # LOW-POWER DERIVATIVE AND ITS B STEPPING
 # Both are made by the base's make from the derivative's build folder, and an
 # lp make refuses them. The derivative's final files are built by make
-# lp-final only where they are missing, as the base's are. The B stepping's
-# final files come from its own rules, and its constraints are the ECO
+# lp-final only where they are missing, as the base's are, and the B
+# stepping's by make lp-eco. The B stepping's constraints are the ECO
 # revision's patched copy.
 ifeq ($(FLOW_VARIANT),base)
 HANDOFF_LP_RESULTS := $(or $(realpath $(ROOT_DIR)/build),$(ROOT_DIR)/build)/lp/flow/orfs/results/ihp-sg13g2/$(DESIGN_TOP)
 
 $(addprefix $(HANDOFF_LP_RESULTS)/lp/6_final.,odb def gds) &:
 	$(MAKE) --no-print-directory lp-final
+
+$(addprefix $(HANDOFF_LP_RESULTS)/lp_eco/6_final.,odb def gds) &:
+	$(MAKE) --no-print-directory lp-eco
 
 $(eval $(call handoff_revision,lp,$(HANDOFF_LP_RESULTS)/lp,$(ROOT_DIR)/constraints,$(FLOW_DIR)/handoff_notes_lp.rst))
 $(eval $(call handoff_revision,lp_eco,$(HANDOFF_LP_RESULTS)/lp_eco,$(ECO_SOURCE)/constraints,$(FLOW_DIR)/handoff_notes_lp.rst))
