@@ -180,5 +180,5 @@ $(addprefix $(HANDOFF_LP_RESULTS)/lp_eco/6_final.,odb def gds) &:
 	$(MAKE) --no-print-directory lp-eco
 
 $(eval $(call handoff_revision,lp,$(HANDOFF_LP_RESULTS)/lp,$(ROOT_DIR)/constraints,$(FLOW_DIR)/handoff_notes_lp.rst))
-$(eval $(call handoff_revision,lp_eco,$(HANDOFF_LP_RESULTS)/lp_eco,$(ECO_SOURCE)/constraints,$(FLOW_DIR)/handoff_notes_lp.rst))
+$(eval $(call handoff_revision,lp_eco,$(HANDOFF_LP_RESULTS)/lp_eco,$(ECO_SOURCE)/constraints,$(FLOW_DIR)/handoff_notes_lp_eco.rst))
 endif
