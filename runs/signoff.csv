@@ -50,3 +50,20 @@ sumbawa_rect_lp,setup_slack_ns,0.861885
 sumbawa_rect_lp,synth_cells,87270
 sumbawa_rect_lp,timed_endpoints,74086
 sumbawa_rect_lp,wire_length_um,6.20352e+06
+sumbawa_rect_lp_eco,bench_ekf_update_cycles,22
+sumbawa_rect_lp_eco,bench_power_from_ns,1.34714e+06
+sumbawa_rect_lp_eco,bench_power_to_ns,1.49296e+06
+sumbawa_rect_lp_eco,bench_rect_mpixel_s,57.6
+sumbawa_rect_lp_eco,cell_area_um2,1.64271e+06
+sumbawa_rect_lp_eco,core_area_um2,5.65636e+06
+sumbawa_rect_lp_eco,die_area_um2,5.76291e+06
+sumbawa_rect_lp_eco,excepted_endpoints,5622
+sumbawa_rect_lp_eco,exceptions,15
+sumbawa_rect_lp_eco,hold_slack_ns,0.02968
+sumbawa_rect_lp_eco,max_delays_ns,8.68
+sumbawa_rect_lp_eco,period_ns,8.68
+sumbawa_rect_lp_eco,power_mw,52.4565
+sumbawa_rect_lp_eco,setup_slack_ns,0.860782
+sumbawa_rect_lp_eco,synth_cells,87270
+sumbawa_rect_lp_eco,timed_endpoints,74086
+sumbawa_rect_lp_eco,wire_length_um,6.20255e+06
