@@ -289,6 +289,74 @@ derivative part was run again by hand in the same clone after the disk filled.
        on one with SCE open. It passes on the final netlist of L3 too, and the scan
        shift simulation on that netlist flushed all eight chains (12,593 flops).
 
+B stepping of the derivative
+============================
+
+The plan's section B stepping of the derivative (release 1.2) was held against the
+derivative's released layout, the base's ECO and the release run before the B stepping's
+stage was written, which gave BS-1 to BS-4. The covers name the runs made so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - BS-1
+     - high
+     - The derivative's worst hold is the shift-mode removal of ``rst_n`` into the core
+       reset synchronizer (+20 ps at 40 ps of uncertainty on L5, about 0 at 60 ps). A
+       repair that reads only the functional constraints, where ``rst_n`` is a false
+       path for hold, never sees it, and sign-off's slack check fails. The first
+       estimate of misses up to 40 ps was also wrong: +20 and +24 ps go to about 0 and
+       +4 ps.
+     - The repair reads both modes' constraints at once, at the slow and fast corner
+       each, and the stage fails unless its own measurement after the repair shows no
+       negative hold, removal or slew in either mode at any corner. Figures corrected
+       in the plan.
+     - B1: the repair found 17 hold ends (15 SRAM data pins, the two removal ends in
+       shift mode) and put one buffer on the ``rst_n`` branch to the synchronizer. The
+       measurement after repair reads +31 ps of hold in both modes, no slew miss, and
+       the measurement before it was seen to fail the same test on L5. Sign-off's
+       slack check of ``sumbawa_rect_lp_eco`` passes, the removal at +49 ps.
+   * - BS-2
+     - high
+     - A proof of the B stepping's netlist against the derivative's RTL in both modes
+       fails in shift mode, since the RTL does not shift its chains, and gives no answer
+       on the multipliers when taken in one step, which counts as a failure.
+     - Two steps as for the base's ECO: the RTL against the synthesized netlist, then
+       that netlist against the B stepping's netlist with registers paired and
+       ``scan_en`` at 0. Shift mode is covered by the scan shift simulation on the B
+       stepping's layout.
+     - B1: both proofs of ``make lp-eco-eqcheck`` EQUIVALENT; the scan shift simulation
+       flushed all eight chains (12,593 flops); sign-off's equiv and frozen checks pass.
+   * - BS-3
+     - high
+     - Finding the skew stage's tap by rule or turning ``rtl/lp`` into patches may move
+       the derivative's DEF, and the B stepping would then start from a layout that is
+       not the A stepping's masks.
+     - The B stepping's stage checks that the derivative's final DEF has md5
+       116817a4... before it starts. The two changes land in 1.2 only if the rebuild is
+       byte-equal.
+     - The stage stopped on the base's final DEF (md5 014fdc98...) in place of the
+       derivative's. The derivative rebuilt from empty build folders with the patches
+       (L6) and with the tap found in the tree (L8) gave 116817a4... each; the release
+       run checks it again.
+   * - BS-4
+     - medium
+     - Four builds, four sign-off runs and four sets of hand-off views and checks in
+       series take about 4 h 30 min (5 h 50 min at R5's pace). One failed step pushes the
+       release past a working session, and R5 filled the disk with no figure of its
+       own use.
+     - The release run builds the hand-off views and runs the project's checks beside
+       the sign-off runs, at a lower priority, checks its free disk space before it
+       starts and writes its times, peak memory and disk use. Two sign-off runs at once
+       do not fit: one run of the B stepping reached 21 GB in its processes (B1).
+     - The release run's record (not made yet).
+
 Figures and items without a fault
 =================================
 

@@ -893,9 +893,21 @@ B stepping
 The B stepping is held to the ECO revision's limits: 60 ps of hold uncertainty in place
 of 40 ps and a 1.0 ns transition limit in place of 1.5 ns, with the derivative's power
 goal of 60 mW (``signoff/sumbawa_rect_lp_eco.limits.toml``). Its constraints are the ECO
-revision's, the base's with the patch in ``eco/`` applied. Its layout and its sign-off run
-did not exist when H3 ran, so this section gives none of its figures and its views have
-not been built. Once they exist, ``make handoff``, ``make handoff-check`` and
-``make handoff-arcs`` build and check them with the other three revisions, and its
-``notes.rst`` states its hold uncertainty and transition limit. A chip that takes the
-B stepping takes the whole ``build/handoff/lp_eco`` folder.
+revision's, the base's with the patch in ``eco/`` applied. Its layout (run B1) is the
+derivative's of L5 with 41 cells added (24 hold buffers and 17 slew buffers) and none
+moved or changed. The clock tree with its 16 gates, the SRAMs, pins, ports, outline and
+grid are the derivative's as routed, so its clock latency, clock gates, scan chains,
+abstract pins and antenna figures are those given above for the derivative. For the chip
+this changes the following against the derivative:
+
+* The views are taken from ``build/handoff/lp_eco`` as a whole. Its SDC files carry the
+  60 ps hold uncertainty and the 1.0 ns transition limit, and its ``notes.rst`` states
+  them.
+* The chip's hold budget at the block's ports follows the B stepping's views. Its
+  ``feat_valid`` hold arc asks 31 ps (slow) and 14 ps (fast) more than flat timing, as
+  the derivative's does (run H4).
+* The supply plan is the derivative's: the B stepping draws POWER_FIGURE on the workload
+  (B1), against 52.46 mW for the derivative (L5).
+
+The views were built from B1's layout and checked against B1's sign-off run with
+``--record`` (run H4), not yet against a release run.

@@ -407,6 +407,50 @@ from the sign-off command with extracted parasitics. Runs were made from 22 to 2
      - 88,313 (base), 82,814 (derivative)
      - as S7, E3 and L5
      - ``r5_release_run.rst``
+   * - L6
+     - c961899
+     - the derivative's changed modules as patches of the base's files, rebuilt from an empty build folder: same RTL, synthesized netlist (dc8db1fc...) and final DEF as L5 (116817a4...)
+     - as L5
+     - 0
+     - as L5
+     - not read
+     - as L5
+     - 82,814
+     - as L5
+     - ``l6_derivative_rtl_patches.rst``
+   * - L8
+     - 8b34b47
+     - the clock skew stage finds the snapshot gate's tap in the tree; rebuilt from an empty build folder: final DEF as L5 (116817a4...), clock check 128 ps
+     - as L5
+     - 0
+     - as L5
+     - not read
+     - as L5
+     - 82,814
+     - as L5
+     - ``l8_skew_tap_from_tree.rst``
+   * - B1
+     - b03c560 (stage), aee143f (record)
+     - the derivative's B stepping on L5's routed database: 41 cells added, none moved; its measurement after repair meets hold and slew in both modes; the project's checks and both proofs pass; its whole sign-off run with ``--record``: SIGNOFF PASS, 52.46 mW
+     - +0.861 (sign-off)
+     - 0
+     - +0.030 (sign-off, fast)
+     - not run (ECO on the routed layout)
+     - 0 markers (sign-off)
+     - 82,814
+     - 1.643 mm2 (sign-off)
+     - ``b1_derivative_b_stepping.rst``
+   * - H4
+     - a9b3a5a
+     - hand-off views of the B stepping on B1's layout; hand-off check against B1's record run and the arc comparison pass
+     - +0.861 (hand-off SDC, equal to sign-off)
+     - 0
+     - +0.030 (hand-off SDC, fast)
+     - not run (layout of B1)
+     - not run (layout of B1)
+     - 82,814
+     - as B1
+     - ``h4_b_stepping_handoff_views.rst``
 
 Every row has every column. "not run" marks a stage that the run did not reach or a
 figure that its script does not produce, and "not recorded" a figure that the run had
@@ -423,8 +467,10 @@ gives an area for the 100,824-cell netlist of F4 and F10.
 Runs of the function checks alone, and analyses of a signed-off layout, have records
 of their own: M1, the survivors of the seed-2 mutant draw (``m1_mutant_survivors.rst``),
 M2, the bench's checks of the three clock gates and both mutant draws after them
-(``m2_gate_checks.rst``), and W1, sign-off's 84.05 mW of the S7 layout by group, unit
-and clock domain (``w1_power_by_unit.rst``).
+(``m2_gate_checks.rst``), W1, sign-off's 84.05 mW of the S7 layout by group, unit
+and clock domain (``w1_power_by_unit.rst``), L7, the derivative's five clock-gated units
+proved equal to the base's (``l7_derivative_rtl_equivalence.rst``), and H3, the
+derivative's hand-off views on L5's layout (``h3_derivative_handoff_views.rst``).
 
 Outline and area of the signed-off layouts, from the sign-off command's figures:
 

@@ -33,11 +33,16 @@ the hand-off views of the base and the ECO revision were built and checked. The
 machine's disk filled during the derivative's sign-off run, so that run, the
 derivative's checks and the hand-off views were run again by hand in the same clone with
 the commands that `make signoff` runs for them; R5 is a release run in two parts, not
-one make call (`runs/r5_release_run.rst`). The commits after e0bde88 change run records
-and documents, add the locked limits of the derivative's B stepping, and keep the
-derivative's changed modules as patches of the base's files, which give the same RTL,
-synthesized netlist and final DEF (L6, `runs/l6_derivative_rtl_patches.rst`). The
-derivative's hand-off views follow in a later release.
+one make call (`runs/r5_release_run.rst`).
+
+**Release 1.2, not made yet.** The commits after e0bde88 add the derivative's B stepping
+`sumbawa_rect_lp_eco`, signed off with `--record` in run B1, the hand-off views of the
+derivative and of its B stepping (H3, H4), the derivative's changed modules as patches
+of the base's files (L6), its five clock-gated units proved equal to the base's (L7),
+and the clock skew stage's tap found in the tree (L8). The derivative rebuilt with L6
+and with L8 gave its released final DEF (116817a4...) byte for byte. `make signoff` now
+builds, signs off, checks and hands off all four configurations in one call. That run
+from a clean checkout, which makes release 1.2, has not been made yet.
 
 **Signed off, release 1.0.1 (commit e039c20).** Both revisions are signed off at that
 commit. Run R3, `make signoff` on a clean clone of e039c20 with an empty home folder and
@@ -127,33 +132,57 @@ one, all by name except 898 of the settings crossing's, which the derivative ren
 filter's RTL proofs leave registers free. The line buffer and the fetch change the SRAM
 reads by design and are covered by the bench alone. `make lp-checks` runs the target.
 
+## B stepping of the derivative (release 1.2)
+
+A fourth configuration, `signoff/sumbawa_rect_lp_eco.toml`, is the derivative's B
+stepping. It carries the aging guard band as the ECO revision does for the base (60 ps of
+hold uncertainty, a 1.0 ns transition limit, the constraints of `eco/` applied) and keeps
+the derivative's power goal of 60 mW. `make lp-eco` repairs the derivative's released
+routed database in the flow variant `lp_eco` of `build/lp/flow`, with the rules of
+`eco/eco.mk` that make the base's ECO revision. The stage stops unless the derivative's
+final DEF has the released md5 116817a4.... Its repair (`eco/repair_modes.tcl`) times
+both modes at once at the slow and fast corner, because the functional constraints leave
+the shift-mode removal of `rst_n` into the core reset synchronizer untimed. It keeps
+every cell of the derivative locked, adds hold buffers on the data and reset paths at the
+endpoint's side and slew buffers, and routes only the changed nets. The stage fails unless
+its measurement of the finished layout shows no negative setup or hold slack and no net
+over the slew limit in either mode at any corner. `make lp-eco-checks` and
+`lp-eco-eqcheck` run the project's checks and the two equivalence proofs on it. The
+plan's section B stepping of the derivative (release 1.2) gives the starting point by
+class and the repair per class.
+
+Run B1 (`runs/b1_derivative_b_stepping.rst`) added 41 cells (24 hold buffers, one of them
+on the `rst_n` branch to the synchronizer, and 17 slew buffers), moved and resized none,
+and rerouted their nets without a violation. Its whole sign-off run with `--record` gave
+SIGNOFF PASS. The figures in its column below are B1's.
+
 ## Targets and results
 
 Slack is at the slow corner (1.08 V, 125 C) from the sign-off command, with extracted
 parasitics and 5% derates. Runs are recorded in `runs/runs.rst`.
 
-| Target | Specification | Base | ECO revision | Low-power derivative |
-|---|---|---|---|---|
-| Core clock, setup WNS, slow corner | 8.68 ns, at least 0 | +0.534 ns (func), +7.146 ns (shift), TNS 0 (S7, 8522acb) | +0.548 ns (func), +7.146 ns (shift), TNS 0 (E3, 988683d) | +0.862 ns (func), +6.801 ns (shift) (L5, ee7f0f5) |
-| Hold WNS, all corners | base 40 ps, ECO 60 ps of uncertainty, at least 0 | +0.036 ns at the fast corner, TNS 0 (S7) | +0.041 ns at the fast corner, TNS 0 (E3) | +0.020 ns at the fast corner, a reset removal in the shift mode; data hold +0.024 ns (L5) |
-| Max transition, capacitance, fanout | base 1.5 ns, ECO 1.0 ns, and the kit's limits | 0 pins over (S7) | 0 pins over, worst slew 0.903 ns (E3) | 0 pins over (L5) |
-| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass (S7) | sdc, constrained, exceptions pass (E3) | sdc, constrained, exceptions pass (L5) |
-| ECO moved cells | at most 4% of the base's 112,015 standard cells | not applicable | 0 moved, 0 resized, 42 buffers added, 94 nets rerouted (E3) | not applicable |
-| No function change | proved equal to the frozen RTL | equiv and rtl pass (S7) | equiv, rtl and frozen pass (E3); eqcheck of the ECO netlist passes | equiv and rtl pass (L5); the flow's two equivalence proofs pass on L5's placed netlist |
-| Placed timing, func setup WNS, slow corner | at least -0.43 ns (5% of the period) | 0.00 ns (worst slack +0.16 ns), timing-driven placement (P2, 1e086e1) | as the base | not read |
-| Rectified throughput | 57.6 Mpixel/s per stream | 57.6 (bench `test=workload`, S7) | 57.6 (E3) | 57.6 (L5) |
-| Kalman update latency | at most 24 cycles | 22 (S7) | 22 (E3) | 22 (L5) |
-| Static IR drop | 3% per rail | 0.057% (0.68 mV), fed along the TopMetal1 straps (S7) | 0.057% (0.68 mV) (E3) | 0.052% (VDD), 0.057% (VSS) (L5) |
-| Hold buffers | under 10% of cell area | 0.89% (1,230 cells), own clock check on S7 | 0.89% (1,235 cells), own clock check on E3 | 0.79% (1,053 cells), own clock check on L5 |
-| Clock skew among core registers | under 150 ps | 104 ps on clk, 24 ps on pclk (S7) | 104 ps, 24 ps (E3) | 128 ps on clk with the clock skew stage (L5; 162 ps on L3 without it), 51 ps on pclk (L5) |
-| Scan chains | eight, flushed | eight chains, 12,587 flops, all shift their pattern (S7) | the same (E3) | eight chains, 12,593 flops, all shift their pattern (L5) |
-| DRC (main rules), LVS, antennas, routing | clean | 0 markers, pass, pass, 0 violations (S7) | 0 markers, pass, pass, 0 violations (E3) | 0 markers, pass, pass, 0 violations (L5) |
-| Standard cells | 85,635 planned from the units' synthesis at FRAC_BITS 10, set by the coordinate path's operand widths, the filter's 40-bit covariance and the settings crossing (requirements' estimate about 32,000) | 88,313 without buffers and ties, flat synthesis (S7; units c4d872f) | the base's netlist and 42 buffers | 82,814 without buffers and ties (L5) |
-| Outline | about 1.6:1, 52% starting utilization; die at most 5,770,000 um2 | 3,024.96 x 1,905.12 um die (5,762,912 um2), 3,004.8 x 1,882.4 um core, 1.596:1, 55.0% of the core (S7) | the same outline, 55.0% (E3) | the base's die and core (L5) |
-| Power on the workload | no limit; the derivative at most 60 mW | 84.1 mW, typical corner (S7), by unit in the integration notes (W1, 4242c3b on the S7 layout) | 84.1 mW (E3) | 52.46 mW, typical corner (L5), by unit in `runs/power_by_unit_lp.csv` |
-| Bench coverage | 90% of lines and branches | 97.1% and 97.1% (S7) | 97.1% and 97.1% (E3) | 97.1% and 96.9% (L5) |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (R3, with the gate checks); seed 2 26 of 30, 18 of 20 (M2, bench of aad30be on the S7 netlists) | 27 of 30, 20 of 20 (R3) | 27 of 30, 20 of 20 (L5); seed 2 26 of 30, 16 of 20 (L3's seed-2 run, same RTL) |
-| Kit's extra DRC rules | clean | open: 91 of 272 rules clean, 181 without a result after 3 to 5.5 hours (D1 on R1's GDS, D2 on R3's) | open: as the base (D1, D2) | not run |
+| Target | Specification | Base | ECO revision | Low-power derivative | Derivative, B stepping |
+|---|---|---|---|---|---|
+| Core clock, setup WNS, slow corner | 8.68 ns, at least 0 | +0.534 ns (func), +7.146 ns (shift), TNS 0 (S7, 8522acb) | +0.548 ns (func), +7.146 ns (shift), TNS 0 (E3, 988683d) | +0.862 ns (func), +6.801 ns (shift) (L5, ee7f0f5) | +0.861 ns (func), +6.801 ns (shift) (B1; stage b03c560, record aee143f) |
+| Hold WNS, all corners | base 40 ps, ECO 60 ps of uncertainty, at least 0 | +0.036 ns at the fast corner, TNS 0 (S7) | +0.041 ns at the fast corner, TNS 0 (E3) | +0.020 ns at the fast corner, a reset removal in the shift mode; data hold +0.024 ns (L5) | +0.030 ns at the fast corner, SRAM data in both modes; `rst_n` removal +0.049 ns (B1) |
+| Max transition, capacitance, fanout | base 1.5 ns, ECO 1.0 ns, and the kit's limits | 0 pins over (S7) | 0 pins over, worst slew 0.903 ns (E3) | 0 pins over (L5) | 0 pins over (B1) |
+| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass (S7) | sdc, constrained, exceptions pass (E3) | sdc, constrained, exceptions pass (L5) | sdc, constrained, exceptions pass (B1) |
+| ECO moved cells | at most 4% of the start layout's standard cells (the base's 112,015, the derivative's 103,362) | not applicable | 0 moved, 0 resized, 42 buffers added, 94 nets rerouted (E3) | not applicable | 0 moved, 0 resized, 41 cells added; at most 4,134 of the derivative's 103,362 may move (B1) |
+| No function change | proved equal to the frozen RTL | equiv and rtl pass (S7) | equiv, rtl and frozen pass (E3); eqcheck of the ECO netlist passes | equiv and rtl pass (L5); the flow's two equivalence proofs pass on L5's placed netlist | equiv, rtl and frozen pass (B1); both proofs of `make lp-eco-eqcheck` pass |
+| Placed timing, func setup WNS, slow corner | at least -0.43 ns (5% of the period) | 0.00 ns (worst slack +0.16 ns), timing-driven placement (P2, 1e086e1) | as the base | not read | not applicable |
+| Rectified throughput | 57.6 Mpixel/s per stream | 57.6 (bench `test=workload`, S7) | 57.6 (E3) | 57.6 (L5) | 57.6 (B1) |
+| Kalman update latency | at most 24 cycles | 22 (S7) | 22 (E3) | 22 (L5) | 22 (B1) |
+| Static IR drop | 3% per rail | 0.057% (0.68 mV), fed along the TopMetal1 straps (S7) | 0.057% (0.68 mV) (E3) | 0.052% (VDD), 0.057% (VSS) (L5) | 0.057% (0.68 mV) (B1) |
+| Hold buffers | under 10% of cell area | 0.89% (1,230 cells), own clock check on S7 | 0.89% (1,235 cells), own clock check on E3 | 0.79% (1,053 cells), own clock check on L5 | 0.80% (1,077 cells), own clock check on B1 |
+| Clock skew among core registers | under 150 ps | 104 ps on clk, 24 ps on pclk (S7) | 104 ps, 24 ps (E3) | 128 ps on clk with the clock skew stage (L5; 162 ps on L3 without it), 51 ps on pclk (L5) | 128 ps on clk, 51 ps on pclk, the derivative's tree (B1) |
+| Scan chains | eight, flushed | eight chains, 12,587 flops, all shift their pattern (S7) | the same (E3) | eight chains, 12,593 flops, all shift their pattern (L5) | eight chains, 12,593 flops, all shift their pattern (B1) |
+| DRC (main rules), LVS, antennas, routing | clean | 0 markers, pass, pass, 0 violations (S7) | 0 markers, pass, pass, 0 violations (E3) | 0 markers, pass, pass, 0 violations (L5) | 0 markers, pass, pass, 0 violations (B1) |
+| Standard cells | 85,635 planned from the units' synthesis at FRAC_BITS 10, set by the coordinate path's operand widths, the filter's 40-bit covariance and the settings crossing (requirements' estimate about 32,000) | 88,313 without buffers and ties, flat synthesis (S7; units c4d872f) | the base's netlist and 42 buffers | 82,814 without buffers and ties (L5) | the derivative's netlist and 41 buffers |
+| Outline | about 1.6:1, 52% starting utilization; die at most 5,770,000 um2 | 3,024.96 x 1,905.12 um die (5,762,912 um2), 3,004.8 x 1,882.4 um core, 1.596:1, 55.0% of the core (S7) | the same outline, 55.0% (E3) | the base's die and core (L5) | the derivative's (B1) |
+| Power on the workload | no limit; the derivative at most 60 mW | 84.1 mW, typical corner (S7), by unit in the integration notes (W1, 4242c3b on the S7 layout) | 84.1 mW (E3) | 52.46 mW, typical corner (L5), by unit in `runs/power_by_unit_lp.csv` | 52.46 mW, typical corner (B1) |
+| Bench coverage | 90% of lines and branches | 97.1% and 97.1% (S7) | 97.1% and 97.1% (E3) | 97.1% and 96.9% (L5) | 97.1% and 96.9% (B1) |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (R3, with the gate checks); seed 2 26 of 30, 18 of 20 (M2, bench of aad30be on the S7 netlists) | 27 of 30, 20 of 20 (R3) | 27 of 30, 20 of 20 (L5); seed 2 26 of 30, 16 of 20 (L3's seed-2 run, same RTL) | 27 of 30, 20 of 20 (B1) |
+| Kit's extra DRC rules | clean | open: 91 of 272 rules clean, 181 without a result after 3 to 5.5 hours (D1 on R1's GDS, D2 on R3's) | open: as the base (D1, D2) | not run | not run |
 
 ## Building
 
@@ -179,17 +208,20 @@ never installs.
 | `make unit-sizes` | each unit synthesized on its own at FRAC_BITS 10, counted into `runs/unit_sizes.csv` |
 | `make checks` | scan shift simulation, four-state simulation and clock figures |
 | `make eco` | the ECO revision on the base's routed database, with its measurements before and after |
-| `make signoff` | both revisions and the low-power derivative built, the whole release run of the sign-off command on each, one after another, the project's checks on all three layouts, and the hand-off views of the two revisions with their checks |
+| `make signoff` | the release run: checks free disk space, builds the base, the ECO revision, the derivative and its B stepping, runs the whole release run of the sign-off command on each, one after another, makes the project's checks on all four layouts and the hand-off views of all four beside them at a lower priority, then checks the views and splits the B stepping's power by unit; times, peak memory and disk use go to `build/release` |
 | `make lp-rtl` | the derivative's changed modules, the base's files with the patches of `rtl/lp/` applied, in `build/lp/rtl`; every target of the derivative that reads its RTL makes them first, and a sign-off run of the derivative started by hand needs them |
 | `make lp-patches` | writes the patch of each copy in `build/lp/rtl` that was edited, against the base's file |
 | `make lp-final` | the low-power derivative to GDS, in `build/lp/flow` (`make lp-synth`, `lp-place`, `lp-cts` and `lp-route` stop earlier) |
 | `make lp-signoff` | the derivative alone: its whole release run of the sign-off command and `make lp-checks` |
 | `make lp-checks` | on the derivative: the clock gate check of its synthesized netlist, the flow's equivalence proofs, `make lp-rtl-eqcheck`, and the scan, four-state, clock gate and clock checks of its final layout |
+| `make lp-eco` | the derivative's B stepping on its released routed database, in the flow variant `lp_eco` of `build/lp/flow`, with its measurements before and after (`lp-eco-measure-base`, `lp-eco-repair`, `lp-eco-finish` and `lp-eco-measure` are its steps) |
+| `make lp-eco-checks`, `make lp-eco-eqcheck` | on the B stepping: moved cells, the clock gate, scan, four-state and clock checks, and the two equivalence proofs against the derivative's synthesized netlist |
+| `make lp-eco-power` | the power split by unit of the derivative and of its B stepping from their sign-off runs, side by side, in `build/power_compare_lp_eco` |
 | `make lp-rtl-eqcheck` | equivalence of the derivative's five clock-gated units with the base's, unit by unit, into `build/lp/rtl_equivalence` |
 | `make drc-extra` | the sign-off command's drc check alone on each revision with the kit's extra rules, from a copy of its configuration that differs only in `[decks]` |
-| `make power-by-unit` | sign-off's power figure of the base split by group, unit and clock domain, into `build/power/` and `runs/power_by_unit.csv`; with `POWER_LAYOUT=lp` that of the derivative, into `build/power_lp/` and `runs/power_by_unit_lp.csv` |
+| `make power-by-unit` | sign-off's power figure of the base split by group, unit and clock domain, into `build/power/` and `runs/power_by_unit.csv`; with `POWER_LAYOUT=lp` that of the derivative, into `build/power_lp/` and `runs/power_by_unit_lp.csv`, and with `POWER_LAYOUT=lp_eco` that of its B stepping |
 | `make power-compare` | the two power splits side by side, by unit and by group, into `build/power_compare/` |
-| `make signoff-record` | the whole sign-off run on each revision and on the derivative with `--record`, which writes `runs/signoff.csv` |
+| `make signoff-record` | the whole sign-off run on each of the four configurations with `--record`, which writes `runs/signoff.csv` |
 | `make model-test` | the coordinate-path precision test and the filter model check |
 | `make mutant-proofs` | equivalence of the surviving mutants in `tests/mutants` to the RTL |
 
@@ -318,5 +350,20 @@ The low-power derivative has these open:
   the other camera's cycles); they change the address of deselected SRAMs only, as judged
   by reading, without a proof.
 - Its hand-off views were built and checked on L5's layout against L5's record run (H3),
-  not yet in a release run. Its B stepping's views wait for that layout and its sign-off
-  run.
+  and those of its B stepping on B1's layout against B1's record run (H4), not yet in a
+  release run.
+
+The B stepping of the derivative has these open:
+
+- Release 1.2, one `make signoff` of the four configurations from a clean checkout, has
+  not been made. The four sign-off runs go one after another, since one run's processes
+  hold up to 27.1 GB (B1), and the release run is expected to take about 4.5 hours.
+- Its hold slack at the fast corner is +30 ps, on SRAM data pins in both modes (B1). The
+  repair aimed 30 ps past the limit only at the 17 ends that lay under that margin, so
+  other ends keep what the derivative gave them.
+- The stage's own measurement reads the SRAM data pins about 15 ps lower than sign-off
+  (-11 ps against about +4 ps on L5 at 60 ps), so it repairs a few more ends than sign-off
+  would need; after the repair both read the same hold to 1 ps.
+- The repair times both modes in one session of the layout tool, four scenes of two
+  modes at two corners; the measurement that judges it times them one mode and one
+  corner a session, as sign-off does.
