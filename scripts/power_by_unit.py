@@ -366,10 +366,15 @@ with open(arguments.layout_def, "rb") as layout:
     for block in iter(lambda: layout.read(1 << 20), b""):
         layout_hash.update(block)
 layout_digest = layout_hash.hexdigest()
-if len(signoff_defs) != 1:
-    problems.append(f"{arguments.reference} names {len(signoff_defs)} DEF inputs, not one")
-elif layout_digest not in signoff_defs.values():
-    problems.append(f"{arguments.layout_def} is not the DEF that sign-off read ({next(iter(signoff_defs))})")
+# A configuration with a [frozen] table names its start DEF too, so the
+# layout's own DEF is found by its path.
+layout_path = os.path.realpath(arguments.layout_def)
+signoff_layout = [digest for path, digest in signoff_defs.items() if os.path.realpath(path) == layout_path]
+if len(signoff_layout) != 1:
+    problems.append(f"{arguments.reference} does not name {arguments.layout_def} among its DEF inputs "
+                    f"({', '.join(sorted(signoff_defs)) or 'none'})")
+elif signoff_layout[0] != layout_digest:
+    problems.append(f"{arguments.layout_def} is not the DEF that sign-off read")
 if abs(difference_pct) > arguments.tolerance_pct:
     problems.append(f"total {total:.3f} mW against sign-off's {reference:.3f} mW "
                     f"({difference_pct:+.4f} %, tolerance {arguments.tolerance_pct} %)")
