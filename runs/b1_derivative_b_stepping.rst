@@ -170,9 +170,26 @@ measurement to 1 ps at the fast corner. The run's processes held up to 27.1 GB o
 at once, 14.3 GB in the largest, so two such runs do not fit on the machine's 47 GB
 together.
 
+Power by unit
+-------------
+
+``make lp-eco-power`` split both layouts' power by unit from their record runs (L5 and
+B1) and set them side by side. Each split adds up to its sign-off figure to 0.001 uW,
+and only two units change by a rounded milliwatt figure:
+
+.. code-block:: text
+
+   Unit                  mW L5   mW B1   Change (mW)
+   u_line_buffer_l       6.458   6.456   -0.002
+   u_feature_store       0.268   0.269   +0.001
+   total                52.458  52.456   -0.002
+
+Its first run failed: the split checks that its DEF is the one that sign-off read, and
+the B stepping's run names two DEFs, its own and the frozen start. The check now finds
+the layout's DEF among the inputs by its path, and it still fails on a DEF that the run
+did not read (a copy of B1's DEF in another folder).
+
 What was not run
 ----------------
 
-* The power split by unit against L5's table (``make lp-eco-power``) was not run here;
-  the release run runs it.
 * The kit's extra DRC rules were not run, as for the other configurations.

@@ -95,7 +95,7 @@ eight sinks.
 `make lp-final` builds it into `build/lp/flow`, with the Liberty files that sign-off
 reads (its flow ends detailed routing with a clock skew stage of its own,
 `flow/lp/clock_skew.tcl`), `make lp-signoff` runs its whole sign-off and the project's checks, and
-`make signoff` does both after the two revisions. The plan's section Low-power derivative
+`make signoff` does both with the other three configurations. The plan's section Low-power derivative
 (release 1.1) specifies it.
 
 A base edit away from a patch's changed lines reaches the derivative, and one within
