@@ -1805,10 +1805,11 @@ Release run
 -----------
 
 A release run builds and signs off four configurations, runs the project's checks on
-four layouts and builds four sets of hand-off views. In series that took about 4 h 30 min
-on a clean checkout (three configurations took 3 h 00 min). One sign-off run keeps about
-five cores busy on average (R5) and peaks at 15.5 GB in one process, so the release run
-overlaps what fits: each configuration's hand-off views are built beside the next sign-off
-run at a low thread count, and the views are checked once the sign-off runs that they
-are compared with have ended. The run checks its free disk space before it starts, and
-its record gives its start, end, peak memory and disk use.
+four layouts and builds four sets of hand-off views. One sign-off run of this design takes
+about an hour (59.5 minutes for B1) and its processes hold up to 27 GB at once, 14 GB in
+the largest, so two of them do not fit in the machine's 47 GB together, and the four runs
+go one after another. The layouts build in about 20 minutes. The project's checks and
+the hand-off views need only the layouts, so the release run makes them beside the
+sign-off runs at a lower priority, and checks the views against the runs once these have
+ended. It checks its free disk space before it starts, and its record gives its start,
+end, peak memory and disk use.
