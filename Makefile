@@ -170,8 +170,8 @@ $(UNIT_BUILD)/%/cells.txt: $(DESIGN_FILES) constraints/units.sdc tools/synth.tcl
 # its B stepping, each with the whole release run of the sign-off command on
 # its final layout and the project's checks on that layout, and the hand-off
 # views of all four with their checks. make fails if any of them does.
-# The sign-off runs go one after another, because one run reaches 15.5 GB in a
-# single process and near 29 GB in all. The project's checks and the hand-off
+# The sign-off runs go one after another, because one run's processes hold up
+# to 27 GB at once, 14 GB in the largest (B1). The project's checks and the hand-off
 # views need only the layouts, so they are made beside the sign-off runs at a
 # lower priority, and the views are checked against the runs once these have
 # ended. The run does not start with less than SIGNOFF_FREE_GB of free disk
