@@ -294,7 +294,9 @@ B stepping of the derivative
 
 The plan's section B stepping of the derivative (release 1.2) was held against the
 derivative's released layout, the base's ECO and the release run before the B stepping's
-stage was written, which gave BS-1 to BS-4. The covers name the runs made so far.
+stage was written, which gave BS-1 to BS-4. The covers name the runs that cover them.
+The release run R6 (60f1a18) gave all four configurations SIGNOFF PASS with
+``--release`` with their final DEFs byte-equal to S7, E3, L5 and B1.
 
 .. list-table::
    :header-rows: 1
@@ -343,8 +345,8 @@ stage was written, which gave BS-1 to BS-4. The covers name the runs made so far
        byte-equal.
      - The stage stopped on the base's final DEF (md5 014fdc98...) in place of the
        derivative's. The derivative rebuilt from empty build folders with the patches
-       (L6) and with the tap found in the tree (L8) gave 116817a4... each; the release
-       run checks it again.
+       (L6) and with the tap found in the tree (L8) gave 116817a4... each, and so did the
+       release run R6, whose B stepping then passed its start check.
    * - BS-4
      - medium
      - Four builds, four sign-off runs and four sets of hand-off views and checks in
@@ -355,7 +357,10 @@ stage was written, which gave BS-1 to BS-4. The covers name the runs made so far
        the sign-off runs, at a lower priority, checks its free disk space before it
        starts and writes its times, peak memory and disk use. Two sign-off runs at once
        do not fit: one run of the B stepping reached 21 GB in its processes (B1).
-     - The release run's record (not made yet).
+     - R6 (60f1a18), one make call from a clean checkout: builds in about 20 minutes,
+       four sign-off runs of 44 to 58 minutes one after another, checks and views beside
+       them, 4.69 hours from 10:35 to 15:17, 28.7 GB of memory in use at most and
+       25.7 GB of build folder.
 
 Figures and items without a fault
 =================================

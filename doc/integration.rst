@@ -883,8 +883,8 @@ Run H3 built the derivative's views from copies of L5's final files and checked 
   corners, except the hold arc of ``feat_valid``, which asks 32 ps (slow), 20 ps
   (typical) and 14 ps (fast) more and so errs on the safe side, as on the base.
 
-The derivative's views were checked against the record run of L5, not yet against a
-release run. Each folder's ``notes.rst`` gives the clock arrivals of its SDC files and
+The derivative's views were checked against the record run of L5 (H3) and against the
+sign-off run of the release run R6. Each folder's ``notes.rst`` gives the clock arrivals of its SDC files and
 the derates and uncertainties that the block was signed off with.
 
 B stepping
@@ -910,4 +910,4 @@ this changes the following against the derivative:
   (B1), as the derivative does (L5); the 41 added cells change it by under 0.01 mW.
 
 The views were built from B1's layout and checked against B1's sign-off run with
-``--record`` (run H4), not yet against a release run.
+``--record`` (run H4), and again in the release run R6 against its own sign-off run.

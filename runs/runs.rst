@@ -451,6 +451,17 @@ from the sign-off command with extracted parasitics. Runs were made from 22 to 2
      - 82,814
      - as B1
      - ``h4_b_stepping_handoff_views.rst``
+   * - R6
+     - 60f1a18
+     - release run of all four configurations in one make call from a clean checkout; SIGNOFF PASS with ``--release`` on the base, the ECO revision, the derivative and its B stepping, the four final DEFs byte-equal to S7, E3, L5 and B1; the project's checks, the hand-off views of all four and their checks pass
+     - +0.534, +0.548, +0.862, +0.861 (sign-off)
+     - 0
+     - +0.036, +0.041, +0.020, +0.030 (sign-off, fast)
+     - not read
+     - 0 markers (sign-off)
+     - 88,313 (base), 82,814 (derivative)
+     - as S7, E3, L5 and B1
+     - ``r6_release_run.rst``
 
 Every row has every column. "not run" marks a stage that the run did not reach or a
 figure that its script does not produce, and "not recorded" a figure that the run had

@@ -24,6 +24,19 @@ antenna diodes). The other units are the pass-through, frame timers, output stag
 reset synchronizers and clock gates. `make picture` draws it with KLayout from the final
 DEF, or from the DEF named by `PICTURE_DEF`.
 
+**Release 1.2 (commit 60f1a18, run R6).** One `make signoff` on a clean clone of 60f1a18,
+with an empty home folder and an empty build folder, built the base, the ECO revision,
+the low-power derivative and its B stepping `sumbawa_rect_lp_eco`, and gave SIGNOFF PASS
+from the sign-off command with `--release` on all four, each compared with its record.
+The four final DEFs are those of S7 (014fdc98...), E3 (c92e8d64...), L5 (116817a4...)
+and B1 (b0eff341...) byte for byte. The project's checks passed on the four layouts, and
+the hand-off views of all four were built and checked against their sign-off runs and
+flat timing (`runs/r6_release_run.rst`). 1.2 adds to 1.1 the B stepping (B1), the
+hand-off views of the derivative and the B stepping (H3, H4), the derivative's changed
+modules as patches of the base's files (L6), its five clock-gated units proved equal to
+the base's (L7), and the clock skew stage's tap found in the tree (L8); the derivative's
+layout is L5's.
+
 **Release 1.1 (commit e0bde88, run R5).** The base, the ECO revision and the low-power
 derivative gave SIGNOFF PASS from the sign-off command with `--release` on a clean clone
 of e0bde88 with an empty home folder and an empty build folder, each compared with its
@@ -34,15 +47,6 @@ machine's disk filled during the derivative's sign-off run, so that run, the
 derivative's checks and the hand-off views were run again by hand in the same clone with
 the commands that `make signoff` runs for them; R5 is a release run in two parts, not
 one make call (`runs/r5_release_run.rst`).
-
-**Release 1.2, not made yet.** The commits after e0bde88 add the derivative's B stepping
-`sumbawa_rect_lp_eco`, signed off with `--record` in run B1, the hand-off views of the
-derivative and of its B stepping (H3, H4), the derivative's changed modules as patches
-of the base's files (L6), its five clock-gated units proved equal to the base's (L7),
-and the clock skew stage's tap found in the tree (L8). The derivative rebuilt with L6
-and with L8 gave its released final DEF (116817a4...) byte for byte. `make signoff` now
-builds, signs off, checks and hands off all four configurations in one call. That run
-from a clean checkout, which makes release 1.2, has not been made yet.
 
 **Signed off, release 1.0.1 (commit e039c20).** Both revisions are signed off at that
 commit. Run R3, `make signoff` on a clean clone of e039c20 with an empty home folder and
@@ -349,15 +353,15 @@ The low-power derivative has these open:
 - Two survivors of the seed-2 mutant draw lie in its own fetch (`rd_addr_l` loading in
   the other camera's cycles); they change the address of deselected SRAMs only, as judged
   by reading, without a proof.
-- Its hand-off views were built and checked on L5's layout against L5's record run (H3),
-  and those of its B stepping on B1's layout against B1's record run (H4), not yet in a
-  release run.
+- Its hand-off views and those of its B stepping were first checked against the record
+  runs of L5 and B1 (H3, H4), and then in the release run R6 against its own sign-off
+  runs.
 
 The B stepping of the derivative has these open:
 
-- Release 1.2, one `make signoff` of the four configurations from a clean checkout, has
-  not been made. The four sign-off runs go one after another, since one run's processes
-  hold up to 27.1 GB (B1), and the release run is expected to take about 4.5 hours.
+- The release run takes 4.7 hours (R6), since the four sign-off runs go one
+  after another: one run's processes hold up to 27.1 GB (B1), so two do not fit in the
+  machine's memory together.
 - Its hold slack at the fast corner is +30 ps, on SRAM data pins in both modes (B1). The
   repair aimed 30 ps past the limit only at the 17 ends that lay under that margin, so
   other ends keep what the derivative gave them.
