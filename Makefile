@@ -171,10 +171,10 @@ $(UNIT_BUILD)/%/cells.txt: $(DESIGN_FILES) constraints/units.sdc tools/synth.tcl
 # its final layout and the project's checks on that layout, and the hand-off
 # views of all four with their checks. make fails if any of them does.
 # The sign-off runs go one after another, because one run's processes hold up
-# to 27 GB at once, 14 GB in the largest (B1). The project's checks and the hand-off
-# views need only the layouts, so they are made beside the sign-off runs at a
-# lower priority, and the views are checked against the runs once these have
-# ended. The run does not start with less than SIGNOFF_FREE_GB of free disk
+# to 27 GB at once, 14 GB in the largest (B1). The project's checks and the
+# hand-off views need only the layouts, so they are made beside the sign-off
+# runs at a lower priority, and the views are checked against the runs once
+# these have ended. The run does not start with less than SIGNOFF_FREE_GB of free disk
 # space, and it writes its times, peak memory and disk use to RELEASE_DIR.
 # The record of figures that a release compares with is written by
 # signoff-record, in a run of its own.

@@ -356,7 +356,7 @@ The release run R6 (60f1a18) gave all four configurations SIGNOFF PASS with
      - The release run builds the hand-off views and runs the project's checks beside
        the sign-off runs, at a lower priority, checks its free disk space before it
        starts and writes its times, peak memory and disk use. Two sign-off runs at once
-       do not fit: one run of the B stepping reached 21 GB in its processes (B1).
+       do not fit: one run of the B stepping held up to 27.1 GB in its processes (B1).
      - R6 (60f1a18), one make call from a clean checkout: builds in about 20 minutes,
        four sign-off runs of 44 to 58 minutes one after another, checks and views beside
        them, 4.69 hours from 10:35 to 15:17, 28.7 GB of memory in use at most and

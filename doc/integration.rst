@@ -884,8 +884,8 @@ Run H3 built the derivative's views from copies of L5's final files and checked 
   (typical) and 14 ps (fast) more and so errs on the safe side, as on the base.
 
 The derivative's views were checked against the record run of L5 (H3) and against the
-sign-off run of the release run R6. Each folder's ``notes.rst`` gives the clock arrivals of its SDC files and
-the derates and uncertainties that the block was signed off with.
+sign-off run of the release run R6. Each folder's ``notes.rst`` gives the clock arrivals
+of its SDC files and the derates and uncertainties that the block was signed off with.
 
 B stepping
 ----------

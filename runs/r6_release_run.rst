@@ -144,9 +144,10 @@ The make call ended at 15:17 with status 0, after 4.69 hours:
    sign-off run signoff/sumbawa_rect_lp.toml: largest process 11.4 GB, 45 min
    sign-off run signoff/sumbawa_rect_lp_eco.toml: largest process 14.1 GB, 44 min
 
-The layouts took 22 minutes, the four sign-off runs 3 h 24 min, and the views' checks and
-the power split the last 55 minutes, one session at a time. Memory in use is the machine's, sampled each
-minute; the build folder was measured with du at the same times. The run needed 26 GB
-of the 97 GB free.
+The layouts took 22 minutes, the four sign-off runs 3 h 24 min, and the views' checks
+and the power split the last 55 minutes, one session at a time. Memory in use is the
+machine's, sampled each minute, and the build folder was measured with du at the same
+times. The run needed 26 GB of the 97 GB free. The largest process of each sign-off run
+is GNU time's maximum resident size of the run and the processes it waited for.
 
 Not run: the kit's extra DRC rules, left out of every release run as before.

@@ -158,7 +158,9 @@ class and the repair per class.
 Run B1 (`runs/b1_derivative_b_stepping.rst`) added 41 cells (24 hold buffers, one of them
 on the `rst_n` branch to the synchronizer, and 17 slew buffers), moved and resized none,
 and rerouted their nets without a violation. Its whole sign-off run with `--record` gave
-SIGNOFF PASS. The figures in its column below are B1's.
+SIGNOFF PASS. The figures in its column below are B1's. `doc/layout_lp_eco.png` is the
+picture of B1's final DEF (md5 b0eff341...), drawn as the others by `make picture`; it
+shows L5's placement, since no cell moved.
 
 ## Targets and results
 
