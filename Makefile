@@ -4,8 +4,6 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
-SIGNOFF_CONFIG := signoff/sumbawa_rect.toml
-SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES := 8
 
 include flow/flow.mk
@@ -18,6 +16,9 @@ include tools/lp_rtl_equivalence.mk
 
 .DEFAULT_GOAL := all
 
+SIGNOFF_CONFIG := signoff/sumbawa_rect$(RESPIN_SUFFIX).toml
+SIGNOFF_OUT := $(BUILD)/signoff
+
 # LOW-POWER DERIVATIVE
 # make FLOW_VARIANT=lp TARGET builds and checks the derivative (flow/flow.mk
 # says how). Its sign-off configuration and runs are its own. Targets that
@@ -27,12 +28,22 @@ include tools/lp_rtl_equivalence.mk
 LP_STAGES := synth place cts route final
 LP_REFUSED := ci clean drc-extra signoff signoff-record unit-sizes mutant-proofs power-by-unit handoff handoff-%
 
-LP_SIGNOFF_CONFIG := signoff/sumbawa_rect_lp.toml
-LP_ECO_SIGNOFF_CONFIG := signoff/sumbawa_rect_lp_eco.toml
+LP_SIGNOFF_CONFIG := signoff/sumbawa_rect_lp$(RESPIN_SUFFIX).toml
+LP_ECO_SIGNOFF_CONFIG := signoff/sumbawa_rect_lp_eco$(RESPIN_SUFFIX).toml
+
+# The respin's own make refuses the targets that prove mutants of rtl/ or
+# write committed tables of the released layouts.
+RESPIN_REFUSED := ci unit-sizes mutant-proofs
+
+ifeq ($(RESPIN),1)
+ifneq ($(filter $(RESPIN_REFUSED),$(MAKECMDGOALS)),)
+$(error $(filter $(RESPIN_REFUSED),$(MAKECMDGOALS)): not made for RESPIN=1)
+endif
+endif
 
 ifeq ($(FLOW_VARIANT),lp)
 SIGNOFF_CONFIG := $(LP_SIGNOFF_CONFIG)
-SIGNOFF_OUT := build/signoff/lp
+SIGNOFF_OUT := $(BUILD)/signoff/lp
 ifneq ($(filter $(LP_REFUSED),$(MAKECMDGOALS)),)
 $(error $(filter $(LP_REFUSED),$(MAKECMDGOALS)): the base's alone, not made for FLOW_VARIANT=lp (its build folder is emptied by clean-flow))
 endif
@@ -62,7 +73,7 @@ $(addprefix lp-,$(LP_ECO_TARGETS)): lp-%:
 .PHONY: lp-signoff lp-checks
 
 define lp_signoff_commands
-	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/lp/full || status=1; \
+	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/lp/full || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1;
 endef
 
@@ -82,18 +93,18 @@ lp-checks:
 # B STEPPING'S POWER BY UNIT
 # The power split of the derivative and of its B stepping, each from its own
 # sign-off run, side by side. The tables stay in the build folder.
-LP_POWER_SIGNOFF ?= build/signoff/lp/full
-LP_ECO_POWER_SIGNOFF ?= build/signoff/lp_eco/full
+LP_POWER_SIGNOFF ?= $(BUILD)/signoff/lp/full
+LP_ECO_POWER_SIGNOFF ?= $(BUILD)/signoff/lp_eco/full
 
 .PHONY: lp-eco-power
 
 lp-eco-power:
 	$(MAKE) --no-print-directory power-by-unit POWER_LAYOUT=lp POWER_SIGNOFF=$(LP_POWER_SIGNOFF) \
-	  POWER_CSV=build/power_lp/table.csv
+	  POWER_CSV=$(BUILD)/power_lp/table.csv
 	$(MAKE) --no-print-directory power-by-unit POWER_LAYOUT=lp_eco POWER_SIGNOFF=$(LP_ECO_POWER_SIGNOFF) \
-	  POWER_CSV=build/power_lp_eco/table.csv
-	$(MAKE) --no-print-directory power-compare POWER_BEFORE=build/power_lp POWER_AFTER=build/power_lp_eco \
-	  POWER_COMPARE=build/power_compare_lp_eco
+	  POWER_CSV=$(BUILD)/power_lp_eco/table.csv
+	$(MAKE) --no-print-directory power-compare POWER_BEFORE=$(BUILD)/power_lp POWER_AFTER=$(BUILD)/power_lp_eco \
+	  POWER_COMPARE=$(BUILD)/power_compare_lp_eco
 
 .PHONY: all ci eco-validate drc-extra signoff-record model-test signoff-lock signoff-function signoff-early signoff placed-timing picture unit-sizes clean
 
@@ -180,7 +191,7 @@ $(UNIT_BUILD)/%/cells.txt: $(DESIGN_FILES) constraints/units.sdc tools/synth.tcl
 # signoff-record, in a run of its own.
 SIGNOFF_RUN_ARGS ?= --release
 SIGNOFF_FREE_GB := 40
-RELEASE_DIR := build/release
+RELEASE_DIR := $(BUILD)/release
 PEAK_RSS = /usr/bin/time -a -o $(RELEASE_DIR)/peak_rss.txt -f "$(1) %M kB %e s"
 
 .PHONY: release-space release-side release-figures
@@ -201,8 +212,8 @@ signoff: release-space final eco lp-final lp-eco
 	side=$$!; \
 	$(call PEAK_RSS,$(SIGNOFF_CONFIG)) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(call PEAK_RSS,$(ECO_SIGNOFF_CONFIG)) signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco || status=1; \
-	$(call PEAK_RSS,$(LP_SIGNOFF_CONFIG)) signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/lp/full || status=1; \
-	$(call PEAK_RSS,$(LP_ECO_SIGNOFF_CONFIG)) signoff run $(LP_ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out build/signoff/lp_eco/full || status=1; \
+	$(call PEAK_RSS,$(LP_SIGNOFF_CONFIG)) signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/lp/full || status=1; \
+	$(call PEAK_RSS,$(LP_ECO_SIGNOFF_CONFIG)) signoff run $(LP_ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/lp_eco/full || status=1; \
 	wait $$side; cat $(RELEASE_DIR)/side.log; [ "$$(cat $(RELEASE_DIR)/side.status)" = 0 ] || status=1; \
 	$(MAKE) --no-print-directory handoff-check handoff-arcs || status=1; \
 	$(MAKE) --no-print-directory lp-eco-power || status=1; \
@@ -237,7 +248,7 @@ release-figures:
 # The drc check alone on each revision, from a copy of its configuration that
 # differs only in the [decks] setting. The extra rules run on one core and take
 # over an hour at this size, so the release run leaves them out.
-DRC_EXTRA_DIR := build/drc_extra
+DRC_EXTRA_DIR := $(BUILD)/drc_extra
 
 drc-extra: final eco
 	mkdir -p $(DRC_EXTRA_DIR)
@@ -253,8 +264,8 @@ drc-extra: final eco
 signoff-record: final eco lp-final lp-eco
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/record
 	signoff run $(ECO_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/record_eco
-	signoff run $(LP_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out build/signoff/lp/record
-	signoff run $(LP_ECO_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out build/signoff/lp_eco/record
+	signoff run $(LP_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/lp/record
+	signoff run $(LP_ECO_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/lp_eco/record
 
 clean:
 	rm -rf build/*

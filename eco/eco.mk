@@ -15,10 +15,10 @@ ECO_HOLD_WINDOW := 0.03
 # the derivative's build folder.
 ifeq ($(FLOW_VARIANT),lp)
 ECO_VARIANT := lp_eco
-ECO_SIGNOFF_CONFIG := signoff/sumbawa_rect_lp_eco.toml
+ECO_SIGNOFF_CONFIG := signoff/sumbawa_rect_lp_eco$(RESPIN_SUFFIX).toml
 else
 ECO_VARIANT := eco
-ECO_SIGNOFF_CONFIG := signoff/sumbawa_rect_eco.toml
+ECO_SIGNOFF_CONFIG := signoff/sumbawa_rect_eco$(RESPIN_SUFFIX).toml
 endif
 ECO_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN_TOP)/$(ECO_VARIANT)
 ECO_LOGS := $(ORFS_WORK)/logs/ihp-sg13g2/$(DESIGN_TOP)/$(ECO_VARIANT)
@@ -98,14 +98,18 @@ ECO_HOLD_MARGIN := 0.03
 ifeq ($(ECO_VARIANT),lp_eco)
 # The B stepping is a metal and placement change of the derivative's masks as
 # released, so the repair starts only from that layout's final DEF. Its
-# repair times both modes.
+# repair times both modes. The respin's start is its own derivative's layout.
+ifeq ($(RESPIN),1)
+ECO_START_DEF_MD5 := unset
+else
 ECO_START_DEF_MD5 := 116817a400e330d043ae51b045049f3f
+endif
 ECO_SCRIPTS := $(ECO_DIR)/repair_modes.tcl $(ECO_DIR)/eco.mk $(TOOLS_DIR)/tools.mk
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(ECO_SOURCE)/applied $(ECO_SCRIPTS) \
                              $(ECO_BUILD)/measure_base/summary.txt
 	@md5=$$(md5sum < $(RESULTS)/6_final.def | cut -d' ' -f1); [ "$$md5" = "$(ECO_START_DEF_MD5)" ] \
-	  || { echo "FAIL: $(RESULTS)/6_final.def has md5 $$md5, not the released $(ECO_START_DEF_MD5)"; exit 1; }
+	  || { echo "FAIL: $(RESULTS)/6_final.def has md5 $$md5, not $(ECO_START_DEF_MD5)"; exit 1; }
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_BUILD)/repair
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_BUILD)/repair
 	ECO_SLOW_LIBS='$(SLOW_LIBS)' ECO_FAST_LIBS='$(FAST_LIBS)' ECO_START_DB=$(RESULTS)/6_final.odb \

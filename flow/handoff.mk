@@ -3,7 +3,7 @@
 # abstract LEF, and for each corner the SPEF, the Liberty view of the
 # functional mode and the SDC of both modes. The views are timed with the
 # Liberty files that sign-off reads, the flow platform's.
-HANDOFF_DIR := $(ROOT_DIR)/build/handoff
+HANDOFF_DIR := $(ROOT_DIR)/$(BUILD)/handoff
 HANDOFF_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 HANDOFF_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 HANDOFF_MODES := func shift
@@ -12,8 +12,8 @@ HANDOFF_CORNERS := slow_1p08V_125C:slow_1p08V_125C:1.12 typ_1p20V_25C:typ_1p20V_
 HANDOFF_TOLERANCE_NS := 0.003
 HANDOFF_SIGNOFF_base ?= $(ROOT_DIR)/$(SIGNOFF_OUT)/full
 HANDOFF_SIGNOFF_eco ?= $(ROOT_DIR)/$(SIGNOFF_OUT)/eco
-HANDOFF_SIGNOFF_lp ?= $(ROOT_DIR)/build/signoff/lp/full
-HANDOFF_SIGNOFF_lp_eco ?= $(ROOT_DIR)/build/signoff/lp_eco/full
+HANDOFF_SIGNOFF_lp ?= $(ROOT_DIR)/$(BUILD)/signoff/lp/full
+HANDOFF_SIGNOFF_lp_eco ?= $(ROOT_DIR)/$(BUILD)/signoff/lp_eco/full
 
 OPENROAD_SESSION := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 handoff_corner_names := $(foreach corner,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(corner))))
@@ -171,7 +171,7 @@ endif
 # stepping's by make lp-eco. The B stepping's constraints are the ECO
 # revision's patched copy.
 ifeq ($(FLOW_VARIANT),base)
-HANDOFF_LP_RESULTS := $(or $(realpath $(ROOT_DIR)/build),$(ROOT_DIR)/build)/lp/flow/orfs/results/ihp-sg13g2/$(DESIGN_TOP)
+HANDOFF_LP_RESULTS := $(BUILD_ROOT)/lp/flow/orfs/results/ihp-sg13g2/$(DESIGN_TOP)
 
 $(addprefix $(HANDOFF_LP_RESULTS)/lp/6_final.,odb def gds) &:
 	$(MAKE) --no-print-directory lp-final

@@ -11,27 +11,27 @@ PYTHON ?= python3
 POWER_LAYOUT ?= base
 
 ifeq ($(POWER_LAYOUT),lp_eco)
-POWER_RESULTS ?= build/lp/flow/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/lp_eco
-POWER_SIGNOFF ?= build/signoff/lp_eco/full
+POWER_RESULTS ?= $(BUILD)/lp/flow/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/lp_eco
+POWER_SIGNOFF ?= $(BUILD)/signoff/lp_eco/full
 POWER_DESIGN ?= $(LP_RTL_DIR)/sumbawa_rect.sv
-POWER_BUILD ?= build/power_lp_eco
-POWER_CSV ?= runs/power_by_unit_lp_eco.csv
+POWER_BUILD ?= $(BUILD)/power_lp_eco
+POWER_CSV ?= runs/power_by_unit_lp_eco$(RESPIN_SUFFIX).csv
 POWER_TITLE ?= B stepping of the low-power layout (sumbawa_rect_lp_eco)
 power-by-unit: $(LP_RTL_DIR)/sumbawa_rect.sv
 else ifeq ($(POWER_LAYOUT),lp)
-POWER_RESULTS ?= build/lp/flow/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/lp
-POWER_SIGNOFF ?= build/signoff/lp/full
+POWER_RESULTS ?= $(BUILD)/lp/flow/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/lp
+POWER_SIGNOFF ?= $(BUILD)/signoff/lp/full
 POWER_DESIGN ?= $(LP_RTL_DIR)/sumbawa_rect.sv
-POWER_BUILD ?= build/power_lp
-POWER_CSV ?= runs/power_by_unit_lp.csv
+POWER_BUILD ?= $(BUILD)/power_lp
+POWER_CSV ?= runs/power_by_unit_lp$(RESPIN_SUFFIX).csv
 POWER_TITLE ?= low-power layout (sumbawa_rect_lp)
 power-by-unit: $(LP_RTL_DIR)/sumbawa_rect.sv
 else
 POWER_RESULTS ?= $(RESULTS)
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)/full
 POWER_DESIGN ?= rtl/sumbawa_rect.sv
-POWER_BUILD ?= build/power
-POWER_CSV ?= runs/power_by_unit.csv
+POWER_BUILD ?= $(BUILD)/power
+POWER_CSV ?= runs/power_by_unit$(RESPIN_SUFFIX).csv
 POWER_TITLE ?= base layout
 endif
 
@@ -72,9 +72,9 @@ power-by-unit:
 # BASE AGAINST LOW POWER
 # Unit and group tables of two power-by-unit builds side by side, as text and
 # as an RST table for a run record.
-POWER_BEFORE ?= build/power
-POWER_AFTER ?= build/power_lp
-POWER_COMPARE ?= build/power_compare
+POWER_BEFORE ?= $(BUILD)/power
+POWER_AFTER ?= $(BUILD)/power_lp
+POWER_COMPARE ?= $(BUILD)/power_compare
 
 power-compare:
 	mkdir -p $(POWER_COMPARE)
