@@ -8,7 +8,7 @@
 # The units are found by module name in the two design files. make fails
 # unless every proof ends equivalent with the claim that its step asks for.
 LP_EQUIV_UNITS := settings_sync apb_regs coord_gen feature_store ekf
-LP_EQUIV_DIR := $(or $(realpath $(ROOT_DIR)/build),$(ROOT_DIR)/build)/lp/rtl_equivalence
+LP_EQUIV_DIR := $(BUILD_ROOT)/lp/rtl_equivalence
 LP_EQUIV_BUDGET_S := 900
 
 # The checker names the bits of a register by their offset and not by the
@@ -20,8 +20,8 @@ LP_EQUIV_FREE_UNITS := ekf
 
 design_json_files = $(addprefix $(ROOT_DIR)/,$(shell \
   python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))'))
-LP_EQUIV_BASE_FILES := $(call design_json_files,$(ROOT_DIR)/design.json)
-LP_EQUIV_FILES := $(call design_json_files,$(ROOT_DIR)/design_lp.json)
+LP_EQUIV_BASE_FILES := $(call design_json_files,$(ROOT_DIR)/design$(RESPIN_SUFFIX).json)
+LP_EQUIV_FILES := $(call design_json_files,$(ROOT_DIR)/design_lp$(RESPIN_SUFFIX).json)
 
 .PHONY: lp-rtl-eqcheck
 
