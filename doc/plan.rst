@@ -552,9 +552,15 @@ The bit-exact filter model fixes the internal formats.
 
 P at 2^-51 covers the whole INIT_COV range in 40 bits, while a converged P near
 1e-10 rad^2 keeps about 19 significant bits. The truncations bias P upwards by at most one
-LSB and e by at most one LSB per update. Against a floating-point filter over twelve
-passes the model differs by at most 3.0e-9 rad in theta and 9.2e-6 of the largest diagonal
-term in P.
+LSB and e by at most one LSB per update. We compare the model with a floating-point
+filter of the equations above that runs on its own from the same start (theta = 0,
+P = P0), over twelve passes of 64 to 256 records from a rotation of up to 3 mrad about
+each axis, with 0.1 px of noise in v_r, R = (0.3 px / 800)^2, Q = (1e-5 rad)^2 and
+P0 = (0.5 degree)^2. Over 256 record sets (``python3 model/ekf_bound.py``, seeds 1 to
+256) theta differs by at most 3.8e-7 rad and P by at most 5.4e-4 of the largest diagonal
+term. Both come in the first pass after a commit, while P is still near P0, so they are
+the same when each pass starts from the model's own state. After twelve passes theta
+differs by at most 2.2e-8 rad.
 
 Homography rebuild
 ------------------
