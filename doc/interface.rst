@@ -215,15 +215,16 @@ The line writer checks each line:
 
    * - Input
      - Outcome
-   * - ``tlast`` on a beat other than the 1,024th of a line, or a 1,025th beat without
-       ``tlast``
+   * - ``tlast`` on a beat other than the 1,024th of a line, or a 1,025th beat
+       (1,024 beats without ``tlast``) that carries no ``tuser``
      - LINE_ERR of that camera is set. The beat is not written, words completed before it
        were written, and the writer ignores the camera until its next ``tuser``.
    * - ``tuser`` on a beat that is not the first of a line (not the first beat after a
-       ``tlast``)
+       ``tlast``), the 1,025th beat included
      - FRAME_ERR of that camera is set, and a new frame starts at that beat. If the beat
        also carries ``tlast``, LINE_ERR is set as well.
-   * - ``tuser`` on the first beat of a line, at any line count
+   * - ``tuser`` on the first beat of a line, at any line count, or while the writer
+       ignores the camera (its first ``tuser`` after reset or after a LINE_ERR)
      - A new frame starts, with no error.
    * - Beats before the first ``tuser`` after reset or after a LINE_ERR
      - Ignored, with no error.
@@ -245,8 +246,8 @@ must take every beat.
   line r + 8.
 * Within a row the beats of one camera are two cycles apart, 1,024 beats in 2,047 cycles,
   which is 57.6 Mpixel/s while the row runs. The first beat of row r leaves a fixed number
-  of cycles after the start of input line r + 8, or one cycle more when the frame's
-  ``tuser`` beat falls in the other cycle parity, and always less than 64 cycles after it.
+  of cycles after the start of input line r + 8, or one cycle more when that line starts
+  in the other cycle parity, and always less than 64 cycles after it.
   The core's cycle parity starts anew at each ``rst_n``. With an even LINE_PERIOD every
   row of a frame has the same offset.
 * ``tuser`` is high with pixel 0 of row 0. ``tlast`` is high with pixel 1,023 of every row.
@@ -586,10 +587,10 @@ Status and interrupt
      - A pass and its rebuild finished.
 
 Bits 2 to 10 stay set until software writes 1 to them. Events from the core are collected
-until the next snapshot and reach STATUS with it, so none is lost and each appears within a
-few microseconds.
-``irq`` is the OR of STATUS[10:2] and IRQ_ENABLE[10:2], registered, and stays high until
-the enabled bits are cleared.
+until the next snapshot and reach STATUS with it within a few microseconds. None is lost
+except at a reset (see Resets).
+``irq`` is the registered OR of the bits of STATUS[10:2] AND IRQ_ENABLE[10:2], and stays
+high until the enabled bits are cleared.
 
 
 Settings and commit
@@ -693,7 +694,7 @@ Resets
        passes go on. The APB port accepts no transfer (``apb_ready`` = 0).
    * - Status
      - SETTINGS_LOST is set (``irq`` if enabled) when the core held staged or active
-       settings.
+       settings. Core events that no snapshot has carried yet are lost.
      - Core events during the reset appear in STATUS after the release. The events of a
        snapshot that was in flight when ``presetn`` asserted can be lost.
    * - After release
