@@ -613,12 +613,11 @@ their time. The pair window is half a frame of the staged geometry,
 W = floor(FRAME_LINES / 2) x LINE_PERIOD cycles, taken from the reset values until the
 first commit after ``rst_n`` has been copied.
 
-* A pair opens at a load point of either camera when no pair is open. A second load point
-  of the camera that opened the pair, or a load point of the other camera more than W
-  cycles after the opening one, also opens a new pair.
-* The other camera's load point at most W cycles after the opening one closes the pair.
-  When no pair is open, load points of both cameras in one cycle form a pair by
-  themselves.
+* A pair opens at a load point of either camera when no pair is open. A pair stays open
+  for at most W cycles after its opening load point. A second load point of the camera
+  that opened the pair also opens a new pair.
+* The other camera's load point while the pair is open closes it. When no pair is open,
+  load points of both cameras in one cycle form a pair by themselves.
 * A staged set is loaded at the load point that opens a pair, and the other camera then
   owes it. A camera loads a set it owes at its next load point, whether that point closes
   the pair or comes too late and opens the next one. A set that is staged while a pair
@@ -631,9 +630,11 @@ FRAME_LINES x LINE_PERIOD and their ``tuser`` times differ by at most W cycles. 
 camera's load point of the next frame then comes more than W cycles after the opening one,
 so a pair never joins one camera's frame with the other camera's next frame.
 
-Until its first load after ``rst_n`` a camera's frame timer runs on the staged
-LINE_PERIOD and FRAME_SIZE, which hold their reset values until a commit has been copied.
-The first load point after a commit therefore falls at the committed line period.
+A camera's frame timer uses the loaded LINE_PERIOD and FRAME_SIZE from its load point on,
+so line 6 of that frame already has the new period. Until its first load after ``rst_n``
+the timer runs on the staged LINE_PERIOD and FRAME_SIZE, which hold their reset values
+until a commit has been copied. The first load point after a commit therefore falls at
+the committed line period.
 
 At a right load point that takes no commit, the right camera loads the shadow homography
 if the EKF has a result that was not yet loaded, the right camera has valid settings, and
@@ -654,12 +655,16 @@ EKF passes and load points
 * At the right load point that loads a commit, a running pass or rebuild stops without
   being counted, DEADLINE_MISS and EKF_ABORT stay clear, and the result of a finished
   pass is not loaded.
-* After that load point, a ``feat_last`` that arrives before the right camera's last
-  output row of the same frame has left starts no pass, because its records were
+* From that load point no pass starts up to cycle 65 of the right camera's input line
+  ACTIVE_ROWS + 8 of that frame, or of the first later frame that reaches that cycle if a
+  ``tuser`` cuts that frame short, because the records that end in this window were
   rectified with the old calibration.
+* The filter and the rebuild read MEAS_NOISE, PROC_NOISE, FOCAL, FOCAL_INV, RCX, RCY and
+  HR0 to HR8 from the newest copied set. THETA of a pass that runs while a set is copied
+  is not defined, and its result is never loaded.
 * The innovation of a record uses theta_used, the angles of the homography with which the
   right camera rectified the frame of the records. It becomes theta when the right camera
-  takes a result and 0 at a commit.
+  takes a result and 0 at a commit. A pass forms theta with the theta_used of its start.
 * The rebuild holds for angles up to about 0.12 rad. Larger angles saturate terms of the
   rebuilt homography.
 
@@ -762,8 +767,8 @@ Requests that meet
        load point.
    * - A 257th record in one list
      - Accepted and dropped. RECORD_DROPS increments and RECORD_DROP is set.
-   * - ``feat_last`` between a commit's right load point and the end of that frame's last
-       right row, or in the cycle of that load point
+   * - ``feat_last`` whose pass would start in the window after a commit's right load
+       point (EKF passes and load points)
      - No pass starts, and a running pass is not counted as aborted.
    * - ``presetn`` during a commit
      - The request clears at once. A copy that the core has already started completes

@@ -597,7 +597,8 @@ so 35% of the window is margin.
   the shadow, theta_used becomes theta.
 * At the right load point that takes a commit, theta and theta_used are reset to 0 and P
   to P0 (INIT_COV), a running pass or rebuild stops without an abort count, the shadow is
-  withdrawn, and records are discarded until the right camera's ``frame_done``.
+  withdrawn, and records are discarded until the right camera's ``frame_done`` of that
+  frame, or of the first later frame that has one if a ``tuser`` cuts that frame short.
 * A frame with no records starts no pass, and the homography in use is kept.
 
 
@@ -1084,7 +1085,8 @@ included, at most 256. r is a right load point.
 
 A pass starts in cycle s = a + 2, unless s is a right load point that takes a commit, or
 falls after such a load point r and no later than the ``frame_done`` cycle of that right
-frame, t + (A + 8)P + 65 (records discarded). A pass that starts while one is active
+frame, t + (A + 8)P + 65, or of the first later right frame that has one if a ``tuser``
+cuts that frame short (records discarded). A pass that starts while one is active
 aborts it and goes on from s. A right load point r that takes a commit ends an active
 pass at r, with no finish and no rebuild. A right load point takes the shadow when it
 takes no commit, no commit is staged, and a pass finished (last cycle
