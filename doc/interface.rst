@@ -777,7 +777,8 @@ Requests that meet
    * - ``rst_n`` during a commit
      - A request that the core has not acknowledged stays pending and is copied after the
        release. A set that the core had already copied is cleared with the other core
-       settings.
+       settings. If the request was still pending and the set is copied again after the
+       release, SETTINGS_LOST may be set or not.
    * - Both cameras' load points in one cycle
      - With no pair open, both load a waiting set. With a pair open, the load point of the
        camera that did not open it closes the pair, and the other load point opens the
@@ -789,8 +790,8 @@ Requests that meet
        rectified. The earlier camera loads that set at its next load point, which opens
        the next pair, and the two cameras load every later set in the same frame pair.
    * - APB access when ``presetn`` asserts
-     - The access is abandoned (``apb_ready`` = 0). A write that had not completed has no
-       effect.
+     - The access is abandoned (``apb_ready`` = 0). A write has no effect unless the edge
+       that raises ``apb_ready`` came before ``presetn`` fell.
    * - Record presented while ``rst_n`` is low
      - Not accepted (``feat_ready`` = 0). It transfers once ``feat_ready`` rises.
    * - ISP beats while ``rst_n`` is low or in the two cycles of its synchronizer
