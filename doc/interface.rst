@@ -232,8 +232,8 @@ The line writer checks each line:
 The frame timer keeps its timing after a LINE_ERR, so the output frame goes on. Source
 rows that were not written in the current frame hold older data, and the output pixels
 that read them are not defined here. A ``tuser`` restarts the frame timer at once. An
-output frame that it cuts short starts no further rows and is not counted in
-FRAME_COUNT.
+output frame that it cuts short starts no further rows, and a row that has started runs
+on.
 
 
 Rectified streams
@@ -473,8 +473,9 @@ Register map
      - FRAME_COUNT
      - RO
      - 0x0
-     - [15:0] left output frames, [31:16] right output frames, counted at the end of
-       the last row, wrapping.
+     - [15:0] left output frames, [31:16] right output frames, wrapping. A frame is
+       counted when the last beat of its last row leaves, also when a ``tuser`` arrived
+       while that row was running.
    * - 0x124
      - RECORD_COUNT
      - RO
@@ -759,6 +760,10 @@ Requests that meet
        later commits pending.
    * - ``feat_last`` during a running pass
      - The pass is aborted and counted, and a new pass starts on the new store.
+   * - ``feat_last`` whose pass starts in the last cycle of a running pass, the cycle in
+       which its rebuild finishes
+     - The running pass has finished. EKF_DONE is set, EKF_ABORT is not, and EKF_ABORTS
+       does not count the pass. The new pass starts on the new store.
    * - A pass still running at the right load point
      - It runs on, DEADLINE_MISS is set, and its result loads at the next right load
        point.
@@ -774,6 +779,9 @@ Requests that meet
      - The request clears at once. A copy that the core has already started completes
        with the old register values before the settings registers clear. The staged set
        is the old one or the new one, never reset values or a mix.
+   * - ``presetn`` right after a CLEAR_STATS write
+     - The counters are cleared. ``presetn`` does not withdraw a CLEAR_STATS write that
+       has completed, and it never clears the counters itself.
    * - ``rst_n`` during a commit
      - A request that the core has not acknowledged stays pending and is copied after the
        release. A set that the core had already copied is cleared with the other core

@@ -102,7 +102,8 @@ ECO revision raises hold to 60 ps. Timing uses a 5% derate on cell and net delay
 The two clocks meet only in ``settings_sync``:
 
 * the commit request, a level in ``pclk`` with its acknowledge in ``clk`` (four-phase
-  handshake)
+  handshake), which the APB side retires only at an edge that also sees the settings-held
+  flag
 * the status snapshot request and acknowledge, the same kind of handshake started from
   the ``pclk`` side
 * the clear-statistics toggle
@@ -144,7 +145,8 @@ reset, so a write in the first access after ``presetn`` is kept.
 The minimum reset lengths follow from these loops. ``presetn`` must stay low for 4
 ``pclk`` cycles so that the settings clear acts, and so that the core has dropped its
 commit and snapshot acknowledges (at most 3 ``clk`` cycles after the request falls)
-before the APB synchronizers sample them again. ``rst_n`` must stay low for 4 ``clk``
+and the APB synchronizers carry the low levels before the APB side leaves reset.
+``rst_n`` must stay low for 4 ``clk``
 cycles, which with the two release cycles keeps the core flags low for at least 52 ns,
 longer than the two ``pclk`` periods that the APB side needs to see SETTINGS_LOST and the
 core going into reset.
@@ -154,6 +156,17 @@ passes the port straight through in ``test_mode`` so that scan controls the rese
 Registers whose value reaches a control output are reset. Datapath pipeline registers are
 not. A reset of one domain leaves the other domain running (see the interface
 specification for the outcome at the ports).
+
+Some registers of the crossing have no reset, so that a reset of one domain never shows
+the other a change that did not happen. The synchronizers of the core flags follow the
+core through ``presetn``. The statistics-clear toggle and its synchronizer into the core
+keep their values through either reset, and the toggle is cleared only while both resets
+are applied, which gives it a value at power-up. The status snapshot has no reset,
+because the APB side may be taking it when ``rst_n`` falls. Only a capture writes it,
+and the first capture after ``rst_n`` falls comes at least 69 ns later (4 ``clk`` cycles
+of reset, then 2 of release and 2 of the request synchronizer). That is after the third
+``pclk`` edge, 60 ns at most, the last at which the APB side can still take the old
+snapshot on the old acknowledge.
 
 
 Pipeline
@@ -1290,7 +1303,8 @@ of each camera's active set and 1,066 of the 1,088 staged bits.
    * - ``u_settings_sync.u_clock_gate_statistics``
      - ``clk``
      - ``oow_count`` and ``frame_count``, 96
-     - ``clear_stats``, or an out-of-window pixel or ``frame_done`` of either camera
+     - ``clear_stats``, or an out-of-window pixel or the last beat of a frame
+       (``frame_sent``) of either camera
    * - ``u_settings_sync.u_clock_gate_core_registers``
      - ``pclk``
      - ``core_registers``, 320
@@ -1306,8 +1320,8 @@ of each camera's active set and 1,066 of the 1,088 staged bits.
    * - ``u_ekf.u_clock_gate_statistics``
      - ``clk``
      - ``ekf_aborts`` and ``ekf_max_cycles``, 64
-     - ``clear_stats``, a pass that starts while one is active, or an update written with
-       a longer interval than ``ekf_max_cycles`` holds
+     - ``clear_stats``, a pass that aborts the active one, or an update written with a
+       longer interval than ``ekf_max_cycles`` holds
    * - ``u_coord_gen.g_camera[c].u_clock_gate_row_w``, c = 0, 1
      - ``clk`` behind ``u_gate_rect``
      - ``next_w`` of camera c, 45 each
