@@ -88,6 +88,7 @@ lp-checks:
 	$(MAKE) --no-print-directory FLOW_VARIANT=lp eqcheck || status=1; \
 	$(MAKE) --no-print-directory lp-rtl-eqcheck || status=1; \
 	$(MAKE) --no-print-directory FLOW_VARIANT=lp checks SCAN_STAGE=6_final || status=1; \
+	$(if $(RESPIN_SUFFIX),$(MAKE) --no-print-directory FLOW_VARIANT=lp snapshot-check || status=1;) \
 	exit $$status
 
 # B STEPPING'S POWER BY UNIT
@@ -112,7 +113,23 @@ all: place
 
 # CONTINUOUS INTEGRATION
 # Sources, bench and model tests first, then the layout through placement.
-ci: signoff-lock eco-validate model-test signoff-function mutant-proofs place clock-gate-check-synth eqcheck signoff-early
+ci: signoff-lock eco-validate model-test signoff-function respin-function mutant-proofs place clock-gate-check-synth eqcheck \
+    signoff-early
+
+# The respin's bench, coverage and mutants on its base, its bench on its
+# derivative, and the snapshot crossing check of both.
+.PHONY: respin-function
+
+respin-function:
+	$(MAKE) --no-print-directory RESPIN=1 signoff-function
+	$(MAKE) --no-print-directory RESPIN=1 snapshot-check
+	$(MAKE) --no-print-directory RESPIN=1 FLOW_VARIANT=lp respin-bench
+	$(MAKE) --no-print-directory RESPIN=1 FLOW_VARIANT=lp snapshot-check
+
+.PHONY: respin-bench
+
+respin-bench: $(VARIANT_RTL_FILES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 signoff-lock:
 	signoff lock
@@ -227,6 +244,7 @@ release-side:
 	status=0; \
 	$(MAKE) --no-print-directory -j 2 handoff || status=1; \
 	$(MAKE) --no-print-directory checks SCAN_STAGE=6_final || status=1; \
+	$(if $(RESPIN_SUFFIX),$(MAKE) --no-print-directory snapshot-check || status=1;) \
 	$(MAKE) --no-print-directory eco-checks eco-eqcheck || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
 	$(MAKE) --no-print-directory lp-eco-checks lp-eco-eqcheck || status=1; \

@@ -156,7 +156,7 @@ endif
 
 # Every target that reads the RTL outside synthesis gets the copies made first.
 VARIANT_RTL_FILES := $(filter $(ROOT_DIR)/build/%,$(DESIGN_FILES))
-eqcheck fourstate-check signoff-function signoff-early: $(VARIANT_RTL_FILES)
+eqcheck fourstate-check snapshot-check signoff-function signoff-early: $(VARIANT_RTL_FILES)
 
 # The build folder is a link; tools that refuse links get its real path.
 # The derivative's is set, not defaulted, so that the base's FLOW_BUILD, which

@@ -8,7 +8,7 @@ CHECK_DIR := $(FLOW_BUILD)/checks
 CHECK_TIMEOUT := 1200
 STDCELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: checks clock-gate-check clock-gate-check-synth scan-check fourstate-check clock-check
+.PHONY: checks clock-gate-check clock-gate-check-synth scan-check fourstate-check clock-check snapshot-check
 
 checks: clock-gate-check scan-check fourstate-check clock-check
 
@@ -95,6 +95,37 @@ fourstate-check:
 	  grep -E 'FOURSTATE|ERROR|error' $(FOURSTATE_DIR)/sim.log | head -30; \
 	  [ $$status -eq 0 ] && grep -q '^FOURSTATE PASS' $(FOURSTATE_DIR)/sim.log \
 	  || { echo "FAIL: four-state simulation (status $$status)"; exit 1; }
+
+# SNAPSHOT CROSSING
+# The bench's +snapshot_reset run again, inside tests/snapshot_crossing_tb.sv,
+# which checks the status snapshot's crossing on the design's own registers.
+# The sign-off bench may not reach into the design, so this run stands beside
+# it, built with the options that sign-off gives the bench.
+SNAPSHOT_DIR ?= $(CHECK_DIR)/snapshot_crossing
+SNAPSHOT_PLUSARGS := +test=reset_core +snapshot_reset
+SNAPSHOT_MODELS := $(ROOT_DIR)/tb/sg13g2_slgcp_1.v \
+                   $(foreach name,$(SRAM_NAMES),$(FLOW_HOME)/platforms/ihp-sg13g2/verilog/$(name).v) \
+                   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+snapshot_bench = $(addprefix $(ROOT_DIR)/,$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))'))
+snapshot_period = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+
+snapshot-check:
+	rm -rf $(SNAPSHOT_DIR) && mkdir -p $(SNAPSHOT_DIR)
+	@[ -n "$(strip $(DESIGN_FILES))" ] && [ -n "$(strip $(snapshot_bench))" ] || { echo "FAIL: no design or bench files"; exit 1; }
+	@for file in $(SNAPSHOT_MODELS) $(DESIGN_FILES) $(snapshot_bench) $(ROOT_DIR)/tests/snapshot_crossing_tb.sv; do \
+	  test -f $$file || { echo "FAIL: no file $$file"; exit 1; }; done
+	timeout $(CHECK_TIMEOUT) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique -j $(FLOW_THREADS) -O1 --top-module snapshot_crossing_tb \
+	  --Mdir $(SNAPSHOT_DIR)/obj -o snapshot_crossing -I$(ROOT_DIR)/tb -I$(ROOT_DIR)/rtl \
+	  $(SNAPSHOT_MODELS) $(DESIGN_FILES) $(snapshot_bench) $(ROOT_DIR)/tests/snapshot_crossing_tb.sv \
+	  > $(SNAPSHOT_DIR)/build.log 2>&1 || { tail -20 $(SNAPSHOT_DIR)/build.log; echo "FAIL: simulation build"; exit 1; }
+	cd $(ROOT_DIR) && timeout $(CHECK_TIMEOUT) $(SNAPSHOT_DIR)/obj/snapshot_crossing +verilator+seed+1 \
+	  $(SNAPSHOT_PLUSARGS) +period_ns=$(snapshot_period) > $(SNAPSHOT_DIR)/sim.log 2>&1; status=$$?; \
+	  grep -E '^(SNAPSHOT|BENCH)|^snapshot crossing' $(SNAPSHOT_DIR)/sim.log | head -30; \
+	  [ $$status -eq 0 ] && grep -q '^SNAPSHOT PASS' $(SNAPSHOT_DIR)/sim.log && grep -q '^BENCH PASS' $(SNAPSHOT_DIR)/sim.log \
+	  && ! grep -qE 'FAIL|%Error' $(SNAPSHOT_DIR)/sim.log || { echo "FAIL: snapshot crossing (status $$status)"; exit 1; }
 
 # CLOCK FIGURES
 # CLOCK_STAGE picks the database (4_cts or 6_final). Extracted parasitics are

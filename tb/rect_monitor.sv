@@ -24,6 +24,8 @@ module rect_monitor #(parameter int CAMERA = 0) (
 
   // RESULTS
   int frames_done [int];                    // frame id -> set that matched (255 for unchecked)
+  bit frames_started [int];
+  longint frame_last_beat [int];            // cycle of the last beat of a complete frame
   bit cut_frames [int];
   int frames_seen = 0;
   int rows_seen = 0;
@@ -136,6 +138,7 @@ module rect_monitor #(parameter int CAMERA = 0) (
           set = index;
     end
     frames_done[frame] = set;
+    frame_last_beat[frame] = last_beat;
     frames_seen++;
   endfunction
 
@@ -163,6 +166,7 @@ module rect_monitor #(parameter int CAMERA = 0) (
         frame_input_start = input_start;
         row = 0;
         column = 0;
+        frames_started[frame] = 1;
         checked = frame_sets.exists(frame);
         candidates = checked ? frame_sets[frame] : 16'd0;
         if (frames_done.exists(frame))

@@ -615,6 +615,9 @@ module sumbawa_rect_tb;
   // A reset event holds its port low for exactly the given number of rising
   // edges of its own clock. With c[0] set, an APB read of ID starts in the
   // first pclk cycle after presetn rises, with c[1] a write of b to IRQ_ENABLE.
+  // With c[2] a read of STATUS starts in that cycle, with c[3] one cycle later,
+  // so that its setup phase is sampled at the second edge. It must give b under
+  // the mask c[31:16].
   bit resets_idle = 0;
 
   task automatic hold_core_reset(int edges);
@@ -637,6 +640,10 @@ module sumbawa_rect_tb;
       apb_check(item, 1'b0, ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b0, 1'b0, 1'b1);
     else if (item.c[1])
       apb_check(item, 1'b1, ADDR_IRQ_ENABLE, 32'(item.b), 32'd0, 1'b0, 1'b0, 1'b1);
+    else if (item.c[2])
+      apb_check(item, 1'b0, ADDR_STATUS, 32'(item.b), {16'd0, item.c[31:16]}, 1'b0, 1'b0, 1'b1);
+    else if (item.c[3])
+      apb_check(item, 1'b0, ADDR_STATUS, 32'(item.b), {16'd0, item.c[31:16]}, 1'b0, 1'b0, 1'b0);
   endtask
 
   task automatic run_resets();
@@ -751,6 +758,475 @@ module sumbawa_rect_tb;
     wait_cycle(cycle + longint'(OUTPUT_ROW_DELAY + 1) * isp_left.line_period);
   endtask
 
+  // DIRECTED PARTS
+  // A part named by its plusarg runs once the run's own events are done. It starts
+  // from both resets, uses frame ids of its own and judges only what it drives.
+  localparam int PART_INDEX = 9000;          // event index in messages of a part
+  localparam int SET_ROWS = 16;
+  localparam int SET_LINES = 32;
+
+  // The watchdog counts from end_cycle, which each part moves to its own end.
+  task automatic part_budget(longint cycles);
+    end_cycle = cycle + cycles;
+  endtask
+
+  function automatic bench_event_t part_item();
+    return '{at: cycle, kind: EV_APB_WRITE, a: 0, b: 0, c: 0, index: PART_INDEX};
+  endfunction
+
+  task automatic part_write(logic [11:0] address, logic [31:0] data);
+    apb_check(part_item(), 1'b1, address, data, 32'd0, 1'b0, 1'b0, 1'b0);
+  endtask
+
+  task automatic part_read(input logic [11:0] address, output logic [31:0] data);
+    bit slverr;
+    bit aborted;
+    while (apb_busy)
+      @(posedge pclk);
+    apb_busy = 1;
+    apb_transfer(1'b0, address, 32'd0, data, slverr, aborted, 1'b0);
+    apb_busy = 0;
+    if (aborted || slverr)
+      fail($sformatf("read of %03h failed (slverr %0d, cut %0d)", address, slverr, aborted));
+  endtask
+
+  task automatic set_geometry(int rows, int period, int lines);
+    isp_left.active_rows = rows;
+    isp_right.active_rows = rows;
+    monitor_left.active_rows = rows;
+    monitor_right.active_rows = rows;
+    isp_left.line_period = period;
+    isp_right.line_period = period;
+    monitor_left.line_period = period;
+    monitor_right.line_period = period;
+    gates.active_rows = rows;
+    gates.line_period = period;
+    frame_lines = lines;
+  endtask
+
+  // Both resets together, rst_n for 8 clk edges and presetn for 4 pclk edges.
+  task automatic part_reset();
+    while (apb_busy)
+      @(posedge pclk);
+    fork
+      hold_core_reset(8);
+      begin
+        presetn = 1'b0;
+        repeat (4)
+          @(posedge pclk);
+        @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+    wait_cycle(cycle + 20);
+  endtask
+
+  task automatic part_commit(int period);
+    part_write(ADDR_LINE_PERIOD, 32'(period));
+    part_write(ADDR_FRAME_SIZE, 32'((SET_ROWS << 16) | SET_LINES));
+    part_write(ADDR_CTRL, 32'd1);
+  endtask
+
+  function automatic void expect_any_frame(int frame_id, bit may_cut);
+    monitor_left.add_expected(0, frame_id, ROW_ANY_FRAME, 0);
+    monitor_right.add_expected(0, frame_id, ROW_ANY_FRAME, 0);
+    if (may_cut) begin
+      monitor_left.add_expected(0, frame_id, ROW_MAY_CUT, 0);
+      monitor_right.add_expected(0, frame_id, ROW_MAY_CUT, 0);
+    end
+  endfunction
+
+  // One record list, one record a cycle, whose feat_last transfers in cycle
+  // last_cycle. Matched points spread over the image, right v within a pixel.
+  task automatic send_list(int count, longint last_cycle, int seed);
+    logic [63:0] noise;
+    longint first;
+    first = last_cycle - count + 1;
+    if (cycle >= first) begin
+      fail($sformatf("record list due in cycle %0d started late", first));
+      return;
+    end
+    wait_cycle(first);
+    for (int index = 0; index < count; index++) begin
+      noise = idle_noise(5 + seed, index);
+      feat_data = {16'((200 + noise[7:0]) << 4 | noise[35:32]), 16'((40 + noise[17:8] % 900) << 4),
+                   16'((200 + noise[7:0]) << 4), 16'((64 + noise[17:8] % 900) << 4)};
+      feat_valid = 1'b1;
+      feat_last = index == count - 1;
+      @(posedge clk);
+      if (!feat_ready)
+        fail($sformatf("record %0d of a list not taken", index));
+      @(negedge clk);
+    end
+    feat_valid = 1'b0;
+    drive_records_idle();
+  endtask
+
+  // COMMIT AND RST_N
+  // +commit_rounds: 32 rounds of a COMMIT write with rst_n falling 3, 4 or 5 clk
+  // periods after the pclk edge that raises apb_ready, for 6 clk periods. Round r
+  // puts that edge 100 + 265r to 365 + 265r ps after a rising clk edge, so the
+  // rounds step across the clk period and keep 100 ps off its edges. After the
+  // release the request is still pending and loads at both cameras' load points
+  // of the next frame, or SETTINGS_LOST is set. A round that shows neither lost
+  // the commit.
+  localparam int ROUNDS = 32;
+  localparam int ROUND_FRAME = 'h9000;
+  localparam int ROUND_PERIOD = 2400;
+  localparam longint ROUND_PHASE_PS = 265;
+  localparam longint ROUND_MARGIN_PS = 100;
+  localparam int ROUND_ROWS_SENT = 9;       // input rows of the check frame
+
+  // Picoseconds from the last rising clk edge, which comes every 2 clk_half_ns
+  // from clk_half_ns on.
+  function automatic longint clk_phase_ps(realtime at);
+    longint half;
+    longint at_ps;
+    half = longint'(clk_half_ns * 1000.0);
+    at_ps = longint'(at * 1000.0);
+    return (at_ps - half) % (2 * half);
+  endfunction
+
+  task automatic commit_round(int round);
+    logic [31:0] ctrl;
+    logic [31:0] status_early;
+    logic [31:0] status_late;
+    longint low;
+    longint start;
+    realtime ready_at;
+    int delay;
+    int frame_id;
+    bit started;
+    bit lost;
+    delay = 3 + round % 3;
+    frame_id = ROUND_FRAME + round;
+    low = ROUND_MARGIN_PS + longint'(round) * ROUND_PHASE_PS;
+
+    // a core without settings, SETTINGS_LOST cleared
+    hold_core_reset(4);
+    wait_cycle(cycle + 420);
+    part_write(ADDR_STATUS, 32'h4);
+    wait_cycle(cycle + 400);
+
+    // The write started after a rising pclk edge raises apb_ready two pclk
+    // periods later.
+    do
+      @(posedge pclk);
+    while (clk_phase_ps($realtime + 40.0) < low || clk_phase_ps($realtime + 40.0) >= low + ROUND_PHASE_PS);
+    fork
+      part_write(ADDR_CTRL, 32'd1);
+      begin
+        @(posedge apb_ready);
+        ready_at = $realtime;
+        #(real'(delay) * 2.0 * clk_half_ns);
+        hold_core_reset(6);
+      end
+    join
+    if (clk_phase_ps(ready_at) < low || clk_phase_ps(ready_at) >= low + ROUND_PHASE_PS)
+      fail($sformatf("commit round %0d: apb_ready rose %0d ps after a clk edge, outside %0d to %0d ps",
+                     round, clk_phase_ps(ready_at), low, low + ROUND_PHASE_PS));
+
+    wait_cycle(cycle + 400);
+    part_read(ADDR_CTRL, ctrl);
+    wait_cycle(cycle + 400);
+    part_read(ADDR_STATUS, status_early);
+
+    // one frame on each camera, read once both load points have passed and output
+    // row 0 has started; the next round's rst_n cuts the output frame
+    expect_any_frame(frame_id, 1);
+    start = cycle + 20;
+    fork
+      begin
+        wait_cycle(start);
+        isp_left.send_frame(frame_id, round, ISP_CUT, ROUND_ROWS_SENT, 0);
+      end
+      begin
+        wait_cycle(start + 1);
+        isp_right.send_frame(frame_id, round, ISP_CUT, ROUND_ROWS_SENT, 0);
+      end
+      begin
+        wait_cycle(start + longint'(OUTPUT_ROW_DELAY + 1) * ROUND_PERIOD);
+        part_read(ADDR_STATUS, status_late);
+      end
+    join
+
+    started = monitor_left.frames_started.exists(frame_id) && monitor_right.frames_started.exists(frame_id);
+    lost = status_early[ST_SETTINGS_LOST] || status_late[ST_SETTINGS_LOST];
+    if (!lost && !(started && status_late[ST_SETTINGS_VALID]))
+      fail({$sformatf("commit round %0d, rst_n %0d clk periods after the apb_ready edge (%0d ps after a clk edge): ",
+                      round, delay, clk_phase_ps(ready_at)),
+            $sformatf("CTRL %0h, STATUS %03h then %03h, left stream %s, right stream %s; ", ctrl, status_early, status_late,
+                      monitor_left.frames_started.exists(frame_id) ? string'("started") : string'("idle"),
+                      monitor_right.frames_started.exists(frame_id) ? string'("started") : string'("idle")),
+            "expected SETTINGS_LOST, or SETTINGS_VALID and both streams rectifying (the commit loaded after the release)"});
+    if (verbose)
+      $display("commit round %0d: delay %0d, phase %0d ps, CTRL %0h, STATUS %03h %03h, started %0d",
+               round, delay, clk_phase_ps(ready_at), ctrl, status_early, status_late, started);
+  endtask
+
+  task automatic run_commit_rounds();
+    part_reset();
+    set_geometry(SET_ROWS, ROUND_PERIOD, SET_LINES);
+    part_write(ADDR_LINE_PERIOD, 32'(ROUND_PERIOD));
+    part_write(ADDR_FRAME_SIZE, 32'((SET_ROWS << 16) | SET_LINES));
+    for (int round = 0; round < ROUNDS; round++)
+      commit_round(round);
+    hold_core_reset(4);
+    wait_cycle(cycle + 100);
+  endtask
+
+  // FRAME COUNT
+  // +frame_count. A: LINE_PERIOD 4,094, one frame a camera, FRAME_COUNT read back
+  // to back around the end of the frame. Each camera's count must step by one,
+  // after the last beat of row 15 has left and at most 2 us after it. B: each
+  // camera sends a second frame whose tuser is the first beat of input line
+  // ACTIVE_ROWS + 8 of the first. Both frames leave whole, so FRAME_COUNT reads
+  // 0x00020002 once the second has left, at LINE_PERIOD 2,100 and 2,400.
+  localparam int COUNT_FRAME = 'hA000;
+  localparam real COUNT_LATE_NS = 2000.0;   // latest step after the last beat
+  localparam real COUNT_WATCH_NS = 30000.0; // reads go on this long after the last beat
+  localparam int COUNT_PERIOD = 4094;       // the longest even line period
+
+  task automatic frame_count_step();
+    logic [31:0] value;
+    longint start;
+    longint last_beat [2];
+    longint stepped [2];
+    longint late_cycles;
+    longint watch_end;
+    string name;
+    part_reset();
+    set_geometry(SET_ROWS, COUNT_PERIOD, SET_LINES);
+    part_commit(COUNT_PERIOD);
+    expect_any_frame(COUNT_FRAME, 0);
+    late_cycles = longint'(COUNT_LATE_NS / (2.0 * clk_half_ns));
+    stepped = '{-1, -1};
+    start = cycle + 1000;
+    fork
+      begin
+        wait_cycle(start);
+        isp_left.send_frame(COUNT_FRAME, 1, ISP_NORMAL, 0, 0);
+      end
+      begin
+        wait_cycle(start + 1);
+        isp_right.send_frame(COUNT_FRAME, 1, ISP_NORMAL, 0, 0);
+      end
+      begin
+        wait_cycle(start + longint'(OUTPUT_ROW_DELAY + SET_ROWS - 1) * COUNT_PERIOD + 1500);
+        watch_end = start + longint'(OUTPUT_ROW_DELAY + SET_ROWS) * COUNT_PERIOD
+                    + longint'(COUNT_WATCH_NS / (2.0 * clk_half_ns));
+        while (cycle < watch_end && (stepped[0] < 0 || stepped[1] < 0)) begin
+          part_read(ADDR_FRAME_COUNT, value);
+          for (int camera = 0; camera < 2; camera++) begin
+            if (value[16 * camera +: 16] > 16'd1)
+              fail($sformatf("FRAME_COUNT %08h after one frame a camera", value));
+            if (value[16 * camera +: 16] == 16'd1 && stepped[camera] < 0)
+              stepped[camera] = cycle;
+          end
+        end
+      end
+    join
+
+    last_beat[0] = monitor_left.frame_last_beat.exists(COUNT_FRAME) ? monitor_left.frame_last_beat[COUNT_FRAME] : -1;
+    last_beat[1] = monitor_right.frame_last_beat.exists(COUNT_FRAME) ? monitor_right.frame_last_beat[COUNT_FRAME] : -1;
+    for (int camera = 0; camera < 2; camera++) begin
+      name = camera == 0 ? string'("left") : string'("right");
+      if (last_beat[camera] < 0)
+        fail($sformatf("FRAME_COUNT A: no complete %s output frame", name));
+      else if (stepped[camera] < 0)
+        fail($sformatf("FRAME_COUNT A: %s count still 0 %.1f us after the last beat of row 15, expected 1 within %.1f us",
+                       name, COUNT_WATCH_NS / 1000.0, COUNT_LATE_NS / 1000.0));
+      else if (stepped[camera] <= last_beat[camera] || stepped[camera] - last_beat[camera] > late_cycles)
+        fail($sformatf("FRAME_COUNT A: %s count read 1 first %0d cycles (%.1f us) after the last beat of row 15, expected 1 to %0d cycles (%.1f us)",
+                       name, stepped[camera] - last_beat[camera],
+                       real'(stepped[camera] - last_beat[camera]) * 2.0 * clk_half_ns / 1000.0,
+                       late_cycles, COUNT_LATE_NS / 1000.0));
+      else if (verbose)
+        $display("FRAME_COUNT A: %s count read 1 first %0d cycles after the last beat", name, stepped[camera] - last_beat[camera]);
+    end
+  endtask
+
+  task automatic frame_count_restart(int period, int frame_id);
+    logic [31:0] value;
+    longint start;
+    longint second;
+    part_reset();
+    set_geometry(SET_ROWS, period, SET_LINES);
+    part_commit(period);
+    expect_any_frame(frame_id, 0);
+    expect_any_frame(frame_id + 1, 0);
+    start = cycle + 1000;
+    second = start + longint'(SET_ROWS + OUTPUT_ROW_DELAY) * period;
+    fork
+      begin
+        wait_cycle(start);
+        isp_left.send_frame(frame_id, 2, ISP_NORMAL, 0, 0);
+        wait_cycle(second);
+        isp_left.send_frame(frame_id + 1, 3, ISP_NORMAL, 0, 0);
+      end
+      begin
+        wait_cycle(start + 1);
+        isp_right.send_frame(frame_id, 2, ISP_NORMAL, 0, 0);
+        wait_cycle(second + 1);
+        isp_right.send_frame(frame_id + 1, 3, ISP_NORMAL, 0, 0);
+      end
+    join
+    wait_cycle(second + longint'(SET_ROWS + OUTPUT_ROW_DELAY) * period
+               + longint'(COUNT_LATE_NS / (2.0 * clk_half_ns)));
+
+    for (int index = 0; index < 2; index++)
+      if (!monitor_left.frames_done.exists(frame_id + index) || !monitor_right.frames_done.exists(frame_id + index))
+        fail($sformatf("FRAME_COUNT B, LINE_PERIOD %0d: frame %0h did not leave whole on both streams", period, frame_id + index));
+    part_read(ADDR_FRAME_COUNT, value);
+    if (value != 32'h0002_0002)
+      fail($sformatf("FRAME_COUNT B, LINE_PERIOD %0d, second tuser at the first beat of line %0d: FRAME_COUNT %08h, expected 00020002",
+                     period, SET_ROWS + OUTPUT_ROW_DELAY, value));
+  endtask
+
+  task automatic run_frame_count();
+    frame_count_step();
+    frame_count_restart(2100, COUNT_FRAME + 'h10);
+    frame_count_restart(2400, COUNT_FRAME + 'h20);
+  endtask
+
+  // PASS END
+  // +pass_end: a list of 200 records, its feat_last in cycle a, starts a pass in
+  // a + 2 whose last cycle is L = a + 2 + 24 x 201 + 64. The feat_last of a list of
+  // 256 records then transfers in each cycle from L - 6 to L + 6, one list a step,
+  // and its pass starts two cycles later. A pass that starts before L aborts the
+  // first: EKF_ABORT, EKF_ABORTS + 1. One that starts in L or later finds it
+  // finished: EKF_DONE, EKF_ABORTS unchanged. STATUS is cleared before each step
+  // and read 1,200 cycles after the second feat_last.
+  localparam int PASS_FIRST = 200;
+  localparam int PASS_SECOND = 256;
+  localparam int PASS_SLOT = 24;
+  localparam int PASS_TAIL = 64;
+  localparam int PASS_SHIFT = 6;
+
+  task automatic pass_end_step(int shift);
+    logic [31:0] status;
+    logic [31:0] aborts_before;
+    logic [31:0] aborts_after;
+    longint first_last;
+    longint pass_last;
+    longint second_last;
+    bit abort;
+    bit done;
+    bit abort_expected;
+    part_write(ADDR_STATUS, 32'h7FC);
+    part_read(ADDR_EKF_ABORTS, aborts_before);
+    first_last = cycle + 100 + PASS_FIRST;
+    pass_last = first_last + 2 + PASS_SLOT * (PASS_FIRST + 1) + PASS_TAIL;
+    second_last = pass_last + shift;
+    send_list(PASS_FIRST, first_last, 2 * (shift + PASS_SHIFT));
+    send_list(PASS_SECOND, second_last, 2 * (shift + PASS_SHIFT) + 1);
+    wait_cycle(second_last + 1200);
+    part_read(ADDR_STATUS, status);
+    part_read(ADDR_EKF_ABORTS, aborts_after);
+
+    abort = status[ST_EKF_ABORT];
+    done = status[ST_EKF_DONE];
+    abort_expected = second_last + 2 < pass_last;
+    if (abort == done || abort != abort_expected || aborts_after - aborts_before != 32'(abort))
+      fail({$sformatf("pass end: feat_last in cycle L %s %0d, L the last cycle of a pass of %0d records, new pass in L %s %0d: ",
+                      shift < 0 ? "-" : "+", shift < 0 ? -shift : shift, PASS_FIRST,
+                      shift + 2 < 0 ? "-" : "+", shift + 2 < 0 ? -(shift + 2) : shift + 2),
+            $sformatf("EKF_DONE %0d, EKF_ABORT %0d, EKF_ABORTS %0d to %0d; expected %s, EKF_ABORTS %s",
+                      done, abort, aborts_before, aborts_after,
+                      abort_expected ? string'("EKF_ABORT only") : string'("EKF_DONE only"),
+                      abort_expected ? string'("+1") : string'("unchanged"))});
+    else if (verbose)
+      $display("pass end: shift %0d, STATUS %03h, EKF_ABORTS %0d to %0d", shift, status, aborts_before, aborts_after);
+
+    // the second pass ends before the next step
+    wait_cycle(second_last + 2 + PASS_SLOT * (PASS_SECOND + 1) + PASS_TAIL + 200);
+  endtask
+
+  task automatic run_pass_end();
+    part_reset();
+    part_commit(2400);
+    for (int shift = -PASS_SHIFT; shift <= PASS_SHIFT; shift++)
+      pass_end_step(shift);
+  endtask
+
+  // SNAPSHOT AT RST_N
+  // +snapshot_reset: 12 trials, each from both resets at the same clock phases (a
+  // trial lasts a multiple of 500 clk cycles, which is 217 pclk cycles), so the
+  // snapshot handshake runs the same way in each. A list of 258 records and one
+  // of 3 that aborts its pass leave nonzero counters. Trial n reads 0x100 to
+  // 0x124, then drops rst_n at pclk edge n + 1 after a fixed cycle, which spans
+  // more than one handshake, so some trial drops it at an edge at which the APB
+  // side takes the snapshot. Reads from that edge on start with register n mod 10
+  // and must return the value read before or 0, and 0 once 5 pclk edges have
+  // passed. Two-state simulation shows no torn word: the checks of the crossing
+  // itself are in tests/snapshot_crossing_tb.sv.
+  localparam int SNAPSHOT_TRIALS = 12;
+  localparam int SNAPSHOT_TRIAL_CYCLES = 2000;
+  localparam int SNAPSHOT_ZERO_EDGES = 5;
+  localparam int CORE_REGISTERS = 10;
+
+  task automatic snapshot_trial(int trial, longint start);
+    logic [31:0] snapshot_value [CORE_REGISTERS];
+    logic [31:0] value;
+    logic [11:0] address;
+    realtime fell_at;
+    longint edges;
+    int register;
+    wait_cycle(start);
+    part_reset();
+    send_list(258, start + 400, 20 + trial);
+    send_list(3, start + 600, 40 + trial);
+    wait_cycle(start + 900);
+    for (int index = 0; index < CORE_REGISTERS; index++)
+      part_read(ADDR_OOW_L + 12'(4 * index), snapshot_value[index]);
+
+    wait_cycle(start + 1200);
+    repeat (trial + 1)
+      @(posedge pclk);
+    fell_at = $realtime;
+    fork
+      hold_core_reset(40);
+      for (int index = 0; index < CORE_REGISTERS; index++) begin
+        register = (trial + index) % CORE_REGISTERS;
+        address = ADDR_OOW_L + 12'(4 * register);
+        part_read(address, value);
+        edges = longint'(($realtime - 10.0 - fell_at) / 20.0);
+        if (value != snapshot_value[register] && value != 32'd0)
+          fail($sformatf("snapshot trial %0d: read of %03h %0d pclk edges after rst_n fell gave %08h, expected %08h (last snapshot) or 0",
+                         trial, address, edges, value, snapshot_value[register]));
+        else if (edges >= SNAPSHOT_ZERO_EDGES && value != 32'd0)
+          fail($sformatf("snapshot trial %0d: read of %03h %0d pclk edges after rst_n fell gave %08h, expected 0",
+                         trial, address, edges, value));
+      end
+    join
+  endtask
+
+  task automatic run_snapshot_reset();
+    longint base;
+    base = (cycle / 500 + 2) * 500;
+    for (int trial = 0; trial < SNAPSHOT_TRIALS; trial++)
+      snapshot_trial(trial, base + longint'(trial) * SNAPSHOT_TRIAL_CYCLES);
+  endtask
+
+  task automatic run_parts();
+    if ($test$plusargs("commit_rounds")) begin
+      part_budget(longint'(ROUNDS) * 30_000);
+      run_commit_rounds();
+    end
+    if ($test$plusargs("frame_count")) begin
+      part_budget(400_000);
+      run_frame_count();
+    end
+    if ($test$plusargs("pass_end")) begin
+      part_budget(longint'(2 * PASS_SHIFT + 1) * 14_000);
+      run_pass_end();
+    end
+    if ($test$plusargs("snapshot_reset")) begin
+      part_budget(longint'(SNAPSHOT_TRIALS + 2) * SNAPSHOT_TRIAL_CYCLES);
+      run_snapshot_reset();
+    end
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     int set_first;
@@ -760,6 +1236,7 @@ module sumbawa_rect_tb;
       @(posedge clk);
     if ($test$plusargs("pair_window"))
       run_pair_window();
+    run_parts();
     monitor_left.final_check();
     monitor_right.final_check();
     gates.final_check();

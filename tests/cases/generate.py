@@ -107,6 +107,15 @@ def settings_set(variant, active_rows, frame_lines, line_period):
         if variant == "identity":
             h = identity_homography()
             k1 = k2 = cx = cy = 0
+        elif variant == "blind_left":
+            # W is 0 for every left pixel, so all of them are out of window, and the
+            # right image moves 8 pixels, so the last 8 of each right row are.
+            h = identity_homography()
+            if camera == 0:
+                h[8] = 0
+            else:
+                h[2] = fixed(8.0, 18)
+            k1 = k2 = cx = cy = 0
         elif variant == "extreme" and camera == 0:
             # W falls through 2^-4 and zero inside the row, and the distortion is at its
             # register limit, so the saturating stages and the invalid-W path are used.
@@ -312,9 +321,15 @@ class Run:
         self.block.at(time, "rst_n", edges)
         return time + edges
 
-    def reset_apb(self, time, edges=4, read_id=False, write_irq_enable=None):
+    def reset_apb(self, time, edges=4, read_id=False, write_irq_enable=None, read_status=None):
+        """presetn low for the given pclk edges; read_status = (edge, value, mask) reads STATUS with its
+        setup phase sampled at the first or second pclk edge after the release."""
         flags = (1 if read_id else 0) | (2 if write_irq_enable is not None else 0)
-        self.event(time, EV_RESET_APB, edges, write_irq_enable or 0, flags)
+        value = write_irq_enable or 0
+        if read_status is not None:
+            edge, value, mask = read_status
+            flags |= (4 if edge == 1 else 8) | (mask << 16)
+        self.event(time, EV_RESET_APB, edges, value, flags)
         self.block.at(time, "presetn")
         release = time + (edges * 20 + 20) * 100 // 868 + 1
         if write_irq_enable is not None:
@@ -510,8 +525,8 @@ def run_reset_core():
     return run
 
 
-def run_reset_apb():
-    run = Run("reset_apb")
+def run_reset_apb(counters=False):
+    run = Run("reset_apb_counters" if counters else "reset_apb")
     run.write_set(40, "base")
     run.commit(40)
     run.write(1000, model.IRQ_ENABLE, 0x7FC)
@@ -561,8 +576,40 @@ def run_reset_apb():
 
     time = run.frame_start(3) + lines(run, 25)
     time = end_checks(run, time, 1, 1)
+    if not counters:
+        run.end(time + 200)
+        return run
+
+    # presetn after one and after three CLEAR_STATS writes keeps the six counters,
+    # from both resets, so that the writes start from the reset state
+    start = run.frame_start(4) - lines(run, 5)
+    run.reset_both(start, 8, 4)
+    run.write_set(start + 100, "blind_left")
+    run.commit(start + 100)
+    run.frame_pair(4)
+    for number, writes in ((5, 1), (6, 3)):
+        time = run.frame_start(number) - lines(run, 4)
+        for _ in range(writes):
+            time = run.write(time, model.CTRL, 2)
+        run.frame_pair(number)
+        time = run.records(run.frame_start(number) + lines(run, 26), make_records(260, THETA_TRUE, [0, 0, 0], 60 + number))
+        time = run.records(time + 300, make_records(3, THETA_TRUE, [0, 0, 0], 70 + number))
+        time = counter_reads(run, time + 1000)
+        release = run.reset_apb(time + 100, 4)
+        time = counter_reads(run, release + 200)
     run.end(time + 200)
     return run
+
+
+def counter_reads(run, time):
+    """The six counters that CLEAR_STATS clears, as the model has them."""
+    time = run.read(time, model.OOW_L, probe=lambda block: block.oow[0])
+    time = run.read(time, model.OOW_R, probe=lambda block: block.oow[1])
+    time = run.read(time, model.RECORD_DROPS, probe=lambda block: block.drops)
+    time = run.read(time, model.EKF_ABORTS, probe=lambda block: block.aborts)
+    time = run.read(time, model.EKF_MAX_CYCLES, probe=lambda block: block.max_cycles)
+    time = run.read(time, model.FRAME_COUNT, probe=lambda block: block.frame_count[0] | (block.frame_count[1] << 16))
+    return time
 
 
 def reset_both_run(name, seed):
@@ -832,9 +879,9 @@ def run_skew():
     return run
 
 
-def run_commit_presetn():
+def run_commit_presetn(status=False):
     """presetn in each cycle of a window around a commit request, and around a load point."""
-    run = Run("commit_presetn")
+    run = Run("commit_presetn_status" if status else "commit_presetn")
     offsets = list(range(-2, 15)) + ["load-2", "load", "load+2"]
     run.write_set(40, "base")
     run.commit(40)
@@ -872,7 +919,26 @@ def run_commit_presetn():
             for variant in sorted(possible):
                 run.alternative(camera, number + 1, variant)
         run.same((0, number + 1), (1, number + 1))
-    time = run.frame_start(len(offsets)) + lines(run, 25)
+    if not status:
+        time = run.frame_start(len(offsets)) + lines(run, 25)
+        run.end(time + 200)
+        return run
+
+    # STATUS read right after presetn, its setup phase sampled at the first or the
+    # second pclk edge after the release, with both cameras' settings loaded
+    last = len(offsets) + 1
+    start = run.frame_start(last - 1) + lines(run, 26)
+    run.reset_both(start, 8, 4)
+    run.write_set(start + 100, "base")
+    run.commit(start + 100)
+    run.frame_pair(last)
+    time = right_load_point(run, last) + 2000
+    for index in range(16):
+        edge = 1 + index % 2
+        release = run.reset_apb(time, 4 + index % 3,
+                                read_status=(edge, model.ST_SETTINGS_VALID, model.ST_SETTINGS_VALID))
+        time = release + 200
+    time = run.frame_start(last) + lines(run, 25)
     run.end(time + 200)
     return run
 
@@ -932,6 +998,7 @@ RUNS = {
     "workload": run_workload,
     "reset_core": run_reset_core,
     "reset_apb": run_reset_apb,
+    "reset_apb_counters": lambda: run_reset_apb(counters=True),
     "reset_both_1": lambda: reset_both_run("reset_both_1", 1),
     "reset_both_2": lambda: reset_both_run("reset_both_2", 2),
     "stream_errors": run_stream_errors,
@@ -940,6 +1007,7 @@ RUNS = {
     "commit_only": run_commit_only,
     "skew": run_skew,
     "commit_presetn": run_commit_presetn,
+    "commit_presetn_status": lambda: run_commit_presetn(status=True),
     "commit_reset": run_commit_reset,
 }
 
