@@ -10,9 +10,9 @@
 #     up to 150 ps before the latest free register.
 # Tree options, the routed repair by skew alone and resizing the snapshot
 # branch each left 151 ps or more. This stage edits the tree by rule:
-#   1. each gate named in LP_SKEW_RETAP gets a new buffer of its own beside
-#      it, fed from the net that clocks its sibling gates, in place of its
-#      present tap;
+#   1. each gate named in LP_SKEW_RETAP whose branch ends after every other
+#      register gets a new buffer of its own beside it, fed from the net that
+#      clocks most of its sibling gates, in place of its present tap;
 #   2. each clk leaf net whose registers all arrive more than LP_SKEW_WINDOW
 #      before the latest register (the re-tapped branches left out) gets a
 #      buffer of LP_SKEW_DELAY_CELL behind its driver, which delays them.
@@ -131,9 +131,9 @@ set leaves [skew_leaves]
 skew_figures before $leaves
 
 # Gates to re-tap: instance and buffer cell, two words each. The new tap is
-# the one net that clocks the gate's siblings, the other clk gates in the
+# the net that clocks most of the gate's siblings, the other clk gates in the
 # module around the gate's own wrapper (u_settings_sync for the snapshot
-# gate). The walk starts at the clk port, so a gate of that module on pclk is
+# gate), and a tie stops the stage. The walk starts at the clk port, so a gate of that module on pclk is
 # no sibling. A sibling on the gate's own net shares its late tap and is left
 # out, as the statistics gate of the settings crossing is.
 set retap_gates [dict create]
@@ -165,15 +165,29 @@ foreach {gate_name cell} $::env(LP_SKEW_RETAP) {
   if { [dict size $sibling_nets] == 0 } {
     error "clock skew stage: no sibling clk gates of $gate_name in $scope* off its own net $own_net"
   }
-  if { [dict size $sibling_nets] > 1 } {
-    set found {}
-    dict for {net_name gates} $sibling_nets {
-      lappend found "$net_name ([join $gates {, }])"
+  set found {}
+  set source_name ""
+  set most 0
+  set tied 0
+  dict for {net_name gates} $sibling_nets {
+    lappend found "$net_name ([join $gates {, }])"
+    if { [llength $gates] > $most } {
+      set source_name $net_name
+      set most [llength $gates]
+      set tied 0
+    } elseif { [llength $gates] == $most } {
+      set tied 1
     }
-    error "clock skew stage: the siblings of $gate_name share no one clock net: [join $found {; }]"
   }
-  set source_name [lindex [dict keys $sibling_nets] 0]
+  if { $tied } {
+    error "clock skew stage: no net clocks more siblings of $gate_name than the others: [join $found {; }]"
+  }
   skew_say "tap of $gate_name is $source_name, the clock net of [join [dict get $sibling_nets $source_name] {, }]"
+  dict for {net_name gates} $sibling_nets {
+    if { $net_name ne $source_name } {
+      skew_say "  sibling on another net $net_name: [join $gates {, }]"
+    }
+  }
   if { [llength $alongside] > 0 } {
     skew_say "  left on its own net $own_net: [join $alongside {, }]"
   }
@@ -188,6 +202,24 @@ dict for {name entry} $leaves {
     set top [expr { max($top, $last) }]
   }
 }
+
+# A gate is re-tapped only where its branch ends after every other register,
+# since a new tap moves its branch and is there to bring it earlier.
+foreach gate_name [dict keys $retap_gates] {
+  set branch_latest -1e9
+  dict for {name entry} $leaves {
+    lassign $entry gate n first last
+    if { $gate eq $gate_name } {
+      set branch_latest [expr { max($branch_latest, $last) }]
+    }
+  }
+  if { $branch_latest <= $top } {
+    skew_say [format "no retap of %s: its branch ends at %.3f ns, the other registers at %.3f ns" \
+      $gate_name $branch_latest $top]
+    dict unset retap_gates $gate_name
+  }
+}
+
 set early_limit [expr { $top - $::env(LP_SKEW_WINDOW) }]
 skew_say [format "window latest %.3f ns outside the re-tapped branches, leaves ending before %.3f ns are delayed" \
   $top $early_limit]

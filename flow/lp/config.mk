@@ -30,9 +30,9 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max
 # clock_skew.tcl moves the snapshot gate of the settings crossing to a tap of
 # its own, and delays the leaves that arrive more than the window before the
 # latest register. LP_SKEW_RETAP names each gate and the buffer cell of its
-# tap. The stage takes the tap from the tree, as the net that clocks the
-# other clk gates of the crossing (those on the gate's own net aside), and
-# stops if they share no one net or there are none.
+# tap. The stage takes the tap from the tree, as the net that clocks most of
+# the other clk gates of the crossing (those on the gate's own net aside),
+# and stops on a tie or if there are none.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/lp/route.tcl
 export LP_SKEW_SCRIPT = $(FLOW_DIR)/lp/clock_skew.tcl
 export LP_SKEW_RETAP = u_settings_sync.u_clock_gate_snapshot.u_cell sg13g2_buf_4
