@@ -98,9 +98,10 @@ ECO_HOLD_MARGIN := 0.03
 ifeq ($(ECO_VARIANT),lp_eco)
 # The B stepping is a metal and placement change of the derivative's masks as
 # released, so the repair starts only from that layout's final DEF. Its
-# repair times both modes. The respin's start is its own derivative's layout.
+# repair times both modes. The respin's B stepping starts from the respin
+# derivative's final DEF as laid out (52e13b48...).
 ifeq ($(RESPIN),1)
-ECO_START_DEF_MD5 := unset
+ECO_START_DEF_MD5 := 52e13b48b0000edf2f6cc3348b75ed35
 else
 ECO_START_DEF_MD5 := 116817a400e330d043ae51b045049f3f
 endif

@@ -20,12 +20,12 @@ layers = ["TopMetal1", "TopVia1"]
 reason = "the B stepping may add buffers and resize or move standard cells; the clock tree with its 16 gates and the clock skew stage's buffers, SRAMs, pins, ports, outline and the TopMetal1 grid stay as routed in the derivative"
 
 # ECO TARGETS
-# At most 4% of the derivative's 103,362 standard cells may move. The count
-# holds every placed standard cell of its final DEF, antenna diodes too, and
-# no fill cell.
+# At most 4% of the respin derivative's 103,857 standard cells may move. The
+# count holds every placed standard cell of its final DEF, antenna diodes too,
+# and no fill cell.
 [[goal]]
 figure = "cells_moved"
-max = 4134
+max = 4154
 
 # SIMULATION
 # The clock gate cell's model counts each gated clock's edges for the bench's
