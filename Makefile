@@ -116,11 +116,13 @@ all: place
 ci: signoff-lock eco-validate model-test signoff-function respin-function mutant-proofs place clock-gate-check-synth eqcheck \
     signoff-early
 
-# The respin's bench, coverage and mutants on its base, its bench on its
-# derivative, and the snapshot crossing check of both.
+# The respin's four configurations read, its bench, coverage and mutants on
+# its base, its bench on its derivative, and the snapshot crossing check of
+# both.
 .PHONY: respin-function
 
 respin-function:
+	for config in signoff/*_respin.toml; do signoff validate $$config || exit 1; done
 	$(MAKE) --no-print-directory RESPIN=1 signoff-function
 	$(MAKE) --no-print-directory RESPIN=1 snapshot-check
 	$(MAKE) --no-print-directory RESPIN=1 FLOW_VARIANT=lp respin-bench
