@@ -19,12 +19,12 @@ layers = ["TopMetal1", "TopVia1"]
 reason = "the ECO may add buffers and resize or move standard cells; clock tree, SRAMs, pins, ports, outline and the TopMetal1 grid stay as routed in the base"
 
 # ECO TARGETS
-# At most 4% of the respin base's 114,114 standard cells may move. The count
+# At most 4% of the respin base's 111,555 standard cells may move. The count
 # holds every placed standard cell of its final DEF, antenna diodes too, and
 # no fill cell (the kit's rows need no taps).
 [[goal]]
 figure = "cells_moved"
-max = 4564
+max = 4462
 
 # SIMULATION
 # The clock gate cell's model counts each gated clock's edges for the bench's
