@@ -33,6 +33,23 @@ sumbawa_rect_eco,setup_slack_ns,0.547899
 sumbawa_rect_eco,synth_cells,93638
 sumbawa_rect_eco,timed_endpoints,74053
 sumbawa_rect_eco,wire_length_um,6.40702e+06
+sumbawa_rect_eco_respin,bench_ekf_update_cycles,22
+sumbawa_rect_eco_respin,bench_power_from_ns,1.34714e+06
+sumbawa_rect_eco_respin,bench_power_to_ns,1.49296e+06
+sumbawa_rect_eco_respin,bench_rect_mpixel_s,57.6
+sumbawa_rect_eco_respin,cell_area_um2,1.71452e+06
+sumbawa_rect_eco_respin,core_area_um2,5.65636e+06
+sumbawa_rect_eco_respin,die_area_um2,5.76291e+06
+sumbawa_rect_eco_respin,excepted_endpoints,5622
+sumbawa_rect_eco_respin,exceptions,15
+sumbawa_rect_eco_respin,hold_slack_ns,0.053545
+sumbawa_rect_eco_respin,max_delays_ns,8.68
+sumbawa_rect_eco_respin,period_ns,8.68
+sumbawa_rect_eco_respin,power_mw,82.1684
+sumbawa_rect_eco_respin,setup_slack_ns,0.891327
+sumbawa_rect_eco_respin,synth_cells,93509
+sumbawa_rect_eco_respin,timed_endpoints,74146
+sumbawa_rect_eco_respin,wire_length_um,6.45803e+06
 sumbawa_rect_lp,bench_ekf_update_cycles,22
 sumbawa_rect_lp,bench_power_from_ns,1.34714e+06
 sumbawa_rect_lp,bench_power_to_ns,1.49296e+06
@@ -67,3 +84,54 @@ sumbawa_rect_lp_eco,setup_slack_ns,0.860782
 sumbawa_rect_lp_eco,synth_cells,87270
 sumbawa_rect_lp_eco,timed_endpoints,74086
 sumbawa_rect_lp_eco,wire_length_um,6.20255e+06
+sumbawa_rect_lp_eco_respin,bench_ekf_update_cycles,22
+sumbawa_rect_lp_eco_respin,bench_power_from_ns,1.34714e+06
+sumbawa_rect_lp_eco_respin,bench_power_to_ns,1.49296e+06
+sumbawa_rect_lp_eco_respin,bench_rect_mpixel_s,57.6
+sumbawa_rect_lp_eco_respin,cell_area_um2,1.65091e+06
+sumbawa_rect_lp_eco_respin,core_area_um2,5.65636e+06
+sumbawa_rect_lp_eco_respin,die_area_um2,5.76291e+06
+sumbawa_rect_lp_eco_respin,excepted_endpoints,5620
+sumbawa_rect_lp_eco_respin,exceptions,15
+sumbawa_rect_lp_eco_respin,hold_slack_ns,0.029912
+sumbawa_rect_lp_eco_respin,max_delays_ns,8.68
+sumbawa_rect_lp_eco_respin,period_ns,8.68
+sumbawa_rect_lp_eco_respin,power_mw,53.1692
+sumbawa_rect_lp_eco_respin,setup_slack_ns,0.915317
+sumbawa_rect_lp_eco_respin,synth_cells,87320
+sumbawa_rect_lp_eco_respin,timed_endpoints,74178
+sumbawa_rect_lp_eco_respin,wire_length_um,6.34318e+06
+sumbawa_rect_lp_respin,bench_ekf_update_cycles,22
+sumbawa_rect_lp_respin,bench_power_from_ns,1.34714e+06
+sumbawa_rect_lp_respin,bench_power_to_ns,1.49296e+06
+sumbawa_rect_lp_respin,bench_rect_mpixel_s,57.6
+sumbawa_rect_lp_respin,cell_area_um2,1.65048e+06
+sumbawa_rect_lp_respin,core_area_um2,5.65636e+06
+sumbawa_rect_lp_respin,die_area_um2,5.76291e+06
+sumbawa_rect_lp_respin,excepted_endpoints,5620
+sumbawa_rect_lp_respin,exceptions,15
+sumbawa_rect_lp_respin,hold_slack_ns,0.021985
+sumbawa_rect_lp_respin,max_delays_ns,8.68
+sumbawa_rect_lp_respin,period_ns,8.68
+sumbawa_rect_lp_respin,power_mw,53.167
+sumbawa_rect_lp_respin,setup_slack_ns,0.915317
+sumbawa_rect_lp_respin,synth_cells,87320
+sumbawa_rect_lp_respin,timed_endpoints,74178
+sumbawa_rect_lp_respin,wire_length_um,6.34461e+06
+sumbawa_rect_respin,bench_ekf_update_cycles,22
+sumbawa_rect_respin,bench_power_from_ns,1.34714e+06
+sumbawa_rect_respin,bench_power_to_ns,1.49296e+06
+sumbawa_rect_respin,bench_rect_mpixel_s,57.6
+sumbawa_rect_respin,cell_area_um2,1.71422e+06
+sumbawa_rect_respin,core_area_um2,5.65636e+06
+sumbawa_rect_respin,die_area_um2,5.76291e+06
+sumbawa_rect_respin,excepted_endpoints,5622
+sumbawa_rect_respin,exceptions,15
+sumbawa_rect_respin,hold_slack_ns,0.015756
+sumbawa_rect_respin,max_delays_ns,8.68
+sumbawa_rect_respin,period_ns,8.68
+sumbawa_rect_respin,power_mw,82.168
+sumbawa_rect_respin,setup_slack_ns,0.891323
+sumbawa_rect_respin,synth_cells,93509
+sumbawa_rect_respin,timed_endpoints,74146
+sumbawa_rect_respin,wire_length_um,6.4577e+06
