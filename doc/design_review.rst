@@ -362,6 +362,70 @@ The release run R6 (60f1a18) gave all four configurations SIGNOFF PASS with
        them, 4.69 hours from 10:35 to 15:17, 28.7 GB of memory in use at most and
        25.7 GB of build folder.
 
+Respin
+======
+
+The plan's section Respin (release 1.3) was held against the six repairs, the released
+flows and the rules for changing a released configuration, which gave RS-1 to RS-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - RS-1
+     - high
+     - The commit repair raises the held flag with the acknowledge, but the two cross in
+       separate synchronizer flops, which can resolve at different ``pclk`` edges. A
+       request retired on the acknowledge alone would still be lost to an ``rst_n`` that
+       clears the flag before it has crossed.
+     - The APB side retires the request only at an edge that sees both. If the held flag
+       crosses first, SETTINGS_LOST may be set while the request stays pending, which
+       the interface allows.
+     - ``commit_reset +commit_rounds`` passes on C1 and C3 and fails on the released RTL.
+       A scratch bench that delayed either flag's first stage by 6 ns held the repair;
+       it is not in the tree.
+   * - RS-2
+     - high
+     - The clear toggle's synchronizer, the core flags' synchronizer and the status
+       snapshot lose their reset. A register without reset starts unknown, and the
+       kit's scan flop needs a tied reset pin.
+     - Each of them is written before it is read after power-up: the toggle is cleared
+       while both resets are applied, the flags' synchronizer follows the core within
+       two ``pclk`` edges, and only a capture writes the snapshot, which the APB side
+       takes after the acknowledge.
+     - The four-state check passes on all four layouts, scan flushes all eight chains,
+       and the snapshot check passes on C1 and C3.
+   * - RS-3
+     - medium
+     - The respin base's 111 more flops give a die 2.88 um wider by the outline rule,
+       which moves the block's pins and edge in the chip, while the derivative keeps
+       the released die.
+     - The respin keeps the outline of 1.2 in every configuration; the base fills 52.05%
+       of its core.
+     - C1 routes with +0.703 ns of setup slack in the flow, better than on the wider
+       die (+0.475 ns).
+   * - RS-4
+     - medium
+     - The derivative's clock skew stage stops where the snapshot gate's siblings sit
+       on two nets, and re-tapping a gate whose branch does not end last makes the skew
+       worse (206 ps on the respin).
+     - The tap is the net of most siblings, a tie stops the stage, and a gate is moved
+       only where its branch ends after every other register.
+     - C3 reads 131 ps, and L5 rebuilds byte-equal.
+   * - RS-5
+     - high
+     - Changing the released RTL or flows in place would leave the released
+       configurations without a signed-off build until the respin signs off.
+     - The repairs are patches that only ``make RESPIN=1`` applies, in a build folder
+       and sign-off configurations of its own.
+     - The four released layouts, rebuilt after every flow change of the respin, kept
+       their final DEFs byte-equal to S7, E3, L5 and B1.
+
 Figures and items without a fault
 =================================
 

@@ -1835,3 +1835,84 @@ the hand-off views need only the layouts, so the release run makes them beside t
 sign-off runs at a lower priority, and checks the views against the runs once these have
 ended. It checks its free disk space before it starts, and its record gives its start,
 end, peak memory and disk use.
+
+
+Respin (release 1.3)
+====================
+
+Six defects were found at the ports of ``sumbawa_rect`` in RTL simulation, on the base
+and on the derivative alike. Their repairs change the RTL, and the design keeps no spare
+cells, so every configuration is laid out again: the base, its ECO revision, the
+derivative and its B stepping. The interface specification states the repaired
+behaviour, and the bench has one test for each defect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Defect
+     - Module
+     - Repair
+   * - A commit followed by ``rst_n`` within a few ``clk`` cycles is lost without
+       SETTINGS_LOST
+     - ``settings_sync``
+     - The held flag rises with the commit acknowledge, and the APB side retires the
+       request only at an edge that sees both. An ``rst_n`` that clears the pair before
+       both have crossed leaves the request pending.
+   * - ``presetn`` clears the statistics after an odd number of CLEAR_STATS writes
+     - ``settings_sync``
+     - The clear toggle, its synchronizer and the core's copy of it take neither reset.
+       The toggle is cleared only while both resets are applied.
+   * - SETTINGS_VALID reads 0 for about 6 ``pclk`` cycles after ``presetn``
+     - ``settings_sync``
+     - The synchronizer of the core flags takes no reset.
+   * - FRAME_COUNT misses a complete frame that the next ``tuser`` restarts, and counts
+       a line late
+     - ``rect_out``, ``settings_sync``, top
+     - Each output stage pulses ``frame_sent`` with the last beat of the frame's last
+       row, and the counters step on it.
+   * - A ``feat_last`` in the last cycle of a pass reports it finished and aborted
+     - ``ekf``
+     - A pass that finishes in that cycle is not aborted.
+   * - ``rst_n`` clears the status snapshot while the APB side may be taking it
+     - ``settings_sync``
+     - The snapshot takes no reset.
+
+FRAME_COUNT's repair keeps the 10-bit row of the pixel tag through the nine stages to the
+output, 111 registers more in each configuration. The derivative carries every repair, and
+its statistics gate is enabled by ``frame_sent`` in place of ``frame_done``.
+
+We keep the repairs as patches of the released files until the respin is released:
+``rtl/respin/NAME.patch`` on a base module and ``rtl/respin/lp/NAME.patch`` on the
+derivative's copy of one. ``make RESPIN=1`` builds every configuration from the repaired
+RTL in ``build/respin``, with the sign-off configurations ``signoff/*_respin.toml``, which
+include the same locked limits. Without it, make builds the released configurations from
+their own files, and their final DEFs stay as released.
+
+Layout
+------
+
+The flows, settings and scripts are the released ones, with two changes. The respin
+keeps the outline of 1.2 (3,024.96 x 1,905.12 um die) in every configuration, so that it
+drops into the chip where 1.2 sits. The outline rule would widen the base's die by
+2.88 um for its 111 more flops, and the derivative keeps the base's released die by its
+own rule. The base then fills 52.05% of its core at the outline.
+
+The derivative's clock skew stage changes too. The respin's tree put the crossing's
+staged gate on one leaf net and its two camera gates on another, and the snapshot gate's
+branch already ended 25 ps before the latest register. The stage now takes the net that
+clocks most of the siblings, stops on a tie, and re-taps a gate only where its branch
+ends after every other register. On the released derivative the stage does as before.
+
+The ECO revision and the B stepping are repaired on the respin's routed databases with the
+released scripts. Each frozen start is the respin's own final DEF, and the B stepping's
+stage starts only from the respin derivative's (md5 52e13b48...). At most 4% of each
+start's standard cells may move.
+
+Release
+-------
+
+A release run of the four respin configurations from one clean checkout signs off the
+respin. The patches then fold into ``rtl/`` and ``rtl/lp/``, the respin configurations
+take the released names, and the scripts and patches of 1.2 stay in the tree with the
+commit at which they run.

@@ -4,7 +4,7 @@ Run record
 
 One line per layout run that decided something. Slack figures are at the slow corner
 (1.08 V, 125 C). Flow figures come from the layout tool's own reports, sign-off figures
-from the sign-off command with extracted parasitics. Runs were made from 22 to 25 December
+from the sign-off command with extracted parasitics. Runs were made from 22 to 26 December
 2026 from the commit named, or from a working-tree copy where the commit column says so.
 
 .. list-table::
@@ -462,6 +462,50 @@ from the sign-off command with extracted parasitics. Runs were made from 22 to 2
      - 88,313 (base), 82,814 (derivative)
      - as S7, E3, L5 and B1
      - ``r6_release_run.rst``
+   * - C1
+     - 22fd7e3 (flow and record)
+     - respin base from the repaired RTL on the outline of 1.2; the project's checks pass; its whole sign-off run with ``--record``: SIGNOFF PASS, 82.17 mW
+     - +0.891 (sign-off)
+     - 0
+     - +0.016 (sign-off, fast)
+     - not read
+     - 0 markers (sign-off)
+     - 88,380
+     - 1.714 mm2 (sign-off)
+     - ``c1_respin.rst``
+   * - C2
+     - 22fd7e3 (stage and record)
+     - respin ECO revision on C1's routed database: 37 cells added, none moved; the project's checks and both proofs pass; its whole sign-off run with ``--record``: SIGNOFF PASS
+     - +0.891 (sign-off)
+     - 0
+     - +0.054 (sign-off, fast)
+     - not run (ECO on the routed layout)
+     - 0 markers (sign-off)
+     - 88,380
+     - 1.715 mm2 (sign-off)
+     - ``c1_respin.rst``
+   * - C3
+     - 4b1172b (flow), 22fd7e3 (record)
+     - respin derivative, the clock skew stage leaving the snapshot gate on its net: the project's clock check passes at 131 ps; its whole sign-off run with ``--record``: SIGNOFF PASS, 53.17 mW
+     - +0.915 (sign-off)
+     - 0
+     - +0.022 (sign-off, fast)
+     - not read
+     - 0 markers (sign-off)
+     - 83,110
+     - 1.651 mm2 (sign-off)
+     - ``c1_respin.rst``
+   * - C4
+     - 2fa5f79 (stage), 22fd7e3 (record)
+     - respin B stepping on C3's routed database: 51 cells added, none moved; the project's checks and both proofs pass; its whole sign-off run with ``--record``: SIGNOFF PASS, 53.17 mW
+     - +0.915 (sign-off)
+     - 0
+     - +0.030 (sign-off, fast)
+     - not run (ECO on the routed layout)
+     - 0 markers (sign-off)
+     - 83,110
+     - 1.651 mm2 (sign-off)
+     - ``c1_respin.rst``
 
 Every row has every column. "not run" marks a stage that the run did not reach or a
 figure that its script does not produce, and "not recorded" a figure that the run had
@@ -509,3 +553,24 @@ Outline and area of the signed-off layouts, from the sign-off command's figures:
      - 1.722
      - 1.387
      - 55.0%
+   * - C1
+     - 3,024.96 x 1,905.12
+     - 3,004.80 x 1,882.44
+     - 5.763
+     - 1.714
+     - 1.387
+     - 54.8%
+   * - C2
+     - 3,024.96 x 1,905.12
+     - 3,004.80 x 1,882.44
+     - 5.763
+     - 1.715
+     - 1.387
+     - 54.8%
+   * - C3 and C4
+     - 3,024.96 x 1,905.12
+     - 3,004.80 x 1,882.44
+     - 5.763
+     - 1.651
+     - 1.387
+     - 53.7%

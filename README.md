@@ -24,6 +24,12 @@ antenna diodes). The other units are the pass-through, frame timers, output stag
 reset synchronizers and clock gates. `make picture` draws it with KLayout from the final
 DEF, or from the DEF named by `PICTURE_DEF`.
 
+**Respin (release 1.3, not yet released).** Six defects at the ports, found in RTL
+simulation, are repaired in the RTL of all four configurations and laid out again in
+runs C1 to C4, each with SIGNOFF PASS from a whole sign-off run with `--record`; the
+respin's release run has not been made. `make RESPIN=1` builds it, and make without it
+builds release 1.2 as signed off (section Respin below).
+
 **Release 1.2 (commit 60f1a18, run R6).** One `make signoff` on a clean clone of 60f1a18,
 with an empty home folder and an empty build folder, built the base, the ECO revision,
 the low-power derivative and its B stepping `sumbawa_rect_lp_eco`, and gave SIGNOFF PASS
@@ -162,6 +168,73 @@ SIGNOFF PASS. The figures in its column below are B1's. `doc/layout_lp_eco.png` 
 picture of B1's final DEF (md5 b0eff341...), drawn as the others by `make picture`; it
 shows L5's placement, since no cell moved.
 
+## Respin (release 1.3, not yet released)
+
+Six defects were seen at the ports of `sumbawa_rect` in RTL simulation, on the base and
+on the derivative alike: a COMMIT write followed by `rst_n` within a few `clk` cycles
+could be lost without SETTINGS_LOST, `presetn` cleared the statistics after an odd number
+of CLEAR_STATS writes, SETTINGS_VALID read 0 for about 6 `pclk` cycles after `presetn`,
+FRAME_COUNT counted a line late and missed a complete frame that the next `tuser`
+restarted, a `feat_last` in the last cycle of a pass reported the pass both finished and
+aborted, and `rst_n` cleared the status snapshot while the APB side could be taking it.
+The released RTL of 1.2 has all six. The repairs are in `settings_sync`, `rect_out`,
+`ekf` and the top, and the plan's section Respin (release 1.3) lists them. They need new
+layouts of all four configurations, since the design keeps no spare cells.
+
+Until the respin is released, the repairs are patches of the released files,
+`rtl/respin/NAME.patch` of a base module and `rtl/respin/lp/NAME.patch` of the
+derivative's copy of one, and `make RESPIN=1 TARGET` builds and checks any configuration
+from the repaired RTL in `build/respin`, with the sign-off configurations
+`signoff/*_respin.toml`. These include the same locked limits as the released ones and
+name their own design file lists, `design_respin.json` and `design_lp_respin.json`. Make
+without `RESPIN` builds the released configurations from their own files: after every
+flow change of the respin we rebuilt the four released layouts on this machine, and their
+final DEFs stayed byte-equal to S7, E3, L5 and B1. `make RESPIN=1 signoff` is the
+respin's release run.
+
+The bench has one test for each defect. The respin's configurations run them, and the
+released ones keep their twelve runs as before.
+
+| Defect | Test | Released RTL | Repaired RTL |
+|---|---|---|---|
+| commit lost at `rst_n` | `commit_reset +commit_rounds`: 32 rounds of COMMIT and `rst_n` 3 to 5 `clk` periods after the `apb_ready` edge | fails (round 24: CTRL 0, STATUS 0, both streams idle) | passes |
+| `presetn` clears the statistics | `reset_apb_counters`: six counters read before and after `presetn`, after one and three CLEAR_STATS writes | fails (OOW_L 0x4000 reads 0) | passes |
+| SETTINGS_VALID after `presetn` | `commit_presetn_status`: 16 STATUS reads set up at the first or second `pclk` edge after `presetn` | fails (STATUS 0) | passes |
+| FRAME_COUNT | `stream_errors +frame_count`: the count within 2 us of the last beat; two frames per camera, the second restarted at line 24, read 0x00020002 | fails (left count 18.2 us after the last beat) | passes |
+| `feat_last` in a pass's last cycle | `late_last +pass_end`: `feat_last` swept from 6 cycles before to 6 after the end of a pass | fails (EKF_DONE and EKF_ABORT together) | passes |
+| snapshot at `rst_n` | `make snapshot-check`: the bench's `reset_core +snapshot_reset` in a wrapper that checks the snapshot registers hold from capture until the request falls | fails (6 changes while the APB side could take it) | passes (1,292 captures, `rst_n` fell at a take twice) |
+
+The failing column is from the bench run against the released RTL of both the base and the
+derivative, with the same result on both, and the passing column from the respin's runs
+(`runs/c1_respin.rst`). The snapshot check stands beside the sign-off bench, which may not
+reach into the design; a two-state simulation cannot show a torn read at the ports, so the
+check reads the snapshot registers themselves. `make ci` runs the respin's bench on both
+and its snapshot check.
+
+Runs C1 to C4 laid out the respin of the four configurations with the released flows,
+with two changes: the respin keeps the released outline, and the derivative's clock
+skew stage re-taps the snapshot gate only where its branch ends last (the plan gives
+both). Each whole sign-off run with `--record` gave SIGNOFF PASS:
+
+| Figure | C1, base | C2, ECO revision | C3, derivative | C4, B stepping |
+|---|---|---|---|---|
+| Setup WNS, func and shift, slow corner | +0.891 ns, +7.140 ns (S7: +0.534, +7.146) | +0.891 ns, +7.140 ns (E3: +0.548, +7.146) | +0.915 ns, +6.563 ns (L5: +0.862, +6.801) | +0.915 ns, +6.563 ns (B1: +0.861, +6.801) |
+| Hold WNS, fast corner | +0.016 ns, a feature store SRAM data pin (S7: +0.036) | +0.054 ns, a feature store SRAM data pin (E3: +0.041) | +0.022 ns, SRAM data (L5: +0.020) | +0.030 ns, SRAM data (B1: +0.030) |
+| Pins over the slew, capacitance and fanout limits | 0 | 0, worst slew 0.944 ns against 1.0 ns | 0 | 0, worst slew 0.939 ns against 1.0 ns |
+| ECO cells added, moved; frozen check | not applicable | 37 buffers (4 hold, 33 slew), 0 moved; frozen passes, at most 4,462 may move | not applicable | 51 buffers (20 hold, 31 slew), 0 moved of at most 4,154; frozen passes |
+| Power on the workload, typical corner | 82.17 mW (S7: 84.05) | 82.17 mW (E3: 84.05) | 53.17 mW, goal 60 mW (L5: 52.46) | 53.17 mW (B1: 52.46) |
+| Static IR drop, worst rail | 0.065% (S7: 0.057%) | 0.065% (E3: 0.057%) | 0.055% (L5: 0.057%) | 0.055% (B1: 0.057%) |
+| Bench coverage, lines and branches | 97.2%, 97.2% (S7: 97.1%, 97.1%) | 97.2%, 97.2% | 97.2%, 97.1% (L5: 97.1%, 96.9%) | 97.2%, 97.1% |
+| Mutants caught, all and control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
+| Throughput, Kalman update latency | 57.6 Mpixel/s, 22 cycles | 57.6 Mpixel/s, 22 cycles | 57.6 Mpixel/s, 22 cycles | 57.6 Mpixel/s, 22 cycles |
+| Standard cells without buffers and ties | 88,380 (S7: 88,313) | the base's netlist | 83,110 (L5: 82,814) | the derivative's netlist |
+| Clock skew, project's check, `clk` and `pclk` | 105 ps, 50 ps (S7: 104, 24) | 105 ps, 50 ps | 131 ps, 78 ps (L5: 128, 51) | 131 ps, 78 ps |
+| DRC (main rules), LVS, antennas, routing | 0 markers, pass, pass, 0 violations | 0 markers, pass, pass, 0 violations | 0 markers, pass, pass, 0 violations | 0 markers, pass, pass, 0 violations |
+| Sign-off run with `--record`, largest process | 35 min, 13.4 GB | 37 min, 15.2 GB | 33 min, 12.8 GB | 30 min, 15.3 GB |
+
+The release run of the respin from one clean checkout, which signs it off, has not been
+made.
+
 ## Targets and results
 
 Slack is at the slow corner (1.08 V, 125 C) from the sign-off command, with extracted
@@ -203,7 +276,10 @@ never installs.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: installs missing packages, then `make ci` from a clean clone |
-| `make ci` | lock check, ECO configuration and patch, model tests, bench, coverage and mutants, mutant proofs, placement with its checks, equivalence, early sign-off |
+| `make ci` | lock check, ECO configuration and patch, model tests, bench, coverage and mutants, the respin's checks of `make respin-function`, mutant proofs, placement with its checks, equivalence, early sign-off |
+| `make RESPIN=1 TARGET` | a target of this table for the respin, from the repaired RTL, in `build/respin` and with the configurations `signoff/*_respin.toml` (`ci`, `unit-sizes` and `mutant-proofs` are the released RTL's alone) |
+| `make respin-function` | reads the four respin configurations, runs the respin's bench, coverage and mutants on its base and its bench on its derivative, and the snapshot check of both |
+| `make respin-rtl` | the respin's patched modules in `build/respin/rtl` and `build/respin/lp/rtl`; targets that read them make them first |
 | `make place` | synthesis, floorplan and placement, with the placed-design and floorplan checks |
 | `make final` | the flow to GDS |
 | `make handoff` | views of the base, the ECO revision, the low-power derivative (`lp`) and its B stepping (`lp_eco`), each in `build/handoff/REVISION/`: GDS, abstract LEF, netlist, and at the slow, typical and fast corners SPEF, Liberty and the SDC of both modes, which stand alone; `make handoff-REVISION` builds one revision's; needs `ECO_RESULTS` and `ECO_SOURCE` |
@@ -213,6 +289,7 @@ never installs.
 | `make picture` | the picture of the final layout, cells coloured by unit, in `build/flow/layout.png` (`build/lp/flow/layout.png` with `FLOW_VARIANT=lp`) |
 | `make unit-sizes` | each unit synthesized on its own at FRAC_BITS 10, counted into `runs/unit_sizes.csv` |
 | `make checks` | scan shift simulation, four-state simulation and clock figures |
+| `make snapshot-check` | the bench's run `+test=reset_core +snapshot_reset` inside `tests/snapshot_crossing_tb.sv`, which checks on the design's own registers that the status snapshot holds from its capture until the APB side's request falls, `rst_n` included; fails on the released RTL, so `make ci` and the release run make it for the respin only |
 | `make eco` | the ECO revision on the base's routed database, with its measurements before and after |
 | `make signoff` | the release run: checks free disk space, builds the base, the ECO revision, the derivative and its B stepping, runs the whole release run of the sign-off command on each, one after another, makes the project's checks on all four layouts and the hand-off views of all four beside them at a lower priority, then checks the views and splits the B stepping's power by unit; times, peak memory and disk use go to `build/release` |
 | `make lp-rtl` | the derivative's changed modules, the base's files with the patches of `rtl/lp/` applied, in `build/lp/rtl`; every target of the derivative that reads its RTL makes them first, and a sign-off run of the derivative started by hand needs them |
@@ -238,8 +315,8 @@ elsewhere.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `sumbawa_rect`; in `rtl/lp/` the derivative's patches |
-| `tb/` | self-checking top-level testbench (twelve runs, listed in `design.json`) |
+| `rtl/` | SystemVerilog, one module per file, top `sumbawa_rect`; in `rtl/lp/` the derivative's patches, in `rtl/respin/` the respin's |
+| `tb/` | self-checking top-level testbench (twelve runs, listed in `design.json`, and the respin's twelve in `design_respin.json`) |
 | `model/` | bit-exact Python reference models and their precision tests |
 | `tests/` | inputs and expected outputs the project generates, and the own checks' benches |
 | `constraints/` | SDC of the functional and scan shift modes |
@@ -322,15 +399,40 @@ sign-off command times the whole layout flat.
   settings crossing's 2,755 registers and the APB registers run on free clocks and load
   in under 0.1% of cycles.
 
+The respin has these open:
+
+- It is not released. Its release run from one clean checkout has not been made, so the
+  configurations of 1.2 remain the signed-off ones. The interface specification states
+  the repaired behaviour, which the RTL of 1.2 misses in the six cases above.
+- FRAME_COUNT's repair keeps the pixel tag's 10-bit row through nine stages, 111 flops in
+  each configuration. The derivative's workload power rose by 0.71 mW (C3), while the
+  base's fell by 1.88 mW with its new layout (C1). A row count in each output stage
+  would need about 20 flops; it was not tried.
+- The respin base's hold slack at the fast corner is +16 ps (C1) against S7's +36 ps, on
+  a feature store SRAM data pin; the limit holds, and its ECO revision has +54 ps.
+- The statistics-clear toggle and its synchronizer into the core take no reset, so a
+  four-state start needs both resets applied together for about three `pclk` edges
+  before the toggle is known. The bench and the four-state check start that way.
+- The snapshot repair was proved, and the commit repair's metastable case tried, only on
+  copies outside the tree (`runs/c1_respin.rst`). In the tree the snapshot check
+  simulates the snapshot registers, and no simulation shows the acknowledge and the held
+  flag resolving at different `pclk` edges.
+- Its four sign-off configurations are copies of the released ones with their own paths,
+  design file lists, crossing reasons and moved-cell goals.
+- The hand-off notes of its views keep the fixed paragraphs of 1.2, so they give the
+  `feat_valid` hold arc of 1.2 (41 ps at the slow corner) where the respin base's asks
+  42 ps, and the derivative's 37 ps where 1.2's asked 32 ps (C1 record).
+
 The low-power derivative has these open:
 
 - Its `clk` skew of 128 ps (L5, L8) is reached by a clock skew stage after routing. The
   stage moves the settings crossing's snapshot gate to the net that clocks the
   crossing's other `clk` gates, which it finds in the tree (`LP_SKEW_RETAP` in
   `flow/lp/config.mk` names only the gate and the buffer cell). Gates on the snapshot
-  gate's own net are left out, and the stage stops if the others share no one net or
-  there are none. A change to the netlist or the tree settings can stop it there, also
-  where the tree puts the gate on its siblings' net and no move is needed. The tree
+  gate's own net are left out, the tap is the net of most of the others, and the gate
+  is moved only where its branch ends after every other register. The stage stops on a
+  tie or where there are no others. The respin's tree gave the stage its first case
+  with siblings on two nets and a snapshot branch that did not end last (C3). The tree
   builder alone gave 151 ps at best (L4).
 - Sign-off's own clock skew figure reads 179 ps on L5, with no limit, where the project's
   clock check reads 128 ps. Both take the same 11,106 `clk` register pins at the slow
