@@ -265,9 +265,35 @@ The first attempt at the base's and ECO's views ran while the ECO stage rebuilt 
 layout after an edit of ``eco/eco.mk`` and stopped on a missing DEF; they were made again
 once the layouts stood.
 
+Power by unit
+-------------
+
+``make RESPIN=1 power-by-unit`` split the record runs' power of C1 and C3 by unit, each
+adding up to sign-off's figure (82.168 and 53.167 mW), and we set the units beside the
+committed tables of S7 and L5. The base's tree and clock gates draw 14.75 mW against
+17.02 mW on S7, which more than pays for the row tag. The derivative's tree draws
+0.23 mW more, and the units that carry the row tag (the fetch, the interpolator and
+the output stages, about 110 flops more) about 0.3 mW:
+
+.. code-block:: text
+
+   Unit                    S7 (mW)  C1 (mW)   Change   Registers
+   clock tree and gates     17.015   14.749   -2.266
+   u_bank_fetch              1.385    1.489   +0.104   328 -> 368
+   u_rect_out_l              0.061    0.175   +0.114    11 -> 22
+   total                    84.053   82.168   -1.885
+
+   Unit                    L5 (mW)  C3 (mW)   Change   Registers
+   clock tree and gates      7.233    7.467   +0.234
+   u_bilinear                1.823    2.007   +0.184   260 -> 310
+   u_bank_fetch              1.396    1.511   +0.115   334 -> 374
+   total                    52.458   53.167   +0.709
+
+The tables stay in the build folder; the committed ones are those of 1.2.
+
 What was not run
 ----------------
 
 * The release run of the four respin configurations from one clean checkout.
 * The kit's extra DRC rules, as for every configuration.
-* The power split by unit of the respin layouts.
+* The power split by unit of the respin's ECO revision and B stepping.

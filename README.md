@@ -406,7 +406,7 @@ The respin has these open:
   the repaired behaviour, which the RTL of 1.2 misses in the six cases above.
 - FRAME_COUNT's repair keeps the pixel tag's 10-bit row through nine stages, 111 flops in
   each configuration. The derivative's workload power rose by 0.71 mW (C3), while the
-  base's fell by 1.88 mW with its new layout (C1). A row count in each output stage
+  base's fell by 1.88 mW with its new layout, whose clock tree draws 2.27 mW less (C1). A row count in each output stage
   would need about 20 flops; it was not tried.
 - The respin base's hold slack at the fast corner is +16 ps (C1) against S7's +36 ps, on
   a feature store SRAM data pin; the limit holds, and its ECO revision has +54 ps.
