@@ -125,13 +125,8 @@ respin-function:
 	for config in signoff/*_respin.toml; do signoff validate $$config || exit 1; done
 	$(MAKE) --no-print-directory RESPIN=1 signoff-function
 	$(MAKE) --no-print-directory RESPIN=1 snapshot-check
-	$(MAKE) --no-print-directory RESPIN=1 FLOW_VARIANT=lp respin-bench
+	$(MAKE) --no-print-directory RESPIN=1 FLOW_VARIANT=lp signoff-function SIGNOFF_FUNCTION_GROUPS=lock,design,bench
 	$(MAKE) --no-print-directory RESPIN=1 FLOW_VARIANT=lp snapshot-check
-
-.PHONY: respin-bench
-
-respin-bench: $(VARIANT_RTL_FILES)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 signoff-lock:
 	signoff lock
@@ -145,8 +140,10 @@ model-test:
 	$(PYTHON) model/test_ekf.py
 	$(PYTHON) tests/cases/check_generated.py
 
+SIGNOFF_FUNCTION_GROUPS ?= lock,design,bench,coverage,mutants
+
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_FUNCTION_GROUPS) --out $(SIGNOFF_OUT)/function
 
 signoff-early: early-def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/placed.def --out $(SIGNOFF_OUT)/early

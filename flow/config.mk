@@ -22,9 +22,11 @@ export LIB_FILES = $(SLOW_LIBS)
 # 111 more flops fill 52.05% of that core, where the outline rule would widen
 # the die by 2.88 um.
 include $(FLOW_BUILD)/outline.mk
+RELEASED_DIE_AREA = 0 0 3024.96 1905.12
+RELEASED_CORE_AREA = 10.08 11.34 3014.88 1893.78
 ifeq ($(RESPIN),1)
-export DIE_AREA = 0 0 3024.96 1905.12
-export CORE_AREA = 10.08 11.34 3014.88 1893.78
+export DIE_AREA = $(RELEASED_DIE_AREA)
+export CORE_AREA = $(RELEASED_CORE_AREA)
 endif
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl

@@ -45,10 +45,16 @@ resolves an asynchronous clear at a sampling edge to all-old or all-new bits and
 show a torn word.
 
 On the repaired RTL all sixteen items pass on both configurations (``--only
-design,bench``, 30 s and 39 s of runs), and the snapshot check passes on both with
-``SNAPSHOT PASS: 1292 captures, 28 rst_n falls, 2 at a take``. The released
-configurations, whose design file lists keep their twelve runs, pass with the new bench
-and give the same bench figures as their records.
+design,bench``, 30 s and 39 s of runs), and the snapshot check passes on both. The check
+first ran the wrapped bench in Verilator, which gave ``SNAPSHOT PASS: 1292 captures, 28
+rst_n falls, 2 at a take``; it now runs in the simulator of ``tools/``, with four-state
+values, which counts 1,293 captures (the one more was not traced), passes on both
+repaired configurations in 5 s each, and fails on both released ones with the same six
+changes. The released configurations, whose design file lists keep their twelve runs,
+pass with the new bench and give the same bench figures as their records. The record
+runs below ran the bench before its geometry event and its new parts were made to share
+one function, a change that leaves every run's behaviour as it was; the base's and the
+respin derivative's benches passed again after it.
 
 The snapshot repair was also checked outside the tree, on copies of ``settings_sync``
 that are not committed: a property that the snapshot changes only at a ``clk`` edge with

@@ -100,7 +100,7 @@ fourstate-check:
 # The bench's +snapshot_reset run again, inside tests/snapshot_crossing_tb.sv,
 # which checks the status snapshot's crossing on the design's own registers.
 # The sign-off bench may not reach into the design, so this run stands beside
-# it, built with the options that sign-off gives the bench.
+# it.
 SNAPSHOT_DIR ?= $(CHECK_DIR)/snapshot_crossing
 SNAPSHOT_PLUSARGS := +test=reset_core +snapshot_reset
 SNAPSHOT_MODELS := $(ROOT_DIR)/tb/sg13g2_slgcp_1.v \
@@ -115,17 +115,12 @@ snapshot-check:
 	@[ -n "$(strip $(DESIGN_FILES))" ] && [ -n "$(strip $(snapshot_bench))" ] || { echo "FAIL: no design or bench files"; exit 1; }
 	@for file in $(SNAPSHOT_MODELS) $(DESIGN_FILES) $(snapshot_bench) $(ROOT_DIR)/tests/snapshot_crossing_tb.sv; do \
 	  test -f $$file || { echo "FAIL: no file $$file"; exit 1; }; done
-	timeout $(CHECK_TIMEOUT) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
-	  --x-initial unique --x-assign unique -j $(FLOW_THREADS) -O1 --top-module snapshot_crossing_tb \
-	  --Mdir $(SNAPSHOT_DIR)/obj -o snapshot_crossing -I$(ROOT_DIR)/tb -I$(ROOT_DIR)/rtl \
-	  $(SNAPSHOT_MODELS) $(DESIGN_FILES) $(snapshot_bench) $(ROOT_DIR)/tests/snapshot_crossing_tb.sv \
-	  > $(SNAPSHOT_DIR)/build.log 2>&1 || { tail -20 $(SNAPSHOT_DIR)/build.log; echo "FAIL: simulation build"; exit 1; }
-	cd $(ROOT_DIR) && timeout $(CHECK_TIMEOUT) $(SNAPSHOT_DIR)/obj/snapshot_crossing +verilator+seed+1 \
-	  $(SNAPSHOT_PLUSARGS) +period_ns=$(snapshot_period) > $(SNAPSHOT_DIR)/sim.log 2>&1; status=$$?; \
+	@printf '%s\n' $(DESIGN_FILES) $(snapshot_bench) $(ROOT_DIR)/tests/snapshot_crossing_tb.sv > $(SNAPSHOT_DIR)/files.f
+	cd $(ROOT_DIR) && $(call wrapped_bench_command,$(SNAPSHOT_DIR)/files.f,snapshot_crossing_tb,\
+	  $(SNAPSHOT_PLUSARGS) +period_ns=$(snapshot_period),$(SNAPSHOT_DIR)/sim.log); status=$$?; \
 	  grep -E '^(SNAPSHOT|BENCH)|^snapshot crossing' $(SNAPSHOT_DIR)/sim.log | head -30; \
 	  [ $$status -eq 0 ] && grep -q '^SNAPSHOT PASS' $(SNAPSHOT_DIR)/sim.log && grep -q '^BENCH PASS' $(SNAPSHOT_DIR)/sim.log \
-	  && ! grep -qE 'FAIL|%Error' $(SNAPSHOT_DIR)/sim.log || { echo "FAIL: snapshot crossing (status $$status)"; exit 1; }
+	  && ! grep -qE 'FAIL|ERROR|Error' $(SNAPSHOT_DIR)/sim.log || { echo "FAIL: snapshot crossing (status $$status)"; exit 1; }
 
 # CLOCK FIGURES
 # CLOCK_STAGE picks the database (4_cts or 6_final). Extracted parasitics are

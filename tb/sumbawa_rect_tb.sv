@@ -319,19 +319,8 @@ module sumbawa_rect_tb;
           reset_queue.push_back(item);
         EV_ISP_FRAME:
           isp_queue[item.a & 1].push_back(item);
-        EV_GEOMETRY: begin
-          isp_left.active_rows = item.a;
-          isp_right.active_rows = item.a;
-          monitor_left.active_rows = item.a;
-          monitor_right.active_rows = item.a;
-          isp_left.line_period = item.b;
-          isp_right.line_period = item.b;
-          monitor_left.line_period = item.b;
-          monitor_right.line_period = item.b;
-          frame_lines = item.c;
-          gates.active_rows = item.a;
-          gates.line_period = item.b;
-        end
+        EV_GEOMETRY:
+          set_geometry(item.a, item.b, item.c);
         EV_GATE_EDGES:
           gates.expect_edges(item.a, item.at, longint'(unsigned'(item.b)), longint'(unsigned'(item.c)));
         EV_SAME_SET:
@@ -790,7 +779,7 @@ module sumbawa_rect_tb;
       fail($sformatf("read of %03h failed (slverr %0d, cut %0d)", address, slverr, aborted));
   endtask
 
-  task automatic set_geometry(int rows, int period, int lines);
+  function automatic void set_geometry(int rows, int period, int lines);
     isp_left.active_rows = rows;
     isp_right.active_rows = rows;
     monitor_left.active_rows = rows;
@@ -802,7 +791,7 @@ module sumbawa_rect_tb;
     gates.active_rows = rows;
     gates.line_period = period;
     frame_lines = lines;
-  endtask
+  endfunction
 
   // Both resets together, rst_n for 8 clk edges and presetn for 4 pclk edges.
   task automatic part_reset();

@@ -133,9 +133,10 @@ skew_figures before $leaves
 # Gates to re-tap: instance and buffer cell, two words each. The new tap is
 # the net that clocks most of the gate's siblings, the other clk gates in the
 # module around the gate's own wrapper (u_settings_sync for the snapshot
-# gate), and a tie stops the stage. The walk starts at the clk port, so a gate of that module on pclk is
-# no sibling. A sibling on the gate's own net shares its late tap and is left
-# out, as the statistics gate of the settings crossing is.
+# gate), and a tie stops the stage. The walk starts at the clk port, so a
+# gate of that module on pclk is no sibling. A sibling on the gate's own net
+# shares its late tap and is left out, as the statistics gate of the
+# settings crossing is.
 set retap_gates [dict create]
 foreach {gate_name cell} $::env(LP_SKEW_RETAP) {
   if { [$skew_block findInst $gate_name] eq "NULL" } {

@@ -9,9 +9,10 @@ include $(FLOW_DIR)/config.mk
 
 # FLOORPLAN
 # The derivative drops into the chip where the base sits, so it keeps the
-# base's die and core, not the outline that its own smaller netlist would give.
-export DIE_AREA = 0 0 3024.96 1905.12
-export CORE_AREA = 10.08 11.34 3014.88 1893.78
+# base's die and core as released, not the outline that its own smaller netlist
+# would give.
+export DIE_AREA = $(RELEASED_DIE_AREA)
+export CORE_AREA = $(RELEASED_CORE_AREA)
 
 # CLOCK TREE
 # The 50 um cluster diameter, not the fanout limit of 8, bounds the base's

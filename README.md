@@ -202,7 +202,7 @@ released ones keep their twelve runs as before.
 | SETTINGS_VALID after `presetn` | `commit_presetn_status`: 16 STATUS reads set up at the first or second `pclk` edge after `presetn` | fails (STATUS 0) | passes |
 | FRAME_COUNT | `stream_errors +frame_count`: the count within 2 us of the last beat; two frames per camera, the second restarted at line 24, read 0x00020002 | fails (left count 18.2 us after the last beat) | passes |
 | `feat_last` in a pass's last cycle | `late_last +pass_end`: `feat_last` swept from 6 cycles before to 6 after the end of a pass | fails (EKF_DONE and EKF_ABORT together) | passes |
-| snapshot at `rst_n` | `make snapshot-check`: the bench's `reset_core +snapshot_reset` in a wrapper that checks the snapshot registers hold from capture until the request falls | fails (6 changes while the APB side could take it) | passes (1,292 captures, `rst_n` fell at a take twice) |
+| snapshot at `rst_n` | `make snapshot-check`: the bench's `reset_core +snapshot_reset` in a wrapper that checks the snapshot registers hold from capture until the request falls | fails (6 changes while the APB side could take it) | passes (1,293 captures, `rst_n` fell at a take twice) |
 
 The failing column is from the bench run against the released RTL of both the base and the
 derivative, with the same result on both, and the passing column from the respin's runs
@@ -214,7 +214,9 @@ and its snapshot check.
 Runs C1 to C4 laid out the respin of the four configurations with the released flows,
 with two changes: the respin keeps the released outline, and the derivative's clock
 skew stage re-taps the snapshot gate only where its branch ends last (the plan gives
-both). Each whole sign-off run with `--record` gave SIGNOFF PASS:
+both). The layouts and the whole sign-off runs with `--record` are those of 22fd7e3,
+whose clean clone rebuilt the four final DEFs byte for byte, and each run gave SIGNOFF
+PASS (`runs/c1_respin.rst`):
 
 | Figure | C1, base | C2, ECO revision | C3, derivative | C4, B stepping |
 |---|---|---|---|---|
@@ -233,7 +235,12 @@ both). Each whole sign-off run with `--record` gave SIGNOFF PASS:
 | Sign-off run with `--record`, largest process | 35 min, 13.4 GB | 37 min, 15.2 GB | 33 min, 12.8 GB | 30 min, 15.3 GB |
 
 The release run of the respin from one clean checkout, which signs it off, has not been
-made.
+made, so the respin is open and 1.2 is the signed-off release.
+
+![Routed layout of the respin base, standard cells coloured by unit](doc/layout_respin.png)
+
+The picture is drawn from C1's final DEF (md5 c4650972...) by `make RESPIN=1 picture`,
+as the others.
 
 ## Targets and results
 
