@@ -159,13 +159,10 @@ VARIANT_RTL_FILES := $(filter $(ROOT_DIR)/build/%,$(DESIGN_FILES))
 eqcheck fourstate-check snapshot-check signoff-function signoff-early: $(VARIANT_RTL_FILES)
 
 # The build folder is a link; tools that refuse links get its real path.
-# The derivative's is set, not defaulted, so that the base's FLOW_BUILD, which
-# a base make exports to its recipes (make lp-final), cannot stand for it.
-ifeq ($(FLOW_VARIANT),lp)
+# It is set, not defaulted, so that the FLOW_BUILD that a make exports to its
+# recipes cannot stand for that of another variant or of the respin in a
+# recursive call (make lp-final, make ci).
 FLOW_BUILD := $(BUILD_ROOT)/$(VARIANT_BUILD)
-else
-FLOW_BUILD ?= $(BUILD_ROOT)/$(VARIANT_BUILD)
-endif
 FLOW_THREADS := 4
 EQCHECK_BUDGET_S := 600
 
