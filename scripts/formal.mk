@@ -49,3 +49,22 @@ snapshot-proof: $(VARIANT_RTL_FILES)
 	    echo "PASS: snapshot proof, the snapshot changes only at a capture"; \
 	  else echo "FAIL: snapshot proof (prove $${prove:-no result}, cover $${cover:-no result}, status $$status, log $(SNAPSHOT_PROOF_DIR)/sby.log)"; \
 	    exit 1; fi
+
+# SNAPSHOT RESET
+# The netlist's side of the proof: every flop of u_settings_sync's snapshot and
+# snapshot_events, one for each bit that the RTL declares, must have its
+# asynchronous clear and preset tied to their inactive level. The synthesized
+# netlist is made first where it is out of date. SNAPSHOT_RESET_NETLIST takes
+# another netlist in its place.
+SNAPSHOT_RESET_NETLIST ?= $(NETLIST)
+SNAPSHOT_RESET_DIR ?= $(CHECK_DIR)/snapshot_reset
+snapshot_reset_rtl = $(filter %/settings_sync.sv,$(DESIGN_FILES))
+
+snapshot-reset-check: $(VARIANT_RTL_FILES) $(filter $(NETLIST),$(SNAPSHOT_RESET_NETLIST))
+	rm -rf $(SNAPSHOT_RESET_DIR) && mkdir -p $(SNAPSHOT_RESET_DIR)
+	@test -f $(SNAPSHOT_RESET_NETLIST) || { echo "FAIL: no netlist $(SNAPSHOT_RESET_NETLIST)"; exit 1; }
+	@[ $(words $(snapshot_reset_rtl)) -eq 1 ] && test -f $(snapshot_reset_rtl) \
+	  || { echo "FAIL: no single settings_sync in $(notdir $(DESIGN_JSON))"; exit 1; }
+	$(PYTHON) $(ROOT_DIR)/scripts/snapshot_reset.py --netlist $(SNAPSHOT_RESET_NETLIST) --rtl $(snapshot_reset_rtl) \
+	  --liberty $(STDCELL_LIB) --report $(SNAPSHOT_RESET_DIR)/flops.tsv > $(SNAPSHOT_RESET_DIR)/check.log 2>&1; \
+	  status=$$?; cat $(SNAPSHOT_RESET_DIR)/check.log; [ $$status -eq 0 ]
