@@ -8,6 +8,7 @@ SIGNOFF_CORES := 8
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/metastable.mk
 include eco/eco.mk
 include flow/handoff.mk
 include scripts/mutants.mk
