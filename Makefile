@@ -90,7 +90,7 @@ lp-checks:
 	$(MAKE) --no-print-directory FLOW_VARIANT=lp eqcheck || status=1; \
 	$(MAKE) --no-print-directory lp-rtl-eqcheck || status=1; \
 	$(MAKE) --no-print-directory FLOW_VARIANT=lp checks SCAN_STAGE=6_final || status=1; \
-	$(if $(RESPIN_SUFFIX),$(MAKE) --no-print-directory FLOW_VARIANT=lp snapshot-check || status=1;) \
+	$(if $(RESPIN_SUFFIX),$(MAKE) --no-print-directory FLOW_VARIANT=lp respin-checks || status=1;) \
 	exit $$status
 
 # B STEPPING'S POWER BY UNIT
@@ -119,16 +119,27 @@ ci: signoff-lock eco-validate model-test signoff-function respin-function mutant
     signoff-early
 
 # The respin's four configurations read, its bench, coverage and mutants on
-# its base, its bench on its derivative, and the snapshot crossing check of
-# both.
+# its base, its bench on its derivative, and on both the snapshot crossing
+# check, the snapshot proof, the snapshot reset check of the synthesized
+# netlist and the commit check with late synchronizers.
 .PHONY: respin-function
 
 respin-function:
 	for config in signoff/*_respin.toml; do signoff validate $$config || exit 1; done
 	$(MAKE) --no-print-directory RESPIN=1 signoff-function
-	$(MAKE) --no-print-directory RESPIN=1 snapshot-check
 	$(MAKE) --no-print-directory RESPIN=1 FLOW_VARIANT=lp signoff-function SIGNOFF_FUNCTION_GROUPS=lock,design,bench
-	$(MAKE) --no-print-directory RESPIN=1 FLOW_VARIANT=lp snapshot-check
+	$(MAKE) --no-print-directory RESPIN=1 respin-checks
+	$(MAKE) --no-print-directory RESPIN=1 FLOW_VARIANT=lp respin-checks
+
+.PHONY: respin-checks
+
+respin-checks:
+	status=0; \
+	$(MAKE) --no-print-directory snapshot-check || status=1; \
+	$(MAKE) --no-print-directory snapshot-proof || status=1; \
+	$(MAKE) --no-print-directory snapshot-reset-check || status=1; \
+	$(MAKE) --no-print-directory commit-metastable-check || status=1; \
+	exit $$status
 
 signoff-lock:
 	signoff lock
@@ -245,7 +256,7 @@ release-side:
 	status=0; \
 	$(MAKE) --no-print-directory -j 2 handoff || status=1; \
 	$(MAKE) --no-print-directory checks SCAN_STAGE=6_final || status=1; \
-	$(if $(RESPIN_SUFFIX),$(MAKE) --no-print-directory snapshot-check || status=1;) \
+	$(if $(RESPIN_SUFFIX),$(MAKE) --no-print-directory respin-checks || status=1;) \
 	$(MAKE) --no-print-directory eco-checks eco-eqcheck || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
 	$(MAKE) --no-print-directory lp-eco-checks lp-eco-eqcheck || status=1; \

@@ -64,7 +64,8 @@ netlists of both repaired configurations all 328 snapshot flops have their reset
 high, where the released netlist put them on the core reset net. The metastable case of
 the commit repair, the acknowledge and the held flag resolving at different ``pclk``
 edges, was tried in a scratch bench by delaying either flag's first synchronizer stage by
-6 ns, and the repair held. Neither run is repeatable from the tree.
+6 ns, and the repair held. Neither run is repeatable from the tree; C5
+(``c5_repair_checks.rst``) makes both checks from the project's files.
 
 Layouts
 -------

@@ -524,8 +524,10 @@ of their own: M1, the survivors of the seed-2 mutant draw (``m1_mutant_survivors
 M2, the bench's checks of the three clock gates and both mutant draws after them
 (``m2_gate_checks.rst``), W1, sign-off's 84.05 mW of the S7 layout by group, unit
 and clock domain (``w1_power_by_unit.rst``), L7, the derivative's five clock-gated units
-proved equal to the base's (``l7_derivative_rtl_equivalence.rst``), and H3, the
-derivative's hand-off views on L5's layout (``h3_derivative_handoff_views.rst``).
+proved equal to the base's (``l7_derivative_rtl_equivalence.rst``), H3, the
+derivative's hand-off views on L5's layout (``h3_derivative_handoff_views.rst``), and C5,
+the respin's snapshot proof, snapshot reset check and commit check with late
+synchronizers (``c5_repair_checks.rst``).
 
 Outline and area of the signed-off layouts, from the sign-off command's figures:
 

@@ -198,18 +198,21 @@ released ones keep their twelve runs as before.
 | Defect | Test | Released RTL | Repaired RTL |
 |---|---|---|---|
 | commit lost at `rst_n` | `commit_reset +commit_rounds`: 32 rounds of COMMIT and `rst_n` 3 to 5 `clk` periods after the `apb_ready` edge | fails (round 24: CTRL 0, STATUS 0, both streams idle) | passes |
+| the same, with `commit_ack` and `held_flag` crossing at different `pclk` edges | `make commit-metastable-check`: the same rounds with a bench model of the synchronizer that holds picked bits one edge late | fails (rounds lost with STATUS 000) | passes (5 runs) |
 | `presetn` clears the statistics | `reset_apb_counters`: six counters read before and after `presetn`, after one and three CLEAR_STATS writes | fails (OOW_L 0x4000 reads 0) | passes |
 | SETTINGS_VALID after `presetn` | `commit_presetn_status`: 16 STATUS reads set up at the first or second `pclk` edge after `presetn` | fails (STATUS 0) | passes |
 | FRAME_COUNT | `stream_errors +frame_count`: the count within 2 us of the last beat; two frames per camera, the second restarted at line 24, read 0x00020002 | fails (left count 18.2 us after the last beat) | passes |
 | `feat_last` in a pass's last cycle | `late_last +pass_end`: `feat_last` swept from 6 cycles before to 6 after the end of a pass | fails (EKF_DONE and EKF_ABORT together) | passes |
 | snapshot at `rst_n` | `make snapshot-check`: the bench's `reset_core +snapshot_reset` in a wrapper that checks the snapshot registers hold from capture until the request falls | fails (6 changes while the APB side could take it) | passes (1,293 captures, `rst_n` fell at a take twice) |
+| the same, any timing | `make snapshot-proof`: the snapshot changes only at a `clk` edge after a capture, proved by k-induction with both clocks and resets free; `make snapshot-reset-check`: no snapshot flop of the synthesized netlist has a reset | fail (at step 1, at the fall of `rst_n`; 328 flops on the core reset) | pass (328 of 328 flops tied) |
 
 The failing column is from the bench run against the released RTL of both the base and the
 derivative, with the same result on both, and the passing column from the respin's runs
-(`runs/c1_respin.rst`). The snapshot check stands beside the sign-off bench, which may not
-reach into the design; a two-state simulation cannot show a torn read at the ports, so the
-check reads the snapshot registers themselves. `make ci` runs the respin's bench on both
-and its snapshot check.
+(`runs/c1_respin.rst`, and `runs/c5_repair_checks.rst` for the last two rows). The
+snapshot checks stand beside the sign-off bench, which may not reach into the design; a
+two-state simulation cannot show a torn read at the ports, so the checks read the
+snapshot registers themselves. `make respin-checks` runs the four checks of the last
+three rows, and `make ci` runs the respin's bench and those checks on both.
 
 Runs C1 to C4 laid out the respin of the four configurations with the released flows,
 with two changes: the respin keeps the released outline, and the derivative's clock
@@ -297,6 +300,10 @@ never installs.
 | `make unit-sizes` | each unit synthesized on its own at FRAC_BITS 10, counted into `runs/unit_sizes.csv` |
 | `make checks` | scan shift simulation, four-state simulation and clock figures |
 | `make snapshot-check` | the bench's run `+test=reset_core +snapshot_reset` inside `tests/snapshot_crossing_tb.sv`, which checks on the design's own registers that the status snapshot holds from its capture until the APB side's request falls, `rst_n` included; fails on the released RTL, so `make ci` and the release run make it for the respin only |
+| `make snapshot-proof` | the property proof of the status snapshot on the configuration's `settings_sync`, with sby and Yices, in the harness of `tests/formal`; fails on the released RTL |
+| `make snapshot-reset-check` | the asynchronous pins of every snapshot flop of the synthesized netlist traced to a constant; fails on the released RTL |
+| `make commit-metastable-check` | the bench's `commit_reset +commit_rounds` five times, with `tests/sync_2ff_delayed.sv` in place of the synchronizer, which holds picked bits one edge late; fails on the released RTL |
+| `make respin-checks` | the snapshot crossing check and the three checks above, for `RESPIN=1` |
 | `make eco` | the ECO revision on the base's routed database, with its measurements before and after |
 | `make signoff` | the release run: checks free disk space, builds the base, the ECO revision, the derivative and its B stepping, runs the whole release run of the sign-off command on each, one after another, makes the project's checks on all four layouts and the hand-off views of all four beside them at a lower priority, then checks the views and splits the B stepping's power by unit; times, peak memory and disk use go to `build/release` |
 | `make lp-rtl` | the derivative's changed modules, the base's files with the patches of `rtl/lp/` applied, in `build/lp/rtl`; every target of the derivative that reads its RTL makes them first, and a sign-off run of the derivative started by hand needs them |
@@ -420,10 +427,14 @@ The respin has these open:
 - The statistics-clear toggle and its synchronizer into the core take no reset, so a
   four-state start needs both resets applied together for about three `pclk` edges
   before the toggle is known. The bench and the four-state check start that way.
-- The snapshot repair was proved, and the commit repair's metastable case tried, only on
-  copies outside the tree (`runs/c1_respin.rst`). In the tree the snapshot check
-  simulates the snapshot registers, and no simulation shows the acknowledge and the held
-  flag resolving at different `pclk` edges.
+- The snapshot proof models no delay and covers the `clk` side only, with `scan_en` held
+  low; that the APB side samples only between the acknowledge and the fall of its
+  request is the crossing waiver's reason, not proved. The reset check reads the
+  synthesized netlist, not the final one (C5).
+- The commit check's late bits start after the test's file events and reach only its 32
+  rounds, because the file part's either-way window for a commit with `rst_n` after it
+  is drawn for the nominal synchronizer latency. Its model delays the first stage by one
+  edge and nothing else, and draws with one seed (C5).
 - Its four sign-off configurations are copies of the released ones with their own paths,
   design file lists, crossing reasons and moved-cell goals.
 - The hand-off notes of its views keep the fixed paragraphs of 1.2, so they give the
