@@ -7,8 +7,7 @@ without reset, by a property proof, and the commit handshake, by a scratch bench
 synchronizer stage delayed. Three targets now make both checks from the project's own
 files, and ``make respin-checks`` runs them with the snapshot crossing check. ``make ci``
 runs it on both respin configurations, and ``make RESPIN=1 signoff`` beside the sign-off
-runs. The runs below were made at f912f7b and its parents, on this machine, at two
-threads each.
+runs. The runs below were made at bea1cc8 and its parents, on this machine.
 
 Snapshot proof
 --------------
