@@ -387,8 +387,9 @@ flows and the rules for changing a released configuration, which gave RS-1 to RS
        crosses first, SETTINGS_LOST may be set while the request stays pending, which
        the interface allows.
      - ``commit_reset +commit_rounds`` passes on C1 and C3 and fails on the released RTL.
-       A scratch bench that delayed either flag's first stage by 6 ns held the repair;
-       it is not in the tree.
+       ``make commit-metastable-check`` runs the rounds with either flag, or drawn bits,
+       one ``pclk`` edge late, and fails a repair that retires on the acknowledge alone
+       (C5).
    * - RS-2
      - high
      - The clear toggle's synchronizer, the core flags' synchronizer and the status
@@ -399,7 +400,9 @@ flows and the rules for changing a released configuration, which gave RS-1 to RS
        two ``pclk`` edges, and only a capture writes the snapshot, which the APB side
        takes after the acknowledge.
      - The four-state check passes on all four layouts, scan flushes all eight chains,
-       and the snapshot check passes on C1 and C3.
+       and the snapshot check passes on C1 and C3. ``make snapshot-proof`` proves that
+       the snapshot changes only at a capture, and ``make snapshot-reset-check`` finds
+       no reset on its 328 flops (C5).
    * - RS-3
      - medium
      - The respin base's 111 more flops give a die 2.88 um wider by the outline rule,
