@@ -276,8 +276,8 @@ parasitics and 5% derates. Runs are recorded in `runs/runs.rst`.
 ## Building
 
 The build needs the installed sign-off command `signoff`, OpenROAD-flow-scripts at
-`$FLOW_HOME`, the IHP SG13G2 kit at `$PDK_ROOT`, Verilator, Yosys, OpenROAD, KLayout and
-Python 3 with NumPy. Synthesis, layout, the simulator and the equivalence checker are
+`$FLOW_HOME`, the IHP SG13G2 kit at `$PDK_ROOT`, Verilator, Yosys, OpenROAD, KLayout,
+sby with Yices for the snapshot proof, and Python 3 with NumPy. Synthesis, layout, the simulator and the equivalence checker are
 named in `tools/`, whose README gives their versions and the step each one runs.
 `.ci/run` installs what is missing of make, GNU time (the flow times its stages with it)
 and NumPy for the `python3` that make runs, and stops on a missing EDA tool, which it
