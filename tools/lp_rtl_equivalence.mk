@@ -20,8 +20,8 @@ LP_EQUIV_FREE_UNITS := ekf
 
 design_json_files = $(addprefix $(ROOT_DIR)/,$(shell \
   python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))'))
-LP_EQUIV_BASE_FILES := $(call design_json_files,$(ROOT_DIR)/design$(RESPIN_SUFFIX).json)
-LP_EQUIV_FILES := $(call design_json_files,$(ROOT_DIR)/design_lp$(RESPIN_SUFFIX).json)
+LP_EQUIV_BASE_FILES := $(call design_json_files,$(ROOT_DIR)/design.json)
+LP_EQUIV_FILES := $(call design_json_files,$(ROOT_DIR)/design_lp.json)
 
 .PHONY: lp-rtl-eqcheck
 
