@@ -67,17 +67,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_apb",
+      "+test=reset_core +snapshot_reset",
+      "+test=reset_apb_counters",
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2",
-      "+test=stream_errors",
+      "+test=stream_errors +frame_count",
       "+test=records +pair_window",
-      "+test=late_last",
+      "+test=late_last +pass_end",
       "+test=commit_only +shadow_hold=1",
       "+test=skew",
-      "+test=commit_presetn",
-      "+test=commit_reset"
+      "+test=commit_presetn_status",
+      "+test=commit_reset +commit_rounds"
     ]
   },
   "spec": "doc/plan.rst",

@@ -115,6 +115,7 @@ module ekf
   // CONTROL, FREE CLOCK
   logic       start_pass;
   logic       finished;
+  logic       pass_aborted;
   logic       discard;
   logic       update_written;
   logic [4:0] interval;
@@ -123,6 +124,10 @@ module ekf
   assign start_pass = frame_end && (frame_records != 9'd0) && !discard && !right_commit_load;
   assign clock_enable = active || start_pass || right_commit_load || shadow_taken;
   assign build_cancel = start_pass || right_commit_load;
+
+  // A feat_last in the cycle that finishes a pass comes after the rebuild has written
+  // the shadow, so that pass counts as finished and not as aborted.
+  assign pass_aborted = start_pass && active && !finished;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,7 +141,7 @@ module ekf
       ekf_max_cycles <= 32'd0;
     end else begin
       deadline_miss <= right_load && active && !right_commit_load;
-      ekf_abort <= start_pass && active;
+      ekf_abort <= pass_aborted;
       ekf_done <= finished;
 
       if (right_commit_load) begin
@@ -165,7 +170,7 @@ module ekf
 
       if (clear_stats) begin
         ekf_aborts <= 32'd0;
-      end else if (start_pass && active && ekf_aborts != 32'hFFFF_FFFF) begin
+      end else if (pass_aborted && ekf_aborts != 32'hFFFF_FFFF) begin
         ekf_aborts <= ekf_aborts + 32'd1;
       end
 

@@ -29,7 +29,7 @@ module settings_sync
   input  logic                    shadow_valid,
   output logic                    clear_stats,         // pulse
 
-  input  logic [1:0]              frame_done,
+  input  logic [1:0]              frame_sent,          // last beat of a frame's last row
   input  logic [1:0]              oow,
   input  logic [1:0]              line_err,
   input  logic [1:0]              frame_err,
@@ -68,38 +68,53 @@ module settings_sync
   logic core_active_apb;
   logic held_apb;
 
-  sync_2ff #(.WIDTH(3)) u_to_core (
+  sync_2ff #(.WIDTH(2)) u_to_core (
     .clk(clk),
     .rst_n(rst_n),
-    .d({clear_toggle, snapshot_request, commit_request}),
-    .q({clear_toggle_core, snapshot_request_core, commit_request_core})
+    .d({snapshot_request, commit_request}),
+    .q({snapshot_request_core, commit_request_core})
+  );
+
+  // The clear toggle and the core flags are synchronized without reset, so that
+  // the reset of one domain never shows the other a change that did not happen.
+  sync_2ff #(.WIDTH(1)) u_clear_to_core (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(clear_toggle),
+    .q(clear_toggle_core)
   );
 
   sync_2ff #(.WIDTH(5)) u_to_apb (
     .clk(pclk),
-    .rst_n(preset_n),
+    .rst_n(1'b1),
     .d({held_flag, valid_flag, core_active, snapshot_ack, commit_ack}),
     .q({held_apb, core_settings_valid, core_active_apb, snapshot_ack_apb, commit_ack_apb})
   );
 
   // COMMIT REQUEST
   // presetn clears the request at once through the asynchronous reset, which cancels a
-  // commit that the core has not copied yet.
+  // commit that the core has not copied yet. The request is retired only at an edge that
+  // sees the held flag together with the acknowledge. An rst_n that clears both before
+  // the flag has crossed then leaves the request pending, to be copied after the release.
   always_ff @(posedge pclk or negedge preset_n) begin
     if (!preset_n) begin
       commit_request <= 1'b0;
     end else if (commit_write && !commit_pending) begin
       commit_request <= 1'b1;
-    end else if (commit_ack_apb) begin
+    end else if (commit_ack_apb && held_apb) begin
       commit_request <= 1'b0;
     end
   end
 
   assign commit_pending = commit_request || commit_ack_apb;
 
-  always_ff @(posedge pclk or negedge preset_n) begin
+  // STATISTICS CLEAR
+  // Every change of the toggle is a clear in the core, so neither reset alone may flip
+  // it. It is set to 0 only while presetn is low and the core is in reset, which gives
+  // it a value at power-up, and it ignores writes while presetn is low.
+  always_ff @(posedge pclk) begin
     if (!preset_n) begin
-      clear_toggle <= 1'b0;
+      if (!core_active_apb) clear_toggle <= 1'b0;
     end else if (clear_stats_write) begin
       clear_toggle <= !clear_toggle;
     end
@@ -251,20 +266,22 @@ module settings_sync
   logic [1:0][31:0] oow_count;
   logic [1:0][15:0] frame_count;
 
+  always_ff @(posedge clk) begin
+    clear_toggle_seen <= clear_toggle_core;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clear_toggle_seen <= 1'b0;
       oow_count <= '0;
       frame_count <= '0;
     end else begin
-      clear_toggle_seen <= clear_toggle_core;
       for (int c = 0; c < 2; c++) begin
         if (clear_stats) begin
           oow_count[c] <= '0;
           frame_count[c] <= '0;
         end else begin
           if (oow[c] && oow_count[c] != '1) oow_count[c] <= oow_count[c] + 32'd1;
-          if (frame_done[c]) frame_count[c] <= frame_count[c] + 16'd1;
+          if (frame_sent[c]) frame_count[c] <= frame_count[c] + 16'd1;
         end
       end
     end
@@ -288,11 +305,20 @@ module settings_sync
     if (!rst_n) begin
       snapshot_ack <= 1'b0;
       events_held <= '0;
-      snapshot_events <= '0;
-      snapshot <= '0;
     end else if (snapshot_capture) begin
       snapshot_ack <= 1'b1;
       events_held <= '0;
+    end else begin
+      events_held <= events_held | events_now;
+      if (!snapshot_request_core) snapshot_ack <= 1'b0;
+    end
+  end
+
+  // The snapshot has no reset, because the APB side may be taking it when rst_n falls.
+  // Only a capture writes it, and the first one after rst_n comes later than the last
+  // pclk edge at which the APB side can still take it on the old acknowledge.
+  always_ff @(posedge clk) begin
+    if (snapshot_capture) begin
       snapshot_events <= events_held | events_now;
       snapshot[0] <= oow_count[0];
       snapshot[1] <= oow_count[1];
@@ -304,13 +330,11 @@ module settings_sync
       snapshot[7] <= theta[2];
       snapshot[8] <= {frame_count[1], frame_count[0]};
       snapshot[9] <= {23'b0, record_count};
-    end else begin
-      events_held <= events_held | events_now;
-      if (!snapshot_request_core) snapshot_ack <= 1'b0;
     end
   end
 
   // CORE FLAGS
+  // The held flag rises with the commit acknowledge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_active <= 1'b0;
@@ -319,7 +343,7 @@ module settings_sync
     end else begin
       core_active <= 1'b1;
       valid_flag <= &settings_valid;
-      held_flag <= staged_new || |settings_valid;
+      held_flag <= accept || staged_new || |settings_valid;
     end
   end
 

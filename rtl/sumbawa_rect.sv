@@ -116,6 +116,7 @@ module sumbawa_rect
   logic [1:0][9:0] row_index;
   logic [1:0] frame_active;
   logic [1:0] frame_done;
+  logic [1:0] frame_sent;
   logic [1:0] oow;
   logic [1:0] line_err;
   logic [1:0] frame_err;
@@ -178,7 +179,7 @@ module sumbawa_rect
     .shadow_h(shadow_h),
     .shadow_valid(shadow_valid),
     .clear_stats(clear_stats),
-    .frame_done(frame_done),
+    .frame_sent(frame_sent),
     .oow(oow),
     .line_err(line_err),
     .frame_err(frame_err),
@@ -426,10 +427,12 @@ module sumbawa_rect
     .rst_n(core_rst_n),
     .pixel_tag(out_tag),
     .pixel(out_pixel),
+    .active_rows(frame_settings[0].active_rows),
     .rect_tdata(rect_l_tdata),
     .rect_tvalid(rect_l_tvalid),
     .rect_tuser(rect_l_tuser),
-    .rect_tlast(rect_l_tlast)
+    .rect_tlast(rect_l_tlast),
+    .frame_sent(frame_sent[0])
   );
 
   rect_out #(.CAMERA(1'b1)) u_rect_out_r (
@@ -437,10 +440,12 @@ module sumbawa_rect
     .rst_n(core_rst_n),
     .pixel_tag(out_tag),
     .pixel(out_pixel),
+    .active_rows(frame_settings[1].active_rows),
     .rect_tdata(rect_r_tdata),
     .rect_tvalid(rect_r_tvalid),
     .rect_tuser(rect_r_tuser),
-    .rect_tlast(rect_r_tlast)
+    .rect_tlast(rect_r_tlast),
+    .frame_sent(frame_sent[1])
   );
 
   // FEATURE RECORDS AND FILTER
