@@ -18,7 +18,7 @@ include tools/lp_rtl_equivalence.mk
 
 .DEFAULT_GOAL := all
 
-SIGNOFF_CONFIG := signoff/sumbawa_rect$(RESPIN_SUFFIX).toml
+SIGNOFF_CONFIG := signoff/sumbawa_rect.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
 # LOW-POWER DERIVATIVE
@@ -30,18 +30,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 LP_STAGES := synth place cts route final
 LP_REFUSED := ci clean drc-extra signoff signoff-record unit-sizes mutant-proofs power-by-unit handoff handoff-%
 
-LP_SIGNOFF_CONFIG := signoff/sumbawa_rect_lp$(RESPIN_SUFFIX).toml
-LP_ECO_SIGNOFF_CONFIG := signoff/sumbawa_rect_lp_eco$(RESPIN_SUFFIX).toml
-
-# The respin's own make refuses the targets that prove mutants of rtl/ or
-# write committed tables of the released layouts.
-RESPIN_REFUSED := ci unit-sizes mutant-proofs
-
-ifeq ($(RESPIN),1)
-ifneq ($(filter $(RESPIN_REFUSED),$(MAKECMDGOALS)),)
-$(error $(filter $(RESPIN_REFUSED),$(MAKECMDGOALS)): not made for RESPIN=1)
-endif
-endif
+LP_SIGNOFF_CONFIG := signoff/sumbawa_rect_lp.toml
+LP_ECO_SIGNOFF_CONFIG := signoff/sumbawa_rect_lp_eco.toml
 
 ifeq ($(FLOW_VARIANT),lp)
 SIGNOFF_CONFIG := $(LP_SIGNOFF_CONFIG)
@@ -90,7 +80,7 @@ lp-checks:
 	$(MAKE) --no-print-directory FLOW_VARIANT=lp eqcheck || status=1; \
 	$(MAKE) --no-print-directory lp-rtl-eqcheck || status=1; \
 	$(MAKE) --no-print-directory FLOW_VARIANT=lp checks SCAN_STAGE=6_final || status=1; \
-	$(if $(RESPIN_SUFFIX),$(MAKE) --no-print-directory FLOW_VARIANT=lp respin-checks || status=1;) \
+	$(MAKE) --no-print-directory FLOW_VARIANT=lp crossing-checks || status=1; \
 	exit $$status
 
 # B STEPPING'S POWER BY UNIT
@@ -115,25 +105,22 @@ all: place
 
 # CONTINUOUS INTEGRATION
 # Sources, bench and model tests first, then the layout through placement.
-ci: signoff-lock eco-validate model-test signoff-function respin-function mutant-proofs place clock-gate-check-synth eqcheck \
-    signoff-early
+ci: signoff-lock eco-validate model-test signoff-function lp-function crossing-checks mutant-proofs place \
+    clock-gate-check-synth eqcheck signoff-early
 
-# The respin's four configurations read, its bench, coverage and mutants on
-# its base, its bench on its derivative, and on both the snapshot crossing
-# check, the snapshot proof, the snapshot reset check of the synthesized
-# netlist and the commit check with late synchronizers.
-.PHONY: respin-function
+# The derivative's configurations read, its bench, and the crossing checks.
+.PHONY: lp-function crossing-checks
 
-respin-function:
-	for config in signoff/*_respin.toml; do signoff validate $$config || exit 1; done
-	$(MAKE) --no-print-directory RESPIN=1 signoff-function
-	$(MAKE) --no-print-directory RESPIN=1 FLOW_VARIANT=lp signoff-function SIGNOFF_FUNCTION_GROUPS=lock,design,bench
-	$(MAKE) --no-print-directory RESPIN=1 respin-checks
-	$(MAKE) --no-print-directory RESPIN=1 FLOW_VARIANT=lp respin-checks
+lp-function:
+	signoff validate $(LP_SIGNOFF_CONFIG)
+	signoff validate $(LP_ECO_SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory FLOW_VARIANT=lp signoff-function SIGNOFF_FUNCTION_GROUPS=lock,design,bench
+	$(MAKE) --no-print-directory FLOW_VARIANT=lp crossing-checks
 
-.PHONY: respin-checks
-
-respin-checks:
+# The settings crossing's own checks: the snapshot crossing check, the snapshot
+# proof, the snapshot reset check of the synthesized netlist and the commit
+# check with late synchronizers.
+crossing-checks:
 	status=0; \
 	$(MAKE) --no-print-directory snapshot-check || status=1; \
 	$(MAKE) --no-print-directory snapshot-proof || status=1; \
@@ -256,7 +243,7 @@ release-side:
 	status=0; \
 	$(MAKE) --no-print-directory -j 2 handoff || status=1; \
 	$(MAKE) --no-print-directory checks SCAN_STAGE=6_final || status=1; \
-	$(if $(RESPIN_SUFFIX),$(MAKE) --no-print-directory respin-checks || status=1;) \
+	$(MAKE) --no-print-directory crossing-checks || status=1; \
 	$(MAKE) --no-print-directory eco-checks eco-eqcheck || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
 	$(MAKE) --no-print-directory lp-eco-checks lp-eco-eqcheck || status=1; \

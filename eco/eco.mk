@@ -15,10 +15,10 @@ ECO_HOLD_WINDOW := 0.03
 # the derivative's build folder.
 ifeq ($(FLOW_VARIANT),lp)
 ECO_VARIANT := lp_eco
-ECO_SIGNOFF_CONFIG := signoff/sumbawa_rect_lp_eco$(RESPIN_SUFFIX).toml
+ECO_SIGNOFF_CONFIG := signoff/sumbawa_rect_lp_eco.toml
 else
 ECO_VARIANT := eco
-ECO_SIGNOFF_CONFIG := signoff/sumbawa_rect_eco$(RESPIN_SUFFIX).toml
+ECO_SIGNOFF_CONFIG := signoff/sumbawa_rect_eco.toml
 endif
 ECO_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN_TOP)/$(ECO_VARIANT)
 ECO_LOGS := $(ORFS_WORK)/logs/ihp-sg13g2/$(DESIGN_TOP)/$(ECO_VARIANT)
@@ -98,13 +98,8 @@ ECO_HOLD_MARGIN := 0.03
 ifeq ($(ECO_VARIANT),lp_eco)
 # The B stepping is a metal and placement change of the derivative's masks as
 # released, so the repair starts only from that layout's final DEF. Its
-# repair times both modes. The respin's B stepping starts from the respin
-# derivative's final DEF as laid out (52e13b48...).
-ifeq ($(RESPIN),1)
+# repair times both modes.
 ECO_START_DEF_MD5 := 52e13b48b0000edf2f6cc3348b75ed35
-else
-ECO_START_DEF_MD5 := 116817a400e330d043ae51b045049f3f
-endif
 ECO_SCRIPTS := $(ECO_DIR)/repair_modes.tcl $(ECO_DIR)/eco.mk $(TOOLS_DIR)/tools.mk
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(ECO_SOURCE)/applied $(ECO_SCRIPTS) \

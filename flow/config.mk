@@ -17,17 +17,15 @@ export FAST_LIB_FILES = $(FAST_LIBS)
 export LIB_FILES = $(SLOW_LIBS)
 
 # FLOORPLAN
-# DIE_AREA and CORE_AREA come from the synthesized area. The respin keeps the
-# outline of release 1.2, so that it drops into the chip where 1.2 sits; its
-# 111 more flops fill 52.05% of that core, where the outline rule would widen
-# the die by 2.88 um.
+# The outline rule gives DIE_AREA and CORE_AREA from the synthesized area. The
+# block keeps the outline of release 1.2, so that it drops into the chip where
+# 1.2 sits; the 111 flops that FRAME_COUNT's repair added fill 52.05% of that
+# core, where the rule would widen the die by 2.88 um.
 include $(FLOW_BUILD)/outline.mk
 RELEASED_DIE_AREA = 0 0 3024.96 1905.12
 RELEASED_CORE_AREA = 10.08 11.34 3014.88 1893.78
-ifeq ($(RESPIN),1)
 export DIE_AREA = $(RELEASED_DIE_AREA)
 export CORE_AREA = $(RELEASED_CORE_AREA)
-endif
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal1

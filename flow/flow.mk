@@ -3,24 +3,8 @@ ROOT_DIR := $(abspath $(FLOW_DIR)/..)
 
 include $(ROOT_DIR)/tools/tools.mk
 
-# RESPIN
-# RESPIN=1 builds every configuration from the repaired RTL, in a build
-# folder and with sign-off configurations of its own (build/respin and
-# signoff/*_respin.toml). Without it, make builds the configurations as
-# released. The repairs are patches, rtl/respin/NAME.patch of a base module
-# and rtl/respin/lp/NAME.patch of the derivative's copy of one. RESPIN reaches
-# recursive calls of make on their command line.
-RESPIN ?= 0
-ifeq ($(RESPIN),0)
 BUILD := build
-RESPIN_SUFFIX :=
-else ifeq ($(RESPIN),1)
-BUILD := build/respin
-RESPIN_SUFFIX := _respin
-else
-$(error RESPIN is 0 or 1, not $(RESPIN))
-endif
-BUILD_ROOT := $(or $(realpath $(ROOT_DIR)/build),$(ROOT_DIR)/build)$(patsubst build%,%,$(BUILD))
+BUILD_ROOT := $(or $(realpath $(ROOT_DIR)/build),$(ROOT_DIR)/build)
 
 # FLOW VARIANT
 # base, the default, is the block as released. lp is the low-power derivative
@@ -36,14 +20,14 @@ BUILD_ROOT := $(or $(realpath $(ROOT_DIR)/build),$(ROOT_DIR)/build)$(patsubst bu
 FLOW_VARIANT ?= base
 MAKEOVERRIDES := $(filter-out FLOW_VARIANT=%,$(MAKEOVERRIDES))
 ifeq ($(FLOW_VARIANT),base)
-DESIGN_JSON := $(ROOT_DIR)/design$(RESPIN_SUFFIX).json
+DESIGN_JSON := $(ROOT_DIR)/design.json
 FLOW_CONFIG := $(FLOW_DIR)/config.mk
 VARIANT_BUILD := flow
 STDCELL_LIB_DIR = $(KIT_REF)/sg13g2_stdcell/lib
 VARIANT_INPUTS :=
 VARIANT_SETTINGS :=
 else ifeq ($(FLOW_VARIANT),lp)
-DESIGN_JSON := $(ROOT_DIR)/design_lp$(RESPIN_SUFFIX).json
+DESIGN_JSON := $(ROOT_DIR)/design_lp.json
 FLOW_CONFIG := $(FLOW_DIR)/lp/config.mk
 VARIANT_BUILD := lp/flow
 STDCELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -73,22 +57,11 @@ LP_RTL_DIR := $(ROOT_DIR)/build/lp/rtl
 LP_PATCHES := $(sort $(wildcard $(ROOT_DIR)/rtl/lp/*.patch))
 LP_RTL_FILES := $(patsubst $(ROOT_DIR)/rtl/lp/%.patch,$(LP_RTL_DIR)/%.sv,$(LP_PATCHES))
 
-# REPAIRED RTL
-# The respin's copies are made in the same way: rtl/respin/NAME.patch on the
-# base's file into build/respin/rtl, and rtl/respin/lp/NAME.patch on the
-# derivative's copy into build/respin/lp/rtl.
-RESPIN_RTL_DIR := $(ROOT_DIR)/build/respin/rtl
-RESPIN_PATCHES := $(sort $(wildcard $(ROOT_DIR)/rtl/respin/*.patch))
-RESPIN_RTL_FILES := $(patsubst $(ROOT_DIR)/rtl/respin/%.patch,$(RESPIN_RTL_DIR)/%.sv,$(RESPIN_PATCHES))
-RESPIN_LP_RTL_DIR := $(ROOT_DIR)/build/respin/lp/rtl
-RESPIN_LP_PATCHES := $(sort $(wildcard $(ROOT_DIR)/rtl/respin/lp/*.patch))
-RESPIN_LP_RTL_FILES := $(patsubst $(ROOT_DIR)/rtl/respin/lp/%.patch,$(RESPIN_LP_RTL_DIR)/%.sv,$(RESPIN_LP_PATCHES))
-PATCHED_RTL_FILES := $(LP_RTL_FILES) $(RESPIN_RTL_FILES) $(RESPIN_LP_RTL_FILES)
+PATCHED_RTL_FILES := $(LP_RTL_FILES)
 
-.PHONY: lp-rtl respin-rtl lp-rtl-check lp-patches
+.PHONY: lp-rtl lp-rtl-check lp-patches
 
 lp-rtl: $(LP_RTL_FILES)
-respin-rtl: $(RESPIN_RTL_FILES) $(RESPIN_LP_RTL_FILES)
 
 # $(1) source file, $(2) patch, $(3) patch's name in messages
 define patch_copy
@@ -101,12 +74,6 @@ endef
 
 $(LP_RTL_DIR)/%.sv: $(ROOT_DIR)/rtl/%.sv $(ROOT_DIR)/rtl/lp/%.patch | lp-rtl-check
 	$(call patch_copy,$<,$(word 2,$^),rtl/lp/$*.patch)
-
-$(RESPIN_RTL_DIR)/%.sv: $(ROOT_DIR)/rtl/%.sv $(ROOT_DIR)/rtl/respin/%.patch | lp-rtl-check
-	$(call patch_copy,$<,$(word 2,$^),rtl/respin/$*.patch)
-
-$(RESPIN_LP_RTL_DIR)/%.sv: $(LP_RTL_DIR)/%.sv $(ROOT_DIR)/rtl/respin/lp/%.patch | lp-rtl-check
-	$(call patch_copy,$<,$(word 2,$^),rtl/respin/lp/$*.patch)
 
 # A copy edited by hand is newer than its sources, so make would build it as
 # it stands. The check stops make instead, before any copy is written.
@@ -136,20 +103,12 @@ lp-patches:
 	done
 
 # Each design file list must name, for every module, the copy that carries
-# its variant's patches: the derivative's copy where rtl/lp has a patch, the
-# respin's where rtl/respin has one, and for the repaired derivative the copy
-# of rtl/respin/lp, which a module with both patches must have.
+# its variant's patch: the derivative's copy where rtl/lp has a patch.
 base_modules := $(notdir $(basename $(filter rtl/%,$(shell \
   python3 -c 'import json; print(" ".join(json.load(open("$(ROOT_DIR)/design.json"))["files"]))'))))
 has_patch = $(wildcard $(ROOT_DIR)/rtl/$(1)/$(2).patch)
-expected_file = $(strip \
-  $(if $(filter lp_respin,$(1)),$(if $(call has_patch,respin/lp,$(2)),$(RESPIN_LP_RTL_DIR)/$(2).sv, \
-    $(if $(call has_patch,lp,$(2)),$(if $(call has_patch,respin,$(2)),MISSING-rtl/respin/lp/$(2).patch,$(LP_RTL_DIR)/$(2).sv), \
-    $(if $(call has_patch,respin,$(2)),$(RESPIN_RTL_DIR)/$(2).sv,$(ROOT_DIR)/rtl/$(2).sv))), \
-  $(if $(and $(filter lp,$(1)),$(call has_patch,lp,$(2))),$(LP_RTL_DIR)/$(2).sv, \
-  $(if $(and $(filter respin,$(1)),$(call has_patch,respin,$(2))),$(RESPIN_RTL_DIR)/$(2).sv,$(ROOT_DIR)/rtl/$(2).sv))))
-DESIGN_KIND := $(if $(filter lp,$(FLOW_VARIANT)),lp,)$(if $(and $(filter lp,$(FLOW_VARIANT)),$(RESPIN_SUFFIX)),_)$(if $(RESPIN_SUFFIX),respin)
-EXPECTED_FILES := $(foreach module,$(base_modules),$(call expected_file,$(DESIGN_KIND),$(module)))
+expected_file = $(if $(and $(filter lp,$(FLOW_VARIANT)),$(call has_patch,lp,$(1))),$(LP_RTL_DIR)/$(1).sv,$(ROOT_DIR)/rtl/$(1).sv)
+EXPECTED_FILES := $(foreach module,$(base_modules),$(call expected_file,$(module)))
 ifneq ($(EXPECTED_FILES),$(DESIGN_FILES))
 $(error $(notdir $(DESIGN_JSON)) does not name the copies that the patches make: $(filter-out $(DESIGN_FILES),$(EXPECTED_FILES)))
 endif
@@ -160,7 +119,7 @@ eqcheck fourstate-check snapshot-check signoff-function signoff-early: $(VARIANT
 
 # The build folder is a link; tools that refuse links get its real path.
 # It is set, not defaulted, so that the FLOW_BUILD that a make exports to its
-# recipes cannot stand for that of another variant or of the respin in a
+# recipes cannot stand for that of another variant in a
 # recursive call (make lp-final, make ci).
 FLOW_BUILD := $(BUILD_ROOT)/$(VARIANT_BUILD)
 FLOW_THREADS := 4

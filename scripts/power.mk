@@ -13,25 +13,25 @@ POWER_LAYOUT ?= base
 ifeq ($(POWER_LAYOUT),lp_eco)
 POWER_RESULTS ?= $(BUILD)/lp/flow/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/lp_eco
 POWER_SIGNOFF ?= $(BUILD)/signoff/lp_eco/full
-POWER_DESIGN ?= $(if $(RESPIN_SUFFIX),$(RESPIN_LP_RTL_DIR),$(LP_RTL_DIR))/sumbawa_rect.sv
+POWER_DESIGN ?= $(LP_RTL_DIR)/sumbawa_rect.sv
 POWER_BUILD ?= $(BUILD)/power_lp_eco
-POWER_CSV ?= runs/power_by_unit_lp_eco$(RESPIN_SUFFIX).csv
+POWER_CSV ?= runs/power_by_unit_lp_eco.csv
 POWER_TITLE ?= B stepping of the low-power layout (sumbawa_rect_lp_eco)
 power-by-unit: $(POWER_DESIGN)
 else ifeq ($(POWER_LAYOUT),lp)
 POWER_RESULTS ?= $(BUILD)/lp/flow/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/lp
 POWER_SIGNOFF ?= $(BUILD)/signoff/lp/full
-POWER_DESIGN ?= $(if $(RESPIN_SUFFIX),$(RESPIN_LP_RTL_DIR),$(LP_RTL_DIR))/sumbawa_rect.sv
+POWER_DESIGN ?= $(LP_RTL_DIR)/sumbawa_rect.sv
 POWER_BUILD ?= $(BUILD)/power_lp
-POWER_CSV ?= runs/power_by_unit_lp$(RESPIN_SUFFIX).csv
+POWER_CSV ?= runs/power_by_unit_lp.csv
 POWER_TITLE ?= low-power layout (sumbawa_rect_lp)
 power-by-unit: $(POWER_DESIGN)
 else
 POWER_RESULTS ?= $(RESULTS)
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)/full
-POWER_DESIGN ?= $(if $(RESPIN_SUFFIX),$(RESPIN_RTL_DIR)/sumbawa_rect.sv,rtl/sumbawa_rect.sv)
+POWER_DESIGN ?= rtl/sumbawa_rect.sv
 POWER_BUILD ?= $(BUILD)/power
-POWER_CSV ?= runs/power_by_unit$(RESPIN_SUFFIX).csv
+POWER_CSV ?= runs/power_by_unit.csv
 POWER_TITLE ?= base layout
 power-by-unit: $(POWER_DESIGN)
 endif

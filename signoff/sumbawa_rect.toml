@@ -80,13 +80,13 @@ reason = "in test mode the reset synchronizers pass the reset ports straight to 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_settings_sync.commit_request", "u_settings_sync.snapshot_request", "u_settings_sync.clear_toggle"]
-reason = "commit request and snapshot request levels and the statistics-clear toggle, each held until the core acknowledges or samples it"
+reason = "commit and snapshot request levels, each held until the core acknowledges it or presetn withdraws it, and the statistics-clear toggle, which only a CLEAR_STATS write flips; neither reset changes the toggle or its synchronizer, so the core sees each change once, as one clear"
 
-# clk to pclk: acknowledges and flags into sync_2ff u_settings_sync.u_to_apb.
+# clk to pclk: acknowledges and flags into sync_2ff u_settings_sync.u_to_apb, which has no reset.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_settings_sync.commit_ack", "u_settings_sync.snapshot_ack", "u_settings_sync.core_active", "u_settings_sync.valid_flag", "u_settings_sync.held_flag"]
-reason = "commit and snapshot acknowledge levels and the core status flags, each a single register level"
+reason = "commit and snapshot acknowledge levels and the core status flags, each a single register level that presetn does not clear; the held flag rises with the commit acknowledge, and the APB side retires the commit request only at an edge that sees both high, so an rst_n that clears the pair before both have crossed leaves the request pending"
 
 # pclk to clk: the settings image (1,088 bits), frozen while COMMIT is pending (writes get slverr).
 [[crossing]]
@@ -94,11 +94,11 @@ scheme = "qualified"
 from = ["u_apb_regs.settings"]
 reason = "settings registers do not change while a commit is pending; the core copies them into the staging registers only on accept, which follows the synchronized commit request"
 
-# clk to pclk: the status snapshot, stable from capture until the request falls.
+# clk to pclk: the status snapshot, stable from capture until the request falls, rst_n included.
 [[crossing]]
 scheme = "qualified"
 from = ["u_settings_sync.snapshot", "u_settings_sync.snapshot_events"]
-reason = "the snapshot is written only on capture and stays stable until the request falls; the APB side takes it only after the acknowledge has passed the synchronizer"
+reason = "the snapshot is written only on capture and stays stable until the request falls; it has no reset, so rst_n does not change it while the APB side may take it, and the first capture after rst_n comes after the last pclk edge that can still see the old acknowledge; the APB side takes it only after the acknowledge has passed the synchronizer"
 
 # DECKS
 # The kit's extra rules run on one core and took over an hour at this size; a
