@@ -14,8 +14,7 @@ module snapshot_harness
   input  logic [1:0]             load_point,
   input  logic [8:0][31:0]       shadow_h,
   input  logic                   shadow_valid,
-  input  logic [1:0]             frame_done,      // released port
-  input  logic [1:0]             frame_sent,      // respin port
+  input  logic [1:0]             frame_sent,
   input  logic [1:0]             oow,
   input  logic [1:0]             line_err,
   input  logic [1:0]             frame_err,
@@ -46,8 +45,8 @@ module snapshot_harness
   logic                   shadow_taken;
   logic                   clear_stats;
 
-  // Every port is connected by name, so one harness serves the released and
-  // the repaired port lists of the base and of the derivative.
+  // Every port is connected by name, so one harness serves the base and the
+  // derivative.
   settings_sync dut (.*);
 
   // PREVIOUS STEP
