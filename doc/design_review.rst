@@ -427,7 +427,9 @@ flows and the rules for changing a released configuration, which gave RS-1 to RS
      - The repairs are patches that only ``make RESPIN=1`` applies, in a build folder
        and sign-off configurations of its own.
      - The four released layouts, rebuilt after every flow change of the respin, kept
-       their final DEFs byte-equal to S7, E3, L5 and B1.
+       their final DEFs byte-equal to S7, E3, L5 and B1. After the release run R7 of the
+       variant, the repairs were folded into ``rtl/``, and the build gave C1 to C4's
+       final DEFs byte for byte.
 
 Figures and items without a fault
 =================================

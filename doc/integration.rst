@@ -915,7 +915,7 @@ The views were built from B1's layout and checked against B1's sign-off run with
 Respin
 ======
 
-The respin (release 1.3, not yet released) lays out all four configurations again from
+The respin (release 1.3) lays out all four configurations again from
 the repaired RTL. It keeps each configuration's outline, pins, ports, modes, constraints
 and limits as released in 1.2, and the pin section of the base's and the derivative's
 final DEFs equals that of S7 and L5, so the chip's floorplan and pin plan stand. For the
@@ -927,8 +927,8 @@ chip it changes the following:
   row. SETTINGS_VALID and the statistics keep their values across ``presetn``.
 * Power on the workload: the base and its ECO revision draw 82.17 mW (C1, C2) against
   84.05 mW, and the derivative and its B stepping 53.17 mW (C3, C4) against 52.46 mW.
-* The views are made by ``make RESPIN=1 handoff`` into ``build/respin/handoff``, with
-  the same folders and files as those of 1.2. They were checked against the record runs
+* The views are made by ``make handoff`` into ``build/handoff``, with the same folders
+  and files as those of 1.2. They were checked against the record runs
   of C1 to C4. The ``feat_valid`` hold arc asks 42 ps (slow) and 17 ps (fast) more than
   flat timing on the base and its ECO revision, and 37 and 15 ps on the derivative and
   its B stepping.

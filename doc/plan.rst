@@ -1882,12 +1882,9 @@ FRAME_COUNT's repair keeps the 10-bit row of the pixel tag through the nine stag
 output, 111 registers more in each configuration. The derivative carries every repair, and
 its statistics gate is enabled by ``frame_sent`` in place of ``frame_done``.
 
-We keep the repairs as patches of the released files until the respin is released:
-``rtl/respin/NAME.patch`` on a base module and ``rtl/respin/lp/NAME.patch`` on the
-derivative's copy of one. ``make RESPIN=1`` builds every configuration from the repaired
-RTL in ``build/respin``, with the sign-off configurations ``signoff/*_respin.toml``, which
-include the same locked limits. Without it, make builds the released configurations from
-their own files, and their final DEFs stay as released.
+Until the respin was signed off, we kept the repairs as patches of 1.2's files, and a flow
+variant built every configuration from them in a folder and with sign-off configurations
+of its own, which included the same locked limits. Make without it built 1.2 as released.
 
 Layout
 ------
@@ -1912,7 +1909,8 @@ start's standard cells may move.
 Release
 -------
 
-A release run of the four respin configurations from one clean checkout signs off the
-respin. The patches then fold into ``rtl/`` and ``rtl/lp/``, the respin configurations
-take the released names, and the scripts and patches of 1.2 stay in the tree with the
-commit at which they run.
+A release run of the four respin configurations from one clean checkout of the variant
+signs off the respin. The patches then fold into ``rtl/`` and ``rtl/lp/``, and the
+configurations keep the released names. The ECO revision and the B stepping use 1.2's
+scripts and constraint patch, so none of them leaves the build; 1.2 itself builds at the
+commit before the fold.

@@ -10,8 +10,8 @@ is one flat level, `sumbawa_rect`, in IHP SG13G2 at 115.2 MHz, with ten kit SRAM
 
 ![Routed layout, standard cells coloured by unit](doc/layout.png)
 
-The picture is drawn from the final DEF of run S7 (commit 8522acb), the same DEF that
-runs S5 and S6 built. Each standard cell is coloured by its unit, as the legend gives,
+The picture is drawn from the final DEF of run C1 (md5 c4650972...), the base of release
+1.3. Each standard cell is coloured by its unit, as the legend gives,
 and the wiring and the power grid are left out. The ten SRAMs are outlined in white. The
 left camera's banks lie north, the right camera's south and the two feature banks under
 the left group, and the line buffers' own logic sits in the channel between their two bank
@@ -24,11 +24,23 @@ antenna diodes). The other units are the pass-through, frame timers, output stag
 reset synchronizers and clock gates. `make picture` draws it with KLayout from the final
 DEF, or from the DEF named by `PICTURE_DEF`.
 
-**Respin (release 1.3, not yet released).** Six defects at the ports, found in RTL
-simulation, are repaired in the RTL of all four configurations and laid out again in
-runs C1 to C4, each with SIGNOFF PASS from a whole sign-off run with `--record`; the
-respin's release run has not been made. `make RESPIN=1` builds it, and make without it
-builds release 1.2 as signed off (section Respin below).
+**Release 1.3 (commit FOLD_COMMIT).** Six defects at the ports, found in RTL simulation,
+are repaired in the RTL of all four configurations, which were laid out again in runs C1
+to C4 (section Respin below). Until they were signed off, the repairs were patches of
+1.2's files that a flow variant, `make RESPIN=1`, built into a folder and configurations
+of its own. Run R7, `make RESPIN=1 signoff` on a clean clone of 9f5addf with an empty home
+folder and an empty build folder, built the four and gave SIGNOFF PASS from the sign-off
+command with `--release` on each, compared with the records of C1 to C4, and its four
+final DEFs equal C1 to C4's byte for byte (`runs/r7_release_run.rst`). The repairs were
+then taken into `rtl/` and the derivative's patches, and the configurations took the
+released names. This tree gives the RTL files of R7 and the same four final DEFs
+(c4650972..., 96327df9..., 52e13b48..., d5a9ac9f...), from sign-off configurations
+that differ from R7's in their names, paths and comments only, and `runs/signoff.csv`
+holds the figures that C1 to C4's record runs wrote, under the released names. A release
+run of this tree itself has not been made. Release 1.2 is built by 60f1a18 (R6), and by
+9f5addf with make without `RESPIN`. The ECO revision and the B stepping of 1.3 are made by the
+scripts and the constraint patch of 1.2, so none of 1.2's ECO files is left out of the
+build; only the B stepping's start DEF changed, from L5's to C3's.
 
 **Release 1.2 (commit 60f1a18, run R6).** One `make signoff` on a clean clone of 60f1a18,
 with an empty home folder and an empty build folder, built the base, the ECO revision,
@@ -115,8 +127,8 @@ and run `make lp-patches`. make stops on a copy that was edited and not written 
 
 ![Routed layout of the derivative, standard cells coloured by unit](doc/layout_lp.png)
 
-The picture is drawn from the derivative's final DEF of run L5 (commit ee7f0f5, md5
-116817a4...), as the base's above.
+The picture is drawn from the derivative's final DEF of run C3 (md5 52e13b48...), the
+derivative of release 1.3, as the base's above.
 
 Run L3 (`runs/l3_low_power_signoff.rst`), the first whole sign-off run of the
 derivative, passed the sign-off command, but the project's clock check read 162 ps of
@@ -130,7 +142,7 @@ The clock check then reads 128 ps. L5's whole sign-off run with `--record` gave 
 PASS at 52.46 mW on the workload, 31.60 mW under the base's 84.05 mW (W1) against the
 31.90 mW that the plan expected, with every timing, slew, IR, bench, coverage and mutant
 figure within its limits; the project's checks and the flow's equivalence proofs pass
-on its layout. The figures in its column below are L5's.
+on its layout. The figures in its column below are those of release 1.3 (C3).
 
 `make lp-rtl-eqcheck` proves the five units whose only change is clock gating (the
 settings crossing, the APB registers, the coordinate generator, the feature store and the
@@ -150,7 +162,8 @@ hold uncertainty, a 1.0 ns transition limit, the constraints of `eco/` applied) 
 the derivative's power goal of 60 mW. `make lp-eco` repairs the derivative's released
 routed database in the flow variant `lp_eco` of `build/lp/flow`, with the rules of
 `eco/eco.mk` that make the base's ECO revision. The stage stops unless the derivative's
-final DEF has the released md5 116817a4.... Its repair (`eco/repair_modes.tcl`) times
+final DEF has the released md5, 52e13b48... (C3) since release 1.3 and 116817a4... (L5)
+in 1.2. Its repair (`eco/repair_modes.tcl`) times
 both modes at once at the slow and fast corner, because the functional constraints leave
 the shift-mode removal of `rst_n` into the core reset synchronizer untimed. It keeps
 every cell of the derivative locked, adds hold buffers on the data and reset paths at the
@@ -164,11 +177,11 @@ class and the repair per class.
 Run B1 (`runs/b1_derivative_b_stepping.rst`) added 41 cells (24 hold buffers, one of them
 on the `rst_n` branch to the synchronizer, and 17 slew buffers), moved and resized none,
 and rerouted their nets without a violation. Its whole sign-off run with `--record` gave
-SIGNOFF PASS. The figures in its column below are B1's. `doc/layout_lp_eco.png` is the
-picture of B1's final DEF (md5 b0eff341...), drawn as the others by `make picture`; it
-shows L5's placement, since no cell moved.
+SIGNOFF PASS. The figures in its column below are those of release 1.3 (C4).
+`doc/layout_lp_eco.png` is the picture of C4's final DEF (md5 d5a9ac9f...), drawn as the
+others by `make picture`; it shows C3's placement, since no cell moved.
 
-## Respin (release 1.3, not yet released)
+## Respin (release 1.3)
 
 Six defects were seen at the ports of `sumbawa_rect` in RTL simulation, on the base and
 on the derivative alike: a COMMIT write followed by `rst_n` within a few `clk` cycles
@@ -177,25 +190,21 @@ of CLEAR_STATS writes, SETTINGS_VALID read 0 for about 6 `pclk` cycles after `pr
 FRAME_COUNT counted a line late and missed a complete frame that the next `tuser`
 restarted, a `feat_last` in the last cycle of a pass reported the pass both finished and
 aborted, and `rst_n` cleared the status snapshot while the APB side could be taking it.
-The released RTL of 1.2 has all six. The repairs are in `settings_sync`, `rect_out`,
+The RTL of 1.2 has all six. The repairs are in `settings_sync`, `rect_out`,
 `ekf` and the top, and the plan's section Respin (release 1.3) lists them. They need new
 layouts of all four configurations, since the design keeps no spare cells.
 
-Until the respin is released, the repairs are patches of the released files,
-`rtl/respin/NAME.patch` of a base module and `rtl/respin/lp/NAME.patch` of the
-derivative's copy of one, and `make RESPIN=1 TARGET` builds and checks any configuration
-from the repaired RTL in `build/respin`, with the sign-off configurations
-`signoff/*_respin.toml`. These include the same locked limits as the released ones and
-name their own design file lists, `design_respin.json` and `design_lp_respin.json`. Make
-without `RESPIN` builds the released configurations from their own files: after every
-flow change of the respin we rebuilt the four released layouts on this machine, and their
-final DEFs stayed byte-equal to S7, E3, L5 and B1. `make RESPIN=1 signoff` is the
-respin's release run.
+The repairs were first patches of 1.2's files, `rtl/respin/NAME.patch` of a base module
+and `rtl/respin/lp/NAME.patch` of the derivative's copy of one, and `make RESPIN=1` built
+every configuration from them in `build/respin` with sign-off configurations of their
+own, while make without it built 1.2 as signed off. After R7 signed them off, they were
+taken into `rtl/` and `rtl/lp/` (commit FOLD_COMMIT), and the tree at 9f5addf keeps the
+variant.
 
-The bench has one test for each defect. The respin's configurations run them, and the
-released ones keep their twelve runs as before.
+The bench has one test for each defect, and the twelve runs of each design list carry
+them.
 
-| Defect | Test | Released RTL | Repaired RTL |
+| Defect | Test | RTL of 1.2 | Repaired RTL |
 |---|---|---|---|
 | commit lost at `rst_n` | `commit_reset +commit_rounds`: 32 rounds of COMMIT and `rst_n` 3 to 5 `clk` periods after the `apb_ready` edge | fails (round 24: CTRL 0, STATUS 0, both streams idle) | passes |
 | the same, with `commit_ack` and `held_flag` crossing at different `pclk` edges | `make commit-metastable-check`: the same rounds with a bench model of the synchronizer that holds picked bits one edge late | fails (rounds lost with STATUS 000) | passes (5 runs) |
@@ -206,13 +215,13 @@ released ones keep their twelve runs as before.
 | snapshot at `rst_n` | `make snapshot-check`: the bench's `reset_core +snapshot_reset` in a wrapper that checks the snapshot registers hold from capture until the request falls | fails (6 changes while the APB side could take it) | passes (1,293 captures, `rst_n` fell at a take twice) |
 | the same, any timing | `make snapshot-proof`: the snapshot changes only at a `clk` edge after a capture, proved by k-induction with both clocks and resets free; `make snapshot-reset-check`: no snapshot flop of the synthesized netlist has a reset | fail (at step 1, at the fall of `rst_n`; 328 flops on the core reset) | pass (328 of 328 flops tied) |
 
-The failing column is from the bench run against the released RTL of both the base and the
+The failing column is from the bench run against the RTL of 1.2 of both the base and the
 derivative, with the same result on both, and the passing column from the respin's runs
 (`runs/c1_respin.rst`, and `runs/c5_repair_checks.rst` for the last two rows). The
 snapshot checks stand beside the sign-off bench, which may not reach into the design; a
 two-state simulation cannot show a torn read at the ports, so the checks read the
-snapshot registers themselves. `make respin-checks` runs the four checks of the last
-three rows, and `make ci` runs the respin's bench and those checks on both.
+snapshot registers themselves. `make crossing-checks` runs the four checks of the last
+three rows, and `make ci` runs the bench and those checks on both designs.
 
 Runs C1 to C4 laid out the respin of the four configurations with the released flows,
 with two changes: the respin keeps the released outline, and the derivative's clock
@@ -237,41 +246,38 @@ PASS (`runs/c1_respin.rst`):
 | DRC (main rules), LVS, antennas, routing | 0 markers, pass, pass, 0 violations | 0 markers, pass, pass, 0 violations | 0 markers, pass, pass, 0 violations | 0 markers, pass, pass, 0 violations |
 | Sign-off run with `--record`, largest process | 35 min, 13.4 GB | 37 min, 15.2 GB | 33 min, 12.8 GB | 30 min, 15.3 GB |
 
-The release run of the respin from one clean checkout, which signs it off, has not been
-made, so the respin is open and 1.2 is the signed-off release.
-
-![Routed layout of the respin base, standard cells coloured by unit](doc/layout_respin.png)
-
-The picture is drawn from C1's final DEF (md5 c4650972...) by `make RESPIN=1 picture`,
-as the others.
+R7 then signed the four off from one clean checkout, each run compared with its record
+(release 1.3 above). The pictures above are those of C1, C3 and C4.
 
 ## Targets and results
 
+The figures are those of release 1.3, from the record runs of C1 to C4 and the project's
+checks on their layouts (`runs/c1_respin.rst`); the section Respin sets them beside 1.2's.
 Slack is at the slow corner (1.08 V, 125 C) from the sign-off command, with extracted
 parasitics and 5% derates. Runs are recorded in `runs/runs.rst`.
 
 | Target | Specification | Base | ECO revision | Low-power derivative | Derivative, B stepping |
 |---|---|---|---|---|---|
-| Core clock, setup WNS, slow corner | 8.68 ns, at least 0 | +0.534 ns (func), +7.146 ns (shift), TNS 0 (S7, 8522acb) | +0.548 ns (func), +7.146 ns (shift), TNS 0 (E3, 988683d) | +0.862 ns (func), +6.801 ns (shift) (L5, ee7f0f5) | +0.861 ns (func), +6.801 ns (shift) (B1; stage b03c560, record aee143f) |
-| Hold WNS, all corners | base 40 ps, ECO 60 ps of uncertainty, at least 0 | +0.036 ns at the fast corner, TNS 0 (S7) | +0.041 ns at the fast corner, TNS 0 (E3) | +0.020 ns at the fast corner, a reset removal in the shift mode; data hold +0.024 ns (L5) | +0.030 ns at the fast corner, SRAM data in both modes; `rst_n` removal +0.049 ns (B1) |
-| Max transition, capacitance, fanout | base 1.5 ns, ECO 1.0 ns, and the kit's limits | 0 pins over (S7) | 0 pins over, worst slew 0.903 ns (E3) | 0 pins over (L5) | 0 pins over (B1) |
-| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass (S7) | sdc, constrained, exceptions pass (E3) | sdc, constrained, exceptions pass (L5) | sdc, constrained, exceptions pass (B1) |
-| ECO moved cells | at most 4% of the start layout's standard cells (the base's 112,015, the derivative's 103,362) | not applicable | 0 moved, 0 resized, 42 buffers added, 94 nets rerouted (E3) | not applicable | 0 moved, 0 resized, 41 cells added; at most 4,134 of the derivative's 103,362 may move (B1) |
-| No function change | proved equal to the frozen RTL | equiv and rtl pass (S7) | equiv, rtl and frozen pass (E3); eqcheck of the ECO netlist passes | equiv and rtl pass (L5); the flow's two equivalence proofs pass on L5's placed netlist | equiv, rtl and frozen pass (B1); both proofs of `make lp-eco-eqcheck` pass |
-| Placed timing, func setup WNS, slow corner | at least -0.43 ns (5% of the period) | 0.00 ns (worst slack +0.16 ns), timing-driven placement (P2, 1e086e1) | as the base | not read | not applicable |
-| Rectified throughput | 57.6 Mpixel/s per stream | 57.6 (bench `test=workload`, S7) | 57.6 (E3) | 57.6 (L5) | 57.6 (B1) |
-| Kalman update latency | at most 24 cycles | 22 (S7) | 22 (E3) | 22 (L5) | 22 (B1) |
-| Static IR drop | 3% per rail | 0.057% (0.68 mV), fed along the TopMetal1 straps (S7) | 0.057% (0.68 mV) (E3) | 0.052% (VDD), 0.057% (VSS) (L5) | 0.057% (0.68 mV) (B1) |
-| Hold buffers | under 10% of cell area | 0.89% (1,230 cells), own clock check on S7 | 0.89% (1,235 cells), own clock check on E3 | 0.79% (1,053 cells), own clock check on L5 | 0.80% (1,077 cells), own clock check on B1 |
-| Clock skew among core registers | under 150 ps | 104 ps on clk, 24 ps on pclk (S7) | 104 ps, 24 ps (E3) | 128 ps on clk with the clock skew stage (L5; 162 ps on L3 without it), 51 ps on pclk (L5) | 128 ps on clk, 51 ps on pclk, the derivative's tree (B1) |
-| Scan chains | eight, flushed | eight chains, 12,587 flops, all shift their pattern (S7) | the same (E3) | eight chains, 12,593 flops, all shift their pattern (L5) | eight chains, 12,593 flops, all shift their pattern (B1) |
-| DRC (main rules), LVS, antennas, routing | clean | 0 markers, pass, pass, 0 violations (S7) | 0 markers, pass, pass, 0 violations (E3) | 0 markers, pass, pass, 0 violations (L5) | 0 markers, pass, pass, 0 violations (B1) |
-| Standard cells | 85,635 planned from the units' synthesis at FRAC_BITS 10, set by the coordinate path's operand widths, the filter's 40-bit covariance and the settings crossing (requirements' estimate about 32,000) | 88,313 without buffers and ties, flat synthesis (S7; units c4d872f) | the base's netlist and 42 buffers | 82,814 without buffers and ties (L5) | the derivative's netlist and 41 buffers |
-| Outline | about 1.6:1, 52% starting utilization; die at most 5,770,000 um2 | 3,024.96 x 1,905.12 um die (5,762,912 um2), 3,004.8 x 1,882.4 um core, 1.596:1, 55.0% of the core (S7) | the same outline, 55.0% (E3) | the base's die and core (L5) | the derivative's (B1) |
-| Power on the workload | no limit; the derivative at most 60 mW | 84.1 mW, typical corner (S7), by unit in the integration notes (W1, 4242c3b on the S7 layout) | 84.1 mW (E3) | 52.46 mW, typical corner (L5), by unit in `runs/power_by_unit_lp.csv` | 52.46 mW, typical corner (B1) |
-| Bench coverage | 90% of lines and branches | 97.1% and 97.1% (S7) | 97.1% and 97.1% (E3) | 97.1% and 96.9% (L5) | 97.1% and 96.9% (B1) |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (R3, with the gate checks); seed 2 26 of 30, 18 of 20 (M2, bench of aad30be on the S7 netlists) | 27 of 30, 20 of 20 (R3) | 27 of 30, 20 of 20 (L5); seed 2 26 of 30, 16 of 20 (L3's seed-2 run, same RTL) | 27 of 30, 20 of 20 (B1) |
-| Kit's extra DRC rules | clean | open: 91 of 272 rules clean, 181 without a result after 3 to 5.5 hours (D1 on R1's GDS, D2 on R3's) | open: as the base (D1, D2) | not run | not run |
+| Core clock, setup WNS, slow corner | 8.68 ns, at least 0 | +0.891 ns (func), +7.140 ns (shift), TNS 0 (C1) | +0.891 ns (func), +7.140 ns (shift), TNS 0 (C2) | +0.915 ns (func), +6.563 ns (shift) (C3) | +0.915 ns (func), +6.563 ns (shift) (C4) |
+| Hold WNS, all corners | base 40 ps, ECO 60 ps of uncertainty, at least 0 | +0.016 ns at the fast corner, a feature store SRAM data pin, TNS 0 (C1) | +0.054 ns at the fast corner, a feature store SRAM data pin, TNS 0 (C2) | +0.022 ns at the fast corner, SRAM data (C3) | +0.030 ns at the fast corner, SRAM data (C4) |
+| Max transition, capacitance, fanout | base 1.5 ns, ECO 1.0 ns, and the kit's limits | 0 pins over (C1) | 0 pins over, worst slew 0.944 ns (C2) | 0 pins over (C3) | 0 pins over, worst slew 0.939 ns (C4) |
+| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass (C1) | sdc, constrained, exceptions pass (C2) | sdc, constrained, exceptions pass (C3) | sdc, constrained, exceptions pass (C4) |
+| ECO moved cells | at most 4% of the start layout's standard cells (the base's 111,555, the derivative's 103,857) | not applicable | 0 moved, 0 resized, 37 buffers added (4 hold, 33 slew); at most 4,462 may move (C2) | not applicable | 0 moved, 0 resized, 51 buffers added (20 hold, 31 slew); at most 4,154 may move (C4) |
+| No function change | proved equal to the frozen RTL | equiv and rtl pass (C1) | equiv, rtl and frozen pass (C2); both proofs of `make eco-eqcheck` pass | equiv and rtl pass (C3); the flow's two proofs and the 5 unit proofs pass | equiv, rtl and frozen pass (C4); both proofs of `make lp-eco-eqcheck` pass |
+| Placed timing, func setup WNS, slow corner | at least -0.43 ns (5% of the period) | 0.00 ns (worst slack +0.30 ns), timing-driven placement (`make placed-timing` on C1's placement) | as the base | not read | not applicable |
+| Rectified throughput | 57.6 Mpixel/s per stream | 57.6 (bench `test=workload`, C1) | 57.6 (C2) | 57.6 (C3) | 57.6 (C4) |
+| Kalman update latency | at most 24 cycles | 22 (C1) | 22 (C2) | 22 (C3) | 22 (C4) |
+| Static IR drop | 3% per rail | 0.065%, fed along the TopMetal1 straps (C1) | 0.065% (C2) | 0.055% (C3) | 0.055% (C4) |
+| Hold buffers | under 10% of cell area | 0.80%, own clock check on C1 | 0.80%, own clock check on C2 | 0.52%, own clock check on C3 | 0.53%, own clock check on C4 |
+| Clock skew among core registers | under 150 ps | 105 ps on clk, 50 ps on pclk (C1) | 105 ps, 50 ps (C2) | 131 ps on clk with the clock skew stage, 78 ps on pclk (C3) | 131 ps, 78 ps, the derivative's tree (C4) |
+| Scan chains | eight, flushed | eight chains, 12,698 flops, all shift their pattern (C1) | the same (C2) | eight chains, 12,704 flops, all shift their pattern (C3) | the same (C4) |
+| DRC (main rules), LVS, antennas, routing | clean | 0 markers, pass, pass, 0 violations (C1) | 0 markers, pass, pass, 0 violations (C2) | 0 markers, pass, pass, 0 violations (C3) | 0 markers, pass, pass, 0 violations (C4) |
+| Standard cells | 85,635 planned from the units' synthesis at FRAC_BITS 10, set by the coordinate path's operand widths, the filter's 40-bit covariance and the settings crossing (requirements' estimate about 32,000) | 88,380 without buffers and ties, flat synthesis (C1) | the base's netlist and 37 buffers | 83,110 without buffers and ties (C3) | the derivative's netlist and 51 buffers |
+| Outline | about 1.6:1, 52% starting utilization; die at most 5,770,000 um2 | 3,024.96 x 1,905.12 um die (5,762,912 um2), 3,004.8 x 1,882.4 um core, 1.596:1, 54.8% of the core, the outline of 1.2 (C1) | the same outline, 54.8% (C2) | the base's die and core, 53.7% (C3) | the derivative's (C4) |
+| Power on the workload | no limit; the derivative at most 60 mW | 82.17 mW, typical corner (C1) | 82.17 mW (C2) | 53.17 mW, typical corner (C3) | 53.17 mW, typical corner (C4) |
+| Bench coverage | 90% of lines and branches | 97.2% and 97.2% (C1) | 97.2% and 97.2% (C2) | 97.2% and 97.1% (C3) | 97.2% and 97.1% (C4) |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (C1) | 27 of 30, 20 of 20 (C2) | 27 of 30, 20 of 20 (C3) | 27 of 30, 20 of 20 (C4) |
+| Kit's extra DRC rules | clean | open: not run on 1.3; on 1.2, 91 of 272 rules clean, 181 without a result after 3 to 5.5 hours (D1 on R1's GDS, D2 on R3's) | open: not run on 1.3; on 1.2 as the base (D1, D2) | not run | not run |
 
 ## Building
 
@@ -286,10 +292,8 @@ never installs.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: installs missing packages, then `make ci` from a clean clone |
-| `make ci` | lock check, ECO configuration and patch, model tests, bench, coverage and mutants, the respin's checks of `make respin-function`, mutant proofs, placement with its checks, equivalence, early sign-off |
-| `make RESPIN=1 TARGET` | a target of this table for the respin, from the repaired RTL, in `build/respin` and with the configurations `signoff/*_respin.toml` (`ci`, `unit-sizes` and `mutant-proofs` are the released RTL's alone) |
-| `make respin-function` | reads the four respin configurations, runs the respin's bench, coverage and mutants on its base and its bench on its derivative, and the snapshot check of both |
-| `make respin-rtl` | the respin's patched modules in `build/respin/rtl` and `build/respin/lp/rtl`; targets that read them make them first |
+| `make ci` | lock check, ECO configuration and patch, model tests, bench, coverage and mutants, the derivative's bench and the crossing checks of both designs (`make lp-function`, `make crossing-checks`), mutant proofs, placement with its checks, equivalence, early sign-off |
+| `make lp-function` | reads the derivative's two configurations, runs its bench and its crossing checks |
 | `make place` | synthesis, floorplan and placement, with the placed-design and floorplan checks |
 | `make final` | the flow to GDS |
 | `make handoff` | views of the base, the ECO revision, the low-power derivative (`lp`) and its B stepping (`lp_eco`), each in `build/handoff/REVISION/`: GDS, abstract LEF, netlist, and at the slow, typical and fast corners SPEF, Liberty and the SDC of both modes, which stand alone; `make handoff-REVISION` builds one revision's; needs `ECO_RESULTS` and `ECO_SOURCE` |
@@ -299,18 +303,18 @@ never installs.
 | `make picture` | the picture of the final layout, cells coloured by unit, in `build/flow/layout.png` (`build/lp/flow/layout.png` with `FLOW_VARIANT=lp`) |
 | `make unit-sizes` | each unit synthesized on its own at FRAC_BITS 10, counted into `runs/unit_sizes.csv` |
 | `make checks` | scan shift simulation, four-state simulation and clock figures |
-| `make snapshot-check` | the bench's run `+test=reset_core +snapshot_reset` inside `tests/snapshot_crossing_tb.sv`, which checks on the design's own registers that the status snapshot holds from its capture until the APB side's request falls, `rst_n` included; fails on the released RTL, so `make ci` and the release run make it for the respin only |
-| `make snapshot-proof` | the property proof of the status snapshot on the configuration's `settings_sync`, with sby and Yices, in the harness of `tests/formal`; fails on the released RTL |
-| `make snapshot-reset-check` | the asynchronous pins of every snapshot flop of the synthesized netlist traced to a constant; fails on the released RTL |
-| `make commit-metastable-check` | the bench's `commit_reset +commit_rounds` five times, with `tests/sync_2ff_delayed.sv` in place of the synchronizer, which holds picked bits one edge late; fails on the released RTL |
-| `make respin-checks` | the snapshot crossing check and the three checks above, for `RESPIN=1` |
+| `make snapshot-check` | the bench's run `+test=reset_core +snapshot_reset` inside `tests/snapshot_crossing_tb.sv`, which checks on the design's own registers that the status snapshot holds from its capture until the APB side's request falls, `rst_n` included; fails on the RTL of 1.2 |
+| `make snapshot-proof` | the property proof of the status snapshot on the configuration's `settings_sync`, with sby and Yices, in the harness of `tests/formal`; fails on the RTL of 1.2 |
+| `make snapshot-reset-check` | the asynchronous pins of every snapshot flop of the synthesized netlist traced to a constant; fails on the RTL of 1.2 |
+| `make commit-metastable-check` | the bench's `commit_reset +commit_rounds` five times, with `tests/sync_2ff_delayed.sv` in place of the synchronizer, which holds picked bits one edge late; fails on the RTL of 1.2 |
+| `make crossing-checks` | the snapshot crossing check and the three checks above; `make signoff` runs them on both designs beside the sign-off runs |
 | `make eco` | the ECO revision on the base's routed database, with its measurements before and after |
 | `make signoff` | the release run: checks free disk space, builds the base, the ECO revision, the derivative and its B stepping, runs the whole release run of the sign-off command on each, one after another, makes the project's checks on all four layouts and the hand-off views of all four beside them at a lower priority, then checks the views and splits the B stepping's power by unit; times, peak memory and disk use go to `build/release` |
 | `make lp-rtl` | the derivative's changed modules, the base's files with the patches of `rtl/lp/` applied, in `build/lp/rtl`; every target of the derivative that reads its RTL makes them first, and a sign-off run of the derivative started by hand needs them |
 | `make lp-patches` | writes the patch of each copy in `build/lp/rtl` that was edited, against the base's file |
 | `make lp-final` | the low-power derivative to GDS, in `build/lp/flow` (`make lp-synth`, `lp-place`, `lp-cts` and `lp-route` stop earlier) |
 | `make lp-signoff` | the derivative alone: its whole release run of the sign-off command and `make lp-checks` |
-| `make lp-checks` | on the derivative: the clock gate check of its synthesized netlist, the flow's equivalence proofs, `make lp-rtl-eqcheck`, and the scan, four-state, clock gate and clock checks of its final layout |
+| `make lp-checks` | on the derivative: the clock gate check of its synthesized netlist, the flow's equivalence proofs, `make lp-rtl-eqcheck`, and the scan, four-state, clock gate and clock checks of its final layout, and its crossing checks |
 | `make lp-eco` | the derivative's B stepping on its released routed database, in the flow variant `lp_eco` of `build/lp/flow`, with its measurements before and after (`lp-eco-measure-base`, `lp-eco-repair`, `lp-eco-finish` and `lp-eco-measure` are its steps) |
 | `make lp-eco-checks`, `make lp-eco-eqcheck` | on the B stepping: moved cells, the clock gate, scan, four-state and clock checks, and the two equivalence proofs against the derivative's synthesized netlist |
 | `make lp-eco-power` | the power split by unit of the derivative and of its B stepping from their sign-off runs, side by side, in `build/power_compare_lp_eco` |
@@ -329,8 +333,8 @@ elsewhere.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `sumbawa_rect`; in `rtl/lp/` the derivative's patches, in `rtl/respin/` the respin's |
-| `tb/` | self-checking top-level testbench (twelve runs, listed in `design.json`, and the respin's twelve in `design_respin.json`) |
+| `rtl/` | SystemVerilog, one module per file, top `sumbawa_rect`; in `rtl/lp/` the derivative's patches |
+| `tb/` | self-checking top-level testbench (twelve runs, listed in `design.json`) |
 | `model/` | bit-exact Python reference models and their precision tests |
 | `tests/` | inputs and expected outputs the project generates, and the own checks' benches |
 | `constraints/` | SDC of the functional and scan shift modes |
@@ -352,18 +356,20 @@ sign-off command times the whole layout flat.
 
 ## Open items and weaknesses
 
-`signoff/pending` lists the extra DRC rules of D1, which have no result yet. These are known to be open:
+`signoff/pending` lists the extra DRC rules, which have no result on 1.2 and were not run
+on 1.3. These are known to be open:
 
 - The design is 2.75 times the requirements' estimate of 32,000 cells. The plan (section
   Sizes and floorplan) sizes it at 85,635 from its units' synthesis: the coordinate path
   (29,407) holds products of about FRAC_BITS + 12 bits for its 1 LSB bound, the filter
   and rebuild (35,075) carry a 40-bit covariance format, and the settings crossing and
-  APB registers (13,762) hold the settings image three times. The flat netlist (88,313)
-  is 8% under the 96,000 cells that the sign-off size check allows.
+  APB registers (13,762) hold the settings image three times. The flat netlist of 1.3
+  (88,380, C1) is 8% under the 96,000 cells that the sign-off size check allows.
 - The placed-timing target is met by the timing-driven placer's sizing (P2), not by an
   RTL change. The filter multipliers' first stage, an operand select and a 40 x 12
   partial product, is the longest logic at +0.16 ns as placed, and missed by 2.87 ns with
-  the cells as synthesis left them (P1). The signed-off layout S7 is placed this way.
+  the cells as synthesis left them (P1). The layouts of 1.2 (S7) and 1.3 (C1) are placed
+  this way.
 - Timing-driven placement raised the clock power from 13.5 to 17.0 mW (S4 to S5), as the
   tree of `clk` grew from 3,099 to 3,541 buffers. The placer spread each clock net's
   registers, and the tree's 50 um cluster diameter, not the fanout limit of 8, then held
@@ -396,9 +402,9 @@ sign-off command times the whole layout flat.
   own measurement read setup 20 to 24 ps and slow-corner hold up to 35 ps below
   sign-off's, partly for this reason and partly because the layout tool's extraction
   carries 2.4% more capacitance than sign-off's.
-- The ECO revision keeps 41 ps of hold slack at the fast corner. Its hold repair aimed
-  30 ps past the limit only at the six SRAM write-data inputs that were within 30 ps of
-  it, so other endpoints keep what the base gave them, as little as 41 ps.
+- The ECO revision's hold repair aims 30 ps past the limit only at the ends that lie
+  within 30 ps of it, so other ends keep what the base gave them: E3 kept 41 ps at the
+  fast corner, and C2 54 ps.
 - The hand-off Liberty views are nominal on every arc (H2). The `feat_valid` hold arc
   asks 41 ps (slow) and 17 ps (fast) more than flat timing, because the layout tool
   times one a22oi gate faster than OpenROAD. It errs on the safe side and is listed.
@@ -409,21 +415,24 @@ sign-off command times the whole layout flat.
   one of their checks alone had not ended after 23 minutes (`runs/d2_extra_rules.rst`).
   The drc check reports the metal and active density rules as not checked, and no fill
   for density is drawn.
-- The clock network and register clock pins draw 46.8 of the 84.1 mW (W1). The
+- The clock network and register clock pins draw 46.8 of the 84.1 mW of 1.2 (W1); on
+  1.3 the base's tree and clock gates draw 2.27 mW less (C1 record). The
   settings crossing's 2,755 registers and the APB registers run on free clocks and load
   in under 0.1% of cycles.
 
-The respin has these open:
+Release 1.3 has these open:
 
-- It is not released. Its release run from one clean checkout has not been made, so the
-  configurations of 1.2 remain the signed-off ones. The interface specification states
-  the repaired behaviour, which the RTL of 1.2 misses in the six cases above.
+- Its release run R7 was made on the flow variant at 9f5addf, before the repairs were
+  taken into `rtl/`. This tree gives the same RTL files and final DEFs, and its
+  configurations differ in names, paths and comments only, but no release run of it has
+  been made, and its records are C1 to C4's, written under the respin's names.
 - FRAME_COUNT's repair keeps the pixel tag's 10-bit row through nine stages, 111 flops in
   each configuration. The derivative's workload power rose by 0.71 mW (C3), while the
   base's fell by 1.88 mW with its new layout, whose clock tree draws 2.27 mW less (C1). A row count in each output stage
   would need about 20 flops; it was not tried.
-- The respin base's hold slack at the fast corner is +16 ps (C1) against S7's +36 ps, on
-  a feature store SRAM data pin; the limit holds, and its ECO revision has +54 ps.
+- The base's hold slack at the fast corner is +16 ps (C1) against 1.2's +36 ps (S7), on
+  a feature store SRAM data pin; the limit holds, and its ECO revision has +54 ps. Its
+  worst static drop is 0.065% against 0.057%.
 - The statistics-clear toggle and its synchronizer into the core take no reset, so a
   four-state start needs both resets applied together for about three `pclk` edges
   before the toggle is known. The bench and the four-state check start that way.
@@ -435,11 +444,12 @@ The respin has these open:
   rounds, because the file part's either-way window for a commit with `rst_n` after it
   is drawn for the nominal synchronizer latency. Its model delays the first stage by one
   edge and nothing else, and draws with one seed (C5).
-- Its four sign-off configurations are copies of the released ones with their own paths,
-  design file lists, crossing reasons and moved-cell goals.
 - The hand-off notes of its views keep the fixed paragraphs of 1.2, so they give the
-  `feat_valid` hold arc of 1.2 (41 ps at the slow corner) where the respin base's asks
-  42 ps, and the derivative's 37 ps where 1.2's asked 32 ps (C1 record).
+  `feat_valid` hold arc of 1.2 (41 ps at the slow corner) where 1.3's base asks 42 ps,
+  and the derivative's 37 ps where 1.2's asked 32 ps (C1 record).
+- The committed power tables by unit (`runs/power_by_unit.csv` and
+  `runs/power_by_unit_lp.csv`) are those of S7 and L5; the splits of C1 and C3 are in the
+  C1 record only.
 
 The low-power derivative has these open:
 
