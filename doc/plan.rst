@@ -802,6 +802,10 @@ used twice (one instance per camera) is counted twice.
      - 12,720
      - 1.539
 
+The table gives the units of release 1.2. The respin's repairs (release 1.3) bring the
+settings crossing to 8,904 cells, the two output stages to 146 and the filter to 28,375,
+85,609 cells and 12,742 flops in all (``make unit-sizes``).
+
 Three parts make up 91% of the cells, and each is sized by a format that the plan fixes
 elsewhere.
 
