@@ -24,23 +24,24 @@ antenna diodes). The other units are the pass-through, frame timers, output stag
 reset synchronizers and clock gates. `make picture` draws it with KLayout from the final
 DEF, or from the DEF named by `PICTURE_DEF`.
 
-**Release 1.3 (commit FOLD_COMMIT).** Six defects at the ports, found in RTL simulation,
-are repaired in the RTL of all four configurations, which were laid out again in runs C1
-to C4 (section Respin below). Until they were signed off, the repairs were patches of
-1.2's files that a flow variant, `make RESPIN=1`, built into a folder and configurations
-of its own. Run R7, `make RESPIN=1 signoff` on a clean clone of 9f5addf with an empty home
-folder and an empty build folder, built the four and gave SIGNOFF PASS from the sign-off
-command with `--release` on each, compared with the records of C1 to C4, and its four
-final DEFs equal C1 to C4's byte for byte (`runs/r7_release_run.rst`). The repairs were
-then taken into `rtl/` and the derivative's patches, and the configurations took the
-released names. This tree gives the RTL files of R7 and the same four final DEFs
-(c4650972..., 96327df9..., 52e13b48..., d5a9ac9f...), from sign-off configurations
-that differ from R7's in their names, paths and comments only, and `runs/signoff.csv`
-holds the figures that C1 to C4's record runs wrote, under the released names. A release
-run of this tree itself has not been made. Release 1.2 is built by 60f1a18 (R6), and by
-9f5addf with make without `RESPIN`. The ECO revision and the B stepping of 1.3 are made by the
-scripts and the constraint patch of 1.2, so none of 1.2's ECO files is left out of the
-build; only the B stepping's start DEF changed, from L5's to C3's.
+**Release 1.3 (run R7 at 9f5addf, folded in 2e8b919 to 64436ca).** Six defects at the
+ports, found in RTL simulation, are repaired in the RTL of all four configurations, which
+were laid out again in runs C1 to C4 (section Respin below). Until they were signed off,
+the repairs were patches of 1.2's files that a flow variant, `make RESPIN=1`, built into
+a folder and configurations of its own. Run R7, `make RESPIN=1 signoff` on a clean clone
+of 9f5addf with an empty home folder and an empty build folder, built the four and gave
+SIGNOFF PASS from the sign-off command with `--release` on each, compared with the
+records of C1 to C4, and its four final DEFs equal C1 to C4's byte for byte
+(`runs/r7_release_run.rst`). The repairs were then taken into `rtl/` and the derivative's
+patches, and the configurations took the released names. This tree gives the RTL files of
+R7 and the same four final DEFs (c4650972..., 96327df9..., 52e13b48..., d5a9ac9f...),
+from sign-off configurations that differ from R7's in their names, paths and comments
+only, and `runs/signoff.csv` holds the figures that C1 to C4's record runs wrote, under
+the released names. A release run of this tree itself has not been made. Release 1.2 is
+built by 60f1a18 (R6), and by 9f5addf with make without `RESPIN`. The ECO revision and
+the B stepping of 1.3 are made by the scripts and the constraint patch of 1.2, so none of
+1.2's ECO files is left out of the build; only the B stepping's start DEF changed, from
+L5's to C3's.
 
 **Release 1.2 (commit 60f1a18, run R6).** One `make signoff` on a clean clone of 60f1a18,
 with an empty home folder and an empty build folder, built the base, the ECO revision,
@@ -198,7 +199,7 @@ The repairs were first patches of 1.2's files, `rtl/respin/NAME.patch` of a base
 and `rtl/respin/lp/NAME.patch` of the derivative's copy of one, and `make RESPIN=1` built
 every configuration from them in `build/respin` with sign-off configurations of their
 own, while make without it built 1.2 as signed off. After R7 signed them off, they were
-taken into `rtl/` and `rtl/lp/` (commit FOLD_COMMIT), and the tree at 9f5addf keeps the
+taken into `rtl/` and `rtl/lp/` (2e8b919 to 64436ca), and the tree at 9f5addf keeps the
 variant.
 
 The bench has one test for each defect, and the twelve runs of each design list carry
