@@ -506,6 +506,17 @@ from the sign-off command with extracted parasitics. Runs were made from 22 to 2
      - 83,110
      - 1.651 mm2 (sign-off)
      - ``c1_respin.rst``
+   * - R7
+     - 9f5addf
+     - release run of the respin's four configurations in one make call from a clean checkout, with ``RESPIN=1``; SIGNOFF PASS with ``--release`` on all four, each figure equal to its record; the four final DEFs byte-equal to C1 to C4; the project's checks and the hand-off views of all four pass; the views' checks stopped on a folder name in the make rules and ran by hand after d4034cd, and pass
+     - +0.891, +0.891, +0.915, +0.915 (sign-off)
+     - 0
+     - +0.016, +0.054, +0.022, +0.030 (sign-off, fast)
+     - not read
+     - 0 markers (sign-off)
+     - 88,380 (base), 83,110 (derivative)
+     - as C1 to C4
+     - ``r7_release_run.rst``
 
 Every row has every column. "not run" marks a stage that the run did not reach or a
 figure that its script does not produce, and "not recorded" a figure that the run had
