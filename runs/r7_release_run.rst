@@ -160,8 +160,8 @@ The make call ended at 09:29, after 2.40 hours:
    sign-off run signoff/sumbawa_rect_lp_respin.toml: largest process 12.6 GB, 29 min
    sign-off run signoff/sumbawa_rect_lp_eco_respin.toml: largest process 14.2 GB, 30 min
 
-The layouts took 11 minutes and the four sign-off runs 2 h 0 min. Each sign-off run took
-about half as long as in R6. The peak memory is the machine's and includes the other
-jobs named above.
+The layouts took 11 minutes and the four sign-off runs 2 h 0 min, 29 to 31 minutes each
+against 44 to 58 in R6. The peak memory is the machine's and includes the other jobs
+named above.
 
 Not run: the kit's extra DRC rules, left out of every release run as before.
