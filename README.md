@@ -218,11 +218,13 @@ them.
 
 The failing column is from the bench run against the RTL of 1.2 of both the base and the
 derivative, with the same result on both, and the passing column from the respin's runs
-(`runs/c1_respin.rst`, and `runs/c5_repair_checks.rst` for the last two rows). The
-snapshot checks stand beside the sign-off bench, which may not reach into the design; a
-two-state simulation cannot show a torn read at the ports, so the checks read the
-snapshot registers themselves. `make crossing-checks` runs the four checks of the last
-three rows, and `make ci` runs the bench and those checks on both designs.
+(`runs/c1_respin.rst`, and `runs/c5_repair_checks.rst` for the commit check with late
+synchronizers, the snapshot proof and the snapshot reset check). The snapshot checks
+stand beside the sign-off bench, which may not reach into the design; a two-state
+simulation cannot show a torn read at the ports, so the checks read the snapshot
+registers themselves. `make crossing-checks` runs the three snapshot checks and the
+commit check with late synchronizers, and `make ci` runs the bench and those checks on
+both designs.
 
 Runs C1 to C4 laid out the respin of the four configurations with the released flows,
 with two changes: the respin keeps the released outline, and the derivative's clock
@@ -492,9 +494,9 @@ The low-power derivative has these open:
 
 The B stepping of the derivative has these open:
 
-- The release run takes 4.7 hours (R6), since the four sign-off runs go one
-  after another: one run's processes hold up to 27.1 GB (B1), so two do not fit in the
-  machine's memory together.
+- The release run took 4.7 hours in R6 and 2.4 hours in R7, since the four sign-off
+  runs go one after another: one run's processes hold up to 27.1 GB (B1), so two do not
+  fit in the machine's memory together.
 - Its hold slack at the fast corner is +30 ps, on SRAM data pins in both modes (B1). The
   repair aimed 30 ps past the limit only at the 17 ends that lay under that margin, so
   other ends keep what the derivative gave them.
