@@ -456,7 +456,8 @@ Release 1.3 has these open:
 
 The low-power derivative has these open:
 
-- Its `clk` skew of 128 ps (L5, L8) is reached by a clock skew stage after routing. The
+- Its `clk` skew of 131 ps (C3; 128 ps on L5 and L8) is reached by a clock skew stage
+  after routing. The
   stage moves the settings crossing's snapshot gate to the net that clocks the
   crossing's other `clk` gates, which it finds in the tree (`LP_SKEW_RETAP` in
   `flow/lp/config.mk` names only the gate and the buffer cell). Gates on the snapshot
@@ -471,7 +472,8 @@ The low-power derivative has these open:
   12% more capacitance at the slow corner another 26 ps (L8,
   `runs/l8_skew_tap_from_tree.rst`). Only the project's check holds the plan's 150 ps,
   and it times the slow cells with nominal wires.
-- Its hold slack at the fast corner is +20 ps (a reset removal in the shift mode) and +24 ps for data (L5), less than the base's +36 ps.
+- Its hold slack at the fast corner is +22 ps on SRAM data (C3), and was +20 ps on L5 (a
+  reset removal in the shift mode), where the base of 1.2 had +36 ps.
 - The `settings_clear` gate enable in the settings crossing can rise without a clock
   edge if `presetn` is asserted again within two `pclk` edges of its release. The plan
   reasons that harmless; no test covers it.
