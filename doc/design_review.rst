@@ -428,8 +428,8 @@ flows and the rules for changing a released configuration, which gave RS-1 to RS
        and sign-off configurations of its own.
      - The four released layouts, rebuilt after every flow change of the respin, kept
        their final DEFs byte-equal to S7, E3, L5 and B1. After the release run R7 of the
-       variant, the repairs were folded into ``rtl/``, and the build gave C1 to C4's
-       final DEFs byte for byte.
+       variant, the repairs were folded into ``rtl/``, the build gave C1 to C4's final
+       DEFs byte for byte, and R8 signed the folded tree off.
 
 Figures and items without a fault
 =================================

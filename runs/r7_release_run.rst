@@ -1,12 +1,12 @@
-=======================================================================
+==========================================================================
 R7: release run of the respin's four configurations, release 1.3 (9f5addf)
-=======================================================================
+==========================================================================
 
 R7 ran ``make RESPIN=1 signoff SIGNOFF_CORES=14`` on a clean clone of 9f5addf on 26
 December, with an empty home folder and an empty build folder, in one make call. At that
 commit the six port repairs were patches of 1.2's files, and ``RESPIN=1`` built every
 configuration from them in ``build/respin``, with the sign-off configurations
-``signoff/*_respin.toml``. The run started at 07:05 with 78 GB of disk free. The make
+``signoff/*_respin.toml``. The run started at 07:05 with 76 GB of disk free. The make
 call built the respin's base, ECO revision, derivative and B stepping, ran the sign-off
 command with ``--release`` on each, one after another, made the project's checks on the
 four layouts and the hand-off views of all four beside the sign-off runs, then checked

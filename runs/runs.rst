@@ -517,6 +517,17 @@ from the sign-off command with extracted parasitics. Runs were made from 22 to 2
      - 88,380 (base), 83,110 (derivative)
      - as C1 to C4
      - ``r7_release_run.rst``
+   * - R8
+     - ea7bdaf (d4034cd for the views' checks)
+     - release run of release 1.3, the repairs folded into ``rtl/``, in one make call from a clean checkout; SIGNOFF PASS with ``--release`` on the base, the ECO revision, the derivative and its B stepping, each figure equal to its record; the four final DEFs byte-equal to C1 to C4; the project's checks with the crossing checks, the hand-off views of all four and their checks pass
+     - +0.891, +0.891, +0.915, +0.915 (sign-off)
+     - 0
+     - +0.016, +0.054, +0.022, +0.030 (sign-off, fast)
+     - not read
+     - 0 markers (sign-off)
+     - 88,380 (base), 83,110 (derivative)
+     - as C1 to C4
+     - ``r8_release_run.rst``
 
 Every row has every column. "not run" marks a stage that the run did not reach or a
 figure that its script does not produce, and "not recorded" a figure that the run had

@@ -24,24 +24,27 @@ antenna diodes). The other units are the pass-through, frame timers, output stag
 reset synchronizers and clock gates. `make picture` draws it with KLayout from the final
 DEF, or from the DEF named by `PICTURE_DEF`.
 
-**Release 1.3 (run R7 at 9f5addf, folded in 2e8b919 to 64436ca).** Six defects at the
-ports, found in RTL simulation, are repaired in the RTL of all four configurations, which
-were laid out again in runs C1 to C4 (section Respin below). Until they were signed off,
-the repairs were patches of 1.2's files that a flow variant, `make RESPIN=1`, built into
-a folder and configurations of its own. Run R7, `make RESPIN=1 signoff` on a clean clone
-of 9f5addf with an empty home folder and an empty build folder, built the four and gave
-SIGNOFF PASS from the sign-off command with `--release` on each, compared with the
-records of C1 to C4, and its four final DEFs equal C1 to C4's byte for byte
-(`runs/r7_release_run.rst`). The repairs were then taken into `rtl/` and the derivative's
-patches, and the configurations took the released names. This tree gives the RTL files of
-R7 and the same four final DEFs (c4650972..., 96327df9..., 52e13b48..., d5a9ac9f...),
-from sign-off configurations that differ from R7's in their names, paths and comments
-only, and `runs/signoff.csv` holds the figures that C1 to C4's record runs wrote, under
-the released names. A release run of this tree itself has not been made. Release 1.2 is
-built by 60f1a18 (R6), and by 9f5addf with make without `RESPIN`. The ECO revision and
-the B stepping of 1.3 are made by the scripts and the constraint patch of 1.2, so none of
-1.2's ECO files is left out of the build; only the B stepping's start DEF changed, from
-L5's to C3's.
+**Release 1.3 (commit ea7bdaf, run R8).** Six defects at the ports, found in RTL
+simulation, are repaired in the RTL of all four configurations, which were laid out again
+in runs C1 to C4 (section Respin below). Run R8, `make signoff` on a clean clone of
+ea7bdaf with an empty home folder and an empty build folder, built the base, the ECO
+revision, the low-power derivative and its B stepping and gave SIGNOFF PASS from the
+sign-off command with `--release` on all four, each compared with its record, and its
+four final DEFs are those of C1 to C4 byte for byte (c4650972..., 96327df9...,
+52e13b48..., d5a9ac9f...). The project's checks, the crossing checks among them, passed
+on all four layouts, and the hand-off views of all four were built and checked against
+their sign-off runs and flat timing (`runs/r8_release_run.rst`). The clone took d4034cd
+during the run, a fix of the hand-off check's sign-off folders that make reads only in
+the views' checks at the end. Until they were signed off, the repairs were patches of
+1.2's files that a flow variant, `make RESPIN=1`, built into a folder and configurations
+of its own, and R7, the same release run of that variant on a clean clone of 9f5addf,
+gave SIGNOFF PASS on all four with the same figures and DEFs (`runs/r7_release_run.rst`).
+The repairs were then taken into `rtl/` and the derivative's patches (2e8b919 to
+64436ca), and the configurations took the released names, with the records that C1 to
+C4's record runs wrote. Release 1.2 is built by 60f1a18 (R6), and by 9f5addf with make
+without `RESPIN`. The ECO revision and the B stepping of 1.3 are made by the scripts and
+the constraint patch of 1.2, so none of 1.2's ECO files is left out of the build; only
+the B stepping's start DEF changed, from L5's to C3's.
 
 **Release 1.2 (commit 60f1a18, run R6).** One `make signoff` on a clean clone of 60f1a18,
 with an empty home folder and an empty build folder, built the base, the ECO revision,
@@ -249,8 +252,9 @@ PASS (`runs/c1_respin.rst`):
 | DRC (main rules), LVS, antennas, routing | 0 markers, pass, pass, 0 violations | 0 markers, pass, pass, 0 violations | 0 markers, pass, pass, 0 violations | 0 markers, pass, pass, 0 violations |
 | Sign-off run with `--record`, largest process | 35 min, 13.4 GB | 37 min, 15.2 GB | 33 min, 12.8 GB | 30 min, 15.3 GB |
 
-R7 then signed the four off from one clean checkout, each run compared with its record
-(release 1.3 above). The pictures above are those of C1, C3 and C4.
+R7 then signed the four off from one clean checkout of the variant, and R8 from one of
+the folded tree, each run compared with its record (release 1.3 above). The pictures
+above are those of C1, C3 and C4.
 
 ## Targets and results
 
@@ -425,10 +429,11 @@ on 1.3. These are known to be open:
 
 Release 1.3 has these open:
 
-- Its release run R7 was made on the flow variant at 9f5addf, before the repairs were
-  taken into `rtl/`. This tree gives the same RTL files and final DEFs, and its
-  configurations differ in names, paths and comments only, but no release run of it has
-  been made, and its records are C1 to C4's, written under the respin's names.
+- Its records in `runs/signoff.csv` are those that C1 to C4's record runs wrote under the
+  respin's names, renamed when the repairs were folded in; R8 compared with them and
+  found every figure equal. R8's hand-off checks ran with a line of `flow/handoff.mk`
+  changed during the run (d4034cd), and R7's by hand after its make call had stopped on
+  that fault.
 - FRAME_COUNT's repair keeps the pixel tag's 10-bit row through nine stages, 111 flops in
   each configuration. The derivative's workload power rose by 0.71 mW (C3), while the
   base's fell by 1.88 mW with its new layout, whose clock tree draws 2.27 mW less (C1). A row count in each output stage
