@@ -813,8 +813,9 @@ or all four when the pixel's neighbourhood crosses a word, and from the tree's f
 leaves. The supply current follows the traffic more than the base's does. With the
 settings unchanged and the streams idle, the gated registers see no clock edges. The
 current of an idle block was not measured. As for the base, the activity comes from a
-simulation without cell delays, so glitch power is left out. ``runs/power_by_unit_lp.csv``
-has the split by unit and clock domain.
+simulation without cell delays, so glitch power is left out. The split of L5 by unit and
+clock domain is ``runs/power_by_unit_lp.csv`` as at 60f1a18; the file now holds that of
+release 1.3's derivative (R8, 53.17 mW).
 
 The static IR drop of L5 is 0.052% on VDD and 0.057% on VSS with an ideal supply on every
 pin shape. The strap estimate of the section Supplies scales with the current, so at

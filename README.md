@@ -281,7 +281,7 @@ parasitics and 5% derates. Runs are recorded in `runs/runs.rst`.
 | DRC (main rules), LVS, antennas, routing | clean | 0 markers, pass, pass, 0 violations (C1) | 0 markers, pass, pass, 0 violations (C2) | 0 markers, pass, pass, 0 violations (C3) | 0 markers, pass, pass, 0 violations (C4) |
 | Standard cells | 85,635 planned from the units' synthesis at FRAC_BITS 10, set by the coordinate path's operand widths, the filter's 40-bit covariance and the settings crossing (requirements' estimate about 32,000) | 88,380 without buffers and ties, flat synthesis (C1) | the base's netlist and 37 buffers | 83,110 without buffers and ties (C3) | the derivative's netlist and 51 buffers |
 | Outline | about 1.6:1, 52% starting utilization; die at most 5,770,000 um2 | 3,024.96 x 1,905.12 um die (5,762,912 um2), 3,004.8 x 1,882.4 um core, 1.596:1, 54.8% of the core, the outline of 1.2 (C1) | the same outline, 54.8% (C2) | the base's die and core, 53.7% (C3) | the derivative's (C4) |
-| Power on the workload | no limit; the derivative at most 60 mW | 82.17 mW, typical corner (C1) | 82.17 mW (C2) | 53.17 mW, typical corner (C3) | 53.17 mW, typical corner (C4) |
+| Power on the workload | no limit; the derivative at most 60 mW | 82.17 mW, typical corner (C1), by unit in `runs/power_by_unit.csv` (R8) | 82.17 mW (C2) | 53.17 mW, typical corner (C3), by unit in `runs/power_by_unit_lp.csv` (R8) | 53.17 mW, typical corner (C4) |
 | Bench coverage | 90% of lines and branches | 97.2% and 97.2% (C1) | 97.2% and 97.2% (C2) | 97.2% and 97.1% (C3) | 97.2% and 97.1% (C4) |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (C1) | 27 of 30, 20 of 20 (C2) | 27 of 30, 20 of 20 (C3) | 27 of 30, 20 of 20 (C4) |
 | Kit's extra DRC rules | clean | open: not run on 1.3; on 1.2, 91 of 272 rules clean, 181 without a result after 3 to 5.5 hours (D1 on R1's GDS, D2 on R3's) | open: not run on 1.3; on 1.2 as the base (D1, D2) | not run | not run |
@@ -455,9 +455,9 @@ Release 1.3 has these open:
 - The hand-off notes of its views keep the fixed paragraphs of 1.2, so they give the
   `feat_valid` hold arc of 1.2 (41 ps at the slow corner) where 1.3's base asks 42 ps,
   and the derivative's 37 ps where 1.2's asked 32 ps (C1 record).
-- The committed power tables by unit (`runs/power_by_unit.csv` and
-  `runs/power_by_unit_lp.csv`) are those of S7 and L5; the splits of C1 and C3 are in the
-  C1 record only.
+- The power tables by unit (`runs/power_by_unit.csv` and `runs/power_by_unit_lp.csv`)
+  are those of R8's base and derivative; the ECO revision's and the B stepping's are not
+  committed, and the B stepping's stays in the build folder of the release run.
 
 The low-power derivative has these open:
 
