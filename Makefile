@@ -19,7 +19,6 @@ include tools/lp_rtl_equivalence.mk
 .DEFAULT_GOAL := all
 
 SIGNOFF_CONFIG := signoff/sumbawa_rect.toml
-SIGNOFF_OUT := $(BUILD)/signoff
 
 # LOW-POWER DERIVATIVE
 # make FLOW_VARIANT=lp TARGET builds and checks the derivative (flow/flow.mk

@@ -6,6 +6,11 @@ include $(ROOT_DIR)/tools/tools.mk
 BUILD := build
 BUILD_ROOT := $(or $(realpath $(ROOT_DIR)/build),$(ROOT_DIR)/build)
 
+# Sign-off runs write below SIGNOFF_OUT. It is set here, ahead of the includes
+# whose rules are made as they are read (the hand-off checks name the base's and
+# the ECO revision's runs); the derivative's variant moves it in the Makefile.
+SIGNOFF_OUT := $(BUILD)/signoff
+
 # FLOW VARIANT
 # base, the default, is the block as released. lp is the low-power derivative
 # (sign-off configuration sumbawa_rect_lp): its RTL from design_lp.json, its

@@ -10,8 +10,9 @@ HANDOFF_MODES := func shift
 # standard cell corner : SRAM corner : capacitance scale
 HANDOFF_CORNERS := slow_1p08V_125C:slow_1p08V_125C:1.12 typ_1p20V_25C:typ_1p20V_25C:1 fast_1p32V_m40C:fast_1p32V_m55C:0.88
 HANDOFF_TOLERANCE_NS := 0.003
-HANDOFF_SIGNOFF_base ?= $(ROOT_DIR)/$(BUILD)/signoff/full
-HANDOFF_SIGNOFF_eco ?= $(ROOT_DIR)/$(BUILD)/signoff/eco
+HANDOFF_SIGNOFF_DIR := $(ROOT_DIR)/$(SIGNOFF_OUT)
+HANDOFF_SIGNOFF_base ?= $(HANDOFF_SIGNOFF_DIR)/full
+HANDOFF_SIGNOFF_eco ?= $(HANDOFF_SIGNOFF_DIR)/eco
 HANDOFF_SIGNOFF_lp ?= $(ROOT_DIR)/$(BUILD)/signoff/lp/full
 HANDOFF_SIGNOFF_lp_eco ?= $(ROOT_DIR)/$(BUILD)/signoff/lp_eco/full
 
