@@ -929,7 +929,7 @@ chip it changes the following:
 * Power on the workload: the base and its ECO revision draw 82.17 mW (C1, C2) against
   84.05 mW, and the derivative and its B stepping 53.17 mW (C3, C4) against 52.46 mW.
 * The views are made by ``make handoff`` into ``build/handoff``, with the same folders
-  and files as those of 1.2. They were checked against the record runs
-  of C1 to C4, and again in the release runs R7 and R8 against their own sign-off runs. The ``feat_valid`` hold arc asks 42 ps (slow) and 17 ps (fast) more than
-  flat timing on the base and its ECO revision, and 37 and 15 ps on the derivative and
-  its B stepping.
+  and files as those of 1.2. They were checked against the record runs of C1 to C4, and
+  again in the release runs R7 and R8 against their own sign-off runs. The ``feat_valid``
+  hold arc asks 42 ps (slow) and 17 ps (fast) more than flat timing on the base and its
+  ECO revision, and 37 and 15 ps on the derivative and its B stepping.

@@ -258,8 +258,13 @@ above are those of C1, C3 and C4.
 
 ## Targets and results
 
-The figures are those of release 1.3, from the record runs of C1 to C4 and the project's
-checks on their layouts (`runs/c1_respin.rst`); the section Respin sets them beside 1.2's.
+The figures are those of release 1.3. Each run named in a cell is one of C1 to C4: their
+layouts and record runs are those of 22fd7e3, with the project's checks on them
+(`runs/c1_respin.rst`, and 4b1172b and 2fa5f79 for the derivative's flow and the B
+stepping's stage). The release run R8 (ea7bdaf) gave every sign-off figure of the table
+again, equal to its record, on the same four final DEFs, and the same project's checks;
+the power tables by unit are R8's. Every row is met, except the kit's extra DRC rules,
+which are open. The section Respin sets the figures beside 1.2's.
 Slack is at the slow corner (1.08 V, 125 C) from the sign-off command, with extracted
 parasitics and 5% derates. Runs are recorded in `runs/runs.rst`.
 
@@ -436,8 +441,8 @@ Release 1.3 has these open:
   that fault.
 - FRAME_COUNT's repair keeps the pixel tag's 10-bit row through nine stages, 111 flops in
   each configuration. The derivative's workload power rose by 0.71 mW (C3), while the
-  base's fell by 1.88 mW with its new layout, whose clock tree draws 2.27 mW less (C1). A row count in each output stage
-  would need about 20 flops; it was not tried.
+  base's fell by 1.88 mW with its new layout, whose clock tree draws 2.27 mW less (C1).
+  A row count in each output stage would need about 20 flops; it was not tried.
 - The base's hold slack at the fast corner is +16 ps (C1) against 1.2's +36 ps (S7), on
   a feature store SRAM data pin; the limit holds, and its ECO revision has +54 ps. Its
   worst static drop is 0.065% against 0.057%.
@@ -462,15 +467,14 @@ Release 1.3 has these open:
 The low-power derivative has these open:
 
 - Its `clk` skew of 131 ps (C3; 128 ps on L5 and L8) is reached by a clock skew stage
-  after routing. The
-  stage moves the settings crossing's snapshot gate to the net that clocks the
-  crossing's other `clk` gates, which it finds in the tree (`LP_SKEW_RETAP` in
-  `flow/lp/config.mk` names only the gate and the buffer cell). Gates on the snapshot
-  gate's own net are left out, the tap is the net of most of the others, and the gate
-  is moved only where its branch ends after every other register. The stage stops on a
-  tie or where there are no others. The respin's tree gave the stage its first case
-  with siblings on two nets and a snapshot branch that did not end last (C3). The tree
-  builder alone gave 151 ps at best (L4).
+  after routing. The stage moves the settings crossing's snapshot gate to the net that
+  clocks the crossing's other `clk` gates, which it finds in the tree (`LP_SKEW_RETAP`
+  in `flow/lp/config.mk` names only the gate and the buffer cell). Gates on the
+  snapshot gate's own net are left out, the tap is the net of most of the others, and
+  the gate is moved only where its branch ends after every other register. The stage
+  stops on a tie or where there are no others. The respin's tree gave the stage its
+  first case with siblings on two nets and a snapshot branch that did not end last
+  (C3). The tree builder alone gave 151 ps at best (L4).
 - Sign-off's own clock skew figure reads 179 ps on L5, with no limit, where the project's
   clock check reads 128 ps. Both take the same 11,106 `clk` register pins at the slow
   corner, and neither carries the derates. Sign-off's own extraction adds 25 ps and its
@@ -501,8 +505,8 @@ The low-power derivative has these open:
 
 The B stepping of the derivative has these open:
 
-- The release run took 4.7 hours in R6 and 2.4 hours in R7, since the four sign-off
-  runs go one after another: one run's processes hold up to 27.1 GB (B1), so two do not
+- The release run took 4.7 hours in R6 and 2.4 hours in R7 and R8, since the four
+  sign-off runs go one after another: one run's processes hold up to 27.1 GB (B1), so two do not
   fit in the machine's memory together.
 - Its hold slack at the fast corner is +30 ps, on SRAM data pins in both modes (B1). The
   repair aimed 30 ps past the limit only at the 17 ends that lay under that margin, so
