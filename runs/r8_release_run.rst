@@ -11,9 +11,12 @@ continuous-integration run of the tree ran beside it from 09:55 at a lower prior
 
 At 09:31, while the base's sign-off run went on, the clone was moved to d4034cd, which
 changes only the two sign-off folders of the base's and the ECO revision's hand-off
-checks in ``flow/handoff.mk`` (R7 says why). make reads that file again only in the
-calls that check the views at the end, so every earlier stage of the run read the files
-of ea7bdaf, which are those of d4034cd apart from that line.
+checks in ``flow/handoff.mk`` (R7 says why). make read the files again only in the calls
+that ran after the sign-off runs, of which only the views' checks use that line, so every
+earlier stage of the run read the files of ea7bdaf, which are those of d4034cd apart from
+that line. After the run, 7c6aef6 set ``SIGNOFF_OUT`` ahead of the includes and let the
+hand-off checks take both folders from it; every expanded check line and sign-off folder
+of both variants stayed as in this run.
 
 The four final DEFs equal those of C1 to C4 and R7, byte for byte: c4650972... (base),
 96327df9... (ECO revision), 52e13b48... (derivative) and d5a9ac9f... (B stepping). The

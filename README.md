@@ -35,7 +35,8 @@ four final DEFs are those of C1 to C4 byte for byte (c4650972..., 96327df9...,
 on all four layouts, and the hand-off views of all four were built and checked against
 their sign-off runs and flat timing (`runs/r8_release_run.rst`). The clone took d4034cd
 during the run, a fix of the hand-off check's sign-off folders that make reads only in
-the views' checks at the end. Until they were signed off, the repairs were patches of
+the views' checks at the end; 7c6aef6 later set those folders at the root of the make
+files, with every expanded command as in R8. Until they were signed off, the repairs were patches of
 1.2's files that a flow variant, `make RESPIN=1`, built into a folder and configurations
 of its own, and R7, the same release run of that variant on a clean clone of 9f5addf,
 gave SIGNOFF PASS on all four with the same figures and DEFs (`runs/r7_release_run.rst`).
