@@ -565,15 +565,59 @@ The bit-exact filter model fixes the internal formats.
 
 P at 2^-51 covers the whole INIT_COV range in 40 bits, while a converged P near
 1e-10 rad^2 keeps about 19 significant bits. The truncations bias P upwards by at most one
-LSB and e by at most one LSB per update. We compare the model with a floating-point
-filter of the equations above that runs on its own from the same start (theta = 0,
-P = P0), over twelve passes of 64 to 256 records from a rotation of up to 3 mrad about
-each axis, with 0.1 px of noise in v_r, R = (0.3 px / 800)^2, Q = (1e-5 rad)^2 and
-P0 = (0.5 degree)^2. Over 256 record sets (``python3 model/ekf_bound.py``, seeds 1 to
-256) theta differs by at most 3.8e-7 rad and P by at most 5.4e-4 of the largest diagonal
-term. Both come in the first pass after a commit, while P is still near P0, so they are
-the same when each pass starts from the model's own state. After twelve passes theta
-differs by at most 2.2e-8 rad.
+LSB and e by at most one LSB per update. These bounds do not carry through the filter to
+a bound on theta. In the first updates after a commit P falls from P0 by four to five
+orders of magnitude, and the cancellation magnifies the gain's relative error of about
+2^-21 into differences of P of up to about 2e-3 of its largest term, which the gains
+that follow carry into theta. The limits below are therefore measured, not proved.
+
+We compare the model with a floating-point filter of the equations above that runs on its
+own from the same start (theta = 0, P = P0), over twelve passes of 64 to 256 records. The
+records come from a rotation of up to 3 mrad about each axis, with RCX and RCY within
+50 px of the image centre, 0.1 px of noise in v_r and each coordinate rounded to
+1/16 px, R = (0.3 px / 800)^2, Q = (1e-5 rad)^2 and P0 = (0.5 degree)^2, and theta_used
+is the angle set of the homography with which the records' frame was rectified. These
+are the limits for those conditions, with the largest differences measured (run K1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Difference from the floating-point filter
+     - Limit
+     - Largest, 64 records a pass
+     - Largest, 64 to 256 records
+   * - theta, any pass (rad)
+     - 4e-6
+     - 1.60e-6
+     - 1.31e-6
+   * - theta after twelve passes (rad)
+     - 4e-7
+     - 1.36e-7
+     - 7.7e-8
+   * - P, any pass, of the largest diagonal term
+     - 6e-3
+     - 2.17e-3
+     - 1.70e-3
+
+Each limit is at least 2.5 times the largest difference over two samples of
+``python3 model/ekf_bound.py``: 262,144 record sets with 64 to 256 records a pass
+(``--sets 262144``, seeds 1 to 262,144), and 65,536 sets with 64 records in every pass,
+the fewest that the conditions allow, which give the largest differences
+(``--sets 65536 --most 64``). The tail rises slowly with the sample: with 64 records a
+pass, 1 set in 1,000 exceeds 9.6e-7 rad, 1 in 10,000 exceeds 1.33e-6 rad, and the
+largest of 65,536 is 1.60e-6 rad, about 1.2 to 1.4 times more for each tenfold sample.
+The largest of the 262,144 sets is the one that the first 65,536 of them held.
+
+The largest differences of theta and P come in the first pass after a commit, while P
+is still near P0, and they are the same when each floating-point pass starts from the
+model's own state (``--restart``, run on 65,536 sets of each kind). From that state the
+twelfth pass differs by at most 1.8e-9 rad, so the difference after twelve passes is the
+first pass's carried on. The largest difference of a set lies on the angle about y in
+81% of the sets: J1 = -u v is small, so records observe that angle least, and after a
+first pass of few records the filter's own standard deviation of it is still about
+5e-4 rad. Every difference measured stays under 0.3% of the floating-point filter's own
+standard deviation of its angle (2.77e-3 at most).
 
 Homography rebuild
 ------------------

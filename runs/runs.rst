@@ -549,7 +549,9 @@ and clock domain (``w1_power_by_unit.rst``), L7, the derivative's five clock-gat
 proved equal to the base's (``l7_derivative_rtl_equivalence.rst``), H3, the
 derivative's hand-off views on L5's layout (``h3_derivative_handoff_views.rst``), and C5,
 the respin's snapshot proof, snapshot reset check and commit check with late
-synchronizers (``c5_repair_checks.rst``).
+synchronizers (``c5_repair_checks.rst``), and K1, the filter model against a
+floating-point filter over 262,144 and 65,536 record sets, which sets the plan's accuracy
+limits of the filter (``k1_filter_bound.rst``).
 
 Outline and area of the signed-off layouts, from the sign-off command's figures:
 
