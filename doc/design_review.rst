@@ -365,8 +365,9 @@ The release run R6 (60f1a18) gave all four configurations SIGNOFF PASS with
 Respin
 ======
 
-The plan's section Respin (release 1.3) was held against the six repairs, the released
-flows and the rules for changing a released configuration, which gave RS-1 to RS-5.
+The six repairs of release 1.3 and the layout changes that they brought were held
+against the released flows and the rules for changing a released configuration, which
+gave RS-1 to RS-5.
 
 .. list-table::
    :header-rows: 1

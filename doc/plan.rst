@@ -11,7 +11,7 @@ right camera's rotation, and the right homography is rebuilt for the next frame.
 
 The block is one flat level, top module ``sumbawa_rect``, in IHP SG13G2 at 115.2 MHz. It
 holds ten SRAM macros. The requirements estimated about 32,000 standard cells, and the
-plan sizes the block at 85,635 from the synthesis of its units (see Sizes and floorplan).
+plan sizes the block at 85,609 from the synthesis of its units (see Sizes and floorplan).
 Its one parameter, ``FRAC_BITS``, is the sub-pixel width of the coordinate datapath. It
 was planned at 12 and is accepted from 10 to 14. We set it to 10, the lowest accepted
 value, because every product of the coordinate path grows with it, by about 3,400 cells
@@ -212,6 +212,11 @@ share every stage, and their pixels alternate cycle by cycle.
    * - Output stage
      - 1
      - ``rect_<c>_t*`` registers.
+
+The tag's output row travels through every stage to the output stage, which pulses
+``frame_sent`` with the last beat of row ACTIVE_ROWS - 1, and FRAME_COUNT steps on it.
+A frame whose last row has left is therefore counted even when the next ``tuser``
+restarts the camera's timer at once. The row costs 111 flops in the flat netlist.
 
 A ``row_start`` in cycle t gives the row's first source position in cycle t + 25, or
 t + 26 when t falls in the camera's own cycle. The coordinate path delivers positions in
@@ -648,7 +653,8 @@ so 35% of the window is margin.
 * A ``feat_last`` during a running pass aborts it and counts it in EKF_ABORTS. A pass
   aborted before it has written its angles leaves P as it found it, and one aborted
   during the rebuild keeps its update. The new pass starts on the store that just
-  filled.
+  filled. A pass whose last cycle is the new pass's start cycle has finished: it is not
+  aborted or counted, and EKF_DONE is set without EKF_ABORT.
 * A finished pass writes theta, withdraws a shadow homography that was not yet taken, and
   rebuilds. The shadow then becomes valid and EKF_DONE is set. When the right camera takes
   the shadow, theta_used becomes theta.
@@ -773,8 +779,9 @@ The requirements estimated the block at about 32,000 standard cells, 4,500 scan 
 and 28,000 other cells (0.566 mm^2). We size it unit by unit instead, from each unit
 synthesized on its own at F = 10 with the project's synthesis script and counted as the
 outline counts the block: buffers and ties aside, every flop at the area of its scan
-flop (16.80 x 3.78 um). The figures come from ``make unit-sizes`` at c4d872f. A module
-used twice (one instance per camera) is counted twice.
+flop (16.80 x 3.78 um). The figures are those of ``runs/unit_sizes.csv``, which
+``make unit-sizes`` writes from the RTL. A module used twice (one instance per camera) is
+counted twice.
 
 .. list-table::
    :header-rows: 1
@@ -807,14 +814,14 @@ used twice (one instance per camera) is counted twice.
      - 0.094
    * - Bank fetch, bilinear, output stages
      - 1, 1, 2
-     - 3,215
-     - 700
-     - 0.069
+     - 3,303
+     - 722
+     - 0.071
    * - Kalman filter
      - 1
-     - 28,218
+     - 28,375
      - 2,637
-     - 0.418
+     - 0.417
    * - Homography build
      - 1
      - 6,857
@@ -832,9 +839,9 @@ used twice (one instance per camera) is counted twice.
      - 0.112
    * - Settings crossing (``settings_sync``)
      - 1
-     - 9,175
+     - 8,904
      - 2,799
-     - 0.239
+     - 0.241
    * - Pass-through bus, reset synchronizers
      - 1, 2
      - 198
@@ -842,13 +849,9 @@ used twice (one instance per camera) is counted twice.
      - 0.013
    * - Total
      -
-     - 85,635
-     - 12,720
-     - 1.539
-
-The table gives the units of release 1.2. The respin's repairs (release 1.3) bring the
-settings crossing to 8,904 cells, the two output stages to 146 and the filter to 28,375,
-85,609 cells and 12,742 flops in all (``make unit-sizes``).
+     - 85,609
+     - 12,742
+     - 1.543
 
 Three parts make up 91% of the cells, and each is sized by a format that the plan fixes
 elsewhere.
@@ -860,12 +863,12 @@ elsewhere.
   squares x' and y' of 25 bits. That is about 4,900 partial-product bits, and the stage
   comes to about four cells for each. The reciprocal adds four products of up to 27 x 21 bits, and the
   coordinate generator the 44-bit X and Y and 45-bit W accumulators of both cameras.
-* The filter and the rebuild (35,075 cells) carry the 40-bit covariance format: six
+* The filter and the rebuild (35,232 cells) carry the 40-bit covariance format: six
   P terms and their saved copies, the angle errors and the gains at 40 bits, s and P J^T
   at 58 and 54 bits, and two 40 x 24 multipliers whose operand selects choose among
   these words. The rebuild uses the filter's multiplier and adds the 24-bit D terms and
   the shadow homography.
-* The settings crossing and the APB registers (13,762 cells, 3,942 flops) hold the
+* The settings crossing and the APB registers (13,491 cells, 3,942 flops) hold the
   1,088-bit settings image three times: in the APB registers, in the staging registers
   of the ``clk`` domain, and as the active set of each camera (448 bits each). With the
   320-bit status snapshot that is about 3,400 flops with a load enable each, which the
@@ -877,14 +880,15 @@ c4d872f) these units grow from 32,564 cells at F = 10 to 35,970 and 39,793, and 
 coordinate path alone from 29,407 to 32,322 and 35,718. That is why we chose 10, the
 lowest accepted value.
 
-The flat synthesis of the whole block, which the layout takes, gives 88,313 cells and
-12,587 flops (run S7, 8522acb), 3.1% more cells than the sum of the units. The top
-itself holds only the cycle phase flop and the scan output ties, and we have not
-analysed the difference further. Earlier flat runs gave 137,708 cells before the
+The flat synthesis of the whole block, which the layout takes, gives 88,380 cells and
+12,698 flops (run C1), 3.2% more cells than the sum of the units. The top itself holds
+only the cycle phase flop and the scan output ties, and we have not analysed the
+difference further. Earlier flat runs gave 137,708 cells before the
 filter was rescheduled (F2), and 91,813 at F = 12 (F9).
 
-The outline is fixed at RTL freeze from the flat netlist's area. Utilization counts
-standard cells and macros over the core area.
+The outline is fixed from the flat netlist's area at 52% utilization and an aspect
+ratio of 1.6:1, and it stays fixed once the block has a place in the chip. Utilization
+counts standard cells and macros over the core area.
 
 .. list-table::
    :header-rows: 1
@@ -892,22 +896,25 @@ standard cells and macros over the core area.
 
    * - Item
      - Area (mm^2)
-   * - Standard cells of the flat netlist, every flop at scan flop size
-     - 1.554
+   * - Standard cells of the flat netlist, every flop at scan flop size (C1)
+     - 1.557
    * - RM_IHPSG13_1P_512x64, 784.48 x 191.34 um, eight
      - 1.201
    * - RM_IHPSG13_1P_256x64, 784.48 x 118.78 um, two
      - 0.186
    * - Total
-     - 2.941
+     - 2.944
 
-At 52% the core is 5.656 mm^2, which at 1.6:1 is 1,880.2 um high. Rounded up to the row
-grid (3.78 um) that is 498 rows, 1,882.44 um, and the width rounded to the site (0.48 um)
-is 3,004.80 um, a ratio of 1.596:1 and 52.0% at the outline. The macro stack needs
+The core is 498 rows high, 1,882.44 um on the row grid (3.78 um), and 3,004.80 um wide
+on the site (0.48 um), a ratio of 1.596:1 and 5.656 mm^2. The macro stack needs
 1,510.14 um of height, so the aspect ratio sets the outline. The die adds 10.08 um on
 the west and east sides and 11.34 um on the south and north sides, 3,024.96 x
-1,905.12 um (5.763 mm^2). At sign-off the tree, the repairs and the hold buffers have
-brought the standard cells to 1.722 mm^2, and the core is 55.0% used (run S7).
+1,905.12 um (5.763 mm^2). Every configuration, the derivative included, has this
+outline, so that each drops into the chip at the same place. The flat netlist fills
+52.05% of the core. The rule alone would now widen the core by 2.88 um to 3,007.68 um,
+for the 111 flops of the pixel tag's row, and we keep the outline instead. At sign-off
+the tree, the repairs and the hold buffers have brought the standard cells to
+1.714 mm^2, and the core is 54.8% used (run C1).
 
 Macro stack
 -----------
@@ -1260,9 +1267,9 @@ Known risks
   holds while both sensors run at FRAME_LINES x LINE_PERIOD and their start-of-frame
   skew stays within half a frame. A skew that drifts across that window while a set is
   loading splits that one pair.
-* The flat synthesis of 88,313 cells is close to the 96,000 that the sign-off size check
+* The flat synthesis of 88,380 cells is close to the 96,000 that the sign-off size check
   lets through, 1.5 times the locked 64,000, which was set at twice the requirements'
-  estimate. A change that adds more than 7,687 cells fails that check.
+  estimate. A change that adds more than 7,620 cells fails that check.
 * Global routing overflows at first in the central band (13,322 tracks in the latest run)
   and needs its extra iterations to clear, which left 11 tracks on 8 edges before a
   detailed route without violations.
@@ -1712,22 +1719,33 @@ free trees each spread by up to 140 ps, and the small gated trees lie up to
 settings crossing's snapshot gate one stage below its sibling gates, so its 328
 registers came last, and some 30 leaves of the free and ``u_gate_rect`` trees came
 first. The derivative's flow therefore ends detailed routing with a clock skew stage
-(``flow/lp/clock_skew.tcl``): the snapshot gate gets a tap of its own from the net that
-clocks its siblings, and every ``clk`` leaf that ends more than 130 ps before the latest
-register gets a buffer behind its driver (34 on this layout). The skew came to 128 ps
-(run L5), under the 150 ps target.
+(``flow/lp/clock_skew.tcl``):
+
+* The snapshot gate's siblings are the settings crossing's other ``clk`` gates, less
+  those on the snapshot gate's own net. The tap is the clock net of most of them, and
+  the stage stops on a tie or where there is none.
+* The snapshot gate is moved to the tap, through a buffer of its own, only where its
+  branch ends after every other register. Otherwise it keeps its net.
+* The latest register outside a moved branch sets the window, and every ``clk`` leaf
+  that ends more than 130 ps before it gets a buffer behind its driver.
+
+On the derivative as built (run C3) the tree clocks the staged gate from one leaf net
+and the two camera gates from another, and the snapshot branch ends at 1.993 ns, 25 ps
+before the latest register. The gate keeps its net, 170 leaves get a buffer, and the
+skew comes from 194 ps to 131 ps, under the 150 ps target.
 
 
 B stepping of the derivative (release 1.2)
 ==========================================
 
 The aging guard band of the B stepping applies to the derivative as to the base, so the
-derivative ships in both steppings. Its B stepping, ``sumbawa_rect_lp_eco``, is a hold
-and slew repair of the derivative's routed database as released in 1.1 (run L5, final
-DEF md5 116817a4...), at the limits of the base's ECO revision: 60 ps of hold
-uncertainty and a 1.0 ns transition limit. The power goal of 60 mW stays. It is a metal
-and placement change of the A stepping's masks, so the stage starts only from that DEF
-and stops on any other.
+derivative ships in both steppings. The base's ECO revision is a hold and slew repair of
+the base's routed database (run C1, final DEF md5 c4650972...), and the derivative's B
+stepping, ``sumbawa_rect_lp_eco``, one of the derivative's (run C3, final DEF md5
+52e13b48...), at the same limits: 60 ps of hold uncertainty and a 1.0 ns transition
+limit. The power goal of 60 mW stays. Each is a metal and placement change of the A
+stepping's masks, so the B stepping's stage starts only from that DEF and stops on any
+other, and the ECO revision's frozen check compares it with the base's final DEF.
 
 Frozen and allowed
 ------------------
@@ -1740,12 +1758,12 @@ Frozen and allowed
      - B stepping
    * - Clock tree
      - Frozen: the 16 clock gates, the tree builder's buffers and the clock skew stage's
-       35 buffers. Every net of type clock (2,626 on L5) and its driver are held.
+       170 buffers. Every net of type clock (2,641 on C3) and its driver are held.
    * - SRAMs, pins, ports, outline, grid
      - Frozen as routed in the derivative.
    * - Standard cells
      - Buffers may be added and cells resized or moved. At most 4% of the derivative's
-       103,362 standard cells (4,134) may move.
+       103,857 standard cells (4,154) may move.
    * - Function
      - No change. The derivative's RTL is proved against its synthesized netlist by the
        flow, and that netlist against the B stepping's netlist with registers paired and
@@ -1758,9 +1776,10 @@ same files as for the base's ECO revision.
 Starting point
 --------------
 
-We timed L5's final database at the B stepping's limits in both modes at the three
-corners, one mode and one corner a session, with the extraction scaled as sign-off scales
-it (``make lp-eco-measure-base``):
+The stage times the derivative's final database at the B stepping's limits in both modes
+at the three corners, one mode and one corner a session, with the extraction scaled as
+sign-off scales it (``make lp-eco-measure-base``). On the derivative as built (C3) it
+reads (run R8):
 
 .. list-table::
    :header-rows: 1
@@ -1775,63 +1794,63 @@ it (``make lp-eco-measure-base``):
      - Hold ends within 30 ps
    * - func
      - slow
-     - 0.883
-     - 0.097
-     - 4
+     - 0.868
+     - 0.061
+     - 8
      - 0
      - 0
    * - func
      - typ
-     - 2.830
-     - 0.026
+     - 2.750
+     - 0.022
      - 0
      - 0
      - 2
    * - func
      - fast
-     - 3.328
-     - -0.011
+     - 3.280
+     - -0.016
      - 0
-     - 3
-     - 12
+     - 2
+     - 16
    * - shift
      - slow
-     - 6.820
-     - 0.064
-     - 4
+     - 6.571
+     - 0.061
+     - 8
      - 0
      - 0
    * - shift
      - typ
-     - 7.598
-     - 0.026
+     - 7.462
+     - 0.022
      - 0
      - 0
-     - 4
+     - 2
    * - shift
      - fast
-     - 8.022
-     - -0.011
+     - 7.950
+     - -0.016
      - 0
-     - 3
-     - 14
+     - 2
+     - 17
 
-The violators fall into three classes:
+The ends fall into these classes:
 
-* SRAM data inputs, both modes, fast corner. Three pins of the feature store's second
-  bank (``A_DIN[12]``, ``[22]`` and ``[31]``) miss by up to 11 ps, and 12 more data pins of
-  the feature store and the line buffers lie within 30 ps. At 40 ps of uncertainty the
-  worst of them was +24 ps in sign-off (L5), which gives about +4 ps at 60 ps, so our
-  own session reads these pins about 15 ps lower than sign-off does.
-* Reset removal, shift mode only, fast corner. ``rst_n`` reaches the first and second
-  stage of the core reset synchronizer ``u_reset_core`` with +2.5 and +3.3 ps of removal
-  slack. The functional constraints make ``rst_n`` a false path for hold, so a repair
-  that reads them alone does not see these two ends.
-* Slew, both modes, slow corner. Four nets exceed 1.0 ns: two long record nets into the
-  filter (``u_ekf.record[20]`` at 1.068 ns and ``[21]`` at 1.025 ns) and two short nets into
-  the filter's operand registers (1.011 and 1.008 ns).
+* SRAM data inputs, both modes, fast corner. Two pins of the feature store's second
+  bank (``A_DIN[56]`` at -15.8 ps and ``[51]`` at -2.6 ps) miss, and 15 more data pins of
+  the feature store and the right line buffer lie within 30 ps, 16 in shift mode. At
+  40 ps of uncertainty sign-off's worst hold on C3 is +22 ps on SRAM data, where this
+  session reads about +4 ps, so it reads these pins some 18 ps lower than sign-off.
+* A port register, both modes, fast corner: ``pt_in[10]`` into the pass-through's west
+  stage at +29.7 ps.
+* Reset removal, shift mode only, fast corner: none within 30 ps on C3. The functional
+  constraints make ``rst_n`` a false path for hold, so a repair that reads them alone
+  would not see the removal ends of the core reset synchronizer ``u_reset_core``.
+* Slew, both modes, slow corner. Eight nets exceed 1.0 ns, from 1.000 to 1.146 ns: one
+  long net and seven others.
 
-Setup keeps 0.88 ns, so setup is not at risk from the repair.
+Setup keeps 0.87 ns, so setup is not at risk from the repair.
 
 Repair by class
 ---------------
@@ -1842,27 +1861,26 @@ Repair by class
 
    * - Class
      - Repair at its cause
-     - Expected
-   * - SRAM data inputs
-     - A hold buffer on each data net at the SRAM pin, behind the writer register's
+     - On C3 (runs C4 and R8)
+   * - SRAM data inputs and port registers
+     - A hold buffer on each data net at the endpoint, behind the driving register's
        fanout, up to a 30 ps margin over the 60 ps uncertainty
-     - 15 ends, 15 to 30 buffers (one to two each)
+     - 19 ends under the margin, 20 hold buffers
    * - Reset removal
      - A hold buffer on the ``rst_n`` branch that feeds only the two synchronizer stages,
        at their side. In functional mode ``rst_n`` has 8.68 ns of recovery budget and over
        8 ns to spare.
-     - 1 to 2 buffers
+     - None needed
    * - Slew
      - Split the net with a buffer near its far loads, or size up the driver, to 10% under
        the limit to allow for the new wires
-     - 15 to 20 nets
+     - 31 buffers on 31 nets
    * - Clock nets
      - None. No buffer is placed on a clock net and no clock cell is resized.
      - 0
 
-About 35 to 50 cells are expected. The base's ECO revision added 42 cells and its power
-stayed at 84.05 mW, so the B stepping's power should stay within 0.1 mW of L5's
-52.46 mW, well under the 60 mW goal. Setup loses at most a few ps on the repaired nets.
+On C3 the stage adds 51 cells and moves none. The B stepping keeps the derivative's
+setup slack and its 53.17 mW on the workload (C4), under the 60 mW goal.
 
 The repair session reads both modes' constraints at once, each at the slow and fast
 corner (four scenes), so that the removal ends in shift mode take part in the hold
@@ -1876,89 +1894,11 @@ Release run
 
 A release run builds and signs off four configurations, runs the project's checks on
 four layouts and builds four sets of hand-off views. One sign-off run of this design takes
-about an hour (59.5 minutes for B1) and its processes hold up to 27 GB at once, 14 GB in
-the largest, so two of them do not fit in the machine's 47 GB together, and the four runs
-go one after another. The layouts build in about 20 minutes. The project's checks and
+23 to 28 minutes with up to 14.6 GB in its largest process (R8), and its processes have
+held up to 27 GB at once (B1), so two of them do not fit in the machine's 47 GB together,
+and the four runs go one after another. The layouts build in about 12 minutes, and the
+whole run takes about 2.4 hours. The project's checks and
 the hand-off views need only the layouts, so the release run makes them beside the
 sign-off runs at a lower priority, and checks the views against the runs once these have
 ended. It checks its free disk space before it starts, and its record gives its start,
 end, peak memory and disk use.
-
-
-Respin (release 1.3)
-====================
-
-Six defects were found at the ports of ``sumbawa_rect`` in RTL simulation, on the base
-and on the derivative alike. Their repairs change the RTL, and the design keeps no spare
-cells, so every configuration is laid out again: the base, its ECO revision, the
-derivative and its B stepping. The interface specification states the repaired
-behaviour, and the bench has one test for each defect.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 54
-
-   * - Defect
-     - Module
-     - Repair
-   * - A commit followed by ``rst_n`` within a few ``clk`` cycles is lost without
-       SETTINGS_LOST
-     - ``settings_sync``
-     - The held flag rises with the commit acknowledge, and the APB side retires the
-       request only at an edge that sees both. An ``rst_n`` that clears the pair before
-       both have crossed leaves the request pending.
-   * - ``presetn`` clears the statistics after an odd number of CLEAR_STATS writes
-     - ``settings_sync``
-     - The clear toggle, its synchronizer and the core's copy of it take neither reset.
-       The toggle is cleared only while both resets are applied.
-   * - SETTINGS_VALID reads 0 for about 6 ``pclk`` cycles after ``presetn``
-     - ``settings_sync``
-     - The synchronizer of the core flags takes no reset.
-   * - FRAME_COUNT misses a complete frame that the next ``tuser`` restarts, and counts
-       a line late
-     - ``rect_out``, ``settings_sync``, top
-     - Each output stage pulses ``frame_sent`` with the last beat of the frame's last
-       row, and the counters step on it.
-   * - A ``feat_last`` in the last cycle of a pass reports it finished and aborted
-     - ``ekf``
-     - A pass that finishes in that cycle is not aborted.
-   * - ``rst_n`` clears the status snapshot while the APB side may be taking it
-     - ``settings_sync``
-     - The snapshot takes no reset.
-
-FRAME_COUNT's repair keeps the 10-bit row of the pixel tag through the nine stages to the
-output, 111 registers more in each configuration. The derivative carries every repair, and
-its statistics gate is enabled by ``frame_sent`` in place of ``frame_done``.
-
-Until the respin was signed off, we kept the repairs as patches of 1.2's files, and a flow
-variant built every configuration from them in a folder and with sign-off configurations
-of its own, which included the same locked limits. Make without it built 1.2 as released.
-
-Layout
-------
-
-The flows, settings and scripts are the released ones, with two changes. The respin
-keeps the outline of 1.2 (3,024.96 x 1,905.12 um die) in every configuration, so that it
-drops into the chip where 1.2 sits. The outline rule would widen the base's die by
-2.88 um for its 111 more flops, and the derivative keeps the base's released die by its
-own rule. The base then fills 52.05% of its core at the outline.
-
-The derivative's clock skew stage changes too. The respin's tree put the crossing's
-staged gate on one leaf net and its two camera gates on another, and the snapshot gate's
-branch already ended 25 ps before the latest register. The stage now takes the net that
-clocks most of the siblings, stops on a tie, and re-taps a gate only where its branch
-ends after every other register. On the released derivative the stage does as before.
-
-The ECO revision and the B stepping are repaired on the respin's routed databases with the
-released scripts. Each frozen start is the respin's own final DEF, and the B stepping's
-stage starts only from the respin derivative's (md5 52e13b48...). At most 4% of each
-start's standard cells may move.
-
-Release
--------
-
-A release run of the four respin configurations from one clean checkout of the variant
-signs off the respin. The patches then fold into ``rtl/`` and ``rtl/lp/``, and the
-configurations keep the released names. The ECO revision and the B stepping use 1.2's
-scripts and constraint patch, so none of them leaves the build; 1.2 itself builds at the
-commit before the fold.

@@ -24,28 +24,18 @@ antenna diodes). The other units are the pass-through, frame timers, output stag
 reset synchronizers and clock gates. `make picture` draws it with KLayout from the final
 DEF, or from the DEF named by `PICTURE_DEF`.
 
-**Release 1.3 (commit ea7bdaf, run R8).** Six defects at the ports, found in RTL
-simulation, are repaired in the RTL of all four configurations, which were laid out again
-in runs C1 to C4 (section Respin below). Run R8, `make signoff` on a clean clone of
+**Release 1.3 (commit ea7bdaf, run R8).** Run R8, `make signoff` on a clean clone of
 ea7bdaf with an empty home folder and an empty build folder, built the base, the ECO
 revision, the low-power derivative and its B stepping and gave SIGNOFF PASS from the
-sign-off command with `--release` on all four, each compared with its record, and its
-four final DEFs are those of C1 to C4 byte for byte (c4650972..., 96327df9...,
-52e13b48..., d5a9ac9f...). The project's checks, the crossing checks among them, passed
-on all four layouts, and the hand-off views of all four were built and checked against
-their sign-off runs and flat timing (`runs/r8_release_run.rst`). The clone took d4034cd
-during the run, a fix of the hand-off check's sign-off folders that make reads only in
-the views' checks at the end; 7c6aef6 later set those folders at the root of the make
-files, with every expanded command as in R8. Until they were signed off, the repairs were patches of
-1.2's files that a flow variant, `make RESPIN=1`, built into a folder and configurations
-of its own, and R7, the same release run of that variant on a clean clone of 9f5addf,
-gave SIGNOFF PASS on all four with the same figures and DEFs (`runs/r7_release_run.rst`).
-The repairs were then taken into `rtl/` and the derivative's patches (2e8b919 to
-64436ca), and the configurations took the released names, with the records that C1 to
-C4's record runs wrote. Release 1.2 is built by 60f1a18 (R6), and by 9f5addf with make
-without `RESPIN`. The ECO revision and the B stepping of 1.3 are made by the scripts and
-the constraint patch of 1.2, so none of 1.2's ECO files is left out of the build; only
-the B stepping's start DEF changed, from L5's to C3's.
+sign-off command with `--release` on all four, each compared with its record. Its four
+final DEFs are those of C1 to C4 byte for byte (c4650972..., 96327df9..., 52e13b48...,
+d5a9ac9f...). The project's checks, the crossing checks among them, passed on all four
+layouts, and the hand-off views of all four were built and checked against their
+sign-off runs and flat timing (`runs/r8_release_run.rst`). Release 1.3 carries the port
+behaviour that the interface specification states for a commit followed by `rst_n`,
+CLEAR_STATS and SETTINGS_VALID across `presetn`, FRAME_COUNT, a `feat_last` at the end
+of a pass and the status snapshot at `rst_n`, in all four configurations, laid out in
+runs C1 to C4 (`runs/c1_respin.rst`).
 
 **Release 1.2 (commit 60f1a18, run R6).** One `make signoff` on a clean clone of 60f1a18,
 with an empty home folder and an empty build folder, built the base, the ECO revision,
@@ -186,77 +176,6 @@ SIGNOFF PASS. The figures in its column below are those of release 1.3 (C4).
 `doc/layout_lp_eco.png` is the picture of C4's final DEF (md5 d5a9ac9f...), drawn as the
 others by `make picture`; it shows C3's placement, since no cell moved.
 
-## Respin (release 1.3)
-
-Six defects were seen at the ports of `sumbawa_rect` in RTL simulation, on the base and
-on the derivative alike: a COMMIT write followed by `rst_n` within a few `clk` cycles
-could be lost without SETTINGS_LOST, `presetn` cleared the statistics after an odd number
-of CLEAR_STATS writes, SETTINGS_VALID read 0 for about 6 `pclk` cycles after `presetn`,
-FRAME_COUNT counted a line late and missed a complete frame that the next `tuser`
-restarted, a `feat_last` in the last cycle of a pass reported the pass both finished and
-aborted, and `rst_n` cleared the status snapshot while the APB side could be taking it.
-The RTL of 1.2 has all six. The repairs are in `settings_sync`, `rect_out`,
-`ekf` and the top, and the plan's section Respin (release 1.3) lists them. They need new
-layouts of all four configurations, since the design keeps no spare cells.
-
-The repairs were first patches of 1.2's files, `rtl/respin/NAME.patch` of a base module
-and `rtl/respin/lp/NAME.patch` of the derivative's copy of one, and `make RESPIN=1` built
-every configuration from them in `build/respin` with sign-off configurations of their
-own, while make without it built 1.2 as signed off. After R7 signed them off, they were
-taken into `rtl/` and `rtl/lp/` (2e8b919 to 64436ca), and the tree at 9f5addf keeps the
-variant.
-
-The bench has one test for each defect, and the twelve runs of each design list carry
-them.
-
-| Defect | Test | RTL of 1.2 | Repaired RTL |
-|---|---|---|---|
-| commit lost at `rst_n` | `commit_reset +commit_rounds`: 32 rounds of COMMIT and `rst_n` 3 to 5 `clk` periods after the `apb_ready` edge | fails (round 24: CTRL 0, STATUS 0, both streams idle) | passes |
-| the same, with `commit_ack` and `held_flag` crossing at different `pclk` edges | `make commit-metastable-check`: the same rounds with a bench model of the synchronizer that holds picked bits one edge late | fails (rounds lost with STATUS 000) | passes (5 runs) |
-| `presetn` clears the statistics | `reset_apb_counters`: six counters read before and after `presetn`, after one and three CLEAR_STATS writes | fails (OOW_L 0x4000 reads 0) | passes |
-| SETTINGS_VALID after `presetn` | `commit_presetn_status`: 16 STATUS reads set up at the first or second `pclk` edge after `presetn` | fails (STATUS 0) | passes |
-| FRAME_COUNT | `stream_errors +frame_count`: the count within 2 us of the last beat; two frames per camera, the second restarted at line 24, read 0x00020002 | fails (left count 18.2 us after the last beat) | passes |
-| `feat_last` in a pass's last cycle | `late_last +pass_end`: `feat_last` swept from 6 cycles before to 6 after the end of a pass | fails (EKF_DONE and EKF_ABORT together) | passes |
-| snapshot at `rst_n` | `make snapshot-check`: the bench's `reset_core +snapshot_reset` in a wrapper that checks the snapshot registers hold from capture until the request falls | fails (6 changes while the APB side could take it) | passes (1,293 captures, `rst_n` fell at a take twice) |
-| the same, any timing | `make snapshot-proof`: the snapshot changes only at a `clk` edge after a capture, proved by k-induction with both clocks and resets free; `make snapshot-reset-check`: no snapshot flop of the synthesized netlist has a reset | fail (at step 1, at the fall of `rst_n`; 328 flops on the core reset) | pass (328 of 328 flops tied) |
-
-The failing column is from the bench run against the RTL of 1.2 of both the base and the
-derivative, with the same result on both, and the passing column from the respin's runs
-(`runs/c1_respin.rst`, and `runs/c5_repair_checks.rst` for the commit check with late
-synchronizers, the snapshot proof and the snapshot reset check). The snapshot checks
-stand beside the sign-off bench, which may not reach into the design; a two-state
-simulation cannot show a torn read at the ports, so the checks read the snapshot
-registers themselves. `make crossing-checks` runs the three snapshot checks and the
-commit check with late synchronizers, and `make ci` runs the bench and those checks on
-both designs.
-
-Runs C1 to C4 laid out the respin of the four configurations with the released flows,
-with two changes: the respin keeps the released outline, and the derivative's clock
-skew stage re-taps the snapshot gate only where its branch ends last (the plan gives
-both). The layouts and the whole sign-off runs with `--record` are those of 22fd7e3,
-whose clean clone rebuilt the four final DEFs byte for byte, and each run gave SIGNOFF
-PASS (`runs/c1_respin.rst`):
-
-| Figure | C1, base | C2, ECO revision | C3, derivative | C4, B stepping |
-|---|---|---|---|---|
-| Setup WNS, func and shift, slow corner | +0.891 ns, +7.140 ns (S7: +0.534, +7.146) | +0.891 ns, +7.140 ns (E3: +0.548, +7.146) | +0.915 ns, +6.563 ns (L5: +0.862, +6.801) | +0.915 ns, +6.563 ns (B1: +0.861, +6.801) |
-| Hold WNS, fast corner | +0.016 ns, a feature store SRAM data pin (S7: +0.036) | +0.054 ns, a feature store SRAM data pin (E3: +0.041) | +0.022 ns, SRAM data (L5: +0.020) | +0.030 ns, SRAM data (B1: +0.030) |
-| Pins over the slew, capacitance and fanout limits | 0 | 0, worst slew 0.944 ns against 1.0 ns | 0 | 0, worst slew 0.939 ns against 1.0 ns |
-| ECO cells added, moved; frozen check | not applicable | 37 buffers (4 hold, 33 slew), 0 moved; frozen passes, at most 4,462 may move | not applicable | 51 buffers (20 hold, 31 slew), 0 moved of at most 4,154; frozen passes |
-| Power on the workload, typical corner | 82.17 mW (S7: 84.05) | 82.17 mW (E3: 84.05) | 53.17 mW, goal 60 mW (L5: 52.46) | 53.17 mW (B1: 52.46) |
-| Static IR drop, worst rail | 0.065% (S7: 0.057%) | 0.065% (E3: 0.057%) | 0.055% (L5: 0.057%) | 0.055% (B1: 0.057%) |
-| Bench coverage, lines and branches | 97.2%, 97.2% (S7: 97.1%, 97.1%) | 97.2%, 97.2% | 97.2%, 97.1% (L5: 97.1%, 96.9%) | 97.2%, 97.1% |
-| Mutants caught, all and control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
-| Throughput, Kalman update latency | 57.6 Mpixel/s, 22 cycles | 57.6 Mpixel/s, 22 cycles | 57.6 Mpixel/s, 22 cycles | 57.6 Mpixel/s, 22 cycles |
-| Standard cells without buffers and ties | 88,380 (S7: 88,313) | the base's netlist | 83,110 (L5: 82,814) | the derivative's netlist |
-| Clock skew, project's check, `clk` and `pclk` | 105 ps, 50 ps (S7: 104, 24) | 105 ps, 50 ps | 131 ps, 78 ps (L5: 128, 51) | 131 ps, 78 ps |
-| DRC (main rules), LVS, antennas, routing | 0 markers, pass, pass, 0 violations | 0 markers, pass, pass, 0 violations | 0 markers, pass, pass, 0 violations | 0 markers, pass, pass, 0 violations |
-| Sign-off run with `--record`, largest process | 35 min, 13.4 GB | 37 min, 15.2 GB | 33 min, 12.8 GB | 30 min, 15.3 GB |
-
-R7 then signed the four off from one clean checkout of the variant, and R8 from one of
-the folded tree, each run compared with its record (release 1.3 above). The pictures
-above are those of C1, C3 and C4.
-
 ## Targets and results
 
 The figures are those of release 1.3. Each run named in a cell is one of C1 to C4: their
@@ -265,7 +184,7 @@ layouts and record runs are those of 22fd7e3, with the project's checks on them
 stepping's stage). The release run R8 (ea7bdaf) gave every sign-off figure of the table
 again, equal to its record, on the same four final DEFs, and the same project's checks;
 the power tables by unit are R8's. Every row is met, except the kit's extra DRC rules,
-which are open. The section Respin sets the figures beside 1.2's.
+which are open.
 Slack is at the slow corner (1.08 V, 125 C) from the sign-off command, with extracted
 parasitics and 5% derates. Runs are recorded in `runs/runs.rst`.
 
@@ -285,7 +204,7 @@ parasitics and 5% derates. Runs are recorded in `runs/runs.rst`.
 | Clock skew among core registers | under 150 ps | 105 ps on clk, 50 ps on pclk (C1) | 105 ps, 50 ps (C2) | 131 ps on clk with the clock skew stage, 78 ps on pclk (C3) | 131 ps, 78 ps, the derivative's tree (C4) |
 | Scan chains | eight, flushed | eight chains, 12,698 flops, all shift their pattern (C1) | the same (C2) | eight chains, 12,704 flops, all shift their pattern (C3) | the same (C4) |
 | DRC (main rules), LVS, antennas, routing | clean | 0 markers, pass, pass, 0 violations (C1) | 0 markers, pass, pass, 0 violations (C2) | 0 markers, pass, pass, 0 violations (C3) | 0 markers, pass, pass, 0 violations (C4) |
-| Standard cells | 85,635 planned from the units' synthesis at FRAC_BITS 10, set by the coordinate path's operand widths, the filter's 40-bit covariance and the settings crossing (requirements' estimate about 32,000) | 88,380 without buffers and ties, flat synthesis (C1) | the base's netlist and 37 buffers | 83,110 without buffers and ties (C3) | the derivative's netlist and 51 buffers |
+| Standard cells | 85,609 planned from the units' synthesis at FRAC_BITS 10, set by the coordinate path's operand widths, the filter's 40-bit covariance and the settings crossing (requirements' estimate about 32,000) | 88,380 without buffers and ties, flat synthesis (C1) | the base's netlist and 37 buffers | 83,110 without buffers and ties (C3) | the derivative's netlist and 51 buffers |
 | Outline | about 1.6:1, 52% starting utilization; die at most 5,770,000 um2 | 3,024.96 x 1,905.12 um die (5,762,912 um2), 3,004.8 x 1,882.4 um core, 1.596:1, 54.8% of the core, the outline of 1.2 (C1) | the same outline, 54.8% (C2) | the base's die and core, 53.7% (C3) | the derivative's (C4) |
 | Power on the workload | no limit; the derivative at most 60 mW | 82.17 mW, typical corner (C1), by unit in `runs/power_by_unit.csv` (R8) | 82.17 mW (C2) | 53.17 mW, typical corner (C3), by unit in `runs/power_by_unit_lp.csv` (R8) | 53.17 mW, typical corner (C4) |
 | Bench coverage | 90% of lines and branches | 97.2% and 97.2% (C1) | 97.2% and 97.2% (C2) | 97.2% and 97.1% (C3) | 97.2% and 97.1% (C4) |
@@ -339,6 +258,11 @@ never installs.
 | `make model-test` | the coordinate-path precision test and the filter model check |
 | `make mutant-proofs` | equivalence of the surviving mutants in `tests/mutants` to the RTL |
 
+The crossing checks stand beside the sign-off bench, which may not reach into the
+design: a two-state simulation at the ports cannot show a torn snapshot read or a
+synchronizer that resolves an edge late, so these checks read the snapshot registers
+themselves or replace the synchronizer with a late model (`runs/c5_repair_checks.rst`).
+
 `build/` holds every result and is never committed. It may be a link to a folder
 elsewhere.
 
@@ -372,11 +296,11 @@ sign-off command times the whole layout flat.
 `signoff/pending` lists the extra DRC rules, which have no result on 1.2 and were not run
 on 1.3. These are known to be open:
 
-- The design is 2.75 times the requirements' estimate of 32,000 cells. The plan (section
-  Sizes and floorplan) sizes it at 85,635 from its units' synthesis: the coordinate path
+- The design is 2.76 times the requirements' estimate of 32,000 cells. The plan (section
+  Sizes and floorplan) sizes it at 85,609 from its units' synthesis: the coordinate path
   (29,407) holds products of about FRAC_BITS + 12 bits for its 1 LSB bound, the filter
-  and rebuild (35,075) carry a 40-bit covariance format, and the settings crossing and
-  APB registers (13,762) hold the settings image three times. The flat netlist of 1.3
+  and rebuild (35,232) carry a 40-bit covariance format, and the settings crossing and
+  APB registers (13,491) hold the settings image three times. The flat netlist of 1.3
   (88,380, C1) is 8% under the 96,000 cells that the sign-off size check allows.
 - The placed-timing target is met by the timing-driven placer's sizing (P2), not by an
   RTL change. The filter multipliers' first stage, an operand select and a 40 x 12
