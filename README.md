@@ -157,10 +157,9 @@ hold uncertainty, a 1.0 ns transition limit, the constraints of `eco/` applied) 
 the derivative's power goal of 60 mW. `make lp-eco` repairs the derivative's released
 routed database in the flow variant `lp_eco` of `build/lp/flow`, with the rules of
 `eco/eco.mk` that make the base's ECO revision. The stage stops unless the derivative's
-final DEF has the released md5, 52e13b48... (C3) since release 1.3 and 116817a4... (L5)
-in 1.2. Its repair (`eco/repair_modes.tcl`) times
-both modes at once at the slow and fast corner, because the functional constraints leave
-the shift-mode removal of `rst_n` into the core reset synchronizer untimed. It keeps
+final DEF has the released md5, 52e13b48... (C3). Its repair (`eco/repair_modes.tcl`)
+times both modes at once at the slow and fast corner, because the functional constraints
+leave the shift-mode removal of `rst_n` into the core reset synchronizer untimed. It keeps
 every cell of the derivative locked, adds hold buffers on the data and reset paths at the
 endpoint's side and slew buffers, and routes only the changed nets. The stage fails unless
 its measurement of the finished layout shows no negative setup or hold slack and no net
@@ -391,15 +390,9 @@ Release 1.3 has these open:
 
 The low-power derivative has these open:
 
-- Its `clk` skew of 131 ps (C3; 128 ps on L5 and L8) is reached by a clock skew stage
-  after routing. The stage moves the settings crossing's snapshot gate to the net that
-  clocks the crossing's other `clk` gates, which it finds in the tree (`LP_SKEW_RETAP`
-  in `flow/lp/config.mk` names only the gate and the buffer cell). Gates on the
-  snapshot gate's own net are left out, the tap is the net of most of the others, and
-  the gate is moved only where its branch ends after every other register. The stage
-  stops on a tie or where there are no others. The respin's tree gave the stage its
-  first case with siblings on two nets and a snapshot branch that did not end last
-  (C3). The tree builder alone gave 151 ps at best (L4).
+- Its `clk` skew of 131 ps (C3) is reached only by a clock skew stage after routing,
+  whose rule the plan gives (section Low-power derivative, Clock tree), and which
+  delays 170 leaves on C3. The tree builder alone gave 151 ps at best (L4).
 - Sign-off's own clock skew figure reads 179 ps on L5, with no limit, where the project's
   clock check reads 128 ps. Both take the same 11,106 `clk` register pins at the slow
   corner, and neither carries the derates. Sign-off's own extraction adds 25 ps and its
