@@ -34,7 +34,7 @@ LP_ECO_SIGNOFF_CONFIG := signoff/sumbawa_rect_lp_eco.toml
 
 ifeq ($(FLOW_VARIANT),lp)
 SIGNOFF_CONFIG := $(LP_SIGNOFF_CONFIG)
-SIGNOFF_OUT := $(BUILD)/signoff/lp
+SIGNOFF_OUT := $(LP_SIGNOFF_OUT)
 ifneq ($(filter $(LP_REFUSED),$(MAKECMDGOALS)),)
 $(error $(filter $(LP_REFUSED),$(MAKECMDGOALS)): the base's alone, not made for FLOW_VARIANT=lp (its build folder is emptied by clean-flow))
 endif
@@ -64,7 +64,7 @@ $(addprefix lp-,$(LP_ECO_TARGETS)): lp-%:
 .PHONY: lp-signoff lp-checks
 
 define lp_signoff_commands
-	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/lp/full || status=1; \
+	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(LP_SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1;
 endef
 
@@ -85,8 +85,8 @@ lp-checks:
 # B STEPPING'S POWER BY UNIT
 # The power split of the derivative and of its B stepping, each from its own
 # sign-off run, side by side. The tables stay in the build folder.
-LP_POWER_SIGNOFF ?= $(BUILD)/signoff/lp/full
-LP_ECO_POWER_SIGNOFF ?= $(BUILD)/signoff/lp_eco/full
+LP_POWER_SIGNOFF ?= $(LP_SIGNOFF_OUT)/full
+LP_ECO_POWER_SIGNOFF ?= $(LP_ECO_SIGNOFF_OUT)/full
 
 .PHONY: lp-eco-power
 
@@ -227,8 +227,8 @@ signoff: release-space final eco lp-final lp-eco
 	side=$$!; \
 	$(call PEAK_RSS,$(SIGNOFF_CONFIG)) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(call PEAK_RSS,$(ECO_SIGNOFF_CONFIG)) signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco || status=1; \
-	$(call PEAK_RSS,$(LP_SIGNOFF_CONFIG)) signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/lp/full || status=1; \
-	$(call PEAK_RSS,$(LP_ECO_SIGNOFF_CONFIG)) signoff run $(LP_ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/lp_eco/full || status=1; \
+	$(call PEAK_RSS,$(LP_SIGNOFF_CONFIG)) signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(LP_SIGNOFF_OUT)/full || status=1; \
+	$(call PEAK_RSS,$(LP_ECO_SIGNOFF_CONFIG)) signoff run $(LP_ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out $(LP_ECO_SIGNOFF_OUT)/full || status=1; \
 	wait $$side; cat $(RELEASE_DIR)/side.log; [ "$$(cat $(RELEASE_DIR)/side.status)" = 0 ] || status=1; \
 	$(MAKE) --no-print-directory handoff-check handoff-arcs || status=1; \
 	$(MAKE) --no-print-directory lp-eco-power || status=1; \
@@ -280,8 +280,8 @@ drc-extra: final eco
 signoff-record: final eco lp-final lp-eco
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/record
 	signoff run $(ECO_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/record_eco
-	signoff run $(LP_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/lp/record
-	signoff run $(LP_ECO_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/lp_eco/record
+	signoff run $(LP_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(LP_SIGNOFF_OUT)/record
+	signoff run $(LP_ECO_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(LP_ECO_SIGNOFF_OUT)/record
 
 clean:
 	rm -rf build/*

@@ -6,10 +6,14 @@ include $(ROOT_DIR)/tools/tools.mk
 BUILD := build
 BUILD_ROOT := $(or $(realpath $(ROOT_DIR)/build),$(ROOT_DIR)/build)
 
-# Sign-off runs write below SIGNOFF_OUT. It is set here, ahead of the includes
-# whose rules are made as they are read (the hand-off checks name the base's and
-# the ECO revision's runs); the derivative's variant moves it in the Makefile.
+# Sign-off runs write below SIGNOFF_OUT, the derivative's below LP_SIGNOFF_OUT
+# and its B stepping's below LP_ECO_SIGNOFF_OUT. They are set here, ahead of the
+# includes whose rules are made as they are read (the hand-off checks name the
+# base's and the ECO revision's runs); the derivative's variant moves
+# SIGNOFF_OUT to LP_SIGNOFF_OUT in the Makefile.
 SIGNOFF_OUT := $(BUILD)/signoff
+LP_SIGNOFF_OUT := $(BUILD)/signoff/lp
+LP_ECO_SIGNOFF_OUT := $(BUILD)/signoff/lp_eco
 
 # FLOW VARIANT
 # base, the default, is the block as released. lp is the low-power derivative

@@ -13,8 +13,8 @@ HANDOFF_TOLERANCE_NS := 0.003
 HANDOFF_SIGNOFF_DIR := $(ROOT_DIR)/$(SIGNOFF_OUT)
 HANDOFF_SIGNOFF_base ?= $(HANDOFF_SIGNOFF_DIR)/full
 HANDOFF_SIGNOFF_eco ?= $(HANDOFF_SIGNOFF_DIR)/eco
-HANDOFF_SIGNOFF_lp ?= $(ROOT_DIR)/$(BUILD)/signoff/lp/full
-HANDOFF_SIGNOFF_lp_eco ?= $(ROOT_DIR)/$(BUILD)/signoff/lp_eco/full
+HANDOFF_SIGNOFF_lp ?= $(ROOT_DIR)/$(LP_SIGNOFF_OUT)/full
+HANDOFF_SIGNOFF_lp_eco ?= $(ROOT_DIR)/$(LP_ECO_SIGNOFF_OUT)/full
 
 OPENROAD_SESSION := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 handoff_corner_names := $(foreach corner,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(corner))))

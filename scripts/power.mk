@@ -12,7 +12,7 @@ POWER_LAYOUT ?= base
 
 ifeq ($(POWER_LAYOUT),lp_eco)
 POWER_RESULTS ?= $(BUILD)/lp/flow/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/lp_eco
-POWER_SIGNOFF ?= $(BUILD)/signoff/lp_eco/full
+POWER_SIGNOFF ?= $(LP_ECO_SIGNOFF_OUT)/full
 POWER_DESIGN ?= $(LP_RTL_DIR)/sumbawa_rect.sv
 POWER_BUILD ?= $(BUILD)/power_lp_eco
 POWER_CSV ?= runs/power_by_unit_lp_eco.csv
@@ -20,7 +20,7 @@ POWER_TITLE ?= B stepping of the low-power layout (sumbawa_rect_lp_eco)
 power-by-unit: $(POWER_DESIGN)
 else ifeq ($(POWER_LAYOUT),lp)
 POWER_RESULTS ?= $(BUILD)/lp/flow/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/lp
-POWER_SIGNOFF ?= $(BUILD)/signoff/lp/full
+POWER_SIGNOFF ?= $(LP_SIGNOFF_OUT)/full
 POWER_DESIGN ?= $(LP_RTL_DIR)/sumbawa_rect.sv
 POWER_BUILD ?= $(BUILD)/power_lp
 POWER_CSV ?= runs/power_by_unit_lp.csv
