@@ -424,8 +424,8 @@ The low-power derivative has these open:
 The B stepping of the derivative has these open:
 
 - The release run took 4.7 hours in R6 and 2.4 hours in R7 and R8, since the four
-  sign-off runs go one after another: one run's processes hold up to 27.1 GB (B1), so two do not
-  fit in the machine's memory together.
+  sign-off runs go one after another: one run's processes hold up to 27.1 GB (B1), so two
+  do not fit in the machine's memory together.
 - Its hold slack at the fast corner is +30 ps, on SRAM data pins in both modes (B1). The
   repair aimed 30 ps past the limit only at the 17 ends that lay under that margin, so
   other ends keep what the derivative gave them.
